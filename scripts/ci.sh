@@ -1,0 +1,81 @@
+#!/usr/bin/env bash
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+config=signoff/owasco_btb.toml
+cores=${CI_CORES:-$(nproc)}
+placed=build/flow/place/owasco_btb.def
+logs=build/ci
+mkdir -p "$logs"
+
+# Mutants join the function checks once the bench passes on the RTL.
+function_checks=lock,design,bench
+if [ "${CI_MUTANTS:-0}" = 1 ]; then
+    function_checks+=,mutants
+fi
+
+passed=0
+failed=0
+declare -A outcome
+
+# STEP RUNNER
+step() {
+    local name=$1
+    shift
+    local log=$logs/$name.log
+    local start=$SECONDS
+    echo "== $name: $*"
+    if "$@" >"$log" 2>&1 </dev/null; then
+        passed=$((passed + 1))
+        outcome[$name]=pass
+        echo "PASS $name ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        outcome[$name]=fail
+        echo "FAIL $name ($((SECONDS - start)) s), last lines of $log:"
+        tail -n 25 "$log" | sed 's/^/    /'
+    fi
+}
+
+# A sign-off run counts as passed only with exit 0 and a closing verdict that leaves nothing failed.
+signoff_run() {
+    local printed
+    printed=$(mktemp)
+    signoff run "$config" -j "$cores" "$@" | tee "$printed"
+    local status=${PIPESTATUS[0]}
+    local verdict
+    verdict=$(grep '^SIGNOFF ' "$printed" | tail -n 1)
+    rm -f "$printed"
+    case $verdict in
+        "SIGNOFF PASS"*|"SIGNOFF PARTIAL"*|"SIGNOFF OPEN"*) return "$status" ;;
+    esac
+    echo "no passing verdict (last: ${verdict:-none})"
+    return 1
+}
+
+# The early run needs the DEF of a placement that passed in this run, not an older one.
+early() {
+    if [ "${outcome[place]}" != pass ] || [ ! -s "$placed" ]; then
+        echo "placement did not pass in this run, so there is no placed DEF to judge"
+        return 1
+    fi
+    signoff_run --early "$placed" --out build/signoff/ci_early
+}
+
+# FUNCTION
+step function signoff_run --only "$function_checks" --out build/signoff/ci_function
+
+# FLOW THROUGH GLOBAL PLACEMENT
+step place make "${CI_PLACE_TARGET:-ci-place}"
+
+# EQUIVALENCE OF THE PLACED NETLIST
+step equiv make "${CI_EQUIV_TARGET:-equiv}"
+
+# EARLY SIGN-OFF ON THE PLACED DEF
+step early early
+
+# FLOORPLAN AND SCAN TARGETS
+step floorplan make "${CI_FLOORPLAN_TARGET:-check-floorplan}"
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
