@@ -1,0 +1,330 @@
+// Footprint recorder that follows the L1-I access stream behind each predicted branch.
+module owasco_recorder (
+  input  logic        clk,
+  input  logic        unit_clk,
+  input  logic        access_clk,
+  input  logic        clear,
+  input  logic        recorder_enable,
+  input  logic [4:0]  window,
+  input  logic        flush,
+  input  logic        record_valid,
+  input  logic        record_kind,
+  input  logic [45:6] record_base,
+  input  logic [7:0]  record_set,
+  input  logic [1:0]  record_way,
+  input  logic [31:0] record_word,
+  input  logic        event_valid,
+  input  logic        event_cancel,
+  input  logic [7:0]  event_set,
+  input  logic [1:0]  event_way,
+  input  logic        event_kind,
+  input  logic [11:0] event_vector,
+  input  logic        l1i_access_valid,
+  input  logic [45:6] l1i_access_addr,
+  output logic        busy,
+  output logic        writeback_valid,
+  output logic [7:0]  writeback_set,
+  output logic [1:0]  writeback_way,
+  output logic        writeback_kind,
+  output logic [31:0] writeback_word
+);
+
+  localparam int DEPTH = 8;
+  localparam int ORDER_BITS = DEPTH * (DEPTH - 1) / 2;
+
+  function automatic int order_index(int older, int younger);
+    return older * (2 * DEPTH - older - 1) / 2 + (younger - older - 1);
+  endfunction
+
+  function automatic logic [31:0] patch_word(logic [31:0] word, logic kind, logic [11:0] vector);
+    logic [31:0] patched;
+    patched = word;
+    if (kind) begin
+      patched[23:12] = vector;
+    end else begin
+      patched[11:0] = vector;
+    end
+    return patched;
+  endfunction
+
+  logic active;
+  assign active = recorder_enable && !flush;
+
+  // ACCESS BEAT CAPTURE
+  logic        access_valid_q;
+  logic [45:6] access_line_q;
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      access_valid_q <= 1'b0;
+    end else begin
+      access_valid_q <= l1i_access_valid;
+    end
+  end
+
+  always_ff @(posedge access_clk) begin
+    access_line_q <= l1i_access_addr;
+  end
+
+  // RECORDING STORAGE
+  logic [DEPTH-1:0]      entry_valid_q;
+  logic [DEPTH-1:0]      entry_kind_q;
+  logic [45:6]           entry_base_q [DEPTH];
+  logic [7:0]            entry_set_q [DEPTH];
+  logic [1:0]            entry_way_q [DEPTH];
+  logic [31:0]           entry_word_q [DEPTH];
+  logic [ORDER_BITS-1:0] order_q;          // bit set when the lower-numbered entry is older
+
+  // The merge stage's recording lands in a free-clocked slot first, because the unit gate is
+  // set a cycle ahead. That slot counts as the youngest queue entry until it moves in.
+  logic        incoming_valid_q;
+  logic        incoming_kind_q;
+  logic [45:6] incoming_base_q;
+  logic [7:0]  incoming_set_q;
+  logic [1:0]  incoming_way_q;
+  logic [31:0] incoming_word_q;
+
+  logic head_open_q;
+  logic [5:0] head_count_q;
+  logic [11:0] head_vector_q;
+
+  // AGE ORDER
+  logic [DEPTH-1:0] older_than [DEPTH];    // older_than[entry][other]: other is older than entry
+  always_comb begin
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      for (int other = 0; other < DEPTH; other++) begin
+        if (other < entry) begin
+          older_than[entry][other] = order_q[order_index(other, entry)];
+        end else if (other > entry) begin
+          older_than[entry][other] = !order_q[order_index(entry, other)];
+        end else begin
+          older_than[entry][other] = 1'b0;
+        end
+      end
+    end
+  end
+
+  logic [DEPTH-1:0] head_select;
+  logic [DEPTH-1:0] second_select;
+  always_comb begin
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      head_select[entry] = entry_valid_q[entry] && (entry_valid_q & older_than[entry]) == '0;
+    end
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      second_select[entry] = entry_valid_q[entry] && !head_select[entry] && (entry_valid_q & ~head_select & older_than[entry]) == '0;
+    end
+  end
+
+  logic stored_any;
+  logic stored_several;
+  logic head_is_incoming;
+  logic second_is_incoming;
+  logic head_exists;
+  logic second_exists;
+  assign stored_any = entry_valid_q != '0;
+  assign stored_several = second_select != '0;
+  assign head_is_incoming = !stored_any && incoming_valid_q;
+  assign second_is_incoming = stored_any && !stored_several && incoming_valid_q;
+  assign head_exists = stored_any || incoming_valid_q;
+  assign second_exists = stored_several || second_is_incoming;
+
+  // HEAD AND SECOND FIELDS
+  logic        head_kind;
+  logic [45:6] head_base;
+  logic [7:0]  head_set;
+  logic [1:0]  head_way;
+  logic [31:0] head_word;
+  logic [45:6] second_base;
+  logic [7:0]  second_set;
+  logic [1:0]  second_way;
+  always_comb begin
+    head_kind = head_is_incoming && incoming_kind_q;
+    head_base = head_is_incoming ? incoming_base_q : '0;
+    head_set = head_is_incoming ? incoming_set_q : '0;
+    head_way = head_is_incoming ? incoming_way_q : '0;
+    head_word = head_is_incoming ? incoming_word_q : '0;
+    second_base = second_is_incoming ? incoming_base_q : '0;
+    second_set = second_is_incoming ? incoming_set_q : '0;
+    second_way = second_is_incoming ? incoming_way_q : '0;
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      if (head_select[entry]) begin
+        head_kind = head_kind | entry_kind_q[entry];
+        head_base = head_base | entry_base_q[entry];
+        head_set = head_set | entry_set_q[entry];
+        head_way = head_way | entry_way_q[entry];
+        head_word = head_word | entry_word_q[entry];
+      end
+      if (second_select[entry]) begin
+        second_base = second_base | entry_base_q[entry];
+        second_set = second_set | entry_set_q[entry];
+        second_way = second_way | entry_way_q[entry];
+      end
+    end
+  end
+
+  // COPY EVENTS
+  logic head_cancelled;
+  logic second_cancelled;
+  logic head_refreshed;
+  logic incoming_cancelled;
+  logic incoming_refreshed;
+  assign head_cancelled = event_valid && event_cancel && event_set == head_set && event_way == head_way;
+  assign second_cancelled = event_valid && event_cancel && event_set == second_set && event_way == second_way;
+  assign head_refreshed = event_valid && !event_cancel && event_set == head_set && event_way == head_way;
+  assign incoming_cancelled = event_valid && event_cancel && event_set == incoming_set_q && event_way == incoming_way_q;
+  assign incoming_refreshed = event_valid && !event_cancel && event_set == incoming_set_q && event_way == incoming_way_q;
+
+  logic [DEPTH-1:0] entry_cancelled;
+  logic [DEPTH-1:0] entry_refreshed;
+  always_comb begin
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      entry_cancelled[entry] = event_valid && event_cancel && event_set == entry_set_q[entry] && event_way == entry_way_q[entry];
+      entry_refreshed[entry] = event_valid && !event_cancel && event_set == entry_set_q[entry] && event_way == entry_way_q[entry];
+    end
+  end
+
+  // ACCESS BEAT AGAINST THE HEAD
+  logic beat;
+  logic reach_second;
+  logic reach_head;
+  logic mark_head;
+  assign beat = access_valid_q && active;
+  assign reach_second = beat && second_exists && access_line_q == second_base;
+  assign reach_head = beat && !reach_second && head_exists && !head_open_q && access_line_q == head_base;
+  assign mark_head = beat && !reach_second && head_open_q;
+
+  logic [45:6] distance;
+  logic        in_window;
+  logic [11:0] mark_bit;
+  assign distance = access_line_q - head_base;
+  assign in_window = distance[45:10] == '0 && distance[9:6] != 4'd0 && distance[9:6] <= 4'd12;
+  assign mark_bit = in_window ? 12'd1 << (distance[9:6] - 4'd1) : 12'd0;
+
+  logic [11:0] marked_vector;
+  logic [5:0]  marked_count;
+  logic        window_done;
+  assign marked_vector = head_vector_q | mark_bit;
+  assign marked_count = head_count_q + 6'd1;
+  assign window_done = marked_count > {1'b0, window};
+
+  logic close_by_window;
+  logic close_by_second;
+  logic head_leaves;
+  logic [11:0] close_vector;
+  logic [11:0] stored_field;
+  assign close_by_window = mark_head && window_done;
+  assign close_by_second = reach_second && head_open_q;
+  assign head_leaves = reach_second || close_by_window;
+  assign close_vector = close_by_window ? marked_vector : head_vector_q;
+  assign stored_field = head_kind ? head_word[23:12] : head_word[11:0];
+
+  // WRITE-BACK
+  // A refresh of the other footprint in the same cycle is folded in here, as for any queued copy.
+  logic [31:0] closed_word;
+  assign closed_word = patch_word(head_word, head_kind, close_vector);
+
+  assign writeback_valid = (close_by_window || close_by_second) && close_vector != stored_field && !head_cancelled;
+  assign writeback_set = head_set;
+  assign writeback_way = head_way;
+  assign writeback_kind = head_kind;
+  assign writeback_word = (head_refreshed && event_kind != head_kind) ? patch_word(closed_word, event_kind, event_vector) : closed_word;
+
+  // HEAD STATE
+  logic keep_open;
+  logic open_second;
+  logic open_head;
+  assign keep_open = head_open_q && !head_leaves && !head_cancelled;
+  assign open_second = reach_second && !second_cancelled;
+  assign open_head = reach_head && !head_cancelled;
+
+  always_ff @(posedge unit_clk) begin
+    if (clear || !active) begin
+      head_open_q <= 1'b0;
+    end else begin
+      head_open_q <= keep_open || open_second || open_head;
+    end
+  end
+
+  always_ff @(posedge unit_clk) begin
+    if (open_second || open_head) begin
+      head_count_q <= '0;
+      head_vector_q <= '0;
+    end else if (mark_head) begin
+      head_count_q <= marked_count;
+      head_vector_q <= marked_vector;
+    end
+  end
+
+  // INCOMING SLOT
+  logic [3:0] held_count;
+  logic       queue_full;
+  assign held_count = 4'($countones(entry_valid_q)) + {3'b000, incoming_valid_q};
+  assign queue_full = held_count >= 4'(DEPTH);
+
+  always_ff @(posedge clk) begin
+    if (clear || !active) begin
+      incoming_valid_q <= 1'b0;
+    end else begin
+      incoming_valid_q <= record_valid && !queue_full;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (record_valid) begin
+      incoming_kind_q <= record_kind;
+      incoming_base_q <= record_base;
+      incoming_set_q <= record_set;
+      incoming_way_q <= record_way;
+      incoming_word_q <= record_word;
+    end
+  end
+
+  // QUEUE UPDATE
+  // The incoming recording takes the lowest free entry and becomes the youngest.
+  logic             move_in;
+  logic [DEPTH-1:0] free_entries;
+  logic [DEPTH-1:0] insert_select;
+  assign move_in = incoming_valid_q && !incoming_cancelled;
+  assign free_entries = ~entry_valid_q;
+  assign insert_select = move_in ? (free_entries & (~free_entries + 1'b1)) : '0;
+
+  logic [31:0] incoming_word;
+  assign incoming_word = incoming_refreshed ? patch_word(incoming_word_q, event_kind, event_vector) : incoming_word_q;
+
+  always_ff @(posedge unit_clk) begin
+    if (clear || !active) begin
+      entry_valid_q <= '0;
+    end else begin
+      entry_valid_q <= (entry_valid_q & ~entry_cancelled & ~(head_leaves ? head_select : '0)) | insert_select;
+    end
+  end
+
+  always_ff @(posedge unit_clk) begin
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      if (insert_select[entry]) begin
+        entry_kind_q[entry] <= incoming_kind_q;
+        entry_base_q[entry] <= incoming_base_q;
+        entry_set_q[entry] <= incoming_set_q;
+        entry_way_q[entry] <= incoming_way_q;
+        entry_word_q[entry] <= incoming_word;
+      end else if (entry_refreshed[entry]) begin
+        entry_word_q[entry] <= patch_word(entry_word_q[entry], event_kind, event_vector);
+      end
+    end
+  end
+
+  always_ff @(posedge unit_clk) begin
+    for (int older = 0; older < DEPTH; older++) begin
+      for (int younger = older + 1; younger < DEPTH; younger++) begin
+        if (insert_select[younger]) begin
+          order_q[order_index(older, younger)] <= 1'b1;
+        end else if (insert_select[older]) begin
+          order_q[order_index(older, younger)] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  assign busy = stored_any || incoming_valid_q;
+
+endmodule

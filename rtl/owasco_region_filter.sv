@@ -1,0 +1,140 @@
+// Region filter that remembers which lines of recent 1 KiB regions were already requested.
+module owasco_region_filter #(
+  parameter int ENTRIES = 48
+) (
+  input  logic         unit_clk,
+  input  logic         clear,
+  input  logic         compare_valid,
+  input  logic [45:10] compare_region,
+  output logic [31:0]  region_masks,
+  input  logic         pf0_valid,
+  input  logic [45:6]  pf0_line,
+  input  logic         pf1_valid,
+  input  logic [45:6]  pf1_line
+);
+
+  localparam int POINTER_BITS = $clog2(ENTRIES);
+
+  logic [ENTRIES-1:0] entry_valid_q;
+  logic [35:0]        entry_tag_q [ENTRIES];
+  logic [15:0]        entry_mask_q [ENTRIES];
+  logic [POINTER_BITS-1:0] pointer_q;
+  logic [ENTRIES-1:0] match_low_q;
+  logic [ENTRIES-1:0] match_high_q;
+
+  // UPDATE FROM THE PREFETCH PORTS
+  logic [35:0] first_region;
+  logic [35:0] second_region;
+  logic [15:0] first_bit;
+  logic [15:0] second_bit;
+  assign first_region = pf0_line[45:10];
+  assign second_region = pf1_line[45:10];
+  assign first_bit = 16'd1 << pf0_line[9:6];
+  assign second_bit = 16'd1 << pf1_line[9:6];
+
+  logic [ENTRIES-1:0] pointer_onehot;
+  logic [ENTRIES-1:0] pointer_next_onehot;
+  always_comb begin
+    pointer_onehot = '0;
+    pointer_onehot[pointer_q] = 1'b1;
+  end
+  assign pointer_next_onehot = {pointer_onehot[ENTRIES-2:0], pointer_onehot[ENTRIES-1]};
+
+  logic [ENTRIES-1:0] first_equal;
+  logic [ENTRIES-1:0] second_equal;
+  always_comb begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      first_equal[entry] = entry_valid_q[entry] && entry_tag_q[entry] == first_region;
+      second_equal[entry] = entry_valid_q[entry] && entry_tag_q[entry] == second_region;
+    end
+  end
+
+  // The second line is applied after the first, so it never matches the entry that the first
+  // line has just taken over.
+  logic same_region;
+  logic first_allocate;
+  logic second_allocate;
+  logic [ENTRIES-1:0] first_hit;
+  logic [ENTRIES-1:0] second_hit;
+  logic [ENTRIES-1:0] first_slot;
+  logic [ENTRIES-1:0] second_slot;
+  assign same_region = pf0_valid && first_region == second_region;
+  assign first_hit = pf0_valid ? first_equal : '0;
+  assign first_allocate = pf0_valid && first_equal == '0;
+  assign first_slot = first_allocate ? pointer_onehot : '0;
+  assign second_hit = (pf1_valid && !same_region) ? (second_equal & ~first_slot) : '0;
+  assign second_allocate = pf1_valid && !same_region && second_hit == '0;
+  assign second_slot = !second_allocate ? '0 : first_allocate ? pointer_next_onehot : pointer_onehot;
+
+  logic [15:0] first_mask;
+  assign first_mask = (pf1_valid && same_region) ? (first_bit | second_bit) : first_bit;
+
+  logic [POINTER_BITS-1:0] pointer_step;
+  logic [POINTER_BITS:0]   pointer_sum;
+  logic [POINTER_BITS-1:0] pointer_next;
+  assign pointer_step = POINTER_BITS'(first_allocate) + POINTER_BITS'(second_allocate);
+  assign pointer_sum = {1'b0, pointer_q} + {1'b0, pointer_step};
+  assign pointer_next = (pointer_sum >= (POINTER_BITS+1)'(ENTRIES)) ? POINTER_BITS'(pointer_sum - (POINTER_BITS+1)'(ENTRIES)) : pointer_sum[POINTER_BITS-1:0];
+
+  always_ff @(posedge unit_clk) begin
+    if (clear) begin
+      pointer_q <= '0;
+    end else begin
+      pointer_q <= pointer_next;
+    end
+  end
+
+  always_ff @(posedge unit_clk) begin
+    if (clear) begin
+      entry_valid_q <= '0;
+    end else begin
+      entry_valid_q <= entry_valid_q | first_slot | second_slot;
+    end
+  end
+
+  always_ff @(posedge unit_clk) begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      if (second_slot[entry]) begin
+        entry_tag_q[entry] <= second_region;
+        entry_mask_q[entry] <= second_bit;
+      end else if (first_slot[entry]) begin
+        entry_tag_q[entry] <= first_region;
+        entry_mask_q[entry] <= first_mask;
+      end else if (first_hit[entry] || second_hit[entry]) begin
+        entry_mask_q[entry] <= entry_mask_q[entry] | (first_hit[entry] ? first_mask : 16'd0) | (second_hit[entry] ? second_bit : 16'd0);
+      end
+    end
+  end
+
+  // COMPARE STAGE
+  // Entries taken over at the end of the compare cycle lose their match, because their mask
+  // no longer belongs to the region that was compared.
+  logic [35:0] next_region;
+  assign next_region = compare_region + 36'd1;
+
+  logic [ENTRIES-1:0] low_match;
+  logic [ENTRIES-1:0] high_match;
+  always_comb begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      low_match[entry] = entry_valid_q[entry] && entry_tag_q[entry] == compare_region;
+      high_match[entry] = entry_valid_q[entry] && entry_tag_q[entry] == next_region;
+    end
+  end
+
+  always_ff @(posedge unit_clk) begin
+    if (compare_valid) begin
+      match_low_q <= low_match & ~(first_slot | second_slot);
+      match_high_q <= high_match & ~(first_slot | second_slot);
+    end
+  end
+
+  // MASK STAGE
+  always_comb begin
+    region_masks = '0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      region_masks[15:0] = region_masks[15:0] | (match_low_q[entry] ? entry_mask_q[entry] : 16'd0);
+      region_masks[31:16] = region_masks[31:16] | (match_high_q[entry] ? entry_mask_q[entry] : 16'd0);
+    end
+  end
+
+endmodule
