@@ -23,35 +23,38 @@ module owasco_prefetch_credits (
     end
   end
 
-  // FREE COUNT
-  // A pool change moves the count by the difference in the same sum, so a reduction can never
-  // leave the count below zero or above the new pool.
-  logic signed [6:0] balance;
-  assign balance = $signed({3'b000, free_q}) + $signed({3'b000, pool}) - $signed({3'b000, pool_q}) - $signed({5'b00000, sent}) + $signed({5'b00000, returned_q});
-
-  logic [3:0] free_next;
-  always_comb begin
-    if (balance < 0) begin
-      free_next = 4'd0;
-    end else if (balance > $signed({3'b000, pool})) begin
-      free_next = pool;
-    end else begin
-      free_next = balance[3:0];
-    end
-  end
-
   always_ff @(posedge clk) begin
     pool_q <= pool;
   end
 
-  always_ff @(posedge clk) begin
-    if (reset || sweeping) begin
-      free_q <= pool;
+  // POOL CHANGE
+  // The count is moved to the new pool in the first cycle that pool is in force, ahead of the
+  // request selection, so no request is granted against the old pool.
+  logic signed [5:0] shifted;
+  assign shifted = $signed({2'b00, free_q}) + $signed({2'b00, pool}) - $signed({2'b00, pool_q});
+
+  always_comb begin
+    if (shifted < 0) begin
+      free = 4'd0;
+    end else if (shifted > $signed({2'b00, pool})) begin
+      free = pool;
     end else begin
-      free_q <= free_next;
+      free = shifted[3:0];
     end
   end
 
-  assign free = free_q;
+  // FREE COUNT
+  logic [4:0] balance;
+  assign balance = {1'b0, free} - {3'b000, sent} + {3'b000, returned_q};
+
+  always_ff @(posedge clk) begin
+    if (reset || sweeping) begin
+      free_q <= pool;
+    end else if (balance > {1'b0, pool}) begin
+      free_q <= pool;
+    end else begin
+      free_q <= balance[3:0];
+    end
+  end
 
 endmodule
