@@ -467,11 +467,12 @@ start only while ``prefetch_enable`` is set.
 
 Set, way and word of a U call or jump are those of the winning U-BTB way.
 
-A lookup whose reported branch comes from the U-BTB is cancelled when a
-retire update writes its own set and way in its read or merge cycle (see
-Copy events). Its prediction is not changed. A cancelled call still pushes,
-but with word valid = 0. A cancelled lookup of any type starts no recording
-and no expansion. A cancelled return still pops.
+A lookup with a U-BTB winner is cancelled when a retire update writes the
+set and way of that winner in the lookup's read or merge cycle (see Copy
+events). This holds whichever candidate is reported. The prediction is not
+changed. A cancelled call still pushes, but with word valid = 0. A cancelled
+lookup starts no recording and no expansion, including those of a return
+that it reports, and a cancelled return still pops.
 
 
 Back-end channel
@@ -957,15 +958,15 @@ For a configuration accepted in cycle a:
   later. When it falls, the expansions in their compare and mask stages and
   in the queue are dropped, and no prefetch is sent from cycle a+2 on.
 * ``recorder_enable`` applies to recordings inserted in a+1 or later. When it
-  falls, open and pending recordings are dropped at the end of a+1 and an
-  access beat processed in a+1 is ignored, as for a flush. Write-backs
-  already queued are kept.
+  falls, open and pending recordings are dropped at the end of a+1. While it
+  is low the recorder holds nothing and access beats are ignored, from the
+  beat processed in a+1 on. Write-backs already queued are kept.
 * A new window applies to the open recording from the beat processed in a+1.
-* A pool change from P to P' (both after the rule for values 0 to 2) is
-  folded into the count at the end of a+1:
-  F(a+2) = clamp(F(a+1) - sent(a+1) + returned(a) + P' - P, 0, P').
-  After a decrease the outstanding requests can stay above P', but never
-  above P.
+* A pool change from P to P' (both after the rule for values 0 to 2) moves
+  the count in cycle a+1, ahead of the request selection of that cycle. The
+  selection of a+1 and the update at its end use
+  clamp(F(a+1) + P' - P, 0, P') in place of F(a+1). After a decrease the
+  outstanding requests can stay above P', but never above P.
 
 Reset and each port
 -------------------
