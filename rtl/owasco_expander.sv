@@ -101,12 +101,10 @@ module owasco_expander (
     queue_pick_pending = '0;
     queue_pick_started = 1'b0;
     for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin
-      if (queue_pick[slot]) begin
-        queue_pick_base = queue_pick_base | queue_base_q[slot];
-        queue_pick_pending = queue_pick_pending | queue_pending_q[slot];
-        queue_pick_started = queue_pick_started | queue_started_q[slot];
-      end
+      queue_pick_base = queue_pick_base | (queue_base_q[slot] & {40{queue_pick[slot]}});
+      queue_pick_pending = queue_pick_pending | (queue_pending_q[slot] & {13{queue_pick[slot]}});
     end
+    queue_pick_started = (queue_pick & queue_started_q) != '0;
   end
 
   // REQUEST SELECTION
@@ -152,12 +150,8 @@ module owasco_expander (
     first_index = '0;
     second_index = '0;
     for (int line = 0; line < 13; line++) begin
-      if (first_line[line]) begin
-        first_index = first_index | 4'(line);
-      end
-      if (second_line[line]) begin
-        second_index = second_index | 4'(line);
-      end
+      first_index = first_index | (4'(line) & {4{first_line[line]}});
+      second_index = second_index | (4'(line) & {4{second_line[line]}});
     end
   end
 

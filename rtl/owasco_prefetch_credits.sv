@@ -44,16 +44,29 @@ module owasco_prefetch_credits (
   end
 
   // FREE COUNT
-  logic [4:0] balance;
-  assign balance = {1'b0, free} - {3'b000, sent} + {3'b000, returned_q};
+  // The three possible results are formed from early terms, so the late send count only picks one.
+  logic [3:0] after_none;
+  logic [3:0] after_one;
+  logic [3:0] after_two;
+  always_comb begin
+    logic [4:0] sum;
+    sum = {1'b0, free} + {3'b000, returned_q};
+    after_none = (sum > {1'b0, pool}) ? pool : sum[3:0];
+    sum = {1'b0, free} + {3'b000, returned_q} - 5'd1;
+    after_one = (sum > {1'b0, pool}) ? pool : sum[3:0];
+    sum = {1'b0, free} + {3'b000, returned_q} - 5'd2;
+    after_two = (sum > {1'b0, pool}) ? pool : sum[3:0];
+  end
 
   always_ff @(posedge clk) begin
     if (reset || sweeping) begin
       free_q <= pool;
-    end else if (balance > {1'b0, pool}) begin
-      free_q <= pool;
     end else begin
-      free_q <= balance[3:0];
+      case (sent)
+        2'd0: free_q <= after_none;
+        2'd1: free_q <= after_one;
+        default: free_q <= after_two;
+      endcase
     end
   end
 

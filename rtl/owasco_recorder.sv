@@ -84,6 +84,11 @@ module owasco_recorder (
   logic [1:0]  incoming_way_q;
   logic [31:0] incoming_word_q;
 
+  logic [DEPTH-1:0] head_select_q;
+  logic [DEPTH-1:0] second_select_q;
+
+  logic stored_any_q;                      // copy of any entry valid, for the head select
+
   logic head_open_q;
   logic [5:0] head_count_q;
   logic [11:0] head_vector_q;
@@ -104,16 +109,12 @@ module owasco_recorder (
     end
   end
 
+  // The oldest and second-oldest stored entries are found a cycle early and kept one-hot, which
+  // keeps the age compare off the write-back path.
   logic [DEPTH-1:0] head_select;
   logic [DEPTH-1:0] second_select;
-  always_comb begin
-    for (int entry = 0; entry < DEPTH; entry++) begin
-      head_select[entry] = entry_valid_q[entry] && (entry_valid_q & older_than[entry]) == '0;
-    end
-    for (int entry = 0; entry < DEPTH; entry++) begin
-      second_select[entry] = entry_valid_q[entry] && !head_select[entry] && (entry_valid_q & ~head_select & older_than[entry]) == '0;
-    end
-  end
+  assign head_select = head_select_q;
+  assign second_select = second_select_q;
 
   logic stored_any;
   logic stored_several;
@@ -121,7 +122,7 @@ module owasco_recorder (
   logic second_is_incoming;
   logic head_exists;
   logic second_exists;
-  assign stored_any = entry_valid_q != '0;
+  assign stored_any = stored_any_q;
   assign stored_several = second_select != '0;
   assign head_is_incoming = !stored_any && incoming_valid_q;
   assign second_is_incoming = stored_any && !stored_several && incoming_valid_q;
@@ -138,7 +139,7 @@ module owasco_recorder (
   logic [7:0]  second_set;
   logic [1:0]  second_way;
   always_comb begin
-    head_kind = head_is_incoming && incoming_kind_q;
+    head_kind = (head_is_incoming && incoming_kind_q) || (head_select & entry_kind_q) != '0;
     head_base = head_is_incoming ? incoming_base_q : '0;
     head_set = head_is_incoming ? incoming_set_q : '0;
     head_way = head_is_incoming ? incoming_way_q : '0;
@@ -147,18 +148,13 @@ module owasco_recorder (
     second_set = second_is_incoming ? incoming_set_q : '0;
     second_way = second_is_incoming ? incoming_way_q : '0;
     for (int entry = 0; entry < DEPTH; entry++) begin
-      if (head_select[entry]) begin
-        head_kind = head_kind | entry_kind_q[entry];
-        head_base = head_base | entry_base_q[entry];
-        head_set = head_set | entry_set_q[entry];
-        head_way = head_way | entry_way_q[entry];
-        head_word = head_word | entry_word_q[entry];
-      end
-      if (second_select[entry]) begin
-        second_base = second_base | entry_base_q[entry];
-        second_set = second_set | entry_set_q[entry];
-        second_way = second_way | entry_way_q[entry];
-      end
+      head_base = head_base | (entry_base_q[entry] & {40{head_select[entry]}});
+      head_set = head_set | (entry_set_q[entry] & {8{head_select[entry]}});
+      head_way = head_way | (entry_way_q[entry] & {2{head_select[entry]}});
+      head_word = head_word | (entry_word_q[entry] & {32{head_select[entry]}});
+      second_base = second_base | (entry_base_q[entry] & {40{second_select[entry]}});
+      second_set = second_set | (entry_set_q[entry] & {8{second_select[entry]}});
+      second_way = second_way | (entry_way_q[entry] & {2{second_select[entry]}});
     end
   end
 
@@ -291,11 +287,46 @@ module owasco_recorder (
   logic [31:0] incoming_word;
   assign incoming_word = incoming_refreshed ? patch_word(incoming_word_q, event_kind, event_vector) : incoming_word_q;
 
+  logic [DEPTH-1:0] survivors;
+  assign survivors = entry_valid_q & ~entry_cancelled & ~(head_leaves ? head_select : '0);
+
   always_ff @(posedge unit_clk) begin
     if (clear || !active) begin
       entry_valid_q <= '0;
     end else begin
-      entry_valid_q <= (entry_valid_q & ~entry_cancelled & ~(head_leaves ? head_select : '0)) | insert_select;
+      entry_valid_q <= survivors | insert_select;
+    end
+  end
+
+  // NEXT HEAD AND SECOND
+  // The inserted entry is the youngest, so it leads only when no stored entry survives.
+  logic [DEPTH-1:0] next_head;
+  logic [DEPTH-1:0] next_second;
+  logic [DEPTH-1:0] survivors_after_head;
+  always_comb begin
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      next_head[entry] = survivors[entry] && (survivors & older_than[entry]) == '0;
+    end
+    survivors_after_head = survivors & ~next_head;
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      next_second[entry] = survivors_after_head[entry] && (survivors_after_head & older_than[entry]) == '0;
+    end
+    if (survivors == '0) begin
+      next_head = insert_select;
+    end else if (survivors_after_head == '0) begin
+      next_second = insert_select;
+    end
+  end
+
+  always_ff @(posedge unit_clk) begin
+    if (clear || !active) begin
+      stored_any_q <= 1'b0;
+      head_select_q <= '0;
+      second_select_q <= '0;
+    end else begin
+      stored_any_q <= (survivors | insert_select) != '0;
+      head_select_q <= next_head;
+      second_select_q <= next_second;
     end
   end
 

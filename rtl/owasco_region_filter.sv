@@ -58,12 +58,16 @@ module owasco_region_filter #(
   logic [ENTRIES-1:0] second_hit;
   logic [ENTRIES-1:0] first_slot;
   logic [ENTRIES-1:0] second_slot;
+  logic second_elsewhere;
+  logic second_at_pointer;
   assign same_region = pf0_valid && first_region == second_region;
   assign first_hit = pf0_valid ? first_equal : '0;
   assign first_allocate = pf0_valid && first_equal == '0;
   assign first_slot = first_allocate ? pointer_onehot : '0;
   assign second_hit = (pf1_valid && !same_region) ? (second_equal & ~first_slot) : '0;
-  assign second_allocate = pf1_valid && !same_region && second_hit == '0;
+  assign second_elsewhere = (second_equal & ~pointer_onehot) != '0;
+  assign second_at_pointer = (second_equal & pointer_onehot) != '0;
+  assign second_allocate = pf1_valid && !same_region && !second_elsewhere && (!second_at_pointer || first_allocate);
   assign second_slot = !second_allocate ? '0 : first_allocate ? pointer_next_onehot : pointer_onehot;
 
   logic [15:0] first_mask;
@@ -107,8 +111,6 @@ module owasco_region_filter #(
   end
 
   // COMPARE STAGE
-  // Entries taken over at the end of the compare cycle lose their match, because their mask
-  // no longer belongs to the region that was compared.
   logic [35:0] next_region;
   assign next_region = compare_region + 36'd1;
 
@@ -123,17 +125,42 @@ module owasco_region_filter #(
 
   always_ff @(posedge unit_clk) begin
     if (compare_valid) begin
-      match_low_q <= low_match & ~(first_slot | second_slot);
-      match_high_q <= high_match & ~(first_slot | second_slot);
+      match_low_q <= low_match;
+      match_high_q <= high_match;
     end
   end
 
+  // Entries taken over at the end of the compare cycle lose their match, because their mask no
+  // longer belongs to the region that was compared. They are the one or two entries just behind
+  // the pointer, so the match is cut in the mask stage instead of behind the update compares.
+  logic [1:0] taken_q;                       // entries allocated at the last update
+
+  always_ff @(posedge unit_clk) begin
+    if (clear) begin
+      taken_q <= '0;
+    end else begin
+      taken_q <= {first_allocate && second_allocate, first_allocate || second_allocate};
+    end
+  end
+
+  logic [ENTRIES-1:0] behind_one;
+  logic [ENTRIES-1:0] behind_two;
+  logic [ENTRIES-1:0] taken;
+  assign behind_one = {pointer_onehot[0], pointer_onehot[ENTRIES-1:1]};
+  assign behind_two = {behind_one[0], behind_one[ENTRIES-1:1]};
+  assign taken = (taken_q[0] ? behind_one : '0) | (taken_q[1] ? behind_two : '0);
+
   // MASK STAGE
+  logic [ENTRIES-1:0] low_kept;
+  logic [ENTRIES-1:0] high_kept;
+  assign low_kept = match_low_q & ~taken;
+  assign high_kept = match_high_q & ~taken;
+
   always_comb begin
     region_masks = '0;
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      region_masks[15:0] = region_masks[15:0] | (match_low_q[entry] ? entry_mask_q[entry] : 16'd0);
-      region_masks[31:16] = region_masks[31:16] | (match_high_q[entry] ? entry_mask_q[entry] : 16'd0);
+      region_masks[15:0] = region_masks[15:0] | (entry_mask_q[entry] & {16{low_kept[entry]}});
+      region_masks[31:16] = region_masks[31:16] | (entry_mask_q[entry] & {16{high_kept[entry]}});
     end
   end
 
