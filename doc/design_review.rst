@@ -1,0 +1,191 @@
+=============
+Design review
+=============
+
+The architecture plan of Owasco-BTB was reviewed before any design work,
+from the requirements and the plan alone. The review worked concrete cases
+through the plan by reading: normal traffic, limits, errors and mode
+changes, and the area, pin, timing, clock and power budgets, which it
+recomputed. It reported only faults that it could show with a failing case.
+Its findings R1 to R15 are described in the plan review, each in the
+section of its number. A second review of the corrected plan worked four further cases,
+S1 to S4. Every fix below is part of the Owasco-BTB specification or the
+Owasco-BTB interface.
+
+Bench runs are named as the testbench runs them (``bench test=NAME``). The
+ECO revision runs the same bench with its own patch applied.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - With every queue entry a two-slot read-modify-write, the write-slot
+       change lowers ready for one cycle at a queue of 6, the head's write
+       never gets its slot, and ``be_ready`` still falls.
+     - serious
+     - Write-backs take one slot and write the word captured at prediction
+       to a held set and way. Retire updates keep two slots, and the change
+       lowers ready for every slot the head needs. Write-backs are dropped
+       at a queue of 6.
+     - ``bench test=backpressure``, and in the ECO revision
+       ``bench test=backpressure`` and ``bench test=workload`` (``be_ready``
+       never falls, arrays match the model)
+   * - R2
+     - Line L predicts a call at slot 5, and lookup L+1, accepted one cycle
+       later, predicts a return that pops the call's entry although fetch
+       follows the call.
+     - serious
+     - The merge stage tracks the addresses that the last on-path
+       prediction allows, and ``fetch_req_restart`` marks the first lookup
+       after a redirect. Off-path lookups have no side effects.
+     - ``bench test=offpath``
+   * - R3
+     - A lookup accepted in f-1 hits a call, a flush accepted in f empties
+       the stack, and the lookup then pushes on the discarded path.
+     - serious
+     - A flush ends the path. Every lookup that merges after it takes effect
+       is off path until the next restart.
+     - ``bench test=flush`` (flush in each cycle from c-1 to c+4 around a
+       call and around a return)
+   * - R4
+     - Call A's recording is closed by call B's merge before the decoupled
+       access stream reaches the callee, so A's footprint is written back
+       nearly empty.
+     - serious
+     - Recordings wait in an 8-entry queue, open when the access stream
+       reaches their base line and close at the window's end or the next
+       base line.
+     - ``bench test=recorder`` (access lag of 0, 4 and 16 blocks and a
+       30-cycle miss give the same footprint)
+   * - R5
+     - A retire update for call C at slot 3 matches jump J at slot 9 of the
+       same line at or after its offset and overwrites it.
+     - serious
+     - Update reads match valid, tag and offset exactly. Write-backs go to a
+       held set and way and are cancelled when the way is rewritten.
+     - ``bench test=sameline``
+   * - R6
+     - With a pool of 4 and late credit returns, one hit's 12-line footprint
+       spends the pool and the next hit's first line leaves 8 or more cycles
+       after its prediction.
+     - serious
+     - Two credits are kept for first lines, and the pool is 3 to 15. The
+       bound under that rule is derived in the specification, section
+       Footprint path.
+     - ``bench test=credits``
+   * - R7
+     - A lookup arriving after idle cycles finds the lookup gate closed,
+       because its enable was set a cycle ahead, and holding the gate open
+       leaves 630 edge flops ungated.
+     - serious
+     - Each port's first register has a leaf gate enabled by that port's
+       valid in the same cycle. Unit gates take registered valids.
+     - ``bench test=idle_start``, the gated-flop share of the synthesis
+       netlist, the idle-to-full power ratio
+   * - R8
+     - An expansion waiting for credits through four flushes sees the 2-bit
+       epoch come round to its own value and sends lines of a discarded
+       path.
+     - serious
+     - A flush that moves the epoch to e+1 also drops entries that carry
+       e+1.
+     - ECO-revision ``bench test=flush`` (no free credit, one queued
+       expansion, then 1, 3, 4 and 5 flushes)
+   * - R9
+     - After a reset of the block alone with 4 requests outstanding, the
+       late return of their credits allows 8 outstanding against a pool of
+       4.
+     - serious
+     - The count saturates at the pool and ignores returns during reset and
+       the sweep, and the L1-I drops the block's outstanding prefetches on
+       its reset.
+     - ``bench test=reset`` (returns in every cycle of reset, sweep and
+       after, outstanding requests checked against the pool)
+   * - R10
+     - Registered readies still show high in the first cycle of internal
+       reset, so a lookup and a packet accepted then are lost.
+     - serious
+     - Both readies are cleared from the first reset stage and stay low
+       through the sweep. The interface lists the lookups that lose their
+       predictions.
+     - ``bench test=reset`` (minimum length from random starts with both
+       valids held high, and a lookup in the first cycle after the sweep)
+   * - R11
+     - Clocking the macros after their launching registers adds the 50 ps
+       fakeram hold to all 652 inputs, about 1,300 buffers on the access
+       path.
+     - minor
+     - The SRAM clock pins arrive 20 to 40 ps before the launching
+       registers, paid from the access cycle.
+     - fast-corner hold report at the fakeram pins after the clock tree,
+       with the count of hold buffers there
+   * - R12
+     - At SS the channel select, the winners' offset compare, the column
+       crossing and the final select take 300 to 390 ps against 110 ps
+       planned.
+     - minor
+     - The read cycle is budgeted at 960 of 1,250 ps, with the offset
+       compare beside the data select and 100 ps of slack kept.
+     - placement timing report, read-cycle register
+   * - R13
+     - M6 is the only east-west signal layer over the macro columns, and
+       about 480 wires would cross the way-1 column on it.
+     - minor
+     - East-west buses run through the north band and enter the channels
+       from the north. Only the channel-B result crosses the columns.
+     - global-route congestion map after placement, no overflow over the
+       way columns
+   * - R14
+     - The west edge was counted at about 120 pins and the north at 565.
+     - minor
+     - The counts are 103 west, 566 north, 100 east and 19 south.
+     - floorplan check, pin sides against the port list
+   * - R15
+     - The kit's fakeram models OR a write into the old word and return X
+       while disabled, so the sweep leaves X and ``fetch_pred_hit`` goes
+       unknown.
+     - minor
+     - Each wrapper has its own model that overwrites and defines read data
+       only in the cycle after a read.
+     - four-state reset simulation from unknown memories through the sweep
+   * - S1
+     - A flush held back by a low ``be_ready`` turns off a path that fetch
+       has already restarted, so the correct path loses its side effects.
+     - serious
+     - No change to the block. Fetch sends its restart lookup only after the
+       flush is accepted, and its stall frees slots that drain the queue.
+     - ``bench test=backpressure`` (flush waiting behind ``be_ready``, fetch
+       stalled until it is accepted)
+   * - S2
+     - A lookup of X still in flight while a retire update replaces X's way
+       escapes the cancel, and its stale footprint word lands beside the new
+       entry.
+     - serious
+     - The lookup in merge applies the copy events of its read and merge
+       cycles, and so do the popped stack entry and the open recording.
+     - ``bench test=sameline`` (the cycle-by-cycle case)
+   * - S3
+     - A false U-BTB or return-buffer hit can never be removed, because a
+       retire update can only write a branch.
+     - serious
+     - Retire update type 2'b00 invalidates an exact match in the U-BTB and
+       the return buffer.
+     - ``bench test=sameline`` (stale jump at slot 3, real jump at 9, and a
+       stale return-buffer entry)
+   * - S4
+     - Lookups in flight that match a taken target take effect, and fetch
+       then requests them again, so a return in the target line pops twice.
+     - serious
+     - Lookups in the shadow of an on-path hit are off path unless they
+       restart, and fetch discards them.
+     - ``bench test=offpath`` (L jumps to L+1, which returns with stack A,
+       B, and B alone is popped)
+
+R1 and R8 concern the two late changes. Their fixes hold for the planned
+changes, and each change gets the same review when its patch is written.
