@@ -1,0 +1,14 @@
+# SYNTHESIS
+SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null)
+SYNTH = gatesyn tools/synth.tcl
+
+# PLACE AND ROUTE
+PNR_VERSION := $(shell laypnr --version 2>/dev/null)
+PNR = laypnr -threads $(NUM_CORES) -no_splash -exit
+
+# EQUIVALENCE
+EQUIV_VERSION := $(shell eqcheck --version 2>/dev/null)
+EQUIV = tools/equiv.sh
+export EQUIV_BUDGET_S ?= 1200
+
+TOOL_VERSIONS = $(SYNTH_VERSION) $(PNR_VERSION) $(EQUIV_VERSION)
