@@ -8,7 +8,10 @@ module owasco_backend (
   input  logic        be_valid,
   input  logic [1:0]  be_kind,
   input  logic [89:0] be_data,
-  input  logic [3:0]  queue_count_next,
+  input  logic        room_five,
+  input  logic        room_six,
+  input  logic        room_seven,
+  input  logic        writeback_enqueue,
   output logic        be_ready,
   output logic        accept_retire,
   output logic        accept_config,
@@ -37,14 +40,15 @@ module owasco_backend (
 
   // READY
   // A retire update accepted now is held in the packet register next cycle,
-  // so it counts against the queue space there.
+  // so it counts against the queue space there. The write-back enqueued this
+  // cycle arrives last and picks between the precomputed room flags.
   logic ready_next;
 
   always_comb begin
     if (accept_retire) begin
-      ready_next = queue_count_next < 4'd6;
+      ready_next = writeback_enqueue ? room_five : room_six;
     end else begin
-      ready_next = queue_count_next < 4'd7;
+      ready_next = writeback_enqueue ? room_six : room_seven;
     end
   end
 

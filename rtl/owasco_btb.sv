@@ -155,7 +155,10 @@ module owasco_btb #(
   );
 
   // BACK END AND CONFIGURATION
-  logic [3:0]  queue_count_next;
+  logic        room_five;
+  logic        room_six;
+  logic        room_seven;
+  logic        writeback_enqueue;
   logic        accept_retire;
   logic        accept_config;
   logic        packet_retire;
@@ -177,7 +180,10 @@ module owasco_btb #(
     .be_valid         (be_valid),
     .be_kind          (be_kind),
     .be_data          (be_data[89:0]),
-    .queue_count_next (queue_count_next),
+    .room_five        (room_five),
+    .room_six         (room_six),
+    .room_seven       (room_seven),
+    .writeback_enqueue (writeback_enqueue),
     .be_ready         (be_ready),
     .accept_retire    (accept_retire),
     .accept_config    (accept_config),
@@ -246,7 +252,10 @@ module owasco_btb #(
     .wants                   (update_wants),
     .read_slot               (update_read_slot),
     .nonempty                (queue_nonempty),
-    .count_next              (queue_count_next),
+    .room_five               (room_five),
+    .room_six                (room_six),
+    .room_seven              (room_seven),
+    .writeback_enqueue       (writeback_enqueue),
     .alloc_count             (alloc_count),
     .head_addr               (update_addr),
     .update_write            (update_write),

@@ -22,7 +22,10 @@ module owasco_update_queue (
   output logic        wants,
   output logic        read_slot,
   output logic        nonempty,
-  output logic [3:0]  count_next,
+  output logic        room_five,       // fewer than five entries next cycle, before the write-back
+  output logic        room_six,
+  output logic        room_seven,
+  output logic        writeback_enqueue,
   output logic [3:0]  alloc_count,
   output logic [45:2] head_addr,
   // ARRAY ACCESS OF THE HEAD
@@ -62,34 +65,17 @@ module owasco_update_queue (
   logic [7:0][7:0]  older;             // older[i][j]: entry i arrived before entry j
   phase_t           phase;
 
-  // HEAD
+  // HEAD COPY
+  // The head entry is copied into its own register one cycle ahead, so that
+  // the array controls of the update path decode straight from flops.
   logic [7:0]  head;
-  logic [89:0] head_payload;
+  logic        head_valid;
   logic        head_writeback;
+  logic [89:0] head_payload;
 
-  always_comb begin
-    for (int i = 0; i < 8; i++) begin
-      head[i] = valid[i];
-      for (int j = 0; j < 8; j++) begin
-        if (j != i) begin
-          head[i] = head[i] & (!valid[j] | older[i][j]);
-        end
-      end
-    end
-  end
-
-  always_comb begin
-    head_payload = '0;
-    head_writeback = 1'b0;
-    for (int i = 0; i < 8; i++) begin
-      head_payload = head_payload | (payload[i] & {90{head[i]}});
-      head_writeback = head_writeback | (is_writeback[i] & head[i]);
-    end
-  end
-
-  assign nonempty = |valid;
-  assign wants = nonempty & (phase != PhaseWait);
-  assign read_slot = !head_writeback & (phase == PhaseRead);
+  assign nonempty = head_valid;
+  assign wants = head_valid & (phase != PhaseWait);
+  assign read_slot = head_valid & !head_writeback & (phase == PhaseRead);
 
   // HEAD FIELDS
   logic [1:0]  head_type;
@@ -228,7 +214,6 @@ module owasco_update_queue (
   // Dropped when the queue holds six or more entries at the start of the cycle.
   logic [3:0]  count;
   logic        wb_match;
-  logic        wb_enqueue;
   logic [31:0] wb_word;
 
   always_comb begin
@@ -239,7 +224,7 @@ module owasco_update_queue (
   end
 
   assign wb_match = event_valid & (writeback_set == event_set) & (writeback_way == event_way);
-  assign wb_enqueue = writeback_valid & (count < 4'd6) & !(wb_match & event_cancel);
+  assign writeback_enqueue = writeback_valid & (count < 4'd6) & !(wb_match & event_cancel);
 
   always_comb begin
     wb_word = writeback_word;
@@ -279,25 +264,50 @@ module owasco_update_queue (
   end
 
   assign retire_insert = first_free & {8{packet_retire}};
-  assign wb_insert = (packet_retire ? second_free : first_free) & {8{wb_enqueue}};
+  assign wb_insert = (packet_retire ? second_free : first_free) & {8{writeback_enqueue}};
 
   // ENTRIES
+  // The write-back valid comes late in the cycle, so the room flags are
+  // taken without it and the write-back is added in the back end's last mux.
+  logic [7:0] valid_kept;
+  logic [7:0] valid_base;
   logic [7:0] valid_next;
+  logic [3:0] count_base;
 
-  assign valid_next = (valid & ~(head & {8{pop}}) & ~remove) | retire_insert | wb_insert;
+  assign valid_kept = valid & ~(head & {8{pop}}) & ~remove;
+  assign valid_base = valid_kept | retire_insert;
+  assign valid_next = valid_base | wb_insert;
 
   always_comb begin
-    count_next = 4'd0;
+    count_base = 4'd0;
     for (int i = 0; i < 8; i++) begin
-      count_next = count_next + {3'd0, valid_next[i]};
+      count_base = count_base + {3'd0, valid_base[i]};
     end
   end
+
+  assign room_five = count_base < 4'd5;
+  assign room_six = count_base < 4'd6;
+  assign room_seven = count_base < 4'd7;
 
   always_ff @(posedge unit_clk) begin
     if (reset) begin
       valid <= 8'd0;
     end else begin
       valid <= valid_next;
+    end
+  end
+
+  logic [7:0][89:0] payload_patched;
+
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      payload_patched[i] = payload[i];
+      if (refresh[i] & event_kind) begin
+        payload_patched[i][23:12] = event_vector;
+      end
+      if (refresh[i] & !event_kind) begin
+        payload_patched[i][11:0] = event_vector;
+      end
     end
   end
 
@@ -309,11 +319,66 @@ module owasco_update_queue (
       end else if (wb_insert[i]) begin
         payload[i] <= {47'd0, writeback_kind, writeback_way, writeback_set, wb_word};
         is_writeback[i] <= 1'b1;
-      end else if (refresh[i] & event_kind) begin
-        payload[i][23:12] <= event_vector;
-      end else if (refresh[i]) begin
-        payload[i][11:0] <= event_vector;
+      end else begin
+        payload[i] <= payload_patched[i];
       end
+    end
+  end
+
+  // NEXT HEAD
+  // The oldest entry kept this cycle, else the retire update arriving now,
+  // else the arriving write-back.
+  logic [7:0]  oldest_kept;
+  logic        any_kept;
+  logic [89:0] oldest_payload;
+  logic        oldest_writeback;
+
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      oldest_kept[i] = valid_kept[i];
+      for (int j = 0; j < 8; j++) begin
+        if (j != i) begin
+          oldest_kept[i] = oldest_kept[i] & (!valid_kept[j] | older[i][j]);
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    oldest_payload = '0;
+    oldest_writeback = 1'b0;
+    for (int i = 0; i < 8; i++) begin
+      oldest_payload = oldest_payload | (payload_patched[i] & {90{oldest_kept[i]}});
+      oldest_writeback = oldest_writeback | (is_writeback[i] & oldest_kept[i]);
+    end
+  end
+
+  assign any_kept = |valid_kept;
+
+  always_ff @(posedge unit_clk) begin
+    if (reset) begin
+      head_valid <= 1'b0;
+      head <= 8'd0;
+    end else begin
+      head_valid <= any_kept | packet_retire | writeback_enqueue;
+      if (any_kept) begin
+        head <= oldest_kept;
+      end else begin
+        head <= packet_retire ? retire_insert : wb_insert;
+      end
+    end
+  end
+
+  always_ff @(posedge unit_clk) begin
+    if (any_kept) begin
+      head_payload <= oldest_payload;
+      head_writeback <= oldest_writeback;
+    end else if (packet_retire) begin
+      head_payload <= packet_data;
+      head_writeback <= 1'b0;
+    end else begin
+      head_payload <= {47'd0, writeback_kind, writeback_way, writeback_set, wb_word};
+      head_writeback <= 1'b1;
     end
   end
 
