@@ -1,0 +1,169 @@
+source flow/read_libraries.tcl
+read_verilog $::env(NETLIST)
+link_design $::env(DESIGN_NAME)
+read_sdc $::env(SDC_FILE)
+source $::env(SET_RC_TCL)
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+# AREA
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+
+# OUTLINE
+# The die is 3:2 with the long side north. Its height is a whole number of
+# 2.16 um steps, the least common multiple of the row height (0.27) and the
+# macro pin pitch on M4 (0.048), so that rows and macro pins line up.
+set grid 2.16
+set margin $::env(CORE_MARGIN)
+set aspect $::env(CORE_ASPECT)
+set halo $::env(MACRO_HALO)
+set core_target [expr {($cell_area + $macro_area) * 100.0 / $::env(CORE_UTILIZATION)}]
+set quad_b [expr {-2 * $margin * (1 + $aspect)}]
+set quad_c [expr {4 * $margin * $margin - $core_target}]
+set die_height [expr {(-$quad_b + sqrt($quad_b * $quad_b - 4 * $aspect * $quad_c)) / (2 * $aspect)}]
+
+# The macro plan needs two U-BTB macros stacked, a band of rows, and a
+# C-BTB macro under the north edge. A netlist too small for that gets the
+# smallest outline that holds it, and the utilization falls below target.
+set stack_height [expr {2 * $grid * ceil(42.0 / $grid) + 2 * $halo + 10.8 + 21.6}]
+set least_height [expr {$stack_height + 2 * $margin}]
+if {$die_height < $least_height} {
+    puts [format "WARNING: outline raised from %.1f to %.1f um high to hold the macros" $die_height $least_height]
+    set die_height $least_height
+}
+set die_height [expr {$grid * ceil($die_height / $grid)}]
+set die_width [expr {$aspect * $die_height}]
+set core_x0 $margin
+set core_y0 $margin
+set core_x1 [expr {$die_width - $margin}]
+set core_y1 [expr {$die_height - $margin}]
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_x0 $core_y0 $core_x1 $core_y1] \
+    -site $::env(PLACE_SITE)
+source $::env(MAKE_TRACKS)
+
+puts [format "outline %.2f x %.2f um, standard cells %.1f um2, macros %.1f um2, utilization %.1f%%" \
+    $die_width $die_height $cell_area $macro_area \
+    [expr {100.0 * ($cell_area + $macro_area) / ($core_x1 - $core_x0) / ($core_y1 - $core_y0)}]]
+
+# MACROS
+proc macro_size {name} {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} {
+        error "no macro instance $name"
+    }
+    set master [$inst getMaster]
+    set dbu [[ord::get_db_block] getDefUnits]
+    return [list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]]
+}
+
+proc snap {value step} {
+    return [expr {$step * round($value / $step)}]
+}
+
+# U-BTB columns along the south edge. Ways 0 and 1 face each other across
+# channel A, ways 2 and 3 across channel B, with the clock spine between the
+# backs of ways 1 and 2. MY puts the pin edge east, R0 keeps it west.
+lassign [macro_size u_way0_entry/u_macro] entry_width entry_height
+lassign [macro_size u_way0_footprint/u_macro] footprint_width footprint_height
+set channel $::env(CHANNEL_WIDTH)
+set spine $::env(SPINE_WIDTH)
+set ubtb_width [expr {4 * $entry_width + 2 * $channel + $spine}]
+
+# The west strip carries the request, merge and output registers, so it
+# gets a larger share of the width left beside the U-BTB.
+set ubtb_x0 [snap [expr {$core_x0 + 0.58 * ($core_x1 - $core_x0 - $ubtb_width)}] 0.108]
+set way_x(0) $ubtb_x0
+set way_x(1) [snap [expr {$way_x(0) + $entry_width + $channel}] 0.108]
+set way_x(2) [snap [expr {$way_x(1) + $entry_width + $spine}] 0.108]
+set way_x(3) [snap [expr {$way_x(2) + $entry_width + $channel}] 0.108]
+set spine_x0 [expr {$way_x(1) + $entry_width}]
+set spine_x1 $way_x(2)
+set footprint_y [expr {$core_y0 + $grid * ceil($entry_height / $grid)}]
+
+foreach way {0 1 2 3} orient {MY R0 MY R0} {
+    place_macro -macro_name u_way${way}_entry/u_macro \
+        -location [list $way_x($way) $core_y0] -orientation $orient
+    if {$orient eq "MY"} {
+        set x [expr {$way_x($way) + $entry_width - $footprint_width}]
+    } else {
+        set x $way_x($way)
+    }
+    place_macro -macro_name u_way${way}_footprint/u_macro \
+        -location [list $x $footprint_y] -orientation $orient
+}
+
+# C-BTB slots in the north band, flush with the core top, facing each other
+# across the refill logic and centred over channel A.
+lassign [macro_size u_cbtb_slot0/u_macro] slot_width slot_height
+set refill_gap 28.08
+set cbtb_centre [expr {$way_x(0) + $entry_width + $channel / 2.0}]
+set cbtb_y [expr {$core_y1 - $slot_height}]
+place_macro -macro_name u_cbtb_slot0/u_macro \
+    -location [list [snap [expr {$cbtb_centre - $refill_gap / 2 - $slot_width}] 0.108] $cbtb_y] -orientation MY
+place_macro -macro_name u_cbtb_slot1/u_macro \
+    -location [list [snap [expr {$cbtb_centre + $refill_gap / 2}] 0.108] $cbtb_y] -orientation R0
+
+# Return buffer in the south-west corner, pins east toward the merge.
+lassign [macro_size u_return_buffer/u_macro] return_width return_height
+place_macro -macro_name u_return_buffer/u_macro -location [list $core_x0 $core_y0] -orientation MY
+
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        $inst setPlacementStatus FIRM
+    }
+}
+
+# ROWS AND TAPS
+# Rows stop a halo short of each macro, which also keeps standard cells off
+# the macro pin edges.
+tapcell -distance $::env(TAP_DISTANCE) \
+    -tapcell_master $::env(TAP_CELL_NAME) \
+    -endcap_master $::env(TAP_CELL_NAME) \
+    -halo_width_x $halo -halo_width_y $halo
+
+# POWER GRID
+source flow/power_grid.tcl
+
+# PINS
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+set clk_x [snap [expr {($spine_x0 + $spine_x1) / 2}] 0.048]
+place_pin -pin_name clk -layer M5 -location [list $clk_x 0] -pin_size {0.024 0.24} -force_to_die_boundary
+
+proc ports_like {patterns} {
+    set names {}
+    foreach pattern $patterns {
+        foreach port [get_ports $pattern] {
+            lappend names [get_full_name $port]
+        }
+    }
+    return [lsort -dictionary -unique $names]
+}
+
+set south_ports [ports_like [lsearch -all -inline -not $::env(SOUTH_PINS) clk]]
+set_io_pin_constraint -pin_names [ports_like $::env(WEST_PINS)] -region left:*
+set_io_pin_constraint -pin_names [ports_like $::env(NORTH_PINS)] -region top:*
+set_io_pin_constraint -pin_names [ports_like $::env(EAST_PINS)] -region right:*
+set_io_pin_constraint -pin_names $south_ports -region bottom:[expr {$spine_x0 + 1}]-[expr {$spine_x1 - 1}]
+
+# The return buffer blocks M4 along the west edge, so no fetch pin sits
+# beside it.
+set return_top [expr {$core_y0 + $return_height + $halo}]
+place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V) \
+    -corner_avoidance 2 -exclude left:0-$return_top
+
+# SAVE
+write_db $::env(STAGE_DIR)/$::env(DESIGN_NAME).odb
+write_def $::env(STAGE_DIR)/$::env(DESIGN_NAME).def

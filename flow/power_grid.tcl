@@ -1,0 +1,30 @@
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+# Rails on M1 and M2, thin M5 straps over everything (they also cross the
+# macros' M4 supply bars), and the main mesh on M8 and M9. Signals keep M1 to
+# M7 with the M5 straps costing about one track in eighteen.
+define_pdn_grid -name core -voltage_domains CORE -pins {M9} -starts_with POWER
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 2.04 -pitch 4.32 -offset 1.08
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 5.4
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 5.4
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+# The via stacks up to M8 and from M8 to M9 need a wider cut pitch than the
+# generator picks: V6 and V7 want 0.046 um between cuts and V8 0.057.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.114 0.114}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# MACRO GRID
+# The core straps pass over the macros; this grid only drops the vias from
+# the M5 straps onto each macro's M4 supply bars.
+define_pdn_grid -name macros -macro -default -voltage_domains CORE -halo {0 0 0 0}
+add_pdn_connect -grid macros -layers {M4 M5}
+
+pdngen

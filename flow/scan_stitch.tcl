@@ -1,0 +1,92 @@
+set block [ord::get_db_block]
+set chain_count $::env(SCAN_CHAINS)
+
+# FLOPS BY PLACE
+set flops {}
+foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+        set box [$inst getBBox]
+        lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+}
+if {[llength $flops] == 0} {
+    error "no scan flops to stitch"
+}
+
+# The die is cut into as many vertical stripes of equal flop count as
+# there are chains. Each chain climbs the west half of its stripe and comes
+# back down the east half, so both ends stay near the south edge where the
+# scan ports are.
+set flops [lsort -integer -index 1 $flops]
+set per_chain [expr {int(ceil(double([llength $flops]) / $chain_count))}]
+
+proc net_of_output {block inst pin} {
+    set iterm [$inst findITerm $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "[$inst getName]_scan_out"]
+        $iterm connect $net
+    }
+    return $net
+}
+
+set record [open $::env(STAGE_DIR)/chains.txt w]
+puts $record "# chain position instance, as stitched before placement"
+
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set stripe [lrange $flops [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
+    set xs [lsort -integer [lmap flop $stripe {lindex $flop 1}]]
+    set middle [lindex $xs [expr {[llength $xs] / 2}]]
+    set up {}
+    set down {}
+    foreach flop $stripe {
+        if {[lindex $flop 1] < $middle} {
+            lappend up $flop
+        } else {
+            lappend down $flop
+        }
+    }
+    set order [concat [lsort -integer -increasing -index 2 $up] [lsort -integer -decreasing -index 2 $down]]
+
+    # Chain input
+    set scan_in [$block findBTerm [format "scan_in\[%d\]" $chain]]
+    set previous [$scan_in getNet]
+    if {$previous eq "NULL"} {
+        set previous [odb::dbNet_create $block [format "scan_in\[%d\]" $chain]]
+        $scan_in connect $previous
+    }
+
+    set position 0
+    foreach flop $order {
+        set inst [lindex $flop 0]
+        [$inst findITerm SI] connect $previous
+        set previous [net_of_output $block $inst QN]
+        puts $record "$chain $position [string map {\\ {}} [$inst getName]]"
+        incr position
+    }
+
+    # Chain output: the RTL ties scan_out low, so the tie cell goes.
+    set scan_out [$block findBTerm [format "scan_out\[%d\]" $chain]]
+    set tie_net [$scan_out getNet]
+    if {$tie_net ne "NULL"} {
+        $scan_out disconnect
+        set loads 0
+        set drivers {}
+        foreach iterm [$tie_net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                lappend drivers [$iterm getInst]
+            } else {
+                incr loads
+            }
+        }
+        if {$loads == 0 && [llength [$tie_net getBTerms]] == 0} {
+            foreach driver $drivers {
+                odb::dbInst_destroy $driver
+            }
+            odb::dbNet_destroy $tie_net
+        }
+    }
+    $scan_out connect $previous
+    puts "scan chain $chain: $position flops"
+}
+close $record

@@ -1,0 +1,84 @@
+# DESIGN
+export DESIGN_NAME    = owasco_btb
+export FILTER_ENTRIES ?= 48
+export NUM_CORES      ?= 8
+
+export RTL_FILES = \
+	$(sort $(wildcard rtl/*.sv)) \
+	rtl/macros/fakeram_256x64.sv \
+	rtl/macros/fakeram7_256x32.sv \
+	rtl/macros/fakeram7_128x64.sv
+export SDC_FILE  = constraints/func.sdc
+export SDC_DIR   = /opt/signoff
+
+# PLATFORM
+export PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+export LIB_DIR      = $(PLATFORM_DIR)/lib/NLDM
+export TECH_LEF     = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export SC_LEF       = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	$(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+	$(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
+export MACRO_NAMES  = fakeram_256x64 fakeram7_256x32 fakeram7_128x64
+export ADDITIONAL_LEFS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
+export SET_RC_TCL   = $(PLATFORM_DIR)/setRC.tcl
+export MAKE_TRACKS  = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+export PLACE_SITE   = asap7sc7p5t
+
+# Slow corner only (SS, 0.63 V, 100 C). LVT comes first so that flops and
+# clock cells default to it; the RVT view is read for the kit clock gate
+# that the RTL instantiates. The macro views come last because the first
+# library sets the time unit.
+lib_group = $(LIB_DIR)/asap7sc7p5t_AO_$(1)_SS_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_INVBUF_$(1)_SS_nldm_220122.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_OA_$(1)_SS_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)_SS_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SEQ_$(1)_SS_nldm_220123.lib
+export LIB_FILES = $(call lib_group,LVT) $(call lib_group,SLVT) $(call lib_group,RVT) \
+	$(foreach macro,$(MACRO_NAMES),$(LIB_DIR)/$(macro).lib)
+
+# SYNTHESIS
+# Flops only as DFFHQNx1..x3, whose scan twins are SDFHx1..x3. Sequential
+# cells stay LVT, RVT serves only the instantiated clock gates, and the
+# thin x1p/xp cells are left out against pin congestion.
+export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* \
+	DFFHQx4* DFFASRHQN* DFFLQ* DHL* DLL* SDF* ICG* \
+	*_ASAP7_75t_R \
+	DFFHQN*_ASAP7_75t_SL
+export SLVT_MAX_PERCENT = 25
+export CLOCK_GATE_INSTANCES = u_cg_lookup u_cg_update u_cg_footprint u_cg_config \
+	u_cg_fetch_port u_cg_be_port u_cg_fill_port u_cg_access_port
+
+# FLOORPLAN
+export CORE_UTILIZATION = 46
+export CORE_ASPECT      = 1.5
+export CORE_MARGIN      = 2.16
+export MACRO_HALO       = 2.16
+export CHANNEL_WIDTH    = 24
+export SPINE_WIDTH      = 18
+export TAP_CELL_NAME    = TAPCELL_ASAP7_75t_L
+export TAP_DISTANCE     = 25
+
+# FLOORPLAN TARGETS
+export SPINE_MIN_WIDTH        = 15
+export PLACED_UTILIZATION_MAX = 65
+
+# PINS
+export WEST_PINS    = fetch_*
+export NORTH_PINS   = l1i_*
+export EAST_PINS    = be_*
+export SOUTH_PINS   = clk rst_n scan_en scan_in* scan_out*
+export IO_PLACER_H  = M4 M6
+export IO_PLACER_V  = M5 M7
+
+# ROUTING LAYERS
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# SCAN
+export SCAN_CHAINS = 8
+export SCAN_SWAP   = DFFHQNx1_ASAP7_75t_L:SDFHx1_ASAP7_75t_L \
+	DFFHQNx2_ASAP7_75t_L:SDFHx2_ASAP7_75t_L \
+	DFFHQNx3_ASAP7_75t_L:SDFHx3_ASAP7_75t_L
+
+# PLACEMENT
+export PLACE_DENSITY = 0.62
