@@ -1,0 +1,139 @@
+include flow/settings.mk
+include tools/tools.mk
+
+SHELL = /bin/bash
+BUILD = build/flow
+TOP = $(DESIGN_NAME)
+
+SYNTH_DIR     = $(BUILD)/synth
+FLOORPLAN_DIR = $(BUILD)/floorplan
+SCAN_DIR      = $(BUILD)/scan
+PLACE_DIR     = $(BUILD)/place
+EQUIV_DIR     = $(BUILD)/equiv
+
+.PHONY: all flow synth floorplan scan place picture equiv check-floorplan \
+	check-place ci-place ci-flow ci signoff-early clean-flow FORCE
+
+all: flow
+flow: place picture
+
+# Stage stamps hold a hash of the stage's input files and settings. A stamp
+# is rewritten only when that hash changes, so a stage reruns when the
+# content of its inputs changes and not when a file is merely touched.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); printf '%s\n' "$(strip $(1))"; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "$(@D): inputs changed"; fi
+endef
+
+# Runs one stage with its log and run time, and shows the log's end on failure.
+define run_stage
+	@mkdir -p $(@D)
+	@start=$$(date +%s); \
+	if ! $(2) > $(@D)/$(1).log 2>&1; then tail -40 $(@D)/$(1).log; echo "$(1): FAIL, log in $(@D)/$(1).log"; exit 1; fi; \
+	echo "$(1) $$(( $$(date +%s) - start )) s" | tee $(@D)/runtime.txt
+endef
+
+# SYNTHESIS
+SYNTH_SETTINGS = $(TOOL_VERSIONS) $(LIB_FILES) $(DONT_USE_CELLS) $(FILTER_ENTRIES) \
+	$(CLOCK_GATE_INSTANCES) $(SLVT_MAX_PERCENT) $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
+
+$(SYNTH_DIR)/inputs.sha: $(RTL_FILES) $(SDC_FILE) tools/synth.tcl FORCE
+	$(call stamp,$(SYNTH_SETTINGS))
+
+$(SYNTH_DIR)/$(TOP).v: $(SYNTH_DIR)/inputs.sha
+	@rm -rf $(SYNTH_DIR)/stages
+	$(call run_stage,synth,SYNTH_OUT=$(SYNTH_DIR) $(SYNTH))
+	@cat $(SYNTH_DIR)/report.txt
+
+synth: $(SYNTH_DIR)/$(TOP).v
+
+# FLOORPLAN
+FLOORPLAN_SETTINGS = $(TOOL_VERSIONS) $(CORE_UTILIZATION) $(CORE_ASPECT) $(CORE_MARGIN) \
+	$(MACRO_HALO) $(CHANNEL_WIDTH) $(SPINE_WIDTH) $(TAP_CELL_NAME) $(TAP_DISTANCE) \
+	$(WEST_PINS) $(NORTH_PINS) $(EAST_PINS) $(SOUTH_PINS) $(IO_PLACER_H) $(IO_PLACER_V) \
+	$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(LIB_FILES)
+
+$(FLOORPLAN_DIR)/inputs.sha: $(SYNTH_DIR)/$(TOP).v $(SDC_FILE) flow/floorplan.tcl \
+		flow/power_grid.tcl flow/read_libraries.tcl FORCE
+	$(call stamp,$(FLOORPLAN_SETTINGS))
+
+$(FLOORPLAN_DIR)/$(TOP).odb: $(FLOORPLAN_DIR)/inputs.sha
+	$(call run_stage,floorplan,NETLIST=$(SYNTH_DIR)/$(TOP).v STAGE_DIR=$(@D) $(PNR) flow/floorplan.tcl)
+	@grep -h '^outline\|^WARNING: outline' $(@D)/floorplan.log
+
+floorplan: $(FLOORPLAN_DIR)/$(TOP).odb
+
+# SCAN
+SCAN_SETTINGS = $(TOOL_VERSIONS) $(SCAN_CHAINS) $(SCAN_SWAP) $(PLACE_DENSITY)
+
+$(SCAN_DIR)/inputs.sha: $(FLOORPLAN_DIR)/$(TOP).odb $(SDC_FILE) flow/scan.tcl \
+		flow/scan_stitch.tcl FORCE
+	$(call stamp,$(SCAN_SETTINGS))
+
+$(SCAN_DIR)/$(TOP).odb: $(SCAN_DIR)/inputs.sha
+	$(call run_stage,scan,FLOORPLAN_DB=$(FLOORPLAN_DIR)/$(TOP).odb STAGE_DIR=$(@D) $(PNR) flow/scan.tcl)
+	@grep -h '^scan ' $(@D)/scan.log
+
+scan: $(SCAN_DIR)/$(TOP).odb
+
+# PLACEMENT
+export PLACE_SETUP_MARGIN ?= 0
+PLACE_SETTINGS = $(TOOL_VERSIONS) $(PLACE_DENSITY) $(PLACE_SETUP_MARGIN) $(DONT_USE_CELLS)
+
+$(PLACE_DIR)/inputs.sha: $(SCAN_DIR)/$(TOP).odb $(SDC_FILE) flow/place.tcl \
+		flow/scan_record.tcl flow/report_place.tcl FORCE
+	$(call stamp,$(PLACE_SETTINGS))
+
+$(PLACE_DIR)/$(TOP).odb: $(PLACE_DIR)/inputs.sha
+	$(call run_stage,place,SCAN_DB=$(SCAN_DIR)/$(TOP).odb STAGE_DIR=$(@D) $(PNR) flow/place.tcl)
+	@cat $(@D)/metrics.txt
+
+place: $(PLACE_DIR)/$(TOP).odb
+
+# PICTURE
+export PICTURE_RESOLUTION ?= 0.1
+
+$(PLACE_DIR)/$(TOP).png: $(PLACE_DIR)/$(TOP).odb flow/picture.tcl
+	PICTURE_DEF=$(PLACE_DIR)/$(TOP).def PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen \
+		openroad -no_splash -exit flow/picture.tcl > $(PLACE_DIR)/picture.log 2>&1
+
+picture: $(PLACE_DIR)/$(TOP).png
+
+# CHECKS
+# Each check prints one PASS or FAIL line of its own and fails the target.
+check-place: $(PLACE_DIR)/$(TOP).odb
+	@SCAN_DB=$(PLACE_DIR)/$(TOP).odb $(PNR) flow/check_place.tcl > $(PLACE_DIR)/check_place.log 2>&1; \
+	status=$$?; grep -E '^(PASS|FAIL)' $(PLACE_DIR)/check_place.log; \
+	if [ $$status -eq 0 ]; then echo "check-place: PASS"; else echo "check-place: FAIL"; exit 1; fi
+
+equiv: $(PLACE_DIR)/$(TOP).odb
+	@if $(EQUIV) $(PLACE_DIR)/$(TOP).v $(EQUIV_DIR) $(SYNTH_DIR)/stages; \
+	then echo "equiv: PASS"; else echo "equiv: FAIL, see $(EQUIV_DIR)/equiv.out"; exit 1; fi
+
+check-floorplan: $(PLACE_DIR)/$(TOP).odb
+	@CHECK_DEF=$(PLACE_DIR)/$(TOP).def CHAINS_FILE=$(PLACE_DIR)/chains.txt \
+	SYNTH_AREA=$$(awk '$$1 == "area" {print $$2}' $(SYNTH_DIR)/report.txt) \
+	$(PNR) scripts/check_floorplan.tcl > $(PLACE_DIR)/check_floorplan.log 2>&1; \
+	status=$$?; grep -E '^(PASS|FAIL|check_floorplan)' $(PLACE_DIR)/check_floorplan.log; \
+	if [ $$status -ne 0 ]; then tail -3 $(PLACE_DIR)/check_floorplan.log; exit 1; fi
+
+# CI
+ci-place:
+	@$(MAKE) --no-print-directory place && $(MAKE) --no-print-directory check-place
+
+ci-flow:
+	@failed=0; \
+	for step in place check-place equiv check-floorplan; do \
+		$(MAKE) --no-print-directory $$step || failed=1; \
+	done; \
+	if [ $$failed -eq 0 ]; then echo "ci-flow: PASS"; else echo "ci-flow: FAIL"; exit 1; fi
+
+ci:
+	scripts/ci.sh
+
+signoff-early: $(PLACE_DIR)/$(TOP).odb
+	signoff run signoff/$(TOP).toml --early $(PLACE_DIR)/$(TOP).def --out build/signoff/early
+
+clean-flow:
+	rm -rf $(BUILD)
