@@ -383,8 +383,8 @@ balanced to within one flop.
 
 ``scan_en`` holds every SRAM enable low during shift (inside each wrapper),
 so the arrays keep their contents, and it opens every clock gate. It is held
-at 0 by case analysis in the functional mode, and the shift mode times every
-port at 3 ns within the 10 ns shift clock.
+at 0 by case analysis in the functional mode, and the shift mode has
+constraints of its own (Integration notes, section Scan).
 
 
 Timing budgets

@@ -1,0 +1,266 @@
+=================
+Integration notes
+=================
+
+Owasco-BTB is placed once in every core, beside the fetch-target queue. It
+talks to the fetch unit on its west edge, to the L1 instruction cache on its
+north edge and to the back end on its east edge. Clock, reset and scan enter
+on the south edge. It runs on the core clock alone and keeps no state that
+the rest of the core has to save.
+
+These notes list what the neighbours and chip integration must do for the
+block to work as the Owasco-BTB interface describes. Port names, packet
+formats and cycle numbers are given there.
+
+
+Fetch unit
+==========
+
+The fetch unit issues lookups over ``fetch_req_valid`` and
+``fetch_req_ready`` and receives one prediction for each, exactly four cycles
+after acceptance. The prediction has no ready, so fetch must be able to take
+one in every cycle. In the base revision ``fetch_req_ready`` is high in every
+cycle after the sweep.
+
+The block acts on a lookup (pushes and pops its return stack, records and
+prefetches) only when the lookup lies on the path that fetch follows. Fetch
+keeps the block on that path with these rules.
+
+* After reset, and after every redirect of its own, the first lookup must
+  carry ``fetch_req_restart``.
+* After any hit, fetch discards the lookups that it issued up to and
+  including the cycle in which that prediction leaves, and only then
+  requests the next address. For a lookup accepted in cycle c, those are the
+  lookups accepted in c+1 to c+4.
+* The next address after a hit is the predicted target. After a
+  conditional hit it may instead be the next slot, if fetch predicts the
+  branch not taken. Any other address is a redirect and needs the restart
+  bit.
+* After a miss, fetch goes on with the next line and discards nothing.
+* On a redirect from the back end, fetch stops issuing lookups and sends its
+  restart lookup only after the flush packet has been accepted. A restart
+  that overtakes a flush held back by ``be_ready`` would be switched off by
+  that flush, and the correct path would then lose its return stack and
+  prefetches.
+
+The stall in the last rule also gives the update queue its slots, so it
+drains the queue that was holding the flush back.
+
+In the revision with the write-slot change, ``fetch_req_ready`` can be low
+after the sweep. Fetch may hold or change its request while ready is low,
+because the block samples it only in the cycle of acceptance.
+
+
+L1 instruction cache
+====================
+
+Fills
+-----
+
+Each fill is one cycle of ``l1i_fill_valid`` with the line address and 16
+predecode records. The L1-I must list the records in ascending offset order,
+because the block takes the first two conditional branches in record order
+and does not check it. A displacement is a signed count of instructions from
+the branch. Record types other than conditional (2'b01) are ignored by the
+block.
+
+Access stream
+-------------
+
+``l1i_access_valid`` carries one beat for each line that the fetch unit
+reads from the L1-I, in fetch order. The recorder marks the lines fetched
+after each predicted branch from this stream, so a beat must not be left
+out or repeated, and a line fetched twice gives two beats. The stream may lag
+the predictions by any number of cycles.
+
+Prefetch requests and credits
+-----------------------------
+
+``l1i_pf0_*`` and ``l1i_pf1_*`` carry up to two line requests a cycle with
+no ready. The L1-I must take every request it is offered, and return one
+credit on ``l1i_pf_credit`` for each request once it can take another. The
+configured pool (at most 15) must not exceed the number of block requests
+that the L1-I can hold. It must never return more credits than it has
+received requests. After the pool is lowered the block can keep up to the
+old pool outstanding for a while, so the L1-I must hold as many requests as
+the largest pool configured.
+
+The block keeps two credits for the first line of each new footprint. That
+line leaves within the required four cycles of its prediction only if the
+L1-I returns each credit within 9 cycles of the request (Owasco-BTB
+specification, section First-line bound). We therefore ask the L1-I to
+return a credit when it takes a request into its miss queue, not when the
+line arrives.
+
+When the block is reset, the L1-I must drop the requests that it holds from
+the block and return no credit for them. The block's count restarts at the
+pool, so a late return would allow more requests than the pool.
+
+
+Back end
+========
+
+The back end sends retire updates, flushes and configuration on one
+valid/ready channel, in the order it wants them applied.
+
+* Retire updates name an unconditional branch that was mispredicted, with
+  its address, type and target. Where the block predicted an unconditional
+  branch and the program has none (a stale entry or a tag alias), the back
+  end removes it with update type 2'b00 at that address.
+* A flush must follow every back-end redirect, before fetch restarts.
+* The block returns to its reset configuration on every reset. The back end
+  must send a configuration packet after each reset if it wants other
+  settings.
+
+``be_ready`` falls when the update queue is nearly full, and in the base
+revision the queue drains only in cycles where fetch does not issue a
+lookup. A flush can therefore wait behind retire updates for as long as
+fetch keeps issuing. The fetch rule above bounds that wait, because fetch
+stops issuing once it has sent the redirect.
+
+
+Reset
+=====
+
+``rst_n`` is active low and synchronous to ``clk``. The block registers it
+but does not synchronize it, so the chip must deliver it from its own reset
+synchronizer in the core clock domain. One cycle low is enough.
+
+The block may be reset alone, in the middle of traffic. Both readies fall in
+the second cycle after ``rst_n`` goes low. They rise again in the cycle after
+the 256-cycle sweep that follows the internal reset. The neighbours must
+act as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Neighbour
+     - On a reset of the block
+   * - fetch unit
+     - Discard the predictions of lookups issued before the reset, whether
+       they arrive or not. The first lookup after the readies rise carries
+       the restart bit.
+   * - L1-I
+     - Drop the requests held from the block and return no credit for
+       them.
+   * - back end
+     - Consider every packet sent before the reset lost, and send the
+       configuration again if it is not the reset one.
+
+A reset of the whole core resets the neighbours too, and nothing further is
+needed.
+
+
+Scan
+====
+
+The block has 8 scan chains, from ``scan_in[k]`` to ``scan_out[k]`` on the
+south edge. They are stitched after placement, so the RTL view ties
+``scan_out`` low and reads no ``scan_in``, and the netlist and the hand-off
+views carry the chains. Shift runs on ``clk`` at up to 100 MHz with
+``scan_en`` high, and every scan port is timed at 3 ns inside that 10 ns
+period.
+
+* The ASAP7 scan flop has an inverting output, so each chain inverts at
+  every stage. The chain description delivered with the netlist gives the
+  order of the flops and the polarity at each.
+* ``scan_en`` opens every clock gate and holds every SRAM enable low, so the
+  arrays keep their contents through shift. The arrays are not on the
+  chains.
+* Capture runs with ``scan_en`` low at the functional clock or slower.
+* After scan, the block holds whatever was shifted in, and it must be reset
+  before functional use.
+
+``scan_en`` must be held low in functional operation. It needs a buffer tree
+inside the block, so it is timed like any south input.
+
+
+Clock
+=====
+
+``clk`` enters on M5 at the middle of the south edge, below the clock spine
+between the U-BTB columns. The root and the unit clock gates sit in that
+spine. There is no second clock pin, no clock mux and no generated clock.
+The same pin carries the 100 MHz scan clock in shift.
+
+The port budgets count from the mean clock arrival at the block's
+registers. The chip clock tree must therefore deliver ``clk`` to the pin
+ahead of the neighbours' registers by the block's insertion delay, which the
+Liberty view gives as the latency of ``clk``. The fakeram macros are clocked
+20 to 40 ps ahead of the block's registers inside the block, and nothing of
+that is seen at the pin.
+
+
+Power
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Item
+     - Value
+   * - supply nets
+     - ``VDD`` and ``VSS``, one domain, no power switch
+   * - supply pins
+     - the M9 straps, north-south, 1.6 um wide, one ``VDD`` and one
+       ``VSS`` strap every 21.6 um
+   * - layers over the block
+     - M1 to M7 signals of the block, M8 and M9 its power mesh. The chip
+       routes no signal over the block.
+   * - macro power for IR analysis
+     - 3 mW for each fakeram_256x64, 2 mW for each other macro (26 mW in
+       all)
+   * - static IR drop, chip and block together
+     - at most 2.5% of the supply on each rail
+   * - share of the block
+     - 1.0% per rail, from its M9 pins to any cell, at the power of the
+       workload run
+   * - share of the chip
+     - 1.5% per rail, from the bumps to the block's M9 pins
+
+The drops of the two levels add, so we split the specification's 2.5% between
+them. The block's grid is short and dense, and most of the drop of a mesh up
+to M9 lies between the bumps and the top straps, so the chip takes the larger
+share. The block's figure comes from its own sign-off run, which feeds it at
+its M9 pins.
+
+
+Hand-off views
+==============
+
+Two revisions are delivered in the same outline: the base and the one with
+both late changes. Each comes with the views below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - View
+     - Contents
+   * - GDS
+     - the routed block with the macros merged
+   * - LEF
+     - outline, pins with their layers, obstructions on M1 to M9, and the
+       supply pins
+   * - Liberty
+     - one view for each of the slow, typical and fast corners, each
+       written in a session with that corner alone and from constraints
+       without a driving cell, so that no arc carries the driver's delay
+   * - netlist
+     - Verilog of the final layout, with scan, and the chain description
+   * - SPEF
+     - extracted parasitics for each corner
+   * - SDC
+     - the functional and the shift constraints
+   * - limits
+     - the sign-off limits of the revision
+   * - ECO scripts and RTL patches
+     - for the revision with the late changes
+   * - idle power
+     - the idle-to-full power ratio of the standard cells
+
+The fakeram macros have typical views only, taken with a 10% derate at the
+other corners. Every timing figure that runs through a macro is therefore an
+estimate, and the views say so.
