@@ -504,7 +504,7 @@ in cycle a+1, and the state that it changes is updated at the end of a+1.
 
 Bits that a kind does not list are ignored. The update type of a retire
 update is 2'b00 for "no unconditional branch here" (invalidate), 2'b01 call,
-2'b10 jump or 2'b11 return. Its offset is branch address bit [5:2]. Bits
+2'b10 jump or 2'b11 return. Its offset is branch address bits [5:2]. Bits
 [1:0] of the branch address are not carried.
 
 Back-pressure
