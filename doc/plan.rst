@@ -417,7 +417,7 @@ figures that rest on it are estimates.
    * - total
      - 960 of 1,250
 
-The crossing is the channel-B winner travelling about 75 um on M6 over the
+The crossing is the channel-B winner travelling about 70 um on M6 over the
 way-2 column, the spine and the way-1 column to the final select beside
 channel A. The 290 ps left over cover the estimates, and we keep at least
 100 ps of slack on the read-cycle register after placement. The early SRAM
@@ -502,8 +502,8 @@ Footprint path
 --------------
 
 The compare stage fans the two region tags out to every filter entry and
-forms 2 x ``FILTER_ENTRIES`` 36-bit equalities. The mask stage ORs up to 48
-masks per region, aligns the 32 bits to the base, picks the lowest two
+forms 2 x ``FILTER_ENTRIES`` 36-bit equalities. The mask stage ORs the matching
+masks of each region, aligns the 32 bits to the base, picks the lowest two
 pending lines and checks the credits before the prefetch registers. Both are
 held to one cycle each, with the filter kept next to the expander under the
 prefetch pins.
