@@ -165,23 +165,25 @@ module owasco_expander (
   assign second_addr = {second_offset[4] ? chosen_region_next : chosen_base[45:10], second_offset[3:0]};
 
   // PREFETCH PORT REGISTERS
-  always_ff @(posedge unit_clk) begin
-    if (send_first) begin
-      l1i_pf0_valid <= 1'b1;
-      l1i_pf0_addr <= first_addr;
-    end else begin
+  // These sit on the free clock so that the first cycle of reset clears them even when the unit
+  // gate's enable is still unknown. They load only while sending or clearing a request.
+  always_ff @(posedge clk) begin
+    if (clear) begin
       l1i_pf0_valid <= 1'b0;
       l1i_pf0_addr <= '0;
+    end else if (send_first || l1i_pf0_valid) begin
+      l1i_pf0_valid <= send_first;
+      l1i_pf0_addr <= send_first ? first_addr : '0;
     end
   end
 
-  always_ff @(posedge unit_clk) begin
-    if (send_second) begin
-      l1i_pf1_valid <= 1'b1;
-      l1i_pf1_addr <= second_addr;
-    end else begin
+  always_ff @(posedge clk) begin
+    if (clear) begin
       l1i_pf1_valid <= 1'b0;
       l1i_pf1_addr <= '0;
+    end else if (send_second || l1i_pf1_valid) begin
+      l1i_pf1_valid <= send_second;
+      l1i_pf1_addr <= send_second ? second_addr : '0;
     end
   end
 

@@ -51,7 +51,7 @@ module owasco_footprint #(
   // UNIT CLOCK ENABLE
   // The enable for the next cycle covers every state that can change at its end: held
   // recordings, expansions in any stage, and this cycle's arrivals in the free-clocked slots.
-  // Prefetch port registers and filter updates follow from the expander's own stages.
+  // Filter updates from the prefetch ports follow from the expander's own stages.
   always_ff @(posedge clk) begin
     unit_clock_enable <= clear || recorder_busy || expander_busy || record_valid || expand_valid;
   end
