@@ -82,20 +82,20 @@ module owasco_update_queue (
   logic [45:2] head_target;
   logic [15:0] head_tag16;
   logic [26:0] head_tag27;
-  logic [31:0] head_wb_word;
-  logic [7:0]  head_wb_set;
-  logic [1:0]  head_wb_way;
-  logic        head_wb_kind;
+  logic [31:0] head_writeback_word;
+  logic [7:0]  head_writeback_set;
+  logic [1:0]  head_writeback_way;
+  logic        head_writeback_kind;
 
   assign head_type = head_payload[1:0];
   assign head_addr = head_payload[45:2];
   assign head_target = head_payload[89:46];
   assign head_tag16 = head_addr[29:14] ^ head_addr[45:30];
   assign head_tag27 = head_addr[40:14] ^ {22'b0, head_addr[45:41]};
-  assign head_wb_word = head_payload[31:0];
-  assign head_wb_set = head_payload[39:32];
-  assign head_wb_way = head_payload[41:40];
-  assign head_wb_kind = head_payload[42];
+  assign head_writeback_word = head_payload[31:0];
+  assign head_writeback_set = head_payload[39:32];
+  assign head_writeback_way = head_payload[41:40];
+  assign head_writeback_kind = head_payload[42];
 
   // READ RESULT
   // Captured at the end of the read cycle for the write slot that follows.
@@ -119,17 +119,17 @@ module owasco_update_queue (
   logic       retire_return_write;
   logic       write_phase;
   logic [3:0] result_way_select;
-  logic [3:0] wb_way_select;
+  logic [3:0] writeback_way_select;
 
   assign is_invalidate = head_type == TypeInvalidate;
   assign retire_entry_write = !is_invalidate | result_hit;
   assign retire_return_write = (head_type == TypeReturn) | (is_invalidate & result_return_hit);
   assign write_phase = !head_writeback & (phase == PhaseWrite);
   assign result_way_select = 4'b0001 << result_way;
-  assign wb_way_select = 4'b0001 << head_wb_way;
+  assign writeback_way_select = 4'b0001 << head_writeback_way;
 
   assign update_write = !read_slot;
-  assign update_set = head_writeback ? head_wb_set : head_addr[13:6];
+  assign update_set = head_writeback ? head_writeback_set : head_addr[13:6];
   assign update_cbtb_enable = read_slot;
 
   always_comb begin
@@ -139,7 +139,7 @@ module owasco_update_queue (
       update_return_enable = 1'b1;
     end else if (head_writeback) begin
       update_entry_enable = 4'b0000;
-      update_footprint_enable = wb_way_select;
+      update_footprint_enable = writeback_way_select;
       update_return_enable = 1'b0;
     end else begin
       update_entry_enable = result_way_select & {4{retire_entry_write}};
@@ -149,7 +149,7 @@ module owasco_update_queue (
   end
 
   assign update_entry_word = is_invalidate ? 64'd0 : {1'b1, head_type, head_tag16, head_target, 1'b0};
-  assign update_footprint_word = head_writeback ? head_wb_word : {result_stamp, head_addr[5:2], 24'd0};
+  assign update_footprint_word = head_writeback ? head_writeback_word : {result_stamp, head_addr[5:2], 24'd0};
   assign update_return_word = is_invalidate ? 32'd0 : {1'b1, head_tag27, head_addr[5:2]};
 
   // COPY EVENT
@@ -158,9 +158,9 @@ module owasco_update_queue (
   assign event_valid = select_update & (head_writeback | (write_phase & retire_entry_write));
   assign event_cancel = !head_writeback;
   assign event_set = update_set;
-  assign event_way = head_writeback ? head_wb_way : result_way;
-  assign event_kind = head_wb_kind;
-  assign event_vector = head_wb_kind ? head_wb_word[23:12] : head_wb_word[11:0];
+  assign event_way = head_writeback ? head_writeback_way : result_way;
+  assign event_kind = head_writeback_kind;
+  assign event_vector = head_writeback_kind ? head_writeback_word[23:12] : head_writeback_word[11:0];
 
   // PHASE AND ALLOCATION STAMP
   logic pop;
@@ -213,8 +213,8 @@ module owasco_update_queue (
   // INCOMING WRITE-BACK
   // Dropped when the queue holds six or more entries at the start of the cycle.
   logic [3:0]  count;
-  logic        wb_match;
-  logic [31:0] wb_word;
+  logic        writeback_match;
+  logic [31:0] writeback_patched_word;
 
   always_comb begin
     count = 4'd0;
@@ -223,16 +223,16 @@ module owasco_update_queue (
     end
   end
 
-  assign wb_match = event_valid & (writeback_set == event_set) & (writeback_way == event_way);
-  assign writeback_enqueue = writeback_valid & (count < 4'd6) & !(wb_match & event_cancel);
+  assign writeback_match = event_valid & (writeback_set == event_set) & (writeback_way == event_way);
+  assign writeback_enqueue = writeback_valid & (count < 4'd6) & !(writeback_match & event_cancel);
 
   always_comb begin
-    wb_word = writeback_word;
-    if (wb_match & !event_cancel & (writeback_kind != event_kind)) begin
+    writeback_patched_word = writeback_word;
+    if (writeback_match & !event_cancel & (writeback_kind != event_kind)) begin
       if (event_kind) begin
-        wb_word[23:12] = event_vector;
+        writeback_patched_word[23:12] = event_vector;
       end else begin
-        wb_word[11:0] = event_vector;
+        writeback_patched_word[11:0] = event_vector;
       end
     end
   end
@@ -240,7 +240,7 @@ module owasco_update_queue (
   // FREE ENTRIES
   // The retire update takes the lowest free entry and the write-back the next.
   logic [7:0] retire_insert;
-  logic [7:0] wb_insert;
+  logic [7:0] writeback_insert;
   logic [7:0] first_free;
   logic [7:0] second_free;
   logic       found_first;
@@ -264,7 +264,7 @@ module owasco_update_queue (
   end
 
   assign retire_insert = first_free & {8{packet_retire}};
-  assign wb_insert = (packet_retire ? second_free : first_free) & {8{writeback_enqueue}};
+  assign writeback_insert = (packet_retire ? second_free : first_free) & {8{writeback_enqueue}};
 
   // ENTRIES
   // The write-back valid comes late in the cycle, so the room flags are
@@ -276,7 +276,7 @@ module owasco_update_queue (
 
   assign valid_kept = valid & ~(head & {8{pop}}) & ~remove;
   assign valid_base = valid_kept | retire_insert;
-  assign valid_next = valid_base | wb_insert;
+  assign valid_next = valid_base | writeback_insert;
 
   always_comb begin
     count_base = 4'd0;
@@ -316,8 +316,8 @@ module owasco_update_queue (
       if (retire_insert[i]) begin
         payload[i] <= packet_data;
         is_writeback[i] <= 1'b0;
-      end else if (wb_insert[i]) begin
-        payload[i] <= {47'd0, writeback_kind, writeback_way, writeback_set, wb_word};
+      end else if (writeback_insert[i]) begin
+        payload[i] <= {47'd0, writeback_kind, writeback_way, writeback_set, writeback_patched_word};
         is_writeback[i] <= 1'b1;
       end else begin
         payload[i] <= payload_patched[i];
@@ -364,7 +364,7 @@ module owasco_update_queue (
       if (any_kept) begin
         head <= oldest_kept;
       end else begin
-        head <= packet_retire ? retire_insert : wb_insert;
+        head <= packet_retire ? retire_insert : writeback_insert;
       end
     end
   end
@@ -377,7 +377,7 @@ module owasco_update_queue (
       head_payload <= packet_data;
       head_writeback <= 1'b0;
     end else begin
-      head_payload <= {47'd0, writeback_kind, writeback_way, writeback_set, wb_word};
+      head_payload <= {47'd0, writeback_kind, writeback_way, writeback_set, writeback_patched_word};
       head_writeback <= 1'b1;
     end
   end
@@ -390,9 +390,9 @@ module owasco_update_queue (
       for (int j = 0; j < 8; j++) begin
         if (i == j) begin
           older[i][j] <= 1'b0;
-        end else if (retire_insert[i] | wb_insert[i]) begin
-          older[i][j] <= retire_insert[i] & wb_insert[j];
-        end else if (retire_insert[j] | wb_insert[j]) begin
+        end else if (retire_insert[i] | writeback_insert[i]) begin
+          older[i][j] <= retire_insert[i] & writeback_insert[j];
+        end else if (retire_insert[j] | writeback_insert[j]) begin
           older[i][j] <= 1'b1;
         end
       end
