@@ -62,8 +62,29 @@ module owasco_update_queue (
   logic [7:0]       valid;
   logic [7:0]       is_writeback;
   logic [7:0][89:0] payload;
-  logic [7:0][7:0]  older;             // older[i][j]: entry i arrived before entry j
+  logic [27:0]      order;             // one bit per pair i < j: entry i arrived first
   phase_t           phase;
+
+  // AGE VIEW
+  logic [7:0][7:0] older;
+
+  function automatic int pair(input int low, input int high);
+    return low * 7 - (low * (low - 1)) / 2 + high - low - 1;
+  endfunction
+
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      for (int j = 0; j < 8; j++) begin
+        if (i < j) begin
+          older[i][j] = order[pair(i, j)];
+        end else if (i > j) begin
+          older[i][j] = !order[pair(j, i)];
+        end else begin
+          older[i][j] = 1'b0;
+        end
+      end
+    end
+  end
 
   // HEAD COPY
   // The head entry is copied into its own register one cycle ahead, so that
@@ -387,13 +408,11 @@ module owasco_update_queue (
   // retire update is the older.
   always_ff @(posedge unit_clk) begin
     for (int i = 0; i < 8; i++) begin
-      for (int j = 0; j < 8; j++) begin
-        if (i == j) begin
-          older[i][j] <= 1'b0;
-        end else if (retire_insert[i] | writeback_insert[i]) begin
-          older[i][j] <= retire_insert[i] & writeback_insert[j];
+      for (int j = i + 1; j < 8; j++) begin
+        if (retire_insert[i] | writeback_insert[i]) begin
+          order[pair(i, j)] <= retire_insert[i] & writeback_insert[j];
         end else if (retire_insert[j] | writeback_insert[j]) begin
-          older[i][j] <= 1'b1;
+          order[pair(i, j)] <= 1'b1;
         end
       end
     end
