@@ -207,10 +207,9 @@ module owasco_btb #(
   logic        select_lookup;
   logic        select_update;
   logic        select_refill;
-  logic        read_ubtb_hit;
-  logic [1:0]  read_ubtb_way;
-  logic [3:0]  read_ubtb_stamp;
-  logic [1:0]  victim_way;
+  logic        update_matched;
+  logic [1:0]  update_write_way;
+  logic [3:0]  update_write_stamp;
   logic        read_return_hit;
   logic        update_wants;
   logic        update_read_slot;
@@ -244,10 +243,9 @@ module owasco_btb #(
     .writeback_kind          (writeback_kind),
     .writeback_word          (writeback_word),
     .select_update           (select_update),
-    .read_hit                (read_ubtb_hit),
-    .read_way                (read_ubtb_way),
-    .read_stamp              (read_ubtb_stamp),
-    .victim_way              (victim_way),
+    .read_matched            (update_matched),
+    .chosen_way              (update_write_way),
+    .chosen_stamp            (update_write_stamp),
     .read_return_hit         (read_return_hit),
     .wants                   (update_wants),
     .read_slot               (update_read_slot),
@@ -516,6 +514,7 @@ module owasco_btb #(
   );
 
   // READ STAGE
+  logic [3:0]  way_qualify;
   logic        a_hit;
   logic        a_high_wins;
   logic [3:0]  a_offset;
@@ -542,6 +541,8 @@ module owasco_btb #(
     .start          (read_start),
     .exact          (update_read),
     .enable         (ubtb_enable),
+    .low_qualify    (way_qualify[0]),
+    .high_qualify   (way_qualify[1]),
     .hit            (a_hit),
     .high_wins      (a_high_wins),
     .offset         (a_offset),
@@ -559,6 +560,8 @@ module owasco_btb #(
     .start          (read_start),
     .exact          (update_read),
     .enable         (ubtb_enable),
+    .low_qualify    (way_qualify[2]),
+    .high_qualify   (way_qualify[3]),
     .hit            (b_hit),
     .high_wins      (b_high_wins),
     .offset         (b_offset),
@@ -589,10 +592,13 @@ module owasco_btb #(
   );
 
   owasco_victim_select u_victim_select (
+    .qualify     (way_qualify),
     .valid       ({way3_entry[63], way2_entry[63], way1_entry[63], way0_entry[63]}),
     .stamp       ({way3_footprint[31:28], way2_footprint[31:28], way1_footprint[31:28], way0_footprint[31:28]}),
     .alloc_count (alloc_count),
-    .victim      (victim_way)
+    .matched     (update_matched),
+    .write_way   (update_write_way),
+    .write_stamp (update_write_stamp)
   );
 
   logic        merge_valid;
@@ -636,9 +642,6 @@ module owasco_btb #(
     .cbtb_target         (cbtb_target),
     .return_hit          (read_return_hit),
     .return_offset       (return_offset),
-    .ubtb_hit            (read_ubtb_hit),
-    .ubtb_way            (read_ubtb_way),
-    .ubtb_stamp          (read_ubtb_stamp),
     .merge_valid         (merge_valid),
     .merge_restart       (merge_restart),
     .merge_line          (merge_line),

@@ -28,10 +28,6 @@ module owasco_read_select (
   input  logic [45:2] cbtb_target,
   input  logic        return_hit,
   input  logic [3:0]  return_offset,
-  // U-BTB WINNER OF THIS CYCLE
-  output logic        ubtb_hit,
-  output logic [1:0]  ubtb_way,
-  output logic [3:0]  ubtb_stamp,
   // READ-CYCLE REGISTER
   output logic        merge_valid,
   output logic        merge_restart,
@@ -54,6 +50,8 @@ module owasco_read_select (
   // The offset compare needs only the two channel offsets, so it settles
   // while the wide data selects in the channels are still switching.
   logic        b_wins;
+  logic        ubtb_hit;
+  logic [1:0]  ubtb_way;
   logic [1:0]  ubtb_type;
   logic [45:2] ubtb_target;
   logic [3:0]  ubtb_offset;
@@ -66,7 +64,6 @@ module owasco_read_select (
   assign ubtb_target = b_wins ? b_target : a_target;
   assign ubtb_offset = b_wins ? b_offset : a_offset;
   assign ubtb_word = b_wins ? b_footprint : a_footprint;
-  assign ubtb_stamp = ubtb_word[31:28];
 
   // READ-CYCLE REGISTER
   always_ff @(posedge clk) begin

@@ -13,10 +13,9 @@ module owasco_update_queue (
   input  logic [31:0] writeback_word,
   // SLOT AND READ RESULT
   input  logic        select_update,
-  input  logic        read_hit,
-  input  logic [1:0]  read_way,
-  input  logic [3:0]  read_stamp,
-  input  logic [1:0]  victim_way,
+  input  logic        read_matched,
+  input  logic [1:0]  chosen_way,
+  input  logic [3:0]  chosen_stamp,
   input  logic        read_return_hit,
   // QUEUE STATE
   output logic        wants,
@@ -127,9 +126,9 @@ module owasco_update_queue (
 
   always_ff @(posedge unit_clk) begin
     if (phase == PhaseWait) begin
-      result_hit <= read_hit;
-      result_way <= read_hit ? read_way : victim_way;
-      result_stamp <= read_hit ? read_stamp : alloc_count;
+      result_hit <= read_matched;
+      result_way <= chosen_way;
+      result_stamp <= chosen_stamp;
       result_return_hit <= read_return_hit;
     end
   end

@@ -1,10 +1,33 @@
-// Way to allocate when an update read matches no way.
+// Way and allocation stamp for the write slot of an update read.
 module owasco_victim_select (
+  input  logic [3:0]      qualify,
   input  logic [3:0]      valid,
   input  logic [3:0][3:0] stamp,
   input  logic [3:0]      alloc_count,
-  output logic [1:0]      victim
+  output logic            matched,
+  output logic [1:0]      write_way,
+  output logic [3:0]      write_stamp
 );
+
+  // EXACT MATCH
+  // Every way that qualifies on an update read has the same offset, so the
+  // lowest qualifying way is the one the final select would pick. It is taken
+  // here from the qualify bits to keep the channel selects off this path.
+  logic [1:0] matched_way;
+
+  assign matched = |qualify;
+
+  always_comb begin
+    if (qualify[0]) begin
+      matched_way = 2'd0;
+    end else if (qualify[1]) begin
+      matched_way = 2'd1;
+    end else if (qualify[2]) begin
+      matched_way = 2'd2;
+    end else begin
+      matched_way = 2'd3;
+    end
+  end
 
   // LOWEST INVALID WAY
   logic       any_invalid;
@@ -47,6 +70,12 @@ module owasco_victim_select (
   assign pick_23 = age_23 > age_01;
   assign oldest_way = pick_23 ? {1'b1, pick_3} : {1'b0, pick_1};
 
+  // WRITE SLOT WAY
+  // A matched way keeps its stamp; an allocation takes the current count.
+  logic [1:0] victim;
+
   assign victim = any_invalid ? invalid_way : oldest_way;
+  assign write_way = matched ? matched_way : victim;
+  assign write_stamp = matched ? stamp[matched_way] : alloc_count;
 
 endmodule

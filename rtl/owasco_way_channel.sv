@@ -10,6 +10,8 @@ module owasco_way_channel (
   input  logic [3:0]  start,
   input  logic        exact,           // update read: offset must equal start
   input  logic        enable,
+  output logic        low_qualify,
+  output logic        high_qualify,
   output logic        hit,
   output logic        high_wins,
   output logic [3:0]  offset,
@@ -24,8 +26,6 @@ module owasco_way_channel (
   logic       high_tag_match;
   logic       low_place;
   logic       high_place;
-  logic       low_qualify;
-  logic       high_qualify;
 
   assign low_offset = low_footprint[27:24];
   assign high_offset = high_footprint[27:24];
