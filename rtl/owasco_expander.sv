@@ -9,6 +9,7 @@ module owasco_expander (
   input  logic [11:0]  expand_vector,
   output logic         compare_valid,
   output logic [45:10] compare_region,
+  output logic [45:10] compare_region_next,
   input  logic [31:0]  region_masks,
   input  logic [3:0]   free,
   output logic [1:0]   sent,
@@ -23,10 +24,12 @@ module owasco_expander (
 
   // COMPARE STAGE
   // The compare-stage register takes the merge stage's expansion in the same cycle, so it runs
-  // on the free clock; the unit gate is set a cycle ahead and would miss it.
-  logic        compare_valid_q;
-  logic [45:6] compare_base_q;
-  logic [11:0] compare_vector_q;
+  // on the free clock; the unit gate is set a cycle ahead and would miss it. The second region
+  // is formed on the way in to keep the increment out of the filter compare.
+  logic         compare_valid_q;
+  logic [45:6]  compare_base_q;
+  logic [45:10] compare_region_next_q;
+  logic [11:0]  compare_vector_q;
 
   always_ff @(posedge clk) begin
     if (clear || !prefetch_enable) begin
@@ -39,12 +42,14 @@ module owasco_expander (
   always_ff @(posedge clk) begin
     if (expand_valid) begin
       compare_base_q <= expand_base;
+      compare_region_next_q <= expand_base[45:10] + 36'd1;
       compare_vector_q <= expand_vector;
     end
   end
 
   assign compare_valid = compare_valid_q;
   assign compare_region = compare_base_q[45:10];
+  assign compare_region_next = compare_region_next_q;
 
   // MASK STAGE REGISTER
   logic        mask_valid_q;

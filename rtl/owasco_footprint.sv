@@ -90,42 +90,45 @@ module owasco_footprint #(
   // EXPANDER AND FILTER
   logic         compare_valid;
   logic [45:10] compare_region;
+  logic [45:10] compare_region_next;
   logic [31:0]  region_masks;
   logic [3:0]   free;
   logic [1:0]   sent;
 
   owasco_expander u_expander (
-    .clk             (clk),
-    .unit_clk        (unit_clk),
-    .clear           (clear),
-    .prefetch_enable (prefetch_enable),
-    .expand_valid    (expand_valid),
-    .expand_base     (expand_base),
-    .expand_vector   (expand_vector),
-    .compare_valid   (compare_valid),
-    .compare_region  (compare_region),
-    .region_masks    (region_masks),
-    .free            (free),
-    .sent            (sent),
-    .busy            (expander_busy),
-    .l1i_pf0_valid   (l1i_pf0_valid),
-    .l1i_pf0_addr    (l1i_pf0_addr),
-    .l1i_pf1_valid   (l1i_pf1_valid),
-    .l1i_pf1_addr    (l1i_pf1_addr)
+    .clk                 (clk),
+    .unit_clk            (unit_clk),
+    .clear               (clear),
+    .prefetch_enable     (prefetch_enable),
+    .expand_valid        (expand_valid),
+    .expand_base         (expand_base),
+    .expand_vector       (expand_vector),
+    .compare_valid       (compare_valid),
+    .compare_region      (compare_region),
+    .compare_region_next (compare_region_next),
+    .region_masks        (region_masks),
+    .free                (free),
+    .sent                (sent),
+    .busy                (expander_busy),
+    .l1i_pf0_valid       (l1i_pf0_valid),
+    .l1i_pf0_addr        (l1i_pf0_addr),
+    .l1i_pf1_valid       (l1i_pf1_valid),
+    .l1i_pf1_addr        (l1i_pf1_addr)
   );
 
   owasco_region_filter #(
     .ENTRIES (FILTER_ENTRIES)
   ) u_region_filter (
-    .unit_clk       (unit_clk),
-    .clear          (clear),
-    .compare_valid  (compare_valid),
-    .compare_region (compare_region),
-    .region_masks   (region_masks),
-    .pf0_valid      (l1i_pf0_valid),
-    .pf0_line       (l1i_pf0_addr),
-    .pf1_valid      (l1i_pf1_valid),
-    .pf1_line       (l1i_pf1_addr)
+    .unit_clk            (unit_clk),
+    .clear               (clear),
+    .compare_valid       (compare_valid),
+    .compare_region      (compare_region),
+    .compare_region_next (compare_region_next),
+    .region_masks        (region_masks),
+    .pf0_valid           (l1i_pf0_valid),
+    .pf0_line            (l1i_pf0_addr),
+    .pf1_valid           (l1i_pf1_valid),
+    .pf1_line            (l1i_pf1_addr)
   );
 
   // CREDITS

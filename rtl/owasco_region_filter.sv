@@ -6,6 +6,7 @@ module owasco_region_filter #(
   input  logic         clear,
   input  logic         compare_valid,
   input  logic [45:10] compare_region,
+  input  logic [45:10] compare_region_next,
   output logic [31:0]  region_masks,
   input  logic         pf0_valid,
   input  logic [45:6]  pf0_line,
@@ -13,12 +14,10 @@ module owasco_region_filter #(
   input  logic [45:6]  pf1_line
 );
 
-  localparam int POINTER_BITS = $clog2(ENTRIES);
-
   logic [ENTRIES-1:0] entry_valid_q;
   logic [35:0]        entry_tag_q [ENTRIES];
   logic [15:0]        entry_mask_q [ENTRIES];
-  logic [POINTER_BITS-1:0] pointer_q;
+  logic [ENTRIES-1:0] pointer_q;            // one-hot, so the mask stage needs no decoder
   logic [ENTRIES-1:0] match_low_q;
   logic [ENTRIES-1:0] match_high_q;
 
@@ -34,11 +33,10 @@ module owasco_region_filter #(
 
   logic [ENTRIES-1:0] pointer_onehot;
   logic [ENTRIES-1:0] pointer_next_onehot;
-  always_comb begin
-    pointer_onehot = '0;
-    pointer_onehot[pointer_q] = 1'b1;
-  end
+  logic [ENTRIES-1:0] pointer_after_two;
+  assign pointer_onehot = pointer_q;
   assign pointer_next_onehot = {pointer_onehot[ENTRIES-2:0], pointer_onehot[ENTRIES-1]};
+  assign pointer_after_two = {pointer_next_onehot[ENTRIES-2:0], pointer_next_onehot[ENTRIES-1]};
 
   logic [ENTRIES-1:0] first_equal;
   logic [ENTRIES-1:0] second_equal;
@@ -73,18 +71,13 @@ module owasco_region_filter #(
   logic [15:0] first_mask;
   assign first_mask = (pf1_valid && same_region) ? (first_bit | second_bit) : first_bit;
 
-  logic [POINTER_BITS-1:0] pointer_step;
-  logic [POINTER_BITS:0]   pointer_sum;
-  logic [POINTER_BITS-1:0] pointer_next;
-  assign pointer_step = POINTER_BITS'(first_allocate) + POINTER_BITS'(second_allocate);
-  assign pointer_sum = {1'b0, pointer_q} + {1'b0, pointer_step};
-  assign pointer_next = (pointer_sum >= (POINTER_BITS+1)'(ENTRIES)) ? POINTER_BITS'(pointer_sum - (POINTER_BITS+1)'(ENTRIES)) : pointer_sum[POINTER_BITS-1:0];
-
   always_ff @(posedge unit_clk) begin
     if (clear) begin
-      pointer_q <= '0;
-    end else begin
-      pointer_q <= pointer_next;
+      pointer_q <= ENTRIES'(1);
+    end else if (first_allocate && second_allocate) begin
+      pointer_q <= pointer_after_two;
+    end else if (first_allocate || second_allocate) begin
+      pointer_q <= pointer_next_onehot;
     end
   end
 
@@ -111,15 +104,12 @@ module owasco_region_filter #(
   end
 
   // COMPARE STAGE
-  logic [35:0] next_region;
-  assign next_region = compare_region + 36'd1;
-
   logic [ENTRIES-1:0] low_match;
   logic [ENTRIES-1:0] high_match;
   always_comb begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
       low_match[entry] = entry_valid_q[entry] && entry_tag_q[entry] == compare_region;
-      high_match[entry] = entry_valid_q[entry] && entry_tag_q[entry] == next_region;
+      high_match[entry] = entry_valid_q[entry] && entry_tag_q[entry] == compare_region_next;
     end
   end
 
