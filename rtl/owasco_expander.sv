@@ -90,7 +90,6 @@ module owasco_expander (
   logic [QUEUE_DEPTH-1:0] queue_pick;
   assign queue_waiting = queue_valid_q & ~queue_started_q;
   always_comb begin
-    queue_pick = '0;
     if (queue_waiting != '0) begin
       queue_pick = queue_waiting & (~queue_waiting + 1'b1);
     end else begin
@@ -104,7 +103,6 @@ module owasco_expander (
   always_comb begin
     queue_pick_base = '0;
     queue_pick_pending = '0;
-    queue_pick_started = 1'b0;
     for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin
       queue_pick_base = queue_pick_base | (queue_base_q[slot] & {40{queue_pick[slot]}});
       queue_pick_pending = queue_pick_pending | (queue_pending_q[slot] & {13{queue_pick[slot]}});
@@ -233,7 +231,7 @@ module owasco_expander (
       next_pending[slot] = '0;
     end
     for (int slot = 0; slot <= QUEUE_DEPTH; slot++) begin
-      if (slot_keep[slot] && target < QUEUE_DEPTH) begin
+      if (slot_keep[slot]) begin
         next_valid[target] = 1'b1;
         next_started[target] = slot_started[slot];
         next_base[target] = slot_base[slot];

@@ -84,10 +84,11 @@ module owasco_recorder (
   logic [1:0]  incoming_way_q;
   logic [31:0] incoming_word_q;
 
+  // The oldest and second-oldest stored entries are found a cycle early and kept one-hot, which
+  // keeps the age compare off the write-back path.
   logic [DEPTH-1:0] head_select_q;
   logic [DEPTH-1:0] second_select_q;
-
-  logic stored_any_q;                      // copy of any entry valid, for the head select
+  logic             stored_any_q;
 
   logic head_open_q;
   logic [5:0] head_count_q;
@@ -109,24 +110,16 @@ module owasco_recorder (
     end
   end
 
-  // The oldest and second-oldest stored entries are found a cycle early and kept one-hot, which
-  // keeps the age compare off the write-back path.
-  logic [DEPTH-1:0] head_select;
-  logic [DEPTH-1:0] second_select;
-  assign head_select = head_select_q;
-  assign second_select = second_select_q;
-
-  logic stored_any;
+  // QUEUE POSITIONS
   logic stored_several;
   logic head_is_incoming;
   logic second_is_incoming;
   logic head_exists;
   logic second_exists;
-  assign stored_any = stored_any_q;
-  assign stored_several = second_select != '0;
-  assign head_is_incoming = !stored_any && incoming_valid_q;
-  assign second_is_incoming = stored_any && !stored_several && incoming_valid_q;
-  assign head_exists = stored_any || incoming_valid_q;
+  assign stored_several = second_select_q != '0;
+  assign head_is_incoming = !stored_any_q && incoming_valid_q;
+  assign second_is_incoming = stored_any_q && !stored_several && incoming_valid_q;
+  assign head_exists = stored_any_q || incoming_valid_q;
   assign second_exists = stored_several || second_is_incoming;
 
   // HEAD AND SECOND FIELDS
@@ -139,7 +132,7 @@ module owasco_recorder (
   logic [7:0]  second_set;
   logic [1:0]  second_way;
   always_comb begin
-    head_kind = (head_is_incoming && incoming_kind_q) || (head_select & entry_kind_q) != '0;
+    head_kind = (head_is_incoming && incoming_kind_q) || (head_select_q & entry_kind_q) != '0;
     head_base = head_is_incoming ? incoming_base_q : '0;
     head_set = head_is_incoming ? incoming_set_q : '0;
     head_way = head_is_incoming ? incoming_way_q : '0;
@@ -148,13 +141,13 @@ module owasco_recorder (
     second_set = second_is_incoming ? incoming_set_q : '0;
     second_way = second_is_incoming ? incoming_way_q : '0;
     for (int entry = 0; entry < DEPTH; entry++) begin
-      head_base = head_base | (entry_base_q[entry] & {40{head_select[entry]}});
-      head_set = head_set | (entry_set_q[entry] & {8{head_select[entry]}});
-      head_way = head_way | (entry_way_q[entry] & {2{head_select[entry]}});
-      head_word = head_word | (entry_word_q[entry] & {32{head_select[entry]}});
-      second_base = second_base | (entry_base_q[entry] & {40{second_select[entry]}});
-      second_set = second_set | (entry_set_q[entry] & {8{second_select[entry]}});
-      second_way = second_way | (entry_way_q[entry] & {2{second_select[entry]}});
+      head_base = head_base | (entry_base_q[entry] & {40{head_select_q[entry]}});
+      head_set = head_set | (entry_set_q[entry] & {8{head_select_q[entry]}});
+      head_way = head_way | (entry_way_q[entry] & {2{head_select_q[entry]}});
+      head_word = head_word | (entry_word_q[entry] & {32{head_select_q[entry]}});
+      second_base = second_base | (entry_base_q[entry] & {40{second_select_q[entry]}});
+      second_set = second_set | (entry_set_q[entry] & {8{second_select_q[entry]}});
+      second_way = second_way | (entry_way_q[entry] & {2{second_select_q[entry]}});
     end
   end
 
@@ -265,6 +258,7 @@ module owasco_recorder (
     end
   end
 
+  // Words from the merge stage already carry this cycle's copy event, so none is applied here.
   always_ff @(posedge clk) begin
     if (record_valid) begin
       incoming_kind_q <= record_kind;
@@ -288,7 +282,7 @@ module owasco_recorder (
   assign incoming_word = incoming_refreshed ? patch_word(incoming_word_q, event_kind, event_vector) : incoming_word_q;
 
   logic [DEPTH-1:0] survivors;
-  assign survivors = entry_valid_q & ~entry_cancelled & ~(head_leaves ? head_select : '0);
+  assign survivors = entry_valid_q & ~entry_cancelled & ~(head_leaves ? head_select_q : '0);
 
   always_ff @(posedge unit_clk) begin
     if (clear || !active) begin
@@ -356,6 +350,6 @@ module owasco_recorder (
     end
   end
 
-  assign busy = stored_any || incoming_valid_q;
+  assign busy = stored_any_q || incoming_valid_q;
 
 endmodule

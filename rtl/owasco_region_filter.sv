@@ -31,11 +31,9 @@ module owasco_region_filter #(
   assign first_bit = 16'd1 << pf0_line[9:6];
   assign second_bit = 16'd1 << pf1_line[9:6];
 
-  logic [ENTRIES-1:0] pointer_onehot;
   logic [ENTRIES-1:0] pointer_next_onehot;
   logic [ENTRIES-1:0] pointer_after_two;
-  assign pointer_onehot = pointer_q;
-  assign pointer_next_onehot = {pointer_onehot[ENTRIES-2:0], pointer_onehot[ENTRIES-1]};
+  assign pointer_next_onehot = {pointer_q[ENTRIES-2:0], pointer_q[ENTRIES-1]};
   assign pointer_after_two = {pointer_next_onehot[ENTRIES-2:0], pointer_next_onehot[ENTRIES-1]};
 
   logic [ENTRIES-1:0] first_equal;
@@ -61,12 +59,12 @@ module owasco_region_filter #(
   assign same_region = pf0_valid && first_region == second_region;
   assign first_hit = pf0_valid ? first_equal : '0;
   assign first_allocate = pf0_valid && first_equal == '0;
-  assign first_slot = first_allocate ? pointer_onehot : '0;
+  assign first_slot = first_allocate ? pointer_q : '0;
   assign second_hit = (pf1_valid && !same_region) ? (second_equal & ~first_slot) : '0;
-  assign second_elsewhere = (second_equal & ~pointer_onehot) != '0;
-  assign second_at_pointer = (second_equal & pointer_onehot) != '0;
+  assign second_elsewhere = (second_equal & ~pointer_q) != '0;
+  assign second_at_pointer = (second_equal & pointer_q) != '0;
   assign second_allocate = pf1_valid && !same_region && !second_elsewhere && (!second_at_pointer || first_allocate);
-  assign second_slot = !second_allocate ? '0 : first_allocate ? pointer_next_onehot : pointer_onehot;
+  assign second_slot = !second_allocate ? '0 : first_allocate ? pointer_next_onehot : pointer_q;
 
   logic [15:0] first_mask;
   assign first_mask = (pf1_valid && same_region) ? (first_bit | second_bit) : first_bit;
@@ -136,7 +134,7 @@ module owasco_region_filter #(
   logic [ENTRIES-1:0] behind_one;
   logic [ENTRIES-1:0] behind_two;
   logic [ENTRIES-1:0] taken;
-  assign behind_one = {pointer_onehot[0], pointer_onehot[ENTRIES-1:1]};
+  assign behind_one = {pointer_q[0], pointer_q[ENTRIES-1:1]};
   assign behind_two = {behind_one[0], behind_one[ENTRIES-1:1]};
   assign taken = (taken_q[0] ? behind_one : '0) | (taken_q[1] ? behind_two : '0);
 
