@@ -78,7 +78,6 @@ $(SCAN_DIR)/$(TOP).odb: $(SCAN_DIR)/inputs.sha
 scan: $(SCAN_DIR)/$(TOP).odb
 
 # PLACEMENT
-export PLACE_SETUP_MARGIN ?= 0
 PLACE_SETTINGS = $(TOOL_VERSIONS) $(PLACE_DENSITY) $(PLACE_SETUP_MARGIN) $(DONT_USE_CELLS)
 
 $(PLACE_DIR)/inputs.sha: $(SCAN_DIR)/$(TOP).odb $(SDC_FILE) flow/place.tcl \
@@ -92,7 +91,7 @@ $(PLACE_DIR)/$(TOP).odb: $(PLACE_DIR)/inputs.sha
 place: $(PLACE_DIR)/$(TOP).odb
 
 # PICTURE
-export PICTURE_RESOLUTION ?= 0.1
+export PICTURE_RESOLUTION ?= 0.25
 
 $(PLACE_DIR)/$(TOP).png: $(PLACE_DIR)/$(TOP).odb flow/picture.tcl
 	PICTURE_DEF=$(PLACE_DIR)/$(TOP).def PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen \
