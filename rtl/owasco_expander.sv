@@ -25,7 +25,9 @@ module owasco_expander (
   // COMPARE STAGE
   // The compare-stage register takes the merge stage's expansion in the same cycle, so it runs
   // on the free clock; the unit gate is set a cycle ahead and would miss it. The second region
-  // is formed on the way in to keep the increment out of the filter compare.
+  // is formed on the way in to keep the increment out of the filter compare. The data loads in
+  // every cycle, because the late valid would otherwise select 88 load multiplexers and the
+  // data is read only in the cycle after a valid.
   logic         compare_valid_q;
   logic [45:6]  compare_base_q;
   logic [45:10] compare_region_next_q;
@@ -40,11 +42,9 @@ module owasco_expander (
   end
 
   always_ff @(posedge clk) begin
-    if (expand_valid) begin
-      compare_base_q <= expand_base;
-      compare_region_next_q <= expand_base[45:10] + 36'd1;
-      compare_vector_q <= expand_vector;
-    end
+    compare_base_q <= expand_base;
+    compare_region_next_q <= expand_base[45:10] + 36'd1;
+    compare_vector_q <= expand_vector;
   end
 
   assign compare_valid = compare_valid_q;

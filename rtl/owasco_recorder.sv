@@ -259,14 +259,13 @@ module owasco_recorder (
   end
 
   // Words from the merge stage already carry this cycle's copy event, so none is applied here.
+  // The slot data loads in every cycle, as it is read only in the cycle after a valid.
   always_ff @(posedge clk) begin
-    if (record_valid) begin
-      incoming_kind_q <= record_kind;
-      incoming_base_q <= record_base;
-      incoming_set_q <= record_set;
-      incoming_way_q <= record_way;
-      incoming_word_q <= record_word;
-    end
+    incoming_kind_q <= record_kind;
+    incoming_base_q <= record_base;
+    incoming_set_q <= record_set;
+    incoming_way_q <= record_way;
+    incoming_word_q <= record_word;
   end
 
   // QUEUE UPDATE
