@@ -28,7 +28,8 @@ module owasco_path_track (
   assign on_path = merge_valid & !flush & (merge_restart | (path_on & (shadow == 3'd0) & address_allowed));
 
   // PATH STATE
-  // After an on-path hit the next four merge cycles are in its shadow.
+  // After an on-path hit the next four merge cycles are in its shadow. An on-path lookup inside a
+  // shadow can only be a restart, and it ends the shadow because fetch has redirected.
   logic [2:0] shadow_less;
 
   assign shadow_less = (shadow == 3'd0) ? 3'd0 : shadow - 3'd1;
@@ -39,7 +40,7 @@ module owasco_path_track (
       shadow <= 3'd0;
     end else if (path_update) begin
       path_on <= 1'b1;
-      shadow <= path_hit ? 3'd4 : shadow_less;
+      shadow <= path_hit ? 3'd4 : 3'd0;
     end else begin
       shadow <= shadow_less;
     end
