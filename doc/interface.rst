@@ -420,8 +420,9 @@ After an on-path lookup the path is on and the allowed addresses become:
 After an on-path hit that merges in cycle m, the lookups that merge in
 cycles m+1 to m+4 are in its shadow and are off path unless they carry the
 restart bit. These are the lookups accepted up to the cycle in which that
-prediction leaves. The shadow is set only by on-path hits. An on-path miss
-in the shadow does not end it.
+prediction leaves. The shadow is set only by on-path hits. A lookup that is
+on path inside a shadow carries the restart bit, and it ends the shadow
+(or starts a new one if it hits), because fetch has redirected.
 
 Off-path lookups change no path state, and they push, pop, record and expand
 nothing. Their predictions are formed in the same way, with the top of the
