@@ -3,8 +3,9 @@ export DESIGN_NAME    = owasco_btb
 export FILTER_ENTRIES ?= 48
 export NUM_CORES      ?= 8
 
+# The RTL list is the one that sign-off reads, with the macro models added.
 export RTL_FILES = \
-	$(sort $(wildcard rtl/*.sv)) \
+	$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
 	rtl/macros/fakeram_256x64.sv \
 	rtl/macros/fakeram7_256x32.sv \
 	rtl/macros/fakeram7_128x64.sv
