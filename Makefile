@@ -132,7 +132,7 @@ ci:
 	scripts/ci.sh
 
 signoff-early: $(PLACE_DIR)/$(TOP).odb
-	signoff run signoff/$(TOP).toml --early $(PLACE_DIR)/$(TOP).def --out build/signoff/early
+	signoff run signoff/$(TOP).toml -j $(NUM_CORES) --early $(PLACE_DIR)/$(TOP).def --out build/signoff/early
 
 clean-flow:
 	rm -rf $(BUILD)
