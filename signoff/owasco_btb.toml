@@ -46,6 +46,11 @@ reason = "instructions are 4 bytes, so a predicted target is word aligned and it
 
 [[allow]]
 what = "unread_input"
+names = ["fetch_req_addr[0]", "fetch_req_addr[1]"]
+reason = "instructions are 4 bytes, so a lookup uses address bits 45 to 2 and never reads the byte offset"
+
+[[allow]]
+what = "unread_input"
 names = ["be_data[90]", "be_data[91]", "be_data[92]", "be_data[93]", "be_data[94]", "be_data[95]"]
 reason = "the top six payload bits of a back-end packet are reserved and no packet kind reads them"
 
