@@ -136,3 +136,6 @@ signoff-early: $(PLACE_DIR)/$(TOP).odb
 
 clean-flow:
 	rm -rf $(BUILD)
+
+# PROJECT CHECKS
+-include scripts/checks.mk
