@@ -90,6 +90,7 @@ module owasco_btb_model #(
   typedef struct packed {
     logic [39:0] base;
     logic [12:0] pending;
+    logic        first_sent;
   } expansion_t;
 
   // HASHES AND WORD FIELDS
@@ -355,6 +356,7 @@ module owasco_btb_model #(
     expansion_t e;
     e.base = base;
     e.pending = {vector, 1'b1};
+    e.first_sent = 1'b0;
     return e;
   endfunction
 
@@ -432,7 +434,7 @@ module owasco_btb_model #(
     word_valid = 1'b1;
     patch_word(event_prev, set, merge_u_way, word, word_valid);
     patch_word(event_now, set, merge_u_way, word, word_valid);
-    cancelled = (pick == 2'd1) && !word_valid;
+    cancelled = merge_u_valid && !word_valid;
 
     // path check
     on_path = merge_restart ||
@@ -488,8 +490,11 @@ module owasco_btb_model #(
         end
       end
     end
+    // a restart ends any shadow in force
     if (hit)
       shadow = 3'd5;               // counts down to 4 at the end of this cycle
+    else if (merge_restart)
+      shadow = 3'd0;
   endtask
 
   // READ STAGE
@@ -671,6 +676,12 @@ module owasco_btb_model #(
       end
     end
 
+    // a pool change moves the count ahead of this cycle's selection
+    if (pool_changed && !quiet) begin
+      sum = free_count + int'(pool) - int'(old_pool);
+      free_count = (sum < 0) ? 0 : (sum > int'(pool)) ? int'(pool) : sum;
+    end
+
     // request selection
     chosen = -2;
     if (prefetch_enable && !quiet) begin
@@ -678,7 +689,7 @@ module owasco_btb_model #(
         chosen = -1;
       end else begin
         for (int i = 0; i < expansion_queue.size() && chosen == -2; i++)
-          if (expansion_queue[i].pending[0])
+          if (!expansion_queue[i].first_sent && expansion_queue[i].pending != 13'b0)
             chosen = i;
         for (int i = 0; i < expansion_queue.size() && chosen == -2; i++)
           if (expansion_queue[i].pending != 13'b0)
@@ -697,12 +708,13 @@ module owasco_btb_model #(
         e = expansion_queue[chosen];
       a = lowest_pending(e.pending, -1);
       b = lowest_pending(e.pending, a);
-      send_a = e.pending[0] ? (free_count >= 1) : (free_count >= 3);
+      send_a = e.first_sent ? (free_count >= 3) : (free_count >= 1);
       send_b = send_a && b >= 0 && (free_count - 1 >= 3);
       if (send_a) begin
         pf0_v = 1'b1;
         pf0_line = e.base + 40'(a);
         e.pending[a] = 1'b0;
+        e.first_sent = 1'b1;
         sent_lines = 1;
       end
       if (send_b) begin
@@ -790,12 +802,7 @@ module owasco_btb_model #(
       free_count = int'(pool);
     end else begin
       sum = free_count - sent_lines + int'(credit_reg);
-      if (pool_changed) begin
-        sum = sum + int'(pool) - int'(old_pool);
-        free_count = (sum < 0) ? 0 : (sum > int'(pool)) ? int'(pool) : sum;
-      end else begin
-        free_count = (sum > int'(pool)) ? int'(pool) : sum;
-      end
+      free_count = (sum > int'(pool)) ? int'(pool) : sum;
     end
     credit_reg = l1i_pf_credit;
   endtask
@@ -903,7 +910,7 @@ module owasco_btb_model #(
       cbtb_slot[0][sweep_index[6:0]] = 64'b0;
       cbtb_slot[1][sweep_index[6:0]] = 64'b0;
       return_buffer[sweep_index] = 32'b0;
-    end else if (!request_valid) begin
+    end else if (!request_valid && !stage2) begin
       update_slot(used);
       if (!used && refill_valid) begin
         cbtb_slot[0][refill_set] = refill_word0;

@@ -205,6 +205,7 @@ module owasco_btb_tb;
   longint      credits_returned_lag [3];
   int          pool_tb;
   bit          pool_slack;
+  int          pool_slack_bound;
   int          dropped_return_percent;
 
   typedef struct {
@@ -617,6 +618,8 @@ module owasco_btb_tb;
     // prefetch credits: never more requests outstanding than the pool
     if (model_defined === 1'b1 && !pool_slack && requests_seen - credits_returned_lag[2] > pool_tb)
       fail($sformatf("%0d prefetch requests outstanding with a pool of %0d", requests_seen - credits_returned_lag[2], pool_tb));
+    if (model_defined === 1'b1 && pool_slack && requests_seen - credits_returned_lag[2] > pool_slack_bound)
+      fail($sformatf("%0d prefetch requests outstanding after the pool fell from %0d", requests_seen - credits_returned_lag[2], pool_slack_bound));
     if (pool_slack && requests_seen - credits_returned_lag[2] <= pool_tb)
       pool_slack = 0;
 
@@ -851,8 +854,10 @@ module owasco_btb_tb;
         if (be_kind == KIND_RETIRE)
           stat_retires++;
         if (be_kind == KIND_CONFIG) begin
-          if (be_data[12:9] < 4'(pool_tb) && !(be_data[12:9] < 4'd3 && pool_tb == 3))
+          if (((be_data[12:9] < 4'd3) ? 3 : int'(be_data[12:9])) < pool_tb) begin
             pool_slack = 1;
+            pool_slack_bound = pool_tb;
+          end
           pool_tb = (be_data[12:9] < 4'd3) ? 3 : int'(be_data[12:9]);
           cfg_ubtb = be_data[0];
           cfg_cbtb = be_data[1];
@@ -982,10 +987,8 @@ module owasco_btb_tb;
         be_data <= {rand32(), rand32(), rand32()};
       end
 
-      // fill, kept clear of the last sweep cycle and of configuration handshakes
-      if (fill_queue.size() != 0 && fill_queue[0].at_cycle <= cycle &&
-          !(reset_first_high >= 0 && cycle == reset_first_high + 257) &&
-          !(be_queue.size() != 0 && be_queue[0].kind == KIND_CONFIG)) begin
+      // fill
+      if (fill_queue.size() != 0 && fill_queue[0].at_cycle <= cycle) begin
         l1i_fill_valid <= 1'b1;
         l1i_fill_addr <= fill_queue[0].line;
         l1i_fill_predecode <= predecode_of(fill_queue[0].line);
@@ -1157,6 +1160,7 @@ module owasco_btb_tb;
     index = lookup_log.size();
     lookup_at(at(area, 0), 1'b1, first);
     send_packet(KIND_RETIRE, retire_data(TYPE_JUMP, at(area + 40'd1, 7), at(area + 40'd40, 0)), first);
+    fill_queue.push_back('{line: fill_line + 40'd2, at_cycle: first - 1});
     fill_queue.push_back('{line: fill_line, at_cycle: first});
     access_queue.push_back('{line: area + 40'd2, at_cycle: first});
     force_credit(2, first);
@@ -1175,6 +1179,9 @@ module owasco_btb_tb;
     lookup_at(at(fill_line, 0), 1'b1, cycle + 2);
     wait_until(cycle + 10);
     expect_prediction(lookup_log.size() - 1, 1'b1, TYPE_COND, 4'd6, at(fill_line, 6) + 44'd21, "fill in the first cycle after reset");
+    lookup_at(at(fill_line + 40'd2, 0), 1'b1, cycle + 2);
+    wait_until(cycle + 10);
+    expect_prediction(lookup_log.size() - 1, 1'b0, TYPE_COND, 4'd0, 44'b0, "fill in the last cycle of the sweep is ignored");
     fetch_mode = FETCH_OFF;
   endtask
 
@@ -1184,6 +1191,9 @@ module owasco_btb_tb;
     prog_type[at(area + 40'd3, 6)] = TYPE_COND;
     prog_target[at(area + 40'd3, 6)] = at(area + 40'd3, 6) + 44'd21;
     prog_bias[at(area + 40'd3, 6)] = 50;
+    prog_type[at(area + 40'd5, 9)] = TYPE_COND;
+    prog_target[at(area + 40'd5, 9)] = at(area + 40'd5, 9) - 44'd40;
+    prog_bias[at(area + 40'd5, 9)] = 50;
     be_gap_percent = 0;
     wait_ready();
 
@@ -1631,26 +1641,26 @@ module owasco_btb_tb;
 
   // CREDITS: small pool, late returns, hits every 1 to 16 lookups with full vectors
   task automatic test_credits();
-    logic [39:0] site [24];
-    logic [39:0] callee [24];
+    logic [39:0] site [40];
+    logic [39:0] callee [40];
     longint c;
-    int order [24];
+    int order [40];
     int swap, other;
     new_area();
     be_gap_percent = 0;
-    for (int i = 0; i < 24; i++) begin
-      site[i] = area + 40'(32 * i);
+    for (int i = 0; i < 40; i++) begin
+      site[i] = area + 40'(32 * i + (i / 8));
       callee[i] = area + 40'h1000 + 40'(64 * i);
     end
     wait_ready();
 
     // record full footprints with prefetch off, so that the filter stays empty
     send_packet(KIND_CONFIG, config_data(1, 1, 0, 1, 5'd15, 4'd4), 0);
-    for (int i = 0; i < 24; i++)
+    for (int i = 0; i < 40; i++)
       train(TYPE_CALL, at(site[i], 1), at(callee[i], 0));
     wait_written();
     fetch_mode = FETCH_SCRIPT;
-    for (int i = 0; i < 24; i++) begin
+    for (int i = 0; i < 40; i++) begin
       c = cycle + 3;
       lookup_at(at(site[i], 0), 1'b1, c);
       access_queue.push_back('{line: site[i], at_cycle: c + 4});
@@ -1675,16 +1685,16 @@ module owasco_btb_tb;
         send_packet(KIND_CONFIG, config_data(1, 1, 1, 1, 5'd15, 4'd2), 0);
         wait_written();
       end
-      for (int i = 0; i < 24; i++)
+      for (int i = 0; i < 40; i++)
         order[i] = i;
-      for (int i = 23; i > 0; i--) begin
+      for (int i = 39; i > 0; i--) begin
         other = rand_range(0, i);
         swap = order[i];
         order[i] = order[other];
         order[other] = swap;
       end
       c = cycle + 3;
-      for (int i = 0; i < 24; i++) begin
+      for (int i = 0; i < 40; i++) begin
         lookup_at(at(site[order[i]], 0), 1'b1, c);
         c++;
         for (int k = 0; k < rand_range(0, 15); k++) begin
@@ -1697,7 +1707,7 @@ module owasco_btb_tb;
     check_first_line = 0;
     fetch_mode = FETCH_OFF;
     $display("credits: %0d prefetch requests, %0d first lines checked against the bound", stat_prefetches, stat_first_lines);
-    if (stat_first_lines < 8)
+    if (stat_first_lines < 12)
       fail($sformatf("only %0d first lines were checked against the bound", stat_first_lines));
   endtask
 
