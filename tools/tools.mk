@@ -11,4 +11,8 @@ EQUIV_VERSION := $(shell eqcheck --version 2>/dev/null)
 EQUIV = tools/equiv.sh
 export EQUIV_BUDGET_S ?= 1200
 
+# SIMULATION
+SIM_VERSION := $(shell poppy --version 2>/dev/null)
+SIM = tools/simulate.sh
+
 TOOL_VERSIONS = $(SYNTH_VERSION) $(PNR_VERSION) $(EQUIV_VERSION)
