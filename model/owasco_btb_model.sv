@@ -213,6 +213,12 @@ module owasco_btb_model #(
   int          free_count;
   logic [1:0]  credit_reg;
 
+  // counters read by the bench report
+  longint      count_recordings;
+  longint      count_writebacks;
+  longint      count_writebacks_dropped;
+  longint      count_expansions;
+
   // per-cycle values
   copy_event_t event_now;
   logic        flush_now;
@@ -786,6 +792,8 @@ module owasco_btb_model #(
     end
     compare_valid = new_expansion_valid;
     compare_expansion = new_expansion;
+    if (new_expansion_valid)
+      count_expansions++;
     if (!prefetch_enable) begin
       compare_valid = 1'b0;
       mask_valid = 1'b0;
@@ -963,8 +971,10 @@ module owasco_btb_model #(
     // recorder
     if (access_reg_valid && !quiet && !flush_now && recorder_enable)
       recorder_access();
-    if (new_recording_valid && recordings_start < 8)
+    if (new_recording_valid && recordings_start < 8) begin
       recordings.push_back(new_recording);
+      count_recordings++;
+    end
     if (flush_now || !recorder_enable)
       recordings.delete();
     access_reg_valid = l1i_access_valid;
@@ -975,8 +985,12 @@ module owasco_btb_model #(
       update_queue.push_back('{writeback: 1'b0, update_type: packet_data[1:0], branch: packet_data[45:2],
                                target: packet_data[89:46], set: 8'b0, way: 2'b0, kind: 1'b0, word: 32'b0});
     end
-    if (writeback_valid && queue_count_start < 6)
+    if (writeback_valid && queue_count_start < 6) begin
       update_queue.push_back(writeback_entry);
+      count_writebacks++;
+    end else if (writeback_valid) begin
+      count_writebacks_dropped++;
+    end
 
     // copy event of this cycle
     apply_event_to_holders(event_now);
@@ -1031,6 +1045,10 @@ module owasco_btb_model #(
   end
 
   initial begin
+    count_recordings = 0;
+    count_writebacks = 0;
+    count_writebacks_dropped = 0;
+    count_expansions = 0;
     seen_reset = 1'b0;
     defined = 1'b0;
     cycle = 0;

@@ -224,6 +224,10 @@ module owasco_btb_tb;
   logic        cfg_ubtb, cfg_cbtb, cfg_prefetch, cfg_recorder;
   logic [4:0]  cfg_window;
 
+  // scan shift; outputs are not judged from its start until a reset has acted
+  int          scan_left;
+  longint      judge_from;
+
   // reset driver
   int          reset_left;
   longint      last_low_cycle;
@@ -265,8 +269,8 @@ module owasco_btb_tb;
   logic [43:0] main_entry;
   logic [43:0] arch_stack [$];
   int          function_count;
-  logic [39:0] function_line [64];
-  int          function_lines [64];
+  logic [39:0] function_line [128];
+  int          function_lines [128];
 
   function automatic bit free_slot(input logic [43:0] addr);
     return !prog_type.exists(addr);
@@ -314,7 +318,7 @@ module owasco_btb_tb;
       if (free_slot(addr)) begin
         if (chance(40)) begin
           target = rand_range(0, position - 1);
-          add_branch(addr, TYPE_COND, {base, 4'b0} + 44'(target), 55);
+          add_branch(addr, TYPE_COND, {base, 4'b0} + 44'(target), 40);
         end else begin
           target = rand_range(position + 1, end_slot);
           add_branch(addr, TYPE_COND, {base, 4'b0} + 44'(target), rand_range(20, 80));
@@ -339,9 +343,9 @@ module owasco_btb_tb;
     prog_target.delete();
     prog_bias.delete();
     level_count[0] = 1;
-    level_count[1] = 10;
-    level_count[2] = 14;
-    level_count[3] = 16;
+    level_count[1] = 24;
+    level_count[2] = 20;
+    level_count[3] = 12;
     function_count = 0;
     for (int level = 0; level < 4; level++) begin
       level_first[level] = function_count;
@@ -350,17 +354,17 @@ module owasco_btb_tb;
     cursor = {rand32(), rand32()} & 40'hff_ffff_f000;
     for (int f = 0; f < function_count; f++) begin
       function_line[f] = cursor;
-      function_lines[f] = (f == 0) ? 5 : rand_range(1, 6);
-      cursor = cursor + 40'(function_lines[f]) + 40'(rand_range(0, 48));
+      function_lines[f] = (f == 0) ? 8 : rand_range(1, 5);
+      cursor = cursor + 40'(function_lines[f]) + 40'(rand_range(0, 96));
       if (chance(10))
         cursor = cursor + 40'h100 * 40'(rand_range(1, 3));
     end
-    build_function(0, level_first[1], level_first[1] + level_count[1] - 1, 10, 1'b1);
+    build_function(0, level_first[1], level_first[1] + level_count[1] - 1, 24, 1'b1);
     for (int level = 1; level < 4; level++) begin
       for (int f = level_first[level]; f < level_first[level] + level_count[level]; f++) begin
         if (level < 3)
           build_function(f, level_first[level + 1], level_first[level + 1] + level_count[level + 1] - 1,
-                         rand_range(1, 2), 1'b0);
+                         rand_range(0, 3 - level), 1'b0);
         else
           build_function(f, 1, 0, 0, 1'b0);
       end
@@ -452,8 +456,20 @@ module owasco_btb_tb;
     return data;
   endfunction
 
+  // packets go out in order of their send cycle; the one on the port stays there until accepted
+  task automatic queue_packet(input logic [1:0] kind, input logic [95:0] data, input longint at_cycle,
+                              input logic from_fetch);
+    longint when;
+    int     position;
+    when = (at_cycle == 0) ? cycle : at_cycle;
+    position = be_queue.size();
+    while (position > (be_valid ? 1 : 0) && be_queue[position - 1].at_cycle > when)
+      position--;
+    be_queue.insert(position, '{kind: kind, data: data, at_cycle: when, from_fetch: from_fetch});
+  endtask
+
   task automatic send_packet(input logic [1:0] kind, input logic [95:0] data, input longint at_cycle);
-    be_queue.push_back('{kind: kind, data: data, at_cycle: at_cycle, from_fetch: 1'b0});
+    queue_packet(kind, data, at_cycle, 1'b0);
   endtask
 
   task automatic retire(input logic [1:0] update_type, input logic [43:0] branch, input logic [43:0] target);
@@ -488,7 +504,7 @@ module owasco_btb_tb;
     failures++;
     finished = 1;
     $error("%s", message);
-    $finish;
+    $finish(0);
   endtask
 
   task automatic expect_prediction(input int index, input logic hit, input logic [1:0] ptype,
@@ -524,7 +540,7 @@ module owasco_btb_tb;
   // COMPARISON WITH THE MODEL
   task automatic compare_outputs();
     string line;
-    if (model_defined !== 1'b1)
+    if (model_defined !== 1'b1 || cycle < judge_from)
       return;
     line = "";
     if (fetch_req_ready !== expect_fetch_req_ready)
@@ -590,6 +606,10 @@ module owasco_btb_tb;
     logic in_quiet;
     logic lookup_done;
     longint accepted_at;
+    if (cycle < judge_from) begin
+      accept_history.delete();
+      return;
+    end
 
     // no handshake while the block is in reset or sweeping
     in_quiet = low_lag2 >= 0 && cycle <= low_lag2 + 258;
@@ -714,13 +734,11 @@ module owasco_btb_tb;
     if (taken && taken_type inside {TYPE_CALL, TYPE_JUMP}) begin
       redirect_by_flush = 1'b0;
       redirect_cycle = cycle + rand_range(2, 5);
-      be_queue.push_back('{kind: KIND_RETIRE, data: retire_data(taken_type, {line, 4'(taken_offset)}, taken_target),
-                           at_cycle: cycle + rand_range(12, 40), from_fetch: 1'b1});
+      queue_packet(KIND_RETIRE, retire_data(taken_type, {line, 4'(taken_offset)}, taken_target), cycle + rand_range(12, 40), 1'b1);
     end else if (taken && taken_type == TYPE_RETURN) begin
       redirect_by_flush = 1'b1;
       redirect_cycle = cycle + rand_range(6, 16);
-      be_queue.push_back('{kind: KIND_RETIRE, data: retire_data(TYPE_RETURN, {line, 4'(taken_offset)}, taken_target),
-                           at_cycle: cycle + rand_range(20, 50), from_fetch: 1'b1});
+      queue_packet(KIND_RETIRE, retire_data(TYPE_RETURN, {line, 4'(taken_offset)}, taken_target), cycle + rand_range(20, 50), 1'b1);
     end else if (taken) begin
       redirect_by_flush = 1'b1;
       redirect_cycle = cycle + rand_range(6, 16);
@@ -728,8 +746,7 @@ module owasco_btb_tb;
       redirect_by_flush = 1'b0;
       redirect_cycle = cycle + rand_range(2, 5);
       if (fetch_pred_hit && fetch_pred_type != TYPE_COND)
-        be_queue.push_back('{kind: KIND_RETIRE, data: retire_data(TYPE_COND, slot_addr, 44'b0),
-                             at_cycle: cycle + rand_range(12, 40), from_fetch: 1'b1});
+        queue_packet(KIND_RETIRE, retire_data(TYPE_COND, slot_addr, 44'b0), cycle + rand_range(12, 40), 1'b1);
     end
   endtask
 
@@ -759,6 +776,8 @@ module owasco_btb_tb;
         low_lag2 = cycle - 1;
       if (rst_n === 1'b0) begin
         last_low_cycle = cycle;
+        if (judge_from > cycle + 3)
+          judge_from = cycle + 3;
         if (!in_reset_episode) begin
           in_reset_episode = 1;
           credits_dropped += int'(requests_seen - credits_returned);
@@ -876,7 +895,7 @@ module owasco_btb_tb;
       if (!quiet_now)
         credits_returned += l1i_pf_credit;
       credits_returned_lag[0] = credits_returned;
-      if (model_defined === 1'b1 && !quiet_now) begin
+      if (model_defined === 1'b1 && !quiet_now && cycle >= judge_from) begin
         if (l1i_pf0_valid === 1'b1) begin
           requests_seen++;
           stat_prefetches++;
@@ -912,6 +931,16 @@ module owasco_btb_tb;
           in_reset_episode = 0;
       end
 
+      // scan shift
+      if (scan_left > 0) begin
+        scan_en <= 1'b1;
+        scan_in <= 8'(rand32());
+        scan_left--;
+      end else begin
+        scan_en <= 1'b0;
+        scan_in <= 8'b0;
+      end
+
       // fetch redirects
       if (fetch_mode == FETCH_PROGRAM && redirect_pending && cycle >= redirect_cycle) begin
         redirect_pending = 1'b0;
@@ -919,7 +948,7 @@ module owasco_btb_tb;
           inflight[i].kept = 1'b0;
         if (redirect_by_flush) begin
           waiting_flush = 1'b1;
-          be_queue.push_back('{kind: KIND_FLUSH, data: 96'b0, at_cycle: 0, from_fetch: 1'b1});
+          queue_packet(KIND_FLUSH, 96'b0, 0, 1'b1);
         end else begin
           stat_own_redirects++;
           wrong_path = 1'b0;
@@ -1123,6 +1152,8 @@ module owasco_btb_tb;
              stat_retires, (stat_retires == 0) ? 0.0 : real'(stat_accepted) / real'(stat_retires), stat_flushes, stat_own_redirects);
     $display("prefetch requests %0d, fills %0d, access beats %0d, cycles with be_ready low %0d, first lines checked %0d",
              stat_prefetches, stat_fills, stat_accesses, stat_be_ready_low, stat_first_lines);
+    $display("reference model: %0d recordings, %0d expansions, %0d write-backs queued, %0d dropped",
+             model.count_recordings, model.count_expansions, model.count_writebacks, model.count_writebacks_dropped);
   endtask
 
   // WORKLOAD: steady program-like traffic for throughput and power activity
@@ -1138,7 +1169,7 @@ module owasco_btb_tb;
     wait_ready();
     program_on();
     counting = 1;
-    wait_cycles(4000);
+    wait_cycles(5000);
     counting = 0;
     report_figures();
     program_off();
@@ -1164,8 +1195,8 @@ module owasco_btb_tb;
     fill_queue.push_back('{line: fill_line, at_cycle: first});
     access_queue.push_back('{line: area + 40'd2, at_cycle: first});
     force_credit(2, first);
-    for (int k = 0; k < length + 258; k += 37)
-      force_credit(1, reset_start + k);
+    for (int k = 0; k < length + 258; k++)
+      force_credit(1 + (k % 3), reset_start + k);
     force_credit(3, first - 1);
     wait_cycles(7);
     reset_left = length;
@@ -1224,6 +1255,22 @@ module owasco_btb_tb;
       wait_cycles(3);
       wait_ready();
     end
+
+    // a scan shift leaves arbitrary register contents, and a reset must follow before functional use
+    hold_valid_in_reset = 0;
+    keep_be_on_reset = 0;
+    wait_cycles(80);
+    fetch_mode = FETCH_OFF;
+    wait_cycles(6);
+    judge_from = 64'h7fff_ffff_ffff_ffff;
+    scan_left = 40;
+    wait_cycles(45);
+    reset_left = 1;
+    wait_cycles(3);
+    wait_ready();
+    program_on();
+    hold_valid_in_reset = 1;
+    keep_be_on_reset = 1;
 
     // twice back to back, then again in the middle of the sweep
     wait_cycles(60);
@@ -1317,32 +1364,36 @@ module owasco_btb_tb;
       send_packet(KIND_RETIRE, retire_data(TYPE_COND, at(area + 40'h5000 + 40'(k), 3), 44'b0), 0);
     while (be_ready === 1'b1)
       @(negedge clk);
-    wrong_path = 1'b1;
-    correct_pc = main_entry;
-    redirect_by_flush = 1'b1;
-    redirect_pending = 1'b1;
-    redirect_cycle = cycle + 1;
-    redirect_at = cycle + 1;
-    flush_accept = -1;
-    seen_low = 0;
-    while (flush_accept < 0) begin
+    if (!waiting_flush) begin
+      if (!wrong_path) begin
+        wrong_path = 1'b1;
+        correct_pc = main_entry;
+        arch_stack.delete();
+      end
+      redirect_by_flush = 1'b1;
+      redirect_pending = 1'b1;
+      redirect_cycle = cycle + 1;
+    end
+    redirect_at = cycle;
+    while (!waiting_flush)
       @(negedge clk);
-      if (cycle > redirect_at + 1 && fetch_req_valid)
+    seen_low = 0;
+    while (waiting_flush) begin
+      @(negedge clk);
+      if (fetch_req_valid && waiting_flush)
         fail("fetch issued a lookup while its flush was held back");
       if (be_valid && be_kind == KIND_FLUSH && be_ready !== 1'b1)
         seen_low++;
-      if (be_valid && be_kind == KIND_FLUSH && be_ready === 1'b1)
-        flush_accept = cycle;
       if (cycle > redirect_at + 400)
         fail("held-back flush never accepted");
     end
+    flush_accept = be_log[be_log.size() - 1];
     if (seen_low == 0)
       fail("the flush was never held back by be_ready");
-    @(negedge clk);
     while (!fetch_req_valid)
       @(negedge clk);
-    if (!fetch_req_restart)
-      fail("first lookup after the held-back flush does not carry restart");
+    if (!fetch_req_restart || cycle <= flush_accept)
+      fail("first lookup after the held-back flush does not carry restart or comes too early");
     $display("flush held back for %0d cycles, accepted in cycle %0d", seen_low, flush_accept);
     wait_cycles(200);
     stall_percent = 5;
@@ -1895,9 +1946,23 @@ module owasco_btb_tb;
     $display("random run: %0d events", events);
   endtask
 
+  // RUNS AND THE CASES THEY COVER
+  //   workload      steady program traffic, throughput figure, first-line bound on fresh targets
+  //   reset         resets alone, mid-traffic, minimum length, valids held high, back to back, in the
+  //                 sweep, after a scan shift; first-cycle lookup, packet, fill, access and credit (R9, R10)
+  //   flush         flush in each cycle c-1..c+4 around a call and a return (R3); flush held back by be_ready
+  //   offpath       call in L and return in L+1 (R2); jump from L to L+1 with stack A, B
+  //   recorder      access stream lagging 0, 4 and 16 blocks and a 30-cycle miss (R4)
+  //   sameline      J at 9 and C at 3 of one line (R5); evicted call with its write-back queued;
+  //                 invalidation of a stale jump and of a return-buffer entry; cancel in read and merge cycle
+  //   credits       pools of 4 and 3, late credits, hits every 1 to 16 lookups with full vectors (R6)
+  //   idle_start    first lookup, packet, fill, access and credit after 20 idle cycles (R7)
+  //   backpressure  be_ready low at 7 held entries, write-backs dropped at 6
+  //   config        enables, window and pool changed with work in flight
+  //   random        random settings, configuration changes and minimum-length resets from running traffic
   task automatic run_test();
     case (test_name)
-      "workload":     begin watchdog_cycles = 6000;  test_workload();     end
+      "workload":     begin watchdog_cycles = 7000;  test_workload();     end
       "reset":        begin watchdog_cycles = 9000;  test_reset();        end
       "flush":        begin watchdog_cycles = 3000;  test_flush();        end
       "offpath":      begin watchdog_cycles = 2000;  test_offpath();      end
@@ -1971,6 +2036,8 @@ module owasco_btb_tb;
     cfg_recorder = 1;
     cfg_window = 15;
     reset_left = 4;
+    scan_left = 0;
+    judge_from = 0;
     last_low_cycle = -1000;
     low_lag2 = -1000;
     rst_shift = 16'hffff;
@@ -2012,7 +2079,7 @@ module owasco_btb_tb;
       $display("BENCH FAIL");
     end
     finished = 1;
-    $finish;
+    $finish(0);
   end
 
   // WATCHDOG
@@ -2024,7 +2091,7 @@ module owasco_btb_tb;
       $error("watchdog: test %s still running after %0d cycles", test_name, watchdog_cycles);
       $display("BENCH FAIL");
       finished = 1;
-      $finish;
+      $finish(0);
     end
   end
 
