@@ -9,9 +9,12 @@ SYNTH_DIR     = $(BUILD)/synth
 FLOORPLAN_DIR = $(BUILD)/floorplan
 SCAN_DIR      = $(BUILD)/scan
 PLACE_DIR     = $(BUILD)/place
+CTS_DIR       = $(BUILD)/cts
+ROUTE_DIR     = $(BUILD)/route
+FINAL_DIR     = $(BUILD)/final
 EQUIV_DIR     = $(BUILD)/equiv
 
-.PHONY: all flow synth floorplan scan place picture equiv check-floorplan \
+.PHONY: all flow synth floorplan scan place cts route final views picture equiv check-floorplan \
 	check-place ci-place ci-flow ci signoff-early clean-flow FORCE
 
 all: flow
@@ -89,6 +92,66 @@ $(PLACE_DIR)/$(TOP).odb: $(PLACE_DIR)/inputs.sha
 	@cat $(@D)/metrics.txt
 
 place: $(PLACE_DIR)/$(TOP).odb
+
+# CLOCK TREE
+CTS_SETTINGS = $(TOOL_VERSIONS) $(FAST_LIB_FILES) $(DONT_USE_CELLS) $(CLOCK_GATES_UNIT) \
+	$(CLOCK_GATES_PORT) $(CLOCK_GATE_CELL) $(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_MAX_SKEW) $(CLOCK_WIRE_LAYER) \
+	$(MIN_CLOCK_LAYER) $(SRAM_CLOCK_GATE) $(SRAM_CLOCK_LEAD) $(SRAM_CLOCK_BUFFER) $(SRAM_TRUNK_BUFFER) \
+	$(CTS_SETUP_MARGIN) $(HOLD_MARGIN) $(HOLD_CELLS) $(MACRO_HALO)
+
+$(CTS_DIR)/inputs.sha: $(PLACE_DIR)/$(TOP).odb $(SDC_FILE) flow/cts.tcl flow/read_corners.tcl \
+		flow/sram_clocks.tcl flow/report_clock.tcl FORCE
+	$(call stamp,$(CTS_SETTINGS))
+
+$(CTS_DIR)/$(TOP).odb: $(CTS_DIR)/inputs.sha
+	$(call run_stage,cts,PLACE_DB=$(PLACE_DIR)/$(TOP).odb STAGE_DIR=$(@D) $(PNR) flow/cts.tcl)
+	@cat $(@D)/metrics.txt
+
+cts: $(CTS_DIR)/$(TOP).odb
+
+# ROUTING
+ROUTE_SETTINGS = $(TOOL_VERSIONS) $(ROUTE_ADJUSTMENT) $(ROUTE_SETUP_MARGIN) $(HOLD_MARGIN) \
+	$(HOLD_CELLS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER) $(CLOCK_WIRE_LAYER)
+
+$(ROUTE_DIR)/inputs.sha: $(CTS_DIR)/$(TOP).odb $(SDC_FILE) flow/route.tcl flow/read_corners.tcl \
+		flow/report_clock.tcl $(RCX_RULES) FORCE
+	$(call stamp,$(ROUTE_SETTINGS))
+
+$(ROUTE_DIR)/$(TOP).odb: $(ROUTE_DIR)/inputs.sha
+	$(call run_stage,route,CTS_DB=$(CTS_DIR)/$(TOP).odb STAGE_DIR=$(@D) $(PNR) flow/route.tcl)
+	@cat $(@D)/metrics.txt
+
+route: $(ROUTE_DIR)/$(TOP).odb
+
+# FINAL
+FINAL_SETTINGS = $(TOOL_VERSIONS) $(FILL_CELLS) $(GDS_FILES) $(GDS_ALLOW_EMPTY) $(KLAYOUT_TECH)
+
+$(FINAL_DIR)/inputs.sha: $(ROUTE_DIR)/$(TOP).odb flow/final.tcl FORCE
+	$(call stamp,$(FINAL_SETTINGS))
+
+$(FINAL_DIR)/$(TOP).odb: $(FINAL_DIR)/inputs.sha
+	$(call run_stage,final,ROUTE_DB=$(ROUTE_DIR)/$(TOP).odb STAGE_DIR=$(@D) $(PNR) flow/final.tcl)
+	@ls -l $(@D)/$(TOP).gds
+
+final: $(FINAL_DIR)/$(TOP).odb
+
+# HAND-OFF VIEWS
+# One session for each corner, since a timing model written with several
+# corners loaded takes the slow clock-to-output at every corner.
+VIEW_DIR = $(FINAL_DIR)/views
+VIEW_SDC = $(VIEW_DIR)/func_no_driver.sdc
+
+$(VIEW_DIR)/$(TOP).lef: $(FINAL_DIR)/$(TOP).odb flow/views.tcl $(SDC_FILE) constraints/shift.sdc
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $(SDC_FILE) > $(VIEW_SDC)
+	cp $(SDC_FILE) constraints/shift.sdc $(@D)/
+	cp $(FINAL_DIR)/$(TOP).gds $(FINAL_DIR)/$(TOP).v $(FINAL_DIR)/$(TOP).def $(@D)/
+	$(call run_stage,views_slow,VIEW_CORNER=slow VIEW_LIB_FILES="$(LIB_FILES)" VIEW_SDC=$(VIEW_SDC) \
+		FINAL_DB=$(FINAL_DIR)/$(TOP).odb VIEW_DIR=$(@D) $(PNR) flow/views.tcl)
+	$(call run_stage,views_fast,VIEW_CORNER=fast VIEW_LIB_FILES="$(FAST_LIB_FILES)" VIEW_SDC=$(VIEW_SDC) \
+		FINAL_DB=$(FINAL_DIR)/$(TOP).odb VIEW_DIR=$(@D) $(PNR) flow/views.tcl)
+
+views: $(VIEW_DIR)/$(TOP).lef
 
 # PICTURE
 export PICTURE_RESOLUTION ?= 0.25

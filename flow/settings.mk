@@ -25,17 +25,21 @@ export SET_RC_TCL   = $(PLATFORM_DIR)/setRC.tcl
 export MAKE_TRACKS  = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
 export PLACE_SITE   = asap7sc7p5t
 
-# Slow corner only (SS, 0.63 V, 100 C). LVT comes first so that flops and
-# clock cells default to it; the RVT view is read for the kit clock gate
-# that the RTL instantiates. The macro views come last because the first
-# library sets the time unit.
-lib_group = $(LIB_DIR)/asap7sc7p5t_AO_$(1)_SS_nldm_211120.lib.gz \
-	$(LIB_DIR)/asap7sc7p5t_INVBUF_$(1)_SS_nldm_220122.lib.gz \
-	$(LIB_DIR)/asap7sc7p5t_OA_$(1)_SS_nldm_211120.lib.gz \
-	$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)_SS_nldm_211120.lib.gz \
-	$(LIB_DIR)/asap7sc7p5t_SEQ_$(1)_SS_nldm_220123.lib
-export LIB_FILES = $(call lib_group,LVT) $(call lib_group,SLVT) $(call lib_group,RVT) \
-	$(foreach macro,$(MACRO_NAMES),$(LIB_DIR)/$(macro).lib)
+# Libraries by corner (SS 0.63 V 100 C, FF 0.77 V 0 C). LVT comes first so
+# that flops and clock cells default to it; the RVT view is read for the kit
+# clock gate that the RTL instantiates. The macro views come last because the
+# first library sets the time unit. Synthesis and placement read the slow
+# corner alone.
+lib_group = $(LIB_DIR)/asap7sc7p5t_AO_$(1)_$(2)_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_INVBUF_$(1)_$(2)_nldm_220122.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_OA_$(1)_$(2)_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)_$(2)_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SEQ_$(1)_$(2)_nldm_220123.lib
+macro_libs = $(foreach macro,$(MACRO_NAMES),$(LIB_DIR)/$(macro).lib)
+export LIB_FILES = $(call lib_group,LVT,SS) $(call lib_group,SLVT,SS) \
+	$(call lib_group,RVT,SS) $(macro_libs)
+export FAST_LIB_FILES = $(call lib_group,LVT,FF) $(call lib_group,SLVT,FF) \
+	$(call lib_group,RVT,FF) $(macro_libs)
 
 # SYNTHESIS
 # Flops only as DFFHQNx1..x3, whose scan twins are SDFHx1..x3. Sequential
@@ -87,3 +91,50 @@ export SCAN_SWAP   = DFFHQNx1_ASAP7_75t_L:SDFHx1_ASAP7_75t_L \
 # 1.4% more cells and raised the read-cycle slack from 92 to 250 ps.
 export PLACE_DENSITY      = 0.62
 export PLACE_SETUP_MARGIN ?= 100
+
+# CLOCK TREE
+# Clock wires are estimated as M5, the layer they are routed on, in place of
+# the platform's 51 ohm/um average.
+export CLOCK_GATES_UNIT = u_cg_lookup u_cg_update u_cg_footprint u_cg_config
+export CLOCK_GATES_PORT = u_cg_fetch_port u_cg_be_port u_cg_fill_port u_cg_access_port
+export CLOCK_GATE_CELL  = ICGx4_ASAP7_75t_L
+export CTS_BUFFERS      = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_ROOT_BUFFER  = BUFx16f_ASAP7_75t_L
+export CTS_MAX_SKEW     = 25
+export CLOCK_WIRE_LAYER = M5
+export MIN_CLOCK_LAYER  = M4
+# The SRAM clock pins hang on the lookup gate's branch and arrive this much
+# ahead of the registers that drive the macro inputs, because the fakeram
+# needs 50 ps of hold.
+export SRAM_CLOCK_GATE  = u_cg_lookup
+export SRAM_CLOCK_LEAD  = 30
+export SRAM_TRUNK_BUFFER = BUFx16f_ASAP7_75t_L
+export SRAM_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
+
+# TIMING REPAIR AFTER THE TREE
+export CTS_SETUP_MARGIN = 50
+export HOLD_MARGIN      = 10
+# Hold repair may use the kit's delay cells, which the thin-cell pattern in
+# DONT_USE_CELLS bars. Most hold misses are port inputs, where one delay
+# cell replaces a chain of three or four small buffers.
+export HOLD_CELLS       = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L \
+	HB4xp67_ASAP7_75t_L
+
+# ROUTING
+# Capacity reductions by layer. Over the macro columns M6 is the only
+# east-west layer, and at the platform's flat 0.25 the first global route
+# left 93 tracks of overflow there, all on edges that still had free tracks.
+export ROUTE_ADJUSTMENT   = M2:0.2 M3:0.2 M4:0.2 M5:0.1 M6:0.1 M7:0.1
+export ROUTE_SETUP_MARGIN = 20
+export RCX_RULES          = $(PLATFORM_DIR)/rcx_patterns.rules
+
+# FINAL
+# Fillers in every threshold flavour, since a gap beside a cell takes the
+# filler of that cell's implant.
+export FILL_CELLS      = $(foreach vt,L SL R,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+export KLAYOUT_TECH    = $(PLATFORM_DIR)/KLayout/asap7.lyt
+export GDS_FILES       = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
+	$(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds \
+	$(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
+export GDS_ALLOW_EMPTY = fakeram.*
+export VIEW_CORNERS    = slow fast

@@ -1,0 +1,120 @@
+source flow/read_corners.tcl
+read_db $::env(PLACE_DB)
+read_sdc $::env(SDC_FILE)
+source $::env(SET_RC_TCL)
+set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set die [$block getDieArea]
+
+proc place_on_row {inst x y} {
+    set block [ord::get_db_block]
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {$y < [$box yMin] || $y >= [$box yMax] || $x < [$box xMin] || $x >= [$box xMax] - [[$inst getMaster] getWidth]} {
+            continue
+        }
+        set site [[$row getSite] getWidth]
+        $inst setOrient [$row getOrient]
+        $inst setLocation [expr {[$box xMin] + $site * (($x - [$box xMin]) / $site)}] [$box yMin]
+        $inst setPlacementStatus FIRM
+        return
+    }
+    error "no row under [$inst getName] at $x $y"
+}
+
+# GATE SIZE
+# The RTL instantiates the smallest RVT gate, which gave a 220 ps edge into
+# the lookup branch. Every gate takes the stronger LVT cell of the same
+# function before the tree is built around it.
+set gate_master [[ord::get_db] findMaster $::env(CLOCK_GATE_CELL)]
+foreach gate [concat $::env(CLOCK_GATES_UNIT) $::env(CLOCK_GATES_PORT)] {
+    [$block findInst $gate/u_icg] swapMaster $gate_master
+}
+
+# UNIT CLOCK GATES
+# The four unit gates stand in one column in the spine, in the rows just above
+# the clk pin, so that each is one root buffer away from the port.
+set clk_box [[$block findBTerm clk] getBBox]
+set clk_x [expr {([$clk_box xMin] + [$clk_box xMax]) / 2}]
+set core [$block getCoreArea]
+set row_height [[lindex [$block getRows] 0] getBBox]
+set row_height [$row_height dy]
+set row 2
+foreach gate $::env(CLOCK_GATES_UNIT) {
+    set inst [$block findInst $gate/u_icg]
+    set x [expr {$clk_x - [[$inst getMaster] getWidth] / 2}]
+    place_on_row $inst $x [expr {[$core yMin] + $row * $row_height}]
+    incr row 2
+}
+
+# PORT CLOCK GATES
+# Each port gate is enabled by its port's valid in the same cycle, so it
+# stands a few microns inside the edge beside that pin.
+set inset [expr {3 * $dbu}]
+foreach gate $::env(CLOCK_GATES_PORT) {
+    set inst [$block findInst $gate/u_icg]
+    set sources [get_fanin -to [get_pins $gate/u_icg/ENA] -startpoints_only]
+    set ports [lsearch -all -inline -not [lmap pin $sources {expr {[get_property $pin is_port] ? [get_full_name $pin] : ""}}] {}]
+    if {[llength $ports] != 1} {
+        error "$gate: enable comes from [llength $ports] ports"
+    }
+    set box [[$block findBTerm [lindex $ports 0]] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set x [expr {max([$core xMin] + $inset, min([$core xMax] - $inset, $x))}]
+    set y [expr {max([$core yMin] + $inset, min([$core yMax] - $inset, $y))}]
+    place_on_row $inst $x $y
+    puts [format "clock gate %s beside %s at %.2f %.2f" $gate [lindex $ports 0] \
+        [expr {double([[$inst getBBox] xMin]) / $dbu}] [expr {double([[$inst getBBox] yMin]) / $dbu}]]
+}
+detailed_placement
+
+# SRAM CLOCK PINS
+# The macros are taken off the lookup clock while the tree is built, or the
+# builder gives them a tree of their own that arrives far from the registers.
+# They go back on the lookup gate's branch further down.
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set iterm [$inst findITerm clk]
+        lappend sram_clock_pins $iterm
+        $iterm disconnect
+    }
+}
+
+# TREE
+clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
+    -max_skew $::env(CTS_MAX_SKEW)
+estimate_parasitics -placement
+
+source flow/sram_clocks.tcl
+
+# TIMING REPAIR
+# Port delays count from the mean arrival of the built tree, so the
+# constraints are read again before repair.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN)
+unset_dont_use $::env(HOLD_CELLS)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+set_dont_use $::env(HOLD_CELLS)
+
+# LEGALIZE
+detailed_placement
+check_placement -verbose
+
+# SAVE
+set stage $::env(STAGE_DIR)/$::env(DESIGN_NAME)
+write_db $stage.odb
+write_def $stage.def
+write_sdc $stage.sdc
+
+# REPORTS
+source flow/report_clock.tcl
