@@ -14,11 +14,11 @@ ROUTE_DIR     = $(BUILD)/route
 FINAL_DIR     = $(BUILD)/final
 EQUIV_DIR     = $(BUILD)/equiv
 
-.PHONY: all flow synth floorplan scan place cts route final views picture equiv check-floorplan \
+.PHONY: all flow synth floorplan scan place cts route final views picture equiv equiv-final check-floorplan \
 	check-place ci-place ci-flow ci signoff-early clean-flow FORCE
 
 all: flow
-flow: place picture
+flow: final views picture
 
 # Stage stamps hold a hash of the stage's input files and settings. A stamp
 # is rewritten only when that hash changes, so a stage reruns when the
@@ -145,7 +145,6 @@ $(VIEW_DIR)/$(TOP).lef: $(FINAL_DIR)/$(TOP).odb flow/views.tcl $(SDC_FILE) const
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $(SDC_FILE) > $(VIEW_SDC)
 	cp $(SDC_FILE) constraints/shift.sdc $(@D)/
-	cp $(FINAL_DIR)/$(TOP).gds $(FINAL_DIR)/$(TOP).v $(FINAL_DIR)/$(TOP).def $(@D)/
 	$(call run_stage,views_slow,VIEW_CORNER=slow VIEW_LIB_FILES="$(LIB_FILES)" VIEW_SDC=$(VIEW_SDC) \
 		FINAL_DB=$(FINAL_DIR)/$(TOP).odb VIEW_DIR=$(@D) $(PNR) flow/views.tcl)
 	$(call run_stage,views_fast,VIEW_CORNER=fast VIEW_LIB_FILES="$(FAST_LIB_FILES)" VIEW_SDC=$(VIEW_SDC) \
@@ -160,7 +159,11 @@ $(PLACE_DIR)/$(TOP).png: $(PLACE_DIR)/$(TOP).odb flow/picture.tcl
 	PICTURE_DEF=$(PLACE_DIR)/$(TOP).def PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen \
 		openroad -no_splash -exit flow/picture.tcl > $(PLACE_DIR)/picture.log 2>&1
 
-picture: $(PLACE_DIR)/$(TOP).png
+$(ROUTE_DIR)/$(TOP).png: $(ROUTE_DIR)/$(TOP).odb flow/picture.tcl
+	PICTURE_DEF=$(ROUTE_DIR)/$(TOP).def PICTURE_FILE=$@ PICTURE_LAYERS="M2 M3 M4 M5 M6 M7" \
+		QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(ROUTE_DIR)/picture.log 2>&1
+
+picture: $(PLACE_DIR)/$(TOP).png $(ROUTE_DIR)/$(TOP).png
 
 # CHECKS
 # Each check prints one PASS or FAIL line of its own and fails the target.
@@ -172,6 +175,10 @@ check-place: $(PLACE_DIR)/$(TOP).odb
 equiv: $(PLACE_DIR)/$(TOP).odb
 	@if $(EQUIV) $(PLACE_DIR)/$(TOP).v $(EQUIV_DIR) $(SYNTH_DIR)/stages; \
 	then echo "equiv: PASS"; else echo "equiv: FAIL, see $(EQUIV_DIR)/equiv.out"; exit 1; fi
+
+equiv-final: $(FINAL_DIR)/$(TOP).odb
+	@if $(EQUIV) $(FINAL_DIR)/$(TOP).v $(BUILD)/equiv_final $(SYNTH_DIR)/stages; \
+	then echo "equiv-final: PASS"; else echo "equiv-final: FAIL, see $(BUILD)/equiv_final/equiv.out"; exit 1; fi
 
 check-floorplan: $(PLACE_DIR)/$(TOP).odb
 	@CHECK_DEF=$(PLACE_DIR)/$(TOP).def CHAINS_FILE=$(PLACE_DIR)/chains.txt \
