@@ -8,9 +8,9 @@ placed=build/flow/place/owasco_btb.def
 logs=build/ci
 mkdir -p "$logs"
 
-# Mutants join the function checks once the bench passes on the RTL.
+# CI_MUTANTS=0 leaves mutants out of a quick local run
 function_checks=lock,design,bench
-if [ "${CI_MUTANTS:-0}" = 1 ]; then
+if [ "${CI_MUTANTS:-1}" = 1 ]; then
     function_checks+=,mutants
 fi
 
