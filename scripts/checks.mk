@@ -1,0 +1,87 @@
+CHECKS_DIR     = build/checks
+CHECK_THREADS ?= 4
+SIM           ?= tools/simulate.sh
+export CHECKS_DIR CHECK_THREADS SIM
+
+CHECKS = check-scan-shift check-reset-x check-utilization check-vt check-gating \
+	check-idle-power check-latency
+
+.PHONY: checks check-faults $(CHECKS)
+
+# INPUTS
+# The most advanced stage that has written the file is checked, unless a
+# variable names one. The chain record is written at placement and holds
+# afterwards, unless a later stage writes its own.
+newest = $(firstword $(foreach stage,final route cts place,$(wildcard $(BUILD)/$(stage)/$(TOP).$(1))) $(PLACE_DIR)/$(TOP).$(1))
+NETLIST ?= $(call newest,v)
+LAYOUT  ?= $(call newest,def)
+CHAINS  ?= $(firstword $(wildcard $(dir $(NETLIST))chains.txt) $(PLACE_DIR)/chains.txt)
+export NETLIST LAYOUT CHAINS
+
+# A bad input from tests/cases/CHECK/ replaces or edits the design input.
+CASE ?=
+export CHECK_CASE = $(CASE)
+
+# TARGETS
+UTILIZATION_MIN        = 40
+UTILIZATION_MAX        = 60
+GATED_MIN_PERCENT      = 90
+IDLE_POWER_MAX_PERCENT = 15
+LATENCY_MAX_CYCLES     = 4
+export UTILIZATION_MIN UTILIZATION_MAX GATED_MIN_PERCENT IDLE_POWER_MAX_PERCENT LATENCY_MAX_CYCLES
+
+check-%: NUM_CORES = $(CHECK_THREADS)
+check_work = $(CHECKS_DIR)/$@$(if $(CASE),-$(basename $(notdir $(CASE))))
+check_run = CHECK_WORK=$(check_work) scripts/check_run.sh $@ $(check_work).log
+
+# SIMULATION CHECKS
+check-scan-shift:
+	@$(check_run) 600 python3 scripts/check_scan_shift.py
+
+# RESET_X_NETLIST=1 runs the same bench on the netlist.
+check-reset-x:
+	@RESET_X_NETLIST=$(RESET_X_NETLIST) $(check_run) 600 python3 scripts/check_reset_x.py
+
+check-latency:
+	@$(check_run) 300 python3 scripts/check_latency.py
+
+check-idle-power:
+	@PNR="$(PNR)" $(check_run) 900 python3 scripts/check_idle_power.py
+
+# LAYOUT CHECKS
+check-utilization:
+	@CHECK_DEF=$(LAYOUT) $(check_run) 300 $(PNR) scripts/check_utilization.tcl
+
+check-vt:
+	@CHECK_DEF=$(LAYOUT) $(check_run) 300 $(PNR) scripts/check_vt.tcl
+
+check-gating:
+	@CHECK_DEF=$(LAYOUT) $(check_run) 300 $(PNR) scripts/check_gating.tcl
+
+# ALL CHECKS
+checks:
+	@passed=0; failed=0; \
+	for check in $(CHECKS); do \
+		if $(MAKE) --no-print-directory -s $$check; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# BAD INPUTS
+# Every bad input must make its check fail for a reason of its own. A
+# failure to run does not count as caught.
+CHECK_CASES = $(sort $(wildcard tests/cases/*/bad_*))
+
+check-faults:
+	@caught=0; missed=0; \
+	for case in $(CHECK_CASES); do \
+		check=check-$$(basename $$(dirname $$case) | tr _ -); \
+		line=$$($(MAKE) --no-print-directory -s $$check CASE=$$case | tail -n 1); \
+		echo "$$case: $$line"; \
+		if [[ $$line == "FAIL $$check "* && $$line != *"cannot run"* ]]; then caught=$$((caught + 1)); else missed=$$((missed + 1)); fi; \
+	done; \
+	if [ $$missed -eq 0 ] && [ $$caught -gt 0 ]; then \
+		echo "PASS check-faults $$caught of $$caught bad inputs caught"; \
+	else \
+		echo "FAIL check-faults $$missed of $$((caught + missed)) bad inputs not caught"; exit 1; \
+	fi
