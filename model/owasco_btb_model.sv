@@ -31,7 +31,8 @@ module owasco_btb_model #(
   output logic         defined,          // outputs are meaningful (a reset has acted)
   output logic         in_reset_or_sweep, // stage 2 of the reset pipeline or the sweep
   output logic [3:0]   free_credits,     // prefetch credit count, for bench assertions
-  output logic [3:0]   queue_count       // update queue occupancy, for bench assertions
+  output logic [3:0]   queue_count,      // update queue occupancy, for bench assertions
+  output logic         expansion_started // the prediction now leaving started an expansion
 );
 
   // ENCODINGS
@@ -1042,6 +1043,7 @@ module owasco_btb_model #(
     in_reset_or_sweep <= stage2 | sweep_active;
     free_credits <= 4'(free_count);
     queue_count <= 4'(update_queue.size());
+    expansion_started <= new_expansion_valid && !stage2;
   end
 
   initial begin

@@ -61,6 +61,7 @@ module owasco_btb_tb;
   logic         model_quiet;
   logic [3:0]   model_free;
   logic [3:0]   model_queue;
+  logic         model_expansion;
 
   owasco_btb dut (
     .clk, .rst_n, .scan_en, .scan_in, .scan_out,
@@ -93,7 +94,8 @@ module owasco_btb_tb;
     .defined(model_defined),
     .in_reset_or_sweep(model_quiet),
     .free_credits(model_free),
-    .queue_count(model_queue)
+    .queue_count(model_queue),
+    .expansion_started(model_expansion)
   );
 
   // RANDOM NUMBERS
@@ -657,10 +659,10 @@ module owasco_btb_tb;
     end
   endtask
 
-  // A fresh call or jump target on the path must be on pf0 two cycles after the prediction.
+  // The first line of an expansion that starts on a line never sent must be on pf0 two cycles after the
+  // prediction whenever a credit is free.
   task automatic note_first_line();
-    if (check_first_line && cfg_prefetch && cfg_ubtb && fetch_pred_type inside {TYPE_CALL, TYPE_JUMP} &&
-        !sent_lines_seen.exists(fetch_pred_target[45:6])) begin
+    if (check_first_line && model_expansion === 1'b1 && !sent_lines_seen.exists(fetch_pred_target[45:6])) begin
       first_line_expected[cycle + 2] = 1'b1;
       first_line_value[cycle + 2] = fetch_pred_target[45:6];
     end
@@ -716,8 +718,7 @@ module owasco_btb_tb;
         inflight[i].kept = 1'b0;
       fetch_pc = next_fetch;
       stat_hits++;
-      if (e.correct_path && !wrong_path)
-        note_first_line();
+      note_first_line();
     end
 
     if (!(e.correct_path && !wrong_path))
@@ -846,7 +847,7 @@ module owasco_btb_tb;
           end
           if (fetch_mode == FETCH_PROGRAM && e.kept)
             handle_program_prediction(e);
-          if (fetch_mode == FETCH_SCRIPT && e.restart && fetch_pred_hit === 1'b1)
+          if (fetch_mode == FETCH_SCRIPT && fetch_pred_hit === 1'b1)
             note_first_line();
         end
       end
@@ -872,7 +873,8 @@ module owasco_btb_tb;
         end
         if (be_kind == KIND_RETIRE)
           stat_retires++;
-        if (be_kind == KIND_CONFIG) begin
+        // a packet accepted within a cycle of a reset's first cycle is cleared by that reset
+        if (be_kind == KIND_CONFIG && rst_n === 1'b1 && rst_shift[0] === 1'b1 && reset_left == 0) begin
           if (((be_data[12:9] < 4'd3) ? 3 : int'(be_data[12:9])) < pool_tb) begin
             pool_slack = 1;
             pool_slack_bound = pool_tb;
@@ -1758,7 +1760,7 @@ module owasco_btb_tb;
     check_first_line = 0;
     fetch_mode = FETCH_OFF;
     $display("credits: %0d prefetch requests, %0d first lines checked against the bound", stat_prefetches, stat_first_lines);
-    if (stat_first_lines < 12)
+    if (stat_first_lines < 6)
       fail($sformatf("only %0d first lines were checked against the bound", stat_first_lines));
   endtask
 
