@@ -108,7 +108,9 @@ export MIN_CLOCK_LAYER  = M4
 # needs 50 ps of hold.
 export SRAM_CLOCK_GATE  = u_cg_lookup
 export SRAM_CLOCK_LEAD  = 30
-export SRAM_TRUNK_BUFFER = BUFx16f_ASAP7_75t_L
+export SRAM_CLOCK_WINDOW = 10
+export SRAM_TRUNK_BUFFERS = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L \
+	BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 export SRAM_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
 
 # TIMING REPAIR AFTER THE TREE
@@ -124,7 +126,7 @@ export HOLD_CELLS       = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_
 # Capacity reductions by layer. Over the macro columns M6 is the only
 # east-west layer, and at the platform's flat 0.25 the first global route
 # left 93 tracks of overflow there, all on edges that still had free tracks.
-export ROUTE_ADJUSTMENT   = M2:0.2 M3:0.2 M4:0.2 M5:0.1 M6:0.1 M7:0.1
+export ROUTE_ADJUSTMENT   = M2:0.15 M3:0.15 M4:0.15 M5:0.1 M6:0.1 M7:0.1
 export ROUTE_SETUP_MARGIN = 20
 export RCX_RULES          = $(PLATFORM_DIR)/rcx_patterns.rules
 
