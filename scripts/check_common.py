@@ -66,7 +66,7 @@ def run(command, log, timeout, env=None):
 
 
 def simulate(files, top, log, timeout, gate=False, cells=None, plusargs=(),
-             activity=None, activity_scope=None, activity_from_ps=None):
+             activity=None, activity_scope=None, activity_from_ps=None, judge_exit=True):
     command = shlex.split(environment("SIM"))
     command += ["--top", top, "--threads", os.environ.get("CHECK_THREADS", "4")]
     if cells:
@@ -79,7 +79,7 @@ def simulate(files, top, log, timeout, gate=False, cells=None, plusargs=(),
             command += ["--activity-from", str(int(activity_from_ps))]
     command += list(files) + list(plusargs)
     status, text = run(command, log, timeout)
-    if status != 0:
+    if status != 0 and judge_exit:
         tail = text.strip().splitlines()[-1:] or ["no output"]
         raise CannotRun(f"simulation exited with {status} ({tail[0].strip()}), log {log}")
     return text
