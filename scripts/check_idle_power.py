@@ -7,6 +7,9 @@ from check_common import MACRO_MODELS, CannotRun, case_lines, cell_models, envir
 
 NAME = "check-idle-power"
 PERIOD_PS = 1250
+
+# Both windows open after the sweep, whose readies rise near cycle 262 in
+# either run, and the workload's window runs to the end of its traffic.
 IDLE_FROM = 400
 IDLE_CYCLES = 2000
 WORKLOAD_FROM_PS = 500_000
