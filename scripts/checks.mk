@@ -3,6 +3,10 @@ CHECK_THREADS ?= 4
 SIM           ?= tools/simulate.sh
 export CHECKS_DIR CHECK_THREADS SIM
 
+# The check scripts share a module, which would otherwise leave its bytecode
+# beside the sources.
+export PYTHONDONTWRITEBYTECODE = 1
+
 CHECKS = check-scan-shift check-reset-x check-utilization check-vt check-gating \
 	check-idle-power check-latency
 
