@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # Four-state simulation for the project's own checks.
 #   simulate.sh [--top NAME] [--cells FILE] [--gate] [--threads N]
-#               [--activity SAIF --activity-scope PATH --activity-from NS]
+#               [--activity SAIF --activity-scope PATH --activity-from PS]
 #               FILE... [+PLUSARG...]
 # FILE may also be a file list ending in .f. The exit status is the simulator's.
 set -euo pipefail
