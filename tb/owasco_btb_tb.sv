@@ -127,6 +127,9 @@ module owasco_btb_tb;
 
   // fetch agent
   int          fetch_mode;
+  bit          filler_lookups;    // scripted fetch keeps every idle cycle busy with a miss
+  bit          driving_script;
+  logic [39:0] filler_line;
   int          stall_percent;
   int          stall_max;
   int          stall_left;
@@ -816,7 +819,8 @@ module owasco_btb_tb;
         if (fetch_mode == FETCH_SCRIPT) begin
           lookup_log.push_back('{accept_cycle: cycle, pred_cycle: 0, addr: fetch_req_addr[45:2], got: 1'b0,
                                  hit: 1'b0, ptype: 2'b0, offset: 4'b0, target: 46'b0});
-          void'(script_lookups.pop_front());
+          if (driving_script)
+            void'(script_lookups.pop_front());
         end
         if (fetch_mode == FETCH_PROGRAM) begin
           // lookups accepted around a reset are lost, so the restart waits for the next one
@@ -994,10 +998,15 @@ module owasco_btb_tb;
           end
         end
         FETCH_SCRIPT: begin
+          driving_script <= 1'b0;
           if (script_lookups.size() != 0 && script_lookups[0].at_cycle <= cycle) begin
             next_valid = 1'b1;
             next_addr = script_lookups[0].addr;
             next_restart = script_lookups[0].restart;
+            driving_script <= 1'b1;
+          end else if (filler_lookups) begin
+            next_valid = 1'b1;
+            next_addr = at(filler_line + 40'(cycle % 64), 0);
           end
         end
         default: ;
@@ -1820,9 +1829,35 @@ module owasco_btb_tb;
   endtask
 
   // BACK-PRESSURE: be_ready falls at 7 held entries, write-backs dropped at 6
+  task automatic recorded_calls(input int first, input int count, input logic [39:0] site [16],
+                                input logic [39:0] callee [16]);
+    longint c;
+    c = cycle + 2;
+    for (int i = first; i < first + count; i++) begin
+      lookup_at(at(site[i], 0), 1'b1, c);
+      access_queue.push_back('{line: site[i], at_cycle: c + 4});
+      for (int k = 1; k <= 4; k++)
+        lookup_at(at(site[i] + 40'(k), 0), 1'b0, c + k);
+      for (int k = 0; k < 4; k++) begin
+        lookup_at(at(callee[i] + 40'(k), 0), 1'b0, c + 5 + k);
+        access_queue.push_back('{line: callee[i] + 40'(k), at_cycle: c + 9 + k});
+      end
+      for (int k = 9; k < 12; k++)
+        lookup_at(at(area + 40'h3000 + 40'(k), 0), 1'b0, c + k);
+      c = c + 12;
+    end
+    wait_until(c + 4);
+  endtask
+
   task automatic test_backpressure();
     int low_cycles;
     int max_queue;
+    logic [39:0] site [16];
+    logic [39:0] callee [16];
+    longint queued_before;
+    longint dropped_before;
+
+    // program traffic with no stalls and bursts of retire updates
     build_program();
     new_area();
     wait_ready();
@@ -1854,6 +1889,52 @@ module owasco_btb_tb;
     $display("be_ready low for %0d cycles, update queue peak %0d", low_cycles, max_queue);
     if (low_cycles == 0 || max_queue < 7)
       fail("the update queue never reached 7 entries with be_ready low");
+
+    // write-backs queued below 6 entries and dropped at 6 or more, with a lookup in every cycle
+    for (int i = 0; i < 16; i++) begin
+      site[i] = area + 40'h4000 + 40'(8 * i + 1);
+      callee[i] = area + 40'h5000 + 40'(32 * i);
+    end
+    send_packet(KIND_FLUSH, 96'b0, 0);
+    send_packet(KIND_CONFIG, config_data(1, 1, 1, 1, 5'd2, 4'd8), 0);
+    for (int i = 0; i < 16; i++)
+      train(TYPE_CALL, at(site[i], 2), at(callee[i], 0));
+    wait_written();
+    filler_line = area + 40'h7000;
+    filler_lookups = 1;
+    fetch_mode = FETCH_SCRIPT;
+    queued_before = model.count_writebacks;
+    dropped_before = model.count_writebacks_dropped;
+
+    // four write-backs queued, then one more at a count of 5
+    recorded_calls(0, 4, site, callee);
+    send_packet(KIND_RETIRE, retire_data(TYPE_JUMP, at(area + 40'h6000, 5), at(area + 40'h800, 0)), 0);
+    recorded_calls(4, 1, site, callee);
+    if (model.count_writebacks - queued_before != 5 || model_queue != 4'd6)
+      fail($sformatf("expected 5 write-backs queued and 6 entries, got %0d and %0d", model.count_writebacks - queued_before,
+                     model_queue));
+
+    // at 6 entries write-backs are dropped while be_ready stays high; at 7 held entries be_ready falls
+    recorded_calls(5, 3, site, callee);
+    if (model.count_writebacks_dropped - dropped_before != 3 || be_ready !== 1'b1)
+      fail("write-backs were not dropped at 6 entries, or be_ready fell early");
+    send_packet(KIND_RETIRE, retire_data(TYPE_JUMP, at(area + 40'h6001, 5), at(area + 40'h800, 0)), 0);
+    send_packet(KIND_RETIRE, retire_data(TYPE_JUMP, at(area + 40'h6002, 5), at(area + 40'h800, 0)), 0);
+    recorded_calls(8, 4, site, callee);
+    $display("write-backs queued %0d and dropped %0d, update queue %0d, be_ready %b", model.count_writebacks - queued_before,
+             model.count_writebacks_dropped - dropped_before, model_queue, be_ready);
+    if (model.count_writebacks_dropped - dropped_before != 7 || be_ready !== 1'b0)
+      fail("be_ready did not fall at 7 held entries");
+    filler_lookups = 0;
+    fetch_mode = FETCH_OFF;
+    wait_written();
+    if (be_ready !== 1'b1)
+      fail("be_ready did not rise once the queue drained");
+
+    // only the queued write-backs reached the arrays: their calls now prefetch the callee lines
+    fetch_mode = FETCH_SCRIPT;
+    recorded_calls(0, 12, site, callee);
+    fetch_mode = FETCH_OFF;
   endtask
 
   // CONFIGURATION: changes with lookups, recordings, expansions and credits in flight
@@ -2002,6 +2083,9 @@ module owasco_btb_tb;
     be_kind = 2'b0;
     be_data = '0;
     fetch_mode = FETCH_OFF;
+    filler_lookups = 0;
+    driving_script = 0;
+    filler_line = 40'b0;
     stall_percent = 8;
     stall_max = 3;
     stall_left = 0;
