@@ -6,6 +6,10 @@ SYNTH = gatesyn tools/synth.tcl
 PNR_VERSION := $(shell laypnr --version 2>/dev/null)
 PNR = laypnr -threads $(NUM_CORES) -no_splash -exit
 
+# The tree builder spends skew on timing unless -max_skew bounds it, and the
+# port registers must stay near the mean arrival.
+export CTS_TOOL_ARGS = -max_skew $(CTS_MAX_SKEW)
+
 # EQUIVALENCE
 EQUIV_VERSION := $(shell eqcheck --version 2>/dev/null)
 EQUIV = tools/equiv.sh
