@@ -15,7 +15,7 @@ FINAL_DIR     = $(BUILD)/final
 EQUIV_DIR     = $(BUILD)/equiv
 
 .PHONY: all flow synth floorplan scan place cts route final views picture equiv equiv-final check-floorplan \
-	check-place ci-place ci-flow ci signoff-early clean-flow FORCE
+	check-place ci-place ci-flow ci signoff-early signoff clean-flow FORCE
 
 all: flow
 flow: final views picture
@@ -95,7 +95,7 @@ place: $(PLACE_DIR)/$(TOP).odb
 
 # CLOCK TREE
 CTS_SETTINGS = $(TOOL_VERSIONS) $(FAST_LIB_FILES) $(DONT_USE_CELLS) $(CLOCK_GATES_UNIT) \
-	$(CLOCK_GATES_PORT) $(CLOCK_GATE_CELL) $(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_MAX_SKEW) $(CLOCK_WIRE_LAYER) \
+	$(CLOCK_GATES_PORT) $(CLOCK_GATE_CELL) $(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_TOOL_ARGS) $(CLOCK_WIRE_LAYER) \
 	$(MIN_CLOCK_LAYER) $(SRAM_CLOCK_GATE) $(SRAM_CLOCK_LEAD) $(SRAM_CLOCK_WINDOW) $(SRAM_CLOCK_BUFFER) $(SRAM_TRUNK_BUFFERS) \
 	$(CTS_SETUP_MARGIN) $(HOLD_MARGIN) $(HOLD_CELLS) $(MACRO_HALO)
 
@@ -124,16 +124,20 @@ $(ROUTE_DIR)/$(TOP).odb: $(ROUTE_DIR)/inputs.sha
 route: $(ROUTE_DIR)/$(TOP).odb
 
 # FINAL
-FINAL_SETTINGS = $(TOOL_VERSIONS) $(FILL_CELLS) $(GDS_FILES) $(GDS_ALLOW_EMPTY) $(KLAYOUT_TECH)
+FINAL_SETTINGS = $(TOOL_VERSIONS) $(SCAN_CHAINS) $(FILL_CELLS) $(GDS_FILES) $(GDS_ALLOW_EMPTY) $(KLAYOUT_TECH)
 
-$(FINAL_DIR)/inputs.sha: $(ROUTE_DIR)/$(TOP).odb flow/final.tcl FORCE
+$(FINAL_DIR)/inputs.sha: $(ROUTE_DIR)/$(TOP).odb flow/final.tcl flow/scan_record.tcl FORCE
 	$(call stamp,$(FINAL_SETTINGS))
 
 $(FINAL_DIR)/$(TOP).odb: $(FINAL_DIR)/inputs.sha
 	$(call run_stage,final,ROUTE_DB=$(ROUTE_DIR)/$(TOP).odb STAGE_DIR=$(@D) $(PNR) flow/final.tcl)
-	@ls -l $(@D)/$(TOP).gds
 
-final: $(FINAL_DIR)/$(TOP).odb
+# The GDS is streamed by KLayout from the final DEF.
+$(FINAL_DIR)/$(TOP).gds: $(FINAL_DIR)/$(TOP).odb flow/stream_gds.py
+	$(call run_stage,gds,klayout -zz -r flow/stream_gds.py -rd def_file=$(FINAL_DIR)/$(TOP).def -rd gds_file=$@)
+	@tail -1 $(@D)/gds.log
+
+final: $(FINAL_DIR)/$(TOP).gds
 
 # HAND-OFF VIEWS
 # One session for each corner, since a timing model written with several
@@ -141,7 +145,7 @@ final: $(FINAL_DIR)/$(TOP).odb
 VIEW_DIR = $(FINAL_DIR)/views
 VIEW_SDC = $(VIEW_DIR)/func_no_driver.sdc
 
-$(VIEW_DIR)/$(TOP).lef: $(FINAL_DIR)/$(TOP).odb flow/views.tcl $(SDC_FILE) constraints/shift.sdc
+$(VIEW_DIR)/$(TOP).lef: $(FINAL_DIR)/$(TOP).gds flow/views.tcl $(SDC_FILE) constraints/shift.sdc
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $(SDC_FILE) > $(VIEW_SDC)
 	cp $(SDC_FILE) constraints/shift.sdc $(@D)/
@@ -176,7 +180,7 @@ equiv: $(PLACE_DIR)/$(TOP).odb
 	@if $(EQUIV) $(PLACE_DIR)/$(TOP).v $(EQUIV_DIR) $(SYNTH_DIR)/stages; \
 	then echo "equiv: PASS"; else echo "equiv: FAIL, see $(EQUIV_DIR)/equiv.out"; exit 1; fi
 
-equiv-final: $(FINAL_DIR)/$(TOP).odb
+equiv-final: $(FINAL_DIR)/$(TOP).gds
 	@if $(EQUIV) $(FINAL_DIR)/$(TOP).v $(BUILD)/equiv_final $(SYNTH_DIR)/stages; \
 	then echo "equiv-final: PASS"; else echo "equiv-final: FAIL, see $(BUILD)/equiv_final/equiv.out"; exit 1; fi
 
@@ -203,6 +207,16 @@ ci:
 
 signoff-early: $(PLACE_DIR)/$(TOP).odb
 	signoff run signoff/$(TOP).toml -j $(NUM_CORES) --early $(PLACE_DIR)/$(TOP).def --out build/signoff/early
+
+# SIGN-OFF
+# Every stage from synthesis to the hand-off views, then the sign-off run and
+# the project's own checks. Both verdicts are reported before the target
+# fails.
+signoff: final views picture
+	@status=0; \
+	signoff run signoff/$(TOP).toml -j $(NUM_CORES) || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status
 
 clean-flow:
 	rm -rf $(BUILD)

@@ -89,7 +89,7 @@ foreach inst [$block getInsts] {
 
 # TREE
 clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
-    -max_skew $::env(CTS_MAX_SKEW)
+    {*}$::env(CTS_TOOL_ARGS)
 estimate_parasitics -placement
 
 source flow/sram_clocks.tcl

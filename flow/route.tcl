@@ -44,10 +44,8 @@ global_route -end_incremental
 check_placement -verbose
 
 # DETAILED ROUTE
-# ASAP7 has no antenna rules, so the router's antenna pass has nothing to do.
-detailed_route -output_drc $reports/route_drc.rpt -skip_antennas -verbose 1
-detailed_route -check_only -output_drc $reports/route_drc_check.rpt -verbose 0
-set drc_file [open $reports/route_drc_check.rpt]
+detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+set drc_file [open $reports/route_drc.rpt]
 set violations [regexp -all -line {^violation type} [read $drc_file]]
 close $drc_file
 puts "detailed route violations $violations"
@@ -58,7 +56,9 @@ write_db $stage.odb
 write_def $stage.def
 
 # REPORTS
-extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $reports/$::env(DESIGN_NAME).spef
+read_spef $reports/$::env(DESIGN_NAME).spef
 source flow/report_clock.tcl
 
 set wire_length 0

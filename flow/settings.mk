@@ -115,12 +115,13 @@ export SRAM_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
 
 # TIMING REPAIR AFTER THE TREE
 export CTS_SETUP_MARGIN = 50
-export HOLD_MARGIN      = 10
-# Hold repair may use the kit's delay cells, which the thin-cell pattern in
-# DONT_USE_CELLS bars. Most hold misses are port inputs, where one delay
-# cell replaces a chain of three or four small buffers.
-export HOLD_CELLS       = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L \
-	HB4xp67_ASAP7_75t_L
+# With a 10 ps hold margin the routed layout met hold at sign-off by 1 ps.
+export HOLD_MARGIN      = 15
+# Hold repair may use the kit's two largest delay cells, which the thin-cell
+# pattern in DONT_USE_CELLS bars. Most hold misses are port inputs, 440 of
+# them on the fill bus under the north pins, where chains of small cells
+# left two gcell edges of global-route overflow.
+export HOLD_CELLS       = HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 
 # ROUTING
 # Capacity reductions by layer. Over the macro columns M6 is the only

@@ -19,6 +19,7 @@ source $::env(SET_RC_TCL)
 # PARASITICS
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $views/$::env(DESIGN_NAME)_$corner.spef
+read_spef $views/$::env(DESIGN_NAME)_$corner.spef
 
 # TIMING MODEL
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner -cell_name $::env(DESIGN_NAME) \
