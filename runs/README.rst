@@ -61,6 +61,56 @@ Area is the standard-cell area from the cell LEF, taps included, macros not.
      - not routed
      - 43,371
      - 6,410
+   * - `Clock tree, SRAM trunk under the lookup gate <clock_tree.rst>`_
+     - d8ab245
+     - clock tree
+     - 66.2
+     - 0
+     - 10.0
+     - not routed
+     - not routed
+     - 45,112
+     - 6,472
+   * - `Route, flat 0.25 layer reduction <first_route.rst>`_
+     - d8ab245
+     - global route
+     - not timed
+     - not timed
+     - not timed
+     - 93
+     - not routed
+     - 45,112
+     - 6,472
+   * - `Route, 0.2 and 0.1 layer reductions <first_route.rst>`_
+     - d8ab245
+     - detailed route
+     - 98.8
+     - 0
+     - 9.7
+     - 0
+     - 0
+     - 46,024
+     - 6,535
+   * - `Route, SRAMs on a gate copy <clock_tree.rst>`_
+     - d8ab245
+     - detailed route
+     - 85.8
+     - 0
+     - 2.4
+     - 0
+     - 0
+     - 46,239
+     - 6,541
+   * - `Route, 15 ps hold margin, large delay cells <first_route.rst>`_
+     - d8ab245
+     - detailed route
+     - 70.5
+     - 0
+     - 9.8
+     - 0
+     - 0
+     - 47,033
+     - 6,630
 
 Records:
 
@@ -69,6 +119,16 @@ Records:
 - `first_placement.rst`: the first placements, and the repair margin that the
   read cycle needed.
 - `check_faults.rst`: the flow's own checks on inputs with known faults.
+- `clock_tree.rst`: clock gate size, the SRAM clock branch and hold at the
+  port inputs.
+- `first_route.rst`: global-route overflow over the macro columns and under
+  the fill pins, and the first sign-off timing of the routed layout.
 
-``owasco_btb_place.png`` is the placement of the last row, drawn by
-``make picture`` (``flow/picture.tcl``) and reduced to 16 colours.
+``owasco_btb_place.png`` is the placement of the last placement row and
+``owasco_btb_route.png`` the routed layout of the last row (M2 to M7), both
+drawn by ``make picture`` (``flow/picture.tcl``) and reduced to 16 colours.
+
+From the clock tree on, WNS is the slow corner's and hold the fast corner's,
+with propagated clocks. Routed rows are timed on parasitics extracted with the
+platform's rules, cells count no taps or fillers, and the DRC column is the
+router's own count. Cells and area on those rows leave out taps and fillers.
