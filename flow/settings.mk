@@ -111,7 +111,7 @@ export SRAM_CLOCK_LEAD  = 30
 export SRAM_CLOCK_WINDOW = 10
 export SRAM_TRUNK_BUFFERS = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L \
 	BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
-export SRAM_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
+export SRAM_CLOCK_BUFFERS = BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 
 # TIMING REPAIR AFTER THE TREE
 export CTS_SETUP_MARGIN = 50
@@ -127,7 +127,10 @@ export HOLD_CELLS       = HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 # Capacity reductions by layer. Over the macro columns M6 is the only
 # east-west layer, and at the platform's flat 0.25 the first global route
 # left 93 tracks of overflow there, all on edges that still had free tracks.
-export ROUTE_ADJUSTMENT   = M2:0.15 M3:0.15 M4:0.15 M5:0.1 M6:0.1 M7:0.1
+# M5 to M7 hold no pin access, and the M5 straps already block their own
+# tracks, so they keep their full capacity. With any reduction there, one to
+# three M6 edges at the north mouth of channel A overflowed from run to run.
+export ROUTE_ADJUSTMENT   = M2:0.15 M3:0.15 M4:0.15 M5:0 M6:0 M7:0
 export ROUTE_SETUP_MARGIN = 20
 export RCX_RULES          = $(PLATFORM_DIR)/rcx_patterns.rules
 

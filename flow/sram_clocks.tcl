@@ -3,7 +3,7 @@ set db [ord::get_db]
 set dbu [$block getDefUnits]
 set lead $::env(SRAM_CLOCK_LEAD)
 set lead_window $::env(SRAM_CLOCK_WINDOW)
-set buffer_master [$db findMaster $::env(SRAM_CLOCK_BUFFER)]
+set buffer_master [$db findMaster [lindex $::env(SRAM_CLOCK_BUFFERS) end]]
 
 proc new_buffer {master name input output x y} {
     set block [ord::get_db_block]
@@ -58,22 +58,113 @@ foreach iterm $sram_clock_pins {
     dict set launch_of $name $launch
 }
 
-# SRAM GATE
-# A copy of the lookup gate, on the same enable and test enable, clocks the
-# macros alone. Below the lookup gate itself the macros came 40 to 120 ps
-# after the registers that drive their inputs, because that gate sits as
-# deep in the tree as the leaves of the free clock.
+# LOOKUP BRANCH
+# The macros share the lookup gate with its registers. Below a gate that sits
+# as deep in the tree as the leaves of the free clock they came 40 to 120 ps
+# after the registers that drive their inputs, so the gate takes its clock
+# from a net higher up the tree and its registers move behind a chain of
+# buffers of the kinds that the gate skipped. The macros hang on the gate
+# output ahead of that chain.
 set lookup [$block findInst $::env(SRAM_CLOCK_GATE)/u_icg]
-set sram_gate [odb::dbInst_create $block [$lookup getMaster] sram_clock_gate]
-foreach pin {ENA SE} {
-    [$sram_gate findITerm $pin] connect [[$lookup findITerm $pin] getNet]
+set gate_net [[$lookup findITerm GCLK] getNet]
+set clock_pin [$lookup findITerm CLK]
+
+proc branch_sinks {net} {
+    set sinks {}
+    set pending [list $net]
+    while {[llength $pending] > 0} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set output [$inst findITerm Y]
+            set cell [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
+            if {$output ne "NULL" && $cell ne "" && [get_property $cell is_buffer]} {
+                lappend pending [$output getNet]
+            } else {
+                lappend sinks [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+            }
+        }
+    }
+    return $sinks
 }
-set sram_gate_net [odb::dbNet_create $block sram_gate_clock]
-$sram_gate_net setSigType CLOCK
-[$sram_gate findITerm GCLK] connect $sram_gate_net
+set lookup_registers [branch_sinks $gate_net]
+
+proc mean_arrival {pins corner} {
+    set total 0.0
+    foreach pin $pins {
+        set total [expr {$total + [clock_arrival $pin $corner]}]
+    }
+    return [expr {$total / [llength $pins]}]
+}
+estimate_parasitics -placement
+foreach corner {slow fast} {
+    set register_mean($corner) [mean_arrival $lookup_registers $corner]
+}
+set register_net [odb::dbNet_create $block lookup_register_clock]
+$register_net setSigType CLOCK
+foreach iterm [$gate_net getITerms] {
+    if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $register_net
+    }
+}
+
+
+# Taps from the lookup gate's own clock net up to the port, each with the
+# buffers that a gate there would skip.
+set taps {}
+set skipped {}
+set net [$clock_pin getNet]
+while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver eq ""} {
+        break
+    }
+    set skipped [linsert $skipped 0 [[$driver getMaster] getName]]
+    set net [[$driver findITerm A] getNet]
+    lappend taps [list $net $skipped]
+}
+
 set lookup_box [$lookup getBBox]
-$sram_gate setLocation [$lookup_box xMin] [expr {[$lookup_box yMin] + 2 * [$lookup_box dy]}]
-$sram_gate setPlacementStatus PLACED
+proc set_delay_chain {masters} {
+    global block gate_net register_net lookup_box
+    foreach inst [$block getInsts] {
+        if {[string match lookup_delay_* [$inst getName]]} {
+            set net [[$inst findITerm Y] getNet]
+            odb::dbInst_destroy $inst
+            if {$net ne $register_net} {
+                odb::dbNet_destroy $net
+            }
+        }
+    }
+    set previous $gate_net
+    set index 0
+    foreach master $masters {
+        set output [expr {$index == [llength $masters] - 1 ? [$register_net getName] : "lookup_delay_net_$index"}]
+        set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] lookup_delay_$index]
+        if {$output eq [$register_net getName]} {
+            set net $register_net
+        } else {
+            set net [odb::dbNet_create $block $output]
+            $net setSigType CLOCK
+        }
+        [$inst findITerm A] connect $previous
+        [$inst findITerm Y] connect $net
+        $inst setLocation [$lookup_box xMin] [expr {[$lookup_box yMin] + (2 + $index) * [$lookup_box dy]}]
+        $inst setPlacementStatus PLACED
+        set previous $net
+        incr index
+    }
+}
 
 # SRAM TRUNK
 # A macro clock pin loads as much as fifty flops, and the macros stand up to
@@ -87,10 +178,11 @@ foreach iterm $sram_clock_pins {
     incr sum_y $y
 }
 set count [llength $sram_clock_pins]
-set trunk [new_buffer [$db findMaster [lindex $::env(SRAM_TRUNK_BUFFERS) end]] sram_clock_trunk $sram_gate_net sram_trunk_clock \
+set trunk [new_buffer [$db findMaster [lindex $::env(SRAM_TRUNK_BUFFERS) end]] sram_clock_trunk $gate_net sram_trunk_clock \
     [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
 set trunk_net [[$trunk findITerm Y] getNet]
 
+set macro_buffers {}
 set index 0
 foreach iterm $sram_clock_pins {
     set inst [$iterm getInst]
@@ -100,63 +192,58 @@ foreach iterm $sram_clock_pins {
     set x [expr {$pin_x + $outward * ($::env(MACRO_HALO) + 0.5) * $dbu - ($outward < 0 ? [$buffer_master getWidth] : 0)}]
     set buffer [new_buffer $buffer_master sram_clock_buffer_$index $trunk_net sram_clock_$index $x $pin_y]
     $iterm connect [[$buffer findITerm Y] getNet]
+    lappend macro_buffers $buffer
     incr index
 }
-detailed_placement
 
-# GATE CLOCK AND TRUNK SIZE
-# The copy takes its clock from one of the nets between the clk port and the
-# lookup gate, and the trunk size trims the lead within a tap. Each pair is
-# timed, and the one that puts most macros in the lead window at both
-# corners is kept.
-set taps {}
-set net [[$lookup findITerm CLK] getNet]
-while {$net ne "NULL"} {
-    set taps [linsert $taps 0 $net]
-    set driver ""
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver [$iterm getInst]
-        }
-    }
-    if {$driver eq ""} {
-        break
-    }
-    set net [[$driver findITerm A] getNet]
-}
-set clock_pin [$sram_gate findITerm CLK]
+# TAP AND BUFFER SIZES
+# The sizes of the trunk and of the macro buffers trim the lead within a tap.
+# Each choice is timed, and the one that puts most macro leads inside the
+# window at both corners, with the lookup registers least moved, is kept.
 set best ""
 set best_score -1e9
-foreach net $taps {
+foreach tap $taps {
+    lassign $tap net masters
+    $clock_pin disconnect
     $clock_pin connect $net
-    foreach cell $::env(SRAM_TRUNK_BUFFERS) {
-        $trunk swapMaster [$db findMaster $cell]
-        estimate_parasitics -placement
-        set leads [sram_leads $macros $launch_of]
-        set inside 0
-        set miss 0.0
-        foreach corner {slow fast} {
-            foreach name $macros {
-                set value [dict get $leads $corner $name]
-                if {abs($value - $lead) <= $lead_window} {
-                    incr inside
+    set_delay_chain $masters
+    foreach trunk_cell $::env(SRAM_TRUNK_BUFFERS) {
+        foreach macro_cell $::env(SRAM_CLOCK_BUFFERS) {
+            $trunk swapMaster [$db findMaster $trunk_cell]
+            foreach buffer $macro_buffers {
+                $buffer swapMaster [$db findMaster $macro_cell]
+            }
+            estimate_parasitics -placement
+            set leads [sram_leads $macros $launch_of]
+            set inside 0
+            set moved 0.0
+            foreach corner {slow fast} {
+                foreach name $macros {
+                    if {abs([dict get $leads $corner $name] - $lead) <= $lead_window} {
+                        incr inside
+                    }
                 }
-                set miss [expr {$miss + abs($value - $lead)}]
+                set moved [expr {max($moved, abs([mean_arrival $lookup_registers $corner] - $register_mean($corner)))}]
+            }
+            set score [expr {$inside - $moved / 5.0}]
+            puts [format "lookup gate on %s, trunk %s, macro buffers %s: %d of %d leads in the window, registers moved %.1f ps" \
+                [$net getName] $trunk_cell $macro_cell $inside [expr {2 * [llength $macros]}] $moved]
+            if {$score > $best_score} {
+                set best_score $score
+                set best [list $net $masters $trunk_cell $macro_cell]
             }
         }
-        set score [expr {$inside - $miss / 1000.0}]
-        puts [format "sram gate on %s, trunk %s: %d of %d leads in the window" [$net getName] $cell \
-            $inside [expr {2 * [llength $macros]}]]
-        if {$score > $best_score} {
-            set best_score $score
-            set best [list $net $cell]
-        }
     }
-    $clock_pin disconnect
 }
-lassign $best net cell
-$trunk swapMaster [$db findMaster $cell]
+lassign $best net masters trunk_cell macro_cell
+$clock_pin disconnect
 $clock_pin connect $net
+set_delay_chain $masters
+$trunk swapMaster [$db findMaster $trunk_cell]
+foreach buffer $macro_buffers {
+    $buffer swapMaster [$db findMaster $macro_cell]
+}
+detailed_placement
 estimate_parasitics -placement
 set leads [sram_leads $macros $launch_of]
 foreach name $macros {
