@@ -111,6 +111,16 @@ Area is the standard-cell area from the cell LEF, taps included, macros not.
      - 0
      - 47,033
      - 6,630
+   * - `Route, lookup gate moved up the tree <clock_tree.rst>`_
+     - d8ab245
+     - detailed route
+     - 95.8
+     - 0
+     - 4.6
+     - 0
+     - 0
+     - 46,684
+     - 6,623
 
 Records:
 

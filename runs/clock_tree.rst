@@ -30,11 +30,21 @@ buffer beside each macro, still under the lookup gate, brought them to between
 deep in the tree as the leaves of the free clock, so nothing below it can lead
 those registers by 30 ps.
 
-The macros are now clocked by a copy of the lookup gate on the same enable and
-test enable, which takes its clock from a net higher up the tree. The script
-times every net from the clk port down to the lookup gate, with each trunk
-size, and keeps the pair that puts most macro leads inside 20 to 40 ps at
-both corners (``flow/sram_clocks.tcl``).
+We first clocked the macros from a copy of the lookup gate on the same enable,
+tapped higher in the tree. The leads came out right, but the equivalence proof
+of the final netlist found no partner for the copied gate and ended
+inconclusive::
+
+    diagnosis: registers without partner (clock gates): candidate sram_clock_gate
+    Verdict: INCONCLUSIVE (exit 2): no-proof
+
+The lookup gate itself now moves up instead. Its clock is taken from a net
+higher in the tree, its registers move behind a chain of the buffer kinds that
+the gate skipped, and the SRAM trunk hangs on the gate output ahead of that
+chain. The script times each tap with each trunk and macro buffer size, and
+keeps the choice that puts most leads inside 20 to 40 ps at both corners while
+moving the lookup registers least (``flow/sram_clocks.tcl``). The chosen tap
+moves the lookup registers by 5.7 ps.
 
 Hold at the port inputs
 -----------------------
@@ -89,17 +99,28 @@ macro's inputs minus the macro's own arrival.
      - 27.3 to 37.4
      - 8.4 / 6.1
      - 45,430
+   * - x4 gates, lookup gate moved up the tree
+     - 2,772
+     - 288
+     - 29.2 to 37.5
+     - 17.9 to 26.3
+     - 5.0 / 5.5
+     - 46,218
 
 The first row is read from the repair log alone, because the report script
 failed on that run.
 
-After routing, with the hold changes of the first routes, the leads are
-18.1 to 29.4 ps at the slow corner and 29.3 to 38.1 ps at the fast corner.
+After routing the last tree, the leads are 32.8 to 39.7 ps at the slow corner
+and 21.2 to 28.2 ps at the fast corner, and the final netlist proves equal to
+the RTL (``make equiv-final``). The last row has more hold cells because hold
+repair now aims at 15 ps and uses only the two largest delay cells (see the
+first-route record).
 
 Open
 ----
 
-- C-BTB slot 0 leads by 18.1 ps at the slow corner, 2 ps short of the window.
-  The tap and trunk choice is coarse, and a trim for each macro is not tried.
 - The SRAM arcs come from the kit's typical-only fakeram views with 10%
   derates, so every lead and hold figure at a macro pin is an estimate.
+- The lead window is met with 0.3 ps to spare at the slow corner (way 1
+  footprint, 39.7 ps). A later tree can move it out, and the choice is then
+  the best of the candidates, not a pass.

@@ -26,11 +26,17 @@ Overflow under the fill pins
 ----------------------------
 
 After the SRAM clock change and a 15 ps hold margin, two gcell edges
-overflowed again at (72, 93) and (76, 93) um, in the refill gap below the C-BTB
-macros. About 1,100 hold cells stood in that 40 by 40 um window, mostly
-``HB1xp67`` chains on the 440 fill-bus inputs. Hold repair now uses only
-``HB3xp67`` and ``HB4xp67`` (``HOLD_CELLS``), which gives each input one or
-two cells, and global routing ends with no overflow.
+overflowed again at (72, 93) and (76, 93) um, at the north mouth of channel A
+below the C-BTB macros. About 1,100 hold cells stood in the 40 by 40 um window
+above it, mostly ``HB1xp67`` chains on the 440 fill-bus inputs. Hold repair now
+uses only ``HB3xp67`` and ``HB4xp67`` (``HOLD_CELLS``), which gives each input
+one or two cells.
+
+One to three M6 edges at that mouth still overflowed from one tree to the
+next, each by one track. M5 to M7 hold no pin access and the M5 straps already
+block their own tracks, so these layers now keep their full capacity and the
+0.15 reduction stays on M2 to M4. Global routing then ends with no overflow,
+and detailed routing still finishes with no violation.
 
 Sign-off timing
 ---------------
