@@ -1,4 +1,3 @@
-// Cycle-accurate behavioural reference model of the Owasco-BTB block.
 module owasco_btb_model #(
   parameter int FILTER_ENTRIES = 48
 ) (

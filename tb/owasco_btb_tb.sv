@@ -1,4 +1,3 @@
-// Self-checking top-level testbench of the Owasco-BTB block against its reference model.
 module owasco_btb_tb;
   timeunit 1ns;
   timeprecision 1ps;
@@ -1187,7 +1186,7 @@ module owasco_btb_tb;
   endtask
 
   // RESET: alone, minimum length, mid-traffic, valids held high, back to back, during the sweep
-  task automatic reset_with_first_cycle_accesses(input int length);
+  task automatic reset_with_first_cycle_accesses(input int length, input bit sweep_end_fill);
     longint reset_start;
     longint first;
     logic [39:0] fill_line;
@@ -1202,8 +1201,11 @@ module owasco_btb_tb;
     index = lookup_log.size();
     lookup_at(at(area, 0), 1'b1, first);
     send_packet(KIND_RETIRE, retire_data(TYPE_JUMP, at(area + 40'd1, 7), at(area + 40'd40, 0)), first);
-    fill_queue.push_back('{line: fill_line + 40'd2, at_cycle: first - 1});
-    fill_queue.push_back('{line: fill_line, at_cycle: first});
+    // a fill in the last sweep cycle is ignored; one in the first cycle after it is taken
+    if (sweep_end_fill)
+      fill_queue.push_back('{line: fill_line + 40'd2, at_cycle: first - 1});
+    else
+      fill_queue.push_back('{line: fill_line, at_cycle: first});
     access_queue.push_back('{line: area + 40'd2, at_cycle: first});
     force_credit(2, first);
     for (int k = 0; k < length + 258; k++)
@@ -1217,13 +1219,15 @@ module owasco_btb_tb;
       fail("lookup in the first cycle after the reset was not accepted there or not predicted four cycles later");
     if (be_log.size() == 0 || be_log[be_log.size() - 1] != first)
       fail("back-end packet in the first cycle after the reset was not accepted there");
-    // the fill of the first cycle must have reached the C-BTB
     lookup_at(at(fill_line, 0), 1'b1, cycle + 2);
+    lookup_at(at(fill_line + 40'd2, 0), 1'b1, cycle + 3);
     wait_until(cycle + 10);
-    expect_prediction(lookup_log.size() - 1, 1'b1, TYPE_COND, 4'd6, at(fill_line, 6) + 44'd21, "fill in the first cycle after reset");
-    lookup_at(at(fill_line + 40'd2, 0), 1'b1, cycle + 2);
-    wait_until(cycle + 10);
-    expect_prediction(lookup_log.size() - 1, 1'b0, TYPE_COND, 4'd0, 44'b0, "fill in the last cycle of the sweep is ignored");
+    if (sweep_end_fill) begin
+      expect_prediction(lookup_log.size() - 2, 1'b0, TYPE_COND, 4'd0, 44'b0, "no fill in the first cycle after reset");
+      expect_prediction(lookup_log.size() - 1, 1'b0, TYPE_COND, 4'd0, 44'b0, "fill in the last cycle of the sweep is ignored");
+    end else begin
+      expect_prediction(lookup_log.size() - 2, 1'b1, TYPE_COND, 4'd6, at(fill_line, 6) + 44'd21, "fill in the first cycle after reset");
+    end
     fetch_mode = FETCH_OFF;
   endtask
 
@@ -1241,9 +1245,9 @@ module owasco_btb_tb;
 
     // alone from idle, then at the minimum length
     wait_cycles(10);
-    reset_with_first_cycle_accesses(3);
+    reset_with_first_cycle_accesses(3, 1'b0);
     wait_cycles(5);
-    reset_with_first_cycle_accesses(1);
+    reset_with_first_cycle_accesses(1, 1'b1);
 
     // mid-traffic with prefetch credits outstanding; the dropped credits come back during reset and sweep
     credit_delay_min = 20;
@@ -1477,6 +1481,73 @@ module owasco_btb_tb;
     expect_prediction(index + 11, 1'b1, TYPE_RETURN, 4'd3, at(q2, 5), "off-path return behind the jump (peek)");
     expect_prediction(index + 15, 1'b1, TYPE_RETURN, 4'd3, at(q2, 5), "repeated lookup pops B");
     expect_prediction(index + 20, 1'b1, TYPE_RETURN, 4'd9, at(p, 2), "next return pops A");
+
+    // a jump from L to L+k for k = 1 to 4: the sequential lookup of L+k merges inside the shadow
+    for (int k = 1; k <= 4; k++) begin
+      a = area + 40'h1000 + 40'(16 * k);
+      l = area + 40'h1100 + 40'(16 * k);
+      f = area + 40'h1200 + 40'(16 * k);
+      train(TYPE_CALL, at(a, 1), at(l, 0));
+      train(TYPE_JUMP, at(l, 5), at(l + 40'(k), 0));
+      train(TYPE_CALL, at(l + 40'(k), 3), at(f, 0));
+      train(TYPE_RETURN, at(f, 2), at(q, 0));
+      train(TYPE_RETURN, at(l + 40'(k), 9), at(q, 0));
+    end
+    wait_written();
+    for (int k = 1; k <= 4; k++) begin
+      a = area + 40'h1000 + 40'(16 * k);
+      l = area + 40'h1100 + 40'(16 * k);
+      f = area + 40'h1200 + 40'(16 * k);
+      c = cycle + 4;
+      index = lookup_log.size();
+      lookup_at(at(a, 0), 1'b1, c);
+      for (int j = 0; j <= 4; j++)
+        lookup_at(at(l + 40'(j), 0), 1'b0, c + 5 + j);
+      lookup_at(at(l + 40'(k), 0), 1'b0, c + 10);
+      for (int j = 1; j <= 4; j++)
+        lookup_at(at(l + 40'(k + j), 0), 1'b0, c + 10 + j);
+      lookup_at(at(f, 0), 1'b0, c + 15);
+      for (int j = 1; j <= 4; j++)
+        lookup_at(at(f + 40'(j), 0), 1'b0, c + 15 + j);
+      lookup_at(at(l + 40'(k), 4), 1'b0, c + 20);
+      wait_until(c + 30);
+      expect_prediction(index + 16, 1'b1, TYPE_RETURN, 4'd9, at(a, 2), $sformatf("one push after a jump to L+%0d", k));
+    end
+
+    // a fetch redirect inside a shadow: the restart lookup ends it, so the next line is on path again
+    train(TYPE_JUMP, at(area + 40'h1800, 2), at(area + 40'h1a00, 0));
+    train(TYPE_CALL, at(area + 40'h1901, 3), at(area + 40'h1c00, 0));
+    wait_written();
+    c = cycle + 4;
+    lookup_at(at(area + 40'h1800, 0), 1'b1, c);
+    lookup_at(at(area + 40'h1900, 0), 1'b1, c + 1);
+    lookup_at(at(area + 40'h1901, 0), 1'b0, c + 2);
+    wait_until(c + 14);
+    if (count_pf(area + 40'h1c00, c + 6, c + 12) != 1)
+      fail("the lookup after a restart inside a shadow was not on path");
+
+    // ten nested calls: the ninth and tenth pushes discard the oldest entries
+    for (int k = 0; k < 10; k++) begin
+      train(TYPE_CALL, at(area + 40'h2000 + 40'(k), 1), at(area + 40'h2000 + 40'(k + 1), 0));
+      train(TYPE_RETURN, at(area + 40'h2000 + 40'(k), 6), at(q, 0));
+    end
+    train(TYPE_RETURN, at(area + 40'h2000 + 40'd10, 5), at(q, 0));
+    wait_written();
+    c = cycle + 4;
+    index = lookup_log.size();
+    for (int k = 0; k <= 10; k++) begin
+      lookup_at(at(area + 40'h2000 + 40'(k), 0), k == 0, c);
+      c = c + 5;
+    end
+    for (int k = 9; k >= 0; k--) begin
+      lookup_at(at(area + 40'h2000 + 40'(k), 2), 1'b0, c);
+      c = c + 5;
+    end
+    wait_until(c + 8);
+    for (int k = 9; k >= 3; k--)
+      expect_prediction(index + 11 + (9 - k), 1'b1, TYPE_RETURN, 4'd6, at(area + 40'h2000 + 40'(k - 1), 2),
+                        "return from a full stack");
+    expect_prediction(index + 18, 1'b1, TYPE_RETURN, 4'd6, at(q, 0), "return once the oldest entries were discarded");
     fetch_mode = FETCH_OFF;
     wait_cycles(10);
   endtask
@@ -1539,10 +1610,51 @@ module owasco_btb_tb;
              lag, miss, found);
   endtask
 
+  // a ninth recording arrives in the cycle in which an access beat removes the head of a full queue
+  task automatic recorder_full();
+    logic [39:0] site [9];
+    logic [39:0] callee [9];
+    longint c;
+    int index;
+    reset_left = 2;
+    wait_cycles(3);
+    wait_ready();
+    send_packet(KIND_CONFIG, config_data(1, 1, 1, 1, 5'd2, 4'd8), 0);
+    for (int i = 0; i < 9; i++) begin
+      site[i] = area + 40'h800 + 40'(8 * i + 1);
+      callee[i] = area + 40'hc00 + 40'(64 * i);
+      train(TYPE_CALL, at(site[i], 1), at(callee[i], 0));
+    end
+    wait_written();
+    fetch_mode = FETCH_SCRIPT;
+    c = cycle + 4;
+    for (int i = 0; i < 9; i++)
+      lookup_at(at(site[i], 0), 1'b1, c + 6 * i);
+    access_queue.push_back('{line: callee[1], at_cycle: c + 48 + 2});
+    c = c + 48 + 3;
+    for (int i = 1; i < 9; i++) begin
+      for (int k = (i == 1) ? 1 : 0; k < 4; k++) begin
+        access_queue.push_back('{line: callee[i] + 40'(k), at_cycle: c});
+        c++;
+      end
+    end
+    wait_until(c + 10);
+    fetch_mode = FETCH_OFF;
+    wait_written();
+    fetch_mode = FETCH_SCRIPT;
+    c = cycle + 2;
+    lookup_at(at(site[8], 0), 1'b1, c);
+    wait_until(c + 20);
+    fetch_mode = FETCH_OFF;
+    $display("recorder: ninth recording %s while the queue was full", (count_pf(callee[8] + 40'd1, c + 4, c + 20) != 0) ?
+             "kept" : "dropped");
+  endtask
+
   task automatic test_recorder();
     new_area();
     be_gap_percent = 0;
     wait_ready();
+    recorder_full();
     recorder_run(0, 0, 15, 4);
     recorder_run(4, 0, 15, 4);
     recorder_run(16, 0, 15, 4);
@@ -1698,6 +1810,46 @@ module owasco_btb_tb;
       wait_until(cycle + 10);
       expect_prediction(index, 1'b1, TYPE_JUMP, 4'd6, at(ty, 0), "new entry Y");
     end
+
+    // the return buffer is reported while a retire write replaces the U-BTB winner in the read cycle
+    x = area + 40'h5060;
+    m = area + 40'h5870;
+    tx = area + 40'h5c00;
+    train(TYPE_RETURN, at(x, 2), at(tx, 0));
+    train(TYPE_JUMP, at(x, 9), at(tx + 40'd64, 0));
+    for (int k = 1; k <= 3; k++)
+      train(TYPE_JUMP, at(x + 40'(256 * k), 4), at(tx + 40'(128 * k), 0));
+    train(TYPE_CALL, at(m, 1), at(x, 0));
+    wait_written();
+    wait_cycles(4);
+    a = cycle + 6;
+    send_packet(KIND_RETIRE, retire_data(TYPE_JUMP, at(x + 40'(256 * 4), 6), at(tx, 0)), a);
+    index = lookup_log.size();
+    lookup_at(at(m, 0), 1'b1, a - 3);
+    lookup_at(at(x, 0), 1'b0, a + 2);
+    wait_until(a + 20);
+    expect_prediction(index + 1, 1'b1, TYPE_RETURN, 4'd2, at(m, 2), "return-buffer hit of a cancelled lookup");
+    if (count_pf(m, a + 6, a + 16) != 0)
+      fail("a cancelled lookup reporting the return buffer still expanded its return footprint");
+
+    // victim tie: two ways with the same stamp, the lower one goes
+    reset_left = 2;
+    wait_cycles(3);
+    wait_ready();
+    for (int k = 0; k < 5; k++)
+      train(TYPE_JUMP, at(area + 40'h6200 + 40'(k), 1), at(tx, 0));
+    train(TYPE_JUMP, at(area + 40'h6080, 1), at(tx, 0));
+    for (int k = 5; k < 20; k++)
+      train(TYPE_JUMP, at(area + 40'h6200 + 40'(k), 1), at(tx, 0));
+    for (int k = 1; k <= 4; k++)
+      train(TYPE_JUMP, at(area + 40'h6080 + 40'(256 * k), 1), at(tx + 40'(k), 0));
+    wait_written();
+    index = lookup_log.size();
+    for (int k = 0; k <= 4; k++)
+      lookup_at(at(area + 40'h6080 + 40'(256 * k), 0), 1'b1, cycle + 2 + k);
+    wait_until(cycle + 14);
+    expect_prediction(index, 1'b0, TYPE_COND, 4'd0, 44'b0, "way 0 lost the tie on age");
+    expect_prediction(index + 1, 1'b1, TYPE_JUMP, 4'd1, at(tx + 40'd1, 0), "way 1 kept on a tie");
     fetch_mode = FETCH_OFF;
   endtask
 
@@ -1829,8 +1981,10 @@ module owasco_btb_tb;
   endtask
 
   // BACK-PRESSURE: be_ready falls at 7 held entries, write-backs dropped at 6
+  // calls whose recordings close after three beats; skip replaces callee line base+skip by an unrelated line,
+  // and a retire update can be timed to enter the queue with the first call's write-back
   task automatic recorded_calls(input int first, input int count, input logic [39:0] site [16],
-                                input logic [39:0] callee [16]);
+                                input logic [39:0] callee [16], input int skip = 0, input bit close_packet = 0);
     longint c;
     c = cycle + 2;
     for (int i = first; i < first + count; i++) begin
@@ -1840,8 +1994,10 @@ module owasco_btb_tb;
         lookup_at(at(site[i] + 40'(k), 0), 1'b0, c + k);
       for (int k = 0; k < 4; k++) begin
         lookup_at(at(callee[i] + 40'(k), 0), 1'b0, c + 5 + k);
-        access_queue.push_back('{line: callee[i] + 40'(k), at_cycle: c + 9 + k});
+        access_queue.push_back('{line: (k != 0 && k == skip) ? area + 40'h7f00 : callee[i] + 40'(k), at_cycle: c + 9 + k});
       end
+      if (close_packet && i == first)
+        send_packet(KIND_RETIRE, retire_data(TYPE_JUMP, at(area + 40'h6003, 5), at(area + 40'h800, 0)), c + 12);
       for (int k = 9; k < 12; k++)
         lookup_at(at(area + 40'h3000 + 40'(k), 0), 1'b0, c + k);
       c = c + 12;
@@ -1906,20 +2062,25 @@ module owasco_btb_tb;
     queued_before = model.count_writebacks;
     dropped_before = model.count_writebacks_dropped;
 
-    // four write-backs queued, then one more at a count of 5
+    // four write-backs queued, then one at a count of 5 in the cycle a retire update enters
     recorded_calls(0, 4, site, callee);
     send_packet(KIND_RETIRE, retire_data(TYPE_JUMP, at(area + 40'h6000, 5), at(area + 40'h800, 0)), 0);
-    recorded_calls(4, 1, site, callee);
-    if (model.count_writebacks - queued_before != 5 || model_queue != 4'd6)
-      fail($sformatf("expected 5 write-backs queued and 6 entries, got %0d and %0d", model.count_writebacks - queued_before,
+    recorded_calls(4, 1, site, callee, 0, 1'b1);
+    if (model.count_writebacks - queued_before != 5 || model_queue != 4'd7 || be_ready !== 1'b0)
+      fail($sformatf("expected 5 write-backs queued and 7 entries, got %0d and %0d", model.count_writebacks - queued_before,
                      model_queue));
 
-    // at 6 entries write-backs are dropped while be_ready stays high; at 7 held entries be_ready falls
+    // one slot writes the oldest write-back; at 6 entries write-backs are dropped with be_ready high
+    filler_lookups = 0;
+    wait_cycles(1);
+    filler_lookups = 1;
+    wait_cycles(3);
     recorded_calls(5, 3, site, callee);
-    if (model.count_writebacks_dropped - dropped_before != 3 || be_ready !== 1'b1)
+    if (model.count_writebacks_dropped - dropped_before != 3 || model_queue != 4'd6 || be_ready !== 1'b1)
       fail("write-backs were not dropped at 6 entries, or be_ready fell early");
+
+    // at 7 held entries be_ready falls
     send_packet(KIND_RETIRE, retire_data(TYPE_JUMP, at(area + 40'h6001, 5), at(area + 40'h800, 0)), 0);
-    send_packet(KIND_RETIRE, retire_data(TYPE_JUMP, at(area + 40'h6002, 5), at(area + 40'h800, 0)), 0);
     recorded_calls(8, 4, site, callee);
     $display("write-backs queued %0d and dropped %0d, update queue %0d, be_ready %b", model.count_writebacks - queued_before,
              model.count_writebacks_dropped - dropped_before, model_queue, be_ready);
@@ -1930,6 +2091,20 @@ module owasco_btb_tb;
     wait_written();
     if (be_ready !== 1'b1)
       fail("be_ready did not rise once the queue drained");
+
+    // two write-backs of one kind to one way: the later one is written last and keeps its own vector
+    filler_lookups = 1;
+    fetch_mode = FETCH_SCRIPT;
+    recorded_calls(12, 1, site, callee, 3);
+    recorded_calls(12, 1, site, callee, 2);
+    filler_lookups = 0;
+    fetch_mode = FETCH_OFF;
+    wait_written();
+    fetch_mode = FETCH_SCRIPT;
+    recorded_calls(12, 1, site, callee);
+    if (count_pf(callee[12] + 40'd3, cycle - 16, cycle) != 1 || count_pf(callee[12] + 40'd2, cycle - 16, cycle) != 0)
+      fail("the older write-back of the same kind won");
+    fetch_mode = FETCH_OFF;
 
     // only the queued write-backs reached the arrays: their calls now prefetch the callee lines
     fetch_mode = FETCH_SCRIPT;
