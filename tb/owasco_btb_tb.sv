@@ -924,7 +924,7 @@ module owasco_btb_tb;
       rst_shift = {rst_shift[14:0], rst_n};
       cycle = cycle + 1;
 
-      // ---- drive the next cycle ----
+      // DRIVE THE NEXT CYCLE
 
       // reset
       if (reset_left > 0) begin
