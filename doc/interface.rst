@@ -737,14 +737,23 @@ and processed in a+1 against the queue as it stands at the start of a+1, so
 a recording inserted in a+1 does not see it. Let X be the accessed line. The
 first rule that applies is taken.
 
-1. If a second recording exists and X equals its base, the head closes (if
-   open) or is dropped (if pending). The second recording becomes the head
-   and opens with count 0 and vector 0.
+1. If the head is open, a second recording exists and X equals its base,
+   the head closes. The second recording becomes the head and opens with
+   count 0 and vector 0.
 2. If the head is pending and X equals its base, the head opens with count 0
    and vector 0.
 3. If the head is open, vector bit i is set when X = base+1+i (i = 0 to 11).
    The count then advances by one, and the head closes when the count
    reaches window+1.
+4. If the head is pending, its count advances by one. On the 32nd such beat
+   the head has been passed over and is dropped without a write-back, and
+   the next recording, if any, becomes the head and stays pending.
+
+A pending head is never dropped because the second recording's base line
+appears. The return line of a call below slot 15 is the call's own line, so
+the access stream shows it before the callee's first line whenever it lags
+the predictions, and dropping the call's recording there would lose the
+footprints of short callees.
 
 When a recording closes and its vector differs from the footprint of its
 kind in its word, it emits a write-back in that cycle. The write-back holds
