@@ -173,14 +173,19 @@ module owasco_recorder (
   end
 
   // ACCESS BEAT AGAINST THE HEAD
+  // Only an open head hands over to the second's base. A pending head waits for its own base,
+  // because a lagging access stream shows a short call's own line after the return's recording
+  // has queued behind it.
   logic beat;
   logic reach_second;
   logic reach_head;
   logic mark_head;
+  logic pass_head;
   assign beat = access_valid_q && active;
-  assign reach_second = beat && second_exists && access_line_q == second_base;
-  assign reach_head = beat && !reach_second && head_exists && !head_open_q && access_line_q == head_base;
-  assign mark_head = beat && !reach_second && head_open_q;
+  assign reach_second = beat && head_open_q && second_exists && access_line_q == second_base;
+  assign reach_head = beat && head_exists && !head_open_q && access_line_q == head_base;
+  assign mark_head = beat && head_open_q && !reach_second;
+  assign pass_head = beat && head_exists && !head_open_q && access_line_q != head_base;
 
   logic [45:6] distance;
   logic        in_window;
@@ -197,13 +202,13 @@ module owasco_recorder (
   assign window_done = marked_count > {1'b0, window};
 
   logic close_by_window;
-  logic close_by_second;
+  logic drop_head;
   logic head_leaves;
   logic [11:0] close_vector;
   logic [11:0] stored_field;
   assign close_by_window = mark_head && window_done;
-  assign close_by_second = reach_second && head_open_q;
-  assign head_leaves = reach_second || close_by_window;
+  assign drop_head = pass_head && marked_count == 6'd32;   // 32nd beat without its base
+  assign head_leaves = reach_second || close_by_window || drop_head;
   assign close_vector = close_by_window ? marked_vector : head_vector_q;
   assign stored_field = head_kind ? head_word[23:12] : head_word[11:0];
 
@@ -212,7 +217,7 @@ module owasco_recorder (
   logic [31:0] closed_word;
   assign closed_word = patch_word(head_word, head_kind, close_vector);
 
-  assign writeback_valid = (close_by_window || close_by_second) && close_vector != stored_field && !head_cancelled;
+  assign writeback_valid = (close_by_window || reach_second) && close_vector != stored_field && !head_cancelled;
   assign writeback_set = head_set;
   assign writeback_way = head_way;
   assign writeback_kind = head_kind;
@@ -234,12 +239,23 @@ module owasco_recorder (
     end
   end
 
+  // The count also runs while the head is pending, so it restarts whenever the head changes and
+  // is cleared with the queue. An empty queue then always holds a zero count for the next head.
+  logic restart_count;
+  assign restart_count = open_second || open_head || head_leaves || head_cancelled;
+
+  always_ff @(posedge unit_clk) begin
+    if (clear || !active || restart_count) begin
+      head_count_q <= '0;
+    end else if (mark_head || pass_head) begin
+      head_count_q <= marked_count;
+    end
+  end
+
   always_ff @(posedge unit_clk) begin
     if (open_second || open_head) begin
-      head_count_q <= '0;
       head_vector_q <= '0;
     end else if (mark_head) begin
-      head_count_q <= marked_count;
       head_vector_q <= marked_vector;
     end
   end
