@@ -9,22 +9,35 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
-set die [$block getDieArea]
 
+# Puts a cell on the row site nearest to (x, y), since a pin can sit over a
+# macro that has no rows under it.
 proc place_on_row {inst x y} {
     set block [ord::get_db_block]
+    set width [[$inst getMaster] getWidth]
+    set best ""
+    set best_distance 1e18
     foreach row [$block getRows] {
         set box [$row getBBox]
-        if {$y < [$box yMin] || $y >= [$box yMax] || $x < [$box xMin] || $x >= [$box xMax] - [[$inst getMaster] getWidth]} {
+        if {[$box dx] < $width} {
             continue
         }
         set site [[$row getSite] getWidth]
-        $inst setOrient [$row getOrient]
-        $inst setLocation [expr {[$box xMin] + $site * (($x - [$box xMin]) / $site)}] [$box yMin]
-        $inst setPlacementStatus FIRM
-        return
+        set column [expr {max([$box xMin], min([$box xMax] - $width, $x))}]
+        set column [expr {[$box xMin] + $site * (($column - [$box xMin]) / $site)}]
+        set distance [expr {abs($column - $x) + abs([$box yMin] - $y)}]
+        if {$distance < $best_distance} {
+            set best_distance $distance
+            set best [list $row $column [$box yMin]]
+        }
     }
-    error "no row under [$inst getName] at $x $y"
+    if {$best eq ""} {
+        error "no row holds [$inst getName]"
+    }
+    lassign $best row column row_y
+    $inst setOrient [$row getOrient]
+    $inst setLocation $column $row_y
+    $inst setPlacementStatus PLACED
 }
 
 # GATE SIZE
@@ -38,12 +51,11 @@ foreach gate [concat $::env(CLOCK_GATES_UNIT) $::env(CLOCK_GATES_PORT)] {
 
 # UNIT CLOCK GATES
 # The four unit gates stand in one column in the spine, in the rows just above
-# the clk pin, so that each is one root buffer away from the port.
+# the clk pin, beside the root of the tree.
 set clk_box [[$block findBTerm clk] getBBox]
 set clk_x [expr {([$clk_box xMin] + [$clk_box xMax]) / 2}]
 set core [$block getCoreArea]
-set row_height [[lindex [$block getRows] 0] getBBox]
-set row_height [$row_height dy]
+set row_height [[[lindex [$block getRows] 0] getBBox] dy]
 set row 2
 foreach gate $::env(CLOCK_GATES_UNIT) {
     set inst [$block findInst $gate/u_icg]
@@ -75,9 +87,8 @@ foreach gate $::env(CLOCK_GATES_PORT) {
 detailed_placement
 
 # SRAM CLOCK PINS
-# The macros are taken off the lookup clock while the tree is built, or the
-# builder gives them a tree of their own that arrives far from the registers.
-# They go back on the lookup gate's branch further down.
+# The macros are taken off the lookup clock while the tree is built, and
+# flow/sram_clocks.tcl gives them a branch of their own after it.
 set sram_clock_pins {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
