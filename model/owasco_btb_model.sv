@@ -577,18 +577,19 @@ module owasco_btb_model #(
     logic [39:0] distance;
     recording_t  head;
     x = access_reg_line;
-    if (recordings.size() >= 2 && x == recordings[1].base) begin
-      if (recordings[0].open)
-        close_recording(recordings[0]);
+    if (recordings.size() == 0)
+      return;
+    if (recordings[0].open && recordings.size() >= 2 && x == recordings[1].base) begin
+      close_recording(recordings[0]);
       void'(recordings.pop_front());
       recordings[0].open = 1'b1;
       recordings[0].count = 6'd0;
       recordings[0].vector = 12'b0;
-    end else if (recordings.size() >= 1 && !recordings[0].open && x == recordings[0].base) begin
+    end else if (!recordings[0].open && x == recordings[0].base) begin
       recordings[0].open = 1'b1;
       recordings[0].count = 6'd0;
       recordings[0].vector = 12'b0;
-    end else if (recordings.size() >= 1 && recordings[0].open) begin
+    end else if (recordings[0].open) begin
       head = recordings[0];
       distance = x - head.base - 40'd1;
       if (distance < 40'd12)
@@ -599,6 +600,11 @@ module owasco_btb_model #(
         close_recording(head);
         void'(recordings.pop_front());
       end
+    end else begin
+      // pending head passed over on its 32nd beat
+      recordings[0].count = recordings[0].count + 6'd1;
+      if (recordings[0].count == 6'd32)
+        void'(recordings.pop_front());
     end
   endtask
 

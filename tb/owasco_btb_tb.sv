@@ -1650,6 +1650,55 @@ module owasco_btb_tb;
              "kept" : "dropped");
   endtask
 
+  // jump A's recording heads the queue and its base never comes; B opens only if A is gone before B's base
+  task automatic recorder_passed_over(input int beats);
+    logic [39:0] site_a, site_b, target_a, target_b, other;
+    longint c, check;
+    int expected;
+    int found;
+    site_a = area + 40'h1040;
+    site_b = area + 40'h1080;
+    target_a = area + 40'h1400;
+    target_b = area + 40'h1800;
+    other = area + 40'h5000;
+    reset_left = 2;
+    wait_cycles(3);
+    wait_ready();
+    train(TYPE_JUMP, at(site_a, 1), at(target_a, 0));
+    train(TYPE_JUMP, at(site_b, 1), at(target_b, 0));
+    wait_written();
+    fetch_mode = FETCH_SCRIPT;
+
+    // B's base arrives on the beat after the given number of foreign beats
+    c = cycle + 4;
+    lookup_at(at(site_a, 0), 1'b1, c);
+    lookup_at(at(site_b, 0), 1'b1, c + 5);
+    c = c + 10;
+    for (int k = 0; k < beats; k++)
+      access_queue.push_back('{line: other + 40'(k), at_cycle: c + k});
+    c = c + beats;
+    for (int k = 0; k < 4; k++)
+      access_queue.push_back('{line: target_b + 40'(k), at_cycle: c + k});
+    c = c + 4;
+    for (int k = 0; k < 16; k++)
+      access_queue.push_back('{line: other + 40'h100 + 40'(k), at_cycle: c + k});
+    wait_until(c + 24);
+    wait_written();
+
+    check = cycle + 4;
+    lookup_at(at(site_b, 0), 1'b1, check);
+    wait_until(check + 24);
+    fetch_mode = FETCH_OFF;
+    expected = (beats >= 32) ? 3 : 0;
+    found = count_pf_any(check + 4, check + 22);
+    for (int k = 1; k <= expected; k++)
+      if (count_pf(target_b + 40'(k), check + 4, check + 22) != 1)
+        fail($sformatf("head passed over after %0d beats: line base+%0d missing from the second recording", beats, k));
+    if (found != expected)
+      fail($sformatf("head passed over after %0d beats: %0d lines prefetched, %0d expected", beats, found, expected));
+    $display("recorder: pending head with %0d foreign beats before the next base: footprint of %0d lines", beats, found);
+  endtask
+
   task automatic test_recorder();
     new_area();
     be_gap_percent = 0;
@@ -1663,6 +1712,16 @@ module owasco_btb_tb;
     recorder_run(4, 0, 2, 20);
     recorder_run(16, 0, 2, 20);
     recorder_run(16, 30, 2, 20);
+
+    // short callee returning into its own call line
+    recorder_run(0, 0, 2, 4);
+    recorder_run(4, 0, 2, 4);
+    recorder_run(8, 0, 2, 4);
+    recorder_run(16, 0, 2, 4);
+    recorder_run(16, 30, 2, 4);
+
+    recorder_passed_over(31);
+    recorder_passed_over(32);
   endtask
 
   // SAME LINE: exact-match updates, held write-backs, invalidation, cancel of a lookup in flight
@@ -2210,7 +2269,8 @@ module owasco_btb_tb;
   //                 sweep, after a scan shift; first-cycle lookup, packet, fill, access and credit (R9, R10)
   //   flush         flush in each cycle c-1..c+4 around a call and a return (R3); flush held back by be_ready
   //   offpath       call in L and return in L+1 (R2); jump from L to L+1 with stack A, B
-  //   recorder      access stream lagging 0, 4 and 16 blocks and a 30-cycle miss (R4)
+  //   recorder      access stream lagging 0, 4, 8 and 16 blocks and a 30-cycle miss, with a callee of 4 and
+  //                 of 20 lines (R4); a pending head passed over on its 32nd beat
   //   sameline      J at 9 and C at 3 of one line (R5); evicted call with its write-back queued;
   //                 invalidation of a stale jump and of a return-buffer entry; cancel in read and merge cycle
   //   credits       pools of 4 and 3, late credits, hits every 1 to 16 lookups with full vectors (R6)
@@ -2224,7 +2284,7 @@ module owasco_btb_tb;
       "reset":        begin watchdog_cycles = 9000;  test_reset();        end
       "flush":        begin watchdog_cycles = 3000;  test_flush();        end
       "offpath":      begin watchdog_cycles = 2000;  test_offpath();      end
-      "recorder":     begin watchdog_cycles = 4000;  test_recorder();     end
+      "recorder":     begin watchdog_cycles = 8000;  test_recorder();     end
       "sameline":     begin watchdog_cycles = 3000;  test_sameline();     end
       "credits":      begin watchdog_cycles = 6000;  test_credits();      end
       "idle_start":   begin watchdog_cycles = 2000;  test_idle_start();   end
