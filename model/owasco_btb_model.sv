@@ -26,7 +26,6 @@ module owasco_btb_model #(
   output logic         l1i_pf1_valid,
   output logic [45:6]  l1i_pf1_addr,
   output logic         be_ready,
-  output logic [7:0]   scan_out,
   output logic         defined,          // outputs are meaningful (a reset has acted)
   output logic         in_reset_or_sweep, // stage 2 of the reset pipeline or the sweep
   output logic [3:0]   free_credits,     // prefetch credit count, for bench assertions
@@ -234,8 +233,6 @@ module owasco_btb_model #(
   logic        writeback_valid;
   update_entry_t writeback_entry;
   int          sent_lines;
-
-  assign scan_out = 8'b0;
 
   // CONFIGURATION PACKET
   task automatic apply_config();

@@ -55,7 +55,7 @@ module owasco_btb_tb;
   logic         l1i_pf1_valid,     expect_l1i_pf1_valid;
   logic [45:6]  l1i_pf1_addr,      expect_l1i_pf1_addr;
   logic         be_ready,          expect_be_ready;
-  logic [7:0]   scan_out,          expect_scan_out;
+  logic [7:0]   scan_out;          // driven by the scan chains in the final netlist, so never judged
   logic         model_defined;
   logic         model_quiet;
   logic [3:0]   model_free;
@@ -89,7 +89,6 @@ module owasco_btb_tb;
     .l1i_pf1_valid(expect_l1i_pf1_valid),
     .l1i_pf1_addr(expect_l1i_pf1_addr),
     .be_ready(expect_be_ready),
-    .scan_out(expect_scan_out),
     .defined(model_defined),
     .in_reset_or_sweep(model_quiet),
     .free_credits(model_free),
@@ -569,8 +568,6 @@ module owasco_btb_tb;
       line = $sformatf("l1i_pf1_valid expected %b got %b", expect_l1i_pf1_valid, l1i_pf1_valid);
     else if (l1i_pf1_addr !== expect_l1i_pf1_addr)
       line = $sformatf("l1i_pf1_addr expected %h got %h", expect_l1i_pf1_addr, l1i_pf1_addr);
-    else if (scan_out !== expect_scan_out)
-      line = $sformatf("scan_out expected %h got %h", expect_scan_out, scan_out);
     if (line == "")
       return;
     $display("MISMATCH test %s cycle %0d: %s", test_name, cycle, line);
