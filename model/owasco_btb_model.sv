@@ -1056,6 +1056,9 @@ module owasco_btb_model #(
     seen_reset = 1'b0;
     defined = 1'b0;
     cycle = 0;
+    // A random start must not count as a reset, so the pipeline waits for rst_n itself.
+    stage1 = 1'b0;
+    stage2 = 1'b0;
   end
 
 endmodule
