@@ -121,6 +121,16 @@ Area is the standard-cell area from the cell LEF, taps included, macros not.
      - 0
      - 46,684
      - 6,623
+   * - `Route after the recorder change <first_route.rst>`_
+     - 1065b52
+     - detailed route
+     - 35.5
+     - 0
+     - 9.0
+     - 0
+     - 0
+     - 46,157
+     - 6,583
 
 Records:
 

@@ -77,4 +77,42 @@ for the same layout, close to sign-off's. We raised the hold margin from 10 to
 15 ps so that the base keeps some hold slack for the late changes. The fifth
 row's layout has not been through sign-off timing yet.
 
-Not checked here: the layout and deck groups of sign-off.
+The layout of the sixth row (lookup gate moved up the tree) passed the same
+eight checks in 15 minutes, with 123.3 ps of setup slack at SS and 4.4 ps of
+hold at FF. Sign-off read a mean clock arrival of 276 ps, 18 ps of skew,
+12.2 ps of port skew and a clock slew of 24.3 ps.
+
+After the recorder change (1065b52) the new placement's worst path runs from
+the fill register to a C-BTB refill word, with 35.5 ps at the slow corner on
+the flow's own extraction. That layout has not been through sign-off timing.
+
+Layout group
+------------
+
+``signoff run signoff/owasco_btb.toml --only layout`` on the fifth row's
+layout passed placement, grid, macros and routing. Power and IR drop could not
+run, because the testbench's workload failed on the final netlist at cycle 3::
+
+    BENCH FAIL test workload cycle 3: output mismatch at cycle 3: scan_out expected 00 got ff
+
+The RTL ties ``scan_out`` low, and in the netlist the stitched chains drive it.
+With the testbench as it stood at the next run, the layout group passed every
+check on the last row's layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - placement, grid, macros, routing
+     - pass (utilization 50.4%, 427,865 um of signal wire)
+   * - antenna
+     - not applicable, the kit has no antenna rules
+   * - power
+     - pass, 59.3 mW, of which 50.7 mW in the macros
+   * - IR drop
+     - pass, 1.88% (13.2 mV) against the specification's 2.5%
+
+The macro power is the specification's figure for each macro, and the
+supplies were fed at the M9 pins, so power and drop are estimates. The deck
+group (DRC and LVS) has not been run.
