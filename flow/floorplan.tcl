@@ -43,6 +43,16 @@ if {$die_height < $least_height} {
     set die_height $least_height
 }
 set die_height [expr {$grid * ceil($die_height / $grid)}]
+
+# The outline was fixed at RTL freeze from this computation. Later netlists
+# keep it, so a change of cell area moves the utilization, not the die.
+if {[info exists ::env(DIE_HEIGHT)] && $::env(DIE_HEIGHT) ne ""} {
+    set frozen_height $::env(DIE_HEIGHT)
+    if {abs($frozen_height - $die_height) > 0.001} {
+        puts [format "outline held at the frozen height %.2f um, where this netlist alone would give %.2f um" $frozen_height $die_height]
+    }
+    set die_height $frozen_height
+}
 set die_width [expr {$aspect * $die_height}]
 set core_x0 $margin
 set core_y0 $margin

@@ -56,6 +56,8 @@ export CLOCK_GATE_INSTANCES = u_cg_lookup u_cg_update u_cg_footprint u_cg_config
 # FLOORPLAN
 export CORE_UTILIZATION = 46
 export CORE_ASPECT      = 1.5
+# Frozen at RTL freeze: 194.40 x 129.60 um from the netlist of 1065b52
+export DIE_HEIGHT       = 129.60
 export CORE_MARGIN      = 2.16
 export MACRO_HALO       = 2.16
 export CHANNEL_WIDTH    = 24
