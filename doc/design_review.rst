@@ -160,7 +160,7 @@ ECO revision runs the same bench with its own patch applied.
      - serious
      - No change to the block. Fetch sends its restart lookup only after the
        flush is accepted, and its stall frees slots that drain the queue.
-     - ``bench test=backpressure`` (flush waiting behind ``be_ready``, fetch
+     - ``bench test=flush`` (flush waiting behind ``be_ready``, fetch
        stalled until it is accepted)
    * - S2
      - A lookup of X still in flight while a retire update replaces X's way
@@ -186,6 +186,33 @@ ECO revision runs the same bench with its own patch applied.
        restart, and fetch discards them.
      - ``bench test=offpath`` (L jumps to L+1, which returns with stack A,
        B, and B alone is popped)
+
+   * - T1
+     - Fetch redirects on its own inside the shadow of an on-path hit. Its
+       restart lookup is on path, but the lookups after it are still in the
+       shadow and lose their side effects.
+     - minor
+     - A restart lookup that merges ends the shadow in force (Owasco-BTB
+       interface, section On-path tracking).
+     - ``bench test=offpath`` and ``bench test=random`` against the model
+   * - T2
+     - A call below slot 15 returns into its own line, so with the access
+       stream 8 or more lines behind the predictions the call's own line
+       reaches the recorder after the return's recording is queued. The
+       pending call recording was dropped there as passed over, and every
+       callee shorter than the lag lost its footprint.
+     - serious
+     - A pending head opens only on its own base line and is dropped as
+       passed over on its 32nd access beat. Only an open head is closed by
+       the next recording's base (Owasco-BTB interface, section Footprint
+       recorder).
+     - ``bench test=recorder`` (call at slot 2, four-line callee, lags of
+       0, 4, 8 and 16 lines and a 30-cycle miss give one vector; a head
+       passed over on its 32nd beat)
+
+T1 was found while the specification was written and T2 by the testbench's
+recorder run. Both change a rule of the plan. The independent review that
+the plan had is still open for them.
 
 R1 and R8 concern the two late changes. Their fixes hold for the planned
 changes, and each change gets the same review when its patch is written.
