@@ -847,6 +847,7 @@ module owasco_btb #(
     .record_valid      (record_valid),
     .record_kind       (record_kind),
     .record_base       (record_base),
+    .record_branch     (merge_line),
     .record_set        (record_set),
     .record_way        (record_way),
     .record_word       (record_word),

@@ -10,6 +10,7 @@ module owasco_recorder (
   input  logic        record_valid,
   input  logic        record_kind,
   input  logic [45:6] record_base,
+  input  logic [45:6] record_branch,
   input  logic [7:0]  record_set,
   input  logic [1:0]  record_way,
   input  logic [31:0] record_word,
@@ -70,6 +71,7 @@ module owasco_recorder (
   logic [DEPTH-1:0]      entry_valid_q;
   logic [DEPTH-1:0]      entry_kind_q;
   logic [45:6]           entry_base_q [DEPTH];
+  logic [45:6]           entry_branch_q [DEPTH];
   logic [7:0]            entry_set_q [DEPTH];
   logic [1:0]            entry_way_q [DEPTH];
   logic [31:0]           entry_word_q [DEPTH];
@@ -80,6 +82,7 @@ module owasco_recorder (
   logic        incoming_valid_q;
   logic        incoming_kind_q;
   logic [45:6] incoming_base_q;
+  logic [45:6] incoming_branch_q;
   logic [7:0]  incoming_set_q;
   logic [1:0]  incoming_way_q;
   logic [31:0] incoming_word_q;
@@ -91,6 +94,7 @@ module owasco_recorder (
   logic             stored_any_q;
 
   logic head_open_q;
+  logic head_armed_q;      // its branch line was seen, so its base may open it
   logic [5:0] head_count_q;
   logic [11:0] head_vector_q;
 
@@ -125,27 +129,33 @@ module owasco_recorder (
   // HEAD AND SECOND FIELDS
   logic        head_kind;
   logic [45:6] head_base;
+  logic [45:6] head_branch;
   logic [7:0]  head_set;
   logic [1:0]  head_way;
   logic [31:0] head_word;
   logic [45:6] second_base;
+  logic [45:6] second_branch;
   logic [7:0]  second_set;
   logic [1:0]  second_way;
   always_comb begin
     head_kind = (head_is_incoming && incoming_kind_q) || (head_select_q & entry_kind_q) != '0;
     head_base = head_is_incoming ? incoming_base_q : '0;
+    head_branch = head_is_incoming ? incoming_branch_q : '0;
     head_set = head_is_incoming ? incoming_set_q : '0;
     head_way = head_is_incoming ? incoming_way_q : '0;
     head_word = head_is_incoming ? incoming_word_q : '0;
     second_base = second_is_incoming ? incoming_base_q : '0;
+    second_branch = second_is_incoming ? incoming_branch_q : '0;
     second_set = second_is_incoming ? incoming_set_q : '0;
     second_way = second_is_incoming ? incoming_way_q : '0;
     for (int entry = 0; entry < DEPTH; entry++) begin
       head_base = head_base | (entry_base_q[entry] & {40{head_select_q[entry]}});
+      head_branch = head_branch | (entry_branch_q[entry] & {40{head_select_q[entry]}});
       head_set = head_set | (entry_set_q[entry] & {8{head_select_q[entry]}});
       head_way = head_way | (entry_way_q[entry] & {2{head_select_q[entry]}});
       head_word = head_word | (entry_word_q[entry] & {32{head_select_q[entry]}});
       second_base = second_base | (entry_base_q[entry] & {40{second_select_q[entry]}});
+      second_branch = second_branch | (entry_branch_q[entry] & {40{second_select_q[entry]}});
       second_set = second_set | (entry_set_q[entry] & {8{second_select_q[entry]}});
       second_way = second_way | (entry_way_q[entry] & {2{second_select_q[entry]}});
     end
@@ -173,19 +183,34 @@ module owasco_recorder (
   end
 
   // ACCESS BEAT AGAINST THE HEAD
-  // Only an open head hands over to the second's base. A pending head waits for its own base,
-  // because a lagging access stream shows a short call's own line after the return's recording
-  // has queued behind it.
+  // A pending head is armed by its own branch line and only an armed head opens on its base.
+  // The branch line tells a lagging access stream, which still has to reach the branch, from a
+  // fetch redirect that left it behind.
   logic beat;
+  logic head_pending;
+  logic at_head_base;
+  logic at_head_branch;
+  logic at_second_base;
+  logic at_second_branch;
+  assign beat = access_valid_q && active && head_exists;
+  assign head_pending = !head_open_q && !head_armed_q;
+  assign at_head_base = access_line_q == head_base;
+  assign at_head_branch = access_line_q == head_branch;
+  assign at_second_base = second_exists && access_line_q == second_base;
+  assign at_second_branch = second_exists && access_line_q == second_branch;
+
   logic reach_second;
-  logic reach_head;
   logic mark_head;
+  logic reach_head;
+  logic arm_head;
+  logic abandon_head;
   logic pass_head;
-  assign beat = access_valid_q && active;
-  assign reach_second = beat && head_open_q && second_exists && access_line_q == second_base;
-  assign reach_head = beat && head_exists && !head_open_q && access_line_q == head_base;
-  assign mark_head = beat && head_open_q && !reach_second;
-  assign pass_head = beat && head_exists && !head_open_q && access_line_q != head_base;
+  assign reach_second = beat && head_open_q && at_second_base;
+  assign mark_head = beat && head_open_q && !at_second_base;
+  assign reach_head = beat && head_armed_q && at_head_base;
+  assign arm_head = beat && !head_open_q && !reach_head && at_head_branch;
+  assign abandon_head = beat && head_armed_q && !at_head_base && !at_head_branch;   // branch not followed
+  assign pass_head = beat && head_pending && !at_head_branch && at_second_branch;
 
   logic [45:6] distance;
   logic        in_window;
@@ -202,13 +227,11 @@ module owasco_recorder (
   assign window_done = marked_count > {1'b0, window};
 
   logic close_by_window;
-  logic drop_head;
   logic head_leaves;
   logic [11:0] close_vector;
   logic [11:0] stored_field;
   assign close_by_window = mark_head && window_done;
-  assign drop_head = pass_head && marked_count == 6'd32;   // 32nd beat without its base
-  assign head_leaves = reach_second || close_by_window || drop_head;
+  assign head_leaves = reach_second || close_by_window || abandon_head || pass_head;
   assign close_vector = close_by_window ? marked_vector : head_vector_q;
   assign stored_field = head_kind ? head_word[23:12] : head_word[11:0];
 
@@ -224,30 +247,36 @@ module owasco_recorder (
   assign writeback_word = (head_refreshed && event_kind != head_kind) ? patch_word(closed_word, event_kind, event_vector) : closed_word;
 
   // HEAD STATE
+  // The state that a beat gives a cancelled head leaves with it, so the recording after it starts pending.
   logic keep_open;
   logic open_second;
   logic open_head;
+  logic keep_armed;
+  logic arm_second;
   assign keep_open = head_open_q && !head_leaves && !head_cancelled;
   assign open_second = reach_second && !second_cancelled;
   assign open_head = reach_head && !head_cancelled;
+  assign keep_armed = (arm_head || (head_armed_q && !beat)) && !head_cancelled;
+  assign arm_second = (pass_head || (abandon_head && at_second_branch)) && !second_cancelled;
 
   always_ff @(posedge unit_clk) begin
     if (clear || !active) begin
       head_open_q <= 1'b0;
+      head_armed_q <= 1'b0;
     end else begin
       head_open_q <= keep_open || open_second || open_head;
+      head_armed_q <= keep_armed || arm_second;
     end
   end
 
-  // The count also runs while the head is pending, so it restarts whenever the head changes and
-  // is cleared with the queue. An empty queue then always holds a zero count for the next head.
+  // COUNT
   logic restart_count;
   assign restart_count = open_second || open_head || head_leaves || head_cancelled;
 
   always_ff @(posedge unit_clk) begin
     if (clear || !active || restart_count) begin
       head_count_q <= '0;
-    end else if (mark_head || pass_head) begin
+    end else if (mark_head) begin
       head_count_q <= marked_count;
     end
   end
@@ -279,6 +308,7 @@ module owasco_recorder (
   always_ff @(posedge clk) begin
     incoming_kind_q <= record_kind;
     incoming_base_q <= record_base;
+    incoming_branch_q <= record_branch;
     incoming_set_q <= record_set;
     incoming_way_q <= record_way;
     incoming_word_q <= record_word;
@@ -344,6 +374,7 @@ module owasco_recorder (
       if (insert_select[entry]) begin
         entry_kind_q[entry] <= incoming_kind_q;
         entry_base_q[entry] <= incoming_base_q;
+        entry_branch_q[entry] <= incoming_branch_q;
         entry_set_q[entry] <= incoming_set_q;
         entry_way_q[entry] <= incoming_way_q;
         entry_word_q[entry] <= incoming_word;
