@@ -22,10 +22,25 @@ module owasco_path_track (
   logic [45:2] allowed_slot;
   logic        address_allowed;
 
+  // FLUSH WINDOW
+  // Lookups accepted up to the flush's own cycle merge until two cycles after it takes effect.
+  // They stay off path even with a restart bit, because such a restart predates the flush.
+  logic [1:0] flush_after;
+  logic       flush_window;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      flush_after <= 2'b00;
+    end else begin
+      flush_after <= {flush_after[0], flush};
+    end
+  end
+
+  assign flush_window = flush | (flush_after != 2'b00);
+
   // CHECK
-  // In the cycle a flush takes effect the lookup is off path, restart or not.
   assign address_allowed = (merge_addr == allowed) | (allowed_slot_valid & (merge_addr == allowed_slot));
-  assign on_path = merge_valid & !flush & (merge_restart | (path_on & (shadow == 3'd0) & address_allowed));
+  assign on_path = merge_valid & !flush_window & (merge_restart | (path_on & (shadow == 3'd0) & address_allowed));
 
   // PATH STATE
   // After an on-path hit the next four merge cycles are in its shadow. An on-path lookup inside a
