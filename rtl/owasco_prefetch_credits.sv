@@ -1,4 +1,4 @@
-// Free-credit counter for the L1-I prefetch ports, saturating at the configured pool.
+// Outstanding-request counter for the L1-I prefetch ports and the free credits it leaves under the pool.
 module owasco_prefetch_credits (
   input  logic       clk,
   input  logic       reset,
@@ -10,8 +10,7 @@ module owasco_prefetch_credits (
 );
 
   logic [1:0] returned_q;
-  logic [3:0] pool_q;
-  logic [3:0] free_q;
+  logic [3:0] outstanding_q;
 
   // CREDIT RETURN CAPTURE
   // Credits returned during reset or the sweep belong to requests the L1-I has already dropped.
@@ -23,49 +22,35 @@ module owasco_prefetch_credits (
     end
   end
 
-  always_ff @(posedge clk) begin
-    pool_q <= pool;
-  end
+  // FREE CREDITS
+  // The pool in force this cycle is used as it stands, so a lowered pool holds every request
+  // back until the outstanding count falls below it.
+  assign free = (pool > outstanding_q) ? pool - outstanding_q : 4'd0;
 
-  // POOL CHANGE
-  // The count is moved to the new pool in the first cycle that pool is in force, ahead of the
-  // request selection, so no request is granted against the old pool.
-  logic signed [5:0] shifted;
-  assign shifted = $signed({2'b00, free_q}) + $signed({2'b00, pool}) - $signed({2'b00, pool_q});
-
-  always_comb begin
-    if (shifted < 0) begin
-      free = 4'd0;
-    end else if (shifted > $signed({2'b00, pool})) begin
-      free = pool;
-    end else begin
-      free = shifted[3:0];
-    end
-  end
-
-  // FREE COUNT
+  // OUTSTANDING COUNT
   // The three possible results are formed from early terms, so the late send count only picks one.
+  // Returns beyond the outstanding count are lost at zero.
   logic [3:0] after_none;
   logic [3:0] after_one;
   logic [3:0] after_two;
   always_comb begin
-    logic [4:0] sum;
-    sum = {1'b0, free} + {3'b000, returned_q};
-    after_none = (sum > {1'b0, pool}) ? pool : sum[3:0];
-    sum = {1'b0, free} + {3'b000, returned_q} - 5'd1;
-    after_one = (sum > {1'b0, pool}) ? pool : sum[3:0];
-    sum = {1'b0, free} + {3'b000, returned_q} - 5'd2;
-    after_two = (sum > {1'b0, pool}) ? pool : sum[3:0];
+    logic signed [5:0] count;
+    count = $signed({2'b00, outstanding_q}) - $signed({4'b0000, returned_q});
+    after_none = (count < 0) ? 4'd0 : count[3:0];
+    count = $signed({2'b00, outstanding_q}) + 6'sd1 - $signed({4'b0000, returned_q});
+    after_one = (count < 0) ? 4'd0 : count[3:0];
+    count = $signed({2'b00, outstanding_q}) + 6'sd2 - $signed({4'b0000, returned_q});
+    after_two = (count < 0) ? 4'd0 : count[3:0];
   end
 
   always_ff @(posedge clk) begin
     if (reset || sweeping) begin
-      free_q <= pool;
+      outstanding_q <= 4'd0;
     end else begin
       case (sent)
-        2'd0: free_q <= after_none;
-        2'd1: free_q <= after_one;
-        default: free_q <= after_two;
+        2'd0: outstanding_q <= after_none;
+        2'd1: outstanding_q <= after_one;
+        default: outstanding_q <= after_two;
       endcase
     end
   end
