@@ -119,43 +119,32 @@ module owasco_recorder (
   logic head_is_incoming;
   logic second_is_incoming;
   logic head_exists;
-  logic second_exists;
   assign stored_several = second_select_q != '0;
   assign head_is_incoming = !stored_any_q && incoming_valid_q;
   assign second_is_incoming = stored_any_q && !stored_several && incoming_valid_q;
   assign head_exists = stored_any_q || incoming_valid_q;
-  assign second_exists = stored_several || second_is_incoming;
 
   // HEAD AND SECOND FIELDS
   logic        head_kind;
   logic [45:6] head_base;
-  logic [45:6] head_branch;
   logic [7:0]  head_set;
   logic [1:0]  head_way;
   logic [31:0] head_word;
-  logic [45:6] second_base;
-  logic [45:6] second_branch;
   logic [7:0]  second_set;
   logic [1:0]  second_way;
   always_comb begin
     head_kind = (head_is_incoming && incoming_kind_q) || (head_select_q & entry_kind_q) != '0;
     head_base = head_is_incoming ? incoming_base_q : '0;
-    head_branch = head_is_incoming ? incoming_branch_q : '0;
     head_set = head_is_incoming ? incoming_set_q : '0;
     head_way = head_is_incoming ? incoming_way_q : '0;
     head_word = head_is_incoming ? incoming_word_q : '0;
-    second_base = second_is_incoming ? incoming_base_q : '0;
-    second_branch = second_is_incoming ? incoming_branch_q : '0;
     second_set = second_is_incoming ? incoming_set_q : '0;
     second_way = second_is_incoming ? incoming_way_q : '0;
     for (int entry = 0; entry < DEPTH; entry++) begin
       head_base = head_base | (entry_base_q[entry] & {40{head_select_q[entry]}});
-      head_branch = head_branch | (entry_branch_q[entry] & {40{head_select_q[entry]}});
       head_set = head_set | (entry_set_q[entry] & {8{head_select_q[entry]}});
       head_way = head_way | (entry_way_q[entry] & {2{head_select_q[entry]}});
       head_word = head_word | (entry_word_q[entry] & {32{head_select_q[entry]}});
-      second_base = second_base | (entry_base_q[entry] & {40{second_select_q[entry]}});
-      second_branch = second_branch | (entry_branch_q[entry] & {40{second_select_q[entry]}});
       second_set = second_set | (entry_set_q[entry] & {8{second_select_q[entry]}});
       second_way = second_way | (entry_way_q[entry] & {2{second_select_q[entry]}});
     end
@@ -182,22 +171,39 @@ module owasco_recorder (
     end
   end
 
+  // LINE COMPARES
+  // Every entry is compared with the beat's line and the registered selects pick the results,
+  // which keeps the selects' wide fan-out off the write-back path.
+  logic [DEPTH-1:0] entry_at_base;
+  logic [DEPTH-1:0] entry_at_branch;
+  logic             incoming_at_base;
+  logic             incoming_at_branch;
+  always_comb begin
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      entry_at_base[entry] = access_line_q == entry_base_q[entry];
+      entry_at_branch[entry] = access_line_q == entry_branch_q[entry];
+    end
+  end
+  assign incoming_at_base = access_line_q == incoming_base_q;
+  assign incoming_at_branch = access_line_q == incoming_branch_q;
+
+  logic at_head_base;
+  logic at_head_branch;
+  logic at_second_base;
+  logic at_second_branch;
+  assign at_head_base = (head_is_incoming && incoming_at_base) || (head_select_q & entry_at_base) != '0;
+  assign at_head_branch = (head_is_incoming && incoming_at_branch) || (head_select_q & entry_at_branch) != '0;
+  assign at_second_base = (second_is_incoming && incoming_at_base) || (second_select_q & entry_at_base) != '0;
+  assign at_second_branch = (second_is_incoming && incoming_at_branch) || (second_select_q & entry_at_branch) != '0;
+
   // ACCESS BEAT AGAINST THE HEAD
   // A pending head is armed by its own branch line and only an armed head opens on its base.
   // The branch line tells a lagging access stream, which still has to reach the branch, from a
   // fetch redirect that left it behind.
   logic beat;
   logic head_pending;
-  logic at_head_base;
-  logic at_head_branch;
-  logic at_second_base;
-  logic at_second_branch;
   assign beat = access_valid_q && active && head_exists;
   assign head_pending = !head_open_q && !head_armed_q;
-  assign at_head_base = access_line_q == head_base;
-  assign at_head_branch = access_line_q == head_branch;
-  assign at_second_base = second_exists && access_line_q == second_base;
-  assign at_second_branch = second_exists && access_line_q == second_branch;
 
   logic reach_second;
   logic mark_head;
