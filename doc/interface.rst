@@ -276,7 +276,7 @@ is invalid after reset.
      - two C-BTB slot words and their set
    * - Recorder queue
      - 8 entries
-     - recordings, the head open or pending
+     - recordings with their branch lines, the head pending, armed or open
    * - Expansion queue
      - 4 entries
      - base line, pending-line mask, first-line-sent flag
@@ -285,7 +285,7 @@ is invalid after reset.
      - valid, region tag [45:10], 16-bit mask, and one round-robin pointer
    * - Credits
      - 1
-     - free-credit count
+     - count of prefetch requests outstanding
    * - Allocation counter
      - 4 bits
      - stamp of the next U-BTB allocation, reset 0
@@ -398,8 +398,9 @@ addresses (bits [45:2]) and a shadow count. After reset the path is off.
 
 The lookup in merge is on path when its restart bit is set, or when the path
 is on, the lookup is not in a shadow and its address bits [45:2] equal an
-allowed address. In the cycle in which a flush takes effect, the lookup in
-merge is off path whatever its restart bit.
+allowed address. In the cycle in which a flush takes effect and in the two
+cycles after it, the lookup in merge is off path whatever its restart bit
+(see Flush).
 
 After an on-path lookup the path is on and the allowed addresses become:
 
@@ -523,11 +524,13 @@ Flush
 
 A flush accepted in cycle f takes effect in cycle f+1.
 
-* The lookup that merges in f+1 is off path, and the path is off until a
-  lookup with the restart bit merges.
+* The lookups that merge in f+1, f+2 and f+3 are off path whatever their
+  restart bit, because they were accepted in f or earlier. The path is off
+  from f+1 until a lookup with the restart bit merges, which is in f+4 at the
+  earliest.
 * The return stack is emptied at the end of f+1.
-* Open and pending recordings are dropped, and an access beat processed in
-  f+1 is ignored.
+* Every recording is dropped, and an access beat processed in f+1 is
+  ignored.
 * The update queue, the pending refill, the region filter, the credits and
   the expansions (queued and in their compare and mask stages) are not
   affected in the base revision.
@@ -689,7 +692,7 @@ Copy events
 ===========
 
 Copies of a footprint word are held by queued write-backs, by recordings
-(pending and open), by return-stack entries and by the lookup in merge. Each
+(in any state), by return-stack entries and by the lookup in merge. Each
 array write of a U-BTB way by the update queue is broadcast in the cycle t of
 its write slot as an event ev(t):
 
@@ -711,7 +714,7 @@ includes entries inserted in cycle t.
      - removed
      - footprint of that kind replaced by V, unless the write-back is of the
        same kind (it is newer and keeps its own)
-   * - recording, pending or open
+   * - recording
      - removed (an open one closes without a write-back)
      - footprint of that kind replaced by V
    * - return-stack entry
@@ -729,38 +732,76 @@ Footprint recorder
 
 The recorder keeps a queue of 8 recordings. An on-path lookup inserts at
 most one per cycle, at its merge, while ``recorder_enable`` is set and the
-queue is not full. Otherwise the recording is dropped. A new recording is
-pending and holds its kind, base line, set, way and word.
+queue is not full. Otherwise the recording is dropped. A recording holds its
+kind, base line, set, way and word, and its branch line, which is the line
+(address bits [45:6]) of the lookup that made it. For a call or jump that is
+the line holding the branch, and for a return the line holding the return.
+
+Only the head of the queue follows the access stream. It is pending when it
+becomes the head, armed once the stream has shown its branch line, and open
+once the stream has then shown its base. A new recording is pending.
 
 An access beat (``l1i_access_valid`` in cycle a) is captured at the end of a
 and processed in a+1 against the queue as it stands at the start of a+1, so
 a recording inserted in a+1 does not see it. Let X be the accessed line. The
 first rule that applies is taken.
 
-1. If the head is open, a second recording exists and X equals its base,
-   the head closes. The second recording becomes the head and opens with
-   count 0 and vector 0.
-2. If the head is pending and X equals its base, the head opens with count 0
-   and vector 0.
-3. If the head is open, vector bit i is set when X = base+1+i (i = 0 to 11).
-   The count then advances by one, and the head closes when the count
-   reaches window+1.
-4. If the head is pending, its count advances by one. On the 32nd such beat
-   the head has been passed over and is dropped without a write-back, and
-   the next recording, if any, becomes the head and stays pending.
+1. Head open, a second recording exists and X equals the second's base. The
+   head closes, and the second becomes the head and opens with count 0 and
+   vector 0.
+2. Head open. Vector bit i is set when X = base+1+i (i = 0 to 11). The count
+   then advances by one, and the head closes when the count reaches or
+   passes window+1.
+3. Head armed and X equals its base. The head opens with count 0 and
+   vector 0.
+4. Head pending or armed and X equals its branch line. The head is armed
+   (or stays armed).
+5. Head armed. The head is dropped without a write-back, because its branch
+   was not followed. The second recording, if any, becomes the head, armed
+   when X equals its branch line and pending otherwise.
+6. Head pending, a second recording exists and X equals the second's branch
+   line. The head is dropped without a write-back, because the stream has
+   passed its branch. The second becomes the head, armed.
+7. Otherwise nothing changes.
 
-A pending head is never dropped because the second recording's base line
-appears. The return line of a call below slot 15 is the call's own line, so
-the access stream shows it before the callee's first line whenever it lags
-the predictions, and dropping the call's recording there would lose the
-footprints of short callees.
+A pending head never opens on its base directly, and no rule drops a head
+for the number of beats it has waited. The branch line tells apart two
+cases that the base alone cannot. A call below slot 15 returns into its own
+line, so when the stream lags the predictions the call's line arrives after
+the return's recording has been queued. That line arms the call's recording
+instead of dropping it. When fetch redirects itself after a predicted call,
+the call's target is never fetched. The recording is then dropped at the
+first line other than the target that follows the call's line, or, if the
+call's line was not fetched either, at the branch line of the next
+recording.
 
 When a recording closes and its vector differs from the footprint of its
 kind in its word, it emits a write-back in that cycle. The write-back holds
 its set, way and kind, and the word with that footprint replaced by the
 vector. A recording whose vector equals the stored footprint closes without
-a write-back. After a close the next recording, if any, becomes the head and
-stays pending.
+a write-back. After a close under rule 2 the next recording, if any, becomes
+the head, pending.
+
+The rules rely on the access stream showing a line only after the
+prediction of that line's lookup has left the block (Integration notes,
+section Access stream). A beat of a branch line that comes earlier finds no
+recording to arm.
+
+Known limits
+------------
+
+* Two recordings of one branch (same set, way and kind) can be queued at
+  once. When the first emits a write-back and the second closes before that
+  write-back is written, the second compares its vector with the old
+  footprint. If the two are equal it emits nothing, and the first's
+  write-back then stores the older of the two observations. Footprints are
+  hints, and the next recording of that branch corrects it.
+* After a flush, beats of discarded-path lines that were fetched before the
+  redirect can still arrive, and they are processed after the flush has
+  dropped every recording. Such beats affect a recording of the new path
+  only when they show its branch line and then its base, and its footprint
+  is then marked from discarded-path lines. The integration notes ask that
+  these beats be left out of the stream where possible.
 
 
 Expander, region filter and credits
@@ -792,7 +833,7 @@ In every cycle the candidates are taken in this order: the expansion in its
 mask stage, then queued expansions whose first line has not been sent
 (oldest first), then the other queued expansions (oldest first). E is the
 first candidate with pending lines, and only E can send in that cycle. F is
-the free-credit count in the cycle.
+the free count F(t) of the cycle (see Credits).
 
 * Line a, the lowest pending line of E, is sent when F >= 1 if E has not
   yet sent its first line, and when F >= 3 otherwise.
@@ -810,15 +851,22 @@ in m+2. Later lines never take the last two credits.
 Credits
 -------
 
-The free-credit count is set to the pool by reset and held there through the
-sweep. A credit returned on ``l1i_pf_credit`` in cycle u is added at the end
-of u+1. At the end of each cycle t
+The block counts the prefetch requests outstanding at the L1-I. Reset sets
+the count O to 0 and holds it there through the sweep, and credits returned
+in that time are discarded. A credit returned on ``l1i_pf_credit`` in cycle
+u is subtracted at the end of u+1. At the end of each cycle t
 
-    F(t+1) = min(pool, F(t) - sent(t) + returned(t-1))
+    O(t+1) = max(0, O(t) + sent(t) - returned(t-1))
 
 where sent(t) is the number of lines selected in t (on the ports in t+1).
-The count never exceeds the pool, so the requests outstanding at the L1-I
-never exceed it either (but see the pool change under Where requests meet).
+The free count of cycle t is
+
+    F(t) = pool(t) - O(t), or 0 when that is negative
+
+where pool(t) is the pool in force in t. While the pool is not lowered, O
+never exceeds it. After a decrease O can stay above the new pool until
+enough credits have come back, and nothing is sent until it has fallen
+below the new pool (see Where requests meet).
 
 Region filter
 -------------
@@ -881,10 +929,10 @@ unknown state (the readies from r+2), and stays low until the block has new
 work.
 
 Reset clears the configuration to its reset values, empties the return
-stack and every queue, turns the path off and sets the free-credit count to
-the pool. Because the path is off, the first lookup after reset must carry
-the restart bit. A reset that starts before the readies have risen restarts the
-whole sequence from its own first cycle.
+stack and every queue, turns the path off and clears the count of
+outstanding prefetch requests. Because the path is off, the first lookup
+after reset must carry the restart bit. A reset that starts before the
+readies have risen restarts the whole sequence from its own first cycle.
 
 
 Where requests meet
@@ -930,11 +978,14 @@ Flush and lookups in flight
 
 For a flush accepted in cycle f, the lookups that merge in cycles up to f
 keep their side effects, but the stack is emptied and the recordings are
-dropped at the end of f+1. The lookup merging in f+1 is off path. Lookups
-merging from f+2 on are off path unless they carry the restart bit. Every
-lookup still gets its prediction. The fetch unit sends its restart lookup
-only after the flush has been accepted (Integration notes, section Fetch
-unit), so the restart lookup merges in f+4 or later.
+dropped at the end of f+1. The lookups merging in f+1, f+2 and f+3 were
+accepted in f-2, f-1 and f, and they are off path even when they carry the
+restart bit. A restart that the fetch unit sent for a redirect of its own
+just before the flush therefore has no side effects. Lookups merging from
+f+4 on are off path unless they carry the restart bit. Every lookup still
+gets its prediction. The fetch unit sends its restart lookup only after the
+flush has been accepted (Integration notes, section Fetch unit), so the
+restart lookup is accepted in f+1 or later and merges in f+4 or later.
 
 Filter update and compare
 -------------------------
@@ -951,9 +1002,9 @@ Credit return and request
 -------------------------
 
 A credit returned in cycle u can pay for a line selected in u+2 at the
-earliest, which is on the ports in u+3. The saturation at the pool acts only
-when more credits come back than are outstanding, as after a reset or a
-decrease of the pool.
+earliest, which is on the ports in u+3. The outstanding count stops at zero
+only when the L1-I returns more credits than it holds requests from the
+block, which the integration notes rule out.
 
 Configuration and work in flight
 --------------------------------
@@ -968,15 +1019,18 @@ For a configuration accepted in cycle a:
   later. When it falls, the expansions in their compare and mask stages and
   in the queue are dropped, and no prefetch is sent from cycle a+2 on.
 * ``recorder_enable`` applies to recordings inserted in a+1 or later. When it
-  falls, open and pending recordings are dropped at the end of a+1. While it
-  is low the recorder holds nothing and access beats are ignored, from the
-  beat processed in a+1 on. Write-backs already queued are kept.
-* A new window applies to the open recording from the beat processed in a+1.
-* A pool change from P to P' (both after the rule for values 0 to 2) moves
-  the count in cycle a+1, ahead of the request selection of that cycle. The
-  selection of a+1 and the update at its end use
-  clamp(F(a+1) + P' - P, 0, P') in place of F(a+1). After a decrease the
-  outstanding requests can stay above P', but never above P.
+  falls, every recording is dropped at the end of a+1. While it is low the
+  recorder holds nothing and access beats are ignored, from the beat
+  processed in a+1 on. Write-backs already queued are kept.
+* A new window applies to the open recording from the beat processed in
+  a+1. The recording closes at the first beat after which its count reaches
+  or passes the new window+1, so a window lowered below the count already
+  reached closes it at its next beat under rule 2.
+* A pool change from P to P' (both after the rule for values 0 to 2) is
+  used by the request selection from cycle a+1 on, as F(a+1) =
+  P' - O(a+1). The outstanding count itself does not change. When a
+  decrease leaves O(a+1) at P' or more, nothing is sent until O has fallen
+  below P'. The requests outstanding never exceed the larger of P and P'.
 
 Reset and each port
 -------------------
