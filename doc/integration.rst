@@ -41,10 +41,17 @@ keeps the block on that path with these rules.
   restart lookup only after the flush packet has been accepted. A restart
   that overtakes a flush held back by ``be_ready`` would be switched off by
   that flush, and the correct path would then lose its return stack and
-  prefetches.
+  prefetches. The same holds for a restart of fetch's own that is accepted
+  in the two cycles before the flush or in the flush's own cycle. It merges
+  while the flush keeps the path off, so fetch must restart again after the
+  flush.
+* Every flush is followed by a restart lookup. The block turns its path off
+  at a flush and on again only at a restart lookup, so without one it
+  pushes, pops, records and prefetches nothing until fetch next redirects
+  itself.
 
-The stall in the last rule also gives the update queue its slots, so it
-drains the queue that was holding the flush back.
+The stall for a back-end redirect also gives the update queue its slots, so
+it drains the queue that was holding the flush back.
 
 In the revision with the write-slot change, ``fetch_req_ready`` can be low
 after the sweep. Fetch may hold or change its request while ready is low,
@@ -73,6 +80,19 @@ after each predicted branch from this stream, so a beat must not be left
 out or repeated, and a line fetched twice gives two beats. The stream may lag
 the predictions by any number of cycles.
 
+A line must appear on the stream only after the prediction of that line's
+lookup has left the block. This holds when the fetch unit fetches the lines
+that the predictions give it. The recorder arms each recording on the line
+of its branch, and a recording exists only from the merge of that lookup,
+so an earlier beat would find nothing to arm.
+
+After a flush, lines of the discarded path that were fetched before the
+redirect should be left out of the stream where the L1-I can tell them
+apart. The block drops every recording at the flush, but such a beat can
+still arm and open a recording of the new path when it repeats that
+recording's branch line and base (Owasco-BTB interface, section Footprint
+recorder).
+
 Prefetch requests and credits
 -----------------------------
 
@@ -81,20 +101,24 @@ no ready. The L1-I must take every request it is offered, and return one
 credit on ``l1i_pf_credit`` for each request once it can take another. The
 configured pool (at most 15) must not exceed the number of block requests
 that the L1-I can hold. It must never return more credits than it has
-received requests. After the pool is lowered the block can keep up to the
-old pool outstanding for a while, so the L1-I must hold as many requests as
-the largest pool configured.
+received requests. After the pool is lowered, the requests already sent
+stay outstanding until their credits come back, and the block sends no more
+until fewer than the new pool are outstanding. The L1-I must therefore hold
+as many requests as the largest pool configured.
 
 The block keeps two credits for the first line of each new footprint. That
-line leaves within the required four cycles of its prediction only if the
-L1-I returns each credit within 9 cycles of the request (Owasco-BTB
-specification, section First-line bound). We therefore ask the L1-I to
-return a credit when it takes a request into its miss queue, not when the
-line arrives.
+line leaves two cycles after its prediction, within the required four, when
+the L1-I returns each credit within 7 cycles of the request appearing on its
+port (Owasco-BTB specification, section First-line bound). We therefore ask
+the L1-I to return a credit when it takes a request into its miss queue,
+not when the line arrives. The bound also assumes that fetch does not
+redirect itself inside the shadow of a hit and that flushes come at least
+five cycles apart. Outside those conditions a first line can leave later.
 
 When the block is reset, the L1-I must drop the requests that it holds from
-the block and return no credit for them. The block's count restarts at the
-pool, so a late return would allow more requests than the pool.
+the block and return no credit for them. The block's count of outstanding
+requests restarts at zero, so a late return would let more requests out than
+the pool allows.
 
 
 Back end
@@ -107,7 +131,8 @@ valid/ready channel, in the order it wants them applied.
   its address, type and target. Where the block predicted an unconditional
   branch and the program has none (a stale entry or a tag alias), the back
   end removes it with update type 2'b00 at that address.
-* A flush must follow every back-end redirect, before fetch restarts.
+* A flush must follow every back-end redirect, before fetch restarts, and
+  every flush must be followed by a redirect of fetch (see Fetch unit).
 * The block returns to its reset configuration on every reset. The back end
   must send a configuration packet after each reset if it wants other
   settings.
@@ -128,8 +153,14 @@ synchronizer in the core clock domain. One cycle low is enough.
 
 The block may be reset alone, in the middle of traffic. Both readies fall in
 the second cycle after ``rst_n`` goes low. They rise again in the cycle after
-the 256-cycle sweep that follows the internal reset. The neighbours must
-act as follows.
+the 256-cycle sweep that follows the internal reset.
+
+The block gives its neighbours no other sign of a reset. In the revision
+with the write-slot change ``fetch_req_ready`` also falls for update slots,
+so a low ready does not tell fetch of a reset, and the L1-I sees nothing at
+all. The core's reset controller that drives ``rst_n`` must
+therefore tell the fetch unit and the L1-I of every reset of the block, and
+they must act as follows.
 
 .. list-table::
    :header-rows: 1
