@@ -190,8 +190,11 @@ addresses that the last on-path prediction allows next, and only lookups
 that match one of them, or that carry ``fetch_req_restart``, have side
 effects. An on-path hit also puts the next four merge cycles in its shadow,
 so a lookup that fetch discards cannot act even if its address happens to be
-allowed. A flush ends the path until the next restart. The rules are in the
-Owasco-BTB interface, section Lookup.
+allowed. A flush ends the path until the next restart. The three lookups
+that merge after the flush takes effect were accepted before it, so they are
+off path even with the restart bit, and a restart that fetch sent for a
+redirect of its own just before the flush cannot push onto the emptied
+stack. The rules are in the Owasco-BTB interface, section Lookup.
 
 
 Update path
@@ -222,6 +225,11 @@ update already accepted, and a flush or configuration packet then waits too.
 * A footprint write-back takes one slot. It writes the 32-bit word that the
   recorder captured at prediction, with the new footprint in it, to the set
   and way that it holds. No read is needed.
+* The requirements charge one lookup slot for each array write. The write of
+  a retire update takes one slot as they state, and its read is an array
+  access of its own, which takes a second. A retire update therefore costs
+  two lookup slots and a write-back one, and the write-slot change counts
+  them so (see Late changes).
 * A retire write to a way cancels the queued write-backs, recordings and
   return-stack words of that way. A completed write-back refreshes the other
   copies of its word, so a later write-back of the other footprint cannot
@@ -243,13 +251,25 @@ Footprint path
 
 The recorder works from the L1-I access stream, which runs behind the
 predictions because fetch is decoupled. Each on-path call or jump that hits,
-and each on-path return with a valid stack word, queues a pending recording:
-kind, base line, set, way and the captured footprint word. The head opens
-when the access stream reaches its base line and marks line base+1+i
-(i = 0 to 11) when that line is fetched within the configured window. It
-closes at the end of the window, or when the stream reaches the base line of
-the next recording, and a pending head whose base is passed over is dropped.
-A closed recording whose footprint changed queues a write-back.
+and each on-path return with a valid stack word, queues a recording: kind,
+base line, set, way, the captured footprint word, and the branch line (the
+line of the lookup that predicted the branch). The head of the queue is
+armed when the access stream shows its branch line, opens when the stream
+then reaches its base, and marks line base+1+i (i = 0 to 11) when that line
+is fetched within the configured window. It closes at the end of the window,
+or when the stream reaches the base of the next recording. A closed
+recording whose footprint changed queues a write-back.
+
+A recording whose branch fetch did not follow is dropped without a
+write-back. An armed head is dropped at the first line that is neither its
+branch line nor its base, and a head that was never armed is dropped when
+the stream shows the branch line of the recording behind it. The branch
+line is needed because the base alone confuses two cases. A call below slot 15 returns into
+its own line, so with a lagging stream the call's line arrives after the
+return's recording is queued, and the call's recording must survive it.
+When fetch redirects itself past a predicted call, the call's target is
+never fetched, and that recording must not hold up the ones behind it. The
+exact rules are in the Owasco-BTB interface, section Footprint recorder.
 
 The expander turns the footprint of each on-path call, jump or return into
 prefetch requests. It sends the base line first and then the marked lines,
@@ -268,22 +288,58 @@ apart keeps the 48-entry compare and the mask OR out of one cycle.
 First-line bound
 ----------------
 
-Requests are paid for by credits from a pool of 3 to 15, and the L1-I
-returns them on ``l1i_pf_credit``. Lines after the first of an expansion are
-sent only while at least 3 credits are free, so two credits stay in reserve
-for first lines. A first line is on the port two cycles after its prediction
-whenever a credit is free. It waits only when earlier first lines hold both
-reserve credits.
+Requests are paid for by credits from a pool of 3 to 15. The block counts
+the requests outstanding at the L1-I, and the free count is the pool less
+that count, or zero when the count is above the pool. The L1-I returns
+credits on ``l1i_pf_credit``. Lines after the first of an expansion are sent
+only while at least 3 credits are free, so they never take the last two,
+which stay in reserve for first lines. A first line is selected two cycles
+after its hit merges and is on the port two cycles after its prediction
+whenever a credit is free.
 
-On-path hits merge at least five cycles apart, because of the shadow, unless
-fetch restarts in between. A credit returned in cycle u serves a request
-selected in u+2. If the L1-I returns every credit within R cycles of the
-request appearing on its port, the first line selected ten cycles earlier
-has freed its credit by the time a new first line is selected when R <= 7.
-At most one reserve credit is then held, and every first line leaves two
-cycles after its prediction. With R <= 9 it leaves within four, which is the
-requirement's bound. The exact selection and credit rules are in the
-Owasco-BTB interface, section Expander, region filter and credits.
+A line selected in cycle s is on the port in s+1. If the L1-I returns every
+credit within R cycles of the request appearing on its port, the credit
+comes back by s+1+R and pays for a selection in s+R+3 at the latest. A
+request still outstanding when a first line is tried in cycle t was
+therefore selected in the R+2 cycles before t.
+
+We state the bound under these conditions:
+
+* On-path hits merge at least five cycles apart. The shadow of a hit gives
+  this on its own, except when fetch redirects itself inside a shadow (its
+  restart lookup is on path at once, so hits can merge in any cycles) or
+  when flushes come less than five cycles apart (the restart after a flush
+  can merge four cycles after it).
+* R is at most 8.
+* The pool has not been lowered while more requests than the new pool are
+  outstanding.
+
+Suppose no first line has waited so far, and one is tried in t. A later
+line is sent only while at least 3 credits are free, so just after the last
+later line selected in the window at most pool - 2 requests are
+outstanding. The first line then finds no credit only if two first lines
+were selected after that later line and within the window. First lines
+are selected at least five cycles apart, so the earlier of the two was
+selected in t-10 or before, and the later line before that. The window of
+R+2 <= 10 cycles does not reach so far back. Without any later line in the
+window at most two first lines are outstanding, and the pool is at least
+3. So no first line waits, and every first line
+leaves two cycles after its prediction, within the requirement's four.
+
+R = 8 is the limit. With R = 9 the later lines selected eleven cycles
+ahead can still hold their credits while the first lines of t-5 and t-10
+hold the reserve, so a first line can wait a cycle.
+
+When hits come closer than five cycles, a blocked first line waits for the
+oldest outstanding request. That credit is back at most R+1 cycles after the
+first line was first tried, so it leaves at most R+3 cycles after its
+prediction, unless a newer expansion takes the credit first. The expansion
+in its mask stage goes ahead of queued ones, and a full queue drops its
+oldest expansion, so a burst of close hits can delay a first line further or
+drop it. After a pool decrease nothing is sent until fewer requests than the
+new pool are outstanding, which takes at most R+2 cycles. The selection and
+credit rules are in the Owasco-BTB interface, section Expander, region
+filter and credits.
 
 
 Back end and configuration
@@ -291,16 +347,20 @@ Back end and configuration
 
 Each packet on the back-end channel takes effect in the cycle after its
 acceptance. A flush ends the path, empties the return stack and drops the
-recordings, because all three describe the discarded path. It leaves the
-update queue alone, since retire updates are correct whatever path follows,
-and in the base revision it also leaves queued expansions alone.
+recordings, because all three describe the discarded path. The lookups that
+merge in the flush's first three cycles are off path whatever their restart
+bit (see On-path tracking). The flush leaves the update queue alone, since
+retire updates are correct whatever path follows, and in the base revision
+it also leaves queued expansions alone.
 
 Configuration sets the U-BTB, C-BTB, prefetch and recorder enables, the
-recorder window and the credit pool, all in one packet. A pool change moves
-the free count by the difference and clamps it to the new pool. The packet
+recorder window and the credit pool, all in one packet. The block counts
+outstanding prefetch requests and takes the free count as the pool less
+that count. A lowered pool therefore holds back every request until fewer
+than the new pool are outstanding, even under continuous demand. The packet
 formats, the reset values and the effect of each change on work in flight
-are in the Owasco-BTB interface, sections Back-end channel and Where requests
-meet.
+are in the Owasco-BTB interface, sections Back-end channel and Where
+requests meet.
 
 
 Reset
@@ -319,8 +379,8 @@ a lookup or packet accepted then would be lost without a trace.
 
 Reset clears the configuration to its reset values, empties the return
 stack, the update queue, the recorder queue and the expansion queue, turns
-the path off, clears the filter and the pending refill, sets the free-credit
-count to the pool and the allocation counter to 0. The lookups in the
+the path off, clears the filter and the pending refill, and clears the count
+of outstanding prefetch requests and the allocation counter. The lookups in the
 access, read and merge stages in the first cycle of internal reset lose their
 predictions. The prediction that is on the port in that cycle is still
 delivered.
@@ -333,7 +393,7 @@ reset ends and writes set i of all eleven macros in its cycle i, with all-zero
 data. It takes exactly 256 cycles (the 128-set C-BTB macros see sets 0 to 127
 twice). Both readies rise in the cycle after the last sweep write. Fills,
 access beats and credit returns are ignored through reset and the sweep, and
-the credit count is held at the pool. The cycle-exact sequence is in the
+the outstanding count is held at zero. The cycle-exact sequence is in the
 Owasco-BTB interface, section Reset.
 
 
@@ -346,22 +406,54 @@ uncertainty. In scan shift (``shift``) the same port carries ``scan_clk`` at
 10 ns with ``scan_en`` high. There is no second clock port and no clock mux.
 
 The clock enters at the south edge under the spine between the U-BTB way
-columns, and the root buffer and all four unit clock gates sit in the spine.
-Each unit enable comes straight from one flop that is set one cycle ahead
-from the pipeline's own registered valids. A gate near the root sees an
-early clock, which leaves its enable little time, so no logic may follow
-that flop.
+columns, and the root buffer and the four unit clock gates sit in the spine.
+A gate near the root sees an early clock, which leaves its enable little
+time, so each unit enable comes straight from one flop with no logic after
+it. That flop is loaded one cycle ahead of the work it clocks. Its input
+takes the unit's own registered valids, the valids of the ports that feed
+the unit in the same cycle, and the reset pipeline.
 
-A register that captures a port transfer cannot know a cycle ahead. Each
-port's first register therefore sits on a leaf gate of its own, enabled by
-that port's valid in the same cycle (``u_cg_fetch_port``, ``u_cg_be_port``,
-``u_cg_fill_port``, ``u_cg_access_port``). A leaf clock arrives late, which
-leaves that enable most of the cycle. Valid bits, the reset pipeline, the
-readies, the credit counter and a few small registers stay on the free
-clock. Synthesis may add bank-level gates below the unit gates. At least 90%
-of all flops must be behind a gate, and the idle block (clock running, no
-traffic) may draw at most 15% of its full-load standard-cell power. Every
-gate's test enable is ``scan_en``.
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Gate
+     - Enable flop loaded from
+   * - ``u_cg_lookup``
+     - first reset stage, reset or sweep in the next cycle, a lookup
+       accepted in the cycle, the access, read and merge stage valids, a
+       non-empty update queue, a retire packet or write-back on its way to
+       the queue, a fill arriving in the cycle or held, a pending refill
+   * - ``u_cg_update``
+     - first reset stage, a non-empty update queue, a retire packet accepted
+       in the cycle or held, a write-back, an access beat in the cycle or
+       the one before
+   * - ``u_cg_footprint``
+     - internal reset or sweep, a busy recorder or expander, a recording or
+       expansion starting at merge
+   * - ``u_cg_config``
+     - first reset stage, a configuration packet accepted in the cycle
+
+The port valids let a lookup, packet, fill or access beat that arrives
+after idle cycles open its unit's gate for the next cycle, when its port
+register passes it on. The first reset stage opens the gates so that the
+internal reset can clear the registers behind them even from an unknown
+state. The footprint gate follows the internal reset a cycle later, and the
+sweep keeps it open and its registers clear for 256 more cycles. The path
+from the port pins to these flops crosses half the block (see Timing
+budgets, Clock enables).
+
+A register that captures a port transfer cannot wait a cycle. Each port's
+first register therefore sits on a leaf gate of its own, hung on the free
+clock and enabled straight from that port's valid in the same cycle
+(``u_cg_fetch_port``, ``u_cg_be_port``, ``u_cg_fill_port``,
+``u_cg_access_port``). A leaf clock arrives late, which leaves that enable
+most of the cycle. Valid bits, the reset pipeline, the readies, the credit
+counter and a few small registers stay on the free clock. Synthesis may add
+bank-level gates below the unit gates. At least 90% of all flops must be
+behind a gate, and the idle block (clock running, no traffic) may draw at
+most 15% of its full-load standard-cell power. Every gate's test enable is
+``scan_en``.
 
 The SRAM clock pins hang on the lookup gate and arrive 20 to 40 ps before the
 registers that drive their inputs. The fakeram needs 50 ps of hold at every
@@ -417,11 +509,12 @@ figures that rest on it are estimates.
    * - total
      - 960 of 1,250
 
-The crossing is the channel-B winner travelling about 70 um on M6 over the
+The crossing is the channel-B winner travelling about 75 um on M6 over the
 way-2 column, the spine and the way-1 column to the final select beside
 channel A. The 290 ps left over cover the estimates, and we keep at least
 100 ps of slack on the read-cycle register after placement. The early SRAM
-clock adds another 20 to 40 ps that the table does not count.
+clock adds another 20 to 40 ps that the table does not count. The last
+recorded placement has 195 ps of slack at the read-cycle register.
 
 Access cycle
 ------------
@@ -454,7 +547,8 @@ gates deep.
 
 The write-slot change adds gates to this select (see Late changes). The base
 therefore keeps at least 150 ps of slack on every SRAM address and enable
-pin, which the table leaves with ample room.
+pin, which the table leaves with ample room. The last recorded placement
+has 481 ps there.
 
 Ports
 -----
@@ -498,6 +592,52 @@ the register's setup or clock to output, and the uncertainty. The east edge
 is tightest, because the back end is far away, so the packet register and
 ``be_ready`` sit against the east pins.
 
+Clock enables
+-------------
+
+A port valid feeds two gates. The port's leaf gate stands a few microns
+from its pin and has most of the cycle. The enable flop of a unit gate
+stands in or near the spine, so the valid first crosses about 100 um of the
+block from the west or east edge. The east edge has the least room, because
+the back end is far away.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Valid pin to unit enable flop, slow corner
+     - West (ps)
+     - East (ps)
+   * - left inside the cycle after the input delay
+     - 800
+     - 600
+   * - input buffer
+     - 40
+     - 40
+   * - handshake with the ready, packet kind, OR of the enable terms
+     - 120
+     - 150
+   * - repeaters and wire to the spine, about 100 um
+     - 120
+     - 120
+   * - enable flop clocked ahead of the mean arrival
+     - 40
+     - 40
+   * - setup, uncertainty and 5% OCV
+     - 80
+     - 80
+   * - left over
+     - 400
+     - 170
+
+The routed layout of the current flow has more room than this. At the slow
+corner, ``fetch_req_valid`` reaches the lookup enable flop 144 ps after its
+input delay with 568 ps of slack, and ``be_valid`` reaches the update enable
+flop 231 ps after its input delay with 275 ps of slack. The enable flops
+are clocked about 35 ps ahead of the mean arrival there. From the flop to its gate the path
+has the whole cycle less the gate's early clock (834 ps of slack at the
+lookup gate).
+
 Footprint path
 --------------
 
@@ -533,12 +673,16 @@ Size
    * - total
      - 41,500 to 46,500
 
-About one cell in eight is a flop (about 6,400, of which 2,544 are in the
-filter at 48 entries). At an average of 0.125 um2 a cell, between a NAND2 and
-a scan flop, 48,000 cells take 6,000 um2. The first synthesis counts the
-cells, and ``FILTER_ENTRIES`` is then set between 32 and 64 to bring the
-placed count nearest 48,000. If the count is still far off, the planned size
-is corrected.
+The plan took about one cell in eight as a flop (about 6,400, of which
+2,544 are in the filter at 48 entries) and an average of 0.125 um2 a cell,
+between a NAND2 and a scan flop, so that 48,000 cells take 6,000 um2.
+``FILTER_ENTRIES`` was to be set between 32 and 64 after the first synthesis
+to bring the placed count nearest 48,000.
+
+The first synthesis counted 38,968 cells, 6,794 of them flops, in 5,408 um2.
+Placement with repair brought the count to 43,371, and the routed layout of
+the current RTL has 46,157 cells in 6,583 um2, taps and fillers left out.
+That is close enough to 48,000 that ``FILTER_ENTRIES`` stays at 48.
 
 
 Floorplan
@@ -574,19 +718,24 @@ The eleven macros take 5,287 um2.
      - 722
      - west, M4
 
-With 6,000 um2 of cells, the core at 46% utilization (cells and macros over
-the core) is 11,287 / 0.46 = 24,537 um2. A 3:2 core with the long side north
-is then 191.9 x 127.9 um, so the first estimate is 192 x 128 um. The die adds
-a margin of 1.08 um on every side, and its height is rounded up to a
-multiple of 2.16 um, the least common multiple of the row height (0.27 um)
-and the macro pin pitch (0.048 um), so that rows and macro pins line up. The
-outline is fixed at RTL freeze from the measured cell area and is not changed
-by the late changes.
+The outline was fixed at RTL freeze from the first synthesis, which gave
+5,408 um2 of standard cells. At 46% utilization (cells and macros over the
+core) the core needs 10,695 / 0.46 = 23,250 um2. The die adds a margin of
+2.16 um on every side, is 3:2 with the long side north, and has a height
+that is a whole multiple of 2.16 um, the least common multiple of the row
+height (0.27 um) and the macro pin pitch (0.048 um), so that rows and macro
+pins line up. The exact height is 128.1 um, which rounds up to 129.60 um.
+
+The outline is therefore 194.40 x 129.60 um, exactly 3:2, with a core of
+190.08 x 125.28 um. It is frozen, so later netlists and both revisions keep
+it, and a change of cell area moves the utilization instead: 44.9% at the
+first synthesis, 49.1% placed and 50.4% routed.
 
 Regions
 -------
 
-The figures below are core coordinates for the first estimate.
+The figures below are die coordinates in the frozen outline. The core
+starts 2.16 um inside each edge.
 
 .. list-table::
    :header-rows: 1
@@ -597,29 +746,37 @@ The figures below are core coordinates for the first estimate.
      - y (um)
      - Contents
    * - west strip
-     - 0 to 36
-     - 0 to 88
+     - 2.2 to 35.3
+     - 2.2 to 87.4
      - return buffer (south-west corner, MY, pins east), request and
        prediction registers, merge, return stack, path tracking
    * - U-BTB
-     - 36 to 167
-     - 0 to 88
-     - four way columns, channels A and B, clock spine
+     - 35.3 to 168.1
+     - 2.2 to 87.4
+     - four way columns, channel A (52.0 to 76.0), spine (92.8 to 110.7),
+       channel B (127.4 to 151.4)
    * - east strip
-     - 167 to 192
-     - 0 to 88
+     - 168.1 to 192.2
+     - 2.2 to 87.4
      - back-end packet register, configuration, update queue
    * - north band
-     - 0 to 192
-     - 88 to 128
-     - C-BTB pair with the fill register and refill between them (over
-       channel A), region filter and expander under the prefetch pins,
-       recorder in the north-east beside the access pins
+     - 2.2 to 192.2
+     - 87.4 to 127.4
+     - C-BTB pair (y 105.8 to 127.4) with the fill register and refill in
+       the gap between them, over channel A. Region filter and expander
+       under the prefetch pins. Recorder toward the access pins in the
+       north-west.
+
+The regions are not fenced. In the placed layout the filter and expander
+registers sit under the prefetch pins and the refill registers in the C-BTB
+gap, as planned, while the placer drew the update queue and back-end
+registers into the spine and channel B, and the recorder toward the access
+pins.
 
 Each U-BTB way is a column of its 256x64 macro with its 256x32 macro above
-it, pin edges flush with the channel. The upper macro starts at 43.2 um (the
-42 um macro height rounded up to the 2.16 um grid), so a column is 85.2 um
-tall. Ways 0 and 2 are MY (pins east), ways 1 and 3 R0 (pins west), so
+it, pin edges flush with the channel. The upper macro starts 43.2 um above
+the lower one (the 42 um macro height rounded up to the 2.16 um grid), so a
+column is 85.2 um tall. Ways 0 and 2 are MY (pins east), ways 1 and 3 R0 (pins west), so
 ways 0 and 1 face each other across channel A and ways 2 and 3 across
 channel B, and the backs of ways 1 and 2 meet at the spine. MY mirrors x
 only, so bit k of two facing macros sits at the same height and each
@@ -628,8 +785,8 @@ their M4 supply bars stay horizontal. Every macro has a 2.16 um halo with
 no rows.
 
 The C-BTB macros sit flush with the core top, slot 0 MY and slot 1 R0,
-facing each other across a 28 um gap that holds the refill logic. The fill
-register's 441 bits come straight down from the north pins into that gap.
+facing each other across a 28.1 um gap that holds the fill register and the
+refill logic. Nearly all fill pins stand above that gap (see Pins).
 
 Channel and spine widths
 ------------------------
@@ -645,12 +802,12 @@ pin access of the channel's own cells takes most of M3, and 230 wires then
 need 14.5 um. The two halos add 4.3 um, so a channel needs about 19 um. We
 make each channel 24 um wide, and the extra 5 um (about 400 um2 beside the
 select) hold the free sites for the write-slot change and any hold buffers
-at the macro inputs. The U-BTB is then 4 x 16.72 + 2 x 24 + 16 = 130.9 um
-wide.
+at the macro inputs. With the spine below, the U-BTB is
+4 x 16.72 + 2 x 24 + 18 = 132.9 um wide.
 
-The spine is 16 um wide. After its two halos, 11.7 um of rows hold the clock
-root buffers, the four unit gates with their enable flops, and the clock
-trunk going north.
+The spine is 18 um wide, against the 15 um that the floorplan check
+requires. After its two halos, 13.7 um of rows hold the clock root buffers,
+the four unit gates and the clock trunk going north.
 
 Routing
 -------
@@ -666,41 +823,66 @@ crosses the way-1 and way-2 columns, on M6.
 Pins
 ----
 
+The flow places the pins of each port group on its edge, near the cells
+they connect to. The spans below are read from the placed layout.
+
 .. list-table::
    :header-rows: 1
-   :widths: 12 46 10 16 16
+   :widths: 12 40 10 14 24
 
    * - Edge
      - Ports
      - Pins
      - Layers
-     - Mean spacing
+     - Placed span (um)
    * - west
      - ``fetch_req_*`` (49), ``fetch_pred_*`` (54)
      - 103
      - M4, M6
-     - 0.8 um
+     - y 46.4 to 127.5
    * - north
-     - fill (441), access (41), prefetch (82), credit (2)
-     - 566
+     - access (41)
+     - 41
      - M5, M7
-     - 0.34 um
+     - x 19.7 to 44.2
+   * - north
+     - fill (441)
+     - 441
+     - M5, M7
+     - x 26.2 to 77.3
+   * - north
+     - credit (2)
+     - 2
+     - M5
+     - x 88.9 to 89.1
+   * - north
+     - prefetch (82)
+     - 82
+     - M5, M7
+     - x 114.7 to 165.6
    * - east
      - ``be_*``
      - 100
      - M4, M6
-     - 1.3 um
+     - y 2.0 to 127.5
    * - south
      - ``clk``, ``rst_n``, ``scan_en``, ``scan_in`` (8), ``scan_out`` (8)
      - 19
      - M5, M7
-     - 0.8 um
+     - x 93.8 to 109.6
 
-West pins stay above the return buffer, whose M4 blockage covers the lowest
-45 um of the west edge, so they spread over about 83 um. South pins stay within
-the spine's width, with ``clk`` on M5 at its centre. On the north edge one
-pin every 0.34 um is one in seven M5 tracks or one in five M7 tracks, which
-leaves the tracks between them to the north band.
+West pins stay above the return buffer, whose M4 blockage covers the west
+edge up to y 46.3 um, so they spread over 81 um, one every 0.8 um on
+average. East pins take the whole edge, one every 1.3 um. South pins stay
+within the spine, with ``clk`` on M5 at its centre (x 101.7 um).
+
+The fill port is the dense group of the north edge. Of its 441 pins, 413
+stand over the 28.1 um gap between the C-BTB macros, on every second M5
+track (0.096 um apart) and every second M7 track (0.128 um apart). The
+other 28 lie over slot 0 and west of it. The tracks
+between the pins stay free for the refill logic and the north band. The
+access pins sit in the north-west toward the recorder, and the prefetch
+pins above channel B and the filter.
 
 Power grid
 ----------
@@ -737,7 +919,12 @@ Power grid
 
 The M5 straps cost about one track in eighteen. The via stacks from M5 to
 M8 and from M8 to M9 use a cut pitch of 0.114 um, because the generator's
-default cuts break the V6 to V8 spacing rules. Taps are placed every 25 um
+default cuts break the V6 to V8 spacing rules (0.046 um between V6 or V7
+cuts, 0.057 um between V8 cuts). The stacks from M5 to M8 also have at most
+four rows of cuts. Across the full 1.6 um of an M8 strap, the M6 pad of each
+stack would be wider than M6 allows, since the kit's width table for M6
+stops at 0.544 um.
+Taps are placed every 25 um
 along the rows, inside the 30 um tap rule. The static IR drop must stay at
 or below 2.5% on each rail, with 3 mW for each 256x64 macro and 2 mW for
 each other macro. The block's share of that budget is given in the
