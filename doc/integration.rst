@@ -108,7 +108,7 @@ as many requests as the largest pool configured.
 
 The block keeps two credits for the first line of each new footprint. That
 line leaves two cycles after its prediction, within the required four, when
-the L1-I returns each credit within 7 cycles of the request appearing on its
+the L1-I returns each credit within 8 cycles of the request appearing on its
 port (Owasco-BTB specification, section First-line bound). We therefore ask
 the L1-I to return a credit when it takes a request into its miss queue,
 not when the line arrives. The bound also assumes that fetch does not
