@@ -8,9 +8,11 @@ through the plan by reading: normal traffic, limits, errors and mode
 changes, and the area, pin, timing, clock and power budgets, which it
 recomputed. It reported only faults that it could show with a failing case.
 Its findings R1 to R15 are described in the plan review, each in the
-section of its number. A second review of the corrected plan worked four further cases,
-S1 to S4. Every fix below is part of the Owasco-BTB specification or the
-Owasco-BTB interface.
+section of its number. A second review of the corrected plan worked four
+further cases, S1 to S4. T1 and T2 came up later, and V1 to V14 are the
+findings of the review of the amended plan (second table). Every fix below
+is part of the Owasco-BTB specification, the Owasco-BTB interface or the
+integration notes.
 
 Bench runs are named as the testbench runs them (``bench test=NAME``). The
 ECO revision runs the same bench with its own patch applied.
@@ -204,15 +206,161 @@ ECO revision runs the same bench with its own patch applied.
      - serious
      - A pending head opens only on its own base line and is dropped as
        passed over on its 32nd access beat. Only an open head is closed by
-       the next recording's base (Owasco-BTB interface, section Footprint
-       recorder).
+       the next recording's base. The 32-beat drop was later replaced by the
+       branch-line rules of V1.
      - ``bench test=recorder`` (call at slot 2, four-line callee, lags of
-       0, 4, 8 and 16 lines and a 30-cycle miss give one vector; a head
-       passed over on its 32nd beat)
+       0, 4, 8 and 16 lines and a 30-cycle miss give one vector)
 
 T1 was found while the specification was written and T2 by the testbench's
-recorder run. Both change a rule of the plan. The independent review that
-the plan had is still open for them.
+recorder run. Both change a rule of the plan. The amended plan was then
+reviewed from the requirements and these documents alone, by reading, and
+the review found V1 to V14.
 
 R1 and R8 concern the two late changes. Their fixes hold for the planned
 changes, and each change gets the same review when its patch is written.
+
+Review of the amended plan
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - V1
+     - Lookup J misses on path and J+1 hits a call to T1, whose recording
+       becomes a pending head. Fetch finds a jump in J that the U-BTB
+       lacks and redirects itself, so T1 is never fetched. Each later
+       recording's base passes while the stale head waits, and each is
+       dropped in turn after 32 beats, so nothing is written back until a
+       flush.
+     - serious
+     - Every recording holds its branch line. A head is armed by its branch
+       line and opens only on its base after that. An armed head that sees
+       another line, and a pending head whose successor's branch line
+       appears, are dropped (Owasco-BTB interface, section Footprint
+       recorder).
+     - ``bench test=recorder`` (fetch's own redirect after a call hit, and
+       the next recording still writes its footprint)
+   * - V2
+     - Fetch's own restart Y is accepted in f-1 and a flush in f. Y merges
+       in f+2 with its restart bit, counts as on path, and pushes onto the
+       emptied stack, queues a recording and starts an expansion.
+     - serious
+     - The lookups that merge in f+1, f+2 and f+3 are off path whatever
+       their restart bit.
+     - ``bench test=flush`` (restarts accepted in f-1 and in f around a
+       flush)
+   * - V3
+     - The first-line bound assumed on-path hits five cycles apart, which
+       fetch redirects inside a shadow and flushes four cycles apart both
+       break. With a pool of 3 and credits returned after 9 cycles a first
+       line then leaves 5 or 6 cycles after its prediction.
+     - serious
+     - No design change. The specification states the bound with its
+       conditions (hits at least five merge cycles apart, credits back
+       within 8 cycles, no pool decrease pending), derives the 8 cycles, and
+       says what a first line waits otherwise (section First-line bound).
+     - ``bench test=credits`` (the bound asserted under its conditions)
+   * - V4
+     - The unit gate enables were described as set a cycle ahead from
+       registered valids, which cannot see a lookup, packet, fill or access
+       beat arriving after idle cycles, nor a reset from an unknown state.
+     - serious, against the document only
+     - No RTL change. Each enable flop also takes the ports' valids of the
+       same cycle and the first reset stage, and the port leaf gates hang
+       on the free clock. The specification now says so, with the budget
+       from the west and east pins to the enable flops.
+     - ``bench test=idle_start``, the four-state reset check
+   * - V5
+     - The pool is lowered from 15 to 3 with 13 requests outstanding.
+       Clamping the free count to the new pool loses the deficit, so under
+       continuous demand 13 stay outstanding.
+     - minor
+     - The block counts outstanding requests and the free count is the
+       pool less that count, so nothing is sent until fewer than the new
+       pool are outstanding.
+     - ``bench test=config`` (pool lowered with requests outstanding, the
+       L1-I model checks the pool once outstanding requests have drained
+       below it)
+   * - V6
+     - The window is lowered below an open recording's count. The interface
+       said the recording closes when the count reaches window+1, which it
+       has already passed, while the RTL closes at count >= window+1.
+     - minor
+     - Interface text corrected to "reaches or passes". No design change.
+     - ``bench test=config``
+   * - V7
+     - Two recordings of one jump (same set, way and kind) are queued. The
+       second closes equal to its old captured word and emits nothing, and
+       the first's queued write-back then stores the older observation.
+     - minor
+     - None. Footprints are hints, and the next recording of that branch
+       corrects it. Listed as a known limit in the interface.
+     - known limit, no test
+   * - V8
+     - After a flush, late beats of discarded-path lines are processed after
+       the recordings were dropped, and a new recording could open on a
+       discarded-path occurrence of its base.
+     - minor
+     - Mostly removed by V1, because a recording must see its branch line
+       and then its base. The rest is a known limit, and the integration
+       notes ask the access stream to leave out such lines where it can.
+     - known limit, no test
+   * - V9
+     - A lone recording was dropped when the access stream lagged by 32 or
+       more lines (the 32-beat drop of T2).
+     - minor
+     - The beat limit is gone with the branch-line rules of V1.
+     - ``bench test=recorder``, ``bench test=random`` against the model
+   * - V10
+     - A retire update takes two slots, where the requirements say each
+       array write costs one lookup slot.
+     - minor
+     - None. The write takes one slot, and the read before it is an array
+       access of its own, as R1 settled. The specification states the
+       cost: two slots per retire update, one per write-back.
+     - ``bench test=backpressure``
+   * - V11
+     - The specification's rules (a 192 x 128 um core, a 1.08 um margin,
+       height on the 2.16 um grid) give a die of 194.16 x 131.76 um, which
+       is not 3:2.
+     - minor
+     - The outline is 194.40 x 129.60 um, exactly 3:2, with a 2.16 um
+       margin, frozen at RTL freeze. The documents follow the flow.
+     - floorplan check (outline aspect)
+   * - V12
+     - The documents put the 441 fill pins into the 28 um gap between the
+       C-BTB macros while giving the north edge a mean spacing of 0.34 um,
+       which holds nowhere near the gap.
+     - minor
+     - The specification gives the spans of the placed pins. 413 fill pins
+       stand over the gap on every second M5 and M7 track, and 28 over
+       slot 0 and west of it.
+     - pin spans read from the placed layout, floorplan check of pin sides
+   * - V13
+     - A reset of the block alone tells neither fetch nor the L1-I, so
+       fetch's next lookup may lack the restart bit and the L1-I may return
+       credits for requests the block no longer counts.
+     - minor
+     - Integration rule: the core's reset controller that drives ``rst_n``
+       also tells fetch (restart on the first lookup after
+       ``fetch_req_ready`` rises) and the L1-I (drop the block's requests).
+     - no block test, a rule for the neighbours
+   * - V14
+     - A flush that no fetch redirect follows leaves the path off, so the
+       block stops pushing, recording and prefetching.
+     - minor
+     - Integration rule: every flush is followed by a restart lookup.
+     - no block test, a rule for the neighbours
+
+The review found no fault in on-path redirects inside a shadow, the C-BTB
+next slot, the update queue maximum of 8, slot use, the read-modify-write
+hazard, the refill race, reset timing, credit saturation after reset, the
+area at 46%, the flop count, the pin counts, the read and access budgets,
+the channel track arithmetic, scan, the IR split and the epoch rule of the
+stale-expansion change.
