@@ -922,8 +922,8 @@ M8 and from M8 to M9 use a cut pitch of 0.114 um, because the generator's
 default cuts break the V6 to V8 spacing rules (0.046 um between V6 or V7
 cuts, 0.057 um between V8 cuts). The stacks from M5 to M8 also have at most
 four rows of cuts. Across the full 1.6 um of an M8 strap, the M6 pad of each
-stack would be wider than M6 allows, since the kit's width table for M6
-stops at 0.544 um.
+stack would be wider than the 0.64 um that the kit's design rules allow for
+M6 across its direction (rule M6.W.2).
 Taps are placed every 25 um
 along the rows, inside the 30 um tap rule. The static IR drop must stay at
 or below 2.5% on each rail, with 3 mW for each 256x64 macro and 2 mW for
