@@ -468,6 +468,7 @@ start only while ``prefetch_enable`` is set.
      - none
 
 Set, way and word of a U call or jump are those of the winning U-BTB way.
+Every recording also takes the lookup's own line as its branch line.
 
 A lookup with a U-BTB winner is cancelled when a retire update writes the
 set and way of that winner in the lookup's read or merge cycle (see Copy
