@@ -77,8 +77,10 @@ module owasco_btb_model #(
 
   typedef struct packed {
     logic        open;
+    logic        armed;         // branch line seen while pending
     logic        kind;
     logic [39:0] base;
+    logic [39:0] branch;        // line of the lookup that made it
     logic [7:0]  set;
     logic [1:0]  way;
     logic [31:0] word;
@@ -172,6 +174,7 @@ module owasco_btb_model #(
   logic [43:0] allowed0, allowed1;
   logic        allowed1_valid;
   logic [2:0]  shadow;
+  logic [1:0]  flush_hold;      // merge cycles after f+1 still held off path by a flush
   stack_entry_t return_stack [$];
 
   // UPDATE PATH
@@ -209,6 +212,7 @@ module owasco_btb_model #(
   logic [35:0] filter_tag   [FILTER_ENTRIES];
   logic [15:0] filter_mask  [FILTER_ENTRIES];
   int          filter_pointer;
+  int          outstanding;     // prefetch requests not yet returned by the L1-I
   int          free_count;
   logic [1:0]  credit_reg;
 
@@ -221,8 +225,6 @@ module owasco_btb_model #(
   // per-cycle values
   copy_event_t event_now;
   logic        flush_now;
-  logic        pool_changed;
-  logic [3:0]  old_pool;
   logic        quiet;
   int          queue_count_start;
   int          recordings_start;
@@ -243,9 +245,7 @@ module owasco_btb_model #(
     recorder_enable = packet_data[3];
     window          = packet_data[8:4];
     requested       = packet_data[12:9];
-    old_pool        = pool;
     pool            = (requested < 4'd3) ? 4'd3 : requested;
-    pool_changed    = 1'b1;
   endtask
 
   // UPDATE-PATH SLOT
@@ -443,7 +443,7 @@ module owasco_btb_model #(
     on_path = merge_restart ||
               (path_on && shadow == 3'd0 &&
                (merge_addr[45:2] == allowed0 || (allowed1_valid && merge_addr[45:2] == allowed1)));
-    if (flush_now)
+    if (flush_now || flush_hold != 2'd0)
       on_path = 1'b0;
     if (!on_path)
       return;
@@ -470,8 +470,8 @@ module owasco_btb_model #(
     if (pick == 2'd1 && (merge_u_type == TYPE_CALL || merge_u_type == TYPE_JUMP) && !cancelled) begin
       if (recorder_enable) begin
         new_recording_valid = 1'b1;
-        new_recording = '{open: 1'b0, kind: CALLFP, base: merge_u_target[43:4], set: set, way: merge_u_way,
-                          word: word, count: 6'd0, vector: 12'b0};
+        new_recording = '{open: 1'b0, armed: 1'b0, kind: CALLFP, base: merge_u_target[43:4], branch: line,
+                          set: set, way: merge_u_way, word: word, count: 6'd0, vector: 12'b0};
       end
       if (prefetch_enable) begin
         new_expansion_valid = 1'b1;
@@ -484,8 +484,8 @@ module owasco_btb_model #(
       if (popped.word_valid && !cancelled) begin
         if (recorder_enable) begin
           new_recording_valid = 1'b1;
-          new_recording = '{open: 1'b0, kind: RETFP, base: popped.ret[43:4], set: popped.set, way: popped.way,
-                            word: popped.word, count: 6'd0, vector: 12'b0};
+          new_recording = '{open: 1'b0, armed: 1'b0, kind: RETFP, base: popped.ret[43:4], branch: line,
+                            set: popped.set, way: popped.way, word: popped.word, count: 6'd0, vector: 12'b0};
         end
         if (prefetch_enable) begin
           new_expansion_valid = 1'b1;
@@ -576,18 +576,16 @@ module owasco_btb_model #(
     x = access_reg_line;
     if (recordings.size() == 0)
       return;
-    if (recordings[0].open && recordings.size() >= 2 && x == recordings[1].base) begin
-      close_recording(recordings[0]);
+    head = recordings[0];
+
+    // open head
+    if (head.open && recordings.size() >= 2 && x == recordings[1].base) begin
+      close_recording(head);
       void'(recordings.pop_front());
       recordings[0].open = 1'b1;
       recordings[0].count = 6'd0;
       recordings[0].vector = 12'b0;
-    end else if (!recordings[0].open && x == recordings[0].base) begin
-      recordings[0].open = 1'b1;
-      recordings[0].count = 6'd0;
-      recordings[0].vector = 12'b0;
-    end else if (recordings[0].open) begin
-      head = recordings[0];
+    end else if (head.open) begin
       distance = x - head.base - 40'd1;
       if (distance < 40'd12)
         head.vector[distance[3:0]] = 1'b1;
@@ -597,11 +595,23 @@ module owasco_btb_model #(
         close_recording(head);
         void'(recordings.pop_front());
       end
-    end else begin
-      // pending head passed over on its 32nd beat
-      recordings[0].count = recordings[0].count + 6'd1;
-      if (recordings[0].count == 6'd32)
-        void'(recordings.pop_front());
+
+    // pending or armed head
+    end else if (head.armed && x == head.base) begin
+      recordings[0].open = 1'b1;
+      recordings[0].count = 6'd0;
+      recordings[0].vector = 12'b0;
+    end else if (x == head.branch) begin
+      recordings[0].armed = 1'b1;
+    end else if (head.armed) begin
+      // fetch did not follow the branch
+      void'(recordings.pop_front());
+      if (recordings.size() != 0 && x == recordings[0].branch)
+        recordings[0].armed = 1'b1;
+    end else if (recordings.size() >= 2 && x == recordings[1].branch) begin
+      // the stream has passed the pending head
+      void'(recordings.pop_front());
+      recordings[0].armed = 1'b1;
     end
   endtask
 
@@ -685,11 +695,8 @@ module owasco_btb_model #(
       end
     end
 
-    // a pool change moves the count ahead of this cycle's selection
-    if (pool_changed && !quiet) begin
-      sum = free_count + int'(pool) - int'(old_pool);
-      free_count = (sum < 0) ? 0 : (sum > int'(pool)) ? int'(pool) : sum;
-    end
+    // the pool in force this cycle, so a lowered pool holds back every request until enough return
+    free_count = (int'(pool) > outstanding) ? int'(pool) - outstanding : 0;
 
     // request selection
     chosen = -2;
@@ -810,10 +817,10 @@ module owasco_btb_model #(
 
     // credits
     if (quiet) begin
-      free_count = int'(pool);
+      outstanding = 0;
     end else begin
-      sum = free_count - sent_lines + int'(credit_reg);
-      free_count = (sum > int'(pool)) ? int'(pool) : sum;
+      sum = outstanding + sent_lines - int'(credit_reg);
+      outstanding = (sum < 0) ? 0 : sum;
     end
     credit_reg = l1i_pf_credit;
   endtask
@@ -853,6 +860,7 @@ module owasco_btb_model #(
     allowed1 = 44'b0;
     allowed1_valid = 1'b0;
     shadow = 3'd0;
+    flush_hold = 2'd0;
     return_stack.delete();
     update_queue.delete();
     head_read_done = 1'b0;
@@ -875,7 +883,7 @@ module owasco_btb_model #(
     recorder_enable = 1'b1;
     window = 5'd15;
     pool = 4'd8;
-    free_count = 8;
+    outstanding = 0;
     credit_reg = 2'b0;
     packet_valid = 1'b0;
     fetch_pred_valid <= 1'b0;
@@ -901,8 +909,6 @@ module owasco_btb_model #(
     queue_count_start = update_queue.size();
     recordings_start = recordings.size();
     event_now = '0;
-    pool_changed = 1'b0;
-    old_pool = pool;
     new_recording_valid = 1'b0;
     new_expansion_valid = 1'b0;
     writeback_valid = 1'b0;
@@ -942,8 +948,11 @@ module owasco_btb_model #(
     end
     if (shadow != 3'd0)
       shadow = shadow - 3'd1;
+    if (flush_hold != 2'd0)
+      flush_hold = flush_hold - 2'd1;
     if (flush_now) begin
       path_on = 1'b0;
+      flush_hold = 2'd2;
       return_stack.delete();
     end
 
@@ -1043,7 +1052,7 @@ module owasco_btb_model #(
     // bench view of the next cycle
     defined <= seen_reset;
     in_reset_or_sweep <= stage2 | sweep_active;
-    free_credits <= 4'(free_count);
+    free_credits <= 4'((int'(pool) > outstanding) ? int'(pool) - outstanding : 0);
     queue_count <= 4'(update_queue.size());
     expansion_started <= new_expansion_valid && !stage2;
   end

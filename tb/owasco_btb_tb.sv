@@ -205,8 +205,9 @@ module owasco_btb_tb;
   int          credits_dropped;
   longint      requests_seen;
   longint      credits_returned;
-  longint      credits_returned_lag [3];
+  longint      credits_returned_lag [4];
   int          pool_tb;
+  int          pool_lag [2];      // pool as sent, one and two cycles back
   bit          pool_slack;
   int          pool_slack_bound;
   int          dropped_return_percent;
@@ -786,6 +787,9 @@ module owasco_btb_tb;
           credits_returned_lag[0] = 0;
           credits_returned_lag[1] = 0;
           credits_returned_lag[2] = 0;
+          credits_returned_lag[3] = 0;
+          pool_lag[0] = 8;
+          pool_lag[1] = 8;
           credit_due.delete();
           pool_tb = 8;
           pool_slack = 0;
@@ -892,6 +896,7 @@ module owasco_btb_tb;
         stat_be_ready_low++;
 
       // prefetch requests and credit returns; the L1-I drops what was outstanding at a reset
+      credits_returned_lag[3] = credits_returned_lag[2];
       credits_returned_lag[2] = credits_returned_lag[1];
       credits_returned_lag[1] = credits_returned_lag[0];
       if (!quiet_now)
@@ -912,7 +917,15 @@ module owasco_btb_tb;
           pf_log.push_back('{cycle: cycle, line: l1i_pf1_addr});
           credit_due.push_back(cycle + rand_range(credit_delay_min, credit_delay_max));
         end
+
+        // A request selected in cycle t fits the pool in force in t, counting the credits returned up to
+        // t-2. After a decrease nothing may leave until the outstanding requests fall below the new pool.
+        if ((l1i_pf0_valid === 1'b1 || l1i_pf1_valid === 1'b1) && requests_seen - credits_returned_lag[3] > pool_lag[1])
+          fail($sformatf("%0d prefetch requests outstanding after a request sent under a pool of %0d",
+                         requests_seen - credits_returned_lag[3], pool_lag[1]));
       end
+      pool_lag[1] = pool_lag[0];
+      pool_lag[0] = pool_tb;
       if (l1i_access_valid)
         stat_accesses++;
       if (l1i_fill_valid)
@@ -1303,7 +1316,8 @@ module owasco_btb_tb;
     keep_be_on_reset = 0;
   endtask
 
-  // FLUSH: a flush in each cycle from c-1 to c+4 around a call and a return, and one held back by be_ready
+  // FLUSH: a flush in each cycle from c-1 to c+4 around a call and a return, restarts just ahead of a flush,
+  // and one held back by be_ready
   task automatic test_flush();
     logic [39:0] call_line [6];
     logic [39:0] call_target [6];
@@ -1364,6 +1378,24 @@ module owasco_btb_tb;
       if ((count_pf(outer_line[d + 1], c + 4, c + 12) != 0) != (d >= 3))
         fail($sformatf("flush at c+(%0d): return expansion %s", d, (d >= 3) ? "missing" : "sent from an off-path return"));
     end
+
+    // restarts accepted from f-2 to f merge in f+1 to f+3 and stay off path, so the return after them finds the
+    // stack empty
+    c = cycle + 8;
+    index = lookup_log.size();
+    for (int k = 0; k < 3; k++)
+      lookup_at(at(call_line[k], 0), 1'b1, c - 2 + k);
+    lookup_at(at(return_line[0], 0), 1'b1, c + 1);
+    send_packet(KIND_FLUSH, 96'b0, c);
+    wait_until(c + 14);
+    if (be_log[be_log.size() - 1] != c)
+      fail("flush between restarts not accepted in its cycle");
+    for (int k = 0; k < 3; k++) begin
+      expect_prediction(index + k, 1'b1, TYPE_CALL, 4'd5, at(call_target[k], 0), "restart call around a flush");
+      if (count_pf(call_target[k], c, c + 12) != 0)
+        fail($sformatf("restart accepted in f%0d merged on path after the flush", k - 2));
+    end
+    expect_prediction(index + 3, 1'b1, TYPE_RETURN, 4'd2, at(stale_line, 0), "return after the flush");
     fetch_mode = FETCH_OFF;
     wait_cycles(10);
 
@@ -1607,7 +1639,7 @@ module owasco_btb_tb;
              lag, miss, found);
   endtask
 
-  // a ninth recording arrives in the cycle in which an access beat removes the head of a full queue
+  // a ninth recording arrives in the cycle in which the second's branch line removes the pending head of a full queue
   task automatic recorder_full();
     logic [39:0] site [9];
     logic [39:0] callee [9];
@@ -1627,10 +1659,14 @@ module owasco_btb_tb;
     c = cycle + 4;
     for (int i = 0; i < 9; i++)
       lookup_at(at(site[i], 0), 1'b1, c + 6 * i);
-    access_queue.push_back('{line: callee[1], at_cycle: c + 48 + 2});
+    access_queue.push_back('{line: site[1], at_cycle: c + 48 + 2});
     c = c + 48 + 3;
     for (int i = 1; i < 9; i++) begin
-      for (int k = (i == 1) ? 1 : 0; k < 4; k++) begin
+      if (i > 1) begin
+        access_queue.push_back('{line: site[i], at_cycle: c});
+        c++;
+      end
+      for (int k = 0; k < 4; k++) begin
         access_queue.push_back('{line: callee[i] + 40'(k), at_cycle: c});
         c++;
       end
@@ -1647,53 +1683,67 @@ module owasco_btb_tb;
              "kept" : "dropped");
   endtask
 
-  // jump A's recording heads the queue and its base never comes; B opens only if A is gone before B's base
-  task automatic recorder_passed_over(input int beats);
-    logic [39:0] site_a, site_b, target_a, target_b, other;
+  // jumps A and B queue their recordings, then the given beats run; a window of 3 closes an open head on
+  // its fourth beat, and the next lookups of A and B prefetch what was written
+  task automatic recorder_beats(input string what, input logic [39:0] beats [$], input logic [39:0] written [$]);
+    logic [39:0] site_a, site_b, target_a, target_b;
     longint c, check;
-    int expected;
     int found;
     site_a = area + 40'h1040;
     site_b = area + 40'h1080;
     target_a = area + 40'h1400;
     target_b = area + 40'h1800;
-    other = area + 40'h5000;
     reset_left = 2;
     wait_cycles(3);
     wait_ready();
+    send_packet(KIND_CONFIG, config_data(1, 1, 1, 1, 5'd3, 4'd8), 0);
     train(TYPE_JUMP, at(site_a, 1), at(target_a, 0));
     train(TYPE_JUMP, at(site_b, 1), at(target_b, 0));
     wait_written();
     fetch_mode = FETCH_SCRIPT;
-
-    // B's base arrives on the beat after the given number of foreign beats
     c = cycle + 4;
     lookup_at(at(site_a, 0), 1'b1, c);
     lookup_at(at(site_b, 0), 1'b1, c + 5);
     c = c + 10;
-    for (int k = 0; k < beats; k++)
-      access_queue.push_back('{line: other + 40'(k), at_cycle: c + k});
-    c = c + beats;
-    for (int k = 0; k < 4; k++)
-      access_queue.push_back('{line: target_b + 40'(k), at_cycle: c + k});
-    c = c + 4;
-    for (int k = 0; k < 16; k++)
-      access_queue.push_back('{line: other + 40'h100 + 40'(k), at_cycle: c + k});
-    wait_until(c + 24);
+    foreach (beats[k])
+      access_queue.push_back('{line: beats[k], at_cycle: c + k});
+    wait_until(c + beats.size() + 8);
     wait_written();
 
     check = cycle + 4;
-    lookup_at(at(site_b, 0), 1'b1, check);
-    wait_until(check + 24);
+    lookup_at(at(site_a, 0), 1'b1, check);
+    lookup_at(at(site_b, 0), 1'b1, check + 5);
+    wait_until(check + 30);
     fetch_mode = FETCH_OFF;
-    expected = (beats >= 32) ? 3 : 0;
-    found = count_pf_any(check + 4, check + 22);
-    for (int k = 1; k <= expected; k++)
-      if (count_pf(target_b + 40'(k), check + 4, check + 22) != 1)
-        fail($sformatf("head passed over after %0d beats: line base+%0d missing from the second recording", beats, k));
-    if (found != expected)
-      fail($sformatf("head passed over after %0d beats: %0d lines prefetched, %0d expected", beats, found, expected));
-    $display("recorder: pending head with %0d foreign beats before the next base: footprint of %0d lines", beats, found);
+    foreach (written[k])
+      if (count_pf(written[k], check + 4, check + 28) != 1)
+        fail($sformatf("%s: line %h missing from the written footprints", what, written[k]));
+    found = count_pf_any(check + 4, check + 28);
+    if (found != written.size())
+      fail($sformatf("%s: %0d lines prefetched, %0d expected", what, found, written.size()));
+    $display("recorder: %s: %0d lines written", what, found);
+  endtask
+
+  task automatic recorder_branch_lines();
+    logic [39:0] a, b, ta, tb, x;
+    logic [39:0] lagging [$];
+    a = area + 40'h1040;
+    b = area + 40'h1080;
+    ta = area + 40'h1400;
+    tb = area + 40'h1800;
+    x = area + 40'h5000;
+    recorder_beats("fetch left A after its branch line", '{a, x, b, tb, tb + 1, tb + 2, tb + 3, x + 1},
+                   '{tb + 1, tb + 2, tb + 3});
+    recorder_beats("B's branch line passes pending A", '{b, tb, tb + 1, tb + 2, tb + 3, x},
+                   '{tb + 1, tb + 2, tb + 3});
+    recorder_beats("B's branch line follows armed A", '{a, b, tb, tb + 2, tb + 4, x, x + 1},
+                   '{tb + 2, tb + 4});
+    recorder_beats("A's base before its branch line", '{ta, ta + 1, a, ta, ta + 2, ta + 3, x, x + 1},
+                   '{ta + 2, ta + 3});
+    for (int k = 0; k < 40; k++)
+      lagging.push_back(x + 40'h100 + 40'(k));
+    lagging = {lagging, a, ta, ta + 1, ta + 2, ta + 3, x};
+    recorder_beats("40 older lines ahead of A's branch line", lagging, '{ta + 1, ta + 2, ta + 3});
   endtask
 
   task automatic test_recorder();
@@ -1717,8 +1767,7 @@ module owasco_btb_tb;
     recorder_run(16, 0, 2, 4);
     recorder_run(16, 30, 2, 4);
 
-    recorder_passed_over(31);
-    recorder_passed_over(32);
+    recorder_branch_lines();
   endtask
 
   // SAME LINE: exact-match updates, held write-backs, invalidation, cancel of a lookup in flight
@@ -1786,6 +1835,7 @@ module owasco_btb_tb;
     for (int k = 1; k <= 40; k++)
       lookup_at(at(filler + 40'h100 + 40'(k), 0), 1'b0, c + k);
     send_packet(KIND_RETIRE, retire_data(TYPE_CALL, at(l1, 9), at(t2, 0)), c + 6);
+    access_queue.push_back('{line: l1, at_cycle: c + 11});
     for (int k = 0; k <= 4; k++)
       access_queue.push_back('{line: t1 + 40'(k), at_cycle: c + 12 + k});
     wait_until(c + 36);
@@ -2170,6 +2220,7 @@ module owasco_btb_tb;
 
   // CONFIGURATION: changes with lookups, recordings, expansions and credits in flight
   task automatic test_config();
+    bit lowered;
     build_program();
     wait_ready();
     credit_delay_min = 6;
@@ -2213,6 +2264,35 @@ module owasco_btb_tb;
     send_packet(KIND_CONFIG, config_data(1, 1, 1, 1, 5'd15, 4'd8), 0);
     wait_cycles(200);
     program_off();
+
+    // pool lowered from 15 to 3 with at least 13 requests outstanding and jumps to fresh lines every 5 cycles;
+    // nothing may leave until fewer than 3 are outstanding
+    new_area();
+    for (int k = 0; k < 48; k++)
+      train(TYPE_JUMP, at(area + 40'h6000 + 40'(k), 1), at(area + 40'h8000 + 40'(16 * k), 0));
+    send_packet(KIND_CONFIG, config_data(1, 1, 1, 1, 5'd15, 4'd15), 0);
+    wait_written();
+    credit_delay_min = 150;
+    credit_delay_max = 200;
+    fetch_mode = FETCH_SCRIPT;
+    for (int k = 0; k < 48; k++)
+      lookup_at(at(area + 40'h6000 + 40'(k), 0), 1'b1, cycle + 2 + 5 * k);
+    lowered = 0;
+    for (int k = 0; k < 200 && !lowered; k++) begin
+      @(negedge clk);
+      if (model.outstanding >= 13) begin
+        send_packet(KIND_CONFIG, config_data(1, 1, 1, 1, 5'd15, 4'd3), 0);
+        lowered = 1;
+      end
+    end
+    if (!lowered)
+      fail("fewer than 13 prefetch requests outstanding under a pool of 15");
+    wait_idle(220);
+    fetch_mode = FETCH_OFF;
+    credit_delay_min = 6;
+    credit_delay_max = 30;
+    send_packet(KIND_CONFIG, config_data(1, 1, 1, 1, 5'd15, 4'd8), 0);
+    wait_written();
   endtask
 
   // RANDOM: program traffic with random settings, configuration changes and resets
@@ -2264,16 +2344,19 @@ module owasco_btb_tb;
   //   workload      steady program traffic, throughput figure, first-line bound on fresh targets
   //   reset         resets alone, mid-traffic, minimum length, valids held high, back to back, in the
   //                 sweep, after a scan shift; first-cycle lookup, packet, fill, access and credit (R9, R10)
-  //   flush         flush in each cycle c-1..c+4 around a call and a return (R3); flush held back by be_ready
+  //   flush         flush in each cycle c-1..c+4 around a call and a return (R3); restarts accepted in f-2..f
+  //                 stay off path (V2); flush held back by be_ready
   //   offpath       call in L and return in L+1 (R2); jump from L to L+1 with stack A, B
   //   recorder      access stream lagging 0, 4, 8 and 16 blocks and a 30-cycle miss, with a callee of 4 and
-  //                 of 20 lines (R4); a pending head passed over on its 32nd beat
+  //                 of 20 lines (R4, T2); branch lines that arm, open and drop the head, fetch's own redirect
+  //                 after a jump (V1), 40 older lines ahead of the branch line (V9)
   //   sameline      J at 9 and C at 3 of one line (R5); evicted call with its write-back queued;
   //                 invalidation of a stale jump and of a return-buffer entry; cancel in read and merge cycle
   //   credits       pools of 4 and 3, late credits, hits every 1 to 16 lookups with full vectors (R6)
   //   idle_start    first lookup, packet, fill, access and credit after 20 idle cycles (R7)
   //   backpressure  be_ready low at 7 held entries, write-backs dropped at 6
-  //   config        enables, window and pool changed with work in flight
+  //   config        enables, window and pool changed with work in flight; pool lowered from 15 to 3 with
+  //                 13 requests outstanding (V5)
   //   random        random settings, configuration changes and minimum-length resets from running traffic
   task automatic run_test();
     case (test_name)
@@ -2281,7 +2364,7 @@ module owasco_btb_tb;
       "reset":        begin watchdog_cycles = 9000;  test_reset();        end
       "flush":        begin watchdog_cycles = 3000;  test_flush();        end
       "offpath":      begin watchdog_cycles = 2000;  test_offpath();      end
-      "recorder":     begin watchdog_cycles = 8000;  test_recorder();     end
+      "recorder":     begin watchdog_cycles = 12000;  test_recorder();     end
       "sameline":     begin watchdog_cycles = 3000;  test_sameline();     end
       "credits":      begin watchdog_cycles = 6000;  test_credits();      end
       "idle_start":   begin watchdog_cycles = 2000;  test_idle_start();   end
@@ -2346,7 +2429,10 @@ module owasco_btb_tb;
     credits_returned_lag[0] = 0;
     credits_returned_lag[1] = 0;
     credits_returned_lag[2] = 0;
+    credits_returned_lag[3] = 0;
     pool_tb = 8;
+    pool_lag[0] = 8;
+    pool_lag[1] = 8;
     pool_slack = 0;
     cfg_ubtb = 1;
     cfg_cbtb = 1;
