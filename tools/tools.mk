@@ -10,6 +10,9 @@ PNR = laypnr -threads $(NUM_CORES) -no_splash -exit
 # port registers must stay near the mean arrival.
 export CTS_TOOL_ARGS = -max_skew $(CTS_MAX_SKEW)
 
+# Hold repair on the extracted layout pads only the ends under its margin.
+export ROUTED_HOLD_TOOL_ARGS = -hold_missed_only
+
 # EQUIVALENCE
 EQUIV_VERSION := $(shell eqcheck --version 2>/dev/null)
 EQUIV = tools/equiv.sh
