@@ -1444,6 +1444,58 @@ module owasco_btb_tb;
     program_off();
   endtask
 
+  // a return on the empty stack after a reset, then eight nested calls in ways 0 to 3 of sets above 127,
+  // each cancelled on the stack by a retire write to its own way, so that no return expands
+  task automatic stack_cancels();
+    logic [39:0] site [9];
+    logic [39:0] back, stored;
+    longint c;
+    int index;
+    back = area + 40'h3a40;
+    stored = area + 40'h3f00;
+    for (int k = 0; k < 9; k++)
+      site[k] = area + 40'h3080 + 40'(8 * k + 1);
+    reset_left = 2;
+    wait_cycles(3);
+    wait_ready();
+    train(TYPE_RETURN, at(back, 3), at(stored, 0));
+    wait_written();
+    fetch_mode = FETCH_SCRIPT;
+    index = lookup_log.size();
+    lookup_at(at(back, 0), 1'b1, cycle + 2);
+    wait_until(cycle + 10);
+    expect_prediction(index, 1'b1, TYPE_RETURN, 4'd3, at(stored, 0), "return on the empty stack after a reset");
+
+    // prefetch off, so that the return lines never reach the filter
+    send_packet(KIND_CONFIG, config_data(1, 1, 0, 1, 5'd15, 4'd8), 0);
+    for (int k = 0; k < 8; k++) begin
+      for (int j = 1; j <= k % 4; j++)
+        train(TYPE_JUMP, at(site[k] + 40'(256 * j), 9), at(stored + 40'(j), 0));
+      train(TYPE_CALL, at(site[k], 1), at(site[k + 1], 0));
+    end
+    wait_written();
+    c = cycle + 4;
+    for (int k = 0; k < 8; k++)
+      lookup_at(at(site[k], 0), k == 0, c + 5 * k);
+    wait_until(c + 48);
+    for (int k = 0; k < 8; k++)
+      train(TYPE_CALL, at(site[k], 1), at(site[k + 1], 0));
+    wait_written();
+    send_packet(KIND_CONFIG, config_data(1, 1, 1, 1, 5'd15, 4'd8), 0);
+    wait_written();
+
+    c = cycle + 4;
+    index = lookup_log.size();
+    for (int k = 0; k < 8; k++)
+      lookup_at(at(back, 0), 1'b1, c + 5 * k);
+    wait_until(c + 52);
+    for (int k = 0; k < 8; k++)
+      expect_prediction(index + k, 1'b1, TYPE_RETURN, 4'd3, at(site[7 - k], 2), "return to a cancelled call");
+    if (count_pf_any(c, c + 52) != 0)
+      fail("a return popped a cancelled stack entry and still expanded its footprint");
+    fetch_mode = FETCH_OFF;
+  endtask
+
   // OFF-PATH: lookups behind a taken prediction change nothing
   task automatic test_offpath();
     logic [39:0] a, l, f, q, p, q2, l2;
@@ -1578,6 +1630,9 @@ module owasco_btb_tb;
                         "return from a full stack");
     expect_prediction(index + 18, 1'b1, TYPE_RETURN, 4'd6, at(q, 0), "return once the oldest entries were discarded");
     fetch_mode = FETCH_OFF;
+    wait_cycles(10);
+
+    stack_cancels();
     wait_cycles(10);
   endtask
 
@@ -1746,6 +1801,263 @@ module owasco_btb_tb;
     recorder_beats("40 older lines ahead of A's branch line", lagging, '{ta + 1, ta + 2, ta + 3});
   endtask
 
+  // outer call A in way 2 and inner call B in way 0 of another set, with A's return footprint recorded
+  // after B was pushed and popped above it
+  task automatic recorder_call_way();
+    logic [39:0] p, f, g;
+    longint c;
+    p = area + 40'h2140;
+    f = area + 40'h2400;
+    g = area + 40'h2600;
+    reset_left = 2;
+    wait_cycles(3);
+    wait_ready();
+    send_packet(KIND_CONFIG, config_data(1, 1, 1, 1, 5'd3, 4'd8), 0);
+    for (int j = 1; j <= 2; j++)
+      train(TYPE_JUMP, at(p + 40'(256 * j), 9), at(area + 40'h2800 + 40'(j), 0));
+    train(TYPE_CALL, at(p, 2), at(f, 0));
+    train(TYPE_CALL, at(f, 1), at(g, 0));
+    train(TYPE_RETURN, at(g, 3), at(area + 40'h2900, 0));
+    train(TYPE_RETURN, at(f + 40'd1, 4), at(area + 40'h2900, 0));
+    wait_written();
+    fetch_mode = FETCH_SCRIPT;
+
+    for (int pass = 0; pass < 2; pass++) begin
+      c = cycle + 4;
+      lookup_at(at(p, 0), 1'b1, c);
+      lookup_at(at(f, 0), 1'b0, c + 5);
+      lookup_at(at(g, 0), 1'b0, c + 10);
+      lookup_at(at(f, 2), 1'b0, c + 15);
+      lookup_at(at(f + 40'd1, 0), 1'b0, c + 16);
+      lookup_at(at(p, 3), 1'b0, c + 21);
+      if (pass == 0) begin
+        access_queue.push_back('{line: p, at_cycle: c + 22});
+        access_queue.push_back('{line: f, at_cycle: c + 23});
+        access_queue.push_back('{line: g, at_cycle: c + 24});
+        access_queue.push_back('{line: f, at_cycle: c + 25});
+        access_queue.push_back('{line: f + 40'd1, at_cycle: c + 26});
+        access_queue.push_back('{line: p, at_cycle: c + 27});
+        access_queue.push_back('{line: p + 40'd1, at_cycle: c + 28});
+        access_queue.push_back('{line: p + 40'd2, at_cycle: c + 29});
+        access_queue.push_back('{line: p + 40'd4, at_cycle: c + 30});
+        access_queue.push_back('{line: p + 40'd5, at_cycle: c + 31});
+      end
+      wait_until(c + 36);
+      wait_written();
+    end
+    fetch_mode = FETCH_OFF;
+    if (count_pf(f + 40'd1, c + 12, c + 24) != 1)
+      fail("inner call in way 0 lost its return footprint");
+    if (count_pf(p + 40'd1, c + 18, c + 32) != 1 || count_pf(p + 40'd5, c + 18, c + 32) != 1 ||
+        count_pf(p + 40'd3, c + 18, c + 32) != 0)
+      fail("the outer return footprint was not written to the outer call's way");
+  endtask
+
+  // call A in way 2 stays on the stack while its call footprint is written, so its entry takes the refresh,
+  // and the return footprint written later keeps that call footprint
+  task automatic recorder_stack_refresh();
+    logic [39:0] p, f;
+    longint c;
+    p = area + 40'h2240;
+    f = area + 40'h2500;
+    reset_left = 2;
+    wait_cycles(3);
+    wait_ready();
+    send_packet(KIND_CONFIG, config_data(1, 1, 1, 1, 5'd3, 4'd8), 0);
+    for (int j = 1; j <= 2; j++)
+      train(TYPE_JUMP, at(p + 40'(256 * j), 9), at(area + 40'h2800 + 40'(j), 0));
+    train(TYPE_CALL, at(p, 2), at(f, 0));
+    train(TYPE_RETURN, at(f + 40'd3, 8), at(area + 40'h2900, 0));
+    wait_written();
+    fetch_mode = FETCH_SCRIPT;
+
+    c = cycle + 4;
+    lookup_at(at(p, 0), 1'b1, c);
+    for (int k = 0; k < 3; k++)
+      lookup_at(at(f + 40'(k), 0), 1'b0, c + 5 + k);
+    access_queue.push_back('{line: p, at_cycle: c + 9});
+    for (int k = 0; k <= 4; k++)
+      access_queue.push_back('{line: f + 40'(k), at_cycle: c + 10 + k});
+    wait_until(c + 20);
+    wait_written();
+
+    c = cycle + 4;
+    lookup_at(at(f + 40'd3, 0), 1'b1, c);
+    access_queue.push_back('{line: f + 40'd3, at_cycle: c + 5});
+    access_queue.push_back('{line: p, at_cycle: c + 6});
+    access_queue.push_back('{line: p + 40'd1, at_cycle: c + 7});
+    access_queue.push_back('{line: p + 40'd2, at_cycle: c + 8});
+    access_queue.push_back('{line: p + 40'd4, at_cycle: c + 9});
+    access_queue.push_back('{line: p + 40'd5, at_cycle: c + 10});
+    wait_until(c + 16);
+    wait_written();
+
+    c = cycle + 4;
+    lookup_at(at(p, 0), 1'b1, c);
+    lookup_at(at(f + 40'd3, 0), 1'b1, c + 5);
+    wait_until(c + 24);
+    fetch_mode = FETCH_OFF;
+    for (int k = 1; k <= 4; k++)
+      if (count_pf(f + 40'(k), c + 4, c + 12) != 1)
+        fail($sformatf("line base+%0d of the call footprint lost when the return footprint was written", k));
+    if (count_pf(p + 40'd1, c + 8, c + 20) != 1 || count_pf(p + 40'd5, c + 8, c + 20) != 1)
+      fail("return footprint of the call in way 2 not written");
+  endtask
+
+  // a retire write to the way of each pending recording removes it, so neither later footprint is written
+  task automatic recorder_cancel();
+    logic [39:0] a, b, fa, fb;
+    longint c;
+    a = area + 40'h3000;
+    b = area + 40'h3004;
+    fa = area + 40'h3400;
+    fb = area + 40'h3800;
+    reset_left = 2;
+    wait_cycles(3);
+    wait_ready();
+    send_packet(KIND_CONFIG, config_data(1, 1, 1, 1, 5'd3, 4'd8), 0);
+    train(TYPE_JUMP, at(a, 1), at(fa, 0));
+    train(TYPE_JUMP, at(b, 1), at(fb, 0));
+    wait_written();
+    fetch_mode = FETCH_SCRIPT;
+    c = cycle + 4;
+    lookup_at(at(a, 0), 1'b1, c);
+    lookup_at(at(b, 0), 1'b1, c + 5);
+    wait_until(c + 10);
+    train(TYPE_JUMP, at(b, 1), at(fb, 0));
+    train(TYPE_JUMP, at(a, 1), at(fa, 0));
+    wait_written();
+    c = cycle + 2;
+    access_queue.push_back('{line: a, at_cycle: c});
+    for (int k = 0; k < 5; k++)
+      access_queue.push_back('{line: fa + 40'(k), at_cycle: c + 1 + k});
+    access_queue.push_back('{line: b, at_cycle: c + 6});
+    for (int k = 0; k < 5; k++)
+      access_queue.push_back('{line: fb + 40'(k), at_cycle: c + 7 + k});
+    wait_until(c + 16);
+    wait_written();
+    c = cycle + 4;
+    lookup_at(at(a, 0), 1'b1, c);
+    lookup_at(at(b, 0), 1'b1, c + 5);
+    wait_until(c + 20);
+    fetch_mode = FETCH_OFF;
+    if (count_pf_any(c, c + 20) != 0)
+      fail("a cancelled recording still wrote its footprint");
+  endtask
+
+  // four calls and their returns fill the queue with both kinds, a fifth recording is dropped, and a sixth
+  // is taken once the first pair has closed
+  task automatic recorder_kinds();
+    logic [39:0] p [4];
+    logic [39:0] f [4];
+    logic [39:0] j5, j6;
+    longint c;
+    for (int i = 0; i < 4; i++) begin
+      p[i] = area + 40'h4040 + 40'(16 * i);
+      f[i] = area + 40'h4400 + 40'(32 * i);
+    end
+    j5 = area + 40'h4100;
+    j6 = area + 40'h4110;
+    reset_left = 2;
+    wait_cycles(3);
+    wait_ready();
+    send_packet(KIND_CONFIG, config_data(1, 1, 1, 1, 5'd3, 4'd8), 0);
+    for (int i = 0; i < 4; i++) begin
+      train(TYPE_CALL, at(p[i], 2), at(f[i], 0));
+      train(TYPE_RETURN, at(f[i] + 40'd1, 4), at(area + 40'h4900, 0));
+    end
+    train(TYPE_JUMP, at(j5, 1), at(area + 40'h4a00, 0));
+    train(TYPE_JUMP, at(j6, 1), at(area + 40'h4b00, 0));
+    wait_written();
+    fetch_mode = FETCH_SCRIPT;
+
+    c = cycle + 4;
+    for (int i = 0; i < 4; i++) begin
+      lookup_at(at(p[i], 0), 1'b1, c);
+      lookup_at(at(f[i], 0), 1'b0, c + 5);
+      lookup_at(at(f[i] + 40'd1, 0), 1'b0, c + 6);
+      c = c + 11;
+    end
+    lookup_at(at(j5, 0), 1'b1, c);
+    c = c + 8;
+    for (int i = 0; i < 4; i++) begin
+      access_queue.push_back('{line: p[i], at_cycle: c});
+      access_queue.push_back('{line: f[i], at_cycle: c + 1});
+      access_queue.push_back('{line: f[i] + 40'd1, at_cycle: c + 2});
+      access_queue.push_back('{line: f[i] + 40'd2, at_cycle: c + 3});
+      access_queue.push_back('{line: p[i], at_cycle: c + 4});
+      for (int k = 1; k <= 4; k++)
+        access_queue.push_back('{line: p[i] + 40'(k + i), at_cycle: c + 4 + k});
+      if (i == 0)
+        lookup_at(at(j6, 0), 1'b1, c + 11);
+      c = c + 9;
+    end
+    wait_until(c + 10);
+    wait_written();
+
+    c = cycle + 4;
+    for (int i = 0; i < 4; i++) begin
+      lookup_at(at(p[i], 0), 1'b1, c);
+      lookup_at(at(f[i], 0), 1'b0, c + 5);
+      lookup_at(at(f[i] + 40'd1, 0), 1'b0, c + 6);
+      c = c + 11;
+    end
+    wait_until(c + 20);
+    fetch_mode = FETCH_OFF;
+    for (int i = 0; i < 4; i++)
+      if (count_pf(f[i] + 40'd2, c - 44, c + 20) != 1 || count_pf(p[i] + 40'(4 + i), c - 44, c + 20) != 1)
+        fail($sformatf("pair %0d: a footprint was written under the wrong kind", i));
+  endtask
+
+  // a call and a return footprint of one way are queued around a retire update while fetch fills every
+  // slot, and the older write-back's refresh must reach the newer one, which keeps the call footprint
+  task automatic recorder_held_pair();
+    logic [39:0] p, f;
+    longint c;
+    p = area + 40'h5040;
+    f = area + 40'h5400;
+    reset_left = 2;
+    wait_cycles(3);
+    wait_ready();
+    send_packet(KIND_CONFIG, config_data(1, 1, 1, 1, 5'd3, 4'd8), 0);
+    train(TYPE_CALL, at(p, 2), at(f, 0));
+    train(TYPE_RETURN, at(f + 40'd1, 4), at(area + 40'h5900, 0));
+    wait_written();
+    fetch_mode = FETCH_SCRIPT;
+    filler_line = area + 40'h9000;
+    filler_lookups = 1;
+
+    c = cycle + 4;
+    lookup_at(at(p, 0), 1'b1, c);
+    lookup_at(at(f, 0), 1'b0, c + 5);
+    lookup_at(at(f + 40'd1, 0), 1'b0, c + 6);
+    c = c + 10;
+    access_queue.push_back('{line: p, at_cycle: c - 1});
+    for (int k = 0; k <= 3; k++)
+      access_queue.push_back('{line: f + 40'(k), at_cycle: c + k});
+    access_queue.push_back('{line: p, at_cycle: c + 5});
+    access_queue.push_back('{line: p + 40'd1, at_cycle: c + 6});
+    access_queue.push_back('{line: p + 40'd2, at_cycle: c + 7});
+    access_queue.push_back('{line: p + 40'd5, at_cycle: c + 8});
+    access_queue.push_back('{line: p + 40'd7, at_cycle: c + 9});
+    send_packet(KIND_RETIRE, retire_data(TYPE_JUMP, at(area + 40'h5a00, 6), at(area + 40'h5b00, 0)), c + 7);
+    wait_until(c + 16);
+    if (model_queue != 4'd3)
+      fail($sformatf("expected both write-backs held around a retire update, model holds %0d entries", model_queue));
+    filler_lookups = 0;
+    wait_written();
+
+    c = cycle + 4;
+    lookup_at(at(p, 0), 1'b1, c);
+    lookup_at(at(f, 0), 1'b0, c + 5);
+    lookup_at(at(f + 40'd1, 0), 1'b0, c + 6);
+    wait_until(c + 24);
+    fetch_mode = FETCH_OFF;
+    for (int k = 1; k <= 3; k++)
+      if (count_pf(f + 40'(k), c + 4, c + 20) != 1)
+        fail($sformatf("line base+%0d of the call footprint lost to the held return write-back", k));
+  endtask
+
   task automatic test_recorder();
     new_area();
     be_gap_percent = 0;
@@ -1768,6 +2080,12 @@ module owasco_btb_tb;
     recorder_run(16, 30, 2, 4);
 
     recorder_branch_lines();
+
+    recorder_call_way();
+    recorder_stack_refresh();
+    recorder_cancel();
+    recorder_kinds();
+    recorder_held_pair();
   endtask
 
   // SAME LINE: exact-match updates, held write-backs, invalidation, cancel of a lookup in flight
@@ -1959,6 +2277,60 @@ module owasco_btb_tb;
     fetch_mode = FETCH_OFF;
   endtask
 
+  // The sixteenth allocation puts region R+1 into filter entry 15. An expansion from the last line of the new
+  // region R then sends that line on pf0, which allocates entry 16, and the first line of R+1 on pf1, which
+  // sets its bit in entry 15. Probes of that line alternate with fresh allocations until entry 15 is reused.
+  task automatic filter_second_match();
+    logic [39:0] site, base, probe;
+    longint c, critical;
+    int jumps;
+    site = area + 40'h4000;
+    base = area + 40'h1000f;
+    probe = base + 40'd1;
+    reset_left = 2;
+    wait_cycles(3);
+    wait_ready();
+    send_packet(KIND_CONFIG, config_data(1, 1, 0, 1, 5'd0, 4'd8), 0);
+    for (int k = 0; k < 15; k++)
+      train(TYPE_JUMP, at(site + 40'(k), 1), at(area + 40'h20000 + 40'(16 * k), 0));
+    train(TYPE_JUMP, at(site + 40'd15, 1), at(probe + 40'd5, 0));
+    train(TYPE_JUMP, at(site + 40'd16, 1), at(base, 0));
+    train(TYPE_JUMP, at(site + 40'd17, 1), at(probe, 0));
+    for (int k = 0; k < 60; k++)
+      train(TYPE_JUMP, at(site + 40'(18 + k), 1), at(area + 40'h30000 + 40'(16 * k), 0));
+    wait_written();
+
+    // footprint {base+1} for the jump to base, recorded with prefetch off
+    fetch_mode = FETCH_SCRIPT;
+    c = cycle + 4;
+    lookup_at(at(site + 40'd16, 0), 1'b1, c);
+    access_queue.push_back('{line: site + 40'd16, at_cycle: c + 5});
+    access_queue.push_back('{line: base, at_cycle: c + 6});
+    access_queue.push_back('{line: probe, at_cycle: c + 7});
+    wait_until(c + 12);
+    send_packet(KIND_CONFIG, config_data(1, 1, 1, 1, 5'd15, 4'd8), 0);
+    wait_written();
+
+    credit_delay_min = 1;
+    credit_delay_max = 3;
+    c = cycle + 4;
+    for (int k = 0; k <= 16; k++)
+      lookup_at(at(site + 40'(k), 0), 1'b1, c + 5 * k);
+    critical = c + 5 * 16 + 6;
+    c = c + 5 * 17;
+    for (int k = 0; k < 60; k++) begin
+      lookup_at(at(site + 40'd17, 0), 1'b1, c);
+      lookup_at(at(site + 40'(18 + k), 0), 1'b1, c + 5);
+      c = c + 10;
+    end
+    wait_until(c + 10);
+    fetch_mode = FETCH_OFF;
+    if (count_pf(base, critical, critical) != 1 || count_pf(probe, critical, critical) != 1)
+      fail("the last line of region R and the first of R+1 did not leave together");
+    if (count_pf(probe, critical + 1, critical + 60) != 0)
+      fail("the first line of R+1 was sent again while entry 15 still held it");
+  endtask
+
   // CREDITS: small pool, late returns, hits every 1 to 16 lookups with full vectors
   task automatic test_credits();
     logic [39:0] site [40];
@@ -2029,6 +2401,7 @@ module owasco_btb_tb;
     $display("credits: %0d prefetch requests, %0d first lines checked against the bound", stat_prefetches, stat_first_lines);
     if (stat_first_lines < 6)
       fail($sformatf("only %0d first lines were checked against the bound", stat_first_lines));
+    filter_second_match();
   endtask
 
   // IDLE START: the first transfer on each port after 20 idle cycles
@@ -2346,13 +2719,16 @@ module owasco_btb_tb;
   //                 sweep, after a scan shift; first-cycle lookup, packet, fill, access and credit (R9, R10)
   //   flush         flush in each cycle c-1..c+4 around a call and a return (R3); restarts accepted in f-2..f
   //                 stay off path (V2); flush held back by be_ready
-  //   offpath       call in L and return in L+1 (R2); jump from L to L+1 with stack A, B
+  //   offpath       call in L and return in L+1 (R2); jump from L to L+1 with stack A, B; return on the
+  //                 empty stack after a reset; cancels of stacked calls in every way
   //   recorder      access stream lagging 0, 4, 8 and 16 blocks and a 30-cycle miss, with a callee of 4 and
   //                 of 20 lines (R4, T2); branch lines that arm, open and drop the head, fetch's own redirect
-  //                 after a jump (V1), 40 older lines ahead of the branch line (V9)
+  //                 after a jump (V1), 40 older lines ahead of the branch line (V9); cancelled recordings,
+  //                 both kinds in a full queue, calls outside way 0, refreshes of stacked and queued copies
   //   sameline      J at 9 and C at 3 of one line (R5); evicted call with its write-back queued;
   //                 invalidation of a stale jump and of a return-buffer entry; cancel in read and merge cycle
-  //   credits       pools of 4 and 3, late credits, hits every 1 to 16 lookups with full vectors (R6)
+  //   credits       pools of 4 and 3, late credits, hits every 1 to 16 lookups with full vectors (R6);
+  //                 pf1 matching a filter entry while pf0 allocates the next
   //   idle_start    first lookup, packet, fill, access and credit after 20 idle cycles (R7)
   //   backpressure  be_ready low at 7 held entries, write-backs dropped at 6
   //   config        enables, window and pool changed with work in flight; pool lowered from 15 to 3 with
@@ -2364,7 +2740,7 @@ module owasco_btb_tb;
       "reset":        begin watchdog_cycles = 9000;  test_reset();        end
       "flush":        begin watchdog_cycles = 3000;  test_flush();        end
       "offpath":      begin watchdog_cycles = 2000;  test_offpath();      end
-      "recorder":     begin watchdog_cycles = 12000;  test_recorder();     end
+      "recorder":     begin watchdog_cycles = 15000;  test_recorder();     end
       "sameline":     begin watchdog_cycles = 3000;  test_sameline();     end
       "credits":      begin watchdog_cycles = 6000;  test_credits();      end
       "idle_start":   begin watchdog_cycles = 2000;  test_idle_start();   end
