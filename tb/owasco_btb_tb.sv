@@ -833,8 +833,8 @@ module owasco_btb_tb;
       if (counting && fetch_req_valid)
         stat_valid_cycles++;
 
-      // prediction
-      if (fetch_pred_valid === 1'b1) begin
+      // prediction; a scan shift in the final netlist toggles the output register, so none is judged then
+      if (fetch_pred_valid === 1'b1 && cycle >= judge_from) begin
         if (inflight.size() == 0) begin
           if (model_defined === 1'b1)
             fail("prediction without a lookup in flight");
