@@ -8,10 +8,10 @@ placed=build/flow/place/owasco_btb.def
 logs=build/ci
 mkdir -p "$logs"
 
-# CI_MUTANTS=0 leaves mutants out of a quick local run
+# CI_MUTANTS=0 leaves coverage and mutants out of a quick local run
 function_checks=lock,design,bench
 if [ "${CI_MUTANTS:-1}" = 1 ]; then
-    function_checks+=,mutants
+    function_checks+=,coverage,mutants
 fi
 
 passed=0
