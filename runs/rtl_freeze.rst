@@ -1,0 +1,50 @@
+RTL freeze
+==========
+
+The RTL is frozen at commit cdb844e. Later RTL changes need a reason from a
+report, a review or a failing test, and the two late changes go in as ECOs
+on the routed base.
+
+The last changes before the freeze came from the testbench and from the
+review of the amended plan (Design review, tables T and V): the shadow ends
+at a restart (T1), the recorder arms a recording on its own branch line
+(T2, V1, V9), three merges after a flush stay off path (V2), and the credit
+count follows outstanding requests (V5).
+
+Synthesis of the frozen RTL (slow corner, ``make synth``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Cells
+     - 40,248
+   * - Registers
+     - 7,164
+   * - Standard-cell area (cell LEF)
+     - 5,641.7 um2
+   * - Macro area (11 SRAMs)
+     - 5,286.9 um2
+   * - SLVT share
+     - 5.3%
+
+The outline follows from 46% utilization at 3:2 with the long side north.
+Core area (5,641.7 + 5,286.9) / 0.46 = 23,758 um2 gives a die of 129.45 um
+high inside a 2.16 um margin, and the height is rounded up to the 2.16 um
+grid on which the 0.27 um rows and the macros' 0.048 um M4 pins line up.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Value
+   * - Die
+     - 194.40 x 129.60 um (3:2)
+   * - Core
+     - 190.08 x 125.28 um
+   * - Utilization at the floorplan
+     - 45.9%
+
+``DIE_HEIGHT`` in ``flow/settings.mk`` holds the outline from here on, so
+later netlists change the utilization and not the die.
