@@ -80,15 +80,28 @@ $(SCAN_DIR)/$(TOP).odb: $(SCAN_DIR)/inputs.sha
 
 scan: $(SCAN_DIR)/$(TOP).odb
 
+# LAYOUT CONSTRAINTS
+# The functional constraints hold scan_en at 0, which keeps the scan enable
+# tree out of every repair after placement: its slew reached 397 ps at the
+# slow corner on the routed layout. Placement, the tree and routing read a
+# copy with scan_en left free, and sign-off's modes hold it again.
+FLOW_SDC = $(BUILD)/flow.sdc
+SCAN_CASE = ^set_case_analysis 0 \[get_ports scan_en\]$$
+
+$(FLOW_SDC): $(SDC_FILE)
+	@mkdir -p $(@D)
+	@grep -q '$(SCAN_CASE)' $< || { echo "$@: no case analysis on scan_en in $<"; exit 1; }
+	grep -v '$(SCAN_CASE)' $< > $@
+
 # PLACEMENT
 PLACE_SETTINGS = $(TOOL_VERSIONS) $(PLACE_DENSITY) $(PLACE_SETUP_MARGIN) $(DONT_USE_CELLS)
 
-$(PLACE_DIR)/inputs.sha: $(SCAN_DIR)/$(TOP).odb $(SDC_FILE) flow/place.tcl \
+$(PLACE_DIR)/inputs.sha: $(SCAN_DIR)/$(TOP).odb $(FLOW_SDC) flow/place.tcl \
 		flow/scan_record.tcl flow/report_place.tcl FORCE
 	$(call stamp,$(PLACE_SETTINGS))
 
 $(PLACE_DIR)/$(TOP).odb: $(PLACE_DIR)/inputs.sha
-	$(call run_stage,place,SCAN_DB=$(SCAN_DIR)/$(TOP).odb STAGE_DIR=$(@D) $(PNR) flow/place.tcl)
+	$(call run_stage,place,SCAN_DB=$(SCAN_DIR)/$(TOP).odb SDC_FILE=$(FLOW_SDC) STAGE_DIR=$(@D) $(PNR) flow/place.tcl)
 	@cat $(@D)/metrics.txt
 
 place: $(PLACE_DIR)/$(TOP).odb
@@ -99,26 +112,27 @@ CTS_SETTINGS = $(TOOL_VERSIONS) $(FAST_LIB_FILES) $(DONT_USE_CELLS) $(CLOCK_GATE
 	$(MIN_CLOCK_LAYER) $(SRAM_CLOCK_GATE) $(SRAM_CLOCK_LEAD) $(SRAM_CLOCK_WINDOW) $(SRAM_CLOCK_BUFFERS) $(SRAM_TRUNK_BUFFERS) \
 	$(CTS_SETUP_MARGIN) $(HOLD_MARGIN) $(HOLD_CELLS) $(MACRO_HALO)
 
-$(CTS_DIR)/inputs.sha: $(PLACE_DIR)/$(TOP).odb $(SDC_FILE) flow/cts.tcl flow/read_corners.tcl \
-		flow/sram_clocks.tcl flow/report_clock.tcl FORCE
+$(CTS_DIR)/inputs.sha: $(PLACE_DIR)/$(TOP).odb $(FLOW_SDC) flow/cts.tcl flow/read_corners.tcl \
+		flow/sram_leads.tcl flow/sram_clocks.tcl flow/report_clock.tcl FORCE
 	$(call stamp,$(CTS_SETTINGS))
 
 $(CTS_DIR)/$(TOP).odb: $(CTS_DIR)/inputs.sha
-	$(call run_stage,cts,PLACE_DB=$(PLACE_DIR)/$(TOP).odb STAGE_DIR=$(@D) $(PNR) flow/cts.tcl)
+	$(call run_stage,cts,PLACE_DB=$(PLACE_DIR)/$(TOP).odb SDC_FILE=$(FLOW_SDC) STAGE_DIR=$(@D) $(PNR) flow/cts.tcl)
 	@cat $(@D)/metrics.txt
 
 cts: $(CTS_DIR)/$(TOP).odb
 
 # ROUTING
-ROUTE_SETTINGS = $(TOOL_VERSIONS) $(ROUTE_ADJUSTMENT) $(ROUTE_SETUP_MARGIN) $(HOLD_MARGIN) \
-	$(HOLD_CELLS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER) $(CLOCK_WIRE_LAYER)
+ROUTE_SETTINGS = $(TOOL_VERSIONS) $(ROUTE_ADJUSTMENT) $(ROUTE_OVERFLOW_MAX) $(ROUTE_SETUP_MARGIN) $(HOLD_MARGIN) $(ROUTED_HOLD_MARGIN) $(ROUTED_HOLD_TOOL_ARGS) \
+	$(HOLD_CELLS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER) $(CLOCK_WIRE_LAYER) \
+	$(SRAM_CLOCK_LEAD) $(SRAM_CLOCK_BUFFERS) $(SRAM_TRUNK_BUFFERS)
 
-$(ROUTE_DIR)/inputs.sha: $(CTS_DIR)/$(TOP).odb $(SDC_FILE) flow/route.tcl flow/read_corners.tcl \
-		flow/report_clock.tcl $(RCX_RULES) FORCE
+$(ROUTE_DIR)/inputs.sha: $(CTS_DIR)/$(TOP).odb $(FLOW_SDC) flow/route.tcl flow/read_corners.tcl \
+		flow/sram_leads.tcl flow/report_clock.tcl $(RCX_RULES) FORCE
 	$(call stamp,$(ROUTE_SETTINGS))
 
 $(ROUTE_DIR)/$(TOP).odb: $(ROUTE_DIR)/inputs.sha
-	$(call run_stage,route,CTS_DB=$(CTS_DIR)/$(TOP).odb STAGE_DIR=$(@D) $(PNR) flow/route.tcl)
+	$(call run_stage,route,CTS_DB=$(CTS_DIR)/$(TOP).odb SDC_FILE=$(FLOW_SDC) STAGE_DIR=$(@D) $(PNR) flow/route.tcl)
 	@cat $(@D)/metrics.txt
 
 route: $(ROUTE_DIR)/$(TOP).odb

@@ -113,8 +113,10 @@ read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN)
+# Hold repair keeps the setup margin. Without it a delay cell went onto the
+# shared end of a short and a long refill path and took 17 ps of setup.
 unset_dont_use $::env(HOLD_CELLS)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(CTS_SETUP_MARGIN)
 set_dont_use $::env(HOLD_CELLS)
 
 # LEGALIZE

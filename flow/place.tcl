@@ -12,9 +12,7 @@ global_placement -timing_driven -density $::env(PLACE_DENSITY)
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
 
-# scan_en sits under case analysis in the functional mode, and would keep
-# one net to every scan flop without -case_ports.
-repair_design -case_ports
+repair_design
 
 # TIMING
 repair_timing -setup -setup_margin $::env(PLACE_SETUP_MARGIN)

@@ -16,8 +16,11 @@ set reports $::env(STAGE_DIR)/reports
 file mkdir $reports
 
 # GLOBAL ROUTE
-# Overflow left here means detailed routing will not close, so the stage
-# stops with the congestion report instead of going on.
+# Overflow of more than a few tracks means detailed routing will not close,
+# so the stage stops there with the congestion report. A track or two over
+# the reduced capacity, at a macro corner, came and went from one tree to
+# the next and routed clean, so it goes on to detailed routing, which must
+# then end with no violation.
 sta::redirect_file_begin $reports/global_route.txt
 global_route -congestion_report_file $reports/congestion.rpt -congestion_iterations 100 -allow_congestion -verbose
 sta::redirect_file_end
@@ -27,7 +30,7 @@ close $route_file
 set overflow -1
 regexp {\nTotal\s+\d+\s+\d+\s+[\d.]+%\s+\d+ /\s+\d+ /\s+(\d+)} $route_text -> overflow
 puts "global route overflow $overflow"
-if {$overflow != 0} {
+if {$overflow < 0 || $overflow > $::env(ROUTE_OVERFLOW_MAX)} {
     error "global route overflow $overflow, see $reports/congestion.rpt"
 }
 
@@ -37,18 +40,62 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN)
 unset_dont_use $::env(HOLD_CELLS)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(ROUTE_SETUP_MARGIN)
 set_dont_use $::env(HOLD_CELLS)
 detailed_placement
 global_route -end_incremental
 check_placement -verbose
 
 # DETAILED ROUTE
-detailed_route -output_drc $reports/route_drc.rpt -verbose 1
-set drc_file [open $reports/route_drc.rpt]
-set violations [regexp -all -line {^violation type} [read $drc_file]]
-close $drc_file
-puts "detailed route violations $violations"
+proc route_details {report} {
+    detailed_route -output_drc $report -verbose 1
+    set drc_file [open $report]
+    set violations [regexp -all -line {^violation type} [read $drc_file]]
+    close $drc_file
+    puts "detailed route violations $violations"
+    return $violations
+}
+route_details $reports/route_drc.rpt
+
+# EXTRACTED WIRES
+# Global routes overstate the long wires from the port input buffers to their
+# registers (24 ps against 9 ps extracted on a back-end input), so the hold
+# padding that they justify falls short once routed. The SRAM clock leads
+# also moved by 0 to 6 ps from placement wires to extracted ones, by a
+# different amount with each tree. Both are mended on the extracted layout:
+# the SRAM trunks and macro buffers are sized again, hold is repaired once
+# more, and only the changed nets are routed again.
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $reports/$::env(DESIGN_NAME).spef
+read_spef $reports/$::env(DESIGN_NAME).spef
+global_route -start_incremental
+
+source flow/sram_leads.tcl
+set buffer_of {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        foreach iterm [[[$inst findITerm clk] getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                dict set buffer_of [$inst getName] [$iterm getInst]
+            }
+        }
+    }
+}
+set launch_of [sram_launch_registers [dict keys $buffer_of]]
+dict for {trunk group} [sram_trunks $buffer_of] {
+    trim_sram_trunk $trunk $group $launch_of $::env(SRAM_TRUNK_BUFFERS) $::env(SRAM_CLOCK_BUFFERS) \
+        $::env(SRAM_CLOCK_LEAD) {}
+}
+report_sram_leads $buffer_of $launch_of
+
+unset_dont_use $::env(HOLD_CELLS)
+repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN) -setup_margin $::env(ROUTE_SETUP_MARGIN) \
+    {*}$::env(ROUTED_HOLD_TOOL_ARGS)
+set_dont_use $::env(HOLD_CELLS)
+detailed_placement
+global_route -end_incremental
+set violations [route_details $reports/route_drc.rpt]
+check_placement -verbose
 
 # SAVE
 set stage $::env(STAGE_DIR)/$::env(DESIGN_NAME)
@@ -73,3 +120,7 @@ puts $metrics "global_route_overflow $overflow"
 puts $metrics "route_violations $violations"
 puts $metrics [format "wire_length_um %.0f" [expr {double($wire_length) / [[ord::get_db_block] getDefUnits]}]]
 close $metrics
+
+if {$violations > 0} {
+    error "detailed route left $violations violations, see $reports/route_drc.rpt"
+}

@@ -113,12 +113,16 @@ export SRAM_CLOCK_LEAD  = 30
 export SRAM_CLOCK_WINDOW = 10
 export SRAM_TRUNK_BUFFERS = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L \
 	BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
-export SRAM_CLOCK_BUFFERS = BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export SRAM_CLOCK_BUFFERS = BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L \
+	BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 
 # TIMING REPAIR AFTER THE TREE
 export CTS_SETUP_MARGIN = 50
-# With a 10 ps hold margin the routed layout met hold at sign-off by 1 ps.
-export HOLD_MARGIN      = 15
+# Hold repair before routing aims at 10 ps, as the repair on extracted
+# wires at the end of routing does. At 15 ps it spent about 1,200 more delay
+# cells against errors of the wire estimate, which that last repair now
+# mends where they occur.
+export HOLD_MARGIN      = 10
 # Hold repair may use the kit's two largest delay cells, which the thin-cell
 # pattern in DONT_USE_CELLS bars. Most hold misses are port inputs, 440 of
 # them on the fill bus under the north pins, where chains of small cells
@@ -133,7 +137,13 @@ export HOLD_CELLS       = HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 # tracks, so they keep their full capacity. With any reduction there, one to
 # three M6 edges at the north mouth of channel A overflowed from run to run.
 export ROUTE_ADJUSTMENT   = M2:0.15 M3:0.15 M4:0.15 M5:0 M6:0 M7:0
-export ROUTE_SETUP_MARGIN = 20
+export ROUTE_OVERFLOW_MAX = 4
+# Repair on global routes aims 50 ps past the clock, as the tree step does.
+# At 20 ps the refill path ended at 49 ps, and 50 ps cost 225 cells.
+export ROUTE_SETUP_MARGIN = 50
+# Sign-off's extraction reads hold within a picosecond of the flow's own, so
+# the routed layout is held to this much on its extracted wires.
+export ROUTED_HOLD_MARGIN = 10
 export RCX_RULES          = $(PLATFORM_DIR)/rcx_patterns.rules
 
 # FINAL

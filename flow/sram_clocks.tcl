@@ -1,3 +1,5 @@
+source flow/sram_leads.tcl
+
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDefUnits]
@@ -17,46 +19,11 @@ proc new_buffer {master name input output x y} {
     return $inst
 }
 
-# Midway between early and late arrival of the rising clock at a pin.
-proc clock_arrival {pin corner} {
-    with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
-    if {![regexp {\(clk \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
-        error "no clock arrival at [get_full_name $pin]"
-    }
-    return [expr {($early + $late) / 2}]
-}
-
-# Lead of each macro clock over the mean of the registers that drive its
-# inputs, at each corner.
-proc sram_leads {macros launch_of} {
-    set leads {}
-    foreach corner {slow fast} {
-        foreach name $macros {
-            set total 0.0
-            foreach pin [dict get $launch_of $name] {
-                set total [expr {$total + [clock_arrival $pin $corner]}]
-            }
-            set launch [expr {$total / [llength [dict get $launch_of $name]]}]
-            dict set leads $corner $name [expr {$launch - [clock_arrival [get_pins $name/clk] $corner]}]
-        }
-    }
-    return $leads
-}
-
 set macros {}
-set launch_of {}
 foreach iterm $sram_clock_pins {
-    set name [[$iterm getInst] getName]
-    lappend macros $name
-    set inputs [get_pins -of_objects [get_cells $name] -filter "direction == input && name != clk"]
-    set launch {}
-    foreach pin [get_fanin -to $inputs -startpoints_only] {
-        if {[get_property $pin is_register_clock]} {
-            lappend launch $pin
-        }
-    }
-    dict set launch_of $name $launch
+    lappend macros [[$iterm getInst] getName]
 }
+set launch_of [sram_launch_registers $macros]
 
 # LOOKUP BRANCH
 # The macros share the lookup gate with its registers. Below a gate that sits
@@ -69,37 +36,8 @@ set lookup [$block findInst $::env(SRAM_CLOCK_GATE)/u_icg]
 set gate_net [[$lookup findITerm GCLK] getNet]
 set clock_pin [$lookup findITerm CLK]
 
-proc branch_sinks {net} {
-    set sinks {}
-    set pending [list $net]
-    while {[llength $pending] > 0} {
-        set net [lindex $pending 0]
-        set pending [lrange $pending 1 end]
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} {
-                continue
-            }
-            set inst [$iterm getInst]
-            set output [$inst findITerm Y]
-            set cell [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
-            if {$output ne "NULL" && $cell ne "" && [get_property $cell is_buffer]} {
-                lappend pending [$output getNet]
-            } else {
-                lappend sinks [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-            }
-        }
-    }
-    return $sinks
-}
 set lookup_registers [branch_sinks $gate_net]
 
-proc mean_arrival {pins corner} {
-    set total 0.0
-    foreach pin $pins {
-        set total [expr {$total + [clock_arrival $pin $corner]}]
-    }
-    return [expr {$total / [llength $pins]}]
-}
 estimate_parasitics -placement
 foreach corner {slow fast} {
     set register_mean($corner) [mean_arrival $lookup_registers $corner]
@@ -166,34 +104,46 @@ proc set_delay_chain {masters} {
     }
 }
 
-# SRAM TRUNK
+# SRAM TRUNKS
 # A macro clock pin loads as much as fifty flops, and the macros stand up to
-# 150 um apart, so one trunk buffer at the centre of the macro clock pins
-# feeds a buffer beside each pin.
-set sum_x 0
-set sum_y 0
+# 150 um apart, so a trunk buffer feeds a buffer beside each pin. The C-BTB
+# slots under the north edge get a trunk of their own: fed over 85 um from a
+# trunk among the U-BTB columns, their leads fell to 19 ps at the fast
+# corner, where the wire counts for more, while the slow corner read 35 ps.
+set core_middle [expr {([[$block getCoreArea] yMin] + [[$block getCoreArea] yMax]) / 2}]
+set groups {}
 foreach iterm $sram_clock_pins {
     lassign [$iterm getAvgXY] found x y
-    incr sum_x $x
-    incr sum_y $y
+    dict lappend groups [expr {$y > $core_middle ? "north" : "south"}] $iterm
 }
-set count [llength $sram_clock_pins]
-set trunk [new_buffer [$db findMaster [lindex $::env(SRAM_TRUNK_BUFFERS) end]] sram_clock_trunk $gate_net sram_trunk_clock \
-    [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
-set trunk_net [[$trunk findITerm Y] getNet]
-
+set trunks {}
 set macro_buffers {}
 set index 0
-foreach iterm $sram_clock_pins {
-    set inst [$iterm getInst]
-    lassign [$iterm getAvgXY] found pin_x pin_y
-    set box [$inst getBBox]
-    set outward [expr {$pin_x > ([$box xMin] + [$box xMax]) / 2 ? 1 : -1}]
-    set x [expr {$pin_x + $outward * ($::env(MACRO_HALO) + 0.5) * $dbu - ($outward < 0 ? [$buffer_master getWidth] : 0)}]
-    set buffer [new_buffer $buffer_master sram_clock_buffer_$index $trunk_net sram_clock_$index $x $pin_y]
-    $iterm connect [[$buffer findITerm Y] getNet]
-    lappend macro_buffers $buffer
-    incr index
+dict for {side pins} $groups {
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $pins {
+        lassign [$iterm getAvgXY] found x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set count [llength $pins]
+    set trunk [new_buffer [$db findMaster [lindex $::env(SRAM_TRUNK_BUFFERS) end]] sram_clock_trunk_$side $gate_net \
+        sram_trunk_clock_$side [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+    lappend trunks $trunk
+    set trunk_net [[$trunk findITerm Y] getNet]
+
+    foreach iterm $pins {
+        set inst [$iterm getInst]
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        set box [$inst getBBox]
+        set outward [expr {$pin_x > ([$box xMin] + [$box xMax]) / 2 ? 1 : -1}]
+        set x [expr {$pin_x + $outward * ($::env(MACRO_HALO) + 0.5) * $dbu - ($outward < 0 ? [$buffer_master getWidth] : 0)}]
+        set buffer [new_buffer $buffer_master sram_clock_buffer_$index $trunk_net sram_clock_$index $x $pin_y]
+        $iterm connect [[$buffer findITerm Y] getNet]
+        dict set macro_buffers [$inst getName] $buffer
+        incr index
+    }
 }
 
 # TAP AND BUFFER SIZES
@@ -209,8 +159,10 @@ foreach tap $taps {
     set_delay_chain $masters
     foreach trunk_cell $::env(SRAM_TRUNK_BUFFERS) {
         foreach macro_cell $::env(SRAM_CLOCK_BUFFERS) {
-            $trunk swapMaster [$db findMaster $trunk_cell]
-            foreach buffer $macro_buffers {
+            foreach trunk $trunks {
+                $trunk swapMaster [$db findMaster $trunk_cell]
+            }
+            foreach buffer [dict values $macro_buffers] {
                 $buffer swapMaster [$db findMaster $macro_cell]
             }
             estimate_parasitics -placement
@@ -239,14 +191,11 @@ lassign $best net masters trunk_cell macro_cell
 $clock_pin disconnect
 $clock_pin connect $net
 set_delay_chain $masters
-$trunk swapMaster [$db findMaster $trunk_cell]
-foreach buffer $macro_buffers {
-    $buffer swapMaster [$db findMaster $macro_cell]
-}
+
+# BUFFER TRIM
+# One buffer size for all leaves a spread of about 9 ps between the macros,
+# as wide as the window at the slow corner, so each buffer is then sized on
+# its own. The route step sizes trunks and buffers again on extracted wires.
+trim_sram_buffers $macro_buffers $launch_of $::env(SRAM_CLOCK_BUFFERS) $lead {estimate_parasitics -placement} 2
+report_sram_leads $macro_buffers $launch_of
 detailed_placement
-estimate_parasitics -placement
-set leads [sram_leads $macros $launch_of]
-foreach name $macros {
-    puts [format "sram clock %s leads by %.1f ps (slow), %.1f ps (fast)" $name \
-        [dict get $leads slow $name] [dict get $leads fast $name]]
-}
