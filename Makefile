@@ -14,7 +14,7 @@ ROUTE_DIR     = $(BUILD)/route
 FINAL_DIR     = $(BUILD)/final
 EQUIV_DIR     = $(BUILD)/equiv
 
-.PHONY: all flow synth floorplan scan place cts route final views picture equiv equiv-final check-floorplan \
+.PHONY: all flow synth floorplan scan place cts route final views base-freeze picture equiv equiv-final check-floorplan \
 	check-place ci-place ci-flow ci signoff-early signoff clean-flow FORCE
 
 all: flow
@@ -169,6 +169,30 @@ $(VIEW_DIR)/$(TOP).lef: $(FINAL_DIR)/$(TOP).gds flow/views.tcl $(SDC_FILE) const
 		FINAL_DB=$(FINAL_DIR)/$(TOP).odb VIEW_DIR=$(@D) $(PNR) flow/views.tcl)
 
 views: $(VIEW_DIR)/$(TOP).lef
+
+# BASE FREEZE
+# Every late change starts from the routed base, whose outline, pins, macros,
+# power grid and clock buffers stay as they are. The base's database, DEF,
+# netlists, scan chains and the views that no constraint changes are copied
+# to build/freeze with their checksums. A freeze over a different base fails
+# unless REFREEZE=1, so that no change starts from a moved layout by mistake.
+FREEZE_DIR     = build/freeze
+FREEZE_SOURCES = $(FINAL_DIR)/$(TOP).odb $(FINAL_DIR)/$(TOP).def $(FINAL_DIR)/$(TOP).v \
+	$(FINAL_DIR)/$(TOP).gds $(FINAL_DIR)/chains.txt $(VIEW_DIR)/$(TOP).lef \
+	$(VIEW_DIR)/$(TOP)_slow.spef $(VIEW_DIR)/$(TOP)_fast.spef
+
+base-freeze: $(FINAL_DIR)/$(TOP).gds $(VIEW_DIR)/$(TOP).lef
+	@sources=$$(sha256sum $(FREEZE_SOURCES) $(SYNTH_DIR)/$(TOP).v); \
+	if [ -f $(FREEZE_DIR)/SOURCES ]; then \
+		if [ "$$sources" = "$$(cat $(FREEZE_DIR)/SOURCES)" ]; then echo "base-freeze: $(FREEZE_DIR) holds this base"; exit 0; fi; \
+		if [ "$(REFREEZE)" != 1 ]; then echo "base-freeze: FAIL, $(FREEZE_DIR) holds another base (REFREEZE=1 replaces it)"; exit 1; fi; \
+	fi; \
+	rm -rf $(FREEZE_DIR) && mkdir -p $(FREEZE_DIR) && \
+	cp $(FREEZE_SOURCES) $(FREEZE_DIR)/ && cp $(SYNTH_DIR)/$(TOP).v $(FREEZE_DIR)/$(TOP)_synth.v && \
+	printf '%s\n' "$$sources" > $(FREEZE_DIR)/SOURCES && \
+	{ git rev-parse HEAD; git status --porcelain -- rtl constraints flow tools Makefile; } > $(FREEZE_DIR)/commit.txt && \
+	(cd $(FREEZE_DIR) && sha256sum $(notdir $(FREEZE_SOURCES)) $(TOP)_synth.v > MANIFEST) && \
+	echo "base-freeze: $(FREEZE_DIR) written from $$(head -1 $(FREEZE_DIR)/commit.txt)"
 
 # PICTURE
 export PICTURE_RESOLUTION ?= 0.25
