@@ -184,11 +184,13 @@ module latency_bench;
       packet(KIND_RETIRE, {6'd0, target_line[i], 4'd0, branch_line[i], branch_slot[i], branch_type[i]});
     idle(30);
 
-    // Footprints: lines 1, 3, 6 and 12 after each target, then a window's
-    // worth of other lines, so each recording closes and writes back.
+    // Footprints: the branch's own line, the target and lines 1, 3, 6 and 12
+    // after it, then a window's worth of other lines, so each recording arms,
+    // opens, closes and writes back.
     for (int i = 0; i < BRANCHES; i++) begin
       lookup(branch_line[i]);
       idle(8);
+      access(branch_line[i]);
       access(target_line[i]);
       foreach (MARKS[k])
         access(target_line[i] + MARKS[k]);
