@@ -250,9 +250,12 @@ signoff-early: $(PLACE_DIR)/$(TOP).odb
 # Every stage from synthesis to the hand-off views, then the sign-off run and
 # the project's own checks. Both verdicts are reported before the target
 # fails.
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_ARGS ?=
+
 signoff: final views picture
 	@status=0; \
-	signoff run signoff/$(TOP).toml -j $(NUM_CORES) || status=1; \
+	signoff run signoff/$(TOP).toml -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	exit $$status
 
