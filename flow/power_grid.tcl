@@ -17,10 +17,12 @@ add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 # The via stacks up to M8 and from M8 to M9 need a wider cut pitch than the
-# generator picks: V6 and V7 want 0.046 um between cuts and V8 0.057. Four
-# rows of cuts keep the M6 pad of each stack under the 0.64 um that M6 allows
-# across its direction, where the full 1.6 um of an M8 strap would break it.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.114 0.114} -max_rows 4
+# generator picks: V6 and V7 want 0.046 um between cuts and V8 0.057. The
+# M6 pad of each stack must stay under the 0.64 um that M6 allows across its
+# direction, where the full 1.6 um of an M8 strap would break it. Seven rows
+# at 0.08 um span 0.53 um. Four rows at 0.114 um passed the deck too, but
+# raised the static drop from 1.88% to 2.94% on VSS.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.114 0.08} -max_rows 7
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # MACRO GRID
