@@ -106,15 +106,24 @@ proc set_delay_chain {masters} {
 
 # SRAM TRUNKS
 # A macro clock pin loads as much as fifty flops, and the macros stand up to
-# 150 um apart, so a trunk buffer feeds a buffer beside each pin. The C-BTB
-# slots under the north edge get a trunk of their own: fed over 85 um from a
-# trunk among the U-BTB columns, their leads fell to 19 ps at the fast
-# corner, where the wire counts for more, while the slow corner read 35 ps.
+# 150 um apart, so a trunk buffer feeds a buffer beside each pin. Wire delay
+# does not grow with the corner as cell delay does, so a macro fed over a
+# long wire leads its registers by 19 ps at the fast corner where the slow
+# corner reads 35 ps. Each group of macros therefore gets a trunk of its own:
+# the C-BTB slots under the north edge, and the U-BTB columns west and east
+# of the clock spine.
 set core_middle [expr {([[$block getCoreArea] yMin] + [[$block getCoreArea] yMax]) / 2}]
+set spine_x [expr {([[[$block findBTerm clk] getBBox] xMin] + [[[$block findBTerm clk] getBBox] xMax]) / 2}]
 set groups {}
 foreach iterm $sram_clock_pins {
     lassign [$iterm getAvgXY] found x y
-    dict lappend groups [expr {$y > $core_middle ? "north" : "south"}] $iterm
+    if {[[[$iterm getInst] getBBox] yMin] > $core_middle} {
+        dict lappend groups north $iterm
+    } elseif {$x < $spine_x} {
+        dict lappend groups west $iterm
+    } else {
+        dict lappend groups east $iterm
+    }
 }
 set trunks {}
 set macro_buffers {}
