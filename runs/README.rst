@@ -131,6 +131,66 @@ Area is the standard-cell area from the cell LEF, taps included, macros not.
      - 0
      - 46,157
      - 6,583
+   * - `Route, previous flow on the new RTL <signoff_margins.rst>`_
+     - cdb844e
+     - detailed route
+     - 86.1
+     - 0
+     - 12.3
+     - 0
+     - 0
+     - 48,462
+     - 6,925
+   * - `Route, port registers clocked ahead <signoff_margins.rst>`_
+     - cdb844e
+     - detailed route
+     - 69.0
+     - 0
+     - 7.6
+     - 2
+     - 0
+     - 48,205
+     - 6,906
+   * - `Route, SRAM buffers sized at the tree, 50 ps route margin <signoff_margins.rst>`_
+     - cdb844e
+     - detailed route
+     - 76.1
+     - 0
+     - 10.1
+     - 0
+     - 0
+     - 48,311
+     - 6,903
+   * - `Route, scan enable free, two SRAM trunks <signoff_margins.rst>`_
+     - cdb844e
+     - detailed route
+     - 97.2
+     - 0
+     - 12.3
+     - 0
+     - 0
+     - 48,672
+     - 6,917
+   * - `Route, 10 ps hold margin throughout <signoff_margins.rst>`_
+     - cdb844e
+     - detailed route
+     - 96.6
+     - 0
+     - 10.1
+     - 0
+     - 0
+     - 47,457
+     - 6,813
+   * - `Route, seven-row power vias, three SRAM trunks <signoff_margins.rst>`_
+     - cdb844e
+     - detailed route
+     - 95.0
+     - 0
+     - 10.2
+     - 0
+     - 0
+     - 47,260
+     - 6,813
 
 Records:
 
@@ -143,6 +203,8 @@ Records:
   port inputs.
 - `first_route.rst`: global-route overflow over the macro columns and under
   the fill pins, and the first sign-off timing of the routed layout.
+- `signoff_margins.rst`: the power via rule, the SRAM clock lead at both
+  corners, setup and hold margins against sign-off, and the scan enable tree.
 
 ``owasco_btb_place.png`` is the placement of the last placement row and
 ``owasco_btb_route.png`` the routed layout of the last row (M2 to M7), both
