@@ -192,6 +192,27 @@ Area is the standard-cell area from the cell LEF, taps included, macros not.
      - 47,260
      - 6,813
 
+   * - `Sign-off, first whole run (FAIL: rtl, ir, record) <first_signoff.rst>`_
+     - cdb844e
+     - sign-off
+     - 108.9
+     - 0
+     - 9.5
+     - 0
+     - 0
+     - 47,457
+     - 6,813
+   * - `Sign-off, release run at cc98a75 (PASS) <first_signoff.rst>`_
+     - cdb844e
+     - sign-off
+     - 116.2
+     - 0
+     - 9.4
+     - 0
+     - 0
+     - 47,260
+     - 6,813
+
 Records:
 
 - `first_synthesis.rst`: the first synthesis of the full RTL, which sets the
@@ -205,6 +226,9 @@ Records:
   the fill pins, and the first sign-off timing of the routed layout.
 - `signoff_margins.rst`: the power via rule, the SRAM clock lead at both
   corners, setup and hold margins against sign-off, and the scan enable tree.
+- `rtl_freeze.rst`: the RTL freeze, its measured area and the outline.
+- `first_signoff.rst`: the first whole sign-off, its three failures and their
+  fixes, and the release run that passed. Its figures are in ``signoff.csv``.
 
 ``owasco_btb_place.png`` is the placement of the last placement row and
 ``owasco_btb_route.png`` the routed layout of the last row (M2 to M7), both
