@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 96000
+cells = 48000
 
 [limits]
 ir_drop_pct = 2.5
@@ -64,3 +64,8 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_lookups_per_cycle"
 min = 0.95
+
+[[goal]]
+figure = "die_area_um2"
+min = 25193.0
+max = 25195.0

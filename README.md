@@ -51,7 +51,6 @@ Open:
 - The two late changes (write slot and stale expansions) are not built yet: no ECO scripts, patches or ECO sign-off
   configuration, so the ECO revision and its hand-off are open. `make base-freeze` already copies the routed base
   that they will start from.
-- `signoff/pending` lists one item: the locked limits plan 96,000 cells where the specification plans about 48,000.
 - The sign-off `rtl` check passes only with the update queue, recorder, expander, clock enables and `be_ready`
   listed under `[[retimed]]`: their registers do not pair one to one with the RTL, although the equivalence proof of
   the final netlist against the RTL passes. The cause is not yet found.
