@@ -1067,8 +1067,84 @@ Reset and each port
 Revisions
 =========
 
-Everything above describes the base revision. The revision with both late
-changes differs in two places, described in the Owasco-BTB specification,
-section Late changes. With the write-slot change ``fetch_req_ready`` can be
-low after the sweep, and with the stale-expansion change a flush also drops
-queued expansions.
+Everything above describes the base revision. Two late changes give the
+ECO revision: the write slot and stale expansions. Each can be built alone,
+so four builds exist, but only the base and the revision with both are
+delivered. A rule below holds in every build that contains its change, and
+every rule above that it does not replace still holds there.
+
+Write slot
+----------
+
+In the base an update slot comes only when the fetch unit leaves a cycle
+without a lookup. With the write slot the block makes such cycles itself
+while the update queue is long.
+
+Let q(t) be the update-queue count at the end of cycle t, after the entries
+of that cycle have entered and left. A cycle t is a forcing cycle when
+
+* a lookup is accepted in t, and
+* q(t) >= 6.
+
+``fetch_req_ready`` is low in the cycle after a forcing cycle. No lookup is
+accepted in that cycle, so the cycle after it is an update slot, and the
+head of the queue takes it by the base rules. Reset and the sweep still
+hold both readies low as in the base, and nothing else lowers
+``fetch_req_ready``.
+
+* A forcing cycle is never followed by another one, because no lookup is
+  accepted in the cycle after it.
+* The slot that a forcing cycle makes is always one that the head can use.
+  It follows a cycle with a lookup, so it is never the cycle after the
+  head's read slot.
+* With a lookup presented in every cycle and q at 6 or more, the ready is
+  low in every second cycle. A retire update at the head then costs two
+  ready-low cycles (read slot and write slot) and a write-back one.
+* Write-backs are still dropped when the count at the start of their cycle
+  is 6 or more, so the entries above 6 are retire updates.
+* What is written first is unchanged: the head of the queue, in order, and
+  a pending refill only in a slot that the head cannot use.
+
+``be_ready`` keeps its base rule (held(t) < 7). A retire update at the head
+leaves within 4 cycles of a forcing cycle, and held(t) never exceeds 8, so
+with lookups presented in every cycle ``be_ready`` is low for at most 9
+consecutive cycles. In the base it stays low for as long as the fetch unit
+presents a lookup in every cycle.
+
+A stream of one retire update per 40 lookups, with a lookup presented in
+every cycle, settles at 6 entries and gives 40 / 42 = 0.952 lookups per
+cycle.
+
+Stale expansions
+----------------
+
+The block keeps a 2-bit epoch, 0 after reset. A flush accepted in cycle f
+advances it by one (modulo 4) at the end of f+1. Every expansion carries the
+epoch in force in the cycle of its merge, in its compare stage, its mask
+stage and the expansion queue.
+
+An expansion is stale in cycle t when its epoch differs from the epoch in
+force in t. A stale expansion takes no part in the request selection of t,
+and it is removed at the end of t: from its stage, or from the queue with
+the entries behind it moving up.
+
+For a flush accepted in cycle f this gives:
+
+* Expansions started at merges up to f can still send lines selected in
+  f+1, which are on the prefetch ports in f+2.
+* From f+2 on every one of them is stale. None of their lines is selected
+  in f+2 or later, so none is on the ports from f+3 on, and all are gone at
+  the end of f+2.
+* Lookups merging from f+1 to f+3 are off path and start no expansion. The
+  first expansion of the new path starts at a merge in f+4 or later, with
+  the new epoch.
+* Lines already on the ports stay outstanding, and their credits return as
+  in the base. The region filter keeps the lines that were sent.
+
+Since a stale expansion is removed in the first cycle in which it is stale,
+no expansion lives through two epoch moves. After four flushes the epoch
+repeats, and an expansion queued before them is long gone, however the
+flushes are spaced and whether or not credits were free. The repeat
+therefore needs no rule of its own.
+
+Flushes in consecutive cycles advance the epoch in consecutive cycles.

@@ -545,8 +545,8 @@ gates deep.
    * - total
      - 555 of 1,250
 
-The write-slot change adds gates to this select (see Late changes). The base
-therefore keeps at least 150 ps of slack on every SRAM address and enable
+The write-slot change was planned to add gates to this select (see Late
+changes). The base therefore keeps at least 150 ps of slack on every SRAM address and enable
 pin, which the table leaves with ample room. The last recorded placement
 has 481 ps there.
 
@@ -943,28 +943,56 @@ both revisions are delivered and signed off in the same outline.
 Write slot
 ----------
 
-In the base revision the arrays are written only when fetch stalls. The
-change forces a slot once the update queue holds 6 entries. While it does,
-``fetch_req_ready`` is lowered for each slot that the head entry needs (two
-for a retire update, one for a write-back), so back-pressure on the back end
-ends. It sits in the SRAM enable and address select, which is why the base
-keeps 150 ps of slack on every SRAM address and enable pin and 100 ps on the
-read-cycle register, and leaves free sites beside that select in both
-channels. It awaits the back-end team's approval.
+In the base revision the arrays are written only when fetch stalls, and a
+fetch unit that presents a lookup in every cycle holds the back end off for
+good once the queue is full. The change forces a slot once the update queue
+holds 6 entries: while it does, ``fetch_req_ready`` is lowered for each slot
+that the head entry needs (two for a retire update, one for a write-back),
+so back-pressure on the back end ends. It awaits the back-end team's
+approval.
+
+The ready register at the west edge is low in the cycle after a cycle that
+accepted a lookup while the queue count at the end of that cycle was 6 or
+more. The cycle after the stall then has no lookup in its access stage, so
+the slot owner gives it to the head of the queue through the base's own
+address and enable select. Because the stall follows an accepted lookup, a
+forced slot is never the cycle after a retire update's read slot, which the
+head could not use, and two stalls never come back to back. The exact rule
+is in the Owasco-BTB interface, section Revisions.
+
+The new logic is a count compare in the update queue, an AND with the fetch
+handshake and the ready register's input. It sits on the path from the
+update queue's count to the ready register, beside the read/write select of
+the access cycle rather than in it. The base keeps 150 ps of slack on every
+SRAM address and enable pin and 100 ps on the read-cycle register so that
+the change can be closed there either way, and the ECO records the slack of
+the read cycle before and after.
 
 With fetch presenting a lookup in every cycle, the queue settles at 6 and
 each retire update costs two lookup cycles. At one retire update per 40
 lookups that gives 40 / 42 = 0.952 lookups per cycle, just above the 0.95
 goal, and every write-back that enters costs one more cycle. Write-backs
 that arrive while the queue holds 6 are dropped, so in such a stream
-footprints are written back mainly in cycles where fetch idles.
+footprints are written back mainly in cycles where fetch idles. A retire
+update at the head leaves within 4 cycles of the stall that starts it, so
+``be_ready`` is low for at most 9 cycles in a row.
 
 Stale expansions
 ----------------
 
 Queued expansions carry a 2-bit epoch that each flush advances, and entries
-of an old epoch are dropped. A 2-bit epoch repeats after four flushes, so an
-expansion that waits for credits through four flushes would look current
-again. When a flush moves the epoch to e+1, entries that carry e+1 are
-therefore dropped too. The new flops join the footprint path's clock leaves
-and a scan chain. This change belongs to the B0 stepping.
+of an old epoch are dropped. The epoch register advances at the end of the
+flush's effect cycle, and every expansion takes the epoch of its merge into
+its compare stage, its mask stage and its queue entry. An expansion whose
+epoch differs from the current one is no candidate for the request
+selection and is removed in that cycle. The old path's expansions therefore
+send nothing from the second cycle after the flush takes effect.
+
+A 2-bit epoch repeats after four flushes, so an expansion that waited for
+credits through four flushes would look current again. The plan drops
+entries that carry e+1 when a flush moves the epoch to e+1. Because a stale
+entry is removed in the first cycle that it is stale, no entry can still be
+queued at a later move, and that rule holds without a term of its own. The
+new flops (the epoch and two bits in each stage and queue entry) join the
+footprint path's clock leaves and a scan chain. This change belongs to the
+B0 stepping.
