@@ -55,5 +55,9 @@ if missing:
     print("cells without a layout: " + " ".join(missing[:20]))
     sys.exit(1)
 
-layout.write(gds_file)
+# No time stamps, so that the same database always gives the same file and a
+# frozen base can be compared by checksum.
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(gds_file, options)
 print("wrote %s with %d cell layouts from the kit" % (gds_file, len(filled)))
