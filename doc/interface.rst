@@ -1100,20 +1100,29 @@ hold both readies low as in the base, and nothing else lowers
 * With a lookup presented in every cycle and q at 6 or more, the ready is
   low in every second cycle. A retire update at the head then costs two
   ready-low cycles (read slot and write slot) and a write-back one.
-* Write-backs are still dropped when the count at the start of their cycle
-  is 6 or more, so the entries above 6 are retire updates.
 * What is written first is unchanged: the head of the queue, in order, and
   a pending refill only in a slot that the head cannot use.
 
-``be_ready`` keeps its base rule (held(t) < 7). A retire update at the head
-leaves within 4 cycles of a forcing cycle, and held(t) never exceeds 8, so
-with lookups presented in every cycle ``be_ready`` is low for at most 9
-consecutive cycles. In the base it stays low for as long as the fetch unit
-presents a lookup in every cycle.
+With the write slot a footprint write-back is dropped when the queue count
+at the start of its cycle is 5 or more, one below the forcing level, in
+place of the base's 6. Otherwise a write-back admitted at a count of 5 would
+raise q to 6 and cost a lookup cycle of its own, and under retire pressure
+the queue rests at 5 entries, not 6. Only retire updates enter at a count
+of 5 or more.
+
+``be_ready`` keeps its base rule (held(t) < 7), and held(t) never exceeds
+7. With a lookup presented in every cycle ``be_ready`` is low for at most 4
+consecutive cycles, and for at most 5 with any pattern of fetch traffic,
+because an idle fetch cycle can take the head's read slot and leave the
+next forced slot unusable. In the base it stays low for as long as the
+fetch unit presents a lookup in every cycle.
 
 A stream of one retire update per 40 lookups, with a lookup presented in
-every cycle, settles at 6 entries and gives 40 / 42 = 0.952 lookups per
-cycle.
+every cycle, gives 40 / 42 = 0.952 lookups per cycle at any rate of
+write-backs, which are then dropped. The queue rests at 5 entries between
+retire updates, and those entries are written only as later retire updates
+push them to the head or as fetch idles. A pending refill likewise waits for
+a slot that the head cannot use or for an idle fetch cycle, as in the base.
 
 Stale expansions
 ----------------
@@ -1130,8 +1139,11 @@ the entries behind it moving up.
 
 For a flush accepted in cycle f this gives:
 
-* Expansions started at merges up to f can still send lines selected in
-  f+1, which are on the prefetch ports in f+2.
+* Expansions started at merges up to f-1 can still send lines selected in
+  f+1, which are on the prefetch ports in f+2. An expansion started at the
+  merge in f is in its mask stage in f+2, where it is already stale, so it
+  sends no line at all, not even its first. Its lookup was accepted before
+  the flush and belongs to the discarded path.
 * From f+2 on every one of them is stale. None of their lines is selected
   in f+2 or later, so none is on the ports from f+3 on, and all are gone at
   the end of f+2.

@@ -961,21 +961,27 @@ head could not use, and two stalls never come back to back. The exact rule
 is in the Owasco-BTB interface, section Revisions.
 
 The new logic is a count compare in the update queue, an AND with the fetch
-handshake and the ready register's input. It sits on the path from the
-update queue's count to the ready register, beside the read/write select of
-the access cycle rather than in it. The base keeps 150 ps of slack on every
-SRAM address and enable pin and 100 ps on the read-cycle register so that
-the change can be closed there either way, and the ECO records the slack of
-the read cycle before and after.
+handshake and the ready register's input. It does not sit in the SRAM enable
+and address select, where the requirements expect the change, because a
+forced slot is a cycle without a lookup and the base's select already gives
+such a cycle to the head. We keep it out of the read cycle on purpose, and
+the back-end team's approval covers this placement too. The path that
+carries it runs from the update queue's end-of-cycle count (with that
+cycle's write-back entry and head departure) to the ready register at the
+west edge. The ECO records its slack, and the read cycle's slack before and
+after, since the base keeps 150 ps on every SRAM address and enable pin and
+100 ps on the read-cycle register for this change.
 
-With fetch presenting a lookup in every cycle, the queue settles at 6 and
-each retire update costs two lookup cycles. At one retire update per 40
-lookups that gives 40 / 42 = 0.952 lookups per cycle, just above the 0.95
-goal, and every write-back that enters costs one more cycle. Write-backs
-that arrive while the queue holds 6 are dropped, so in such a stream
-footprints are written back mainly in cycles where fetch idles. A retire
-update at the head leaves within 4 cycles of the stall that starts it, so
-``be_ready`` is low for at most 9 cycles in a row.
+With the write slot a write-back is dropped at a queue count of 5, one below
+the forcing level. At 6, a write-back admitted at 5 would raise the count to
+6 and cost a stall of its own, and under retire pressure the queue rests at
+5 entries. With fetch presenting a lookup in every cycle, each retire update
+then costs two lookup cycles. At one retire update per 40 lookups that gives
+40 / 42 = 0.952 lookups per cycle, just above the 0.95 goal, at any rate of
+write-backs, because they are dropped while the queue is that full. The five
+resting entries are written as later updates push them to the head, or when
+fetch idles. ``be_ready`` is low for at most 4 cycles in a row with a lookup
+in every cycle, and 5 with any fetch traffic.
 
 Stale expansions
 ----------------
@@ -996,3 +1002,8 @@ queued at a later move, and that rule holds without a term of its own. The
 new flops (the epoch and two bits in each stage and queue entry) join the
 footprint path's clock leaves and a scan chain. This change belongs to the
 B0 stepping.
+
+An expansion started at the merge in the flush's own cycle is still in its
+mask stage when the epoch has moved, so it sends nothing, not even its first
+line. It is the one exception to the first-prefetch bound, and its lookup
+was accepted before the flush, on the discarded path.
