@@ -15,6 +15,7 @@ FINAL_DIR     = $(BUILD)/final
 EQUIV_DIR     = $(BUILD)/equiv
 
 .PHONY: all flow synth floorplan scan place cts route final views base-freeze picture equiv equiv-final check-floorplan \
+	eco eco-source eco-synth eco-layout \
 	check-place ci-place ci-flow ci signoff-early signoff clean-flow FORCE
 
 all: flow
@@ -193,6 +194,75 @@ base-freeze: $(FINAL_DIR)/$(TOP).gds $(VIEW_DIR)/$(TOP).lef
 	{ git rev-parse HEAD; git status --porcelain -- rtl constraints flow tools Makefile; } > $(FREEZE_DIR)/commit.txt && \
 	(cd $(FREEZE_DIR) && sha256sum $(notdir $(FREEZE_SOURCES)) $(TOP)_synth.v > MANIFEST) && \
 	echo "base-freeze: $(FREEZE_DIR) written from $$(head -1 $(FREEZE_DIR)/commit.txt)"
+
+# LATE CHANGES
+# Each late change is a patch of the RTL and one of the model and testbench
+# in eco/, applied in order to a copy under build/eco. The copy is
+# synthesized like the base, given the base's scan flops and chain order, and
+# brought into the frozen database by flow/eco.tcl. ECO_CHANGES picks the
+# changes, so a revision without the write slot can be built alone.
+ECO_CHANGES ?= write_slot stale_expansions
+ECO_VARIANT ?= eco
+ECO_DIR      = build/eco/$(ECO_VARIANT)
+ECO_SRC      = $(ECO_DIR)/src
+ECO_PATCHES  = $(foreach change,$(ECO_CHANGES),eco/$(change)_rtl.patch eco/$(change)_bench.patch)
+ECO_FINAL    = $(ECO_DIR)/final
+ECO_RTL      = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' | \
+	tr ' ' '\n' | sed 's|^|$(ECO_SRC)/|') $(filter rtl/macros/%,$(RTL_FILES))
+
+$(ECO_DIR)/source.sha: $(ECO_PATCHES) design.json $(wildcard rtl/*.sv rtl/macros/*.sv model/*.sv tb/*.sv) FORCE
+	$(call stamp,$(ECO_CHANGES))
+
+$(ECO_SRC)/design.json: $(ECO_DIR)/source.sha
+	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	@cp -r rtl model tb design.json $(ECO_SRC)/
+	@for patch in $(ECO_PATCHES); do \
+		patch -p1 --no-backup-if-mismatch --quiet -d $(ECO_SRC) < $$patch || { echo "eco: $$patch does not apply"; exit 1; }; \
+		echo "eco: applied $$patch"; \
+	done
+	@sha256sum $(ECO_PATCHES) > $(ECO_SRC)/PATCHES
+	@python3 scripts/eco_design.py $(ECO_SRC) $(ECO_DIR)/design.json
+
+eco-source: $(ECO_SRC)/design.json
+
+$(FREEZE_DIR)/SOURCES:
+	@$(MAKE) --no-print-directory base-freeze
+
+$(ECO_DIR)/synth/inputs.sha: $(ECO_SRC)/design.json $(SDC_FILE) tools/synth.tcl FORCE
+	$(call stamp,$(SYNTH_SETTINGS) $(shell cat $(ECO_SRC)/PATCHES 2>/dev/null))
+
+$(ECO_DIR)/synth/$(TOP).v: $(ECO_DIR)/synth/inputs.sha
+	@rm -rf $(ECO_DIR)/synth/stages
+	$(call run_stage,synth,SYNTH_OUT=$(ECO_DIR)/synth RTL_FILES="$(ECO_RTL)" $(SYNTH))
+	@cat $(ECO_DIR)/synth/report.txt
+
+$(ECO_DIR)/target/$(TOP).v: $(ECO_DIR)/synth/$(TOP).v $(FREEZE_DIR)/SOURCES flow/eco_target.tcl
+	$(call run_stage,target,ECO_SYNTH_NETLIST=$(ECO_DIR)/synth/$(TOP).v BASE_NETLIST=$(FREEZE_DIR)/$(TOP).v \
+		BASE_CHAINS=$(FREEZE_DIR)/chains.txt ECO_CHAINS=$(@D)/chains.txt ECO_TARGET=$@ $(PNR) flow/eco_target.tcl)
+	@grep '^eco target: [0-9]' $(@D)/target.log
+
+$(ECO_FINAL)/$(TOP).odb: $(ECO_DIR)/target/$(TOP).v $(FREEZE_DIR)/SOURCES $(FLOW_SDC) flow/eco.tcl \
+		flow/read_corners.tcl flow/scan_record.tcl flow/report_clock.tcl $(ECO_UPDATE_HOOK)
+	$(call run_stage,eco,BASE_DB=$(FREEZE_DIR)/$(TOP).odb ECO_TARGET=$(ECO_DIR)/target/$(TOP).v \
+		SDC_FILE=$(FLOW_SDC) STAGE_DIR=$(@D) $(PNR) flow/eco.tcl)
+	@cat $(@D)/metrics.txt
+
+$(ECO_FINAL)/$(TOP).gds: $(ECO_FINAL)/$(TOP).odb flow/stream_gds.py
+	$(call run_stage,gds,klayout -zz -r flow/stream_gds.py -rd def_file=$(ECO_FINAL)/$(TOP).def -rd gds_file=$@)
+	@tail -1 $(@D)/gds.log
+
+$(ECO_FINAL)/views/$(TOP).lef: $(ECO_FINAL)/$(TOP).gds flow/views.tcl $(SDC_FILE) constraints/shift.sdc
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $(SDC_FILE) > $(@D)/func_no_driver.sdc
+	cp $(SDC_FILE) constraints/shift.sdc $(@D)/
+	$(call run_stage,views_slow,VIEW_CORNER=slow VIEW_LIB_FILES="$(LIB_FILES)" VIEW_SDC=$(@D)/func_no_driver.sdc \
+		FINAL_DB=$(ECO_FINAL)/$(TOP).odb VIEW_DIR=$(@D) $(PNR) flow/views.tcl)
+	$(call run_stage,views_fast,VIEW_CORNER=fast VIEW_LIB_FILES="$(FAST_LIB_FILES)" VIEW_SDC=$(@D)/func_no_driver.sdc \
+		FINAL_DB=$(ECO_FINAL)/$(TOP).odb VIEW_DIR=$(@D) $(PNR) flow/views.tcl)
+
+eco-synth: $(ECO_DIR)/synth/$(TOP).v
+eco-layout: $(ECO_FINAL)/$(TOP).gds
+eco: $(ECO_FINAL)/$(TOP).gds $(ECO_FINAL)/views/$(TOP).lef
 
 # PICTURE
 export PICTURE_RESOLUTION ?= 0.25

@@ -43,7 +43,7 @@ proc next_scan_stop {net} {
             }
             set out [single_sink_stage $inst]
             if {$out ne "" && [$out getNet] ne "NULL" && ![string match SDF* $master]} {
-                set cell [get_lib_cells -quiet */$master]
+                set cell [lindex [get_lib_cells -quiet */$master] 0]
                 set step [expr {$cell ne "" && [get_property $cell is_inverter] ? 1 : 0}]
                 lappend pending [list [$out getNet] [expr {$inversions + $step}]]
             }
