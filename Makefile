@@ -275,7 +275,20 @@ $(ROUTE_DIR)/$(TOP).png: $(ROUTE_DIR)/$(TOP).odb flow/picture.tcl
 	PICTURE_DEF=$(ROUTE_DIR)/$(TOP).def PICTURE_FILE=$@ PICTURE_LAYERS="M2 M3 M4 M5 M6 M7" \
 		QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(ROUTE_DIR)/picture.log 2>&1
 
-picture: $(PLACE_DIR)/$(TOP).png $(ROUTE_DIR)/$(TOP).png
+# The layout picture needs the GUI for its highlights, labels and heat map.
+# The heat map is built without the macros, whose pixels are pasted back from
+# a second view.
+LAYOUT_PICTURE_DIR = $(FINAL_DIR)/picture
+
+$(LAYOUT_PICTURE_DIR)/$(TOP)_layout.png: $(FINAL_DIR)/$(TOP).odb flow/picture_layout.tcl flow/picture_compose.py
+	@mkdir -p $(@D)
+	PICTURE_DEF=$(FINAL_DIR)/$(TOP).def PICTURE_DIR=$(@D) PICTURE_PANEL_WIDTH=1400 PICTURE_CLOCK=clk \
+		PICTURE_PIN_LAYERS="$(IO_PLACER_H) $(IO_PLACER_V)" PICTURE_PIN_COLOR="#607090" PICTURE_DENSITY_BIN=4 \
+		QT_QPA_PLATFORM=offscreen openroad -gui -no_splash flow/picture_layout.tcl > $(@D)/picture.log 2>&1
+	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/picture_compose.py -rd folder=$(@D) -rd output=$@ \
+		>> $(@D)/picture.log 2>&1
+
+picture: $(PLACE_DIR)/$(TOP).png $(ROUTE_DIR)/$(TOP).png $(LAYOUT_PICTURE_DIR)/$(TOP)_layout.png
 
 # CHECKS
 # Each check prints one PASS or FAIL line of its own and fails the target.

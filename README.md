@@ -8,7 +8,11 @@ from L1-I predecode, a return buffer, an 8-entry return stack, a footprint recor
 filter, and an update queue fed by the back end. It is one flat block (`owasco_btb`) on one clock with eleven SRAM
 macros, built in ASAP7 for 800 MHz at SS, 0.63 V, 100 C.
 
-![Routed layout](runs/owasco_btb_route.png)
+![Layout of owasco_btb](runs/owasco_btb_layout.png)
+
+The final layout shows standard-cell placement density in 4 um bins, the eleven SRAM macros by instance name, the
+pins grouped by edge and the clock spine, whose clock gates are labelled in yellow and whose routed nets from the root
+buffer to the gated roots are drawn in cyan.
 
 ## Targets and results
 
