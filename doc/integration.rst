@@ -262,36 +262,167 @@ Hand-off views
 ==============
 
 Two revisions are delivered in the same outline: the base and the one with
-both late changes. Each comes with the views below.
+both late changes. Each is handed off as one folder of views with a list of
+their SHA-256 sums, so the receiving side can tell which revision a file
+belongs to and whether it arrived whole.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 76
+   :widths: 26 74
 
-   * - View
-     - Contents
-   * - GDS
-     - the routed block with the macros merged
-   * - LEF
-     - outline, pins with their layers, obstructions on M1 to M9, and the
-       supply pins
-   * - Liberty
-     - one view for each of the slow, typical and fast corners, each
-       written in a session with that corner alone and from constraints
-       without a driving cell, so that no arc carries the driver's delay
-   * - netlist
-     - Verilog of the final layout, with scan, and the chain description
-   * - SPEF
-     - extracted parasitics for each corner
-   * - SDC
-     - the functional and the shift constraints
-   * - limits
-     - the sign-off limits of the revision
-   * - ECO scripts and RTL patches
-     - for the revision with the late changes
-   * - idle power
-     - the idle-to-full power ratio of the standard cells
+   * - File
+     - Contents and use
+   * - ``owasco_btb.gds``
+     - the routed block with the kit's standard-cell layouts merged. The
+       fakeram macros have no layout in the kit and stay empty cells of
+       their own names, which the chip's merge must fill.
+   * - ``owasco_btb.lef``
+     - abstract for placement and routing at the top: outline, pins with
+       their layers, obstructions on M1 to M9 and the M9 supply straps
+   * - ``owasco_btb_synth.v``
+     - the synthesized netlist, before scan stitching and layout, the
+       reference for an equivalence check against the RTL
+   * - ``owasco_btb.v``
+     - the netlist of the final layout, with scan, without fill and tap
+       cells, for chip netlist assembly and gate-level simulation
+   * - ``chains.txt``
+     - the scan chain description: flop order and the polarity at each flop
+   * - ``owasco_btb_slow.lib``, ``owasco_btb_fast.lib``
+     - timing models of the block at the slow (SS, 0.63 V, 100 C) and the
+       fast (FF, 0.77 V, 0 C) corner
+   * - ``owasco_btb_slow.spef``, ``owasco_btb_fast.spef``
+     - extracted parasitics of the final layout for each corner
+   * - ``func.sdc``, ``shift.sdc``
+     - the functional (``clk``) and shift (``scan_clk``) constraints in a
+       standalone form, see below
+   * - ``owasco_btb.limits.toml``
+     - the sign-off limits locked for the revision
+   * - ``idle_power.txt``
+     - result of the project's idle-power check on the revision's final
+       netlist
+   * - ``flow/``, ``tools/``, ``eco/``
+     - the late-change scripts and the RTL and bench patches, in the
+       revision with the late changes only
+   * - ``README.txt``, ``MANIFEST.sha256``
+     - the list of files and their SHA-256 sums
 
-The fakeram macros have typical views only, taken with a 10% derate at the
-other corners. Every timing figure that runs through a macro is therefore an
-estimate, and the views say so.
+Timing models
+-------------
+
+We write one model for each corner, each in a session that has loaded that
+corner alone. A model written with both corners loaded takes the slow
+clock-to-output at the fast corner as well. Both models are written from the
+functional constraints without ``set_driving_cell``, so that no arc carries
+the delay of the driver that the block's own constraints assume. Each model
+gives the insertion delay of the block's clock tree as the minimum and
+maximum clock tree path of ``clk`` (see Clock).
+
+Use the slow model for setup and the fast model for hold. There is no
+typical model. The fakeram macros have typical views only, which the block's
+constraints derate by 10% each way at both corners, so every figure that runs
+through a macro is an estimate.
+
+Parasitics
+----------
+
+The SPEF files are extracted from the final database with the platform's
+extraction rules. The platform has one set of rules, which serves both
+corners. The files are delivered per corner so that a timing run can read
+one for each corner. Read them with the final netlist, not the synthesized
+one.
+
+Standalone constraints
+----------------------
+
+The project constraints set every port delay against the mean clock arrival
+at the block's registers. They source the sign-off helper, which measures that
+arrival on the built tree and names the register nearest the mean as the
+reference pin of each delay. Chip integration does not have that helper, so
+the hand-off constraints carry the result as plain numbers against the clock
+edge at the ``clk`` pin:
+
+* a ``-max`` input delay adds the reference register's late clock arrival,
+  and a ``-min`` input delay its early arrival
+* a ``-max`` output delay subtracts the early arrival, and a ``-min`` output
+  delay the late one
+* an output delay also takes back the reconvergence credit that the timer
+  gives a path against the reference register. Each port keeps the smallest
+  credit of the registers that launch onto it.
+
+The numbers hold for the slow corner. The header of each file states the
+reference register and the arrivals that the numbers assume, at both
+corners. For the base, ``make handoff-base`` at commit 5e32270 gave these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Corner
+     - Mean arrival at the registers
+     - Reference register, early
+     - Reference register, late
+   * - slow
+     - 258.02 ps
+     - 236.45 ps
+     - 279.55 ps
+   * - fast
+     - 157.30 ps
+     - 145.11 ps
+     - 169.52 ps
+
+Both modes have the same reference register, and the output credits ran from
+0 to 13.10 ps. Note that the tree is about 100 ps faster at the fast corner.
+To time that corner with these files, every input delay must be lowered and
+every output delay raised by the difference between the corners' arrivals.
+Timed unchanged at the fast corner, the base's ``func.sdc`` gave a worst hold
+slack of -77.1 ps on the output paths, where the project constraints give
+27.7 ps.
+
+Every file is checked when it is written. A fresh session reads it on the
+same database and parasitics, without the helper, and must read it without a
+warning and reach the same worst setup and hold slack at the slow corner as
+the project constraints, within 1 ps. The file must contain no ``source``
+and no procedure. The base passed with no difference at all.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Mode
+     - Worst setup, project
+     - Worst setup, standalone
+     - Worst hold, project
+     - Worst hold, standalone
+   * - func
+     - 97.016 ps
+     - 97.016 ps
+     - 29.326 ps
+     - 29.326 ps
+   * - shift
+     - 6514.937 ps
+     - 6514.937 ps
+     - 29.326 ps
+     - 29.326 ps
+
+The worst slacks of the input paths and of the output paths alone were also
+equal in both modes.
+
+Building the views
+------------------
+
+``make handoff-base`` builds the base's folder in ``build/handoff/base``,
+``make handoff-eco`` that of the revision with the late changes in
+``build/handoff/eco``, and ``make handoff`` both. Each target depends on the
+files it copies, so a missing or stale view is first made by its own rule.
+It rebuilds nothing else of the layout. The folder is copied afresh at every
+call, and the standalone constraints are written again only when the
+database, the parasitics or the project constraints change. On the base,
+with the views already written, the whole target took 16 s, of which 6 to
+7 s went to each mode's constraints and their check.
+
+The idle-power result is not made by these targets. They take the result
+file of ``make check-idle-power`` and stop with a message when it is missing.
+That check writes to the same file for either revision, so
+``IDLE_POWER_RESULT_BASE`` and ``IDLE_POWER_RESULT_ECO`` name the file for
+each folder, and both default to the check's own output. The target notes a
+result that is older than the revision's final netlist.
