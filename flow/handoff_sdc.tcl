@@ -47,7 +47,7 @@ proc clock_path {pin} {
 }
 
 proc worst_from_report {args} {
-    with_output_to_variable text [list report_checks {*}$args -format end -group_path_count 1]
+    with_output_to_variable text [list report_checks {*}$args -format end -group_path_count 1 -digits 3]
     set worst ""
     foreach {line slack} [regexp -all -inline -line {(-?[\d.]+)\s+\((?:MET|VIOLATED)\)$} $text] {
         set worst [expr {$worst eq "" ? $slack : min($worst, $slack)}]
@@ -59,7 +59,7 @@ proc worst_from_report {args} {
 proc slacks {corner} {
     set found {}
     foreach side {max min} check {setup hold} {
-        dict set found ${check}_$corner [worst_slack -$side -scene $corner]
+        dict set found ${check}_$corner [worst_from_report -path_delay $side -scenes $corner]
         dict set found ${check}_inputs_$corner \
             [worst_from_report -path_delay $side -scenes $corner -from [all_inputs -no_clocks]]
         dict set found ${check}_outputs_$corner \
