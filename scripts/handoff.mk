@@ -58,12 +58,12 @@ handoff-$(1): $(2)/$(TOP).gds $(2)/views/$(TOP).lef $(3) $(HANDOFF_LIMITS) \
 	for file in $(5); do mkdir -p $$$$set/$$$$(dirname $$$$file); cp $$$$file $$$$set/$$$$file; done; \
 	{ \
 		echo "Owasco-BTB hand-off set, $(1) revision"; \
-		echo "Source commit $$$$(git rev-parse --short HEAD)$$$$(git status --porcelain -- rtl constraints flow tools eco Makefile | grep -q . && echo ', with local changes')"; \
+		echo "Copied at commit $$$$(git rev-parse --short HEAD)$$$$(git status --porcelain -- rtl constraints flow tools eco Makefile | grep -q . && echo ', with local changes')"; \
 		echo; \
 		printf '%-28s %s\n' File Contents; \
 		printf '%-28s %s\n' ---------------------------- ---------------------------------------------; \
 		printf '%-28s %s\n' \
-			$(TOP).gds "routed block with the macros merged" \
+			$(TOP).gds "routed block, kit cell layouts merged, fakeram cells empty" \
 			$(TOP).lef "abstract: outline, pins, obstructions, supply pins" \
 			$(TOP)_synth.v "synthesized netlist, before scan and layout" \
 			$(TOP).v "final netlist of the layout, with the scan chains" \
@@ -76,7 +76,10 @@ handoff-$(1): $(2)/$(TOP).gds $(2)/views/$(TOP).lef $(3) $(HANDOFF_LIMITS) \
 			shift.sdc "scan shift constraints (scan_clk), standalone" \
 			$(notdir $(HANDOFF_LIMITS)) "locked sign-off limits" \
 			idle_power.txt "idle-power check result of this revision"; \
-		for file in $(5); do printf '%-28s %s\n' $$$$file "late-change script or patch"; done; \
+		for file in $(5); do \
+			case $$$$file in *.patch) kind=patch;; *.rst) kind=note;; *) kind=script;; esac; \
+			printf '%-28s %s\n' $$$$file "late-change $$$$kind"; \
+		done; \
 		printf '%-28s %s\n' README.txt "this list" MANIFEST.sha256 "SHA-256 of every other file"; \
 		echo; \
 		echo "The port delays in func.sdc and shift.sdc include the clock latency of the"; \
