@@ -347,3 +347,6 @@ clean-flow:
 
 # PROJECT CHECKS
 -include scripts/checks.mk
+
+# HAND-OFF SETS
+-include scripts/handoff.mk
