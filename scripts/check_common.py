@@ -91,10 +91,26 @@ def pnr(script, log, timeout, env):
 
 
 # SOURCES
+# DESIGN_JSON names the design description of a patched copy, which lists
+# that copy's RTL and bench with their paths from the project root.
+def design_description():
+    with open(need_file(os.environ.get("DESIGN_JSON") or "design.json")) as design:
+        return json.load(design)
+
+
 def rtl_files():
-    with open("design.json") as design:
-        files = json.load(design)["files"]
-    return files + MACRO_MODELS
+    return design_description()["files"] + MACRO_MODELS
+
+
+def bench_files():
+    return design_description()["bench"]["files"]
+
+
+def top_file(files):
+    for name in files:
+        if os.path.basename(name) == f"{TOP}.sv":
+            return name
+    raise CannotRun(f"no {TOP}.sv in the design description")
 
 
 def case_lines(path):
@@ -122,8 +138,9 @@ def rtl_with_case(work, case):
     if not case:
         return files
     core = os.path.join(work, "owasco_btb_core.sv")
-    rename_top("rtl/owasco_btb.sv", core, "owasco_btb_core")
-    return [core if name == "rtl/owasco_btb.sv" else name for name in files] + [need_file(case)]
+    top = top_file(files)
+    rename_top(top, core, "owasco_btb_core")
+    return [core if name == top else name for name in files] + [need_file(case)]
 
 
 # CELL MODELS

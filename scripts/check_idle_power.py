@@ -2,7 +2,7 @@
 import os
 import re
 
-from check_common import MACRO_MODELS, CannotRun, case_lines, cell_models, environment, main, need_file, \
+from check_common import MACRO_MODELS, CannotRun, bench_files, case_lines, cell_models, environment, main, need_file, \
     netlist_copy, pnr, report, simulate
 
 NAME = "check-idle-power"
@@ -156,7 +156,7 @@ def body():
     if not re.search(r"^IDLE \d+ \d+$", output, re.M) or "NOT READY" in output:
         raise CannotRun(f"the idle bench did not reach its window, log {work}/idle.log")
     runs["idle"] = "idle_bench/dut/u_netlist"
-    output = simulate(design + ["model/owasco_btb_model.sv", "tb/owasco_btb_tb.sv"], "owasco_btb_tb",
+    output = simulate(design + bench_files(), "owasco_btb_tb",
                       os.path.join(work, "workload.log"), timeout=600, gate=True, cells=cells, plusargs=["+test=workload"],
                       activity=os.path.join(work, "workload_nets.saif"), activity_scope="owasco_btb_tb.dut.u_netlist",
                       activity_from_ps=WORKLOAD_FROM_PS, judge_exit=False)

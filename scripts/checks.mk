@@ -10,7 +10,7 @@ export PYTHONDONTWRITEBYTECODE = 1
 CHECKS = check-scan-shift check-reset-x check-utilization check-vt check-gating \
 	check-idle-power check-latency
 
-.PHONY: checks check-faults $(CHECKS)
+.PHONY: checks checks-eco check-faults $(CHECKS)
 
 # INPUTS
 # The most advanced stage that has written the file is checked, unless a
@@ -21,6 +21,10 @@ NETLIST ?= $(call newest,v)
 LAYOUT  ?= $(call newest,def)
 CHAINS  ?= $(firstword $(wildcard $(dir $(NETLIST))chains.txt) $(PLACE_DIR)/chains.txt)
 export NETLIST LAYOUT CHAINS
+
+# DESIGN_JSON picks the RTL and bench of a patched copy (the ECO revision).
+DESIGN_JSON ?= design.json
+export DESIGN_JSON
 
 # A bad input from tests/cases/CHECK/ replaces or edits the design input.
 CASE ?=
@@ -70,6 +74,15 @@ checks:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# ECO REVISION
+# The same checks on the revision with the late changes, in a folder of
+# their own.
+ECO_CHECKED = build/eco/eco
+checks-eco:
+	@$(MAKE) --no-print-directory checks DESIGN_JSON=$(ECO_CHECKED)/design.json \
+		NETLIST=$(ECO_CHECKED)/final/$(TOP).v LAYOUT=$(ECO_CHECKED)/final/$(TOP).def \
+		CHAINS=$(ECO_CHECKED)/final/chains.txt CHECKS_DIR=build/checks_eco
 
 # BAD INPUTS
 # Every bad input must make its check fail for a reason of its own. A
