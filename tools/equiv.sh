@@ -15,7 +15,7 @@ for lib in $LIB_FILES; do
     lib_args+=(--lib "$lib")
 done
 gatesyn ref --top "$DESIGN_NAME" "${lib_args[@]}" -G "FILTER_ENTRIES=$FILTER_ENTRIES" \
-    --remove-port scan_out --findings "$work/in/reference.findings" \
+    --names slang --remove-port scan_out --findings "$work/in/reference.findings" \
     -o "$work/in/reference.v" $RTL_FILES > "$work/reference.log" 2>&1
 
 # NETLIST

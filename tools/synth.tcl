@@ -17,8 +17,44 @@ set_register_policy keep
 set_keep_registers
 
 # RTL
-read_rtl -top $top -parameter FILTER_ENTRIES=$::env(FILTER_ENTRIES) {*}$::env(RTL_FILES)
+read_rtl -top $top -arrays bits -parameter FILTER_ENTRIES=$::env(FILTER_ENTRIES) {*}$::env(RTL_FILES)
 link_design $top
+
+# REGISTER NAMES
+# Sign-off reads the RTL with Yosys and slang, which counts the bits of each
+# word of an unpacked array from 0 and keeps the words apart, so bit 6 of
+# entry_base_q[1] is named entry_base_q[1][0]. With the default names the
+# register pairing took each bit of the [45:6] arrays for the one six places
+# above it. -arrays bits alone also joins words that only constant indexes
+# reach, so every register bit of the reference is listed to keep them apart.
+write_reference $out_dir/reference.v
+set ranges [dict create]
+set register_names {}
+set in_register 0
+set reference [open $out_dir/reference.v]
+while {[gets $reference line] >= 0} {
+    if {[regexp {^\s*wire\s+\[(\d+):(\d+)\]\s+\\?([^ ;]+)} $line -> left right wire]} {
+        dict set ranges $wire [list [expr {min($left, $right)}] [expr {max($left, $right)}]]
+    } elseif {[regexp {^\s*\\\$[a-z]*dff[a-z]*\s} $line]} {
+        set in_register 1
+    } elseif {$in_register && [regexp {\.Q\(\\?([^ )]+)} $line -> wire]} {
+        set name [string map {. /} $wire]
+        if {[dict exists $ranges $wire]} {
+            lassign [dict get $ranges $wire] low high
+            for {set bit $low} {$bit <= $high} {incr bit} {
+                lappend register_names "$name\[$bit\]"
+            }
+        } else {
+            lappend register_names $name
+        }
+        set in_register 0
+    }
+}
+close $reference
+set names_file [open $out_dir/register_names.txt w]
+puts $names_file [join [lsort $register_names] \n]
+close $names_file
+set_register_policy -like $out_dir/register_names.txt keep
 
 # The unit and port gates are enabled straight from single flops and some
 # sit on always-enabled paths after constant folding, so keep every one.
