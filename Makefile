@@ -330,16 +330,20 @@ signoff-early: $(PLACE_DIR)/$(TOP).odb
 	signoff run signoff/$(TOP).toml -j $(NUM_CORES) --early $(PLACE_DIR)/$(TOP).def --out build/signoff/early
 
 # SIGN-OFF
-# Every stage from synthesis to the hand-off views, then the sign-off run and
-# the project's own checks. Both verdicts are reported before the target
-# fails.
+# Both revisions from synthesis to GDS and views, the base frozen first and
+# the late changes built on it, then for each revision the sign-off run and
+# the project's own checks, and last the hand-off sets. Every verdict is
+# reported before the target fails.
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
 
-signoff: final views picture
+signoff: final views picture base-freeze eco
 	@status=0; \
 	signoff run signoff/$(TOP).toml -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
+	signoff run signoff/$(TOP)_eco.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory checks-eco || status=1; \
+	$(MAKE) --no-print-directory handoff IDLE_POWER_RESULT_ECO=build/checks_eco/check-idle-power.log || status=1; \
 	exit $$status
 
 clean-flow:
