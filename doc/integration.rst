@@ -351,7 +351,7 @@ edge at the ``clk`` pin:
 
 The numbers hold for the slow corner. The header of each file states the
 reference register and the arrivals that the numbers assume, at both
-corners. For the base, ``make handoff-base`` at commit 5e32270 gave these.
+corners. For the base, ``make handoff-base`` at commit 5440842 gave these.
 
 .. list-table::
    :header-rows: 1
@@ -362,21 +362,21 @@ corners. For the base, ``make handoff-base`` at commit 5e32270 gave these.
      - Reference register, early
      - Reference register, late
    * - slow
-     - 258.02 ps
-     - 236.45 ps
-     - 279.55 ps
+     - 248.77 ps
+     - 227.83 ps
+     - 269.58 ps
    * - fast
-     - 157.30 ps
-     - 145.11 ps
-     - 169.52 ps
+     - 151.69 ps
+     - 139.94 ps
+     - 163.59 ps
 
 Both modes have the same reference register, and the output credits ran from
-0 to 13.10 ps. Note that the tree is about 100 ps faster at the fast corner.
+0 to 27.65 ps. Note that the tree is about 100 ps faster at the fast corner.
 To time that corner with these files, every input delay must be lowered and
 every output delay raised by the difference between the corners' arrivals.
 Timed unchanged at the fast corner, the base's ``func.sdc`` gave a worst hold
-slack of -77.1 ps on the output paths, where the project constraints give
-27.7 ps.
+slack of -76.3 ps on the output paths, where the project constraints give
+26.7 ps.
 
 Every file is checked when it is written. A fresh session reads it on the
 same database and parasitics, without the helper, and must read it without a
@@ -394,15 +394,15 @@ and no procedure. The base passed with no difference at all.
      - Worst hold, project
      - Worst hold, standalone
    * - func
-     - 97.016 ps
-     - 97.016 ps
-     - 29.326 ps
-     - 29.326 ps
+     - 74.334 ps
+     - 74.334 ps
+     - 30.348 ps
+     - 30.348 ps
    * - shift
-     - 6514.937 ps
-     - 6514.937 ps
-     - 29.326 ps
-     - 29.326 ps
+     - 6596.459 ps
+     - 6596.459 ps
+     - 30.348 ps
+     - 30.348 ps
 
 The worst slacks of the input paths and of the output paths alone were also
 equal in both modes.
