@@ -212,6 +212,16 @@ Area is the standard-cell area from the cell LEF, taps included, macros not.
      - 0
      - 47,260
      - 6,813
+   * - `Route, register bits named as sign-off reads them <rtl_pairing.rst>`_
+     - cdb844e
+     - detailed route
+     - 74.3
+     - 0
+     - 10.1
+     - 0
+     - 0
+     - 47,469
+     - 6,786
 
 Records:
 
@@ -229,6 +239,9 @@ Records:
 - `rtl_freeze.rst`: the RTL freeze, its measured area and the outline.
 - `first_signoff.rst`: the first whole sign-off, its three failures and their
   fixes, and the release run that passed. Its figures are in ``signoff.csv``.
+- `rtl_pairing.rst`: why the sign-off register pairing missed the array
+  words of the recorder and expander, and the synthesis names that removed
+  the ``[[retimed]]`` entry.
 
 ``owasco_btb_place.png`` is the placement of the last placement row and
 ``owasco_btb_route.png`` the routed layout of the last row (M2 to M7), both

@@ -54,11 +54,6 @@ what = "unread_input"
 names = ["be_data[90]", "be_data[91]", "be_data[92]", "be_data[93]", "be_data[94]", "be_data[95]"]
 reason = "the top six payload bits of a back-end packet are reserved and no packet kind reads them"
 
-# RETIMED
-[[retimed]]
-registers = ["u_update_queue.*", "u_footprint.u_recorder.*", "u_footprint.u_expander.*", "u_clock_enables.*", "u_backend.be_ready"]
-reason = "register pairing finds 1,418 registers of these units whose next state differs and 61 unmatched, while the equivalence proof of the final netlist against the RTL, with registers free and scan_en held at 0, passes (make equiv-final); synthesis keeps every register, and why the pairing differs on these units is not yet found"
-
 # POWER
 [power]
 workload = "test=workload"

@@ -55,9 +55,6 @@ Open:
 - The two late changes (write slot and stale expansions) are not built yet: no ECO scripts, patches or ECO sign-off
   configuration, so the ECO revision and its hand-off are open. `make base-freeze` already copies the routed base
   that they will start from.
-- The sign-off `rtl` check passes only with the update queue, recorder, expander, clock enables and `be_ready`
-  listed under `[[retimed]]`: their registers do not pair one to one with the RTL, although the equivalence proof of
-  the final netlist against the RTL passes. The cause is not yet found.
 - Two control-logic mutants survive within the bar (return-stack way write, update-queue refresh).
 - DRC is judged on 52 of 260 windows, as the command samples it; the fakeram macros are black boxes there and in LVS.
 
