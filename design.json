@@ -40,17 +40,17 @@
     "inc": [],
     "plusargs": [
       "+test=workload",
-      "+test=reset",
-      "+test=flush",
-      "+test=offpath",
+      "+test=idle_start,reset",
+      "+test=offpath,flush",
       "+test=recorder",
       "+test=sameline",
       "+test=credits",
-      "+test=idle_start",
       "+test=backpressure",
       "+test=config",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=return_way",
+      "+test=held_refresh"
     ]
   },
   "spec": "doc/plan.rst",

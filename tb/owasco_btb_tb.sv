@@ -2088,6 +2088,175 @@ module owasco_btb_tb;
     recorder_held_pair();
   endtask
 
+  // RETURN WAY: eight nested calls fill every slot of the return stack, each in way w of its set. A retire
+  // write to each call's way cancels its stack word while lookups that hit a jump in way x merge between
+  // the write's read and write slots, so no return may expand.
+  task automatic return_way_nested(input int way, input int other);
+    logic [39:0] site [9];
+    logic [39:0] back, stored, jump_line;
+    longint c, s;
+    int index;
+    back = area + 40'h3a40;
+    stored = area + 40'h3f00;
+    for (int k = 0; k < 9; k++)
+      site[k] = area + 40'h3080 + 40'(8 * k + 1);
+    jump_line = site[0] + 40'(256 * (other + 1));
+    reset_left = 2;
+    wait_cycles(3);
+    wait_ready();
+
+    // prefetch off, so that the return lines never reach the filter
+    send_packet(KIND_CONFIG, config_data(1, 1, 0, 1, 5'd15, 4'd8), 0);
+    train(TYPE_RETURN, at(back, 3), at(stored, 0));
+    for (int k = 0; k < 8; k++) begin
+      for (int j = 0; j < way; j++)
+        train(TYPE_JUMP, at(site[k] + 40'(256 * (j + 1)), 9), at(stored + 40'(16 * j + k), 0));
+      train(TYPE_CALL, at(site[k], 1), at(site[k + 1], 0));
+    end
+    for (int j = way + 1; j <= other; j++)
+      train(TYPE_JUMP, at(site[0] + 40'(256 * (j + 1)), 9), at(stored + 40'(16 * j), 0));
+    wait_written();
+    fetch_mode = FETCH_SCRIPT;
+    c = cycle + 4;
+    for (int k = 0; k < 8; k++)
+      lookup_at(at(site[k], 0), k == 0, c + 5 * k);
+    wait_until(c + 44);
+
+    // read slot at s+2, jump lookups from s+2 to s+6, write slot at s+8
+    for (int k = 0; k < 8; k++) begin
+      s = cycle + 2;
+      send_packet(KIND_RETIRE, retire_data(TYPE_CALL, at(site[k], 1), at(site[k + 1], 0)), s);
+      for (int i = 2; i <= 6; i++)
+        lookup_at(at(jump_line, 0), 1'b0, s + i);
+      wait_until(s + 12);
+    end
+    send_packet(KIND_CONFIG, config_data(1, 1, 1, 1, 5'd15, 4'd8), 0);
+    wait_written();
+
+    c = cycle + 4;
+    index = lookup_log.size();
+    for (int k = 0; k < 8; k++)
+      lookup_at(at(back, 0), 1'b1, c + 5 * k);
+    wait_until(c + 52);
+    fetch_mode = FETCH_OFF;
+    for (int k = 0; k < 8; k++)
+      expect_prediction(index + k, 1'b1, TYPE_RETURN, 4'd3, at(site[7 - k], 2), "return to a cancelled call");
+    if (count_pf_any(c, c + 52) != 0)
+      fail($sformatf("calls in way %0d: a stack word was not cancelled by the write to its way", way));
+    $display("return way: eight stacked calls in way %0d cancelled with lookups in way %0d between read and write", way, other);
+  endtask
+
+  task automatic test_return_way();
+    new_area();
+    be_gap_percent = 0;
+    wait_ready();
+    return_way_nested(1, 2);
+    return_way_nested(2, 0);
+  endtask
+
+  // HELD REFRESH: the call and the return footprint write-backs of one way wait in the update queue together,
+  // in either order, behind 0 to 4 retire updates, and drain in back-to-back slots. Each case uses its own
+  // lines and no reset comes between cases, so the pair moves through the queue's entries. With no entry
+  // ahead, the first slot is also moved from a cycle before the second write-back is emitted to well after
+  // it, so that the first write refreshes the open recording, the entry entering in its own cycle, or the
+  // queued entry.
+  task automatic held_refresh_case(input bit return_first, input int drain_shift, input int ahead, input int number);
+    logic [39:0] p, f, x;
+    longint c, b, emitted, slot;
+    p = area + 40'h5040 + 40'h1000 * 40'(number);
+    f = area + 40'h5400 + 40'h1000 * 40'(number);
+    x = area + 40'h4f00;
+
+    // the flush drops the recordings left by the previous case
+    send_packet(KIND_FLUSH, 96'b0, 0);
+    train(TYPE_CALL, at(p, 2), at(f, 0));
+    train(TYPE_RETURN, at(f + 40'd1, 4), at(area + 40'h5900, 0));
+    wait_written();
+    fetch_mode = FETCH_SCRIPT;
+    filler_line = area + 40'h9000;
+    filler_lookups = 1;
+    for (int k = 0; k < ahead; k++)
+      send_packet(KIND_RETIRE, retire_data(TYPE_COND, at(area + 40'he000 + 40'(16 * k + number), 3), 44'b0), 0);
+
+    // call into F, return from F+1
+    c = cycle + 4;
+    lookup_at(at(p, 0), 1'b1, c);
+    lookup_at(at(f, 0), 1'b0, c + 5);
+    lookup_at(at(f + 40'd1, 0), 1'b0, c + 6);
+
+    // window 3: each recording closes on its fourth beat after opening
+    if (!return_first) begin
+      b = c + 12;
+      access_queue.push_back('{line: p, at_cycle: b});
+      for (int k = 0; k <= 3; k++)
+        access_queue.push_back('{line: f + 40'(k), at_cycle: b + 1 + k});
+      access_queue.push_back('{line: p, at_cycle: b + 5});
+      access_queue.push_back('{line: p + 40'd1, at_cycle: b + 6});
+      access_queue.push_back('{line: p + 40'd2, at_cycle: b + 7});
+      access_queue.push_back('{line: p + 40'd5, at_cycle: b + 8});
+      access_queue.push_back('{line: p + 40'd7, at_cycle: b + 9});
+      emitted = b + 10;
+    end else begin
+      // the call is predicted again after the return, so its second recording queues behind the return's
+      lookup_at(at(p, 0), 1'b1, c + 10);
+      b = c + 16;
+      access_queue.push_back('{line: f + 40'd1, at_cycle: b});
+      access_queue.push_back('{line: p, at_cycle: b + 1});
+      access_queue.push_back('{line: p + 40'd1, at_cycle: b + 2});
+      access_queue.push_back('{line: p + 40'd2, at_cycle: b + 3});
+      access_queue.push_back('{line: p + 40'd5, at_cycle: b + 4});
+      access_queue.push_back('{line: p + 40'd7, at_cycle: b + 5});
+      access_queue.push_back('{line: p, at_cycle: b + 6});
+      for (int k = 0; k <= 3; k++)
+        access_queue.push_back('{line: f + 40'(k), at_cycle: b + 7 + k});
+      access_queue.push_back('{line: x, at_cycle: b + 11});
+      emitted = b + 12;
+    end
+
+    // the last lookup two cycles ahead of the first update slot
+    slot = emitted + longint'(drain_shift);
+    wait_until(slot - 2);
+    filler_lookups = 0;
+    wait_until(slot);
+    if (drain_shift >= 1 && model_queue != 4'(ahead + 2))
+      fail($sformatf("expected both write-backs queued behind %0d updates, model holds %0d entries", ahead, model_queue));
+    wait_written();
+
+    // both footprints of the way are expanded: call lines F+1..F+3, return lines P+1, P+2, P+5
+    c = cycle + 4;
+    lookup_at(at(p, 0), 1'b1, c);
+    lookup_at(at(f, 0), 1'b0, c + 5);
+    lookup_at(at(f + 40'd1, 0), 1'b0, c + 6);
+    wait_until(c + 26);
+    fetch_mode = FETCH_OFF;
+    for (int k = 1; k <= 3; k++)
+      if (count_pf(f + 40'(k), c + 4, c + 24) != 1)
+        fail($sformatf("%s first behind %0d, slot shifted %0d: line F+%0d of the call footprint lost",
+                       return_first ? "return" : "call", ahead, drain_shift, k));
+    if (count_pf(p + 40'd1, c + 4, c + 24) != 1 || count_pf(p + 40'd2, c + 4, c + 24) != 1 ||
+        count_pf(p + 40'd5, c + 4, c + 24) != 1 || count_pf(p + 40'd3, c + 4, c + 24) != 0)
+      fail($sformatf("%s first behind %0d, slot shifted %0d: return footprint lost", return_first ? "return" : "call",
+                     ahead, drain_shift));
+    $display("held refresh: %s write-back first, behind %0d updates, first slot %0d cycles after the second was emitted",
+             return_first ? "return" : "call", ahead, drain_shift);
+  endtask
+
+  task automatic test_held_refresh();
+    int number;
+    new_area();
+    be_gap_percent = 0;
+    wait_ready();
+    send_packet(KIND_CONFIG, config_data(1, 1, 1, 1, 5'd3, 4'd8), 0);
+    number = 0;
+    for (int order = 0; order < 2; order++) begin
+      held_refresh_case(order == 1, -1, 0, number++);
+      held_refresh_case(order == 1, 0, 0, number++);
+      held_refresh_case(order == 1, 1, 0, number++);
+      for (int ahead = 0; ahead <= 4; ahead++)
+        held_refresh_case(order == 1, 6, ahead, number++);
+    end
+  endtask
+
   // SAME LINE: exact-match updates, held write-backs, invalidation, cancel of a lookup in flight
   task automatic test_sameline();
     logic [39:0] l, tj, tc, l1, t1, t2, m, z, x, y, tx, ty, filler;
@@ -2734,21 +2903,78 @@ module owasco_btb_tb;
   //   config        enables, window and pool changed with work in flight; pool lowered from 15 to 3 with
   //                 13 requests outstanding (V5)
   //   random        random settings, configuration changes and minimum-length resets from running traffic
-  task automatic run_test();
-    case (test_name)
-      "workload":     begin watchdog_cycles = 7000;  test_workload();     end
-      "reset":        begin watchdog_cycles = 9000;  test_reset();        end
-      "flush":        begin watchdog_cycles = 3000;  test_flush();        end
-      "offpath":      begin watchdog_cycles = 2000;  test_offpath();      end
-      "recorder":     begin watchdog_cycles = 15000;  test_recorder();     end
-      "sameline":     begin watchdog_cycles = 3000;  test_sameline();     end
-      "credits":      begin watchdog_cycles = 6000;  test_credits();      end
-      "idle_start":   begin watchdog_cycles = 2000;  test_idle_start();   end
-      "backpressure": begin watchdog_cycles = 5000;  test_backpressure(); end
-      "config":       begin watchdog_cycles = 5000;  test_config();       end
-      "random":       begin watchdog_cycles = 9000;  test_random();       end
-      default:        fail($sformatf("unknown test %s", test_name));
+  //   return_way    eight stacked calls in one way, each cancelled by a write to that way while lookups in
+  //                 another way merge between its read and write slots
+  //   held_refresh  call and return write-backs of one way queued together in either order, behind 0 to 4
+  //                 retire updates, drained back to back; first slot moved around the second's emission
+  //
+  // A run may list several tests separated by commas, because sign-off takes twelve runs at most. Each test
+  // after the first starts from a reset with the agents at their defaults.
+
+  // agent settings that tests change
+  task automatic agent_defaults();
+    fetch_mode = FETCH_OFF;
+    filler_lookups = 0;
+    filler_line = 40'b0;
+    stall_percent = 8;
+    stall_max = 3;
+    stall_left = 0;
+    waiting_flush = 1'b0;
+    wrong_path = 1'b0;
+    redirect_pending = 1'b0;
+    redirect_by_flush = 1'b0;
+    hold_valid_in_reset = 1'b0;
+    keep_be_on_reset = 0;
+    be_gap_percent = 30;
+    access_lag = 4;
+    miss_line = 40'b0;
+    miss_cycles = 0;
+    fill_percent = 100;
+    credit_delay_min = 2;
+    credit_delay_max = 12;
+    dropped_return_percent = 30;
+    counting = 0;
+    check_first_line = 0;
+  endtask
+
+  task automatic run_one(input string name);
+    case (name)
+      "workload":     begin watchdog_cycles = cycle + 7000;  test_workload();     end
+      "reset":        begin watchdog_cycles = cycle + 9000;  test_reset();        end
+      "flush":        begin watchdog_cycles = cycle + 3000;  test_flush();        end
+      "offpath":      begin watchdog_cycles = cycle + 2000;  test_offpath();      end
+      "recorder":     begin watchdog_cycles = cycle + 15000; test_recorder();     end
+      "sameline":     begin watchdog_cycles = cycle + 3000;  test_sameline();     end
+      "credits":      begin watchdog_cycles = cycle + 6000;  test_credits();      end
+      "idle_start":   begin watchdog_cycles = cycle + 2000;  test_idle_start();   end
+      "backpressure": begin watchdog_cycles = cycle + 5000;  test_backpressure(); end
+      "config":       begin watchdog_cycles = cycle + 5000;  test_config();       end
+      "random":       begin watchdog_cycles = cycle + 9000;  test_random();       end
+      "return_way":   begin watchdog_cycles = cycle + 3000;  test_return_way();   end
+      "held_refresh": begin watchdog_cycles = cycle + 4000;  test_held_refresh(); end
+      default:        fail($sformatf("unknown test %s", name));
     endcase
+  endtask
+
+  task automatic run_test();
+    string names [$];
+    int    start;
+    start = 0;
+    for (int i = 0; i <= test_name.len(); i++)
+      if (i == test_name.len() || test_name[i] == ",") begin
+        names.push_back(test_name.substr(start, i - 1));
+        start = i + 1;
+      end
+    foreach (names[n]) begin
+      if (n > 0) begin
+        fetch_mode = FETCH_OFF;
+        wait_idle(10);
+        agent_defaults();
+        reset_left = 2;
+        wait_cycles(3);
+      end
+      run_one(names[n]);
+    end
     wait_cycles(20);
   endtask
 
@@ -2773,33 +2999,15 @@ module owasco_btb_tb;
     be_valid = 1'b0;
     be_kind = 2'b0;
     be_data = '0;
-    fetch_mode = FETCH_OFF;
-    filler_lookups = 0;
     driving_script = 0;
-    filler_line = 40'b0;
-    stall_percent = 8;
-    stall_max = 3;
-    stall_left = 0;
     fetch_pc = 44'b0;
     restart_pending = 1'b1;
-    waiting_flush = 1'b0;
-    wrong_path = 1'b0;
-    hold_valid_in_reset = 1'b0;
-    redirect_pending = 1'b0;
-    redirect_by_flush = 1'b0;
     redirect_cycle = 0;
     correct_pc = 44'b0;
-    be_gap_percent = 30;
-    access_lag = 4;
-    miss_line = 40'b0;
-    miss_cycles = 0;
     miss_active = 1'b0;
     miss_until = 0;
-    fill_percent = 100;
-    credit_delay_min = 2;
-    credit_delay_max = 12;
     credits_dropped = 0;
-    dropped_return_percent = 30;
+    agent_defaults();
     requests_seen = 0;
     credits_returned = 0;
     credits_returned_lag[0] = 0;
@@ -2821,11 +3029,8 @@ module owasco_btb_tb;
     last_low_cycle = -1000;
     low_lag2 = -1000;
     rst_shift = 16'hffff;
-    keep_be_on_reset = 0;
     reset_first_high = -1000;
     in_reset_episode = 0;
-    counting = 0;
-    check_first_line = 0;
     stat_valid_cycles = 0;
     stat_accepted = 0;
     stat_predictions = 0;
