@@ -15,7 +15,7 @@ FINAL_DIR     = $(BUILD)/final
 EQUIV_DIR     = $(BUILD)/equiv
 
 .PHONY: all flow synth floorplan scan place cts route final views base-freeze picture equiv equiv-final check-floorplan \
-	eco eco-source eco-synth eco-layout \
+	eco eco-source eco-synth eco-layout equiv-eco \
 	check-place ci-place ci-flow ci signoff-early signoff clean-flow FORCE
 
 all: flow
@@ -229,7 +229,7 @@ $(FREEZE_DIR)/SOURCES:
 	@$(MAKE) --no-print-directory base-freeze
 
 $(ECO_DIR)/synth/inputs.sha: $(ECO_SRC)/design.json $(SDC_FILE) tools/synth.tcl FORCE
-	$(call stamp,$(SYNTH_SETTINGS) $(shell cat $(ECO_SRC)/PATCHES 2>/dev/null))
+	$(call stamp,$(SYNTH_SETTINGS) $(shell cat $(ECO_RTL) | sha256sum))
 
 $(ECO_DIR)/synth/$(TOP).v: $(ECO_DIR)/synth/inputs.sha
 	@rm -rf $(ECO_DIR)/synth/stages
@@ -241,8 +241,15 @@ $(ECO_DIR)/target/$(TOP).v: $(ECO_DIR)/synth/$(TOP).v $(FREEZE_DIR)/SOURCES flow
 		BASE_CHAINS=$(FREEZE_DIR)/chains.txt ECO_CHAINS=$(@D)/chains.txt ECO_TARGET=$@ $(PNR) flow/eco_target.tcl)
 	@grep '^eco target: [0-9]' $(@D)/target.log
 
-$(ECO_FINAL)/$(TOP).odb: $(ECO_DIR)/target/$(TOP).v $(FREEZE_DIR)/SOURCES $(FLOW_SDC) flow/eco.tcl \
-		flow/read_corners.tcl flow/scan_record.tcl flow/report_clock.tcl $(ECO_UPDATE_HOOK)
+ECO_SETTINGS = $(TOOL_VERSIONS) $(ECO_SETUP_MARGIN) $(ROUTED_HOLD_MARGIN) $(ROUTED_HOLD_TOOL_ARGS) $(HOLD_CELLS) \
+	$(DONT_USE_CELLS) $(ROUTE_ADJUSTMENT) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER) \
+	$(CLOCK_WIRE_LAYER) $(FILL_CELLS) $(SCAN_CHAINS)
+
+$(ECO_FINAL)/inputs.sha: $(ECO_DIR)/target/$(TOP).v $(FREEZE_DIR)/SOURCES $(FLOW_SDC) flow/eco.tcl \
+		flow/read_corners.tcl flow/scan_record.tcl flow/report_clock.tcl $(ECO_UPDATE_HOOK) $(RCX_RULES) FORCE
+	$(call stamp,$(ECO_SETTINGS))
+
+$(ECO_FINAL)/$(TOP).odb: $(ECO_FINAL)/inputs.sha
 	$(call run_stage,eco,BASE_DB=$(FREEZE_DIR)/$(TOP).odb ECO_TARGET=$(ECO_DIR)/target/$(TOP).v \
 		SDC_FILE=$(FLOW_SDC) STAGE_DIR=$(@D) $(PNR) flow/eco.tcl)
 	@cat $(@D)/metrics.txt
@@ -259,6 +266,11 @@ $(ECO_FINAL)/views/$(TOP).lef: $(ECO_FINAL)/$(TOP).gds flow/views.tcl $(SDC_FILE
 		FINAL_DB=$(ECO_FINAL)/$(TOP).odb VIEW_DIR=$(@D) $(PNR) flow/views.tcl)
 	$(call run_stage,views_fast,VIEW_CORNER=fast VIEW_LIB_FILES="$(FAST_LIB_FILES)" VIEW_SDC=$(@D)/func_no_driver.sdc \
 		FINAL_DB=$(ECO_FINAL)/$(TOP).odb VIEW_DIR=$(@D) $(PNR) flow/views.tcl)
+
+# The final netlist of the change against the patched RTL.
+equiv-eco: $(ECO_FINAL)/$(TOP).gds
+	@if RTL_FILES="$(ECO_RTL)" $(EQUIV) $(ECO_FINAL)/$(TOP).v $(ECO_DIR)/equiv $(ECO_DIR)/synth/stages; \
+	then echo "equiv-eco: PASS"; else echo "equiv-eco: FAIL, see $(ECO_DIR)/equiv/equiv.out"; exit 1; fi
 
 eco-synth: $(ECO_DIR)/synth/$(TOP).v
 eco-layout: $(ECO_FINAL)/$(TOP).gds

@@ -998,9 +998,13 @@ A 2-bit epoch repeats after four flushes, so an expansion that waited for
 credits through four flushes would look current again. The plan drops
 entries that carry e+1 when a flush moves the epoch to e+1. Because a stale
 entry is removed in the first cycle that it is stale, no entry can still be
-queued at a later move, and that rule holds without a term of its own. The
-new flops (the epoch and two bits in each stage and queue entry) join the
-footprint path's clock leaves and a scan chain. This change belongs to the
+queued at a later move, and that rule holds without a term of its own. A queued
+entry is current for as long as it stays, so every entry in the queue holds
+the same epoch, and the queue keeps one 2-bit field for all four. The new
+flops are therefore the epoch and two bits each for the compare stage, the
+mask stage and the queue (8 in all). The epoch and compare-stage bits run on
+the free clock like the compare stage, the others on the footprint unit's
+clock, and all join existing clock leaves and scan chains. This change belongs to the
 B0 stepping.
 
 An expansion started at the merge in the flush's own cycle is still in its

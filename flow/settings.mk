@@ -156,3 +156,8 @@ export GDS_FILES       = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
 	$(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
 export GDS_ALLOW_EMPTY = fakeram.*
 export VIEW_CORNERS    = slow fast
+
+# LATE CHANGES
+# Repair after a change mends only what the change broke, so the frozen
+# cells keep their sizes wherever the base already met the clock.
+export ECO_SETUP_MARGIN ?= 50
