@@ -36,8 +36,9 @@ ECO revision runs the same bench with its own patch applied.
        lowers ready for every slot the head needs. Write-backs are dropped
        at a queue of 6.
      - ``bench test=backpressure``, and in the ECO revision
-       ``bench test=backpressure`` and ``bench test=workload`` (``be_ready``
-       never falls, arrays match the model)
+       ``bench test=backpressure,write_slot`` (ready-low cycles counted per
+       entry kind, ``be_ready`` never falls at one retire update in 42
+       cycles, arrays match the model)
    * - R2
      - Line L predicts a call at slot 5, and lookup L+1, accepted one cycle
        later, predicts a return that pops the call's entry although fetch
@@ -97,8 +98,10 @@ ECO revision runs the same bench with its own patch applied.
      - serious
      - A flush that moves the epoch to e+1 also drops entries that carry
        e+1.
-     - ECO-revision ``bench test=flush`` (no free credit, one queued
-       expansion, then 1, 3, 4 and 5 flushes)
+     - ECO-revision ``bench test=offpath,flush,stale_expansions`` (no free
+       credit, one queued expansion, then 1, 3, 4 and 5 flushes, two cycles
+       and one cycle apart). In the exact rule a stale expansion is removed
+       in its first stale cycle, so no entry lives to the repeat (E6 row).
    * - R9
      - After a reset of the block alone with 4 requests outstanding, the
        late return of their credits allows 8 outstanding against a pool of
@@ -217,7 +220,8 @@ reviewed from the requirements and these documents alone, by reading, and
 the review found V1 to V14.
 
 R1 and R8 concern the two late changes. Their fixes hold for the planned
-changes, and each change gets the same review when its patch is written.
+changes, and the exact rules of both changes got a review of their own
+(third table).
 
 Review of the amended plan
 --------------------------
@@ -364,3 +368,90 @@ hazard, the refill race, reset timing, credit saturation after reset, the
 area at 46%, the flop count, the pin counts, the read and access budgets,
 the channel track arithmetic, scan, the IR split and the epoch rule of the
 stale-expansion change.
+
+Review of the late changes
+--------------------------
+
+Once the exact rules of both changes were written into the specification
+and the interface, they were reviewed from the requirements and those two
+documents alone. The review worked the queue, slot, forcing and
+``be_ready`` rules cycle by cycle, searched every pattern of lookups, retire
+updates and write-backs from an empty queue in a small cycle model of those
+rules, and ran steady workloads through it. Its findings are E1 to E6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E1
+     - One retire update per 40 lookups with a lookup in every cycle. The
+       forcing stops once q falls below 6, so the queue rests at 5, and a
+       write-back admitted at 5 raises it to 6 and costs a stall of its
+       own. At one write-back per 40 lookups the block gives 0.930 lookups
+       per cycle against the goal of 0.95.
+     - serious
+     - With the write slot, write-backs are dropped at a start-of-cycle
+       count of 5, one below the forcing level. The block then gives 0.952
+       at any write-back rate.
+     - ECO-revision ``bench test=backpressure,write_slot`` (retire
+       pressure, ``FIGURE lookups_per_cycle`` at 0.95 or more, ``be_ready``
+       never falls)
+   * - E2
+     - The rule adds nothing to the SRAM enable and address select, where
+       the requirements place the change. The path that carries it runs
+       from the recorder's write-back and the queue count to the ready
+       register at the west edge, and no budget covers it.
+     - minor
+     - The specification states the placement as a deliberate deviation,
+       which the back-end approval covers, and the ECO records the slack of
+       that path beside the read cycle's.
+     - the ECO record in runs/ (slack of ``fetch_req_ready`` and of the
+       read cycle before and after)
+   * - E3
+     - A fetch unit that idles in the cycle after a read slot lets the head
+       read, wastes the next forced slot and stretches ``be_ready`` low to
+       10 cycles, against the 9 stated for any traffic.
+     - minor
+     - The bounds are stated per traffic: with the drop at 5, at most 4
+       cycles with a lookup in every cycle and 5 with any traffic. A
+       bounded proof on the RTL reaches both and no more.
+     - ECO-revision ``bench test=backpressure,write_slot`` (longest low
+       run asserted)
+   * - E4
+     - A write-back admitted at a count of 5 was the seventh entry,
+       against the text "the entries above 6 are retire updates".
+     - minor
+     - The text now says that only retire updates enter at a count of 5
+       or more.
+     - documents only
+   * - E5
+     - With a lookup in every cycle the queue rests at 5 entries and a
+       pending refill gets no slot, so five retire updates and a refill
+       wait until more updates arrive or fetch idles.
+     - minor
+     - No fix. The base holds them back too, for as long as fetch never
+       idles. The interface states both effects.
+     - documents only
+   * - E6
+     - A flush accepted in cycle f while an on-path call merges in f. The
+       call's expansion is in its mask stage in f+2, where it is already
+       stale, so its first line never leaves, which the first-prefetch
+       bound did not allow for.
+     - minor
+     - The exception is stated in the specification and the interface.
+       The lookup was accepted before the flush and belongs to the
+       discarded path.
+     - ECO-revision ``bench test=offpath,flush,stale_expansions`` (flush in
+       the merge cycle leaves the expansion stale)
+
+The review found no fault in the forced slot's use by the head (never the
+cycle after its read slot, never two stalls back to back), the order of
+writes, the queue maximum, deadlock, flush and restart timing around forced
+stalls, reset and the sweep, the epoch's advance and staleness, the repeat
+after four flushes, ``prefetch_enable`` and pool changes, credits and the
+reserved first-line credits, and the clocks of the new flops.
