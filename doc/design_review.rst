@@ -418,8 +418,7 @@ rules, and ran steady workloads through it. Its findings are E1 to E6.
        10 cycles, against the 9 stated for any traffic.
      - minor
      - The bounds are stated per traffic: with the drop at 5, at most 4
-       cycles with a lookup in every cycle and 5 with any traffic. A
-       bounded proof on the RTL reaches both and no more.
+       cycles with a lookup in every cycle and 5 with any traffic.
      - ECO-revision ``bench test=backpressure,write_slot`` (longest low
        run asserted)
    * - E4
