@@ -20,22 +20,36 @@ Write slot
 ----------
 
 The model lowers ``fetch_req_ready`` in the cycle after a lookup was taken
-while the update queue ends the cycle at 6 entries or more. ``be_ready``
-and the write-back drop at 6 keep their base rules. The bench counts the
-ready-low cycles of both readies outside reset and the sweep, and a
-monitor charges each forced slot to the entry at the head of the model's
-queue.
+while the update queue ends the cycle at 6 entries or more, and it drops a
+write-back when the count at the start of its cycle is 5 or more.
+``be_ready`` keeps its base rule. The bench counts the ready-low cycles of
+both readies outside reset and the sweep, and a monitor charges each forced
+slot to the entry at the head of the model's queue.
+
+With a lookup in every cycle the expected counts follow from the forcing
+rule. A queue that reaches 6 is forced down to 5, one ready-low cycle per
+write-back and two per retire update at the head. Eight retire updates sent
+back to back from an empty queue therefore cost 6 ready-low cycles. The
+sixth entry arrives while the seventh packet is accepted, so held(t) reaches
+7 and ``be_ready`` stays low until the head retire update has taken its
+read and write slots, which is 4 cycles. When fetch idles in that read slot,
+the next slot is one the head cannot use, the write slot comes one forcing
+cycle later and ``be_ready`` is low for 5 cycles.
 
 The backpressure test changes where the base expected the queue to stay at
-7 with a lookup in every cycle. With four write-backs queued, a retire
-update and a write-back entering together at 5 entries leave the queue at
-7 for one cycle, and the forced slots then write the two oldest
-write-backs, one ready-low cycle each, down to 5 entries. Twelve retire
-updates back to back then hold the queue at 6 and 7 while three calls
-close their recordings, so write-backs are dropped and ``be_ready`` falls
-at 7 held entries, for 9 cycles at most. The ``held_refresh`` test keeps at
-most 3 updates ahead of its pair, because at 6 entries the forced slots
-would drain the queue before the pair is complete.
+7 with a lookup in every cycle. With four write-backs and a retire update
+queued, a second retire update and a fifth write-back arrive together at 5
+entries. The write-back is dropped, the queue ends the cycle at 6, and one
+forced slot writes the oldest write-back. Twelve retire updates back to
+back then hold the queue at 6 and 7 while three calls close their
+recordings, so their write-backs are dropped. ``be_ready`` is then low for 3
+cycles at a time, and the test asserts the bound of 4. The ``held_refresh`` test keeps at most 3 updates
+ahead of its pair, because with 4 ahead the second write-back of the pair
+would arrive at 5 entries and be dropped.
+
+At the end of every run the bench reports the longest ``be_ready`` low run
+outside reset and the sweep. The run fails above 5 cycles, or above 4 when
+fetch presented a lookup in every cycle of the run.
 
 Stale expansions
 ----------------
@@ -62,12 +76,15 @@ New tests
    * - ``write_slot``
      - ``backpressure,write_slot``
      - With a lookup presented in every cycle: eight retire updates give 6
-       ready-low cycles, two per update forced out, and leave 5 entries.
-       Two write-backs ahead of six updates give 4, one per write-back and
-       two for the first update. ``be_ready`` is never low for more than 9
-       cycles in a row. One retire update every 42 cycles keeps
-       ``be_ready`` high and gives at least 0.95 lookups per cycle over 40
-       updates, printed as ``FIGURE lookups_per_cycle`` (0.9524).
+       ready-low cycles and a 4-cycle ``be_ready`` low run, and leave 5
+       entries. The same with fetch idle in the first read slot gives 6 and
+       5. Two write-backs ahead of six retire updates give 4 ready-low
+       cycles, one per write-back and two for the first update, and a
+       2-cycle low run. After four retire updates a write-back enters at 4
+       entries and the next one is dropped at 5, with no ready-low cycle.
+       One retire update every 42 cycles keeps ``be_ready`` high and gives
+       at least 0.95 lookups per cycle over 40 updates, printed as ``FIGURE
+       lookups_per_cycle`` (0.9524).
    * - ``stale_expansions``
      - ``offpath,flush,stale_expansions``
      - Three jumps hold the three credits of a pool of 3, so a fourth
@@ -81,12 +98,15 @@ New tests
 Both tests fail on the base model, so they only run in builds that contain
 their change.
 
-Open
-----
+Limits
+------
 
-The write-slot RTL patch drops a write-back when the queue count at the
-start of its cycle is 5 or more. The interface, section Revisions, keeps
-the drop at 6. The model follows the interface, and the runs ``workload``,
-``config`` and ``backpressure,write_slot`` fail in both builds with the
-write slot at the first write-back that enters at a count of 5, where the
-model expects the forcing cycle that the sixth entry starts.
+* The end-of-run bound is taken over the whole run. Every sign-off run has
+  idle fetch cycles around its resets, so the bound of 4 is checked only by
+  the directed cases of ``backpressure,write_slot``.
+* No directed case reaches the 4-cycle ``be_ready`` run through a
+  write-back that enters at 4 entries beside a retire update. The cases
+  reach it with retire updates only.
+* The number of write-backs dropped during the retire burst of the
+  backpressure test depends on how far the forced cycles delay the scripted
+  lookups, so only a nonzero count is asserted there.
