@@ -344,7 +344,8 @@ signoff-early: $(PLACE_DIR)/$(TOP).odb
 # SIGN-OFF
 # Both revisions from synthesis to GDS and views, the base frozen first and
 # the late changes built on it, then for each revision the sign-off run and
-# the project's own checks, and last the hand-off sets. Every verdict is
+# the project's own checks, the equivalence proof of the change's final
+# netlist against the patched RTL, and last the hand-off sets. Every verdict is
 # reported before the target fails.
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
@@ -353,6 +354,7 @@ signoff: final views picture base-freeze eco
 	@status=0; \
 	signoff run signoff/$(TOP).toml -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory equiv-eco || status=1; \
 	signoff run signoff/$(TOP)_eco.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory checks-eco || status=1; \
 	$(MAKE) --no-print-directory handoff IDLE_POWER_RESULT_ECO=build/checks_eco/check-idle-power.log || status=1; \
