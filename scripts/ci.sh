@@ -65,6 +65,13 @@ early() {
 # FUNCTION
 step function signoff_run --only "$function_checks" --out build/signoff/ci_function
 
+# ECO REVISION: BENCH ON THE PATCHED RTL
+eco_function() {
+    local config=signoff/owasco_btb_eco.toml
+    make eco-source && signoff_run --only design,bench --out build/signoff/ci_eco_function
+}
+step eco_function eco_function
+
 # FLOW THROUGH GLOBAL PLACEMENT
 step place make "${CI_PLACE_TARGET:-ci-place}"
 
