@@ -55,7 +55,11 @@ it drains the queue that was holding the flush back.
 
 In the revision with the write-slot change, ``fetch_req_ready`` can be low
 after the sweep. Fetch may hold or change its request while ready is low,
-because the block samples it only in the cycle of acceptance.
+because the block samples it only in the cycle of acceptance. Ready falls
+for one cycle at a time, never in two cycles back to back, and only while
+the update queue holds 6 entries or more (Owasco-BTB interface, section
+Revisions). A retire update costs fetch two such cycles and a footprint
+write-back one.
 
 
 L1 instruction cache
@@ -115,6 +119,11 @@ not when the line arrives. The bound also assumes that fetch does not
 redirect itself inside the shadow of a hit and that flushes come at least
 five cycles apart. Outside those conditions a first line can leave later.
 
+In the revision with the stale-expansion change, a flush also stops the
+footprints of the discarded path: for a flush accepted in cycle f, no line of
+an expansion started before it is on the request ports from f+3 on. The
+L1-I sees fewer requests after a flush and nothing else changes for it.
+
 When the block is reset, the L1-I must drop the requests that it holds from
 the block and return no credit for them. The block's count of outstanding
 requests restarts at zero, so a late return would let more requests out than
@@ -141,7 +150,10 @@ valid/ready channel, in the order it wants them applied.
 revision the queue drains only in cycles where fetch does not issue a
 lookup. A flush can therefore wait behind retire updates for as long as
 fetch keeps issuing. The fetch rule above bounds that wait, because fetch
-stops issuing once it has sent the redirect.
+stops issuing once it has sent the redirect. In the revision with the
+write-slot change the block takes the slots itself, and ``be_ready`` is low
+for at most 4 cycles in a row while fetch issues a lookup in every cycle,
+and at most 5 with any fetch traffic.
 
 
 Reset
