@@ -101,6 +101,12 @@ their change.
 Limits
 ------
 
+The ready monitors count no cycle between a scan shift and the reset that
+follows it, as the other checks of the bench do. The gate-level runs start
+from a random state and shift real data through the chains, and the first
+monitors counted the queue that a shift leaves behind (``be_ready`` low for
+6 cycles in ``idle_start,reset``).
+
 * The end-of-run bound is taken over the whole run. Every sign-off run has
   idle fetch cycles around its resets, so the bound of 4 is checked only by
   the directed cases of ``backpressure,write_slot``.

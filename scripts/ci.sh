@@ -66,11 +66,18 @@ early() {
 step function signoff_run --only "$function_checks" --out build/signoff/ci_function
 
 # ECO REVISION: BENCH ON THE PATCHED RTL
+# Each change alone and both in order, since the stale-expansion change must
+# be able to ship without the write slot.
 eco_function() {
+    local variant=$1
+    shift
     local config=signoff/owasco_btb_eco.toml
-    make eco-source && signoff_run --only design,bench --out build/signoff/ci_eco_function
+    make eco-source ECO_VARIANT="$variant" ECO_CHANGES="$*" &&
+        signoff_run -D variant="$variant" --only design,bench --out "build/signoff/ci_${variant}_function"
 }
-step eco_function eco_function
+step eco_function eco_function eco write_slot stale_expansions
+step write_slot_function eco_function write_slot write_slot
+step stale_expansions_function eco_function stale_expansions stale_expansions
 
 # FLOW THROUGH GLOBAL PLACEMENT
 step place make "${CI_PLACE_TARGET:-ci-place}"

@@ -1,14 +1,14 @@
 include = "signoff/owasco_btb.limits.toml"
 name = "owasco_btb-$variant"
-design = "build/eco/eco/design.json"
+design = "build/eco/$variant/design.json"
 
 [vars]
 variant = "eco"
 
 [files]
-synth = "build/eco/eco/synth/owasco_btb.v"
-def = "build/eco/eco/final/owasco_btb.def"
-gds = "build/eco/eco/final/owasco_btb.gds"
+synth = "build/eco/$variant/synth/owasco_btb.v"
+def = "build/eco/$variant/final/owasco_btb.def"
+gds = "build/eco/$variant/final/owasco_btb.gds"
 
 [[mode]]
 name = "func"
