@@ -222,6 +222,36 @@ Area is the standard-cell area from the cell LEF, taps included, macros not.
      - 0
      - 47,469
      - 6,786
+   * - `ECO, repair at the clock <eco.rst>`_
+     - cdb844e + eco/
+     - ECO, detailed route
+     - 0.4
+     - 0
+     - 10.1
+     - 0
+     - 0
+     - 47,787
+     - not kept
+   * - `ECO, repair 50 ps past the clock <eco.rst>`_
+     - cdb844e + eco/
+     - ECO, detailed route
+     - 49.8
+     - 0
+     - 10.1
+     - 0
+     - 0
+     - 47,787
+     - 6,816
+   * - `ECO sign-off, first whole run (FAIL: gatesim, record) <eco.rst>`_
+     - cdb844e + eco/
+     - sign-off
+     - 63.0
+     - 0
+     - 9.1
+     - 0
+     - 0
+     - 47,787
+     - 6,816
 
 Records:
 
@@ -242,6 +272,8 @@ Records:
 - `rtl_pairing.rst`: why the sign-off register pairing missed the array
   words of the recorder and expander, and the synthesis names that removed
   the ``[[retimed]]`` entry.
+- `eco.rst`: the two late changes brought into the frozen base, their cell
+  counts and the timing before and after.
 
 ``owasco_btb_place.png`` is the placement of the last placement row and
 ``owasco_btb_route.png`` the routed layout of the last row (M2 to M7), both
