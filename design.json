@@ -50,7 +50,7 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=return_way",
-      "+test=held_refresh"
+      "+test=held_refresh,cancel_other_set"
     ]
   },
   "spec": "doc/plan.rst",

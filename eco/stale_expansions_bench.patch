@@ -186,7 +186,7 @@
    // OFF-PATH: lookups behind a taken prediction change nothing
    task automatic test_offpath();
      logic [39:0] a, l, f, q, p, q2, l2;
-@@ -2888,6 +2954,8 @@
+@@ -2970,6 +3036,8 @@
    //                 sweep, after a scan shift; first-cycle lookup, packet, fill, access and credit (R9, R10)
    //   flush         flush in each cycle c-1..c+4 around a call and a return (R3); restarts accepted in f-2..f
    //                 stay off path (V2); flush held back by be_ready
@@ -195,7 +195,7 @@
    //   offpath       call in L and return in L+1 (R2); jump from L to L+1 with stack A, B; return on the
    //                 empty stack after a reset; cancels of stacked calls in every way
    //   recorder      access stream lagging 0, 4, 8 and 16 blocks and a 30-cycle miss, with a callee of 4 and
-@@ -2942,6 +3010,7 @@
+@@ -3024,6 +3092,7 @@
        "workload":     begin watchdog_cycles = cycle + 7000;  test_workload();     end
        "reset":        begin watchdog_cycles = cycle + 9000;  test_reset();        end
        "flush":        begin watchdog_cycles = cycle + 3000;  test_flush();        end

@@ -101,7 +101,7 @@
              next_valid = 1'b1;
              next_addr = at(filler_line + 40'(cycle % 64), 0);
            end
-@@ -2155,7 +2188,7 @@
+@@ -2237,7 +2270,7 @@
    endtask
  
    // HELD REFRESH: the call and the return footprint write-backs of one way wait in the update queue together,
@@ -110,7 +110,7 @@
    // lines and no reset comes between cases, so the pair moves through the queue's entries. With no entry
    // ahead, the first slot is also moved from a cycle before the second write-back is emitted to well after
    // it, so that the first write refreshes the open recording, the entry entering in its own cycle, or the
-@@ -2252,7 +2285,7 @@
+@@ -2334,7 +2367,7 @@
        held_refresh_case(order == 1, -1, 0, number++);
        held_refresh_case(order == 1, 0, 0, number++);
        held_refresh_case(order == 1, 1, 0, number++);
@@ -119,7 +119,7 @@
          held_refresh_case(order == 1, 6, ahead, number++);
      end
    endtask
-@@ -2660,6 +2693,8 @@
+@@ -2742,6 +2775,8 @@
      logic [39:0] callee [16];
      longint queued_before;
      longint dropped_before;
@@ -128,7 +128,7 @@
  
      // program traffic with no stalls and bursts of retire updates
      build_program();
-@@ -2694,7 +2729,7 @@
+@@ -2776,7 +2811,7 @@
      if (low_cycles == 0 || max_queue < 7)
        fail("the update queue never reached 7 entries with be_ready low");
  
@@ -137,7 +137,7 @@
      for (int i = 0; i < 16; i++) begin
        site[i] = area + 40'h4000 + 40'(8 * i + 1);
        callee[i] = area + 40'h5000 + 40'(32 * i);
-@@ -2710,36 +2745,50 @@
+@@ -2792,36 +2827,50 @@
      queued_before = model.count_writebacks;
      dropped_before = model.count_writebacks_dropped;
  
@@ -207,7 +207,7 @@
      // two write-backs of one kind to one way: the later one is written last and keeps its own vector
      filler_lookups = 1;
      fetch_mode = FETCH_SCRIPT;
-@@ -2760,6 +2809,122 @@
+@@ -2842,6 +2891,122 @@
      fetch_mode = FETCH_OFF;
    endtask
  
@@ -330,7 +330,7 @@
    // CONFIGURATION: changes with lookups, recordings, expansions and credits in flight
    task automatic test_config();
      bit lowered;
-@@ -2899,7 +3064,11 @@
+@@ -2981,7 +3146,11 @@
    //   credits       pools of 4 and 3, late credits, hits every 1 to 16 lookups with full vectors (R6);
    //                 pf1 matching a filter entry while pf0 allocates the next
    //   idle_start    first lookup, packet, fill, access and credit after 20 idle cycles (R7)
@@ -343,7 +343,7 @@
    //   config        enables, window and pool changed with work in flight; pool lowered from 15 to 3 with
    //                 13 requests outstanding (V5)
    //   random        random settings, configuration changes and minimum-length resets from running traffic
-@@ -2948,6 +3117,7 @@
+@@ -3030,6 +3199,7 @@
        "credits":      begin watchdog_cycles = cycle + 6000;  test_credits();      end
        "idle_start":   begin watchdog_cycles = cycle + 2000;  test_idle_start();   end
        "backpressure": begin watchdog_cycles = cycle + 5000;  test_backpressure(); end
@@ -351,7 +351,7 @@
        "config":       begin watchdog_cycles = cycle + 5000;  test_config();       end
        "random":       begin watchdog_cycles = cycle + 9000;  test_random();       end
        "return_way":   begin watchdog_cycles = cycle + 3000;  test_return_way();   end
-@@ -3042,6 +3212,15 @@
+@@ -3125,6 +3295,15 @@
      stat_fills = 0;
      stat_accesses = 0;
      stat_be_ready_low = 0;
@@ -367,7 +367,7 @@
      stat_first_lines = 0;
      main_entry = 44'b0;
  
-@@ -3057,6 +3236,15 @@
+@@ -3140,6 +3319,15 @@
  
      run_test();
  
@@ -383,7 +383,7 @@
      if (failures == 0) begin
        $display("FIGURE cycles %0d", cycle);
        $display("BENCH PASS");
-@@ -3067,6 +3255,18 @@
+@@ -3150,6 +3338,18 @@
      $finish(0);
    end
  

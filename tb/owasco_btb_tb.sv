@@ -2088,6 +2088,88 @@ module owasco_btb_tb;
     recorder_held_pair();
   endtask
 
+  // CANCEL IN ANOTHER SET: jumps A and B sit in way 0 of two sets and jump C in way 1 of A's set. A's
+  // recording is left pending, armed or open at the head while B or C is retrained, and it must still close
+  // and write back. The access stream stops until the update queue has drained, so the case holds wherever
+  // the update slots fall.
+  task automatic cancel_other_set_case(input int beats_before, input bit same_set);
+    logic [39:0] site_a, site_b, site_c, target_a, target_b, target_c, x;
+    logic [39:0] beats [$];
+    longint c, check;
+    int found;
+    string state, written;
+    site_a = area + 40'h6040;
+    site_b = area + 40'h6080;
+    site_c = area + 40'h6140;
+    target_a = area + 40'h6400;
+    target_b = area + 40'h6800;
+    target_c = area + 40'h6900;
+    x = area + 40'h6c00;
+    if (beats_before == 0)
+      state = "pending";
+    else if (beats_before == 1)
+      state = "armed";
+    else
+      state = "open";
+    if (same_set)
+      written = "way 1 of its set";
+    else
+      written = "way 0 of another set";
+    reset_left = 2;
+    wait_cycles(3);
+    wait_ready();
+    send_packet(KIND_CONFIG, config_data(1, 1, 1, 1, 5'd3, 4'd8), 0);
+    train(TYPE_JUMP, at(site_a, 1), at(target_a, 0));
+    train(TYPE_JUMP, at(site_b, 1), at(target_b, 0));
+    train(TYPE_JUMP, at(site_c, 1), at(target_c, 0));
+    wait_written();
+    fetch_mode = FETCH_SCRIPT;
+
+    // window 3: the head opens on A's base and closes on the fourth beat after it
+    beats = '{site_a, target_a, target_a + 40'd2, target_a + 40'd3, x, x + 40'd1};
+    c = cycle + 4;
+    lookup_at(at(site_a, 0), 1'b1, c);
+    c = c + 6;
+    for (int k = 0; k < beats_before; k++)
+      access_queue.push_back('{line: beats[k], at_cycle: c + k});
+    wait_until(c + beats_before + 2);
+
+    // retire write to the head's way of set B, or to way 1 of set A
+    if (same_set)
+      train(TYPE_JUMP, at(site_c, 1), at(target_c, 0));
+    else
+      train(TYPE_JUMP, at(site_b, 1), at(target_b, 0));
+    wait_written();
+
+    c = cycle + 2;
+    for (int k = beats_before; k < beats.size(); k++)
+      access_queue.push_back('{line: beats[k], at_cycle: c + k - beats_before});
+    wait_until(c + beats.size() + 4);
+    wait_written();
+
+    // A expands what was recorded; its base line went out with the first expansion and is filtered
+    check = cycle + 4;
+    lookup_at(at(site_a, 0), 1'b1, check);
+    wait_until(check + 30);
+    fetch_mode = FETCH_OFF;
+    found = count_pf_any(check + 4, check + 28);
+    if (count_pf(target_a + 40'd2, check + 4, check + 28) != 1 || count_pf(target_a + 40'd3, check + 4, check + 28) != 1 ||
+        found != 2)
+      fail($sformatf("%s recording of A after a retire write to %s: %0d lines prefetched, expected A+2 and A+3", state,
+                     written, found));
+    $display("cancel in another set: %s recording of A kept through a retire write to %s", state, written);
+  endtask
+
+  task automatic test_cancel_other_set();
+    new_area();
+    be_gap_percent = 0;
+    wait_ready();
+    cancel_other_set_case(0, 1'b0);
+    cancel_other_set_case(1, 1'b0);
+    cancel_other_set_case(3, 1'b0);
+    cancel_other_set_case(3, 1'b1);
+  endtask
+
   // RETURN WAY: eight nested calls fill every slot of the return stack, each in way w of its set. A retire
   // write to each call's way cancels its stack word while lookups that hit a jump in way x merge between
   // the write's read and write slots, so no return may expand.
@@ -2952,6 +3034,7 @@ module owasco_btb_tb;
       "random":       begin watchdog_cycles = cycle + 9000;  test_random();       end
       "return_way":   begin watchdog_cycles = cycle + 3000;  test_return_way();   end
       "held_refresh": begin watchdog_cycles = cycle + 4000;  test_held_refresh(); end
+      "cancel_other_set": begin watchdog_cycles = cycle + 4000; test_cancel_other_set(); end
       default:        fail($sformatf("unknown test %s", name));
     endcase
   endtask
