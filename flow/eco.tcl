@@ -99,6 +99,9 @@ proc clock_source {net} {
     }
 }
 
+# A leaf is a net that drives flop clock pins alone. A net that also feeds
+# buffers, gates or macros sits higher in the tree and arrives early: hung
+# there, a new flop came 45 ps ahead of the mean.
 proc clock_leaves {net} {
     set leaves {}
     set pending [list $net]
@@ -106,6 +109,7 @@ proc clock_leaves {net} {
         set net [lindex $pending 0]
         set pending [lrange $pending 1 end]
         set feeds_flop 0
+        set feeds_other 0
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} {
                 continue
@@ -114,7 +118,10 @@ proc clock_leaves {net} {
             set master [[$inst getMaster] getName]
             if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
                 set feeds_flop 1
-            } elseif {[string match BUF* $master] || [string match CKINV* $master] || [string match INV* $master]} {
+                continue
+            }
+            set feeds_other 1
+            if {[string match BUF* $master] || [string match CKINV* $master] || [string match INV* $master]} {
                 foreach out [$inst getITerms] {
                     if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
                         lappend pending [$out getNet]
@@ -122,7 +129,7 @@ proc clock_leaves {net} {
                 }
             }
         }
-        if {$feeds_flop} {
+        if {$feeds_flop && !$feeds_other} {
             lappend leaves $net
         }
     }

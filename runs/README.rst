@@ -242,7 +242,7 @@ Area is the standard-cell area from the cell LEF, taps included, macros not.
      - 0
      - 47,787
      - 6,816
-   * - `ECO sign-off, first whole run (FAIL: gatesim, record) <eco.rst>`_
+   * - `ECO sign-off, first whole run (FAIL: gatesim, record; clock spread 56.6 ps) <eco.rst>`_
      - cdb844e + eco/
      - sign-off
      - 63.0

@@ -10,8 +10,8 @@ lets the router's netlist update give registers, macros and ports the
 signals of the changed netlist, legalizes the new cells with every base
 cell locked, hangs each new flop on the nearest leaf of its clock, routes,
 repairs by sizing and buffering, fills again and traces the scan chains.
-The figures below are from the base frozen at c40ccd2 and the patches at
-fef37d9.
+The figures below are from the base frozen at c40ccd2 and the patches as
+released.
 
 First attempts
 --------------
@@ -40,6 +40,11 @@ First attempts
   in the flow's own timing, through the new cones' small gates. Repair now
   aims 50 ps past the clock, as routing does in the base, and the path ends
   at 49.8 ps with 89 base cells resized in place.
+- One new flop of the compare stage was hung on a net of the free clock that
+  also feeds buffers higher in the tree, and its clock came 45 ps ahead of
+  the mean. The register clock spread went from 19.5 to 56.6 ps at the slow
+  corner. A leaf is now a net that drives flop clock pins alone, and the
+  spread is 19.6 ps, against 19.5 ps in the base.
 
 Result
 ------
@@ -52,15 +57,15 @@ Result
    * - base cells without fill (taps included)
      - 51,751
    * - cells added
-     - 414
+     - 413
    * - cells removed
      - 96
    * - base cells moved
-     - 8
+     - 10
    * - base cells resized in place
-     - 89
+     - 84
    * - added and moved, share of the base
-     - 0.81% (limit 1%)
+     - 0.82% (limit 1%)
    * - new flops
      - 8, all in the expander, 4 on leaves of the free clock and 4 on
        leaves of the footprint clock
@@ -82,11 +87,12 @@ registers, so the chains hold 7,161 flops in all.
 Timing before and after
 -----------------------
 
-The sign-off run ``--only`` the logic, layout and timing checks on the ECO
-revision (``build/signoff/eco_layout1``) passed 17 checks, among them
-``frozen``, ``equiv``, ``rtl``, ``slack`` and ``electrical``. The base
-figures are from the same checks on the rebuilt base
-(``build/signoff/diag_slack_names``). The read-cycle rows come from
+The sign-off run ``--only`` the logic, layout and timing checks on the first
+ECO layout (``build/signoff/eco_layout1``) passed 17 checks, among them
+``frozen``, ``equiv``, ``rtl``, ``slack`` and ``electrical``. The ECO column
+below is from ``frozen``, ``equiv`` and ``slack`` on the layout with the leaf
+fix (``build/signoff/eco_frozen3``), and the base column from the same
+checks on the rebuilt base (``build/signoff/diag_slack_names``). The read-cycle rows come from
 ``scripts/read_cycle_table.py`` on each run's slow-corner timing.
 
 .. list-table::
@@ -97,13 +103,13 @@ figures are from the same checks on the rebuilt base
      - ECO (ps)
    * - worst setup, functional mode
      - 102.7
-     - 63.0
+     - 63.9
    * - worst hold, fast corner
      - 9.4
      - 9.1
    * - ``fetch_req_ready`` register input
      - 790.2 (from reset)
-     - 114.3 (from the queue head)
+     - 115.0 (from the queue head)
    * - worst SRAM address or enable pin
      - 398.3
      - 396.4
@@ -114,9 +120,9 @@ figures are from the same checks on the rebuilt base
 The write slot does not touch the read cycle, since a forced slot reaches
 the arrays through the base's own select (Owasco-BTB specification, Late
 changes). Its new path runs from the update queue's head and count to the
-ready register at the west edge and meets the clock by 114.3 ps. The worst
+ready register at the west edge and meets the clock by 115.0 ps. The worst
 setup path of the revision is the queue's insertion logic, rebuilt by the
-change, at 63.0 ps.
+change, at 63.9 ps.
 
 Equivalence
 -----------

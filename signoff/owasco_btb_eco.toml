@@ -172,14 +172,16 @@ except = [
     "remap7978",
     "remap8065",
     "remap8066",
-    # base cells that repair resized and legalization moved (8)
+    # base cells that repair resized and legalization moved (10)
+    "_45009_",
+    "_53552_",
     "_73797_",
     "_73798_",
     "rebuffer3023",
-    "rebuffer3028",
-    "rebuffer4105",
+    "rebuffer3029",
     "rebuffer4474",
     "rebuffer7564",
+    "remap7418",
     "remap8098",
 ]
 reason = "the late changes: their eight epoch flops join existing leaves of the free and footprint clocks, the netlist update rebuilds the base cells of the changed cones in place of the removed ones, and sizing after the change moves a few base buffers by legalization; pins, pin order, outline, the rest of the placement and the clock tree are the frozen base's"
