@@ -252,6 +252,26 @@ Area is the standard-cell area from the cell LEF, taps included, macros not.
      - 0
      - 47,787
      - 6,816
+   * - `Sign-off, release 1.0 at f230157, base (PASS) <release.rst>`_
+     - cdb844e
+     - sign-off
+     - 102.7
+     - 0
+     - 9.4
+     - 0
+     - 0
+     - 47,469
+     - 6,786
+   * - `Sign-off, release 1.0 at f230157, ECO revision (PASS) <release.rst>`_
+     - cdb844e + eco/
+     - sign-off
+     - 63.9
+     - 0
+     - 9.1
+     - 0
+     - 0
+     - 47,786
+     - 6,816
 
 Records:
 
@@ -268,16 +288,23 @@ Records:
   corners, setup and hold margins against sign-off, and the scan enable tree.
 - `rtl_freeze.rst`: the RTL freeze, its measured area and the outline.
 - `first_signoff.rst`: the first whole sign-off, its three failures and their
-  fixes, and the release run that passed. Its figures are in ``signoff.csv``.
+  fixes, and the release run that passed. Release 1.0 replaced its figures in
+  ``signoff.csv``.
 - `rtl_pairing.rst`: why the sign-off register pairing missed the array
   words of the recorder and expander, and the synthesis names that removed
   the ``[[retimed]]`` entry.
 - `eco.rst`: the two late changes brought into the frozen base, their cell
   counts and the timing before and after.
+- `release.rst`: release 1.0, one clean-clone run that signed off both
+  revisions, with their worst paths, the read cycle's ten worst endpoints
+  and the DRC draws. Its figures are in ``signoff.csv``.
 
 ``owasco_btb_place.png`` is the placement of the last placement row and
 ``owasco_btb_route.png`` the routed layout of the last row (M2 to M7), both
 drawn by ``make picture`` (``flow/picture.tcl``) and reduced to 16 colours.
+``owasco_btb_layout.png`` is the released base with its density, macros, pin
+groups and clock spine (``flow/picture_layout.tcl``), as drawn by the release
+run.
 
 From the clock tree on, WNS is the slow corner's and hold the fast corner's,
 with propagated clocks. Routed rows are timed on parasitics extracted with the

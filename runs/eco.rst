@@ -121,8 +121,9 @@ The write slot does not touch the read cycle, since a forced slot reaches
 the arrays through the base's own select (Owasco-BTB specification, Late
 changes). Its new path runs from the update queue's head and count to the
 ready register at the west edge and meets the clock by 115.0 ps. The worst
-setup path of the revision is the queue's insertion logic, rebuilt by the
-change, at 63.9 ps.
+setup path of the revision runs from the region filter into the pending
+lines of the expansion queue, which the stale-expansion change rebuilt, at
+63.9 ps.
 
 Equivalence
 -----------

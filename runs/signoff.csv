@@ -1,15 +1,30 @@
 name,figure,value
 owasco_btb-base,bench_cycles,5291
 owasco_btb-base,bench_lookups_per_cycle,1
-owasco_btb-base,cell_area_um2,6812.84
+owasco_btb-base,cell_area_um2,6785.5
 owasco_btb-base,core_area_um2,23813.2
 owasco_btb-base,die_area_um2,25194.2
 owasco_btb-base,excepted_endpoints,0
 owasco_btb-base,exceptions,2
-owasco_btb-base,hold_slack_ns,0.009438
+owasco_btb-base,hold_slack_ns,0.0094
 owasco_btb-base,period_ns,1.25
-owasco_btb-base,power_mw,59.3235
-owasco_btb-base,setup_slack_ns,0.116203
-owasco_btb-base,synth_cells,40237
+owasco_btb-base,power_mw,59.6455
+owasco_btb-base,setup_slack_ns,0.102667
+owasco_btb-base,synth_cells,40226
 owasco_btb-base,timed_endpoints,30201
-owasco_btb-base,wire_length_um,435824
+owasco_btb-base,wire_length_um,423475
+owasco_btb-eco,bench_cycles,5291
+owasco_btb-eco,bench_lookups_per_cycle,0.9982
+owasco_btb-eco,cell_area_um2,6815.76
+owasco_btb-eco,core_area_um2,23813.2
+owasco_btb-eco,die_area_um2,25194.2
+owasco_btb-eco,eco_cells_changed,423
+owasco_btb-eco,excepted_endpoints,0
+owasco_btb-eco,exceptions,2
+owasco_btb-eco,hold_slack_ns,0.009117
+owasco_btb-eco,period_ns,1.25
+owasco_btb-eco,power_mw,59.7248
+owasco_btb-eco,setup_slack_ns,0.063912
+owasco_btb-eco,synth_cells,40228
+owasco_btb-eco,timed_endpoints,30233
+owasco_btb-eco,wire_length_um,427183
