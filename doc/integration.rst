@@ -255,20 +255,63 @@ Power
    * - macro power for IR analysis
      - 3 mW for each fakeram_256x64, 2 mW for each other macro (26 mW in
        all)
-   * - static IR drop, chip and block together
-     - at most 2.5% of the supply on each rail
-   * - share of the block
-     - 1.0% per rail, from its M9 pins to any cell, at the power of the
-       workload run
-   * - share of the chip
-     - 1.5% per rail, from the bumps to the block's M9 pins
+   * - static IR drop of the block
+     - at most 2.5% of the supply on each rail, fed at its M9 pins, as the
+       specification gives it and the block's sign-off measures it
 
-The drops of the two levels add, so we split the specification's 2.5% between
-them. The block's grid is short and dense, and most of the drop of a mesh up
-to M9 lies between the bumps and the top straps, so the chip takes the larger
-share. The block's figure comes from its own sign-off run, which feeds it at
-its M9 pins.
+The block's sign-off feeds the grid at its M9 pins, so the drop that it
+judges runs from those pins to every cell. In the release run the block
+reaches 2.43% on ``VSS`` and 2.07% on ``VDD`` in both revisions, at the
+power of the workload run and with the macro powers above. That leaves
+almost nothing of 2.5% for the chip's own drop from the bumps to the pins,
+which comes on top. The chip budget must therefore either hold the M9 pins
+within about 0.07% of the supply or count the two levels against a larger
+total. The worst points lie at the return buffer macro (``VSS``) and at
+C-BTB slot 0 (``VDD``).
 
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Power, release run
+     - Base
+     - ECO revision
+   * - total on the workload run (typical corner)
+     - 59.65 mW
+     - 59.72 mW
+   * - of which the SRAM macros
+     - 50.71 mW
+     - 50.68 mW
+   * - standard cells idle, clock running
+     - 0.820 mW
+     - 0.828 mW
+   * - standard cells on the workload
+     - 8.322 mW
+     - 8.460 mW
+   * - idle share of full load (limit 15%)
+     - 9.9%
+     - 9.8%
+
+
+ECO revision
+============
+
+The revision with both late changes has the same outline, pins, macros,
+power grid and clock tree as the base, so its LEF and floorplan data are
+interchangeable with the base's. At the ports it differs in the behaviour
+given under Fetch unit, Back end and Prefetch requests, and nowhere else:
+
+* ``fetch_req_ready`` can fall for one cycle at a time after the sweep, so
+  fetch must honour it.
+* ``be_ready`` falls for at most 5 cycles in a row.
+* After a flush, prefetch requests of the discarded path stop.
+
+Its scan chains hold 7,161 flops against the base's 7,153. The eight new
+flops of the stale-expansion change sit behind the expander's own flops in
+chains 2, 3 and 5, and the chain description of the revision gives their
+places. Use the revision's own views and chain description, since the
+netlist and timing differ from the base's. The views of the two revisions
+are built the same way and delivered in separate folders.
 
 Hand-off views
 ==============
