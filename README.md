@@ -14,56 +14,72 @@ The final layout shows standard-cell placement density in 4 um bins, the eleven 
 pins grouped by edge and the clock spine, whose clock gates are labelled in yellow and whose routed nets from the root
 buffer to the gated roots are drawn in cyan.
 
+## Release 1.0
+
+Two revisions are delivered in the same outline, 194.40 x 129.60 um: the **base** and the **ECO revision**, which
+adds both late changes (the write slot and stale expansions) to the frozen base as a scripted change of at most 1%
+of its cells. Both are signed off. A clean clone at commit f230157 ran `make signoff SIGNOFF_ARGS=--record`,
+which built both revisions to GDS and hand-off views, and gave **SIGNOFF PASS** for `owasco_btb-base` and for
+`owasco_btb-eco`, `7 passed, 0 failed` for the project's own checks on each, and the equivalence proof of the ECO's
+final netlist against the patched RTL (record in `runs/release.rst`, figures of both in `runs/signoff.csv`). RTL is
+frozen at cdb844e (`runs/rtl_freeze.rst`); the late changes are the patches in `eco/`. SRAM figures rest on the
+typical-only fakeram views and are estimates.
+
 ## Targets and results
 
-Figures come from the release run on a clean clone at commit cc98a75 (RTL frozen at cdb844e): `make signoff
-SIGNOFF_ARGS=--record`, which ended in **SIGNOFF PASS** and `7 passed, 0 failed` for the project's own checks
-(record in `runs/first_signoff.rst`, figures in `runs/signoff.csv`). SRAM figures rest on the typical-only fakeram
-views and are estimates.
+| target | limit | base | ECO revision |
+|---|---|---|---|
+| clk setup slack, SS 0.63 V 100 C, 1,250 ps, 35 ps uncertainty, 5% OCV | >= 0 | +102.7 ps | +63.9 ps |
+| clk hold slack, FF (worst of SS, TT, FF), 10 ps uncertainty | >= 0 | +9.4 ps | +9.1 ps |
+| scan_clk, 10 ns, shift mode | >= 0 | setup +6.60 ns, hold +9.4 ps | setup +6.57 ns, hold +9.1 ps |
+| port budgets (west 450/500, north 500/550, east 650/600 ps) | as the SDC | sdc and constrained pass | sdc and constrained pass |
+| port-register clock skew | 62.5 ps | 11.4 ps | 11.2 ps |
+| starting utilization | 46% | 45.9% at the floorplan, 51.2% routed | 51.4% routed |
+| outline | 3:2, frozen at RTL freeze | 194.40 x 129.60 um (25,194 um2) | unchanged |
+| signal layers / power layers | M1-M7 / M8-M9 | routing check passes | routing check passes |
+| SLVT share | <= 25% of cells | 1.0% | 1.3% |
+| idle standard-cell power | <= 15% of full load | 9.9% (0.820 of 8.322 mW, typical corner) | 9.8% (0.828 of 8.460 mW) |
+| flops behind clock gates | >= 90% | 95.2% | 95.2% |
+| static IR drop per rail, fed at the M9 pins | <= 2.5% | 2.43% (VSS), 2.07% (VDD) | 2.42% (VSS), 2.07% (VDD) |
+| prediction latency / first prefetch after its prediction | <= 4 / <= 4 cycles | 4 / 2 | 4 / 2 |
+| lookups per cycle (workload) | >= 0.95 | 1.00 | 0.998 (0.952 under retire pressure) |
+| cells placed, 11 SRAMs | about 48,000 | 47,469 (40,226 synthesized) | 47,786 |
+| cells added or moved by the late changes | <= 1% | | 413 added, 10 moved (0.82%), 96 removed, 84 resized |
+| outline, pins, macros, grid, clock buffers | frozen | | frozen check passes (pins, pin order, outline, placement with the macros, clock tree); the stage never edits the power grid, and the grid check passes |
+| DRC / LVS | clean | 0 / pass | 0 / pass |
+| coverage, mutants | 90%, 85% and 70% | lines 99.3%, branches 97.9%, mutants 30/30 and 20/20 | lines 99.3%, branches 98.3%, mutants 30/30 and 20/20 |
+| total power (workload, typical corner) | none | 59.65 mW (50.71 mW in the SRAMs) | 59.72 mW (50.68 mW in the SRAMs) |
 
-| target | limit | measured |
-|---|---|---|
-| clk setup slack, SS 0.63 V 100 C, 1,250 ps, 35 ps uncertainty, 5% OCV | >= 0 | +116.2 ps |
-| clk hold slack, FF (and SS, TT), 10 ps uncertainty | >= 0 | +9.4 ps |
-| scan_clk, 10 ns, shift mode | >= 0 | setup +6.5 ns, hold +9.4 ps |
-| port budgets (west 450/500, north 500/550, east 650/600 ps) | as the SDC | sdc and constrained checks pass |
-| clock skew / port-register skew | 62.5 ps at ports | 34.8 ps / 19.5 ps |
-| starting utilization | 46% | 45.9% at the floorplan, 51.4% after routing |
-| outline | 3:2, long side north | 194.40 x 129.60 um, frozen at RTL freeze |
-| signal layers / power layers | M1-M7 / M8-M9 | routing check passes |
-| SLVT share | <= 25% of cells | 0.9% |
-| idle standard-cell power | <= 15% of full load | 9.8% (0.780 of 7.991 mW, typical corner) |
-| flops behind clock gates | >= 90% | 95.2% |
-| static IR drop per rail | <= 2.5% | 2.42% (VSS), VDD lower |
-| prediction latency | <= 4 cycles | 4 |
-| first prefetch after its prediction | <= 4 cycles | 2 (credit free) |
-| lookups per cycle (workload) | >= 0.95 | 1.00 |
-| cells (placed, routed) | about 48,000 | 47,260 (40,237 synthesized), 11 SRAMs |
-| DRC / LVS | clean | 0 / pass (DRC on 52 of 260 windows) |
-| coverage, mutants | 90%, 85% and 70% | lines 99.0%, branches 97.6%, mutants 30/30 and 18/20 |
-| total power (workload) | none | 59.3 mW (50.7 mW in the SRAMs) |
-
+DRC runs the flow's deck on a draw of 52 of the die's 260 windows per run. The base's layout, which the ECO
+revision shares except for its changed cells and 1,116 rerouted nets, was also checked on six further draws, and all seven draws together
+covered 143 of the 260 windows with no violation (`runs/release.rst`).
 
 ## Status
 
-Closed: the full RTL with its reference model and testbench, the base revision's layout from synthesis to GDS with
-scan, clock tree and power grid, the whole sign-off and the project's own checks (scan shift through all 8 chains,
-reset from an unknown state, utilization, Vt mix, clock gating, idle power, latencies). RTL freeze is declared at
-cdb844e with the outline above (`runs/rtl_freeze.rst`). The base revision is signed off.
+Closed: the RTL with its reference model and testbench, both revisions from synthesis to GDS with scan, clock tree
+and power grid, the late changes as patches and a scripted stage on the frozen base, both whole sign-offs, the
+project's own checks on both (scan shift through all 8 chains, reset from an unknown state, utilization, Vt mix,
+clock gating, idle power, latencies), and the hand-off sets of both revisions (`make handoff`).
 
-Open:
-- The two late changes (write slot and stale expansions) are not built yet: no ECO scripts, patches or ECO sign-off
-  configuration, so the ECO revision and its hand-off are open. `make base-freeze` already copies the routed base
-  that they will start from.
-- Two control-logic mutants survive within the bar (return-stack way write, update-queue refresh).
-- DRC is judged on 52 of 260 windows, as the command samples it; the fakeram macros are black boxes there and in LVS.
-
+Open, none of it a missed target:
+- DRC is judged on a draw of windows, as the command samples it; 143 of 260 windows of the base were covered over
+  seven draws. The fakeram macros are black boxes in DRC and LVS, and every figure through them is an estimate.
+- The static drop reaches 2.43% of the 2.5% at the block's M9 pins, which leaves the chip little for its own drop
+  (integration notes, section Power).
+- The hand-off constraints carry slow-corner port delays; timing the fast corner with them needs the correction
+  that the integration notes give.
+- Most of the ECO's 413 added cells are cones that the netlist update rebuilt from the changed netlist; the new
+  function is about 30 cells by hand count (`runs/eco.rst`).
+- Known limits of the bench: the 4-cycle `be_ready` bound of the write slot is checked by directed cases only, the
+  random runs reach the write-back drop at 5 only by chance, the simulator and sign-off's Verilator draw different
+  random traffic from one seed, and the return-stack mutant is caught through stack cancels alone (`eco/BENCH.rst`).
 
 ## Repository
 
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file; `rtl/macros/` holds the behavioural SRAM models |
+| `eco/` | the late changes: RTL and bench patches of the write slot and of stale expansions, with their notes |
 | `model/`, `tb/` | reference model and the self-checking testbench |
 | `constraints/` | SDC of the functional (`func`) and scan-shift (`shift`) modes |
 | `flow/` | floorplan, power grid, scan, placement, clock tree, routing, final and hand-off stages |
@@ -84,9 +100,12 @@ bash, Python 3 and Tcl. Nothing is fetched at build time.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: function checks with mutants and coverage, the flow through global placement, equivalence of the placed netlist, the early sign-off on the placed DEF and the floorplan and scan check; it ends with `N passed, N failed` |
-| `make flow` | synthesis through placement |
-| `make final` | clock tree, routing, fill and GDS |
+| `make ci` | the test command: function checks with mutants and coverage, the bench of the ECO revision and of each change alone, the flow through global placement, equivalence of the placed netlist, the early sign-off on the placed DEF and the floorplan and scan check; it ends with `N passed, N failed` |
+| `make place` | the base from synthesis through scan and placement |
+| `make final` | the base through clock tree, routing, fill and GDS (`make flow` adds views and pictures) |
 | `make views` | hand-off views (LEF, Liberty, SPEF, SDC, netlist, GDS) |
 | `make checks` | the project's own checks: scan shift through every chain, reset from an unknown state, utilization, Vt mix, clock gating, idle power and latencies |
-| `make signoff` | rebuilds every result from a clean checkout and runs the whole sign-off and the project's own checks |
+| `make eco` | the ECO revision: the patches applied to a copy, synthesis, the change brought into the frozen base (`make base-freeze`), routing, GDS and views |
+| `make checks-eco`, `make equiv-eco` | the project's own checks and the equivalence proof on the ECO revision |
+| `make handoff` | the hand-off sets of both revisions under `build/handoff` (GDS, netlists, standalone SDC, LEF, Liberty, SPEF, limits, scan chains, ECO scripts and patches, idle power, checksums) |
+| `make signoff` | rebuilds both revisions from a clean checkout and runs the whole sign-off, the project's own checks and the hand-off on each |
