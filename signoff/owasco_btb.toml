@@ -13,6 +13,7 @@ gds = "build/flow/final/owasco_btb.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { CLOCK_PERIOD = "1250" }
 
 [[mode]]
 name = "shift"
