@@ -407,9 +407,12 @@ rules, and ran steady workloads through it. Its findings are E1 to E6.
        from the recorder's write-back and the queue count to the ready
        register at the west edge, and no budget covers it.
      - minor
-     - The specification states the placement as a deliberate deviation,
-       which the back-end approval covers, and the ECO records the slack of
-       that path beside the read cycle's.
+     - None in the logic. The placement is the design's own choice, kept as
+       a deviation from the placement that the requirements state: a forced
+       slot reaches the arrays through the base's select, so the read cycle
+       keeps its margin. The specification states the deviation and its
+       reason, and the ECO records the slack of that path beside the read
+       cycle's.
      - the ECO record in runs/ (slack of ``fetch_req_ready`` and of the
        read cycle before and after)
    * - E3

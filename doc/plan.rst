@@ -964,8 +964,11 @@ The new logic is a count compare in the update queue, an AND with the fetch
 handshake and the ready register's input. It does not sit in the SRAM enable
 and address select, where the requirements expect the change, because a
 forced slot is a cycle without a lookup and the base's select already gives
-such a cycle to the head. We keep it out of the read cycle on purpose, and
-the back-end team's approval covers this placement too. The path that
+such a cycle to the head. Keeping it out of the read cycle is our own
+choice and a deviation from the placement that the requirements state: a
+forced slot reaches the arrays through the base's select, so the read cycle
+keeps its margin. The approval that the change awaits is of the change
+itself, and nothing records one for its placement. The path that
 carries it runs from the update queue's end-of-cycle count (with that
 cycle's write-back entry and head departure) to the ready register at the
 west edge. The ECO records its slack, and the read cycle's slack before and

@@ -121,12 +121,9 @@ copies of the repository.
   cycle, ``be_ready`` or a prefetch after a write-back that is now dropped
   at a count of 5, or a missing prefetch from the expansion of the flush's
   own cycle.
-* Model checking confirmed the bounds above on the request stage, back end,
-  update queue and slot owner, with write-backs, packets and read results
-  left free. It also proved the changed expander equal to the base expander
-  with ``prefetch_enable`` low in the cycle after each flush, given that no
-  expansion starts in the three cycles of the flush window. The harnesses
-  are not part of the repository.
+* The ``be_ready`` bounds above and the expander's behaviour after a flush
+  rest on the testbench's assertions in the runs that "Bench for the late
+  changes" lists. No model check of them is part of the repository.
 
 .. list-table::
    :header-rows: 1
