@@ -13,6 +13,7 @@ gds = "build/eco/$variant/final/owasco_btb.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { CLOCK_PERIOD = "1250" }
 
 [[mode]]
 name = "shift"
@@ -65,6 +66,7 @@ workload = "test=workload"
 [frozen]
 start = "build/freeze/owasco_btb.def"
 keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
+layers = ["M8", "M9", "V7", "V8"]
 except = [
     # new flops of the change on existing clock leaves (8)
     "u_footprint.u_expander.compare_epoch_q[0]$_DFF_P_",
@@ -184,7 +186,7 @@ except = [
     "remap7418",
     "remap8098",
 ]
-reason = "the late changes: their eight epoch flops join existing leaves of the free and footprint clocks, the netlist update rebuilds the base cells of the changed cones in place of the removed ones, and sizing after the change moves a few base buffers by legalization; pins, pin order, outline, the rest of the placement and the clock tree are the frozen base's"
+reason = "the late changes: their eight epoch flops join existing leaves of the free and footprint clocks, the netlist update rebuilds the base cells of the changed cones in place of the removed ones, and sizing after the change moves a few base buffers by legalization; pins, pin order, outline, the rest of the placement and the clock tree are the frozen base's. The power grid's M8 and M9 straps and the V7 and V8 vias between them and down to M7 carry no signal, since signals stop at M7, so they are held unchanged layer by layer. The grid's lower layers (the M1 and M2 rails, the M5 straps and the via stacks down from M8) share their layers with signal routing, which the change reroutes, so a layer comparison there would also count the rerouted signal wires; they are only as safe as the stage, which writes no special net"
 
 # CHANGE SIZE
 # At most 1% of the base's 47,469 placed cells are added or moved.
