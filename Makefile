@@ -1,8 +1,18 @@
 include flow/settings.mk
+
+# SPEED GRADES
+# GRADE names a speed grade of the base: its own settings, read after the
+# base's, and its own build folder. The base builds with GRADE empty.
+GRADE ?=
+GRADE_BUILD ?= build/$(GRADE)
+BUILD = $(if $(GRADE),$(GRADE_BUILD),build/flow)
+ifneq ($(GRADE),)
+include flow/settings_$(GRADE).mk
+endif
+
 include tools/tools.mk
 
 SHELL = /bin/bash
-BUILD = build/flow
 TOP = $(DESIGN_NAME)
 
 SYNTH_DIR     = $(BUILD)/synth
@@ -16,7 +26,7 @@ EQUIV_DIR     = $(BUILD)/equiv
 
 .PHONY: all flow synth floorplan scan place cts route final views base-freeze picture equiv equiv-final check-floorplan \
 	eco eco-source eco-synth eco-layout equiv-eco \
-	check-place ci-place ci-flow ci signoff-early signoff clean-flow FORCE
+	check-place ci-place ci-flow ci signoff-early signoff report-paths clean-flow FORCE
 
 all: flow
 flow: final views picture
@@ -39,7 +49,7 @@ define run_stage
 endef
 
 # SYNTHESIS
-SYNTH_SETTINGS = $(TOOL_VERSIONS) $(LIB_FILES) $(DONT_USE_CELLS) $(FILTER_ENTRIES) \
+SYNTH_SETTINGS = $(TOOL_VERSIONS) $(CLOCK_PERIOD) $(LIB_FILES) $(DONT_USE_CELLS) $(FILTER_ENTRIES) \
 	$(CLOCK_GATE_INSTANCES) $(SLVT_MAX_PERCENT) $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
 
 $(SYNTH_DIR)/inputs.sha: $(RTL_FILES) $(SDC_FILE) tools/synth.tcl FORCE
@@ -53,13 +63,13 @@ $(SYNTH_DIR)/$(TOP).v: $(SYNTH_DIR)/inputs.sha
 synth: $(SYNTH_DIR)/$(TOP).v
 
 # FLOORPLAN
-FLOORPLAN_SETTINGS = $(TOOL_VERSIONS) $(CORE_UTILIZATION) $(CORE_ASPECT) $(DIE_HEIGHT) $(CORE_MARGIN) \
+FLOORPLAN_SETTINGS = $(TOOL_VERSIONS) $(CLOCK_PERIOD) $(PIN_LAYOUT_DEF) $(CORE_UTILIZATION) $(CORE_ASPECT) $(DIE_HEIGHT) $(CORE_MARGIN) \
 	$(MACRO_HALO) $(CHANNEL_WIDTH) $(SPINE_WIDTH) $(TAP_CELL_NAME) $(TAP_DISTANCE) \
 	$(WEST_PINS) $(NORTH_PINS) $(EAST_PINS) $(SOUTH_PINS) $(IO_PLACER_H) $(IO_PLACER_V) \
-	$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(LIB_FILES)
+	$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(GRID_M8_PITCH) $(LIB_FILES)
 
-$(FLOORPLAN_DIR)/inputs.sha: $(SYNTH_DIR)/$(TOP).v $(SDC_FILE) flow/floorplan.tcl \
-		flow/power_grid.tcl flow/read_libraries.tcl FORCE
+$(FLOORPLAN_DIR)/inputs.sha: $(SYNTH_DIR)/$(TOP).v $(SDC_FILE) flow/floorplan.tcl flow/copy_pins.tcl \
+		flow/power_grid.tcl flow/read_libraries.tcl $(PIN_LAYOUT_DEF) FORCE
 	$(call stamp,$(FLOORPLAN_SETTINGS))
 
 $(FLOORPLAN_DIR)/$(TOP).odb: $(FLOORPLAN_DIR)/inputs.sha
@@ -95,7 +105,7 @@ $(FLOW_SDC): $(SDC_FILE)
 	grep -v '$(SCAN_CASE)' $< > $@
 
 # PLACEMENT
-PLACE_SETTINGS = $(TOOL_VERSIONS) $(PLACE_DENSITY) $(PLACE_SETUP_MARGIN) $(DONT_USE_CELLS)
+PLACE_SETTINGS = $(TOOL_VERSIONS) $(CLOCK_PERIOD) $(PLACE_DENSITY) $(PLACE_SETUP_MARGIN) $(DONT_USE_CELLS)
 
 $(PLACE_DIR)/inputs.sha: $(SCAN_DIR)/$(TOP).odb $(FLOW_SDC) flow/place.tcl \
 		flow/scan_record.tcl flow/report_place.tcl FORCE
@@ -108,7 +118,7 @@ $(PLACE_DIR)/$(TOP).odb: $(PLACE_DIR)/inputs.sha
 place: $(PLACE_DIR)/$(TOP).odb
 
 # CLOCK TREE
-CTS_SETTINGS = $(TOOL_VERSIONS) $(FAST_LIB_FILES) $(DONT_USE_CELLS) $(CLOCK_GATES_UNIT) \
+CTS_SETTINGS = $(TOOL_VERSIONS) $(CLOCK_PERIOD) $(FAST_LIB_FILES) $(DONT_USE_CELLS) $(CLOCK_GATES_UNIT) \
 	$(CLOCK_GATES_PORT) $(CLOCK_GATE_CELL) $(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_TOOL_ARGS) $(CLOCK_WIRE_LAYER) \
 	$(MIN_CLOCK_LAYER) $(SRAM_CLOCK_GATE) $(SRAM_CLOCK_LEAD) $(SRAM_CLOCK_WINDOW) $(SRAM_CLOCK_BUFFERS) $(SRAM_TRUNK_BUFFERS) \
 	$(CTS_SETUP_MARGIN) $(HOLD_MARGIN) $(HOLD_CELLS) $(MACRO_HALO)
@@ -124,7 +134,7 @@ $(CTS_DIR)/$(TOP).odb: $(CTS_DIR)/inputs.sha
 cts: $(CTS_DIR)/$(TOP).odb
 
 # ROUTING
-ROUTE_SETTINGS = $(TOOL_VERSIONS) $(ROUTE_ADJUSTMENT) $(ROUTE_OVERFLOW_MAX) $(ROUTE_SETUP_MARGIN) $(HOLD_MARGIN) $(ROUTED_HOLD_MARGIN) $(ROUTED_HOLD_TOOL_ARGS) \
+ROUTE_SETTINGS = $(TOOL_VERSIONS) $(CLOCK_PERIOD) $(ROUTE_ADJUSTMENT) $(ROUTE_OVERFLOW_MAX) $(ROUTE_SETUP_MARGIN) $(HOLD_MARGIN) $(ROUTED_HOLD_MARGIN) $(ROUTED_HOLD_TOOL_ARGS) \
 	$(HOLD_CELLS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER) $(CLOCK_WIRE_LAYER) \
 	$(SRAM_CLOCK_LEAD) $(SRAM_CLOCK_BUFFERS) $(SRAM_TRUNK_BUFFERS)
 
@@ -241,7 +251,7 @@ $(ECO_DIR)/target/$(TOP).v: $(ECO_DIR)/synth/$(TOP).v $(FREEZE_DIR)/SOURCES flow
 		BASE_CHAINS=$(FREEZE_DIR)/chains.txt ECO_CHAINS=$(@D)/chains.txt ECO_TARGET=$@ $(PNR) flow/eco_target.tcl)
 	@grep '^eco target: [0-9]' $(@D)/target.log
 
-ECO_SETTINGS = $(TOOL_VERSIONS) $(ECO_SETUP_MARGIN) $(ROUTED_HOLD_MARGIN) $(ROUTED_HOLD_TOOL_ARGS) $(HOLD_CELLS) \
+ECO_SETTINGS = $(TOOL_VERSIONS) $(CLOCK_PERIOD) $(ECO_SETUP_MARGIN) $(ROUTED_HOLD_MARGIN) $(ROUTED_HOLD_TOOL_ARGS) $(HOLD_CELLS) \
 	$(DONT_USE_CELLS) $(ROUTE_ADJUSTMENT) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER) \
 	$(CLOCK_WIRE_LAYER) $(FILL_CELLS) $(SCAN_CHAINS)
 
@@ -275,6 +285,21 @@ equiv-eco: $(ECO_FINAL)/$(TOP).gds
 eco-synth: $(ECO_DIR)/synth/$(TOP).v
 eco-layout: $(ECO_FINAL)/$(TOP).gds
 eco: $(ECO_FINAL)/$(TOP).gds $(ECO_FINAL)/views/$(TOP).lef
+
+# SPEED GRADE BUILD
+# A grade is laid out from the base's synthesis inputs at its own period,
+# after the base, whose layout gives it its pins. Its design description is
+# the base's at that period, for the testbench and sign-off.
+.PHONY: grade-900mhz grade-layout
+
+grade-900mhz: final views
+	@$(MAKE) --no-print-directory GRADE=900mhz grade-layout
+
+grade-layout: $(BUILD)/design.json final views picture
+
+$(BUILD)/design.json: design.json scripts/grade_design.py
+	@mkdir -p $(@D)
+	python3 scripts/grade_design.py design.json $@ $$(python3 -c 'print($(CLOCK_PERIOD) / 1000)') flow/settings_$(GRADE).mk
 
 # PICTURE
 export PICTURE_RESOLUTION ?= 0.25
@@ -342,23 +367,43 @@ signoff-early: $(PLACE_DIR)/$(TOP).odb
 	signoff run signoff/$(TOP).toml -j $(NUM_CORES) --early $(PLACE_DIR)/$(TOP).def --out build/signoff/early
 
 # SIGN-OFF
-# Both revisions from synthesis to GDS and views, the base frozen first and
-# the late changes built on it, then for each revision the sign-off run and
-# the project's own checks, the equivalence proof of the change's final
-# netlist against the patched RTL, and last the hand-off sets. Every verdict is
-# reported before the target fails.
+# Both revisions and the 900 MHz grade from synthesis to GDS and views, the
+# base frozen first and the late changes built on it, then for each design
+# the sign-off run and the project's own checks, the equivalence proof of the
+# change's final netlist against the patched RTL, and last the hand-off sets.
+# Every verdict is reported before the target fails.
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
 
-signoff: final views picture base-freeze eco
+signoff: final views picture base-freeze eco grade-900mhz
 	@status=0; \
 	signoff run signoff/$(TOP).toml -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory equiv-eco || status=1; \
 	signoff run signoff/$(TOP)_eco.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory checks-eco || status=1; \
-	$(MAKE) --no-print-directory handoff IDLE_POWER_RESULT_ECO=build/checks_eco/check-idle-power.log || status=1; \
+	signoff run signoff/$(TOP)_900mhz.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory checks-900mhz || status=1; \
+	$(MAKE) --no-print-directory handoff IDLE_POWER_RESULT_ECO=build/checks_eco/check-idle-power.log \
+		IDLE_POWER_RESULT_900MHZ=build/checks_900mhz/check-idle-power.log || status=1; \
 	exit $$status
+
+# PATH REPORT
+# The worst path to each endpoint of a built layout, at the period that
+# PATHS_PERIOD gives (in ps), to find what a shorter clock would break. It
+# reads the database as it is and rebuilds nothing.
+PATHS_FROM   ?= $(FINAL_DIR)
+PATHS_PERIOD ?= $(CLOCK_PERIOD)
+PATHS_FILE   ?= $(PATHS_FROM)/paths_$(PATHS_PERIOD).txt
+PATHS_COUNT  ?= 4000
+
+report-paths: flow/report_paths.tcl
+	@test -f $(PATHS_FROM)/$(TOP).odb || { echo "report-paths: FAIL, no $(PATHS_FROM)/$(TOP).odb"; exit 1; }
+	@mkdir -p $(dir $(PATHS_FILE))
+	@CLOCK_PERIOD=$(PATHS_PERIOD) FINAL_DB=$(PATHS_FROM)/$(TOP).odb SPEF_DIR=$(wildcard $(PATHS_FROM)/views) \
+		PATHS_FILE=$(PATHS_FILE) PATHS_COUNT=$(PATHS_COUNT) $(PNR) flow/report_paths.tcl > $(PATHS_FILE:.txt=.log) 2>&1 || \
+		{ tail -20 $(PATHS_FILE:.txt=.log); echo "report-paths: FAIL"; exit 1; }
+	@echo "report-paths: $(PATHS_FILE)"
 
 clean-flow:
 	rm -rf $(BUILD)

@@ -147,32 +147,36 @@ tapcell -distance $::env(TAP_DISTANCE) \
 source flow/power_grid.tcl
 
 # PINS
+# A speed grade takes the base's pins as they are.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+if {[info exists ::env(PIN_LAYOUT_DEF)] && $::env(PIN_LAYOUT_DEF) ne ""} {
+    source flow/copy_pins.tcl
+} else {
+    set clk_x [snap [expr {($spine_x0 + $spine_x1) / 2}] 0.048]
+    place_pin -pin_name clk -layer M5 -location [list $clk_x 0] -pin_size {0.024 0.24} -force_to_die_boundary
 
-set clk_x [snap [expr {($spine_x0 + $spine_x1) / 2}] 0.048]
-place_pin -pin_name clk -layer M5 -location [list $clk_x 0] -pin_size {0.024 0.24} -force_to_die_boundary
-
-proc ports_like {patterns} {
-    set names {}
-    foreach pattern $patterns {
-        foreach port [get_ports $pattern] {
-            lappend names [get_full_name $port]
+    proc ports_like {patterns} {
+        set names {}
+        foreach pattern $patterns {
+            foreach port [get_ports $pattern] {
+                lappend names [get_full_name $port]
+            }
         }
+        return [lsort -dictionary -unique $names]
     }
-    return [lsort -dictionary -unique $names]
+
+    set south_ports [ports_like [lsearch -all -inline -not $::env(SOUTH_PINS) clk]]
+    set_io_pin_constraint -pin_names [ports_like $::env(WEST_PINS)] -region left:*
+    set_io_pin_constraint -pin_names [ports_like $::env(NORTH_PINS)] -region top:*
+    set_io_pin_constraint -pin_names [ports_like $::env(EAST_PINS)] -region right:*
+    set_io_pin_constraint -pin_names $south_ports -region bottom:[expr {$spine_x0 + 1}]-[expr {$spine_x1 - 1}]
+
+    # The return buffer blocks M4 along the west edge, so no fetch pin sits
+    # beside it.
+    set return_top [expr {$core_y0 + $return_height + $halo}]
+    place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V) \
+        -corner_avoidance 2 -exclude left:0-$return_top
 }
-
-set south_ports [ports_like [lsearch -all -inline -not $::env(SOUTH_PINS) clk]]
-set_io_pin_constraint -pin_names [ports_like $::env(WEST_PINS)] -region left:*
-set_io_pin_constraint -pin_names [ports_like $::env(NORTH_PINS)] -region top:*
-set_io_pin_constraint -pin_names [ports_like $::env(EAST_PINS)] -region right:*
-set_io_pin_constraint -pin_names $south_ports -region bottom:[expr {$spine_x0 + 1}]-[expr {$spine_x1 - 1}]
-
-# The return buffer blocks M4 along the west edge, so no fetch pin sits
-# beside it.
-set return_top [expr {$core_y0 + $return_height + $halo}]
-place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V) \
-    -corner_avoidance 2 -exclude left:0-$return_top
 
 # SAVE
 write_db $::env(STAGE_DIR)/$::env(DESIGN_NAME).odb

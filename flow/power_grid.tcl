@@ -11,7 +11,12 @@ define_pdn_grid -name core -voltage_domains CORE -pins {M9} -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 2.04 -pitch 4.32 -offset 1.08
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 5.4
+# VDD and VSS alternate on M8 at half the pitch. A denser M8 shortens the
+# runs of the thin M5 straps to their next via stack, which carry most of a
+# macro's drop, and M8 can be no wider than 2 um.
+set m8_pitch $::env(GRID_M8_PITCH)
+set m8_spacing [format %.3f [expr {$m8_pitch / 2 - 1.6}]]
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing $m8_spacing -pitch $m8_pitch -offset 5.4
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 5.4
 
 add_pdn_connect -grid core -layers {M1 M2}

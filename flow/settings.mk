@@ -2,6 +2,8 @@
 export DESIGN_NAME    = owasco_btb
 export FILTER_ENTRIES ?= 48
 export NUM_CORES      ?= 8
+# Clock period in ps; the port budgets in the constraints are shares of it.
+export CLOCK_PERIOD   ?= 1250
 
 # The RTL list is the one that sign-off reads, with the macro models added.
 export RTL_FILES = \
@@ -64,6 +66,8 @@ export CHANNEL_WIDTH    = 24
 export SPINE_WIDTH      = 18
 export TAP_CELL_NAME    = TAPCELL_ASAP7_75t_L
 export TAP_DISTANCE     = 25
+# Pitch of the M8 straps of the power grid, in um
+export GRID_M8_PITCH    = 21.6
 
 # FLOORPLAN TARGETS
 export SPINE_MIN_WIDTH        = 15
