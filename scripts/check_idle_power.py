@@ -2,11 +2,10 @@
 import os
 import re
 
-from check_common import MACRO_MODELS, CannotRun, bench_files, case_lines, cell_models, environment, main, need_file, \
-    netlist_copy, pnr, report, simulate
+from check_common import MACRO_MODELS, CannotRun, bench_files, case_lines, cell_models, design_description, environment, \
+    main, need_file, netlist_copy, pnr, report, simulate
 
 NAME = "check-idle-power"
-PERIOD_PS = 1250
 
 # Both windows open after the sweep, whose readies rise near cycle 262 in
 # either run, and the workload's window runs to the end of its traffic.
@@ -126,6 +125,13 @@ def annotated_share(path):
     return 100.0 * annotated / max(annotated + missing, 1)
 
 
+def clock_period_ns():
+    clocks = [clock for clock in design_description()["clocks"] if clock["port"] == "clk"]
+    if len(clocks) != 1:
+        raise CannotRun(f"the design description gives {len(clocks)} clocks on port clk")
+    return float(clocks[0]["period_ns"])
+
+
 def body():
     work = environment("CHECK_WORK")
     netlist = environment("NETLIST")
@@ -148,16 +154,20 @@ def body():
     design = [copy, "tests/bench/netlist_top.sv"] + MACRO_MODELS
 
     # ACTIVITY
+    # Both runs use the design's clock period, so that toggle rates and
+    # power are those of its speed grade.
+    period_ns = clock_period_ns()
+    period = f"+period_ns={period_ns:g}"
     runs = {}
     output = simulate(design + ["tests/bench/idle_bench.sv"], "idle_bench", os.path.join(work, "idle.log"),
-                      timeout=300, gate=True, cells=cells, plusargs=[f"+idle_from={IDLE_FROM}", f"+idle_cycles={IDLE_CYCLES}"],
+                      timeout=300, gate=True, cells=cells, plusargs=[f"+idle_from={IDLE_FROM}", f"+idle_cycles={IDLE_CYCLES}", period],
                       activity=os.path.join(work, "idle_nets.saif"), activity_scope="idle_bench.dut.u_netlist",
-                      activity_from_ps=IDLE_FROM * PERIOD_PS)
+                      activity_from_ps=IDLE_FROM * period_ns * 1000)
     if not re.search(r"^IDLE \d+ \d+$", output, re.M) or "NOT READY" in output:
         raise CannotRun(f"the idle bench did not reach its window, log {work}/idle.log")
     runs["idle"] = "idle_bench/dut/u_netlist"
     output = simulate(design + bench_files(), "owasco_btb_tb",
-                      os.path.join(work, "workload.log"), timeout=600, gate=True, cells=cells, plusargs=["+test=workload"],
+                      os.path.join(work, "workload.log"), timeout=600, gate=True, cells=cells, plusargs=["+test=workload", period],
                       activity=os.path.join(work, "workload_nets.saif"), activity_scope="owasco_btb_tb.dut.u_netlist",
                       activity_from_ps=WORKLOAD_FROM_PS, judge_exit=False)
     if not re.search(r"^BENCH PASS$", output, re.M) or re.search(r"^BENCH FAIL", output, re.M):
@@ -183,7 +193,7 @@ def body():
 
     ratio = 100.0 * power["idle"] / power["workload"]
     parasitics = parasitics.group(1) if parasitics else "unknown"
-    figure = (f"{ratio:.1f}% (limit {limit:g}%; standard cells idle {power['idle']:.3f} mW, workload "
+    figure = (f"{ratio:.1f}% (limit {limit:g}%; clock {period_ns:g} ns; standard cells idle {power['idle']:.3f} mW, workload "
               f"{power['workload']:.3f} mW, typical corner, parasitics {parasitics}, {os.path.basename(stage)} netlist)")
     return report(NAME, ratio <= limit, figure, "idle power above the limit")
 

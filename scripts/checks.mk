@@ -10,7 +10,7 @@ export PYTHONDONTWRITEBYTECODE = 1
 CHECKS = check-scan-shift check-reset-x check-utilization check-vt check-gating \
 	check-idle-power check-latency
 
-.PHONY: checks checks-eco check-faults $(CHECKS)
+.PHONY: checks checks-eco checks-900mhz check-faults check-pins $(CHECKS)
 
 # INPUTS
 # The most advanced stage that has written the file is checked, unless a
@@ -66,6 +66,15 @@ check-vt:
 check-gating:
 	@CHECK_DEF=$(LAYOUT) $(check_run) 300 $(PNR) scripts/check_gating.tcl
 
+# PINS AGAINST THE BASE
+# A speed grade must drop into the base's place: every signal pin on the
+# same layer, with the same shape, at the same place.
+PIN_REFERENCE ?= build/flow/final/$(TOP).def
+export PIN_REFERENCE
+
+check-pins:
+	@$(check_run) 120 python3 scripts/check_pins.py
+
 # ALL CHECKS
 checks:
 	@passed=0; failed=0; \
@@ -83,6 +92,15 @@ checks-eco:
 	@$(MAKE) --no-print-directory checks DESIGN_JSON=$(ECO_CHECKED)/design.json \
 		NETLIST=$(ECO_CHECKED)/final/$(TOP).v LAYOUT=$(ECO_CHECKED)/final/$(TOP).def \
 		CHAINS=$(ECO_CHECKED)/final/chains.txt CHECKS_DIR=build/checks_eco
+
+# 900 MHZ SPEED GRADE
+# The same checks and the pins on the grade, at its own clock period.
+GRADE_CHECKED = build/900mhz
+checks-900mhz:
+	@$(MAKE) --no-print-directory checks GRADE=900mhz CHECKS="$(CHECKS) check-pins" \
+		DESIGN_JSON=$(GRADE_CHECKED)/design.json NETLIST=$(GRADE_CHECKED)/final/$(TOP).v \
+		LAYOUT=$(GRADE_CHECKED)/final/$(TOP).def CHAINS=$(GRADE_CHECKED)/final/chains.txt \
+		CHECKS_DIR=build/checks_900mhz
 
 # BAD INPUTS
 # Every bad input must make its check fail for a reason of its own. A

@@ -51,8 +51,13 @@ module idle_bench;
   // CLOCK AND CYCLE COUNT
   longint cycle = -1;
 
-  initial
-    forever #0.625 clk = ~clk;
+  real period_ns;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.25;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
 
   always @(posedge clk)
     cycle <= cycle + 1;
