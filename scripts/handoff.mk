@@ -1,61 +1,90 @@
 $(if $(ECO_FINAL),,$(error scripts/handoff.mk needs ECO_FINAL: include it after the LATE CHANGES section of the Makefile))
 
-.PHONY: handoff handoff-base handoff-eco
+.PHONY: handoff
 
-HANDOFF_DIR    = build/handoff
-HANDOFF_LIMITS = signoff/$(TOP).limits.toml
+HANDOFF_DIR     = build/handoff
+HANDOFF_CORNERS = slow fast
+
+# Liberty set of each corner
+corner_libs_slow = $(LIB_FILES)
+corner_libs_fast = $(FAST_LIB_FILES)
+
+# README line of each mode
+handoff_title_func  = functional constraints (clk)
+handoff_title_shift = scan shift constraints (scan_clk)
 
 # The idle-power check writes its result line to the same file for either
 # revision, so each set names its own result.
 IDLE_POWER_RESULT_BASE ?= $(CHECKS_DIR)/check-idle-power.log
 IDLE_POWER_RESULT_ECO  ?= $(CHECKS_DIR)/check-idle-power.log
+IDLE_POWER_RESULT_900MHZ ?= build/checks_900mhz/check-idle-power.log
 
 HANDOFF_ECO_FILES = flow/eco.tcl flow/eco_target.tcl tools/eco_update.tcl \
 	$(wildcard eco/*.patch eco/*.rst)
 
-handoff: handoff-base handoff-eco
-
 # STANDALONE CONSTRAINTS
-# The constraints are written on the final database, then read back in a
-# fresh session, and kept only when both time the slow corner alike.
-# $(1) revision, $(2) final folder, $(3) mode, $(4) project constraints
-define handoff_sdc
-$(HANDOFF_DIR)/work/$(1)/$(3).sdc: $(2)/$(TOP).odb $(2)/views/$(TOP).lef $(4) \
-		flow/handoff_sdc.tcl flow/read_corners.tcl
+# One file for each mode and corner. It is written on the final database in
+# a session that loads that corner alone, then read back in a fresh session
+# of the same corner, and kept only when both time that corner alike.
+# $(1) revision, $(2) final folder, $(3) mode, $(4) project constraints,
+# $(5) clock period in ps, $(6) corner
+define handoff_sdc_corner
+$(HANDOFF_DIR)/work/$(1)/$(3)_$(6).sdc: $(2)/$(TOP).odb $(2)/views/$(TOP).lef $(4) flow/handoff_sdc.tcl
 	@rm -f $$@
-	$$(call run_stage,$(3)_sdc,HANDOFF_STEP=write HANDOFF_MODE=$(3) HANDOFF_SOURCE_SDC=$(4) HANDOFF_SDC=$$(@D)/$(3).new.sdc \
-		HANDOFF_RECORD=$$(@D)/$(3).slack FINAL_DB=$(2)/$(TOP).odb SPEF_DIR=$(2)/views $$(PNR) flow/handoff_sdc.tcl)
-	$$(call run_stage,$(3)_sdc_check,HANDOFF_STEP=check HANDOFF_MODE=$(3) HANDOFF_SDC=$$(@D)/$(3).new.sdc \
-		HANDOFF_RECORD=$$(@D)/$(3).slack FINAL_DB=$(2)/$(TOP).odb SPEF_DIR=$(2)/views $$(PNR) flow/handoff_sdc.tcl)
-	@sed -n '/^check /,/^handoff_sdc: PASS/p' $$(@D)/$(3)_sdc_check.log
-	@mv $$(@D)/$(3).new.sdc $$@
+	$$(call run_stage,$(3)_$(6)_sdc,HANDOFF_STEP=write HANDOFF_MODE=$(3) HANDOFF_CORNER=$(6) \
+		HANDOFF_LIB_FILES="$$(corner_libs_$(6))" CLOCK_PERIOD=$(5) HANDOFF_SOURCE_SDC=$(4) \
+		HANDOFF_SDC=$$(@D)/$(3)_$(6).new.sdc HANDOFF_RECORD=$$(@D)/$(3)_$(6).slack \
+		FINAL_DB=$(2)/$(TOP).odb SPEF_DIR=$(2)/views $$(PNR) flow/handoff_sdc.tcl)
+	$$(call run_stage,$(3)_$(6)_sdc_check,HANDOFF_STEP=check HANDOFF_MODE=$(3) HANDOFF_CORNER=$(6) \
+		HANDOFF_LIB_FILES="$$(corner_libs_$(6))" HANDOFF_SDC=$$(@D)/$(3)_$(6).new.sdc \
+		HANDOFF_RECORD=$$(@D)/$(3)_$(6).slack FINAL_DB=$(2)/$(TOP).odb SPEF_DIR=$(2)/views \
+		$$(PNR) flow/handoff_sdc.tcl)
+	@sed -n '/^check at /,/^handoff_sdc: PASS/p' $$(@D)/$(3)_$(6)_sdc_check.log
+	@mv $$(@D)/$(3)_$(6).new.sdc $$@
+
+handoff-$(1): $(HANDOFF_DIR)/work/$(1)/$(3)_$(6).sdc
+handoff_lines_$(1) += $(3)_$(6).sdc "$(handoff_title_$(3)), $(6) corner"
 endef
 
-$(eval $(call handoff_sdc,base,$(FINAL_DIR),func,$(SDC_FILE)))
-$(eval $(call handoff_sdc,base,$(FINAL_DIR),shift,constraints/shift.sdc))
-$(eval $(call handoff_sdc,eco,$(ECO_FINAL),func,$(SDC_FILE)))
-$(eval $(call handoff_sdc,eco,$(ECO_FINAL),shift,constraints/shift.sdc))
+# $(1) revision, $(2) final folder, $(3) mode, $(4) project constraints,
+# $(5) clock period in ps
+define handoff_sdc
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_sdc_corner,$(1),$(2),$(3),$(4),$(5),$(corner))))
+endef
+
+$(eval $(call handoff_sdc,base,$(FINAL_DIR),func,$(SDC_FILE),$(CLOCK_PERIOD)))
+$(eval $(call handoff_sdc,base,$(FINAL_DIR),shift,constraints/shift.sdc,$(CLOCK_PERIOD)))
+$(eval $(call handoff_sdc,eco,$(ECO_FINAL),func,$(SDC_FILE),$(CLOCK_PERIOD)))
+$(eval $(call handoff_sdc,eco,$(ECO_FINAL),shift,constraints/shift.sdc,$(CLOCK_PERIOD)))
+
+# The 900 MHz grade is built by make grade-900mhz in a folder of its own.
+GRADE_900MHZ_DIR    = build/900mhz
+GRADE_900MHZ_PERIOD = $(shell sed -n 's/^export CLOCK_PERIOD = //p' flow/settings_900mhz.mk)
+$(eval $(call handoff_sdc,900mhz,$(GRADE_900MHZ_DIR)/final,func,$(SDC_FILE),$(GRADE_900MHZ_PERIOD)))
+$(eval $(call handoff_sdc,900mhz,$(GRADE_900MHZ_DIR)/final,shift,constraints/shift.sdc,$(GRADE_900MHZ_PERIOD)))
 
 # HAND-OFF SETS
 # A set is copied afresh from its revision's outputs at every call. Nothing
 # here rebuilds the layout beyond the rules of the files it copies.
-# $(1) revision, $(2) final folder, $(3) synthesized netlist, $(4) variable
-# naming the idle-power result, $(5) late-change files
+# $(1) revision, $(2) final folder, $(3) synthesized netlist, $(4) sign-off
+# limits, $(5) variable naming the idle-power result, $(6) late-change files
 define handoff_set
-handoff-$(1): $(2)/$(TOP).gds $(2)/views/$(TOP).lef $(3) $(HANDOFF_LIMITS) \
-		$(HANDOFF_DIR)/work/$(1)/func.sdc $(HANDOFF_DIR)/work/$(1)/shift.sdc $(5)
-	@test -f "$$($(4))" || { echo "handoff-$(1): FAIL, no idle-power result at '$$($(4))'; run make check-idle-power on this revision or set $(4)"; exit 1; }
-	@grep -q '^\(PASS\|FAIL\) check-idle-power ' $$($(4)) || { echo "handoff-$(1): FAIL, $$($(4)) holds no check-idle-power result"; exit 1; }
-	@[ $$($(4)) -nt $(2)/$(TOP).v ] || echo "handoff-$(1): note, $$($(4)) is older than $(2)/$(TOP).v"
+.PHONY: handoff-$(1)
+handoff: handoff-$(1)
+
+handoff-$(1): $(2)/$(TOP).gds $(2)/views/$(TOP).lef $(3) $(4) $(6)
+	@test -f "$$($(5))" || { echo "handoff-$(1): FAIL, no idle-power result at '$$($(5))'; run make check-idle-power on this revision or set $(5)"; exit 1; }
+	@grep -q '^\(PASS\|FAIL\) check-idle-power ' $$($(5)) || { echo "handoff-$(1): FAIL, $$($(5)) holds no check-idle-power result"; exit 1; }
+	@[ $$($(5)) -nt $(2)/$(TOP).v ] || echo "handoff-$(1): note, $$($(5)) is older than $(2)/$(TOP).v"
 	@set -e; set=$(HANDOFF_DIR)/$(1); start=$$$$(date +%s); \
 	rm -rf $$$$set && mkdir -p $$$$set; \
 	cp $(2)/$(TOP).gds $(2)/$(TOP).v $(2)/chains.txt $$$$set/; \
 	cp $(3) $$$$set/$(TOP)_synth.v; \
 	cp $(2)/views/$(TOP).lef $(2)/views/$(TOP)_slow.lib $(2)/views/$(TOP)_fast.lib \
 		$(2)/views/$(TOP)_slow.spef $(2)/views/$(TOP)_fast.spef $$$$set/; \
-	cp $(HANDOFF_DIR)/work/$(1)/func.sdc $(HANDOFF_DIR)/work/$(1)/shift.sdc $(HANDOFF_LIMITS) $$$$set/; \
-	cp $$($(4)) $$$$set/idle_power.txt; \
-	for file in $(5); do mkdir -p $$$$set/$$$$(dirname $$$$file); cp $$$$file $$$$set/$$$$file; done; \
+	cp $$(filter $(HANDOFF_DIR)/work/$(1)/%.sdc,$$^) $(4) $$$$set/; \
+	cp $$($(5)) $$$$set/idle_power.txt; \
+	for file in $(6); do mkdir -p $$$$set/$$$$(dirname $$$$file); cp $$$$file $$$$set/$$$$file; done; \
 	{ \
 		echo "Owasco-BTB hand-off set, $(1) revision"; \
 		echo "Copied at commit $$$$(git rev-parse --short HEAD)$$$$(git status --porcelain -- rtl constraints flow tools eco Makefile | grep -q . && echo ', with local changes')"; \
@@ -72,22 +101,23 @@ handoff-$(1): $(2)/$(TOP).gds $(2)/views/$(TOP).lef $(3) $(HANDOFF_LIMITS) \
 			$(TOP)_fast.lib "timing model, fast corner (FF 0.77 V 0 C)" \
 			$(TOP)_slow.spef "extracted parasitics, slow corner" \
 			$(TOP)_fast.spef "extracted parasitics, fast corner" \
-			func.sdc "functional constraints (clk), standalone" \
-			shift.sdc "scan shift constraints (scan_clk), standalone" \
-			$(notdir $(HANDOFF_LIMITS)) "locked sign-off limits" \
+			$$(handoff_lines_$(1)) \
+			$(notdir $(4)) "locked sign-off limits" \
 			idle_power.txt "idle-power check result of this revision"; \
-		for file in $(5); do \
+		for file in $(6); do \
 			case $$$$file in *.patch) kind=patch;; *.rst) kind=note;; *) kind=script;; esac; \
 			printf '%-28s %s\n' $$$$file "late-change $$$$kind"; \
 		done; \
 		printf '%-28s %s\n' README.txt "this list" MANIFEST.sha256 "SHA-256 of every other file"; \
 		echo; \
-		echo "The port delays in func.sdc and shift.sdc include the clock latency of the"; \
-		echo "built tree at the slow corner. Their header gives the latency at each corner."; \
+		echo "Each constraint file is standalone and holds one corner. Its port delays"; \
+		echo "include the clock arrival of the built tree at that corner, which its"; \
+		echo "header gives. Time each corner with its own file."; \
 	} > $$$$set/README.txt; \
 	(cd $$$$set && find . -type f ! -name MANIFEST.sha256 | sed 's|^\./||' | LC_ALL=C sort | xargs sha256sum > MANIFEST.sha256); \
 	echo "handoff-$(1): $$$$set, $$$$(wc -l < $$$$set/MANIFEST.sha256) files, $$$$(du -sh $$$$set | cut -f1), $$$$(( $$$$(date +%s) - start )) s"
 endef
 
-$(eval $(call handoff_set,base,$(FINAL_DIR),$(SYNTH_DIR)/$(TOP).v,IDLE_POWER_RESULT_BASE,))
-$(eval $(call handoff_set,eco,$(ECO_FINAL),$(ECO_DIR)/synth/$(TOP).v,IDLE_POWER_RESULT_ECO,$(HANDOFF_ECO_FILES)))
+$(eval $(call handoff_set,base,$(FINAL_DIR),$(SYNTH_DIR)/$(TOP).v,signoff/$(TOP).limits.toml,IDLE_POWER_RESULT_BASE,))
+$(eval $(call handoff_set,eco,$(ECO_FINAL),$(ECO_DIR)/synth/$(TOP).v,signoff/$(TOP).limits.toml,IDLE_POWER_RESULT_ECO,$(HANDOFF_ECO_FILES)))
+$(eval $(call handoff_set,900mhz,$(GRADE_900MHZ_DIR)/final,$(GRADE_900MHZ_DIR)/synth/$(TOP).v,signoff/$(TOP)_900mhz.limits.toml,IDLE_POWER_RESULT_900MHZ,))
