@@ -347,9 +347,12 @@ belongs to and whether it arrived whole.
        fast (FF, 0.77 V, 0 C) corner
    * - ``owasco_btb_slow.spef``, ``owasco_btb_fast.spef``
      - extracted parasitics of the final layout for each corner
-   * - ``func.sdc``, ``shift.sdc``
-     - the functional (``clk``) and shift (``scan_clk``) constraints in a
-       standalone form, see below
+   * - ``func_slow.sdc``, ``func_fast.sdc``
+     - the functional constraints (``clk``) in a standalone form, one file
+       for each corner, see below
+   * - ``shift_slow.sdc``, ``shift_fast.sdc``
+     - the scan shift constraints (``scan_clk``) in a standalone form, one
+       file for each corner
    * - ``owasco_btb.limits.toml``
      - the sign-off limits locked for the revision
    * - ``idle_power.txt``
@@ -390,11 +393,12 @@ Standalone constraints
 ----------------------
 
 The project constraints set every port delay against the mean clock arrival
-at the block's registers. They source the sign-off helper, which measures that
-arrival on the built tree and names the register nearest the mean as the
-reference pin of each delay. Chip integration does not have that helper, so
-the hand-off constraints carry the result as plain numbers against the clock
-edge at the ``clk`` pin:
+at the block's registers. They source sign-off's arrival procedures, which
+measure that arrival on the built tree and name the register nearest the
+mean as the reference pin of each delay (``at_mean_arrival``). Chip
+integration does not have these procedures, so the hand-off constraints
+carry the result as plain numbers against the clock edge at the ``clk``
+pin:
 
 * a ``-max`` input delay adds the reference register's late clock arrival,
   and a ``-min`` input delay its early arrival
@@ -404,63 +408,125 @@ edge at the ``clk`` pin:
   gives a path against the reference register. Each port keeps the smallest
   credit of the registers that launch onto it.
 
-The numbers hold for the slow corner. The header of each file states the
-reference register and the arrivals that the numbers assume, at both
-corners. For the base, ``make handoff-base`` at commit 5440842 gave these.
+The tree is about 100 ps faster at the fast corner than at the slow one, so
+no single set of numbers holds at both. Each mode is therefore delivered as
+one file for each corner. A file is read with the final netlist, the kit's
+Liberty set of its corner and the SPEF of its corner, and with no library
+of the other corner loaded.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 28 28 28
+   :widths: 24 36 40
+
+   * - File
+     - Mode
+     - Corner and parasitics
+   * - ``func_slow.sdc``
+     - functional, ``clk`` at 1250 ps
+     - slow (SS), ``owasco_btb_slow.spef``
+   * - ``func_fast.sdc``
+     - functional, ``clk`` at 1250 ps
+     - fast (FF), ``owasco_btb_fast.spef``
+   * - ``shift_slow.sdc``
+     - scan shift, ``scan_clk`` at 10 ns
+     - slow (SS), ``owasco_btb_slow.spef``
+   * - ``shift_fast.sdc``
+     - scan shift, ``scan_clk`` at 10 ns
+     - fast (FF), ``owasco_btb_fast.spef``
+
+We write each file in a session that has loaded its own corner alone (the
+Liberty set and the SPEF of that corner). ``at_mean_arrival`` then picks the
+register nearest the mean at that corner, and the reconvergence credits are
+measured there too. The reference register can therefore differ between the
+corners, and from the one that a session with both corners loaded picks.
+With both corners loaded, ``write_sdc`` also named the slow library in every
+``set_driving_cell``, and such a file did not read at the fast corner. The
+header of each file gives the reference register and its arrivals. For the
+base, ``make handoff-base`` at commit f60e4f8 gave
+these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 36 12 12 12 18
 
    * - Corner
-     - Mean arrival at the registers
-     - Reference register, early
-     - Reference register, late
+     - Reference register
+     - Mean arrival
+     - Early
+     - Late
+     - Output credits
    * - slow
+     - ``u_footprint/u_region_filter/entry_tag_q[34][18]``
      - 248.77 ps
      - 227.83 ps
-     - 269.58 ps
+     - 269.72 ps
+     - 0 to 27.65 ps
    * - fast
+     - ``u_footprint/u_region_filter/entry_tag_q[20][27]``
      - 151.69 ps
-     - 139.94 ps
-     - 163.59 ps
+     - 139.80 ps
+     - 163.58 ps
+     - 0 to 12.97 ps
 
-Both modes have the same reference register, and the output credits ran from
-0 to 27.65 ps. Note that the tree is about 100 ps faster at the fast corner.
-To time that corner with these files, every input delay must be lowered and
-every output delay raised by the difference between the corners' arrivals.
-Timed unchanged at the fast corner, the base's ``func.sdc`` gave a worst hold
-slack of -76.3 ps on the output paths, where the project constraints give
-26.7 ps.
+Both modes have the same reference register at each corner. A file timed
+at the other corner gives slacks that are far off. The base's
+``func_slow.sdc`` timed at the fast corner gave a worst hold slack of
+-76.4 ps on the output paths, where the project constraints give 26.7 ps,
+and ``func_fast.sdc`` timed at the slow corner gave -54.8 ps on the input
+paths against 33.2 ps.
 
-Every file is checked when it is written. A fresh session reads it on the
-same database and parasitics, without the helper, and must read it without a
-warning and reach the same worst setup and hold slack at the slow corner as
-the project constraints, within 1 ps. The file must contain no ``source``
-and no procedure. The base passed with no difference at all.
+Every file is checked when it is written. A fresh session of the same
+corner reads it on the same database and parasitics, without sign-off's
+procedures, and compares it with the project constraints read at that
+corner. The check fails unless all of these hold:
+
+* the file reads without a warning or an error, and contains no ``source``,
+  no procedure, no call of the arrival procedures and no built-tree flag
+* the parasitics read without a warning on the database
+* the worst setup and the worst hold slack agree within 1 ps over all paths,
+  over the paths from the inputs and over the paths to the outputs
+
+The base passed at both corners in both modes with no difference at all.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 20 20 20 20
+   :widths: 12 12 19 19 19 19
 
    * - Mode
+     - Corner
      - Worst setup, project
      - Worst setup, standalone
      - Worst hold, project
      - Worst hold, standalone
    * - func
+     - slow
      - 74.334 ps
      - 74.334 ps
+     - 30.348 ps
+     - 30.348 ps
+   * - func
+     - fast
+     - 374.249 ps
+     - 374.249 ps
+     - 10.083 ps
+     - 10.083 ps
+   * - shift
+     - slow
+     - 6596.322 ps
+     - 6596.322 ps
      - 30.348 ps
      - 30.348 ps
    * - shift
-     - 6596.459 ps
-     - 6596.459 ps
-     - 30.348 ps
-     - 30.348 ps
+     - fast
+     - 6770.653 ps
+     - 6770.653 ps
+     - 10.083 ps
+     - 10.083 ps
 
 The worst slacks of the input paths and of the output paths alone were also
-equal in both modes.
+equal in every file. At the slow corner the input and output figures lie up
+to 0.14 ps from those of a session with both corners loaded, because that
+session picks another reference register.
 
 Building the views
 ------------------
@@ -471,9 +537,9 @@ Building the views
 files it copies, so a missing or stale view is first made by its own rule.
 It rebuilds nothing else of the layout. The folder is copied afresh at every
 call, and the standalone constraints are written again only when the
-database, the parasitics or the project constraints change. On the base,
-with the views already written, the whole target took 16 s, of which 6 to
-7 s went to each mode's constraints and their check.
+database, the parasitics or the project constraints change. With the views
+already written, each of the eight constraint files took 2 to 3 s to write
+and check, and ``make handoff`` took about 25 s for both revisions.
 
 The idle-power result is not made by these targets. They take the result
 file of ``make check-idle-power`` and stop with a message when it is missing.
