@@ -1,0 +1,152 @@
+The 900 MHz speed grade
+=======================
+
+The grade is the frozen base RTL laid out anew for a 1,111 ps clock at the
+slow corner, in the base's outline and with the base's pins, so that it can
+take the base's place in the core. Its limits are the base's with the period,
+the port budgets as the same shares of the period, and the macro power for
+the drop scaled to the access rate (3.375 mW per 256x64 macro, 2.25 mW per
+other macro). ``make grade-900mhz`` builds it in ``build/900mhz`` with the
+base's scripts and the settings of ``flow/settings_900mhz.mk``.
+
+The gap
+-------
+
+We first timed the released base at 1,111 ps. Sign-off's timing and drop
+checks ran on the base's final layout under the grade's configuration
+(``signoff run signoff/owasco_btb_900mhz.toml -D build=build/flow --only
+power,ir,slack,clocks``)::
+
+    fail setup/func/SS: -0.036333 ns (at least 0), u_refill/fill_predecode[49]$_DFF_P_/QN
+         to u_refill/refill_slot0_word[19]$_DFFE_PP_/D; 51 of 14962 endpoints miss, by 0.5496 ns in all
+    fail drop/VSS: 2.7187 % (at most 2.5), 19 mV at u_return_buffer/u_macro (6.34, 22.944)
+
+Hold (+9.4 ps at the fast corner) does not depend on the period and stayed
+met. VDD dropped by 2.33%, worst at C-BTB slot 0.
+
+``make report-paths PATHS_PERIOD=1111`` gave the worst path to every endpoint
+of the base's placed and routed layouts at 1,111 ps, and
+``scripts/path_causes.py`` grouped them by cause. Slacks are the flow's own
+timing (slow corner, extracted wires on the routed layout, ideal clocks on
+the placed one), which reads the worst path 28 ps worse than sign-off on the
+routed layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cause
+     - Placed, worst (ps)
+     - Routed, worst (ps)
+     - Routed, endpoints missing
+   * - fill predecode sum (``u_refill``)
+     - 36.4
+     - -64.7
+     - 36 of 528
+   * - region filter compares into the expander queue
+     - 40.6
+     - -21.2
+     - 102 of 2,995
+   * - other register paths
+     - 36.8
+     - -10.7
+     - 1 of 10,137
+   * - read cycle (SRAM outputs)
+     - 121.5
+     - 213.0
+     - 0
+   * - SRAM address, enable and data inputs
+     - 196.7
+     - 208.1
+     - 0
+   * - clock-gate enables
+     - 916.7
+     - 684.4
+     - 0
+   * - input ports
+     - 196.5
+     - 159.3
+     - 0
+   * - output ports
+     - 249.9
+     - 219.9
+     - 0
+
+The base's layout was repaired against 1,250 ps, so every miss is in logic
+that repair had no reason to speed up: the 16-slot predecode sum of the
+C-BTB refill and the filter's compares into the expander queue. The read
+cycle, the SRAM inputs, the clock-gate enables and the port paths keep
+between 159 and 684 ps. The one other miss is a recorder select.
+
+Plan
+----
+
+- Synthesis: the period of the constraints, so synthesis and every repair
+  aim at 1,111 ps. No other setting of synthesis changes.
+- SLVT: left to synthesis and repair on the critical cones, under the
+  synthesis script's cap of 25%.
+- Macros and cells: the base's macro plan and placement settings. The read
+  cycle and the SRAM inputs keep over 200 ps at the base's placement, so no
+  macro needs to move.
+- Clock tree: the base's settings. The unit gates' enables keep 684 ps and
+  the SRAM leads stay on the same branch.
+- Pins: copied from the base's final layout (``flow/copy_pins.tcl``).
+- Grid: the drop is over the limit, and it is set by the current of a
+  macro, which runs through the thin M5 straps (0.12 um, 0.463 ohm a square)
+  to the next M5 to M8 via stack and then along M8 (1.6 um) to the nearest
+  M9 strap. At the return buffer VDD has an M9 strap overhead and drops by
+  12.1 mV, VSS has its M9 strap 12 um away and drops by 19.0 mV. M8 can be
+  no wider than 2 um. Halving the M8 pitch (10.8 um, VDD and VSS
+  alternating) halves the M5 runs and doubles the M8 paths, and keeps the
+  M9 straps, which are the supply pins, where they are.
+
+Trials
+------
+
+Both trials ran the whole flow to GDS (about 2.5 minutes on 8 threads).
+The timing is sign-off's (``--only power,ir,slack,clocks``), the cells,
+overflow and router violations the flow's own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Setup, SS (ps)
+     - Hold, FF (ps)
+     - Drop VDD
+     - Drop VSS
+     - Cells
+     - Overflow
+     - Router violations
+   * - base layout at 1,111 ps
+     - -36.3
+     - 9.4
+     - 2.33%
+     - 2.72%
+     - 47,469
+     - 0
+     - 0
+   * - 1: base settings at 1,111 ps
+     - 89.0
+     - 9.6
+     - 2.33%
+     - 2.71%
+     - 47,503
+     - 0
+     - 0
+   * - 2: and M8 at 10.8 um pitch
+     - 82.9
+     - 9.7
+     - 1.19%
+     - 1.63%
+     - 47,807
+     - 0
+     - 0
+
+Synthesis at 1,111 ps gave 40,412 cells with 11.9% SLVT, against 40,237 and
+4.7% at 1,250 ps. The flow's routed setup slack was 73.2 ps in trial 1 and
+68.1 ps in trial 2. The denser M8 cost 304 more cells after repair and
+6.1 ps of sign-off setup slack, and it lowered the worst drop on VSS from
+19.0 to 11.4 mV. We did not trace which repairs the added via stacks, which
+take M6 and M7 tracks at every crossing, called for.
+Trial 2 is the grade's setting. Its GDS equals the one that
+``make grade-900mhz`` builds from ``flow/settings_900mhz.mk``.
