@@ -313,6 +313,77 @@ places. Use the revision's own views and chain description, since the
 netlist and timing differ from the base's. The views of the two revisions
 are built the same way and delivered in separate folders.
 
+900 MHz grade
+=============
+
+The 900 MHz grade is the base's RTL laid out anew for a 1,111 ps clock. It
+takes the base's place in the core unchanged: the outline is the same, and
+every signal pin has the base's layer, shape and place, which the project's
+pin check compares with the base's layout. The ports behave exactly as the
+base's, one cycle being 1,111 ps. The port budgets are the base's shares of
+the period:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Edge
+     - Input delay
+     - Output delay
+   * - west (``fetch_``)
+     - 400 ps (36%)
+     - 445 ps (40%)
+   * - north (``l1i_``)
+     - 445 ps (40%)
+     - 489 ps (44%)
+   * - east (``be_``) and the rest
+     - 578 ps (52%)
+     - 534 ps (48%)
+
+Each delay is the share rounded up to the next picosecond.
+
+What differs from the base:
+
+* Netlist, placement and clock tree are the grade's own, so its timing
+  models, parasitics, netlists and scan chain description must be used in
+  place of the base's. The 8 chains hold the base's 7,153 flops in another
+  order.
+* The M8 straps of the grid are at half the base's pitch (10.8 um), VDD and
+  VSS alternating. The M9 straps, which carry the supply pins, are the
+  base's, so the chip connects to the grade exactly as to the base.
+* The clock tree inserts 238.4 ps at the slow corner and 145.2 ps at the
+  fast one, against 249.7 and 151.7 ps in the base.
+* Power rises with the clock, and the static drop falls with the denser M8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure, sign-off runs
+     - Base, 800 MHz
+     - Grade, 900 MHz
+   * - total power on the workload (typical corner)
+     - 59.65 mW
+     - 67.09 mW
+   * - of which the SRAM macros
+     - 50.71 mW
+     - 56.85 mW
+   * - standard cells idle, and on the workload (own check)
+     - 0.820 and 8.322 mW
+     - 0.940 and 9.621 mW
+   * - idle share of full load (limit 15%)
+     - 9.9%
+     - 9.8%
+   * - static drop at the M9 pins, VSS and VDD (limit 2.5%)
+     - 2.43% and 2.07%
+     - 1.63% and 1.19%
+
+The drop of the grade is taken with the macro powers scaled to the access
+rate (3.375 mW per 256x64 macro, 2.25 mW per other macro). With the base's
+grid the grade would drop 2.71% on ``VSS`` at the return buffer. The denser
+M8 leaves the chip about 0.87% of the supply for its own drop to the pins,
+against about 0.07% with the base.
+
 Hand-off views
 ==============
 
