@@ -272,6 +272,46 @@ Area is the standard-cell area from the cell LEF, taps included, macros not.
      - 0
      - 47,786
      - 6,816
+   * - `900 MHz gap: the released base's layout timed at 1,111 ps (FAIL: setup, VSS drop 2.72%) <grade_900mhz.rst>`_
+     - cdb844e
+     - sign-off checks
+     - -36.3
+     - -549.6
+     - 9.4
+     - 0
+     - 0
+     - 47,469
+     - 6,786
+   * - `900 MHz trial 1: the base's settings at 1,111 ps (FAIL: VSS drop 2.71%) <grade_900mhz.rst>`_
+     - cdb844e
+     - sign-off checks
+     - 89.0
+     - 0
+     - 9.6
+     - 0
+     - 0
+     - 47,503
+     - 6,840 (flow)
+   * - `900 MHz trial 2: M8 at 10.8 um pitch (drop 1.19% VDD, 1.63% VSS) <grade_900mhz.rst>`_
+     - cdb844e
+     - sign-off checks
+     - 82.9
+     - 0
+     - 9.7
+     - 0
+     - 0
+     - 47,807
+     - 6,867
+   * - `Sign-off, 900 MHz grade, first whole run (PASS) <grade_900mhz.rst>`_
+     - cdb844e
+     - sign-off
+     - 82.9
+     - 0
+     - 9.7
+     - 0
+     - 0
+     - 47,807
+     - 6,867
 
 Records:
 
@@ -298,6 +338,8 @@ Records:
 - `release.rst`: release 1.0, one clean-clone run that signed off both
   revisions, with their worst paths, the read cycle's ten worst endpoints
   and the DRC draws. Its figures are in ``signoff.csv``.
+- `grade_900mhz.rst`: the 900 MHz grade, the base timed at its period,
+  the worst paths by cause, the plan and the trials that set its grid.
 
 ``owasco_btb_place.png`` is the placement of the last placement row and
 ``owasco_btb_route.png`` the routed layout of the last row (M2 to M7), both

@@ -150,3 +150,60 @@ Synthesis at 1,111 ps gave 40,412 cells with 11.9% SLVT, against 40,237 and
 take M6 and M7 tracks at every crossing, called for.
 Trial 2 is the grade's setting. Its GDS equals the one that
 ``make grade-900mhz`` builds from ``flow/settings_900mhz.mk``.
+
+Sign-off
+--------
+
+The first whole sign-off of the grade (``signoff run
+signoff/owasco_btb_900mhz.toml --record``, 22 minutes on 8 threads) gave
+SIGNOFF PASS, and ``make checks-900mhz`` gave 8 passed, 0 failed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Grade
+     - Limit
+   * - setup, func, SS
+     - +82.9 ps (``fill_predecode[23]`` to ``refill_slot1_word[27]``)
+     - >= 0
+   * - hold, func, FF
+     - +9.7 ps (a scan link in the update queue)
+     - >= 0
+   * - scan shift, setup and hold
+     - +6.61 ns, +9.7 ps
+     - >= 0
+   * - port-register clock skew, SS
+     - 23.4 ps
+     - 55.6 ps
+   * - static drop, VDD and VSS
+     - 1.19%, 1.63%
+     - 2.5%
+   * - power, workload, typical corner
+     - 67.09 mW (56.85 mW in the SRAMs)
+     -
+   * - idle standard-cell power (own check, at 1.111 ns)
+     - 9.8% (0.940 of 9.621 mW)
+     - 15%
+   * - flops behind clock gates
+     - 95.2%
+     - 90%
+   * - SLVT share (own check)
+     - 2.3% (1,108 of 47,807 cells)
+     - 25%
+   * - utilization (own check)
+     - 51.6%
+     - 40 to 60%
+   * - pins against the base (own check)
+     - 788 of 788 equal
+     - all
+   * - cells placed, synthesized
+     - 47,807, 40,401
+     - about 48,000
+   * - DRC, LVS
+     - 0 violations on the run's draw of 52 windows, pass
+     - clean
+
+The deck counted 32,434 markers in 13 rule classes that stock blocks break
+too, against 31,195 in 12 classes on the base. We did not look up which
+class is new.
