@@ -205,5 +205,8 @@ SIGNOFF PASS, and ``make checks-900mhz`` gave 8 passed, 0 failed.
      - clean
 
 The deck counted 32,434 markers in 13 rule classes that stock blocks break
-too, against 31,195 in 12 classes on the base. We did not look up which
-class is new.
+too and that sign-off does not judge. The base's release draw has markers in
+the same 13 classes. The via classes of the grid's stacks rose most
+(V5.M6.AUX.2 from 8,047 to 11,532 and V7.M8.AUX.2 from 821 to 1,635), as
+the doubled M8 doubles the stacks, though the two draws cover different
+windows.
