@@ -312,6 +312,36 @@ Area is the standard-cell area from the cell LEF, taps included, macros not.
      - 0
      - 47,807
      - 6,867
+   * - `Sign-off, release 1.1 at 3baa03b, base (PASS) <release_1_1.rst>`_
+     - cdb844e
+     - sign-off
+     - 102.7
+     - 0
+     - 9.4
+     - 0
+     - 0
+     - 47,469
+     - 6,786
+   * - `Sign-off, release 1.1 at 3baa03b, ECO revision (PASS) <release_1_1.rst>`_
+     - cdb844e + eco/
+     - sign-off
+     - 63.9
+     - 0
+     - 9.1
+     - 0
+     - 0
+     - 47,786
+     - 6,816
+   * - `Sign-off, release 1.1 at 3baa03b, 900 MHz grade (PASS) <release_1_1.rst>`_
+     - cdb844e
+     - sign-off
+     - 82.9
+     - 0
+     - 9.7
+     - 0
+     - 0
+     - 47,807
+     - 6,867
 
 Records:
 
@@ -340,6 +370,9 @@ Records:
   and the DRC draws. Its figures are in ``signoff.csv``.
 - `grade_900mhz.rst`: the 900 MHz grade, the base timed at its period,
   the worst paths by cause, the plan and the trials that set its grid.
+- `release_1_1.rst`: release 1.1, one clean-clone run that signed off the
+  base, the ECO revision and the 900 MHz grade. Its figures are in
+  ``signoff.csv``.
 
 ``owasco_btb_place.png`` is the placement of the last placement row and
 ``owasco_btb_route.png`` the routed layout of the last row (M2 to M7), both

@@ -1,4 +1,18 @@
 name,figure,value
+owasco_btb-900mhz,bench_cycles,5291
+owasco_btb-900mhz,bench_lookups_per_cycle,1
+owasco_btb-900mhz,cell_area_um2,6867.38
+owasco_btb-900mhz,core_area_um2,23813.2
+owasco_btb-900mhz,die_area_um2,25194.2
+owasco_btb-900mhz,excepted_endpoints,0
+owasco_btb-900mhz,exceptions,2
+owasco_btb-900mhz,hold_slack_ns,0.009673
+owasco_btb-900mhz,period_ns,1.111
+owasco_btb-900mhz,power_mw,67.0872
+owasco_btb-900mhz,setup_slack_ns,0.082945
+owasco_btb-900mhz,synth_cells,40401
+owasco_btb-900mhz,timed_endpoints,30201
+owasco_btb-900mhz,wire_length_um,448606
 owasco_btb-base,bench_cycles,5291
 owasco_btb-base,bench_lookups_per_cycle,1
 owasco_btb-base,cell_area_um2,6785.5
