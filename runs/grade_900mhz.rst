@@ -151,6 +151,45 @@ take M6 and M7 tracks at every crossing, called for.
 Trial 2 is the grade's setting. Its GDS equals the one that
 ``make grade-900mhz`` builds from ``flow/settings_900mhz.mk``.
 
+Worst paths after
+-----------------
+
+The same report on the grade's routed layout (``make report-paths
+GRADE=900mhz``), against the base's routed layout at the same period. Every
+cause now meets the clock in the flow's own timing, and the two that missed
+gained about 100 ps each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cause
+     - Base at 1,111 ps, worst (ps)
+     - Grade, worst (ps)
+   * - fill predecode sum
+     - -64.7
+     - 68.1
+   * - region filter compares
+     - -21.2
+     - 80.6
+   * - other register paths
+     - -10.7
+     - 82.0
+   * - read cycle (SRAM outputs)
+     - 213.0
+     - 232.2
+   * - SRAM inputs
+     - 208.1
+     - 233.7
+   * - clock-gate enables
+     - 684.4
+     - 644.7
+   * - input ports
+     - 159.3
+     - 152.0
+   * - output ports
+     - 219.9
+     - 221.7
+
 Sign-off
 --------
 
