@@ -1,6 +1,8 @@
 #!/usr/bin/env python3
 import argparse
 import glob
+import hashlib
+import json
 import os
 import re
 import sys
@@ -292,6 +294,32 @@ def read_def(path):
     }
 
 
+# DRAW REPORT
+# A draw counts only where its sign-off report shows the DRC check passed
+# with no violation, on the layout whose DEF is counted here.
+def check_report(folder, def_sha):
+    path = os.path.join(folder, "report.json")
+    if not os.path.isfile(path):
+        fail(f"{folder}: no sign-off report (report.json)")
+    try:
+        with open(path) as text:
+            report = json.load(text)
+        drc = report["checks"]["drc"]
+        status = drc["status"]
+        violations = drc["figures"]["drc_violations"]["value"]
+        inputs = report["inputs"]
+    except (ValueError, KeyError, TypeError) as error:
+        fail(f"{path}: cannot read the DRC check ({error.__class__.__name__}: {error})")
+    if status != "pass" or violations != 0:
+        fail(f"{path}: the DRC check is '{status}' with {violations} violations")
+    drawn_on = [name for name, sha in inputs.items() if name.endswith(".def")]
+    if len(drawn_on) != 1:
+        fail(f"{path}: {len(drawn_on)} DEF inputs, not one")
+    if inputs[drawn_on[0]] != def_sha:
+        fail(f"{path}: drawn on a DEF with sha256 {inputs[drawn_on[0]][:12]}..., not the one counted "
+             f"({def_sha[:12]}...)")
+
+
 # CLIP PLACEMENT
 def read_draw(folder, grid, units):
     clips = sorted(glob.glob(os.path.join(folder, "drc", "window*.gds")))
@@ -351,7 +379,10 @@ def share(values, windows):
 def main():
     parser = argparse.ArgumentParser(description="Share of a layout in windows that no DRC draw covered.")
     parser.add_argument("def_file", metavar="DEF")
-    parser.add_argument("draws", metavar="DRAW", nargs="+", help="sign-off output folder holding drc/window*.gds")
+    parser.add_argument("draws", metavar="DRAW", nargs="+",
+                        help="sign-off output folder holding report.json and drc/window*.gds")
+    parser.add_argument("--max-never-wire", type=float, metavar="PERCENT",
+                        help="fail when the windows never drawn hold more than this share of the signal wire")
     arguments = parser.parse_args()
 
     layout = read_def(arguments.def_file)
@@ -369,6 +400,12 @@ def main():
           f"placement point; left out: {left_out}")
     print()
 
+    with open(arguments.def_file, "rb") as data:
+        def_sha = hashlib.sha256(data.read()).hexdigest()
+    for folder in arguments.draws:
+        check_report(folder, def_sha)
+    print(f"{len(arguments.draws)} sign-off reports: DRC passed with 0 violations, drawn on this DEF "
+          f"(sha256 {def_sha[:12]}...)")
     draws = [(folder, *read_draw(folder, grid, units)) for folder in arguments.draws]
     drawn = set()
     rows = []
@@ -399,6 +436,13 @@ def main():
     if heaviest:
         print("most wire never drawn: " + ", ".join(f"{label(window)} {wire.get(window, 0):,.0f} um"
                                                      for window in heaviest))
+    if arguments.max_never_wire is not None:
+        never_wire = share(wire, never)
+        verdict = "PASS" if never_wire <= arguments.max_never_wire else "FAIL"
+        print(f"drc_coverage: {verdict}, {never_wire:.2f}% of the signal wire never drawn, "
+              f"at most {arguments.max_never_wire:g}%")
+        if verdict == "FAIL":
+            sys.exit(1)
 
 
 if __name__ == "__main__":
