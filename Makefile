@@ -413,3 +413,6 @@ clean-flow:
 
 # HAND-OFF SETS
 -include scripts/handoff.mk
+
+# DRC DRAWS AND THEIR COVERAGE
+-include scripts/drc_draws.mk

@@ -1,0 +1,65 @@
+# DRC DRAWS
+# The sign-off DRC runs the deck on a draw of 52 of the die's 260 windows, and
+# --seed draws others. These targets run each design's draws, every one with
+# an output folder of its own, and then count with scripts/drc_coverage.py the
+# share of the design's signal wire and standard cells in the windows that no
+# draw reached. A design fails when that share of its wire is above
+# DRC_NEVER_DRAWN_MAX percent. Run them after `make signoff` (or after the
+# builds), several draws side by side: `make drc-coverage -j 4` runs four draws
+# of DRC_THREADS threads each.
+#
+# "default" is the draw of a run without --seed, as in the whole sign-off.
+# The base took seeds 1 to 14 in order, then seeds picked from screened draws
+# (scripts/drc_screen.sh, scripts/drc_pick_seeds.py) in the order picked. The
+# ECO revision takes the base's seeds, which draw nearly the same windows on
+# it. The grade's seeds were all picked from its own screened draws
+# (runs/drc_coverage.rst, section Seeds).
+
+DRC_DRAW_DIR        = build/signoff/draws
+DRC_THREADS        ?= 3
+DRC_NEVER_DRAWN_MAX = 2
+
+DRC_SEEDS_BASE   = default 1 2 3 4 5 6 7 8 9 10 11 12 13 14 36 15 45 20 67 34 44 28 60 35 49 24 18 27
+DRC_SEEDS_ECO    = $(DRC_SEEDS_BASE)
+DRC_SEEDS_900MHZ = default 21 18 33 45 54 3 13 12 20 35 44 36 27 58 16 25 24 9 15 19 17 5 56 52
+
+DRC_CONFIG_BASE   = signoff/$(TOP).toml
+DRC_CONFIG_ECO    = signoff/$(TOP)_eco.toml
+DRC_CONFIG_900MHZ = signoff/$(TOP)_900mhz.toml
+DRC_LAYOUT_BASE   = build/flow/final/$(TOP)
+DRC_LAYOUT_ECO    = build/eco/eco/final/$(TOP)
+DRC_LAYOUT_900MHZ = build/900mhz/final/$(TOP)
+
+.PHONY: drc-coverage drc-coverage-base drc-coverage-eco drc-coverage-900mhz
+
+drc-coverage: drc-coverage-base drc-coverage-eco drc-coverage-900mhz
+
+# One design: $(1) its name in lower case, $(2) in upper case.
+# A draw reruns only when the content of the design's GDS or DEF changes. Its
+# stamp is written only when the sign-off run passed, and the count reads the
+# run's report again.
+define drc_design
+$(DRC_DRAW_DIR)/$(1).sha: FORCE
+	@test -f $(DRC_LAYOUT_$(2)).gds -a -f $(DRC_LAYOUT_$(2)).def || \
+		{ echo "drc-coverage-$(1): FAIL, no $(DRC_LAYOUT_$(2)).gds or .def (build the design first)"; exit 1; }
+	@mkdir -p $$(@D)
+	@sha256sum $(DRC_LAYOUT_$(2)).gds $(DRC_LAYOUT_$(2)).def $(DRC_CONFIG_$(2)) > $$@.new
+	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv $$@.new $$@; fi
+
+$(DRC_DRAW_DIR)/$(1)_%/passed: $(DRC_DRAW_DIR)/$(1).sha
+	@rm -f $$@
+	@start=$$$$(date +%s); \
+	if ! signoff run $(DRC_CONFIG_$(2)) --only drc $$(if $$(filter default,$$*),,--seed $$*) \
+		--out $$(@D) -j $(DRC_THREADS) > $(DRC_DRAW_DIR)/$(1)_$$*.log 2>&1; then \
+		tail -20 $(DRC_DRAW_DIR)/$(1)_$$*.log; echo "drc $(1) $$*: FAIL"; exit 1; fi; \
+	echo "drc $(1) $$*: $$$$(grep -m1 '^PASS  drc' $(DRC_DRAW_DIR)/$(1)_$$*.log), $$$$(( $$$$(date +%s) - start )) s"
+	@touch $$@
+
+drc-coverage-$(1): $(foreach seed,$(DRC_SEEDS_$(2)),$(DRC_DRAW_DIR)/$(1)_$(seed)/passed)
+	python3 scripts/drc_coverage.py $(DRC_LAYOUT_$(2)).def $(foreach seed,$(DRC_SEEDS_$(2)),$(DRC_DRAW_DIR)/$(1)_$(seed)) \
+		--max-never-wire $(DRC_NEVER_DRAWN_MAX) | tee $(DRC_DRAW_DIR)/coverage_$(1).txt; exit $$$${PIPESTATUS[0]}
+endef
+
+$(eval $(call drc_design,base,BASE))
+$(eval $(call drc_design,eco,ECO))
+$(eval $(call drc_design,900mhz,900MHZ))
