@@ -373,6 +373,9 @@ Records:
 - `release_1_1.rst`: release 1.1, one clean-clone run that signed off the
   base, the ECO revision and the 900 MHz grade. Its figures are in
   ``signoff.csv``.
+- `drc_coverage.rst`: the DRC draws of the three designs after release 1.1,
+  how their seeds were picked, the share of each layout in windows never
+  drawn, and the tie cells behind the ECO revision's added stock markers.
 
 ``owasco_btb_place.png`` is the placement of the last placement row and
 ``owasco_btb_route.png`` the routed layout of the last row (M2 to M7), both

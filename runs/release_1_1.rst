@@ -12,7 +12,7 @@ It took 61 minutes on 8 threads. It built the base, froze it, built the ECO
 revision on the frozen base and the grade with the base's pins, then ran the
 sign-off, the project's own checks and the hand-off on each. Every commit
 after 3baa03b touches only README, runs/ and doc/, or adds the DRC coverage
-script, which the run does not call.
+scripts and their make targets, which the run does not call.
 
 Verdicts
 --------
@@ -36,6 +36,30 @@ unchanged from release 1.0, since both rebuilt to the same layouts. The
 grade's rows are new. Twelve standalone constraint files (three designs, two
 modes, two corners) were read back at their own corner and matched the
 project constraints within 1 ps.
+
+The Liberty timing views of the hand-off are written one corner per run,
+each run loading only its own corner's libraries, from the constraints
+without ``set_driving_cell`` (``flow/views.tcl``), so that the fast view
+cannot take the slow corner's delays. The layouts rebuilt at f556aea have the
+release's checksums for the base and the ECO revision; in their views, and in
+the grade's, the first clock-to-output entry of ``fetch_pred_target[0]``
+reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Base
+     - ECO revision
+     - 900 MHz grade
+   * - slow
+     - 368.7 ps
+     - 369.1 ps
+     - 406.4 ps
+   * - fast
+     - 208.6 ps
+     - 208.8 ps
+     - 224.2 ps
 
 Figures
 -------
@@ -124,9 +148,9 @@ Between the launching flop and the capturing one the path has 26 cells, 5 of the
 Not checked
 -----------
 
-- DRC ran on the release draw of 52 windows for each design. Further draws
-  of the base and the ECO revision are in ``drc_coverage.rst``. The grade
-  was checked on its release draw only.
+- DRC ran on the release draw of 52 windows for each design. The further
+  draws of all three, run after this release on the same layouts, are in
+  ``drc_coverage.rst``.
 - The fakeram macros are black boxes in DRC and LVS, and every timing and
   power figure through them rests on typical-only views.
 - The hand-off sets were checked by their own read-back, not by a chip-level

@@ -1,0 +1,258 @@
+DRC coverage
+============
+
+The sign-off DRC runs the kit's deck on a draw of 52 of the die's 260
+windows, and ``--seed`` draws others. The draw favours windows with more
+signal wiring, so coverage is counted by what the windows hold: for each
+design, the share of its signal wire length and of its standard cells that
+lies in windows no draw has reached. The bar is at most 2% of the signal
+wire in windows never drawn, for the base and for the ECO revision, with at
+least as many draws of the ECO revision as of the base. The 900 MHz grade
+was drawn to the same bar.
+
+``make drc-coverage`` (``scripts/drc_draws.mk``) runs every listed draw of
+each design, each a sign-off run with ``--only drc`` and an output folder of
+its own, and then counts with ``scripts/drc_coverage.py``. The draws below
+were run at commit f556aea, up to five side by side at three threads each,
+and then counted by ``make drc-coverage-base`` and ``make
+drc-coverage-eco``, and the grade's by ``make drc-coverage-900mhz``. A
+last ``make drc-coverage`` found every draw in place and ran only the three
+counts, all passing.
+
+Layouts
+-------
+
+Each design was built from a clean build folder at f556aea. The base and the
+ECO revision rebuilt to the checksums of release 1.1, and every draw's
+report lists these files as its inputs; the count refuses a draw whose
+report names another DEF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Design
+     - GDS (sha256)
+     - DEF (sha256)
+     - Standard cells
+   * - base
+     - ``c368422f...``
+     - ``f40cb941...``
+     - 47,469
+   * - ECO revision
+     - ``07b7563d...``
+     - ``2cf7a15c...``
+     - 47,786
+   * - 900 MHz grade
+     - ``59d87582...``
+     - ``b52d6c2c...``
+     - 47,807
+
+The grade's checksums were not recorded by the release run. Its layout was
+rebuilt from the same inputs at 3 and at 8 threads with the same checksums,
+and it has the release's 47,807 cells.
+
+Window grid
+-----------
+
+The windows are not squares of 10 um. The die is split into 20 columns and
+13 rows from its lower left corner, so a window is 9.720 um wide and
+9.969 um high. The vias in each clip show this: every clip holds the vias
+that touch its window grown by 0.6 um, and in the 4,316 clips of the 83
+draws below the via cuts reach at most 0.632 um past the window they are
+placed in. Cell shapes are not used to place a clip, because each cell that
+touches a window comes whole into its clip.
+
+Counting
+--------
+
+``scripts/drc_coverage.py`` reads the design's DEF and the draw folders. A
+draw counts only if its ``report.json`` shows the DRC check passed with
+``drc_violations`` 0, on the DEF being counted (by its sha256). Each clip
+is placed in the one window whose box, grown by 1.5 um, holds all of its via
+cuts. The signal wire is the centre-line length of the routed segments on
+M1 to M7 of every net in NETS that is not a supply net, split at the window
+edges; SPECIALNETS, vias and patches are left out. A standard cell counts in
+the window of its placement point; macros, filler cells and tap cells are
+left out. The base's wire total, 423,475.0 um, equals the
+``wire_length_um`` of its release sign-off.
+
+The script fails on a routing line that it cannot read, a folder without a
+report or clips, a report whose DRC check did not pass or that names another
+DEF, a clip that fits no window or more than one, two clips of one draw in
+one window, and, with ``--max-never-wire``, a design above that share. Each
+was seen to fail, on the cases in ``tests/cases/drc_coverage/`` and on the
+base's default draw alone::
+
+    drc_coverage: tests/cases/drc_coverage/mangled_route.def:15: point not closed
+    drc_coverage: tests/cases/drc_coverage/no_report: no sign-off report (report.json)
+    drc_coverage: tests/cases/drc_coverage/failed_report/report.json: the DRC check is 'fail' with 3 violations
+    drc_coverage: tests/cases/drc_coverage/other_layout/report.json: drawn on a DEF with sha256 000000000000..., not the one counted (51467bb0b40c...)
+    drc_coverage: tests/cases/drc_coverage/empty_draw: no window clips (drc/window*.gds)
+    drc_coverage: FAIL, 67.69% of the signal wire never drawn, at most 2%
+
+Seeds
+-----
+
+The base took the default draw and seeds 1 to 14 in order; those left 6.65%
+of its wire never drawn, and each late seed added 2 to 4 windows. Further
+seeds were picked from screened draws. A screened draw
+(``scripts/drc_screen.sh``) is a sign-off DRC run that is stopped once its
+clips are written and before the deck runs: it shows which windows a seed
+draws, checks nothing, and counts as no draw. ``scripts/drc_pick_seeds.py``
+then adds in turn the screened seed whose new windows hold the most wire
+never drawn. The base's 14 further seeds (36, 15, 45, 20, 67, 34, 44, 28,
+60, 35, 49, 24, 18 and 27) were picked from screens of seeds 15 to 74 on
+the base in an earlier count whose clips are not kept. The ECO revision
+takes the same 29 draws: a seed draws nearly the same windows on both
+revisions, and all 29 together drew the same 210 windows on each.
+
+The grade's layout draws other windows. Its seeds were picked from screens
+of the default draw and seeds 1 to 59 on the grade: twelve (21, 18, 33, 45,
+54, 3, 13, 12, 20, 35, 44 and 36) from the screens of seeds 1 to 53, and
+twelve more (27, 58, 16, 25, 24, 9, 15, 19, 17, 5, 56 and 52) from all
+59, with the first twelve counted as drawn. The screens predicted 1.84% of
+the grade's wire never drawn after the 25 draws.
+
+Results
+-------
+
+Every one of the 83 draws passed: ``gds/wires``, ``gds/cells`` and the
+deck's 258 rules, with ``drc_violations`` 0. A draw took 546 to 907 s. The
+share of the layout in windows never drawn, after each draw in the order
+run, from ``make drc-coverage-base`` (folder ``build/signoff/draws``)::
+
+    draw           new  drawn  wire never drawn  cells never drawn
+    base_default    52     52            67.69%             66.18%
+    base_1          28     80            46.78%             44.39%
+    base_2          18     98            35.75%             32.28%
+    base_3          20    118            25.56%             21.59%
+    base_4          10    128            20.77%             16.07%
+    base_5           8    136            16.84%             12.85%
+    base_6           7    143            13.47%              9.36%
+    base_7           2    145            12.96%              8.95%
+    base_8           7    152            10.45%              6.38%
+    base_9           5    157             9.04%              5.01%
+    base_10          3    160             8.47%              4.32%
+    base_11          3    163             8.07%              3.93%
+    base_12          3    166             7.64%              3.59%
+    base_13          3    169             7.18%              3.06%
+    base_14          4    173             6.65%              2.86%
+    base_36          5    178             5.04%              1.45%
+    base_15          2    180             4.51%              1.33%
+    base_45          4    184             4.04%              1.04%
+    base_20          3    187             3.72%              0.97%
+    base_67          3    190             3.31%              0.84%
+    base_34          1    191             3.24%              0.77%
+    base_44          3    194             2.95%              0.70%
+    base_28          4    198             2.66%              0.52%
+    base_60          2    200             2.42%              0.48%
+    base_35          3    203             2.24%              0.47%
+    base_49          2    205             2.09%              0.42%
+    base_24          2    207             1.96%              0.42%
+    base_18          1    208             1.85%              0.34%
+    base_27          2    210             1.75%              0.33%
+
+    together: 29 draws, 210 of 260 windows drawn
+    never drawn: 50 windows with 1.75% of the signal wire (7,393.1 um) and 0.33% of the standard cells (158)
+    drc_coverage: PASS, 1.75% of the signal wire never drawn, at most 2%
+
+The ECO revision, from ``make drc-coverage-eco``, after the same seeds::
+
+    draw           new  drawn  wire never drawn  cells never drawn
+    eco_default     52     52            67.77%             66.31%
+    ...
+    eco_14           4    173             6.63%              2.87%
+    ...
+    eco_27           2    210             1.73%              0.33%
+
+    together: 29 draws, 210 of 260 windows drawn
+    never drawn: 50 windows with 1.73% of the signal wire (7,393.1 um) and 0.33% of the standard cells (157)
+    drc_coverage: PASS, 1.73% of the signal wire never drawn, at most 2%
+
+The 900 MHz grade, from ``make drc-coverage-900mhz``::
+
+    draw             new  drawn  wire never drawn  cells never drawn
+    900mhz_default    52     52            67.56%             66.85%
+    900mhz_21         39     91            40.44%             37.97%
+    900mhz_18         23    114            24.71%             21.98%
+    900mhz_33         14    128            17.56%             13.53%
+    900mhz_45         14    142            12.26%              7.69%
+    900mhz_54          8    150             8.86%              4.92%
+    ...
+    900mhz_36          3    180             3.36%              0.82%
+    ...
+    900mhz_5           2    199             1.98%              0.46%
+    900mhz_56          3    202             1.91%              0.46%
+    900mhz_52          1    203             1.84%              0.45%
+
+    together: 25 draws, 203 of 260 windows drawn
+    never drawn: 57 windows with 1.84% of the signal wire (8,239.7 um) and 0.45% of the standard cells (215)
+    drc_coverage: PASS, 1.84% of the signal wire never drawn, at most 2%
+
+Each of the 25 screened draws (the default and 24 seeds) placed its clips
+in the same windows as the full draw of its seed,
+so the count equals the 1.84% that the screens predicted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Design
+     - Draws
+     - Windows drawn
+     - Signal wire never drawn
+     - Standard cells never drawn
+     - Violations
+   * - base
+     - 29
+     - 210 of 260
+     - 1.75% (7,393 um)
+     - 0.33% (158)
+     - 0
+   * - ECO revision
+     - 29
+     - 210 of 260
+     - 1.73% (7,393 um)
+     - 0.33% (157)
+     - 0
+   * - 900 MHz grade
+     - 25
+     - 203 of 260
+     - 1.84% (8,240 um)
+     - 0.45% (215)
+     - 0
+
+Stock markers
+-------------
+
+The deck's markers in the rules that stock blocks break too are not judged
+by the sign-off. Over all draws they fall into the same 14 rules on the
+three designs, from ``GATE.ACTIVE.S.4`` to ``V7.M8.AUX.2``. Two of
+them rise on the ECO revision: ``LIG.LISD.S.7`` from 12 distinct markers in
+the base's draws to 168, and ``V0.S.1`` from 11 to 50. The cause is the tie
+cells. Every ``TIELOx1`` and ``TIEHIx1`` cell that a draw reached carries
+four ``LIG.LISD.S.7`` markers and one ``V0.S.1`` marker inside its own
+outline, on both revisions, and all the added markers lie in tie cells. The
+base has 6 tie cells and the ECO revision 45. The 39 added ones are ``eco*``
+cells that the change stage placed on inputs of base cells which the changed
+netlist holds constant (``remap6485`` input A, for one, is a signal in the
+base and tied low in the ECO revision). Sweeping those constants through the
+cells that they feed, or letting the tied inputs share one tie cell, would
+take the markers out; it is a change of the ECO stage and its layout, and it
+is left open.
+
+Not checked
+-----------
+
+- 50 windows of the base and of the ECO revision were never drawn. They hold
+  1.75% of the base's signal wire and 1.73% of the ECO revision's, and 0.33%
+  of the standard cells of each. The largest are 8/0 (547 um of wire),
+  3/12 (513 um) and 8/7 (501 um), given as column/row from the lower left
+  corner.
+- The ECO revision has 497 cells that the change added (413) or resized (84,
+  of which 10 also moved), in 41 windows. Two of them lie in window 8/7,
+  which no draw reached.
+- 57 windows of the grade were never drawn. They hold 1.84% of its signal
+  wire and 0.45% of its standard cells; the largest are 8/0 (652 um),
+  12/4 (633 um) and 8/7 (619 um).
+- The fakeram macros are black boxes in DRC, so only their pins and the
+  metal near them are checked.

@@ -6,7 +6,7 @@ prefetches the instruction lines that were fetched after each call, jump and ret
 4-way U-BTB of 1,024 entries with a 12-bit call and a 12-bit return footprint each, a direct-mapped C-BTB refilled
 from L1-I predecode, a return buffer, an 8-entry return stack, a footprint recorder, an expander with a 48-entry region
 filter, and an update queue fed by the back end. It is one flat block (`owasco_btb`) on one clock with eleven SRAM
-macros, built in ASAP7 for 800 MHz at SS, 0.63 V, 100 C.
+macros, built in ASAP7 for 800 MHz at SS, 0.63 V, 100 C, and in a 900 MHz speed grade of the same outline and pins.
 
 ![Layout of owasco_btb](runs/owasco_btb_layout.png)
 
@@ -14,60 +14,74 @@ The final layout shows standard-cell placement density in 4 um bins, the eleven 
 pins grouped by edge and the clock spine, whose clock gates are labelled in yellow and whose routed nets from the root
 buffer to the gated roots are drawn in cyan.
 
-## Release 1.0
+## Release 1.1
 
-Two revisions are delivered in the same outline, 194.40 x 129.60 um: the **base** and the **ECO revision**, which
-adds both late changes (the write slot and stale expansions) to the frozen base as a scripted change of at most 1%
-of its cells. Both are signed off. A clean clone at commit f230157 ran `make signoff SIGNOFF_ARGS=--record`,
-which built both revisions to GDS and hand-off views, and gave **SIGNOFF PASS** for `owasco_btb-base` and for
-`owasco_btb-eco`, `7 passed, 0 failed` for the project's own checks on each, and the equivalence proof of the ECO's
-final netlist against the patched RTL (record in `runs/release.rst`, figures of both in `runs/signoff.csv`). RTL is
+Three designs are delivered in the same outline, 194.40 x 129.60 um, with the same pins: the **base** and the
+**ECO revision** at 800 MHz, and the **900 MHz grade**. The ECO revision adds both late changes (the write slot and
+stale expansions) to the frozen base as a scripted change of at most 1% of its cells. The 900 MHz grade is the
+base's RTL laid out anew for a 1,111 ps clock, with the base's pins copied and M8 at half the base's pitch
+(`runs/grade_900mhz.rst`). All three are signed off. A clean clone at commit 3baa03b ran
+`make signoff SIGNOFF_ARGS=--record`, which built the three designs to GDS and hand-off views, and gave
+**SIGNOFF PASS** for `owasco_btb-base`, `owasco_btb-eco` and `owasco_btb-900mhz`, the project's own checks passing on
+each (7 of 7 on the revisions, 8 of 8 on the grade with its pin check), and the equivalence proof of the ECO's final
+netlist against the patched RTL (record in `runs/release_1_1.rst`, figures of all three in `runs/signoff.csv`). RTL is
 frozen at cdb844e (`runs/rtl_freeze.rst`); the late changes are the patches in `eco/`. SRAM figures rest on the
 typical-only fakeram views and are estimates.
 
 ## Targets and results
 
-| target | limit | base | ECO revision |
-|---|---|---|---|
-| clk setup slack, SS 0.63 V 100 C, 1,250 ps, 35 ps uncertainty, 5% OCV | >= 0 | +102.7 ps | +63.9 ps |
-| clk hold slack, FF (worst of SS, TT, FF), 10 ps uncertainty | >= 0 | +9.4 ps | +9.1 ps |
-| scan_clk, 10 ns, shift mode | >= 0 | setup +6.60 ns, hold +9.4 ps | setup +6.57 ns, hold +9.1 ps |
-| port budgets (west 450/500, north 500/550, east 650/600 ps) | as the SDC | sdc and constrained pass | sdc and constrained pass |
-| port-register clock skew | 62.5 ps | 11.4 ps | 11.2 ps |
-| starting utilization | 46% | 45.9% at the floorplan, 51.2% routed | 51.4% routed |
-| outline | 3:2, frozen at RTL freeze | 194.40 x 129.60 um (25,194 um2) | unchanged |
-| signal layers / power layers | M1-M7 / M8-M9 | routing check passes | routing check passes |
-| SLVT share | <= 25% of cells | 1.0% | 1.3% |
-| idle standard-cell power | <= 15% of full load | 9.9% (0.820 of 8.322 mW, typical corner) | 9.8% (0.828 of 8.460 mW) |
-| flops behind clock gates | >= 90% | 95.2% | 95.2% |
-| static IR drop per rail, fed at the M9 pins | <= 2.5% | 2.43% (VSS), 2.07% (VDD) | 2.42% (VSS), 2.07% (VDD) |
-| prediction latency / first prefetch after its prediction | <= 4 / <= 4 cycles | 4 / 2 | 4 / 2 |
-| lookups per cycle (workload) | >= 0.95 | 1.00 | 0.998 (0.952 under retire pressure) |
-| cells placed, 11 SRAMs | about 48,000 | 47,469 (40,226 synthesized) | 47,786 |
-| cells added or moved by the late changes | <= 1% | | 413 added, 10 moved (0.82%), 96 removed, 84 resized |
-| outline, pins, macros, grid, clock buffers | frozen | | frozen check passes (pins, pin order, outline, placement with the macros, clock tree); the stage never edits the power grid, and the grid check passes |
-| DRC / LVS | clean | 0 / pass | 0 / pass |
-| coverage, mutants | 90%, 85% and 70% | lines 99.3%, branches 97.9%, mutants 30/30 and 20/20 | lines 99.3%, branches 98.3%, mutants 30/30 and 20/20 |
-| total power (workload, typical corner) | none | 59.65 mW (50.71 mW in the SRAMs) | 59.72 mW (50.68 mW in the SRAMs) |
+The grade's limits are the base's except where its column gives its own.
 
-DRC runs the flow's deck on a draw of 52 of the die's 260 windows per run. The base's layout, which the ECO
-revision shares except for its changed cells and 1,116 rerouted nets, was also checked on six further draws, and all seven draws together
-covered 143 of the 260 windows with no violation (`runs/release.rst`).
+| target | limit | base | ECO revision | 900 MHz grade |
+|---|---|---|---|---|
+| clk setup slack, SS 0.63 V 100 C, 35 ps uncertainty, 5% OCV | >= 0 at 1,250 ps (grade 1,111 ps) | +102.7 ps | +63.9 ps | +82.9 ps |
+| clk hold slack, FF (worst of SS, TT, FF), 10 ps uncertainty | >= 0 | +9.4 ps | +9.1 ps | +9.7 ps |
+| scan_clk, 10 ns, shift mode | >= 0 | setup +6.60 ns, hold +9.4 ps | setup +6.57 ns, hold +9.1 ps | setup +6.61 ns, hold +9.7 ps |
+| port budgets, west 36/40%, north 40/44%, east and others 52/48% of the period | as the SDC | 450/500, 500/550, 650/600 ps; sdc and constrained pass | as the base | 400/445, 445/489, 578/534 ps; sdc and constrained pass |
+| port-register clock skew | 5% of the period | 11.4 ps | 11.2 ps | 23.4 ps |
+| starting utilization | 46% | 45.9% at the floorplan, 51.2% routed | 51.4% routed | 45.9% at the floorplan, 51.6% routed |
+| outline, pins | 3:2, frozen at RTL freeze; the grade in the base's place | 194.40 x 129.60 um (25,194 um2) | unchanged | unchanged, 788 of 788 signal pins as the base's |
+| signal layers / power layers | M1-M7 / M8-M9 | routing check passes | routing check passes | routing check passes |
+| SLVT share | <= 25% of cells | 1.0% | 1.3% | 2.3% |
+| idle standard-cell power at the design's clock | <= 15% of full load | 9.9% (0.820 of 8.322 mW, typical corner) | 9.8% (0.828 of 8.460 mW) | 9.8% (0.940 of 9.621 mW at 900 MHz) |
+| flops behind clock gates | >= 90% | 95.2% | 95.2% | 95.2% |
+| static IR drop per rail, fed at the M9 pins; macros at 3 and 2 mW (grade 3.375 and 2.25 mW) | <= 2.5% | 2.43% (VSS), 2.07% (VDD) | 2.42% (VSS), 2.07% (VDD) | 1.63% (VSS), 1.19% (VDD) |
+| prediction latency / first prefetch after its prediction | <= 4 / <= 4 cycles | 4 / 2 | 4 / 2 | 4 / 2 |
+| lookups per cycle (workload) | >= 0.95 | 1.00 | 0.998 (0.952 under retire pressure) | 1.00 |
+| cells placed, 11 SRAMs | about 48,000 | 47,469 (40,226 synthesized) | 47,786 | 47,807 (40,401 synthesized) |
+| cells added or moved by the late changes | <= 1% | | 413 added, 10 moved (0.82%), 96 removed, 84 resized | |
+| outline, pins, macros, grid, clock buffers | frozen | | frozen check passes (pins, pin order, outline, placement with the macros, clock tree, and the grid's M8, M9, V7 and V8 layers) | |
+| DRC / LVS | clean | 0 on 29 draws / pass | 0 on 29 draws / pass | 0 on 25 draws / pass |
+| coverage, mutants | 90%, 85% and 70% | lines 99.3%, branches 97.9%, mutants 30/30 and 20/20 | lines 99.3%, branches 98.3%, mutants 30/30 and 20/20 | lines 99.3%, branches 97.9%, mutants 30/30 and 20/20 |
+| total power (workload, typical corner) | none | 59.65 mW (50.71 mW in the SRAMs) | 59.72 mW (50.68 mW in the SRAMs) | 67.09 mW (56.85 mW in the SRAMs) |
+
+DRC runs the flow's deck on a draw of 52 of the die's 260 windows per run. `make drc-coverage` runs further draws,
+each with its own seed, and counts for each design the share of its signal wire and standard cells in windows that
+no draw reached (`runs/drc_coverage.rst`, draws run at commit f556aea on the layouts of release 1.1, the base's and the ECO
+revision's by checksum). The base and the
+ECO revision took 29 draws each, which together reached 210 of the 260 windows: the windows never drawn hold
+**1.75% of the base's signal wire and 0.33% of its standard cells**, and **1.73% and 0.33% of the ECO revision's**,
+against a bar of 2% of the wire. The 900 MHz grade took 25 draws (203 windows), which leave **1.84% of its signal
+wire and 0.45% of its standard cells** never drawn. No draw found a violation.
 
 ## Status
 
-Closed: the RTL with its reference model and testbench, both revisions from synthesis to GDS with scan, clock tree
-and power grid, the late changes as patches and a scripted stage on the frozen base, both whole sign-offs, the
-project's own checks on both (scan shift through all 8 chains, reset from an unknown state, utilization, Vt mix,
-clock gating, idle power, latencies), and the hand-off sets of both revisions (`make handoff`).
+Closed: the RTL with its reference model and testbench, all three designs from synthesis to GDS with scan, clock
+tree and power grid, the late changes as patches and a scripted stage on the frozen base, the 900 MHz grade from its
+own settings on the base's scripts, the three whole sign-offs, the project's own checks on each (scan shift through
+all 8 chains, reset from an unknown state, utilization, Vt mix, clock gating, idle power, latencies, and on the grade
+its pins against the base's), and the hand-off sets of all three (`make handoff`), with standalone constraints for
+each mode and corner.
 
 Open, none of it a missed target:
-- DRC is judged on a draw of windows, as the command samples it; 143 of 260 windows of the base were covered over
-  seven draws. The fakeram macros are black boxes in DRC and LVS, and every figure through them is an estimate.
-- The static drop reaches 2.43% of the 2.5% at the block's M9 pins, which leaves the chip little for its own drop
-  (integration notes, section Power).
-- The hand-off constraints carry slow-corner port delays; timing the fast corner with them needs the correction
-  that the integration notes give.
+- DRC is judged on draws of windows, as the command samples it; the windows never drawn (above) were not checked. The
+  fakeram macros are black boxes in DRC and LVS, and every figure through them is an estimate.
+- The ECO revision's change stage placed 39 tie cells on inputs that the changed netlist holds constant. Each tie cell that a draw reached carries
+  four `LIG.LISD.S.7` markers and one `V0.S.1` marker of the kit's tie cells, in rules that the sign-off counts as
+  stock and does not judge (the base's 6 tie cells carry the same). Sweeping those constants would remove them; it is
+  a change of the ECO stage, left open (`runs/drc_coverage.rst`, section Stock markers).
+- The static drop of the base and the ECO revision reaches 2.43% of the 2.5% at the block's M9 pins, which leaves the
+  chip little for its own drop (integration notes, section Power). The grade's denser M8 leaves 0.87%.
 - Most of the ECO's 413 added cells are cones that the netlist update rebuilt from the changed netlist; the new
   function is about 30 cells by hand count (`runs/eco.rst`).
 - Known limits of the bench: the 4-cycle `be_ready` bound of the write slot is checked by directed cases only, the
@@ -107,5 +121,9 @@ bash, Python 3 and Tcl. Nothing is fetched at build time.
 | `make checks` | the project's own checks: scan shift through every chain, reset from an unknown state, utilization, Vt mix, clock gating, idle power and latencies |
 | `make eco` | the ECO revision: the patches applied to a copy, synthesis, the change brought into the frozen base (`make base-freeze`), routing, GDS and views |
 | `make checks-eco`, `make equiv-eco` | the project's own checks and the equivalence proof on the ECO revision |
-| `make handoff` | the hand-off sets of both revisions under `build/handoff` (GDS, netlists, standalone SDC, LEF, Liberty, SPEF, limits, scan chains, ECO scripts and patches, idle power, checksums) |
-| `make signoff` | rebuilds both revisions from a clean checkout and runs the whole sign-off, the project's own checks and the hand-off on each |
+| `make grade-900mhz` | the 900 MHz grade in `build/900mhz`, after the base whose pins it copies: synthesis at 1,111 ps, layout with `flow/settings_900mhz.mk`, GDS, views and pictures |
+| `make checks-900mhz` | the project's own checks on the grade at its period, and its pins against the base's |
+| `make report-paths PATHS_PERIOD=1111` | the worst path to each endpoint of a built layout at another period (`scripts/path_causes.py` groups them by cause) |
+| `make handoff` | the hand-off sets of all three designs under `build/handoff` (GDS, netlists, standalone SDC per mode and corner, LEF, Liberty, SPEF, limits, scan chains, ECO scripts and patches, idle power, checksums) |
+| `make drc-coverage -j 5` | after the builds: every listed DRC draw of the three designs (one sign-off run each, three threads, about 10 minutes), and the share of each layout in windows never drawn; fails above 2% of the signal wire |
+| `make signoff` | rebuilds the three designs from a clean checkout and runs the whole sign-off, the project's own checks and the hand-off on each |
