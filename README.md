@@ -76,10 +76,11 @@ each mode and corner.
 Open, none of it a missed target:
 - DRC is judged on draws of windows, as the command samples it; the windows never drawn (above) were not checked. The
   fakeram macros are black boxes in DRC and LVS, and every figure through them is an estimate.
-- The ECO revision's change stage placed 39 tie cells on inputs that the changed netlist holds constant. Each tie cell that a draw reached carries
-  four `LIG.LISD.S.7` markers and one `V0.S.1` marker of the kit's tie cells, in rules that the sign-off counts as
-  stock and does not judge (the base's 6 tie cells carry the same). Sweeping those constants would remove them; it is
-  a change of the ECO stage, left open (`runs/drc_coverage.rst`, section Stock markers).
+- The ECO revision's change stage placed 39 tie cells on inputs that the changed netlist holds constant. Each tie cell
+  that a draw reached carries four `LIG.LISD.S.7` markers and one `V0.S.1` marker of the kit's tie cells, in rules
+  that the sign-off counts as stock and does not judge (the base's 6 tie cells carry the same). Sweeping those
+  constants would remove them; it is a change of the ECO stage, left open (`runs/drc_coverage.rst`, section Stock
+  markers).
 - The static drop of the base and the ECO revision reaches 2.43% of the 2.5% at the block's M9 pins, which leaves the
   chip little for its own drop (integration notes, section Power). The grade's denser M8 leaves 0.87%.
 - Most of the ECO's 413 added cells are cones that the netlist update rebuilt from the changed netlist; the new
