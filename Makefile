@@ -64,9 +64,9 @@ synth: $(SYNTH_DIR)/$(TOP).v
 
 # FLOORPLAN
 FLOORPLAN_SETTINGS = $(TOOL_VERSIONS) $(CLOCK_PERIOD) $(PIN_LAYOUT_DEF) $(CORE_UTILIZATION) $(CORE_ASPECT) $(DIE_HEIGHT) $(CORE_MARGIN) \
-	$(MACRO_HALO) $(CHANNEL_WIDTH) $(SPINE_WIDTH) $(TAP_CELL_NAME) $(TAP_DISTANCE) \
+	$(MACRO_HALO) $(MACRO_PLAN) $(MACRO_BAND_MIN) $(CHANNEL_WIDTH) $(SPINE_WIDTH) $(WEST_STRIP_SHARE) $(NORTH_PIN_PLAN) $(TAP_CELL_NAME) $(TAP_DISTANCE) \
 	$(WEST_PINS) $(NORTH_PINS) $(EAST_PINS) $(SOUTH_PINS) $(IO_PLACER_H) $(IO_PLACER_V) \
-	$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(GRID_M8_PITCH) $(LIB_FILES)
+	$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(GRID_M8_PITCH) $(GRID_M5_OFFSET) $(LIB_FILES)
 
 $(FLOORPLAN_DIR)/inputs.sha: $(SYNTH_DIR)/$(TOP).v $(SDC_FILE) flow/floorplan.tcl flow/copy_pins.tcl \
 		flow/power_grid.tcl flow/read_libraries.tcl $(PIN_LAYOUT_DEF) FORCE
@@ -301,6 +301,22 @@ $(BUILD)/design.json: design.json scripts/grade_design.py
 	@mkdir -p $(@D)
 	python3 scripts/grade_design.py design.json $@ $$(python3 -c 'print($(CLOCK_PERIOD) / 1000)') flow/settings_$(GRADE).mk
 
+# COMPACT DERIVATIVE
+# The base's RTL, synthesized as the base is, laid out in its own outline
+# with its own macro plan, pins and grid.
+.PHONY: compact regions
+
+compact:
+	@$(MAKE) --no-print-directory GRADE=compact grade-layout
+
+# Row area and placed cell area by region of the macro plan.
+$(PLACE_DIR)/regions.txt: $(PLACE_DIR)/$(TOP).odb $(FLOORPLAN_DIR)/$(TOP).odb flow/report_regions.tcl
+	@REGIONS_DEF=$(PLACE_DIR)/$(TOP).def REGIONS_FILE=$(FLOORPLAN_DIR)/regions.txt REGIONS_REPORT=$@ \
+		$(PNR) flow/report_regions.tcl > $(PLACE_DIR)/regions.log 2>&1 || { tail -5 $(PLACE_DIR)/regions.log; exit 1; }
+	@cat $@
+
+regions: $(PLACE_DIR)/regions.txt
+
 # PICTURE
 export PICTURE_RESOLUTION ?= 0.25
 
@@ -311,6 +327,14 @@ $(PLACE_DIR)/$(TOP).png: $(PLACE_DIR)/$(TOP).odb flow/picture.tcl
 $(ROUTE_DIR)/$(TOP).png: $(ROUTE_DIR)/$(TOP).odb flow/picture.tcl
 	PICTURE_DEF=$(ROUTE_DIR)/$(TOP).def PICTURE_FILE=$@ PICTURE_LAYERS="M2 M3 M4 M5 M6 M7" \
 		QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(ROUTE_DIR)/picture.log 2>&1
+
+# Global-route congestion of the placed cells, as a heat map over the cells.
+$(PLACE_DIR)/congestion.png: $(PLACE_DIR)/$(TOP).odb flow/picture_congestion.tcl
+	PICTURE_DEF=$(PLACE_DIR)/$(TOP).def PICTURE_FILE=$@ PICTURE_WIDTH=1000 QT_QPA_PLATFORM=offscreen \
+		openroad -gui -no_splash flow/picture_congestion.tcl > $(PLACE_DIR)/congestion.log 2>&1
+
+.PHONY: congestion
+congestion: $(PLACE_DIR)/congestion.png
 
 # The layout picture needs the GUI for its highlights, labels and heat map.
 # The heat map is built without the macros, whose pixels are pasted back from

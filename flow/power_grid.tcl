@@ -10,7 +10,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins {M9} -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 2.04 -pitch 4.32 -offset 1.08
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 2.04 -pitch 4.32 -offset $::env(GRID_M5_OFFSET)
 # VDD and VSS alternate on M8 at half the pitch. A denser M8 shortens the
 # runs of the thin M5 straps to their next via stack, which carry most of a
 # macro's drop, and M8 can be no wider than 2 um.

@@ -62,12 +62,20 @@ export CORE_ASPECT      = 1.5
 export DIE_HEIGHT       = 129.60
 export CORE_MARGIN      = 2.16
 export MACRO_HALO       = 2.16
+# Macro plan: the U-BTB in columns with the C-BTB pair above them across a
+# band of rows at least MACRO_BAND_MIN high. The west strip takes
+# WEST_STRIP_SHARE of the width beside the U-BTB.
+export MACRO_PLAN       = columns
+export MACRO_BAND_MIN   = 10.8
 export CHANNEL_WIDTH    = 24
 export SPINE_WIDTH      = 18
+export WEST_STRIP_SHARE = 0.58
 export TAP_CELL_NAME    = TAPCELL_ASAP7_75t_L
 export TAP_DISTANCE     = 25
 # Pitch of the M8 straps of the power grid, in um
 export GRID_M8_PITCH    = 21.6
+# Offset of the first M5 strap from the core's west edge, in um
+export GRID_M5_OFFSET   = 1.08
 
 # FLOORPLAN TARGETS
 export SPINE_MIN_WIDTH        = 15
@@ -80,6 +88,8 @@ export EAST_PINS    = be_*
 export SOUTH_PINS   = clk rst_n scan_en scan_in* scan_out*
 export IO_PLACER_H  = M4 M6
 export IO_PLACER_V  = M5 M7
+# North pins over the whole edge (edge) or by interface (interfaces)
+export NORTH_PIN_PLAN = edge
 
 # ROUTING LAYERS
 export MIN_ROUTING_LAYER = M2

@@ -3,6 +3,9 @@ foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
     read_lef $lef
 }
 read_def $::env(CHECK_DEF)
+if {[info exists ::env(CHECK_CASE)] && $::env(CHECK_CASE) ne ""} {
+    source $::env(CHECK_CASE)
+}
 
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
@@ -104,6 +107,34 @@ dict for {name box} $found {
 }
 result macros_inside_core $inside "every macro within the core"
 result macros_apart [expr {[llength $overlap] == 0}] "overlaps: [llength $overlap] $overlap"
+
+# PIN EDGES
+# Every macro's pin edge faces rows: the micron beyond its halo, along the
+# whole edge, must be mostly row area. MY puts the pins east, R0 west.
+set blind {}
+foreach inst $macros {
+    set name [string map {\\ {}} [$inst getName]]
+    lassign [dict get $found $name] x0 y0 x1 y1
+    if {[$inst getOrient] eq "MY"} {
+        set strip [list [expr {$x1 + $::env(MACRO_HALO)}] [expr {$x1 + $::env(MACRO_HALO) + 1.0}]]
+    } else {
+        set strip [list [expr {$x0 - $::env(MACRO_HALO) - 1.0}] [expr {$x0 - $::env(MACRO_HALO)}]]
+    }
+    lassign $strip sx0 sx1
+    set row_area 0.0
+    foreach row [$block getRows] {
+        lassign [box_um [$row getBBox]] rx0 ry0 rx1 ry1
+        set width [expr {max(0.0, min($sx1, $rx1) - max($sx0, $rx0))}]
+        set height [expr {max(0.0, min($y1, $ry1) - max($y0, $ry0))}]
+        set row_area [expr {$row_area + $width * $height}]
+    }
+    set share [expr {$row_area / (($sx1 - $sx0) * ($y1 - $y0))}]
+    if {$share < 0.5} {
+        lappend blind [format "%s (%.0f%%)" $name [expr {100 * $share}]]
+    }
+}
+result macro_pin_edges [expr {[llength $blind] == 0}] \
+    "[expr {[llength $macros] - [llength $blind]}] of [llength $macros] pin edges face rows; blind: [llength $blind] $blind"
 
 if {[dict exists $found u_way1_entry/u_macro] && [dict exists $found u_way2_entry/u_macro]} {
     set spine [expr {[lindex [dict get $found u_way2_entry/u_macro] 0] - [lindex [dict get $found u_way1_entry/u_macro] 2]}]
