@@ -341,13 +341,22 @@ congestion: $(PLACE_DIR)/congestion.png
 # a second view.
 LAYOUT_PICTURE_DIR = $(FINAL_DIR)/picture
 
-$(LAYOUT_PICTURE_DIR)/$(TOP)_layout.png: $(FINAL_DIR)/$(TOP).odb flow/picture_layout.tcl flow/picture_compose.py
-	@mkdir -p $(@D)
-	PICTURE_DEF=$(FINAL_DIR)/$(TOP).def PICTURE_DIR=$(@D) PICTURE_PANEL_WIDTH=1400 PICTURE_CLOCK=clk \
+# $(1) stage folder
+define layout_picture
+$(1)/picture/$(TOP)_layout.png: $(1)/$(TOP).odb flow/picture_layout.tcl flow/picture_compose.py
+	@mkdir -p $$(@D)
+	PICTURE_DEF=$(1)/$(TOP).def PICTURE_DIR=$$(@D) PICTURE_PANEL_WIDTH=1400 PICTURE_CLOCK=clk \
 		PICTURE_PIN_LAYERS="$(IO_PLACER_H) $(IO_PLACER_V)" PICTURE_PIN_COLOR="#607090" PICTURE_DENSITY_BIN=4 \
-		QT_QPA_PLATFORM=offscreen openroad -gui -no_splash flow/picture_layout.tcl > $(@D)/picture.log 2>&1
-	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/picture_compose.py -rd folder=$(@D) -rd output=$@ \
-		>> $(@D)/picture.log 2>&1
+		QT_QPA_PLATFORM=offscreen openroad -gui -no_splash flow/picture_layout.tcl > $$(@D)/picture.log 2>&1
+	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/picture_compose.py -rd folder=$$(@D) -rd output=$$@ \
+		>> $$(@D)/picture.log 2>&1
+endef
+$(eval $(call layout_picture,$(FINAL_DIR)))
+
+# The same picture of a placement, to judge a floorplan before the tree.
+$(eval $(call layout_picture,$(PLACE_DIR)))
+.PHONY: place-picture
+place-picture: $(PLACE_DIR)/picture/$(TOP)_layout.png
 
 picture: $(PLACE_DIR)/$(TOP).png $(ROUTE_DIR)/$(TOP).png $(LAYOUT_PICTURE_DIR)/$(TOP)_layout.png
 
@@ -391,7 +400,7 @@ signoff-early: $(PLACE_DIR)/$(TOP).odb
 	signoff run signoff/$(TOP).toml -j $(NUM_CORES) --early $(PLACE_DIR)/$(TOP).def --out build/signoff/early
 
 # SIGN-OFF
-# Both revisions and the 900 MHz grade from synthesis to GDS and views, the
+# Both revisions, the 900 MHz grade and the compact derivative from synthesis to GDS and views, the
 # base frozen first and the late changes built on it, then for each design
 # the sign-off run and the project's own checks, the equivalence proof of the
 # change's final netlist against the patched RTL, and last the hand-off sets.
@@ -399,7 +408,7 @@ signoff-early: $(PLACE_DIR)/$(TOP).odb
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
 
-signoff: final views picture base-freeze eco grade-900mhz
+signoff: final views picture base-freeze eco grade-900mhz compact
 	@status=0; \
 	signoff run signoff/$(TOP).toml -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
@@ -408,8 +417,11 @@ signoff: final views picture base-freeze eco grade-900mhz
 	$(MAKE) --no-print-directory checks-eco || status=1; \
 	signoff run signoff/$(TOP)_900mhz.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory checks-900mhz || status=1; \
+	signoff run signoff/$(TOP)_compact.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory checks-compact || status=1; \
 	$(MAKE) --no-print-directory handoff IDLE_POWER_RESULT_ECO=build/checks_eco/check-idle-power.log \
-		IDLE_POWER_RESULT_900MHZ=build/checks_900mhz/check-idle-power.log || status=1; \
+		IDLE_POWER_RESULT_900MHZ=build/checks_900mhz/check-idle-power.log \
+		IDLE_POWER_RESULT_COMPACT=build/checks_compact/check-idle-power.log || status=1; \
 	exit $$status
 
 # PATH REPORT

@@ -112,14 +112,21 @@ foreach gate $clock_gates {
 }
 puts "spine: [llength $clock_gates] clock gates, [llength $spine_buffers] buffers, [llength $spine_nets] nets"
 
-foreach net $spine_nets {
-    gui::highlight_net [$net getName] 2
+# Before the tree a gated net reaches every flop of its unit, which would
+# cover the picture, so a placement shows the gates alone.
+if {$root ne ""} {
+    foreach net $spine_nets {
+        gui::highlight_net [$net getName] 2
+    }
 }
 foreach inst $spine_buffers {
     gui::highlight_inst [$inst getName] 3
 }
-set box [$root getBBox]
-gui::add_label [expr {[$box xMax] / $dbu + 0.8}] [expr {[$box yMax] / $dbu + 1.0}] "clock root" "left center" "#ffff40" 13
+# A placement has no tree yet, so no root to label.
+if {$root ne ""} {
+    set box [$root getBBox]
+    gui::add_label [expr {[$box xMax] / $dbu + 0.8}] [expr {[$box yMax] / $dbu + 1.0}] "clock root" "left center" "#ffff40" 13
+}
 foreach gate $clock_gates {
     gui::highlight_inst [$gate getName] 0
     set box [$gate getBBox]

@@ -10,7 +10,7 @@ export PYTHONDONTWRITEBYTECODE = 1
 CHECKS = check-scan-shift check-reset-x check-utilization check-vt check-gating \
 	check-idle-power check-latency
 
-.PHONY: checks checks-eco checks-900mhz check-faults check-pins $(CHECKS)
+.PHONY: checks checks-eco checks-900mhz checks-compact check-faults check-pins $(CHECKS)
 
 # INPUTS
 # The most advanced stage that has written the file is checked, unless a
@@ -31,8 +31,8 @@ CASE ?=
 export CHECK_CASE = $(CASE)
 
 # TARGETS
-UTILIZATION_MIN        = 40
-UTILIZATION_MAX        = 60
+UTILIZATION_MIN        ?= 40
+UTILIZATION_MAX        ?= 60
 GATED_MIN_PERCENT      = 90
 IDLE_POWER_MAX_PERCENT = 15
 LATENCY_MAX_CYCLES     = 4
@@ -101,6 +101,16 @@ checks-900mhz:
 		DESIGN_JSON=$(GRADE_CHECKED)/design.json NETLIST=$(GRADE_CHECKED)/final/$(TOP).v \
 		LAYOUT=$(GRADE_CHECKED)/final/$(TOP).def CHAINS=$(GRADE_CHECKED)/final/chains.txt \
 		CHECKS_DIR=build/checks_900mhz
+
+# COMPACT DERIVATIVE
+# The same checks on the derivative, whose utilization band is its own
+# (flow/settings_compact.mk).
+COMPACT_CHECKED = build/compact
+checks-compact:
+	@$(MAKE) --no-print-directory checks GRADE=compact \
+		DESIGN_JSON=$(COMPACT_CHECKED)/design.json NETLIST=$(COMPACT_CHECKED)/final/$(TOP).v \
+		LAYOUT=$(COMPACT_CHECKED)/final/$(TOP).def CHAINS=$(COMPACT_CHECKED)/final/chains.txt \
+		CHECKS_DIR=build/checks_compact
 
 # BAD INPUTS
 # Every bad input must make its check fail for a reason of its own. A

@@ -91,5 +91,21 @@ step early early
 # FLOORPLAN AND SCAN TARGETS
 step floorplan make "${CI_FLOORPLAN_TARGET:-check-floorplan}"
 
+# COMPACT DERIVATIVE
+# Its own layout of the same netlist through global placement, its early
+# sign-off on that DEF, and its floorplan and scan targets.
+compact_placed=build/compact/place/owasco_btb.def
+compact_early() {
+    if [ "${outcome[compact_place]}" != pass ] || [ ! -s "$compact_placed" ]; then
+        echo "the derivative's placement did not pass in this run, so there is no placed DEF to judge"
+        return 1
+    fi
+    local config=signoff/owasco_btb_compact.toml
+    signoff_run --early "$compact_placed" --out build/signoff/ci_compact_early
+}
+step compact_place make GRADE=compact "${CI_PLACE_TARGET:-ci-place}"
+step compact_early compact_early
+step compact_floorplan make GRADE=compact "${CI_FLOORPLAN_TARGET:-check-floorplan}"
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

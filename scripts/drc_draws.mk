@@ -21,18 +21,21 @@ DRC_NEVER_DRAWN_MAX = 2
 
 DRC_SEEDS_BASE   = default 1 2 3 4 5 6 7 8 9 10 11 12 13 14 36 15 45 20 67 34 44 28 60 35 49 24 18 27
 DRC_SEEDS_ECO    = $(DRC_SEEDS_BASE)
+DRC_SEEDS_COMPACT = default 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19 20
 DRC_SEEDS_900MHZ = default 21 18 33 45 54 3 13 12 20 35 44 36 27 58 16 25 24 9 15 19 17 5 56 52
 
 DRC_CONFIG_BASE   = signoff/$(TOP).toml
 DRC_CONFIG_ECO    = signoff/$(TOP)_eco.toml
 DRC_CONFIG_900MHZ = signoff/$(TOP)_900mhz.toml
+DRC_CONFIG_COMPACT = signoff/$(TOP)_compact.toml
 DRC_LAYOUT_BASE   = build/flow/final/$(TOP)
 DRC_LAYOUT_ECO    = build/eco/eco/final/$(TOP)
 DRC_LAYOUT_900MHZ = build/900mhz/final/$(TOP)
+DRC_LAYOUT_COMPACT = build/compact/final/$(TOP)
 
-.PHONY: drc-coverage drc-coverage-base drc-coverage-eco drc-coverage-900mhz
+.PHONY: drc-coverage drc-coverage-base drc-coverage-eco drc-coverage-900mhz drc-coverage-compact
 
-drc-coverage: drc-coverage-base drc-coverage-eco drc-coverage-900mhz
+drc-coverage: drc-coverage-base drc-coverage-eco drc-coverage-900mhz drc-coverage-compact
 
 # One design: $(1) its name in lower case, $(2) in upper case.
 # A draw reruns only when the content of the design's GDS or DEF changes. Its
@@ -63,3 +66,4 @@ endef
 $(eval $(call drc_design,base,BASE))
 $(eval $(call drc_design,eco,ECO))
 $(eval $(call drc_design,900mhz,900MHZ))
+$(eval $(call drc_design,compact,COMPACT))

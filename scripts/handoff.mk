@@ -18,6 +18,7 @@ handoff_title_shift = scan shift constraints (scan_clk)
 IDLE_POWER_RESULT_BASE ?= $(CHECKS_DIR)/check-idle-power.log
 IDLE_POWER_RESULT_ECO  ?= $(CHECKS_DIR)/check-idle-power.log
 IDLE_POWER_RESULT_900MHZ ?= build/checks_900mhz/check-idle-power.log
+IDLE_POWER_RESULT_COMPACT ?= build/checks_compact/check-idle-power.log
 
 HANDOFF_ECO_FILES = flow/eco.tcl flow/eco_target.tcl tools/eco_update.tcl \
 	$(wildcard eco/*.patch eco/*.rst)
@@ -62,6 +63,11 @@ GRADE_900MHZ_DIR    = build/900mhz
 GRADE_900MHZ_PERIOD = $(shell sed -n 's/^export CLOCK_PERIOD = //p' flow/settings_900mhz.mk)
 $(eval $(call handoff_sdc,900mhz,$(GRADE_900MHZ_DIR)/final,func,$(SDC_FILE),$(GRADE_900MHZ_PERIOD)))
 $(eval $(call handoff_sdc,900mhz,$(GRADE_900MHZ_DIR)/final,shift,constraints/shift.sdc,$(GRADE_900MHZ_PERIOD)))
+
+# The compact derivative is built by make compact in a folder of its own.
+COMPACT_DIR = build/compact
+$(eval $(call handoff_sdc,compact,$(COMPACT_DIR)/final,func,$(SDC_FILE),$(CLOCK_PERIOD)))
+$(eval $(call handoff_sdc,compact,$(COMPACT_DIR)/final,shift,constraints/shift.sdc,$(CLOCK_PERIOD)))
 
 # HAND-OFF SETS
 # A set is copied afresh from its revision's outputs at every call. Nothing
@@ -121,3 +127,4 @@ endef
 $(eval $(call handoff_set,base,$(FINAL_DIR),$(SYNTH_DIR)/$(TOP).v,signoff/$(TOP).limits.toml,IDLE_POWER_RESULT_BASE,))
 $(eval $(call handoff_set,eco,$(ECO_FINAL),$(ECO_DIR)/synth/$(TOP).v,signoff/$(TOP).limits.toml,IDLE_POWER_RESULT_ECO,$(HANDOFF_ECO_FILES)))
 $(eval $(call handoff_set,900mhz,$(GRADE_900MHZ_DIR)/final,$(GRADE_900MHZ_DIR)/synth/$(TOP).v,signoff/$(TOP)_900mhz.limits.toml,IDLE_POWER_RESULT_900MHZ,))
+$(eval $(call handoff_set,compact,$(COMPACT_DIR)/final,$(COMPACT_DIR)/synth/$(TOP).v,signoff/$(TOP)_compact.limits.toml,IDLE_POWER_RESULT_COMPACT,))
