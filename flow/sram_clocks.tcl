@@ -201,6 +201,65 @@ $clock_pin disconnect
 $clock_pin connect $net
 set_delay_chain $masters
 
+# CHAIN TRIM
+# The lookup gate also drives the three trunks, so a chain of the cells it
+# skipped can leave its registers far behind the rest of the tree. Where
+# SRAM_CHAIN_BUFFERS is set, the chain is built again from those cells, no
+# longer than before, and the one whose registers lie nearest the mean of the
+# other registers at both corners is kept.
+if {[info exists ::env(SRAM_CHAIN_BUFFERS)] && $::env(SRAM_CHAIN_BUFFERS) ne ""} {
+    set lookup_set {}
+    foreach pin $lookup_registers {
+        dict set lookup_set [get_full_name $pin] 1
+    }
+    set other_registers {}
+    foreach pin [all_registers -clock_pins] {
+        set ref [get_property [get_cells -of_objects $pin] ref_name]
+        if {$ref in $::env(MACRO_NAMES) || [string match ICG* $ref] || [dict exists $lookup_set [get_full_name $pin]]} {
+            continue
+        }
+        lappend other_registers $pin
+    }
+    estimate_parasitics -placement
+    foreach corner {slow fast} {
+        set other_mean($corner) [mean_arrival $other_registers $corner]
+    }
+
+    set chains {{}}
+    set candidates {}
+    for {set length 1} {$length <= [llength $masters]} {incr length} {
+        set longer {}
+        foreach chain $chains {
+            foreach cell $::env(SRAM_CHAIN_BUFFERS) {
+                lappend longer [concat $chain $cell]
+            }
+        }
+        set chains $longer
+        lappend candidates {*}$chains
+    }
+
+    set best_chain $masters
+    set best_offset 1e9
+    foreach chain $candidates {
+        set_delay_chain $chain
+        estimate_parasitics -placement
+        set worst 0.0
+        set offsets {}
+        foreach corner {slow fast} {
+            set offset [expr {[mean_arrival $lookup_registers $corner] - $other_mean($corner)}]
+            lappend offsets [format %.1f $offset]
+            set worst [expr {max($worst, abs($offset))}]
+        }
+        puts [format "lookup chain %s: registers %s ps after the others (slow, fast)" $chain [join $offsets {, }]]
+        if {$worst < $best_offset} {
+            set best_offset $worst
+            set best_chain $chain
+        }
+    }
+    set_delay_chain $best_chain
+    puts "lookup chain kept: $best_chain"
+}
+
 # BUFFER TRIM
 # One buffer size for all leaves a spread of about 9 ps between the macros,
 # as wide as the window at the slow corner, so each buffer is then sized on
