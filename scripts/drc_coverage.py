@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import glob
+import math
 import hashlib
 import json
 import os
@@ -9,7 +10,9 @@ import sys
 
 import pya
 
-COLUMNS, ROWS = 20, 13
+# Sign-off draws windows of about 10 um: the die is cut into as many columns
+# and rows as it holds 10 um steps, rounded up (20 x 13 on 194.40 x 129.60 um).
+WINDOW_UM = 10.0
 SIGNAL_LAYERS = {f"M{number}" for number in range(1, 8)}
 ROUTING_LAYER = re.compile(r"M[1-9]$")
 STANDARD_CELL = re.compile(r"_ASAP7_75t_[A-Z]+$")
@@ -38,14 +41,19 @@ def label(window):
 
 # WINDOW GRID
 class Grid:
-    def __init__(self, left, bottom, right, top):
+    def __init__(self, left, bottom, right, top, units):
         self.left, self.bottom = left, bottom
         self.width, self.height = right - left, top - bottom
+        self.columns = math.ceil(self.width / units / WINDOW_UM - 1e-9)
+        self.rows = math.ceil(self.height / units / WINDOW_UM - 1e-9)
+
+    def every(self):
+        return {(column, row) for column in range(self.columns) for row in range(self.rows)}
 
     def window(self, x, y):
-        column = int((x - self.left) * COLUMNS // self.width)
-        row = int((y - self.bottom) * ROWS // self.height)
-        return min(max(column, 0), COLUMNS - 1), min(max(row, 0), ROWS - 1)
+        column = int((x - self.left) * self.columns // self.width)
+        row = int((y - self.bottom) * self.rows // self.height)
+        return min(max(column, 0), self.columns - 1), min(max(row, 0), self.rows - 1)
 
     def inside(self, x, y):
         return 0 <= x - self.left <= self.width and 0 <= y - self.bottom <= self.height
@@ -57,8 +65,8 @@ class Grid:
 
         # window edges crossed, as fractions of the segment
         cuts = {0.0, 1.0}
-        for start, end, origin, size, count in ((x1, x2, self.left, self.width, COLUMNS),
-                                                 (y1, y2, self.bottom, self.height, ROWS)):
+        for start, end, origin, size, count in ((x1, x2, self.left, self.width, self.columns),
+                                                 (y1, y2, self.bottom, self.height, self.rows)):
             if start == end:
                 continue
             low, high = sorted(((start - origin) * count, (end - origin) * count))
@@ -232,7 +240,9 @@ def read_def(path):
                     values = [int(token) for token in tokens if token.lstrip("-").isdigit()]
                     if len(values) < 4 or len(values) % 2:
                         fail(f"{where}: cannot read DIEAREA")
-                    grid = Grid(min(values[0::2]), min(values[1::2]), max(values[0::2]), max(values[1::2]))
+                    if units is None:
+                        fail(f"{where}: no UNITS line before DIEAREA")
+                    grid = Grid(min(values[0::2]), min(values[1::2]), max(values[0::2]), max(values[1::2]), units)
                     nets = Nets(grid)
                 elif tokens[0] in ("COMPONENTS", "NETS"):
                     if units is None or grid is None:
@@ -333,11 +343,11 @@ def read_draw(folder, grid, units):
     options.layer_map = layer_map
     options.create_other_layers = False
 
-    width, height = grid.width / units / COLUMNS, grid.height / units / ROWS
+    width, height = grid.width / units / grid.columns, grid.height / units / grid.rows
     left, bottom = grid.left / units, grid.bottom / units
     boxes = {(column, row): pya.DBox(left + column * width, bottom + row * height,
                                      left + (column + 1) * width, bottom + (row + 1) * height)
-             for column in range(COLUMNS) for row in range(ROWS)}
+             for column in range(grid.columns) for row in range(grid.rows)}
 
     windows = {}
     reach = 0.0
@@ -387,10 +397,10 @@ def main():
 
     layout = read_def(arguments.def_file)
     grid, units, wire, cells = layout["grid"], layout["units"], layout["wire"], layout["cells"]
-    every = {(column, row) for column in range(COLUMNS) for row in range(ROWS)}
+    every = grid.every()
 
     print(f"{arguments.def_file}: {units} DEF units per um, die {grid.width / units:.2f} x {grid.height / units:.2f} um, "
-          f"{COLUMNS} x {ROWS} windows of {grid.width / units / COLUMNS:.3f} x {grid.height / units / ROWS:.3f} um")
+          f"{grid.columns} x {grid.rows} windows of {grid.width / units / grid.columns:.3f} x {grid.height / units / grid.rows:.3f} um")
     print(f"signal wire: {sum(wire.values()):,.1f} um of routed segments on M1 to M7 in {layout['nets']:,} nets of NETS; "
           f"left out: {layout['supply_nets']} supply nets of NETS, all of SPECIALNETS, vias and patches")
     for layer, length in sorted(layout["other_layers"].items()):

@@ -29,7 +29,7 @@ def main():
     layout = drc_coverage.read_def(arguments.def_file)
     grid, units, wire = layout["grid"], layout["units"], layout["wire"]
     cells = layout["cells"]
-    every = {(column, row) for column in range(drc_coverage.COLUMNS) for row in range(drc_coverage.ROWS)}
+    every = grid.every()
 
     drawn = set()
     for folder in arguments.run:
