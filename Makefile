@@ -400,10 +400,11 @@ signoff-early: $(PLACE_DIR)/$(TOP).odb
 	signoff run signoff/$(TOP).toml -j $(NUM_CORES) --early $(PLACE_DIR)/$(TOP).def --out build/signoff/early
 
 # SIGN-OFF
-# Both revisions, the 900 MHz grade and the compact derivative from synthesis to GDS and views, the
-# base frozen first and the late changes built on it, then for each design
-# the sign-off run and the project's own checks, the equivalence proof of the
-# change's final netlist against the patched RTL, and last the hand-off sets.
+# Both revisions, the 900 MHz grade and the compact derivative from
+# synthesis to GDS and views, the base frozen first and the late changes
+# built on it, then for each design the sign-off run and the project's own
+# checks, the equivalence proof of the change's final netlist against the
+# patched RTL, and last the hand-off sets.
 # Every verdict is reported before the target fails.
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=

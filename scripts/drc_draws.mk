@@ -33,6 +33,16 @@ DRC_LAYOUT_ECO    = build/eco/eco/final/$(TOP)
 DRC_LAYOUT_900MHZ = build/900mhz/final/$(TOP)
 DRC_LAYOUT_COMPACT = build/compact/final/$(TOP)
 
+# The compact derivative's draws never reach the windows over its macro
+# rows, which hold more than 2% of its wire. The flow's deck runs on those
+# windows by itself (make drc-undrawn-compact), and a layout given by
+# DRC_UNDRAWN_GDS_COMPACT stands in for the built one, to see the check fail.
+DRC_DECK = $(PLATFORM_DIR)/drc/asap7.lydrc
+DRC_UNDRAWN_GDS_BASE    = $(DRC_LAYOUT_BASE).gds
+DRC_UNDRAWN_GDS_ECO     = $(DRC_LAYOUT_ECO).gds
+DRC_UNDRAWN_GDS_900MHZ  = $(DRC_LAYOUT_900MHZ).gds
+DRC_UNDRAWN_GDS_COMPACT ?= $(DRC_LAYOUT_COMPACT).gds
+
 .PHONY: drc-coverage drc-coverage-base drc-coverage-eco drc-coverage-900mhz drc-coverage-compact
 
 drc-coverage: drc-coverage-base drc-coverage-eco drc-coverage-900mhz drc-coverage-compact
@@ -57,6 +67,13 @@ $(DRC_DRAW_DIR)/$(1)_%/passed: $(DRC_DRAW_DIR)/$(1).sha
 		tail -20 $(DRC_DRAW_DIR)/$(1)_$$*.log; echo "drc $(1) $$*: FAIL"; exit 1; fi; \
 	echo "drc $(1) $$*: $$$$(grep -m1 '^PASS  drc' $(DRC_DRAW_DIR)/$(1)_$$*.log), $$$$(( $$$$(date +%s) - start )) s"
 	@touch $$@
+
+# The deck of the flow on each window that no draw reached.
+drc-undrawn-$(1): $(foreach seed,$(DRC_SEEDS_$(2)),$(DRC_DRAW_DIR)/$(1)_$(seed)/passed)
+	python3 scripts/drc_undrawn.py $(DRC_LAYOUT_$(2)).def $(DRC_UNDRAWN_GDS_$(2)) \
+		$(foreach seed,$(DRC_SEEDS_$(2)),$(DRC_DRAW_DIR)/$(1)_$(seed)) --deck $(DRC_DECK) \
+		--out $(DRC_DRAW_DIR)/undrawn_$(1) --threads $(DRC_THREADS) | tee $(DRC_DRAW_DIR)/undrawn_$(1).txt; \
+		exit $$$${PIPESTATUS[0]}
 
 drc-coverage-$(1): $(foreach seed,$(DRC_SEEDS_$(2)),$(DRC_DRAW_DIR)/$(1)_$(seed)/passed)
 	python3 scripts/drc_coverage.py $(DRC_LAYOUT_$(2)).def $(foreach seed,$(DRC_SEEDS_$(2)),$(DRC_DRAW_DIR)/$(1)_$(seed)) \
