@@ -457,3 +457,71 @@ writes, the queue maximum, deadlock, flush and restart timing around forced
 stalls, reset and the sweep, the epoch's advance and staleness, the repeat
 after four flushes, ``prefetch_enable`` and pool changes, credits and the
 reserved first-line credits, and the clocks of the new flops.
+
+Review of the compact derivative
+--------------------------------
+
+The plan of the compact derivative (Owasco-BTB specification, section
+Compact derivative, in its first form with candidates A and B) was reviewed
+from the requirements and that plan alone. The review recomputed the
+outline, the least height of the base's macro stack, the channel width, the
+read-cycle distances, the drop and the pin pitches, and found them right.
+It showed four faults, C1 to C4. The chosen plan is candidate B as fixed
+below, so it needed no further review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - C1
+     - In candidate A, with 19 um channels and a 15 um spine, the east
+       strip and the band east of the C-BTB pair hold about 3,790 um2 of
+       rows against about 3,200 um2 of filter, expander, recorder and
+       update path (85%).
+     - major
+     - Each candidate is judged first by its row area per region after
+       halos against the cells placed there, with no region above about
+       65%. A placed its refill at 73.6% and channel B at 67.9%, and was
+       not chosen. B's densest region is the middle band at 66.0%.
+     - ``runs/compact.rst``, section Trials (``make regions`` and the
+       placed density pictures of both candidates)
+   * - C2
+     - In candidate A the C-BTB pair sits 3.4 um above the columns, so no
+       rows lie between. That corridor gives about 215 east-west tracks
+       against channel A's 230 north-end wires, and the refill fills 85%
+       of the 514 um2 gap between the pair.
+     - major
+     - A was not chosen. In B no macro stands at the north end of either
+       channel, and the refill has the rows under the C-BTB pair.
+     - ``runs/compact.rst``, section Trials: A's global route and
+       congestion map (3.2% of the die above what detailed routing fills,
+       refill at 73.6%), and the fill predecode slack of both candidates
+   * - C3
+     - In candidate B, with each footprint macro over its entry macro's
+       pin edge, the C-BTB pair and its 28.1 um gap (61.5 um) fit no open
+       stretch of the north row.
+     - major
+     - The north row holds the C-BTB pair at the west edge and then the
+       two footprint pairs side by side (138.2 um with the gaps between
+       macros standing back to back). Footprint channel A stands 28.4 um
+       east of channel A, which the read cycle pays.
+     - ``make check-floorplan GRADE=compact`` (every macro legal, every
+       pin edge facing rows; seen failing on a turned macro), and the
+       read-cycle register's slack of B, 235.0 ps at placement and
+       215.8 ps routed (``runs/compact.rst``)
+   * - C4
+     - Routed utilization near 66% fails the base's own 40 to 60% band,
+       and 60% silently replaces the 46% starting utilization.
+     - minor
+     - The 46% stays the base's and the ECO revision's. The derivative's
+       60% is its own, written with its reason in the specification, and
+       its checks take their own band (57 to 60% at the floorplan, 57 to
+       70% placed and routed).
+     - ``make checks-compact`` (66.0% routed, in the band), and the same
+       check on the base's band, seen failing (``runs/compact.rst``,
+       section Sign-off)

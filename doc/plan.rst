@@ -1014,3 +1014,229 @@ An expansion started at the merge in the flush's own cycle is still in its
 mask stage when the epoch has moved, so it sends nothing, not even its first
 line. It is the one exception to the first-prefetch bound, and its lookup
 was accepted before the flush, on the discarded path.
+
+Compact derivative
+==================
+
+The compact derivative is the base's function and timing at 800 MHz in a
+fifth less area, for a core floorplan that gives the branch predictor less
+room. It is the frozen base RTL, synthesized by the base's script at the
+base's clock, so its synthesized netlist is the base's. Everything that
+differs is physical: the outline, the macro plan, the pins, the grid and
+what the clock tree needs for them. ``flow/settings_compact.mk`` holds only
+those settings, and ``make compact`` builds it in ``build/compact``. The run
+record is in ``runs/compact.rst``.
+
+Outline
+-------
+
+The derivative starts at 60% utilization, defined as the base's (standard
+cells and macros over the core). The base's 46% stays the base's and the ECO
+revision's, because their outline is frozen. 60% is the derivative's own,
+set for the smaller room, and it leaves the tree, hold repair and scan about
+a tenth of the core.
+
+The floorplan counts 5,590.0 um2 of standard cells in the synthesized
+netlist and 5,286.9 um2 of macros, so the core needs 10,876.9 / 0.60 =
+18,128 um2. With the base's 2.16 um margin and 3:2 aspect the exact height
+is 113.8 um, which rounds up to 114.48 um on the 2.16 um step. The die is
+171.72 x 114.48 um (19,658.5 um2, 78.0% of the base's 25,194 um2), the core
+167.40 x 110.16 um, and the starting utilization 59.0%. The outline is
+held in the settings as the base's is, so a change of cell area moves the
+utilization.
+
+The utilization checks take the derivative's own band. The floorplan check
+holds the starting figure between 57% and 60%. The utilization check holds
+the placed and routed design between 57% and 70%, since the base's 12,190
+um2 of routed cells and macros come to 66% of this core. The routed
+derivative reaches 66.0%.
+
+Macro plan
+----------
+
+The base's plan does not fit. Two stacked U-BTB macros on the 2.16 um grid
+(86.4 um), their halos, a band of rows and a C-BTB macro need at least
+123 um of core height, and the core has 110.16 um. The height holds two
+tiers of 42 um macros and a band of about 22 um. We tried the two plans
+below at placement and global route (``runs/compact.rst``, section Trials)
+and chose B.
+
+* A. The base's way columns, channels of 19.44 um and a 15.12 um spine,
+  with the C-BTB pair flush with the core top over channel A, 3.4 um above
+  the columns. The band over the columns shrinks from 40 to 25 um.
+* B. Two rows of macros. The four entry macros and the return buffer stand
+  along the south edge, with the base's channel and spine order. The C-BTB
+  pair and the four footprint macros stand under the north edge. The
+  compare and select sit in the channels and in the band between the rows.
+
+A placed the refill at 73.6% density in the C-BTB gap and channel B at
+67.9%, and put 3.2% of the die above what detailed routing can fill. B kept
+every region at 66% or below, needed 5.4% less wire and lost 25 ps of
+read-cycle slack against the base, where A lost 76 ps.
+
+In B the macros keep R0 or MY, with the base's orientations: each pair
+faces a channel of rows (MY puts the pins east). The figures are die
+coordinates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Macros
+     - x (um)
+     - y (um)
+     - Faces
+   * - return buffer, MY
+     - 2.16 to 10.52
+     - 2.16 to 44.16
+     - west strip
+   * - way 0 and way 1 entry, MY and R0
+     - 29.16 to 82.06
+     - 2.16 to 44.16
+     - channel A (45.88 to 65.34)
+   * - way 2 and way 3 entry, MY and R0
+     - 97.20 to 150.10
+     - 2.16 to 44.16
+     - channel B (113.92 to 133.38)
+   * - C-BTB slot 0 and slot 1, MY and R0
+     - 2.16 to 63.70
+     - 90.72 to 112.32
+     - refill gap (18.88 to 46.98)
+   * - way 0 and way 1 footprint, MY and R0
+     - 65.88 to 102.00
+     - 69.12 to 111.12
+     - footprint channel A (74.24 to 93.64)
+   * - way 2 and way 3 footprint, MY and R0
+     - 104.22 to 140.34
+     - 69.12 to 111.12
+     - footprint channel B (112.58 to 131.98)
+
+The spine between the backs of way 1 and way 2 is 15.14 um wide. The north
+row is ordered as finding C3 asks: the C-BTB pair first, at the west edge
+over the merge, then the two footprint pairs side by side, 138.2 um in all.
+Macros that stand back to back keep one 2.16 um step apart, because the
+first route found M4 spacing faults between abutted macro edges. The
+footprint macros stand on the 2.16 um step, 1.2 um below the core top.
+
+Regions
+-------
+
+The table gives the row area of each region after the halos, the logic
+that the plan puts there, and the standard-cell area that the placement of
+B put there (``make regions``). The regions are not fenced.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 46 10 10
+
+   * - Region
+     - Rows (um2)
+     - Planned contents
+     - Placed (um2)
+     - Density
+   * - west strip
+     - 632
+     - request and prediction registers beside the fetch pins
+     - 302
+     - 47.8%
+   * - channel A, channel B
+     - 668 each
+     - tag and offset compare and the select of two ways, SRAM input
+       drivers
+     - 374, 376
+     - 56.1%, 56.3%
+   * - spine
+     - 477
+     - clock root, the unit clock-gate enables
+     - 253
+     - 53.0%
+   * - east strip
+     - 763
+     - back-end packet register and the port gate
+     - 389
+     - 50.9%
+   * - middle band
+     - 3,444
+     - final select, merge, return stack, path tracking, update queue,
+       configuration, and the filter where the north-east is full
+     - 2,274
+     - 66.0%
+   * - refill
+     - 1,894
+     - fill register and refill between and under the C-BTB pair, the
+       C-BTB compare
+     - 1,143
+     - 60.4%
+   * - footprint channels A and B
+     - 683 each
+     - footprint read and write paths of two ways
+     - 325, 412
+     - 47.6%, 60.3%
+   * - north-east
+     - 1,227
+     - recorder, expander and region filter under the access and prefetch
+       pins
+     - 745
+     - 60.7%
+
+Channels, spine and routing
+---------------------------
+
+Channel A takes about 230 wires from its north end (write data, set
+address, enables and strobes, the lookup tag and offset) and returns about
+100 bits of result. A quarter of the 63 vertical tracks per um is free for
+long wires, so 230 wires need 14.5 um, and with two halos a channel needs
+about 19 um. The derivative takes no late change, so it keeps none of the
+base's 5 um of free sites: each channel is 19.44 um (nine grid steps). The
+spine is 15.12 um (seven steps) against the 15 um that the floorplan check
+requires, which leaves 10.8 um of rows for the root buffers and the trunk.
+
+Over a macro tier M5 and M7 run north-south and M6 east-west, since the
+macros block M1 to M4. In B the east-west traffic of the base's north band
+runs in the middle band, where M2, M4 and M6 all run east-west: about 600,
+450 and 340 tracks over its 21.8 um, 1,240 after the M2 and M4 reductions.
+The channels now take their wires from the band at their north ends, where
+no macro stands. The footprint words of each way cross the band north to
+south. Footprint channel A stands 28.4 um east of channel A (channel B's
+pair is 1.3 um off), so the offset bits of ways 0 and 1 travel that much
+further in the read cycle. The read-cycle register kept 235 ps of slack at
+placement and 216 ps after routing, against the 100 ps that the plan keeps.
+Global routing of B's placement left no overflow, with its tightest gcell
+at 118% of what the detailed router fills in the band under way 2's
+footprint macro.
+
+The 400-bit fill bus enters the refill gap straight from the north edge
+and meets no macro tier on its way. The prefetch requests and the access
+stream enter the north-east corner, where the recorder, expander and
+filter are placed.
+
+Pins
+----
+
+The pins keep the base's names, edges and layers: fetch on the west,
+L1-I on the north, the back end on the east, clock, reset and scan on the
+south. North pins are grouped by interface over the logic they feed
+(``NORTH_PIN_PLAN``). The fill pins take the span of the C-BTB pair and its
+gap, the access and prefetch pins the span east of the north macro row.
+West pins keep off the M4 blockage of the return buffer and of C-BTB slot 0
+on that edge. The integration notes give the placed map.
+
+Grid and clock
+--------------
+
+The grid has the base's structure. The macros draw the base's 26 mW from
+22% less area, and the base's grid reached 2.43% of the 2.5% limit, so we
+started from the 900 MHz grade's M8 pitch of 10.8 um, which aims at 2.0% or
+less and leaves the chip a share of its own. The derivative drops 1.46% on
+``VSS`` at the return buffer and 1.21% on ``VDD`` at C-BTB slot 1. The M5
+straps start 1.224 um from the core edge, three tracks east of the base's,
+because at the base's offset a strap fell on the west edges of way 0's
+entry and footprint macros and got no via to their supply bars.
+
+The clock has the base's structure: the root at the south edge under the
+spine, the four unit gates at the root before the tree is built, the SRAM
+clock pins 20 to 40 ps ahead of their launching registers, and the port
+gates at their edges. The entry macros and the return buffer stand beside
+the root, so their trunks are short, and the derivative adds BUFx2 and
+BUFx3 to the trunk and macro buffer choices to hold them back. The tree's
+register skew is 17.9 ps at sign-off against its 25 ps target.
