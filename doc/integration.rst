@@ -223,8 +223,8 @@ Clock
 =====
 
 ``clk`` enters on M5 at the middle of the south edge, below the clock spine
-between the U-BTB columns. The root and the unit clock gates sit in that
-spine. There is no second clock pin, no clock mux and no generated clock.
+between the U-BTB columns. The root sits in that spine, and the unit clock
+gates stand between it and the registers that they clock. There is no second clock pin, no clock mux and no generated clock.
 The same pin carries the 100 MHz scan clock in shift.
 
 The port budgets count from the mean clock arrival at the block's
@@ -383,6 +383,95 @@ rate (3.375 mW per 256x64 macro, 2.25 mW per other macro). With the base's
 grid the grade would drop 2.71% on ``VSS`` at the return buffer. The denser
 M8 leaves the chip about 0.87% of the supply for its own drop to the pins,
 against about 0.07% with the base.
+
+Compact derivative
+==================
+
+The compact derivative is the base's RTL and synthesized netlist laid out
+anew in a smaller outline for cores that give the branch predictor less
+room. The ports behave exactly as the base's at 800 MHz, with the base's
+port budgets. It does not take the base's place: the outline, pin map,
+views and grid are its own.
+
+What differs from the base:
+
+* Outline 171.72 x 114.48 um (19,658.5 um2, 78.0% of the base's), core
+  167.40 x 110.16 um, 2.16 um inside each edge.
+* Pins keep the base's names, edges and layers, at other places (table
+  below).
+* Placement, clock tree and routing are the derivative's own, so its
+  timing models, parasitics, netlists and scan chain description must be
+  used in place of the base's. The 8 chains hold the base's 7,153 flops in
+  another order.
+* The clock tree inserts 269.7 ps at the slow corner and 161.3 ps at the
+  fast one (the flow's mean register arrival), against 248.8 and 151.7 ps
+  in the base.
+* The M8 straps are at 10.8 um, as in the 900 MHz grade, and the M9
+  straps, which carry the supply pins, have the base's 21.6 um pitch
+  (8 pin shapes of each supply over the smaller die).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 34 30
+
+   * - Pins
+     - Edge, layers
+     - Span (um)
+     - Note
+   * - ``fetch_req_*``, ``fetch_pred_*``
+     - west, M4 and M6
+     - y 46.35 to 77.29
+     - between the return buffer and C-BTB slot 0, whose M4 blockages
+       cover the west edge below 46.3 um and above 88.6 um
+   * - ``l1i_fill_*``
+     - north, M5 and M7
+     - x 18.19 to 54.73
+     - over the C-BTB pair and the refill gap between them
+   * - ``l1i_access_*``, ``l1i_pf0_*``, ``l1i_pf1_*``, ``l1i_pf_credit``
+     - north, M5 and M7
+     - x 140.36 to 147.18
+     - east of the north macro row, over the recorder and expander
+   * - ``be_*``
+     - east, M4 and M6
+     - y 2.03 to 112.43
+     - the whole edge
+   * - ``clk``
+     - south, M5
+     - x 89.62
+     - under the clock spine
+   * - ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
+     - south, M5 and M7
+     - x 83.09 to 96.14
+     - within the spine
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure, first whole sign-off
+     - Base, release 1.1
+     - Compact derivative
+   * - total power on the workload (typical corner)
+     - 59.65 mW
+     - 59.54 mW
+   * - of which the SRAM macros
+     - 50.71 mW
+     - 50.70 mW
+   * - standard cells idle, and on the workload (own check)
+     - 0.820 and 8.322 mW
+     - 0.791 and 8.217 mW
+   * - idle share of full load (limit 15%)
+     - 9.9%
+     - 9.6%
+   * - static drop at the M9 pins, VSS and VDD (limit 2.5%)
+     - 2.43% and 2.07%
+     - 1.46% and 1.21%
+
+The derivative's drop is taken with the base's macro powers (3 mW per
+256x64 macro, 2 mW per other macro) over 22% less area. The denser M8
+leaves the chip about 1.0% of the supply for its own drop to the pins,
+against about 0.07% with the base. The worst points lie at the return
+buffer (``VSS``) and at C-BTB slot 1 (``VDD``).
 
 Hand-off views
 ==============

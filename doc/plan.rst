@@ -406,7 +406,11 @@ uncertainty. In scan shift (``shift``) the same port carries ``scan_clk`` at
 10 ns with ``scan_en`` high. There is no second clock port and no clock mux.
 
 The clock enters at the south edge under the spine between the U-BTB way
-columns, and the root buffer and the four unit clock gates sit in the spine.
+columns, and the root buffer sits in the spine. The tree step places the
+four unit clock gates in the spine above the pin, but the tree builder then
+moves each toward the registers that it clocks, so in the built layouts they
+stand 47 to 88 um from the clock pin (in the base the lookup gate at x 54.3,
+y 63.5 um against the pin at x 101.7 um). Holding them at the root is open.
 A gate near the root sees an early clock, which leaves its enable little
 time, so each unit enable comes straight from one flop with no logic after
 it. That flop is loaded one cycle ahead of the work it clocks. Its input

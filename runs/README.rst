@@ -342,6 +342,76 @@ Area is the standard-cell area from the cell LEF, taps included, macros not.
      - 0
      - 47,807
      - 6,867
+   * - `900 MHz grade, lookup chain trimmed (register skew 15.8 ps) <grade_clock_tree.rst>`_
+     - cdb844e
+     - sign-off slack and clocks
+     - 91.2
+     - 0
+     - 9.7
+     - 0
+     - 0
+     - 47,497
+     - 6,844
+   * - `Compact trial A, way columns <compact.rst>`_
+     - cdb844e
+     - placement
+     - 145.4
+     - 0
+     - 7.1
+     - 0
+     - not routed
+     - 45,241
+     - 6,646
+   * - `Compact trial B, two macro rows, backs abutted <compact.rst>`_
+     - cdb844e
+     - placement
+     - 140.7
+     - 0
+     - 6.5
+     - 0
+     - not routed
+     - 44,689
+     - 6,591
+   * - `Compact first route, backs abutted (FAIL: 2 router violations) <compact.rst>`_
+     - cdb844e
+     - detailed route
+     - 90.8 (tree)
+     - 0
+     - 11.1 (tree)
+     - 0
+     - 2
+     - 47,104 (tree)
+     - 6,742 (tree)
+   * - `Compact B, backs one grid step apart <compact.rst>`_
+     - cdb844e
+     - placement
+     - 152.8
+     - 0
+     - 9.4
+     - 0
+     - not routed
+     - 44,834
+     - 6,594
+   * - `Compact B, routed <compact.rst>`_
+     - cdb844e
+     - route
+     - 67.2
+     - 0
+     - 10.3
+     - 0
+     - 0
+     - 47,533
+     - 6,788
+   * - `Sign-off, compact derivative, first whole run (FAIL: record) <compact.rst>`_
+     - cdb844e
+     - sign-off
+     - 86.4
+     - 0
+     - 9.8
+     - 0
+     - 0
+     - 47,533
+     - 6,788
 
 Records:
 
@@ -373,6 +443,11 @@ Records:
 - `release_1_1.rst`: release 1.1, one clean-clone run that signed off the
   base, the ECO revision and the 900 MHz grade. Its figures are in
   ``signoff.csv``.
+- `grade_clock_tree.rst`: the cause of the 900 MHz grade's clock skew and
+  the trimmed lookup chain that mends it.
+- `compact.rst`: the compact derivative, its two macro plans tried at
+  placement and global route, its first and second route and its first
+  whole sign-off.
 - `drc_coverage.rst`: the DRC draws of the three designs after release 1.1,
   how their seeds were picked, the share of each layout in windows never
   drawn, and the tie cells behind the ECO revision's added stock markers.
