@@ -256,3 +256,29 @@ Not checked
   12/4 (633 um) and 8/7 (619 um).
 - The fakeram macros are black boxes in DRC, so only their pins and the
   metal near them are checked.
+
+Compact derivative
+------------------
+
+The derivative's die holds 18 x 12 windows of 10 um (``scripts/drc_coverage.py``
+now takes the grid from the die, and counts the base's 20 x 13 as before),
+and each draw takes 44 of them. Screens of seeds 1 to 60 on the derivative's
+layout of d5e0bd4 showed that 36 windows are drawn by no seed, and
+``scripts/drc_pick_seeds.py`` picked 26 seeds (49, 14, 33, 45, 48, 58, 7, 8,
+59, 44, 10, 28, 4, 26, 35, 57, 20, 41, 42, 16, 36, 37, 13, 47, 1 and 5) after
+which no screened seed added wire. The screens were then deleted for disk
+space. The 27 draws, run on the layout that release 1.2 rebuilt by checksum,
+all passed with 0 violations::
+
+    drc_coverage: FAIL, 2.46% of the signal wire never drawn, at most 2%
+
+The 36 windows never drawn hold 2.46% of the signal wire. Most lie over the
+macro rows, where the wire runs on M5 to M7 over the macros. This share is
+above the bar and open in ``signoff/pending`` (``drc-coverage-compact``).
+``make drc-undrawn-compact`` clips each of those windows with a 2 um margin
+from the final GDS and runs the flow's deck on it, and fails on any marker
+inside the window in a rule that none of the passing draws shows as stock.
+It caught two M2 bars 10 nm apart written over way 1's footprint macro
+(``tests/cases/drc_undrawn/bad_spacing.py``, one ``M2.S.1`` marker). The
+fakeram macros have no layout in the GDS and no pin shapes are added for
+them in these clips, so the macro pins are not checked there.

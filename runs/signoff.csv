@@ -1,18 +1,18 @@
 name,figure,value
 owasco_btb-900mhz,bench_cycles,5291
 owasco_btb-900mhz,bench_lookups_per_cycle,1
-owasco_btb-900mhz,cell_area_um2,6867.38
+owasco_btb-900mhz,cell_area_um2,6843.95
 owasco_btb-900mhz,core_area_um2,23813.2
 owasco_btb-900mhz,die_area_um2,25194.2
 owasco_btb-900mhz,excepted_endpoints,0
 owasco_btb-900mhz,exceptions,2
 owasco_btb-900mhz,hold_slack_ns,0.009673
 owasco_btb-900mhz,period_ns,1.111
-owasco_btb-900mhz,power_mw,67.0872
-owasco_btb-900mhz,setup_slack_ns,0.082945
+owasco_btb-900mhz,power_mw,67.0744
+owasco_btb-900mhz,setup_slack_ns,0.091152
 owasco_btb-900mhz,synth_cells,40401
 owasco_btb-900mhz,timed_endpoints,30201
-owasco_btb-900mhz,wire_length_um,448606
+owasco_btb-900mhz,wire_length_um,447824
 owasco_btb-base,bench_cycles,5291
 owasco_btb-base,bench_lookups_per_cycle,1
 owasco_btb-base,cell_area_um2,6785.5
@@ -27,6 +27,20 @@ owasco_btb-base,setup_slack_ns,0.102667
 owasco_btb-base,synth_cells,40226
 owasco_btb-base,timed_endpoints,30201
 owasco_btb-base,wire_length_um,423475
+owasco_btb-compact,bench_cycles,5291
+owasco_btb-compact,bench_lookups_per_cycle,1
+owasco_btb-compact,cell_area_um2,6788.27
+owasco_btb-compact,core_area_um2,18440.8
+owasco_btb-compact,die_area_um2,19658.5
+owasco_btb-compact,excepted_endpoints,0
+owasco_btb-compact,exceptions,2
+owasco_btb-compact,hold_slack_ns,0.009819
+owasco_btb-compact,period_ns,1.25
+owasco_btb-compact,power_mw,59.5347
+owasco_btb-compact,setup_slack_ns,0.086418
+owasco_btb-compact,synth_cells,40226
+owasco_btb-compact,timed_endpoints,30201
+owasco_btb-compact,wire_length_um,418465
 owasco_btb-eco,bench_cycles,5291
 owasco_btb-eco,bench_lookups_per_cycle,0.9982
 owasco_btb-eco,cell_area_um2,6815.76
