@@ -234,6 +234,29 @@ Liberty view gives as the latency of ``clk``. The fakeram macros are clocked
 20 to 40 ps ahead of the block's registers inside the block, and nothing of
 that is seen at the pin.
 
+Clock skew at sign-off, slow corner, release 1.2 (limit for the port
+registers 5% of the period):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Skew
+     - Base
+     - ECO revision
+     - 900 MHz grade
+     - Compact
+   * - register clock skew
+     - 19.3 ps
+     - 19.1 ps
+     - 15.8 ps
+     - 17.9 ps
+   * - port-register skew
+     - 11.4 ps
+     - 11.2 ps
+     - 7.9 ps
+     - 8.8 ps
+
 
 Power
 =====
@@ -351,8 +374,9 @@ What differs from the base:
 * The M8 straps of the grid are at half the base's pitch (10.8 um), VDD and
   VSS alternating. The M9 straps, which carry the supply pins, are the
   base's, so the chip connects to the grade exactly as to the base.
-* The clock tree inserts 238.4 ps at the slow corner and 145.2 ps at the
-  fast one, against 249.7 and 151.7 ps in the base.
+* The clock tree inserts 233.9 ps at the slow corner and 142.1 ps at the
+  fast one (release 1.2, the flow's mean register arrival), against 248.8
+  and 151.7 ps in the base.
 * Power rises with the clock, and the static drop falls with the denser M8.
 
 .. list-table::
@@ -364,7 +388,7 @@ What differs from the base:
      - Grade, 900 MHz
    * - total power on the workload (typical corner)
      - 59.65 mW
-     - 67.09 mW
+     - 67.07 mW
    * - of which the SRAM macros
      - 50.71 mW
      - 56.85 mW
@@ -476,8 +500,9 @@ buffer (``VSS``) and at C-BTB slot 1 (``VDD``).
 Hand-off views
 ==============
 
-Two revisions are delivered in the same outline: the base and the one with
-both late changes. Each is handed off as one folder of views with a list of
+Four designs are delivered: the base, the one with both late changes and
+the 900 MHz grade in one outline, and the compact derivative in its own.
+Each is handed off as one folder of views with a list of
 their SHA-256 sums, so the receiving side can tell which revision a file
 belongs to and whether it arrived whole.
 
