@@ -103,7 +103,7 @@ compact_early() {
     local config=signoff/owasco_btb_compact.toml
     signoff_run --early "$compact_placed" --out build/signoff/ci_compact_early
 }
-step compact_place make GRADE=compact "${CI_PLACE_TARGET:-ci-place}"
+step compact_place make GRADE=compact build/compact/design.json "${CI_PLACE_TARGET:-ci-place}"
 step compact_early compact_early
 step compact_floorplan make GRADE=compact "${CI_FLOORPLAN_TARGET:-check-floorplan}"
 

@@ -79,8 +79,8 @@ def read_markers(report, window):
 
 
 def check_window(deck, gds, name, box, folder):
-    clip = os.path.join(folder, f"{name}.gds")
-    report = os.path.join(folder, f"{name}.lyrdb")
+    clip = os.path.abspath(os.path.join(folder, f"{name}.gds"))
+    report = os.path.abspath(os.path.join(folder, f"{name}.lyrdb"))
     log = os.path.join(folder, f"{name}.log")
     write_clip(gds, box.enlarged(MARGIN_UM, MARGIN_UM), clip)
     with open(log, "w") as output:
