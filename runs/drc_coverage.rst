@@ -282,3 +282,16 @@ It caught two M2 bars 10 nm apart written over way 1's footprint macro
 (``tests/cases/drc_undrawn/bad_spacing.py``, one ``M2.S.1`` marker). The
 fakeram macros have no layout in the GDS and no pin shapes are added for
 them in these clips, so the macro pins are not checked there.
+
+Its first full run on the 36 windows, with a 2 um margin, found no marker
+outside the stock rules in 35 of them and two ``ACTIVE.LUP.1`` markers in
+window 1/9 (x 9.5 to 19.1 um, y 85.9 to 95.4 um, beside C-BTB slot 0)::
+
+    window 1/9: 2 markers, not stock: {'ACTIVE.LUP.1': 2}
+    drc_undrawn: FAIL, 2 markers in rules that no passing draw shows: {'ACTIVE.LUP.1': 2}
+
+That rule asks for a tap within 30 um of every device, further than the
+clip's margin reaches, so the margin is now 31 um. The run with that margin
+takes 5 to 10 minutes a window and had not finished when this record was
+written, so the stand-in check has not passed yet and the two markers are
+not explained.

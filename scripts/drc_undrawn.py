@@ -15,8 +15,10 @@ import pya  # noqa: E402
 
 # A clip takes the window and this margin around it. Shapes cut at the clip's
 # edge can break width and area rules there, so only markers inside the
-# window itself are judged; the margin is wider than any spacing rule.
-MARGIN_UM = 2.0
+# window itself are judged. The margin is wider than the 30 um reach of the
+# latch-up rule, which with a 2 um margin marked actives whose taps had been
+# cut away.
+MARGIN_UM = 31.0
 TIME_OUT_S = 1800
 
 

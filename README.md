@@ -88,8 +88,10 @@ for each mode and corner. The grade's clock skew of release 1.1 is traced and me
 
 Open:
 - The compact derivative's DRC draws leave 2.46% of its signal wire never drawn against the project's 2% bar, because
-  no seed draws 36 of its windows (pending row `drc-coverage-compact`, above); the grade's draws are of its release
-  1.1 layout.
+  no seed draws 36 of its windows (pending row `drc-coverage-compact`, above). The stand-in deck run on those windows
+  found two `ACTIVE.LUP.1` markers in one window with a 2 um clip margin, shorter than the rule's 30 um reach; its
+  rerun with a 31 um margin has not finished, so they are unexplained (`runs/drc_coverage.rst`). The grade's draws
+  are of its release 1.1 layout.
 - The four unit clock gates are placed at the root before the tree, but the tree builder moves them 47 to 88 um
   toward their registers in every design; holding them at the root is not done (specification, section Clocks and
   modes). Their enables keep over 800 ps of slack.
