@@ -49,13 +49,28 @@ foreach gate [concat $::env(CLOCK_GATES_UNIT) $::env(CLOCK_GATES_PORT)] {
     [$block findInst $gate/u_icg] swapMaster $gate_master
 }
 
-# UNIT CLOCK GATES
-# The four unit gates stand in one column in the spine, in the rows just above
-# the clk pin, beside the root of the tree.
+# CLOCK ROOT
+# The root buffer stands in the first row above the clk pin and drives the
+# tree and the four unit gates. The gates stand in one column beside it, in
+# every other row above. Both are kept from the tree builder, which otherwise
+# moves each gate to the middle of its registers and hangs it on a tree
+# buffer there.
 set clk_box [[$block findBTerm clk] getBBox]
 set clk_x [expr {([$clk_box xMin] + [$clk_box xMax]) / 2}]
 set core [$block getCoreArea]
 set row_height [[[lindex [$block getRows] 0] getBBox] dy]
+set clk_net [[$block findBTerm clk] getNet]
+set root_net [odb::dbNet_create $block clk_root]
+$root_net setSigType CLOCK
+foreach iterm [$clk_net getITerms] {
+    $iterm disconnect
+    $iterm connect $root_net
+}
+set root [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)] clk_root_buffer]
+[$root findITerm A] connect $clk_net
+[$root findITerm Y] connect $root_net
+place_on_row $root [expr {$clk_x - [[$root getMaster] getWidth] / 2}] [$core yMin]
+
 set row 2
 foreach gate $::env(CLOCK_GATES_UNIT) {
     set inst [$block findInst $gate/u_icg]
@@ -99,10 +114,13 @@ foreach inst [$block getInsts] {
 }
 
 # TREE
+set_dont_touch [get_cells [concat clk_root_buffer [lmap gate $::env(CLOCK_GATES_UNIT) {string cat $gate /u_icg}]]]
 clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
     {*}$::env(CTS_TOOL_ARGS)
 estimate_parasitics -placement
 
+source flow/sram_leads.tcl
+source flow/unit_gates.tcl
 source flow/sram_clocks.tcl
 
 # TIMING REPAIR

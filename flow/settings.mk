@@ -119,6 +119,11 @@ export CTS_ROOT_BUFFER  = BUFx16f_ASAP7_75t_L
 export CTS_MAX_SKEW     = 25
 export CLOCK_WIRE_LAYER = M5
 export MIN_CLOCK_LAYER  = M4
+# Each unit gate is driven by the root buffer, and the delay that the tree
+# would have put ahead of it is built behind it from these cells.
+export GATE_CHAIN_DRIVERS    = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export GATE_CHAIN_FILLERS    = BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export GATE_CHAIN_LENGTH_MAX = 12
 # The SRAM clock pins hang on the lookup gate's branch and arrive this much
 # ahead of the registers that drive the macro inputs, because the fakeram
 # needs 50 ps of hold.

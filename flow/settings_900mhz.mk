@@ -12,10 +12,3 @@ export PIN_LAYOUT_DEF = build/flow/final/$(DESIGN_NAME).def
 # M8 at half the base's pitch. With the base's grid the grade's macro power
 # dropped VSS by 2.71% at the return buffer, and with this one by 1.63%.
 export GRID_M8_PITCH = 10.8
-
-# CLOCK TREE
-# The delay chain behind the lookup gate is built again from these cells
-# (flow/sram_clocks.tcl). The chain of the cells that the gate skipped put
-# the lookup registers 28 ps behind the others at the tree and 23 ps behind
-# them after routing.
-export SRAM_CHAIN_BUFFERS = $(SRAM_TRUNK_BUFFERS)

@@ -26,82 +26,15 @@ foreach iterm $sram_clock_pins {
 set launch_of [sram_launch_registers $macros]
 
 # LOOKUP BRANCH
-# The macros share the lookup gate with its registers. Below a gate that sits
-# as deep in the tree as the leaves of the free clock they came 40 to 120 ps
-# after the registers that drive their inputs, so the gate takes its clock
-# from a net higher up the tree and its registers move behind a chain of
-# buffers of the kinds that the gate skipped. The macros hang on the gate
-# output ahead of that chain.
+# The macros hang on the lookup gate's own output, ahead of the delay chain
+# that carries the lookup registers (flow/unit_gates.tcl).
 set lookup [$block findInst $::env(SRAM_CLOCK_GATE)/u_icg]
 set gate_net [[$lookup findITerm GCLK] getNet]
-set clock_pin [$lookup findITerm CLK]
-
-set lookup_registers [branch_sinks $gate_net]
+set lookup_registers [sample_pins [gated_registers $gate_net]]
 
 estimate_parasitics -placement
 foreach corner {slow fast} {
     set register_mean($corner) [mean_arrival $lookup_registers $corner]
-}
-set register_net [odb::dbNet_create $block lookup_register_clock]
-$register_net setSigType CLOCK
-foreach iterm [$gate_net getITerms] {
-    if {[$iterm isInputSignal]} {
-        $iterm disconnect
-        $iterm connect $register_net
-    }
-}
-
-
-# Taps from the lookup gate's own clock net up to the port, each with the
-# buffers that a gate there would skip.
-set taps {}
-set skipped {}
-set net [$clock_pin getNet]
-while {1} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver [$iterm getInst]
-        }
-    }
-    if {$driver eq ""} {
-        break
-    }
-    set skipped [linsert $skipped 0 [[$driver getMaster] getName]]
-    set net [[$driver findITerm A] getNet]
-    lappend taps [list $net $skipped]
-}
-
-set lookup_box [$lookup getBBox]
-proc set_delay_chain {masters} {
-    global block gate_net register_net lookup_box
-    foreach inst [$block getInsts] {
-        if {[string match lookup_delay_* [$inst getName]]} {
-            set net [[$inst findITerm Y] getNet]
-            odb::dbInst_destroy $inst
-            if {$net ne $register_net} {
-                odb::dbNet_destroy $net
-            }
-        }
-    }
-    set previous $gate_net
-    set index 0
-    foreach master $masters {
-        set output [expr {$index == [llength $masters] - 1 ? [$register_net getName] : "lookup_delay_net_$index"}]
-        set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] lookup_delay_$index]
-        if {$output eq [$register_net getName]} {
-            set net $register_net
-        } else {
-            set net [odb::dbNet_create $block $output]
-            $net setSigType CLOCK
-        }
-        [$inst findITerm A] connect $previous
-        [$inst findITerm Y] connect $net
-        $inst setLocation [$lookup_box xMin] [expr {[$lookup_box yMin] + (2 + $index) * [$lookup_box dy]}]
-        $inst setPlacementStatus PLACED
-        set previous $net
-        incr index
-    }
 }
 
 # SRAM TRUNKS
@@ -125,6 +58,14 @@ foreach iterm $sram_clock_pins {
         dict lappend groups east $iterm
     }
 }
+# The gate stands at the root, and the three trunks run from there. A buffer
+# beside the gate drives them, so that their wire does not load the gate and
+# slow the lookup registers behind it.
+set gate_box [$lookup getBBox]
+set sram_root [new_buffer [$db findMaster $::env(CTS_ROOT_BUFFER)] sram_clock_root $gate_net sram_root_clock \
+    [$gate_box xMin] [expr {[$gate_box yMin] - [$gate_box dy]}]]
+set sram_root_net [[$sram_root findITerm Y] getNet]
+
 set trunks {}
 set macro_buffers {}
 set index 0
@@ -137,7 +78,7 @@ dict for {side pins} $groups {
         incr sum_y $y
     }
     set count [llength $pins]
-    set trunk [new_buffer [$db findMaster [lindex $::env(SRAM_TRUNK_BUFFERS) end]] sram_clock_trunk_$side $gate_net \
+    set trunk [new_buffer [$db findMaster [lindex $::env(SRAM_TRUNK_BUFFERS) end]] sram_clock_trunk_$side $sram_root_net \
         sram_trunk_clock_$side [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
     lappend trunks $trunk
     set trunk_net [[$trunk findITerm Y] getNet]
@@ -155,110 +96,52 @@ dict for {side pins} $groups {
     }
 }
 
-# TAP AND BUFFER SIZES
-# The sizes of the trunk and of the macro buffers trim the lead within a tap.
-# Each choice is timed, and the one that puts most macro leads inside the
-# window at both corners, with the lookup registers least moved, is kept.
+# TRUNK AND BUFFER SIZES
+# The sizes of the trunk and of the macro buffers set the lead. Each choice is
+# timed, and the one that puts most macro leads inside the window at both
+# corners, with the lookup registers least moved, is kept.
 set best ""
 set best_score -1e9
-foreach tap $taps {
-    lassign $tap net masters
-    $clock_pin disconnect
-    $clock_pin connect $net
-    set_delay_chain $masters
-    foreach trunk_cell $::env(SRAM_TRUNK_BUFFERS) {
-        foreach macro_cell $::env(SRAM_CLOCK_BUFFERS) {
-            foreach trunk $trunks {
-                $trunk swapMaster [$db findMaster $trunk_cell]
-            }
-            foreach buffer [dict values $macro_buffers] {
-                $buffer swapMaster [$db findMaster $macro_cell]
-            }
-            estimate_parasitics -placement
-            set leads [sram_leads $macros $launch_of]
-            set inside 0
-            set moved 0.0
-            foreach corner {slow fast} {
-                foreach name $macros {
-                    if {abs([dict get $leads $corner $name] - $lead) <= $lead_window} {
-                        incr inside
-                    }
+foreach trunk_cell $::env(SRAM_TRUNK_BUFFERS) {
+    foreach macro_cell $::env(SRAM_CLOCK_BUFFERS) {
+        foreach trunk $trunks {
+            $trunk swapMaster [$db findMaster $trunk_cell]
+        }
+        foreach buffer [dict values $macro_buffers] {
+            $buffer swapMaster [$db findMaster $macro_cell]
+        }
+        estimate_parasitics -placement
+        set leads [sram_leads $macros $launch_of]
+        set inside 0
+        set moved 0.0
+        foreach corner {slow fast} {
+            foreach name $macros {
+                if {abs([dict get $leads $corner $name] - $lead) <= $lead_window} {
+                    incr inside
                 }
-                set moved [expr {max($moved, abs([mean_arrival $lookup_registers $corner] - $register_mean($corner)))}]
             }
-            set score [expr {$inside - $moved / 5.0}]
-            puts [format "lookup gate on %s, trunk %s, macro buffers %s: %d of %d leads in the window, registers moved %.1f ps" \
-                [$net getName] $trunk_cell $macro_cell $inside [expr {2 * [llength $macros]}] $moved]
-            if {$score > $best_score} {
-                set best_score $score
-                set best [list $net $masters $trunk_cell $macro_cell]
-            }
+            set moved [expr {max($moved, abs([mean_arrival $lookup_registers $corner] - $register_mean($corner)))}]
+        }
+        set score [expr {$inside - $moved / 5.0}]
+        puts [format "trunk %s, macro buffers %s: %d of %d leads in the window, registers moved %.1f ps" \
+            $trunk_cell $macro_cell $inside [expr {2 * [llength $macros]}] $moved]
+        if {$score > $best_score} {
+            set best_score $score
+            set best [list $trunk_cell $macro_cell]
         }
     }
 }
-lassign $best net masters trunk_cell macro_cell
-$clock_pin disconnect
-$clock_pin connect $net
-set_delay_chain $masters
+lassign $best trunk_cell macro_cell
+foreach trunk $trunks {
+    $trunk swapMaster [$db findMaster $trunk_cell]
+}
+foreach buffer [dict values $macro_buffers] {
+    $buffer swapMaster [$db findMaster $macro_cell]
+}
 
 # CHAIN TRIM
-# The lookup gate also drives the three trunks, so a chain of the cells it
-# skipped can leave its registers far behind the rest of the tree. Where
-# SRAM_CHAIN_BUFFERS is set, the chain is built again from those cells, no
-# longer than before, and the one whose registers lie nearest the mean of the
-# other registers at both corners is kept.
-if {[info exists ::env(SRAM_CHAIN_BUFFERS)] && $::env(SRAM_CHAIN_BUFFERS) ne ""} {
-    set lookup_set {}
-    foreach pin $lookup_registers {
-        dict set lookup_set [get_full_name $pin] 1
-    }
-    set other_registers {}
-    foreach pin [all_registers -clock_pins] {
-        set ref [get_property [get_cells -of_objects $pin] ref_name]
-        if {$ref in $::env(MACRO_NAMES) || [string match ICG* $ref] || [dict exists $lookup_set [get_full_name $pin]]} {
-            continue
-        }
-        lappend other_registers $pin
-    }
-    estimate_parasitics -placement
-    foreach corner {slow fast} {
-        set other_mean($corner) [mean_arrival $other_registers $corner]
-    }
-
-    set chains {{}}
-    set candidates {}
-    for {set length 1} {$length <= [llength $masters]} {incr length} {
-        set longer {}
-        foreach chain $chains {
-            foreach cell $::env(SRAM_CHAIN_BUFFERS) {
-                lappend longer [concat $chain $cell]
-            }
-        }
-        set chains $longer
-        lappend candidates {*}$chains
-    }
-
-    set best_chain $masters
-    set best_offset 1e9
-    foreach chain $candidates {
-        set_delay_chain $chain
-        estimate_parasitics -placement
-        set worst 0.0
-        set offsets {}
-        foreach corner {slow fast} {
-            set offset [expr {[mean_arrival $lookup_registers $corner] - $other_mean($corner)}]
-            lappend offsets [format %.1f $offset]
-            set worst [expr {max($worst, abs($offset))}]
-        }
-        puts [format "lookup chain %s: registers %s ps after the others (slow, fast)" $chain [join $offsets {, }]]
-        if {$worst < $best_offset} {
-            set best_offset $worst
-            set best_chain $chain
-        }
-    }
-    set_delay_chain $best_chain
-    puts "lookup chain kept: $best_chain"
-}
+# The trunks load the lookup gate, so the chain behind it is trimmed again.
+trim_gate_chain $::env(SRAM_CLOCK_GATE) [gated_registers $gate_net] $target
 
 # BUFFER TRIM
 # One buffer size for all leaves a spread of about 9 ps between the macros,
