@@ -8,7 +8,7 @@ export CHECKS_DIR CHECK_THREADS SIM
 export PYTHONDONTWRITEBYTECODE = 1
 
 CHECKS = check-scan-shift check-reset-x check-utilization check-vt check-gating \
-	check-idle-power check-latency
+	check-clock-root check-idle-power check-latency
 
 .PHONY: checks checks-eco checks-900mhz checks-compact check-faults check-pins $(CHECKS)
 
@@ -36,7 +36,10 @@ UTILIZATION_MAX        ?= 60
 GATED_MIN_PERCENT      = 90
 IDLE_POWER_MAX_PERCENT = 15
 LATENCY_MAX_CYCLES     = 4
-export UTILIZATION_MIN UTILIZATION_MAX GATED_MIN_PERCENT IDLE_POWER_MAX_PERCENT LATENCY_MAX_CYCLES
+# Manhattan distance in um from the root buffer's output pin to a unit gate's clock pin
+CLOCK_GATE_ROOT_DISTANCE ?= 5.0
+export UTILIZATION_MIN UTILIZATION_MAX GATED_MIN_PERCENT IDLE_POWER_MAX_PERCENT LATENCY_MAX_CYCLES \
+	CLOCK_GATE_ROOT_DISTANCE
 
 check-%: NUM_CORES = $(CHECK_THREADS)
 check_work = $(CHECKS_DIR)/$@$(if $(CASE),-$(basename $(notdir $(CASE))))
@@ -65,6 +68,9 @@ check-vt:
 
 check-gating:
 	@CHECK_DEF=$(LAYOUT) $(check_run) 300 $(PNR) scripts/check_gating.tcl
+
+check-clock-root:
+	@CHECK_DEF=$(LAYOUT) $(check_run) 300 $(PNR) scripts/check_clock_root.tcl
 
 # PINS AGAINST THE BASE
 # A speed grade must drop into the base's place: every signal pin on the
