@@ -442,6 +442,27 @@ report-paths: flow/report_paths.tcl
 		{ tail -20 $(PATHS_FILE:.txt=.log); echo "report-paths: FAIL"; exit 1; }
 	@echo "report-paths: $(PATHS_FILE)"
 
+# UNIT CLOCK GATES
+# Each unit gate's place, driver, enable slack and clock arrivals against the
+# registers behind it, on the routed layout with wires extracted as the route
+# stage extracts them. The ECO revision's routing is in its final database.
+.PHONY: unit-gates unit-gates-eco
+
+# $(1) routed database, $(2) report folder
+define unit_gates
+	@test -f $(1) || { echo "$@: FAIL, no $(1)"; exit 1; }
+	@mkdir -p $(2) && rm -f $(2)/unit_gates.txt
+	@UNIT_GATES_DB=$(1) UNIT_GATES_DIR=$(2) SDC_FILE=$(FLOW_SDC) $(PNR) flow/report_unit_gates.tcl \
+		> $(2)/unit_gates.log 2>&1 || { tail -5 $(2)/unit_gates.log; echo "$@: FAIL"; exit 1; }
+	@cat $(2)/unit_gates.txt
+endef
+
+unit-gates: $(FLOW_SDC) flow/report_unit_gates.tcl
+	$(call unit_gates,$(ROUTE_DIR)/$(TOP).odb,$(ROUTE_DIR)/unit_gates)
+
+unit-gates-eco: $(FLOW_SDC) flow/report_unit_gates.tcl
+	$(call unit_gates,$(ECO_FINAL)/$(TOP).odb,$(ECO_FINAL)/unit_gates)
+
 clean-flow:
 	rm -rf $(BUILD)
 
