@@ -94,7 +94,9 @@ Open:
   are of its release 1.1 layout.
 - The four unit clock gates are placed at the root before the tree, but the tree builder moves them 47 to 88 um
   toward their registers in every design; holding them at the root is not done (specification, section Clocks and
-  modes). Their enables keep over 800 ps of slack.
+  modes). Their enables keep over 800 ps of slack. `make check-clock-root` fails on the release 1.2 base and ECO
+  revision, where they stand 56 to 107 um from the root buffer and three hang on leaf buffers, so `make checks` and
+  `make checks-eco` fail there too until the gates are driven from the root buffer within 5 um of it.
 - The compact derivative's C-BTB slot 0 clock leads its registers by 41.5 ps at the slow corner, 1.5 ps outside the
   plan's 20 to 40 ps, and its SRAM address and enable pins keep 122.9 ps, less than the 150 ps that the base keeps for
   the write slot, which the derivative does not take (`runs/compact.rst`).
@@ -144,13 +146,14 @@ bash, Python 3 and Tcl. Nothing is fetched at build time.
 | `make place` | the base from synthesis through scan and placement |
 | `make final` | the base through clock tree, routing, fill and GDS (`make flow` adds views and pictures) |
 | `make views` | hand-off views (LEF, Liberty, SPEF, SDC, netlist, GDS) |
-| `make checks` | the project's own checks: scan shift through every chain, reset from an unknown state, utilization, Vt mix, clock gating, idle power and latencies |
+| `make checks` | the project's own checks: scan shift through every chain, reset from an unknown state, utilization, Vt mix, clock gating, the unit clock gates on the root buffer's net within 5 um of it, idle power and latencies |
 | `make eco` | the ECO revision: the patches applied to a copy, synthesis, the change brought into the frozen base (`make base-freeze`), routing, GDS and views |
 | `make checks-eco`, `make equiv-eco` | the project's own checks and the equivalence proof on the ECO revision |
 | `make grade-900mhz` | the 900 MHz grade in `build/900mhz`, after the base whose pins it copies: synthesis at 1,111 ps, layout with `flow/settings_900mhz.mk`, GDS, views and pictures |
 | `make compact`, `make checks-compact` | the compact derivative in `build/compact` from `flow/settings_compact.mk` on the base's synthesis, and the project's own checks on it |
 | `make regions`, `make congestion`, `make place-picture` | a placement's density by region of its macro plan, its global-route congestion map and its picture (with `GRADE=compact` for the derivative) |
 | `make checks-900mhz` | the project's own checks on the grade at its period, and its pins against the base's |
+| `make unit-gates`, `make unit-gates-eco` | each unit clock gate's distance from the root buffer, clock driver, enable slack and clock arrival against the registers behind it, on the routed layout (`GRADE=` picks the grade or the derivative) |
 | `make report-paths PATHS_PERIOD=1111` | the worst path to each endpoint of a built layout at another period (`scripts/path_causes.py` groups them by cause) |
 | `make handoff` | the hand-off sets of all four designs under `build/handoff` (GDS, netlists, standalone SDC per mode and corner, LEF, Liberty, SPEF, limits, scan chains, ECO scripts and patches, idle power, checksums) |
 | `make drc-undrawn-compact` | the flow's DRC deck on each window of the derivative that no draw reached |
