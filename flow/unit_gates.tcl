@@ -132,6 +132,29 @@ proc trim_gate_chain {gate registers target} {
     puts [format "%s chain %s: registers %+.1f, %+.1f ps from the target (slow, fast)" $gate $chain {*}$offsets]
 }
 
+# ROOT BUFFER
+# The tree builder puts a root buffer of its own on the clk pin's net, ahead of
+# the one that the tree step placed. It drives nothing else and stands beside
+# it, so it is taken out.
+set clk_net [[$block findBTerm clk] getNet]
+set root [$block findInst clk_root_buffer]
+set root_input [$root findITerm A]
+while {[$root_input getNet] ne $clk_net} {
+    set net [$root_input getNet]
+    set driver [driver_of $net]
+    if {$driver eq "" || [llength [$net getITerms]] != 2} {
+        error "the root buffer's input net [$net getName] drives other cells"
+    }
+    set input [[$driver findITerm A] getNet]
+    puts "removed [$driver getName] ([[$driver getMaster] getName]) ahead of the root buffer"
+    unset_dont_touch [get_cells clk_root_buffer]
+    $root_input disconnect
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    $root_input connect $input
+    set_dont_touch [get_cells clk_root_buffer]
+}
+
 # UNIT GATES ON THE ROOT
 # The tree builder hangs each gate at the depth that balances its branch, so
 # a gate with a short branch gets its clock from a tree buffer. Each gate is
