@@ -319,6 +319,8 @@ regions: $(PLACE_DIR)/regions.txt
 
 # PICTURE
 export PICTURE_RESOLUTION ?= 0.25
+# Side of the density heat map's bins, in um
+DENSITY_BIN = 4
 
 $(PLACE_DIR)/$(TOP).png: $(PLACE_DIR)/$(TOP).odb flow/picture.tcl
 	PICTURE_DEF=$(PLACE_DIR)/$(TOP).def PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen \
@@ -346,7 +348,7 @@ define layout_picture
 $(1)/picture/$(TOP)_layout.png: $(1)/$(TOP).odb flow/picture_layout.tcl flow/picture_compose.py
 	@mkdir -p $$(@D)
 	PICTURE_DEF=$(1)/$(TOP).def PICTURE_DIR=$$(@D) PICTURE_PANEL_WIDTH=1400 PICTURE_CLOCK=clk \
-		PICTURE_PIN_LAYERS="$(IO_PLACER_H) $(IO_PLACER_V)" PICTURE_PIN_COLOR="#607090" PICTURE_DENSITY_BIN=4 \
+		PICTURE_PIN_LAYERS="$(IO_PLACER_H) $(IO_PLACER_V)" PICTURE_PIN_COLOR="#607090" PICTURE_DENSITY_BIN=$(DENSITY_BIN) \
 		QT_QPA_PLATFORM=offscreen openroad -gui -no_splash flow/picture_layout.tcl > $$(@D)/picture.log 2>&1
 	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/picture_compose.py -rd folder=$$(@D) -rd output=$$@ \
 		>> $$(@D)/picture.log 2>&1
@@ -441,6 +443,30 @@ report-paths: flow/report_paths.tcl
 		PATHS_FILE=$(PATHS_FILE) PATHS_COUNT=$(PATHS_COUNT) $(PNR) flow/report_paths.tcl > $(PATHS_FILE:.txt=.log) 2>&1 || \
 		{ tail -20 $(PATHS_FILE:.txt=.log); echo "report-paths: FAIL"; exit 1; }
 	@echo "report-paths: $(PATHS_FILE)"
+
+# REFILL POCKET
+# The gap between the C-BTB macros against the rest of the die: density in
+# the layout picture's bins, hold buffers, detours of the nets with a pin
+# there, and the fill predecode sum paths. POCKET_STAGE is a routed stage
+# (final or route) or the placement (place), which is measured on a global
+# route of its own that is not saved.
+POCKET_STAGE    ?= final
+POCKET_FROM     ?= $(BUILD)/$(POCKET_STAGE)
+POCKET_REPORT   ?= $(POCKET_FROM)/pocket.txt
+POCKET_ROUTED   ?= $(if $(filter place,$(POCKET_STAGE)),0,1)
+POCKET_SECTIONS  = DENSITY HOLD_BUFFERS DETOUR FILL_PREDECODE_SUM
+
+.PHONY: refill-pocket
+refill-pocket: flow/report_pocket.tcl
+	@test -f $(POCKET_FROM)/$(TOP).def || { echo "refill-pocket: FAIL, no $(POCKET_FROM)/$(TOP).def"; exit 1; }
+	@mkdir -p $(dir $(POCKET_REPORT)) && rm -f $(POCKET_REPORT)
+	@POCKET_DEF=$(POCKET_FROM)/$(TOP).def POCKET_ROUTED=$(POCKET_ROUTED) POCKET_BIN=$(DENSITY_BIN) \
+		POCKET_REPORT=$(POCKET_REPORT) $(PNR) flow/report_pocket.tcl > $(POCKET_REPORT:.txt=.log) 2>&1 || \
+		{ rm -f $(POCKET_REPORT); tail -5 $(POCKET_REPORT:.txt=.log); echo "refill-pocket: FAIL, log in $(POCKET_REPORT:.txt=.log)"; exit 1; }
+	@for section in $(POCKET_SECTIONS); do \
+		grep -q "^$${section//_/ } (" $(POCKET_REPORT) || { echo "refill-pocket: FAIL, no $${section//_/ } section in $(POCKET_REPORT)"; exit 1; }; \
+	done
+	@cat $(POCKET_REPORT)
 
 clean-flow:
 	rm -rf $(BUILD)

@@ -27,7 +27,8 @@ out anew at 800 MHz in 171.72 x 114.48 um, with two rows of macros, its own pin 
 7 of 7), the equivalence proof of the ECO's final netlist against the patched RTL, and all four hand-off sets (record
 in `runs/release_1_2.rst`, figures in `runs/signoff.csv`). Since release 1.1 the grade's lookup delay chain is trimmed,
 which took its register skew from 35.1 to 15.8 ps (`runs/grade_clock_tree.rst`). Every commit after b2e79f2 touches
-only README, runs/, doc/ and signoff/pending.
+only README, runs/, doc/ and signoff/pending, except the refill pocket report (`make refill-pocket`), which reads
+a built layout and leaves every build as it was.
 
 Release 1.1 (commit 3baa03b, `runs/release_1_1.rst`) signed off the first three designs. RTL is frozen at cdb844e
 (`runs/rtl_freeze.rst`); the late changes are the patches in `eco/`. SRAM figures rest on the typical-only fakeram
@@ -152,6 +153,7 @@ bash, Python 3 and Tcl. Nothing is fetched at build time.
 | `make regions`, `make congestion`, `make place-picture` | a placement's density by region of its macro plan, its global-route congestion map and its picture (with `GRADE=compact` for the derivative) |
 | `make checks-900mhz` | the project's own checks on the grade at its period, and its pins against the base's |
 | `make report-paths PATHS_PERIOD=1111` | the worst path to each endpoint of a built layout at another period (`scripts/path_causes.py` groups them by cause) |
+| `make refill-pocket` | the gap between the two C-BTB macros against the rest of the die on a built layout: density in the layout picture's 4 um bins, hold buffers per area, detour of the nets with a pin there and the fill predecode sum paths (`POCKET_STAGE=place` for a placement, `GRADE=compact` for the derivative) |
 | `make handoff` | the hand-off sets of all four designs under `build/handoff` (GDS, netlists, standalone SDC per mode and corner, LEF, Liberty, SPEF, limits, scan chains, ECO scripts and patches, idle power, checksums) |
 | `make drc-undrawn-compact` | the flow's DRC deck on each window of the derivative that no draw reached |
 | `make drc-coverage -j 5` | after the builds: every listed DRC draw of the four designs (one sign-off run each, three threads, about 10 minutes), and the share of each layout in windows never drawn; fails above 2% of the signal wire |
