@@ -451,6 +451,9 @@ Records:
 - `drc_coverage.rst`: the DRC draws of the three designs after release 1.1,
   how their seeds were picked, the share of each layout in windows never
   drawn, and the tie cells behind the ECO revision's added stock markers.
+- `refill_pocket.rst`: the rows between the C-BTB macros in the base and the
+  compact derivative, their density, hold cells, detours and fill predecode
+  paths, and why the placement is left as it is.
 
 ``owasco_btb_place.png`` is the placement of the last placement row and
 ``owasco_btb_route.png`` the routed layout of the last row (M2 to M7), both
