@@ -10,7 +10,7 @@ export PYTHONDONTWRITEBYTECODE = 1
 CHECKS = check-scan-shift check-reset-x check-utilization check-vt check-gating \
 	check-idle-power check-latency
 
-.PHONY: checks checks-eco checks-900mhz checks-compact check-faults check-pins $(CHECKS)
+.PHONY: checks checks-eco checks-900mhz checks-compact check-faults check-pins check-idle-split $(CHECKS)
 
 # INPUTS
 # The most advanced stage that has written the file is checked, unless a
@@ -55,6 +55,11 @@ check-latency:
 
 check-idle-power:
 	@PNR="$(PNR)" $(check_run) 900 python3 scripts/check_idle_power.py
+
+# Clock power by part and clock wire by branch, on the activity and layout
+# of the last check-idle-power run. It is not one of CHECKS.
+check-idle-split:
+	@PNR="$(PNR)" $(check_run) 900 python3 scripts/check_idle_split.py && cat $(check_work)/split.txt
 
 # LAYOUT CHECKS
 check-utilization:
