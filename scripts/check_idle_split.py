@@ -197,6 +197,8 @@ def table(topology, runs, cells, header):
 
     def row(label, parts, wire_um=None, count=None):
         count = sum(cells[part] for part in parts) if count is None else count
+        if count == 0 and not wire_um:
+            return f"{label:<34} {count:>7} {'none':>12}"
         figures = []
         for run in RUNS:
             value = power_cells(parts, run) * 1000.0
