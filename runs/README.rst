@@ -451,6 +451,9 @@ Records:
 - `drc_coverage.rst`: the DRC draws of the three designs after release 1.1,
   how their seeds were picked, the share of each layout in windows never
   drawn, and the tie cells behind the ECO revision's added stock markers.
+- `idle_power_split.rst`: the release 1.2 base's idle and workload power by
+  clock part, with the clock wire of the trunk, the free tree and each gate's
+  branch, before the unit gates are held at the root.
 
 ``owasco_btb_place.png`` is the placement of the last placement row and
 ``owasco_btb_route.png`` the routed layout of the last row (M2 to M7), both
