@@ -454,6 +454,9 @@ Records:
 - `refill_pocket.rst`: the rows between the C-BTB macros in the base and the
   compact derivative, their density, hold cells, detours and fill predecode
   paths, and why the placement is left as it is.
+- `idle_power_split.rst`: the release 1.2 base's idle and workload power by
+  clock part, with the clock wire of the trunk, the free tree and each gate's
+  branch, before the unit gates are held at the root.
 
 ``owasco_btb_place.png`` is the placement of the last placement row and
 ``owasco_btb_route.png`` the routed layout of the last row (M2 to M7), both
