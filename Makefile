@@ -442,6 +442,21 @@ report-paths: flow/report_paths.tcl
 		{ tail -20 $(PATHS_FILE:.txt=.log); echo "report-paths: FAIL"; exit 1; }
 	@echo "report-paths: $(PATHS_FILE)"
 
+# STATIC DROP BY LAYER
+# The router's analysis of the final layout's grid with the instance powers
+# of a sign-off run that held the ir check (IR_FROM, its --out folder), and
+# the drop at each rail's worst node split by layer and via level. The
+# supply is the typical corner's, at which the sign-off gives the drop.
+IR_FROM         ?= build/signoff/ir
+IR_CONFIG       ?= signoff/$(TOP)$(if $(GRADE),_$(GRADE)).toml
+IR_DIR          ?= $(FINAL_DIR)/ir_layers
+IR_SUPPLY_VOLTS  = 0.7
+
+.PHONY: ir-layers
+ir-layers: flow/ir_layers.tcl scripts/ir_layers.py
+	@PNR="$(PNR)" python3 scripts/ir_layers.py --config $(IR_CONFIG) --signoff $(IR_FROM) \
+		--db $(FINAL_DIR)/$(TOP).odb --out $(IR_DIR) --supply $(IR_SUPPLY_VOLTS)
+
 clean-flow:
 	rm -rf $(BUILD)
 
