@@ -72,8 +72,14 @@ export SPINE_WIDTH      = 18
 export WEST_STRIP_SHARE = 0.58
 export TAP_CELL_NAME    = TAPCELL_ASAP7_75t_L
 export TAP_DISTANCE     = 25
-# Pitch of the M8 straps of the power grid, in um
-export GRID_M8_PITCH    = 21.6
+# Pitch of the M8 straps of the power grid, in um. A macro's current leaves
+# through the M5 to M8 via stacks where its M5 straps cross M8 straps of the
+# same net. At 21.6 um those stacks and the M8 runs to M9 held 96% of the
+# worst drop (VSS, 2.43%), at the return buffer's four VSS stacks of 1.5 mA
+# each, and C-BTB slot 0 had four VDD stacks (2.07%). At 10.8 um these have
+# six and eight, and the drop is 1.45% on VSS and 1.06% on VDD. The added
+# straps take 1.0% of the router's M6 capacity and 0.3% of M7's.
+export GRID_M8_PITCH    = 10.8
 # Offset of the first M5 strap from the core's west edge, in um
 export GRID_M5_OFFSET   = 1.08
 
