@@ -105,7 +105,7 @@ $(FLOW_SDC): $(SDC_FILE)
 	grep -v '$(SCAN_CASE)' $< > $@
 
 # PLACEMENT
-PLACE_SETTINGS = $(TOOL_VERSIONS) $(CLOCK_PERIOD) $(PLACE_DENSITY) $(PLACE_SETUP_MARGIN) $(DONT_USE_CELLS)
+PLACE_SETTINGS = $(TOOL_VERSIONS) $(CLOCK_PERIOD) $(PLACE_DENSITY) $(PLACE_SETUP_MARGIN) $(DONT_USE_CELLS) $(REPAIR_KEEP_LOGIC)
 
 $(PLACE_DIR)/inputs.sha: $(SCAN_DIR)/$(TOP).odb $(FLOW_SDC) flow/place.tcl \
 		flow/scan_record.tcl flow/report_place.tcl FORCE
@@ -118,7 +118,7 @@ $(PLACE_DIR)/$(TOP).odb: $(PLACE_DIR)/inputs.sha
 place: $(PLACE_DIR)/$(TOP).odb
 
 # CLOCK TREE
-CTS_SETTINGS = $(TOOL_VERSIONS) $(CLOCK_PERIOD) $(FAST_LIB_FILES) $(DONT_USE_CELLS) $(CLOCK_GATES_UNIT) \
+CTS_SETTINGS = $(TOOL_VERSIONS) $(CLOCK_PERIOD) $(REPAIR_KEEP_LOGIC) $(FAST_LIB_FILES) $(DONT_USE_CELLS) $(CLOCK_GATES_UNIT) \
 	$(CLOCK_GATES_PORT) $(CLOCK_GATE_CELL) $(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_TOOL_ARGS) $(CLOCK_WIRE_LAYER) \
 	$(MIN_CLOCK_LAYER) $(SRAM_CLOCK_GATE) $(SRAM_CLOCK_LEAD) $(SRAM_CLOCK_WINDOW) $(SRAM_CLOCK_BUFFERS) $(SRAM_TRUNK_BUFFERS) \
 	$(GATE_CHAIN_DRIVERS) $(GATE_CHAIN_FILLERS) $(GATE_CHAIN_LENGTH_MAX) $(CTS_SETUP_MARGIN) $(HOLD_MARGIN) $(HOLD_CELLS) $(MACRO_HALO)
@@ -134,7 +134,7 @@ $(CTS_DIR)/$(TOP).odb: $(CTS_DIR)/inputs.sha
 cts: $(CTS_DIR)/$(TOP).odb
 
 # ROUTING
-ROUTE_SETTINGS = $(TOOL_VERSIONS) $(CLOCK_PERIOD) $(ROUTE_ADJUSTMENT) $(ROUTE_OVERFLOW_MAX) $(ROUTE_SETUP_MARGIN) $(HOLD_MARGIN) $(ROUTED_HOLD_MARGIN) $(ROUTED_HOLD_TOOL_ARGS) \
+ROUTE_SETTINGS = $(TOOL_VERSIONS) $(CLOCK_PERIOD) $(REPAIR_KEEP_LOGIC) $(ROUTE_ADJUSTMENT) $(ROUTE_OVERFLOW_MAX) $(ROUTE_SETUP_MARGIN) $(HOLD_MARGIN) $(ROUTED_HOLD_MARGIN) $(ROUTED_HOLD_TOOL_ARGS) \
 	$(HOLD_CELLS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER) $(CLOCK_WIRE_LAYER) \
 	$(SRAM_CLOCK_LEAD) $(SRAM_CLOCK_BUFFERS) $(SRAM_TRUNK_BUFFERS)
 
@@ -251,16 +251,24 @@ $(ECO_DIR)/target/$(TOP).v: $(ECO_DIR)/synth/$(TOP).v $(FREEZE_DIR)/SOURCES flow
 		BASE_CHAINS=$(FREEZE_DIR)/chains.txt ECO_CHAINS=$(@D)/chains.txt ECO_TARGET=$@ $(PNR) flow/eco_target.tcl)
 	@grep '^eco target: [0-9]' $(@D)/target.log
 
-ECO_SETTINGS = $(TOOL_VERSIONS) $(CLOCK_PERIOD) $(ECO_SETUP_MARGIN) $(ROUTED_HOLD_MARGIN) $(ROUTED_HOLD_TOOL_ARGS) $(HOLD_CELLS) \
+# The changed netlist is placed on the base's floorplan and repaired as the
+# base was at placement, so that the cones the update brings in arrive with
+# the sizes and buffers that the base's own cones got there.
+$(ECO_DIR)/optimized/$(TOP).v: $(ECO_DIR)/target/$(TOP).v $(FREEZE_DIR)/SOURCES $(FLOW_SDC) flow/eco_optimize.tcl
+	$(call run_stage,optimize,ECO_TARGET=$< BASE_FLOORPLAN_DEF=$(FREEZE_DIR)/$(TOP).def ECO_OPTIMIZED=$@ \
+		SDC_FILE=$(FLOW_SDC) $(PNR) flow/eco_optimize.tcl)
+	@grep '^worst slack max' $(@D)/optimize.log
+
+ECO_SETTINGS = $(TOOL_VERSIONS) $(CLOCK_PERIOD) $(REPAIR_KEEP_LOGIC) $(ECO_SETUP_MARGIN) $(ROUTED_HOLD_MARGIN) $(ROUTED_HOLD_TOOL_ARGS) $(HOLD_CELLS) \
 	$(DONT_USE_CELLS) $(ROUTE_ADJUSTMENT) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER) \
 	$(CLOCK_WIRE_LAYER) $(FILL_CELLS) $(SCAN_CHAINS)
 
-$(ECO_FINAL)/inputs.sha: $(ECO_DIR)/target/$(TOP).v $(FREEZE_DIR)/SOURCES $(FLOW_SDC) flow/eco.tcl \
+$(ECO_FINAL)/inputs.sha: $(ECO_DIR)/optimized/$(TOP).v $(FREEZE_DIR)/SOURCES $(FLOW_SDC) flow/eco.tcl \
 		flow/read_corners.tcl flow/scan_record.tcl flow/report_clock.tcl $(ECO_UPDATE_HOOK) $(RCX_RULES) FORCE
 	$(call stamp,$(ECO_SETTINGS))
 
 $(ECO_FINAL)/$(TOP).odb: $(ECO_FINAL)/inputs.sha
-	$(call run_stage,eco,BASE_DB=$(FREEZE_DIR)/$(TOP).odb ECO_TARGET=$(ECO_DIR)/target/$(TOP).v \
+	$(call run_stage,eco,BASE_DB=$(FREEZE_DIR)/$(TOP).odb ECO_TARGET=$(ECO_DIR)/optimized/$(TOP).v \
 		SDC_FILE=$(FLOW_SDC) STAGE_DIR=$(@D) $(PNR) flow/eco.tcl)
 	@cat $(@D)/metrics.txt
 

@@ -7,6 +7,9 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
 
+if {$::env(REPAIR_KEEP_LOGIC)} {
+    set_opt_config -keep_logic 1
+}
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 

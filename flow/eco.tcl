@@ -196,6 +196,9 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 global_route -start_incremental
+if {$::env(REPAIR_KEEP_LOGIC)} {
+    set_opt_config -keep_logic 1
+}
 repair_design
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 unset_dont_use $::env(HOLD_CELLS)

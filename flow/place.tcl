@@ -5,6 +5,9 @@ source $::env(SET_RC_TCL)
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
+if {$::env(REPAIR_KEEP_LOGIC)} {
+    set_opt_config -keep_logic 1
+}
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 

@@ -37,6 +37,9 @@ if {$overflow < 0 || $overflow > $::env(ROUTE_OVERFLOW_MAX)} {
 # REPAIR ON GLOBAL ROUTES
 estimate_parasitics -global_routing
 global_route -start_incremental
+if {$::env(REPAIR_KEEP_LOGIC)} {
+    set_opt_config -keep_logic 1
+}
 repair_design
 repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN)
 unset_dont_use $::env(HOLD_CELLS)

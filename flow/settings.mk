@@ -107,6 +107,15 @@ export SCAN_SWAP   = DFFHQNx1_ASAP7_75t_L:SDFHx1_ASAP7_75t_L \
 	DFFHQNx2_ASAP7_75t_L:SDFHx2_ASAP7_75t_L \
 	DFFHQNx3_ASAP7_75t_L:SDFHx3_ASAP7_75t_L
 
+# REPAIR
+# Repair sizes and buffers the base's logic but rebuilds no cones of it, so
+# the late changes, synthesized by the same script, meet the structure they
+# were synthesized against. With rebuilt cones the netlist update spliced the
+# stale-expansion drop behind late base signals, and the ECO revision's
+# expander queue missed the clock by 761 ps before its repair, against
+# 219 ps with the logic kept (runs/unit_gates_root.rst).
+export REPAIR_KEEP_LOGIC ?= 1
+
 # PLACEMENT
 # Repair aims 100 ps past the clock at placement, the margin that the read
 # cycle keeps for the write-slot change. At the first placement this cost

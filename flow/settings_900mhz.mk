@@ -8,7 +8,6 @@ export CLOCK_PERIOD = 1111
 # Every signal pin is copied from the base's layout.
 export PIN_LAYOUT_DEF = build/flow/final/$(DESIGN_NAME).def
 
-# POWER GRID
-# M8 at half the base's pitch. With the base's grid the grade's macro power
-# dropped VSS by 2.71% at the return buffer, and with this one by 1.63%.
-export GRID_M8_PITCH = 10.8
+# REPAIR
+# The grade takes no late change, so repair may rebuild cones for speed.
+export REPAIR_KEEP_LOGIC = 0

@@ -44,3 +44,7 @@ export SRAM_CLOCK_BUFFERS = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_
 # floorplan's 57% and the 70% that leaves room for the tree and repair.
 export UTILIZATION_MIN = 57
 export UTILIZATION_MAX = 70
+
+# REPAIR
+# The derivative takes no late change, so repair may rebuild cones.
+export REPAIR_KEEP_LOGIC = 0
