@@ -172,7 +172,11 @@ def judge(topology, runs, block, macro):
             required[f"gate {gate}"] = [f"gate_{gate}"]
             required[f"branch behind {gate}"] = [f"branch_{gate}"]
         for label, names in required.items():
-            if sum(parts[name] for name in names) <= 0.0:
+            # A branch of registers alone, with no buffer, draws nothing in
+            # a run that never opens its gate (the configuration gate).
+            closed_branch = label.startswith("branch") and \
+                all(topology["cells"].get(name, 0) == 0 for name in names)
+            if sum(parts[name] for name in names) <= 0.0 and not closed_branch:
                 raise Finding(f"no power figure for the {label} in the {run} run")
         standard = sum(value for part, value in parts.items() if part != "macros")
         if abs(standard - block[run]) > TOLERANCE * block[run]:
