@@ -406,11 +406,24 @@ uncertainty. In scan shift (``shift``) the same port carries ``scan_clk`` at
 10 ns with ``scan_en`` high. There is no second clock port and no clock mux.
 
 The clock enters at the south edge under the spine between the U-BTB way
-columns, and the root buffer sits in the spine. The tree step places the
-four unit clock gates in the spine above the pin, but the tree builder then
-moves each toward the registers that it clocks, so in the built layouts they
-stand 47 to 88 um from the clock pin (in the base the lookup gate at x 54.3,
-y 63.5 um against the pin at x 101.7 um). Holding them at the root is open.
+columns. The root buffer stands in the first row above the pin and drives the
+tree and the four unit clock gates, which stand in one column beside it, in
+every other row above. No tree buffer stands between the root buffer and a
+unit gate, and each gate's clock pin stays within 5.0 um of the root buffer's
+output pin (Manhattan). The distance follows from the column: the four gates
+take rows 2 to 8 above the core edge (up to 2.2 um) and the cells are up to about
+2 um wide, so a legal column spans under 5 um, while any gate moved into the
+channels or the U-BTB columns would be tens of microns away. That keeps the
+ungated net from the root buffer to the gates to about 10 um of wire and four
+clock pins. The tree builder moves the design's own gates to the middle of
+their registers and drives each from a tree buffer at the depth that balances
+its branch, so the tree step keeps the root buffer and the gates from it and,
+once the tree is built, moves each gate back onto the root buffer's net. The
+delay that the gate skipped is built behind it as a short chain of buffers
+beside the gate, trimmed until its registers arrive with the rest of the tree
+at both corners. The gated branches stay balanced, and the chain and all the
+branch wire behind a gate stop with it.
+
 A gate near the root sees an early clock, which leaves its enable little
 time, so each unit enable comes straight from one flop with no logic after
 it. That flop is loaded one cycle ahead of the work it clocks. Its input
@@ -452,7 +465,11 @@ first register therefore sits on a leaf gate of its own, hung on the free
 clock and enabled straight from that port's valid in the same cycle
 (``u_cg_fetch_port``, ``u_cg_be_port``, ``u_cg_fill_port``,
 ``u_cg_access_port``). A leaf clock arrives late, which leaves that enable
-most of the cycle. Valid bits, the reset pipeline, the readies, the credit
+most of the cycle. The tree step places each port gate a few microns inside
+the edge beside its valid pin, and the tree builder then moves it toward its
+registers and hangs it on a leaf buffer there, as it did the unit gates (in
+the base the back-end gate stands 85 um in from the east edge). Holding the
+port gates too was tried and is open (runs/unit_gates_root.rst). Valid bits, the reset pipeline, the readies, the credit
 counter and a few small registers stay on the free clock. Synthesis may add
 bank-level gates below the unit gates. At least 90% of all flops must be
 behind a gate, and the idle block (clock running, no traffic) may draw at
@@ -460,7 +477,9 @@ most 15% of its full-load standard-cell power. Every gate's test enable is
 ``scan_en``.
 
 The SRAM clock pins hang on the lookup gate and arrive 20 to 40 ps before the
-registers that drive their inputs. The fakeram needs 50 ps of hold at every
+registers that drive their inputs. A buffer beside the gate drives the three
+SRAM trunks (C-BTB slots, west and east U-BTB columns), so that their wire
+does not load the gate ahead of the lookup registers' chain. The fakeram needs 50 ps of hold at every
 corner, and a late SRAM clock would add that hold to all 652 macro inputs,
 about 1,300 buffer cells. The read cycle gains the time and the access cycle
 pays it.
@@ -599,8 +618,8 @@ is tightest, because the back end is far away, so the packet register and
 Clock enables
 -------------
 
-A port valid feeds two gates. The port's leaf gate stands a few microns
-from its pin and has most of the cycle. The enable flop of a unit gate
+A port valid feeds two gates. The port's leaf gate has most of the cycle,
+wherever the tree builder leaves it. The enable flop of a unit gate
 stands in or near the spine, so the valid first crosses about 100 um of the
 block from the west or east edge. The east edge has the least room, because
 the back end is far away.
@@ -913,7 +932,7 @@ Power grid
    * - M8
      - east-west
      - 1.6
-     - 21.6 for each net
+     - 10.8 for each net
      - main mesh
    * - M9
      - north-south
@@ -925,14 +944,27 @@ The M5 straps cost about one track in eighteen. The via stacks from M5 to
 M8 and from M8 to M9 use a cut pitch of 0.114 um, because the generator's
 default cuts break the V6 to V8 spacing rules (0.046 um between V6 or V7
 cuts, 0.057 um between V8 cuts). The stacks from M5 to M8 also have at most
-four rows of cuts. Across the full 1.6 um of an M8 strap, the M6 pad of each
-stack would be wider than the 0.64 um that the kit's design rules allow for
-M6 across its direction (rule M6.W.2).
+seven rows of cuts at 0.08 um (0.53 um). Across the full 1.6 um of an M8
+strap, the M6 pad of each stack would be wider than the 0.64 um that the
+kit's design rules allow for M6 across its direction (rule M6.W.2).
+
 Taps are placed every 25 um
 along the rows, inside the 30 um tap rule. The static IR drop must stay at
 or below 2.5% on each rail, with 3 mW for each 256x64 macro and 2 mW for
 each other macro. The block's share of that budget is given in the
 Integration notes, section Power.
+
+The M8 pitch is set by the macros. A macro's current leaves through the M5
+to M8 via stacks where its M5 straps cross M8 straps of its net, and those
+stacks and the M8 runs to M9 carried 96% of the worst drop with M8 at
+21.6 um (2.43% on VSS at the return buffer, which fed VSS through four
+stacks of about 1.5 mA each). Reaching 2.0% needs the current of each stack
+cut to 0.82 of that. One more row of cuts gains about 12% (the M6 pad has
+room for no more), and a 2 um M8 strap only trims the M8 share by a fifth,
+so each macro needs more stacks. At 10.8 um the return buffer has six VSS
+stacks and C-BTB slot 0 eight VDD stacks, and the drop is 1.45% on VSS and
+1.06% on VDD. Each added strap takes about nine M6 tracks and the M7 tracks
+over its stacks, 1.0% of M6 and 0.3% of M7 (runs/ir_grid.rst).
 
 
 Late changes
@@ -943,6 +975,17 @@ macros, power grid and clock buffers stay frozen, at most 1% of cells may be
 added or moved, and new flops join existing clock leaves and scan chains.
 Each is a script on the frozen database with any RTL change as a patch, and
 both revisions are delivered and signed off in the same outline.
+
+The changed RTL is synthesized by the base's script, placed on the frozen
+floorplan and repaired as the base was at placement, and the router's
+netlist update then brings into the frozen layout only the cones whose
+function changed. For that to stay small and shallow the base's repair sizes
+and buffers cells but rebuilds no cones, so the frozen layout keeps the
+logic structure that the changed netlist was synthesized against. With
+rebuilt cones the update spliced the stale-expansion drop behind late base
+signals, and the expander queue missed the clock by hundreds of picoseconds
+(runs/unit_gates_root.rst). The grade and the compact derivative take no late
+change and keep the rebuilding.
 
 Write slot
 ----------

@@ -412,6 +412,106 @@ Area is the standard-cell area from the cell LEF, taps included, macros not.
      - 0
      - 47,533
      - 6,788
+   * - `Base, unit gates at the root <unit_gates_root.rst>`_
+     - cdb844e (flow 3836a96)
+     - route
+     - 98.4
+     - 0
+     - 10.1
+     - 0
+     - 0
+     - 47,519
+     - 6,790
+   * - `Base, the tree builder's root buffer taken out <unit_gates_root.rst>`_
+     - cdb844e (flow 87a0b81)
+     - route
+     - 114.9
+     - 0
+     - 10.1
+     - 0
+     - 0
+     - 47,595
+     - 6,801
+   * - `ECO revision on that base (FAIL: setup) <unit_gates_root.rst>`_
+     - cdb844e (flow 87a0b81)
+     - route
+     - -414.9
+     - -36,734
+     - 10.1
+     - 0
+     - 0
+     - 47,837
+     - 6,820
+   * - `Base, M8 at 10.8 um, release 1.2 tree <ir_grid.rst>`_
+     - cdb844e (flow 847ada1)
+     - route
+     - 104.3
+     - 0
+     - 10.1
+     - 0
+     - 0
+     - 47,829
+     - not recorded
+   * - `Base, logic kept, M8 at 10.8 um (released) <unit_gates_root.rst>`_
+     - cdb844e (flow a8adbd1)
+     - route
+     - 81.4
+     - 0
+     - 10.1
+     - 0
+     - 0
+     - 47,768
+     - 6,815
+   * - `ECO revision on the released base <unit_gates_root.rst>`_
+     - cdb844e + eco/ (flow a8adbd1)
+     - route
+     - 16.8
+     - 0
+     - 10.1
+     - 0
+     - 0
+     - 48,103
+     - 6,851
+   * - `Base, port gates held too (trial, not committed) <unit_gates_root.rst>`_
+     - cdb844e (flow a8adbd1)
+     - route
+     - 72.6
+     - 0
+     - 10.1
+     - 0
+     - 0
+     - 47,747
+     - not recorded
+   * - `ECO revision on the trial base (FAIL: setup) <unit_gates_root.rst>`_
+     - cdb844e + eco/ (flow a8adbd1)
+     - route
+     - -71.7
+     - not recorded
+     - 10.1
+     - 0
+     - 0
+     - not recorded
+     - not recorded
+   * - `900 MHz grade, unit gates at the root <unit_gates_root.rst>`_
+     - cdb844e (flow a8adbd1)
+     - route
+     - 79.9
+     - 0
+     - 10.1
+     - 0
+     - 0
+     - 48,219
+     - 6,909
+   * - `Compact derivative, unit gates at the root <unit_gates_root.rst>`_
+     - cdb844e (flow a8adbd1)
+     - route
+     - 68.5
+     - 0
+     - 10.1
+     - 0
+     - 0
+     - 47,994
+     - 6,781
 
 Records:
 
@@ -454,6 +554,12 @@ Records:
 - `refill_pocket.rst`: the rows between the C-BTB macros in the base and the
   compact derivative, their density, hold cells, detours and fill predecode
   paths, and why the placement is left as it is.
+- `unit_gates_root.rst`: why the unit clock gates left the root in release
+  1.2, how they are held there now, each design's gates, enables, tree and
+  idle power before and after, the port gates, and the late-change stage on
+  the new base.
+- `ir_grid.rst`: where the base's static drop was, by layer, and the M8
+  pitch derived from it.
 - `idle_power_split.rst`: the release 1.2 base's idle and workload power by
   clock part, with the clock wire of the trunk, the free tree and each gate's
   branch, before the unit gates are held at the root.
