@@ -433,7 +433,7 @@ Area is the standard-cell area from the cell LEF, taps included, macros not.
      - 47,595
      - 6,801
    * - `ECO revision on that base (FAIL: setup) <unit_gates_root.rst>`_
-     - cdb844e (flow 87a0b81)
+     - cdb844e + eco/ (flow 87a0b81)
      - route
      - -414.9
      - -36,734
