@@ -158,6 +158,50 @@ padding at placement would act on a pocket at 71% to 77%, spreading the
 fill registers and the predecode sum over more rows, while the hold cells
 would still fill the freed rows after the tree.
 
+Release 1.3 layouts
+-------------------
+
+``make refill-pocket`` on the final layouts at a8adbd1 (unit gates at the
+root, M8 at 10.8 um in the base, the base's logic kept by repair) gives the
+same picture in all three outlines that have the pocket:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - 900 MHz grade
+     - Compact
+   * - pocket density, peak / mean (design mean)
+     - 100% / 87.9% (41.6%)
+     - 100% / 89.7%
+     - 100% / 95.3%
+   * - hold cells per 100 um2, pocket / rest
+     - 203.0 / 9.8
+     - 199.5
+     - 214.3
+   * - pocket hold cells on port inputs
+     - 861 of 1,042
+     - 828 of 1,024
+     - 888 of 1,100
+   * - wire over half-perimeter, pocket nets / design
+     - 1.072 / 1.160
+     - 1.062
+     - 1.063
+   * - fill predecode sum worst slack (the design's worst)
+     - +81.4 ps
+     - +79.9 ps
+     - +68.5 ps
+   * - worst path: cells, net delay
+     - 33, 7.3 ps
+     - 26, 6.3 ps
+     - 33, 5.6 ps
+
+The fill inputs' hold padding still fills the pocket, its nets still detour
+less than the design's, and the predecode sum is still set by its 26 to 33
+cells with under 10 ps of wire. No cost is shown, and the placement is left
+as it is.
+
 Failures
 --------
 
