@@ -77,114 +77,42 @@ except = [
     "u_footprint.u_expander.mask_epoch_q[1]$_DFFE_PP_",
     "u_footprint.u_expander.queue_epoch_q[0]$_DFF_P_",
     "u_footprint.u_expander.queue_epoch_q[1]$_DFF_P_",
-    # base cells that the netlist update rebuilt (96)
-    "_43777_",
-    "_43827_",
-    "_43842_",
-    "_43855_",
-    "_43868_",
-    "_43869_",
-    "_43880_",
-    "_43894_",
-    "_43920_",
-    "_43921_",
-    "_43934_",
-    "_43947_",
-    "_43960_",
-    "_43974_",
-    "_43975_",
-    "_43977_",
-    "_44058_",
-    "_44162_",
-    "_44377_",
-    "_44378_",
-    "_44481_",
-    "_44482_",
-    "_45011_",
-    "_45015_",
-    "_45025_",
-    "_45029_",
-    "_45154_",
-    "_45158_",
-    "_45168_",
-    "_45172_",
-    "_45309_",
-    "_45313_",
-    "_45321_",
-    "_45325_",
-    "_45461_",
-    "_45465_",
-    "_45473_",
-    "_45477_",
-    "_45615_",
-    "_45619_",
-    "_45627_",
-    "_45631_",
-    "_45750_",
-    "_45755_",
-    "_45763_",
-    "_45768_",
+    # base cells that the netlist update rebuilt (8)
+    "_44807_",
     "_53318_",
-    "_54253_",
-    "_54254_",
-    "_54457_",
-    "_54463_",
-    "_54469_",
-    "_54475_",
-    "_54478_",
-    "_54481_",
-    "_54484_",
-    "_54490_",
-    "_54493_",
-    "_54496_",
-    "_54499_",
-    "_54502_",
-    "_54504_",
-    "_54510_",
-    "_54513_",
-    "_54524_",
-    "_54527_",
-    "_54530_",
-    "_54533_",
-    "_54536_",
-    "_54538_",
-    "_54541_",
-    "_54543_",
-    "_54547_",
-    "_54554_",
-    "_54557_",
-    "_54560_",
-    "_54563_",
-    "_54569_",
-    "_54843_",
-    "_54846_",
-    "_54847_",
-    "_54849_",
-    "_54851_",
-    "_54856_",
-    "_54859_",
-    "_54861_",
-    "_73776_",
-    "hold8232",
-    "remap6523",
-    "remap6524",
-    "remap6566",
-    "remap7292",
-    "remap7977",
-    "remap7978",
-    "remap8065",
-    "remap8066",
-    # base cells that repair resized and legalization moved (10)
-    "_45009_",
-    "_53552_",
-    "_73797_",
-    "_73798_",
-    "rebuffer3023",
-    "rebuffer3029",
-    "rebuffer4474",
-    "rebuffer7564",
-    "remap7418",
-    "remap8098",
+    "_54064_",
+    "_54074_",
+    "_54086_",
+    "hold6597",
+    "hold8917",
+    "rebuffer8326",
+    # base cells that repair resized and legalization moved (26)
+    "_52519_",
+    "_52901_",
+    "_53187_",
+    "_53458_",
+    "_53460_",
+    "_53590_",
+    "_54097_",
+    "_54098_",
+    "_54099_",
+    "_54100_",
+    "_54180_",
+    "_54181_",
+    "_54190_",
+    "_54236_",
+    "_54264_",
+    "_54779_",
+    "_54792_",
+    "_54863_",
+    "rebuffer4529",
+    "rebuffer4647",
+    "rebuffer4910",
+    "rebuffer8493",
+    "rebuffer8500",
+    "rebuffer8751",
+    "rebuffer8753",
+    "rebuffer8818",
 ]
 reason = "the late changes: their eight epoch flops join existing leaves of the free and footprint clocks, the netlist update rebuilds the base cells of the changed cones in place of the removed ones, and sizing after the change moves a few base buffers by legalization; pins, pin order, outline, the rest of the placement and the clock tree are the frozen base's. The power grid's M8 and M9 straps and the V7 and V8 vias between them and down to M7 carry no signal, since signals stop at M7, so they are held unchanged layer by layer. The grid's lower layers (the M1 and M2 rails, the M5 straps and the via stacks down from M8) share their layers with signal routing, which the change reroutes, so a layer comparison there would also count the rerouted signal wires; they are only as safe as the stage, which writes no special net"
 
