@@ -223,8 +223,10 @@ Clock
 =====
 
 ``clk`` enters on M5 at the middle of the south edge, below the clock spine
-between the U-BTB columns. The root sits in that spine, and the unit clock
-gates stand between it and the registers that they clock. There is no second clock pin, no clock mux and no generated clock.
+between the U-BTB columns. The root buffer stands in the first row above the
+pin and drives the four unit clock gates, which stand within 2.4 um of it,
+and the tree of the ungated registers and the port gates. There is no second
+clock pin, no clock mux and no generated clock.
 The same pin carries the 100 MHz scan clock in shift.
 
 The port budgets count from the mean clock arrival at the block's
@@ -234,8 +236,9 @@ Liberty view gives as the latency of ``clk``. The fakeram macros are clocked
 20 to 40 ps ahead of the block's registers inside the block, and nothing of
 that is seen at the pin.
 
-Clock skew at sign-off, slow corner, release 1.2 (limit for the port
-registers 5% of the period):
+Clock insertion and skew at sign-off, release 1.3 (limit for the port
+registers 5% of the period). The insertion is the mean clock arrival at the
+registers, which the port budgets count from:
 
 .. list-table::
    :header-rows: 1
@@ -246,16 +249,26 @@ registers 5% of the period):
      - ECO revision
      - 900 MHz grade
      - Compact
-   * - register clock skew
-     - 19.3 ps
-     - 19.1 ps
-     - 15.8 ps
-     - 17.9 ps
-   * - port-register skew
-     - 11.4 ps
-     - 11.2 ps
-     - 7.9 ps
-     - 8.8 ps
+   * - insertion, slow corner
+     - 238.0 ps
+     - 238.4 ps
+     - 228.0 ps
+     - 219.6 ps
+   * - insertion, fast corner
+     - 145.6 ps
+     - 145.8 ps
+     - 136.3 ps
+     - 131.1 ps
+   * - register clock skew, slow corner
+     - 15.6 ps
+     - 16.0 ps
+     - 19.0 ps
+     - 16.0 ps
+   * - port-register skew, slow corner
+     - 8.9 ps
+     - 9.3 ps
+     - 9.0 ps
+     - 8.7 ps
 
 
 Power
@@ -283,37 +296,41 @@ Power
        specification gives it and the block's sign-off measures it
 
 The block's sign-off feeds the grid at its M9 pins, so the drop that it
-judges runs from those pins to every cell. In the release run the block
-reaches 2.43% on ``VSS`` and 2.07% on ``VDD`` in both revisions, at the
-power of the workload run and with the macro powers above. That leaves
-almost nothing of 2.5% for the chip's own drop from the bumps to the pins,
-which comes on top. The chip budget must therefore either hold the M9 pins
-within about 0.07% of the supply or count the two levels against a larger
-total. The worst points lie at the return buffer macro (``VSS``) and at
+judges runs from those pins to every cell. In the release 1.3 run the base
+reaches 1.46% on ``VSS`` and 1.06% on ``VDD`` and the ECO revision
+1.45% and 1.06%, at the power of the workload run and with the macro
+powers above, with M8 straps at 10.8 um (2.43% and 2.07% with 21.6 um in
+release 1.2). That leaves the chip about 1.0% of the supply for its own drop
+from the bumps to the pins, which comes on top. The worst points lie at the return buffer macro (``VSS``) and at
 C-BTB slot 0 (``VDD``).
 
 .. list-table::
    :header-rows: 1
    :widths: 34 33 33
 
-   * - Power, release run
+   * - Power, release 1.3 run
      - Base
      - ECO revision
    * - total on the workload run (typical corner)
-     - 59.65 mW
-     - 59.72 mW
+     - 59.55 mW
+     - 59.63 mW
    * - of which the SRAM macros
-     - 50.71 mW
-     - 50.68 mW
+     - 50.70 mW
+     - 50.67 mW
    * - standard cells idle, clock running
-     - 0.820 mW
-     - 0.828 mW
+     - 0.753 mW
+     - 0.761 mW
    * - standard cells on the workload
-     - 8.322 mW
-     - 8.460 mW
+     - 8.240 mW
+     - 8.377 mW
    * - idle share of full load (limit 15%)
-     - 9.9%
-     - 9.8%
+     - 9.1%
+     - 9.1%
+
+In idle the clock still runs through the root buffer and the free tree: the
+ungated trunk to the unit and port gates draws 71 uW and the free tree with
+its 343 registers about 600 uW of the base's 0.753 mW
+(``runs/unit_gates_root.rst``).
 
 
 ECO revision
@@ -371,42 +388,41 @@ What differs from the base:
   models, parasitics, netlists and scan chain description must be used in
   place of the base's. The 8 chains hold the base's 7,153 flops in another
   order.
-* The M8 straps of the grid are at half the base's pitch (10.8 um), VDD and
-  VSS alternating. The M9 straps, which carry the supply pins, are the
-  base's, so the chip connects to the grade exactly as to the base.
-* The clock tree inserts 233.9 ps at the slow corner and 142.1 ps at the
-  fast one (release 1.2, the flow's mean register arrival), against 248.8
-  and 151.7 ps in the base.
-* Power rises with the clock, and the static drop falls with the denser M8.
+* The grid is the base's (M8 at 10.8 um, M9 with the supply pins at
+  21.6 um), so the chip connects to the grade exactly as to the base.
+* The clock tree inserts 228.0 ps at the slow corner and 136.3 ps at
+  the fast one (release 1.3 sign-off), against 238.0 and 145.6 ps in the
+  base.
+* Power rises with the clock, and so does the macros' share of the drop.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Figure, sign-off runs
+   * - Figure, release 1.3 sign-off
      - Base, 800 MHz
      - Grade, 900 MHz
    * - total power on the workload (typical corner)
-     - 59.65 mW
-     - 67.07 mW
+     - 59.55 mW
+     - 67.10 mW
    * - of which the SRAM macros
-     - 50.71 mW
+     - 50.70 mW
      - 56.85 mW
    * - standard cells idle, and on the workload (own check)
-     - 0.820 and 8.322 mW
-     - 0.940 and 9.621 mW
+     - 0.753 and 8.240 mW
+     - 0.954 and 9.637 mW
    * - idle share of full load (limit 15%)
+     - 9.1%
      - 9.9%
-     - 9.8%
    * - static drop at the M9 pins, VSS and VDD (limit 2.5%)
-     - 2.43% and 2.07%
+     - 1.46% and 1.06%
      - 1.63% and 1.19%
 
 The drop of the grade is taken with the macro powers scaled to the access
 rate (3.375 mW per 256x64 macro, 2.25 mW per other macro). With the base's
-grid the grade would drop 2.71% on ``VSS`` at the return buffer. The denser
-M8 leaves the chip about 0.87% of the supply for its own drop to the pins,
-against about 0.07% with the base.
+grid of release 1.2 (M8 at 21.6 um) the grade dropped 2.71% on ``VSS`` at
+the return buffer. It leaves the chip about 0.87% of the supply for its own
+drop to the pins.
 
 Compact derivative
 ==================
@@ -427,10 +443,9 @@ What differs from the base:
   timing models, parasitics, netlists and scan chain description must be
   used in place of the base's. The 8 chains hold the base's 7,153 flops in
   another order.
-* The clock tree inserts 269.7 ps at the slow corner and 161.3 ps at the
-  fast one (the flow's mean register arrival), against 248.8 and 151.7 ps
-  in the base.
-* The M8 straps are at 10.8 um, as in the 900 MHz grade, and the M9
+* The clock tree inserts 219.6 ps at the slow corner and 131.1 ps at the
+  fast one (release 1.3 sign-off), against 238.0 and 145.6 ps in the base.
+* The M8 straps are at 10.8 um, as in the base, and the M9
   straps, which carry the supply pins, have the base's 21.6 um pitch
   (8 pin shapes of each supply over the smaller die).
 
@@ -472,29 +487,29 @@ What differs from the base:
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Figure, first whole sign-off
-     - Base, release 1.1
+   * - Figure, release 1.3 sign-off
+     - Base
      - Compact derivative
    * - total power on the workload (typical corner)
-     - 59.65 mW
-     - 59.54 mW
+     - 59.55 mW
+     - 59.63 mW
    * - of which the SRAM macros
-     - 50.71 mW
+     - 50.70 mW
      - 50.70 mW
    * - standard cells idle, and on the workload (own check)
-     - 0.820 and 8.322 mW
-     - 0.791 and 8.217 mW
+     - 0.753 and 8.240 mW
+     - 0.850 and 8.311 mW
    * - idle share of full load (limit 15%)
-     - 9.9%
-     - 9.6%
+     - 9.1%
+     - 10.2%
    * - static drop at the M9 pins, VSS and VDD (limit 2.5%)
-     - 2.43% and 2.07%
+     - 1.46% and 1.06%
      - 1.46% and 1.21%
 
 The derivative's drop is taken with the base's macro powers (3 mW per
-256x64 macro, 2 mW per other macro) over 22% less area. The denser M8
-leaves the chip about 1.0% of the supply for its own drop to the pins,
-against about 0.07% with the base. The worst points lie at the return
+256x64 macro, 2 mW per other macro) over 22% less area. With M8 at 10.8 um
+it leaves the chip about 1.0% of the supply for its own drop to the pins, as
+the base now does. The worst points lie at the return
 buffer (``VSS``) and at C-BTB slot 1 (``VDD``).
 
 Hand-off views

@@ -512,6 +512,46 @@ Area is the standard-cell area from the cell LEF, taps included, macros not.
      - 0
      - 47,994
      - 6,781
+   * - `Sign-off, release 1.3 at 0f3fa95, base (PASS) <release_1_3.rst>`_
+     - cdb844e
+     - sign-off
+     - 95.2
+     - 0
+     - 9.5
+     - 0
+     - 0
+     - 47,768
+     - 6,815
+   * - `Sign-off, release 1.3 at 0f3fa95, ECO revision (PASS) <release_1_3.rst>`_
+     - cdb844e + eco/
+     - sign-off
+     - 36.0
+     - 0
+     - 9.8
+     - 0
+     - 0
+     - 48,103
+     - 6,851
+   * - `Sign-off, release 1.3 at 0f3fa95, 900 MHz grade (PASS) <release_1_3.rst>`_
+     - cdb844e
+     - sign-off
+     - 90.6
+     - 0
+     - 6.0
+     - 0
+     - 0
+     - 48,219
+     - 6,909
+   * - `Sign-off, release 1.3 at 0f3fa95, compact derivative (PASS) <release_1_3.rst>`_
+     - cdb844e
+     - sign-off
+     - 120.7
+     - 0
+     - 9.7
+     - 0
+     - 0
+     - 47,994
+     - 6,781
 
 Records:
 
@@ -554,6 +594,8 @@ Records:
 - `refill_pocket.rst`: the rows between the C-BTB macros in the base and the
   compact derivative, their density, hold cells, detours and fill predecode
   paths, and why the placement is left as it is.
+- `release_1_3.rst`: the release 1.3 run of all four designs, its first run
+  stopped at the ECO revision's stale except list, figures and excerpts.
 - `unit_gates_root.rst`: why the unit clock gates left the root in release
   1.2, how they are held there now, each design's gates, enables, tree and
   idle power before and after, the port gates, and the late-change stage on

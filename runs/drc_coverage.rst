@@ -295,3 +295,25 @@ clip's margin reaches, so the margin is now 31 um. The run with that margin
 takes 5 to 10 minutes a window and had not finished when this record was
 written, so the stand-in check has not passed yet and the two markers are
 not explained.
+
+Window 1/9 on the release 1.3 layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The deck was run on window 1/9 of the release 1.3 layout (GDS 494e63dc) by
+the stand-in's own window step, once with the 2 um margin of the first run
+and once with 31 um::
+
+    2 um margin:  markers in window 1/9: {'ACTIVE.LUP.1': 2, 'M4.S.5': 2}
+    31 um margin: markers in window 1/9: {'M4.S.5': 2}
+
+``M4.S.5`` is a stock rule (2,627 markers in the derivative's passing default
+draw). The two latch-up markers are gone with the wider clip. They span
+x 11.5 to 21.1 um and y 83.9 to 88.5 um, out to the right and bottom edges
+of the 2 um clip (x 21.08, y 83.86), in the rows under C-BTB slot 0. The
+taps of those rows stand in columns at x 2.16 and 21.06 um, within the
+rule's 30 um of every device there, and the 2 um clip cut both away, so the
+deck saw devices with no tap. The layout has no latch-up fault there. With
+the machine loaded by the release run and the draws, the 31 um clip of this
+one window ran past the script's 30 minute time-out and took about 50
+minutes when run again with a longer one, so the stand-in was not run on the
+other windows of this release, and it has not passed on them.

@@ -17,9 +17,9 @@ import pya  # noqa: E402
 # edge can break width and area rules there, so only markers inside the
 # window itself are judged. The margin is wider than the 30 um reach of the
 # latch-up rule, which with a 2 um margin marked actives whose taps had been
-# cut away.
+# cut away. Such a clip took about 50 minutes on a loaded machine.
 MARGIN_UM = 31.0
-TIME_OUT_S = 1800
+TIME_OUT_S = 5400
 
 
 def fail(message):

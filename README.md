@@ -13,105 +13,103 @@ and in a compact derivative in 22% less area.
 
 The base (left, 194.40 x 129.60 um) and the compact derivative (right, 171.72 x 114.48 um, drawn to the same scale)
 show standard-cell placement density in 4 um bins, the eleven SRAM macros by instance name, the
-pins grouped by edge and the clock spine, whose clock gates are labelled in yellow and whose routed nets from the root
-buffer to the gated roots are drawn in cyan.
+pins grouped by edge and the clock spine, whose clock gates are labelled in yellow (the four unit gates stand together
+at the root, at the south edge) and whose routed nets from the root buffer to the gated roots are drawn in cyan.
 
-## Release 1.2
+## Release 1.3
 
 Four designs are delivered. The **base** and the **ECO revision** at 800 MHz and the **900 MHz grade** share the
 outline, 194.40 x 129.60 um, and the pins. The **compact derivative** is the base's RTL and synthesized netlist laid
-out anew at 800 MHz in 171.72 x 114.48 um, with two rows of macros, its own pin map and a denser M8
-(`runs/compact.rst`, the specification's section Compact derivative). A clean clone at commit b2e79f2 ran
-`make signoff SIGNOFF_ARGS=--record` and gave **SIGNOFF PASS** for `owasco_btb-base`, `owasco_btb-eco`,
-`owasco_btb-900mhz` and `owasco_btb-compact`, the project's own checks passing on each (7 of 7, 7 of 7, 8 of 8 and
-7 of 7), the equivalence proof of the ECO's final netlist against the patched RTL, and all four hand-off sets (record
-in `runs/release_1_2.rst`, figures in `runs/signoff.csv`). Since release 1.1 the grade's lookup delay chain is trimmed,
-which took its register skew from 35.1 to 15.8 ps (`runs/grade_clock_tree.rst`). Every commit after b2e79f2 touches
-only README, runs/, doc/ and signoff/pending, except the refill pocket report (`make refill-pocket`), which reads
-a built layout and leaves every build as it was.
+out anew at 800 MHz in 171.72 x 114.48 um, with two rows of macros and its own pin map (`runs/compact.rst`). A clean
+clone at commit 0f3fa95 ran `make signoff SIGNOFF_ARGS=--record` and gave **SIGNOFF PASS** for `owasco_btb-base`,
+`owasco_btb-eco`, `owasco_btb-900mhz` and `owasco_btb-compact`, the project's own checks passing on each (8 of 8,
+8 of 8, 9 of 9 and 8 of 8), the equivalence proof of the ECO's final netlist against the patched RTL, and all four
+hand-off sets (record in `runs/release_1_3.rst`, figures in `runs/signoff.csv`). Since release 1.2:
 
-Release 1.1 (commit 3baa03b, `runs/release_1_1.rst`) signed off the first three designs. RTL is frozen at cdb844e
+- The four unit clock gates stand in a column beside the root buffer, which drives each of them with no tree buffer
+  between, in every design (`make check-clock-root`); the delay the tree builder had put ahead of each gate is built
+  behind it as a trimmed chain (`runs/unit_gates_root.rst`). The base's idle standard-cell power fell from 0.820 to
+  0.753 mW.
+- The base's M8 straps are at 10.8 um, derived from where its drop was (`runs/ir_grid.rst`): the base and the ECO
+  revision now drop 1.46% and 1.45% on VSS, 1.06% and 1.06% on VDD, against 2.43% and 2.07%.
+- The base's repair keeps its synthesized logic and the changed netlist is placed and repaired before the netlist
+  update, so the late changes land on the new base (`runs/unit_gates_root.rst`, section Late changes).
+
+Every commit after 0f3fa95 touches only README, runs/, doc/, signoff/pending and the stand-in DRC script's time-out.
+Release 1.2 (commit b2e79f2, `runs/release_1_2.rst`) and 1.1 (3baa03b) are recorded too. RTL is frozen at cdb844e
 (`runs/rtl_freeze.rst`); the late changes are the patches in `eco/`. SRAM figures rest on the typical-only fakeram
 views and are estimates.
 
 ## Targets and results
 
 The grade's limits are the base's except where its column gives its own, and the compact derivative's are the base's
-with its own outline as the die-area goal. The figures are release 1.2's.
+with its own outline as the die-area goal. The figures are release 1.3's, from the run at 0f3fa95.
 
 | target | limit | base | ECO revision | 900 MHz grade | compact derivative |
 |---|---|---|---|---|---|
-| clk setup slack, SS 0.63 V 100 C, 35 ps uncertainty, 5% OCV | >= 0 at 1,250 ps (grade 1,111 ps) | +102.7 ps | +63.9 ps | +91.2 ps | +86.4 ps |
-| clk hold slack, FF (worst of SS, TT, FF), 10 ps uncertainty | >= 0 | +9.4 ps | +9.1 ps | +9.7 ps | +9.8 ps |
-| scan_clk, 10 ns, shift mode | >= 0 | setup +6.60 ns, hold +9.4 ps | setup +6.57 ns, hold +9.1 ps | setup +6.62 ns, hold +9.7 ps | setup +6.54 ns, hold +9.8 ps |
+| clk setup slack, SS 0.63 V 100 C, 35 ps uncertainty, 5% OCV | >= 0 at 1,250 ps (grade 1,111 ps) | +95.2 ps | +36.0 ps | +90.6 ps | +120.7 ps |
+| clk hold slack, FF (worst of SS, TT, FF), 10 ps uncertainty | >= 0 | +9.5 ps | +9.8 ps | +6.0 ps | +9.7 ps |
+| scan_clk, 10 ns, shift mode | >= 0 | setup +6.59 ns, hold +9.5 ps | setup +6.58 ns, hold +9.8 ps | setup +6.63 ns, hold +6.0 ps | setup +6.55 ns, hold +9.7 ps |
 | port budgets, west 36/40%, north 40/44%, east and others 52/48% of the period | as the SDC | 450/500, 500/550, 650/600 ps; sdc and constrained pass | as the base | 400/445, 445/489, 578/534 ps; sdc and constrained pass | as the base |
-| port-register clock skew | 5% of the period | 11.4 ps | 11.2 ps | 7.9 ps | 8.8 ps |
-| starting utilization | 46% | 45.9% at the floorplan, 51.2% routed | 51.4% routed | 45.9% at the floorplan, 51.5% routed | 59.0% at the floorplan (its own 60%), 66.0% routed (band 57 to 70%) |
+| port-register clock skew | 5% of the period | 8.9 ps | 9.3 ps | 9.0 ps | 8.7 ps |
+| register clock skew (the tree's own target) | 25 ps | 15.6 ps | 16.0 ps | 19.0 ps | 16.0 ps |
+| unit clock gates at the root | on the root buffer's net, within 5.0 um | 0.75 to 2.37 um | as the base | 0.59 to 2.21 um | 0.64 to 2.26 um |
+| starting utilization | 46% | 45.9% at the floorplan, 51.4% routed | 51.5% routed | 45.9% at the floorplan, 51.8% routed | 59.0% at the floorplan (its own 60%), 66.0% routed (band 57 to 70%) |
 | outline, pins | 3:2, frozen at RTL freeze; the grade in the base's place | 194.40 x 129.60 um (25,194 um2) | unchanged | unchanged, 788 of 788 signal pins as the base's | 171.72 x 114.48 um (19,658.5 um2, the locked goal), its own pin map on the base's edges |
 | signal layers / power layers | M1-M7 / M8-M9 | routing check passes | routing check passes | routing check passes | routing check passes |
-| SLVT share | <= 25% of cells | 1.0% | 1.3% | 4.1% | 1.1% |
-| idle standard-cell power at the design's clock | <= 15% of full load | 9.9% (0.820 of 8.322 mW, typical corner) | 9.8% (0.828 of 8.460 mW) | 9.9% (0.948 of 9.601 mW at 900 MHz) | 9.6% (0.791 of 8.217 mW) |
+| SLVT share | <= 25% of cells | 3.1% | 3.3% | 1.8% | 7.0% |
+| idle standard-cell power at the design's clock | <= 15% of full load | 9.1% (0.753 of 8.240 mW, typical corner) | 9.1% (0.761 of 8.377 mW) | 9.9% (0.954 of 9.637 mW at 900 MHz) | 10.2% (0.850 of 8.311 mW) |
 | flops behind clock gates | >= 90% | 95.2% | 95.2% | 95.2% | 95.2% |
-| static IR drop per rail, fed at the M9 pins; macros at 3 and 2 mW (grade 3.375 and 2.25 mW) | <= 2.5% | 2.43% (VSS), 2.07% (VDD) | 2.42% (VSS), 2.07% (VDD) | 1.63% (VSS), 1.19% (VDD) | 1.46% (VSS), 1.21% (VDD), macros at 3 and 2 mW |
+| static IR drop per rail, fed at the M9 pins; macros at 3 and 2 mW (grade 3.375 and 2.25 mW) | <= 2.5% (aim 2.0%) | 1.46% (VSS), 1.06% (VDD) | 1.45% (VSS), 1.06% (VDD) | 1.63% (VSS), 1.19% (VDD) | 1.46% (VSS), 1.21% (VDD) |
 | prediction latency / first prefetch after its prediction | <= 4 / <= 4 cycles | 4 / 2 | 4 / 2 | 4 / 2 | 4 / 2 |
 | lookups per cycle (workload) | >= 0.95 | 1.00 | 0.998 (0.952 under retire pressure) | 1.00 | 1.00 |
-| cells placed, 11 SRAMs | about 48,000 | 47,469 (40,226 synthesized) | 47,786 | 47,497 (40,401 synthesized) | 47,533 (the base's synthesis) |
-| cells added or moved by the late changes | <= 1% | | 413 added, 10 moved (0.82%), 96 removed, 84 resized | |  |
+| cells placed, 11 SRAMs | about 48,000 | 47,768 (40,226 synthesized) | 48,103 | 48,219 (40,401 synthesized) | 47,994 (the base's synthesis) |
+| cells added or moved by the late changes | <= 1% | | 343 added, 26 moved (0.71%; 369 of the 474 allowed) | |  |
 | outline, pins, macros, grid, clock buffers | frozen | | frozen check passes (pins, pin order, outline, placement with the macros, clock tree, and the grid's M8, M9, V7 and V8 layers) | |  |
-| DRC / LVS | clean | 0 on 29 draws / pass | 0 on 29 draws / pass | 0 on 25 draws of its release 1.1 layout, not redrawn / pass | 0 on 27 draws, 2.46% of the wire never drawn (pending) / pass |
+| DRC / LVS | clean | 0 on its release draw / pass | 0 on its release draw / pass | 0 on its release draw / pass | 0 on its release draw / pass |
 | coverage, mutants | 90%, 85% and 70% | lines 99.3%, branches 97.9%, mutants 30/30 and 20/20 | lines 99.3%, branches 98.3%, mutants 30/30 and 20/20 | lines 99.3%, branches 97.9%, mutants 30/30 and 20/20 | lines 99.3%, branches 97.9%, mutants 30/30 and 20/20 |
-| total power (workload, typical corner) | none | 59.65 mW (50.71 mW in the SRAMs) | 59.72 mW (50.68 mW in the SRAMs) | 67.07 mW (56.85 mW in the SRAMs) | 59.53 mW (50.70 mW in the SRAMs) |
+| total power (workload, typical corner) | none | 59.55 mW (50.70 mW in the SRAMs) | 59.63 mW (50.67 mW in the SRAMs) | 67.10 mW (56.85 mW in the SRAMs) | 59.63 mW (50.70 mW in the SRAMs) |
 
-DRC runs the flow's deck on a draw of 52 of the die's 260 windows per run. `make drc-coverage` runs further draws,
-each with its own seed, and counts for each design the share of its signal wire and standard cells in windows that
-no draw reached (`runs/drc_coverage.rst`, draws run at commit f556aea on the layouts of release 1.1, the base's and the ECO
-revision's by checksum). The base and the
-ECO revision took 29 draws each, which together reached 210 of the 260 windows: the windows never drawn hold
-**1.75% of the base's signal wire and 0.33% of its standard cells**, and **1.73% and 0.33% of the ECO revision's**,
-against a bar of 2% of the wire. The 900 MHz grade took 25 draws (203 windows), which leave **1.84% of its signal
-wire and 0.45% of its standard cells** never drawn. No draw found a violation. The compact derivative's die holds
-18 x 12 windows of 10 um, of which a draw takes 44. Its 27 draws (the default and 26 seeds picked from screens of
-seeds 1 to 60, `scripts/drc_draws.mk`) passed with no violation and reached 180 of the 216 windows, which leaves
-**2.46% of its signal wire** never drawn, above the 2% bar. No screened seed reaches the other 36 windows, most of
-them over its macro rows, so that bar is open in `signoff/pending` with a `tool:` reason, and
-`make drc-undrawn-compact` runs the flow's deck on those 36 windows instead. The grade was re-laid in release 1.2
-and its draws were not run again.
+DRC runs the flow's deck on a draw of windows of 10 um (52 of the base's 260, 44 of the compact's 216) per run, and
+`make drc-coverage` runs further draws, each with its own seed, and counts the share of each design's signal wire in
+windows that no draw reached, against a bar of 2% (`runs/drc_coverage.rst`). Every design's release draw in the run
+above found no violation. On the release 1.3 layouts (the same by checksum in the build where the draws ran) the further draws were still running when this was written; `runs/drc_coverage.rst` gives their state.
 
 ## Status
 
 Closed: the RTL with its reference model and testbench, all four designs from synthesis to GDS with scan, clock
 tree and power grid, the late changes as patches and a scripted stage on the frozen base, the 900 MHz grade and the
-compact derivative from their own settings on the base's scripts, the four whole sign-offs of release 1.2 at b2e79f2,
-the project's own checks on each (scan shift through all 8 chains, reset from an unknown state, utilization, Vt mix,
-clock gating, idle power, latencies, and on the grade its pins against the base's), the floorplan and scan check of
-each placement with its macro plan, and the hand-off sets of all four (`make handoff`), with standalone constraints
-for each mode and corner. The grade's clock skew of release 1.1 is traced and mended (`runs/grade_clock_tree.rst`).
+compact derivative from their own settings on the base's scripts, the four whole sign-offs of release 1.3 at
+0f3fa95, the project's own checks on each (scan shift through all 8 chains, reset from an unknown state,
+utilization, Vt mix, clock gating, the unit gates on the root buffer, idle power, latencies, and on the grade its pins
+against the base's), the floorplan and scan check of each placement, and the hand-off sets of all four
+(`make handoff`). In this release the unit clock gates are held at the root in every design, the drop of the base
+and the ECO revision is under the 2.0% aim, the compact derivative's C-BTB slot 0 lead is inside the plan's window
+(30.2 ps), and the two latch-up markers of the compact's window 1/9 are explained as an artefact of the first clip's
+2 um margin (`runs/drc_coverage.rst`).
 
 Open:
-- The compact derivative's DRC draws leave 2.46% of its signal wire never drawn against the project's 2% bar, because
-  no seed draws 36 of its windows (pending row `drc-coverage-compact`, above). The stand-in deck run on those windows
-  found two `ACTIVE.LUP.1` markers in one window with a 2 um clip margin, shorter than the rule's 30 um reach; its
-  rerun with a 31 um margin has not finished, so they are unexplained (`runs/drc_coverage.rst`). The grade's draws
-  are of its release 1.1 layout.
-- The four unit clock gates are placed at the root before the tree, but the tree builder moves them 47 to 88 um
-  toward their registers in every design; holding them at the root is not done (specification, section Clocks and
-  modes). Their enables keep over 800 ps of slack. `make check-clock-root` fails on the release 1.2 base and ECO
-  revision, where they stand 56 to 107 um from the root buffer and three hang on leaf buffers, so `make checks` and
-  `make checks-eco` fail there too until the gates are driven from the root buffer within 5 um of it.
-- The compact derivative's C-BTB slot 0 clock leads its registers by 41.5 ps at the slow corner, 1.5 ps outside the
-  plan's 20 to 40 ps, and its SRAM address and enable pins keep 122.9 ps, less than the 150 ps that the base keeps for
-  the write slot, which the derivative does not take (`runs/compact.rst`).
-- DRC is judged on draws of windows, as the command samples it; the windows never drawn (above) were not checked. The
+- DRC draws on the release 1.3 layouts were still running when this was written, so the share of each layout never drawn is not yet counted (`runs/drc_coverage.rst`).
+- The compact derivative's DRC stand-in: the sign-off's draws never reach 36 of its windows (pending row
+  `drc-coverage-compact`, a `tool:` reason; none of seeds 61 to 80, screened in this release, reaches them either).
+  `make drc-undrawn-compact` runs the flow's deck on those windows with a 31 um margin; one window took about 50
+  minutes on the loaded machine, and only window 1/9 was run on this release's layout (no marker outside the stock
+  rules), so the stand-in has not passed on the others.
+- The four port clock gates are placed beside their pins but the tree builder moves them toward their registers (the
+  back-end gate 85 um in from the east edge), as in release 1.2. Holding them there was tried and left the ECO
+  revision's expander queue 71.7 ps short on that base, so the release keeps the builder's places
+  (`runs/unit_gates_root.rst`, section Port gates).
+- The late changes' timing depends on the base layout: the same ECO stage met the clock by +16.8 ps at the route stage
+  on the released base (+36.0 ps at sign-off) and missed by 71.7 ps on the trial base. The netlist update splices the
+  stale-expansion drop into the expander queue's already deep paths; eight attempts are recorded.
+- With the lookup gate at the root the SRAM clocks lead their registers by about 20 ps at the fast corner, against
+  about 30 ps before, so the fakeram's 50 ps hold takes more padding (2,607 hold cells in the base against 2,258).
+- DRC is judged on draws of windows, as the command samples it; the windows never drawn were not checked. The
   fakeram macros are black boxes in DRC and LVS, and every figure through them is an estimate.
-- The ECO revision's change stage placed 39 tie cells on inputs that the changed netlist holds constant. Each tie cell
-  that a draw reached carries four `LIG.LISD.S.7` markers and one `V0.S.1` marker of the kit's tie cells, in rules
-  that the sign-off counts as stock and does not judge (the base's 6 tie cells carry the same). Sweeping those
-  constants would remove them; it is a change of the ECO stage, left open (`runs/drc_coverage.rst`, section Stock
-  markers).
-- The static drop of the base and the ECO revision reaches 2.43% of the 2.5% at the block's M9 pins, which leaves the
-  chip little for its own drop (integration notes, section Power). The grade's denser M8 leaves 0.87%, and the
-  compact derivative's 1.0%.
-- Most of the ECO's 413 added cells are cones that the netlist update rebuilt from the changed netlist; the new
+- The ECO revision's change stage places tie cells on inputs that the changed netlist holds constant, which carry
+  `LIG.LISD.S.7` and `V0.S.1` markers of the kit's tie cells, in rules that the sign-off counts as stock
+  (`runs/drc_coverage.rst`, section Stock markers).
+- Most of the ECO's 343 added cells are cones that the netlist update rebuilt from the changed netlist; the new
   function is about 30 cells by hand count (`runs/eco.rst`).
 - Known limits of the bench: the 4-cycle `be_ready` bound of the write slot is checked by directed cases only, the
   random runs reach the write-back drop at 5 only by chance, the simulator and sign-off's Verilator draw different
