@@ -317,3 +317,41 @@ the machine loaded by the release run and the draws, the 31 um clip of this
 one window ran past the script's 30 minute time-out and took about 50
 minutes when run again with a longer one, so the stand-in was not run on the
 other windows of this release, and it has not passed on them.
+
+Release 1.3 draws
+~~~~~~~~~~~~~~~~~
+
+The draws were run again on the release 1.3 layouts (the same by checksum
+as the release run's) beside the release run, three threads each. At
+landing, every draw that finished passed with 0 violations, and
+``scripts/drc_coverage.py`` counts on the finished draws alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Design
+     - Draws finished
+     - Windows never drawn
+     - Signal wire never drawn
+   * - compact derivative
+     - 27 of 27
+     - 36 of 216
+     - 3.09%
+   * - 900 MHz grade
+     - 21 of 25
+     - 66 of 260
+     - 2.26%
+   * - base
+     - 14 of 29
+     - 87 of 260
+     - 6.72%
+   * - ECO revision
+     - 7 of 29
+     - 112 of 260
+     - 12.65%
+
+The grade, base and ECO revision draws had not finished (each takes 10 to
+15 minutes on the loaded machine), so their shares are not final and the 2%
+bar is not met on this release's layouts yet. The compact's 36 windows stay
+under the pending ``tool:`` row; screens of seeds 61 to 80 on its new layout
+would add 8 windows with 7 draws and leave 2.45%.

@@ -73,7 +73,7 @@ with its own outline as the die-area goal. The figures are release 1.3's, from t
 DRC runs the flow's deck on a draw of windows of 10 um (52 of the base's 260, 44 of the compact's 216) per run, and
 `make drc-coverage` runs further draws, each with its own seed, and counts the share of each design's signal wire in
 windows that no draw reached, against a bar of 2% (`runs/drc_coverage.rst`). Every design's release draw in the run
-above found no violation. On the release 1.3 layouts (the same by checksum in the build where the draws ran) the further draws were still running when this was written; `runs/drc_coverage.rst` gives their state.
+above found no violation. On the release 1.3 layouts (the same by checksum in the build where the draws ran) every finished draw passed with 0 violations: the compact's 27 of 27 leave 3.09% of its wire never drawn (pending), and the grade's 21 of 25, the base's 14 of 29 and the ECO revision's 7 of 29, still running at landing, leave 2.26%, 6.72% and 12.65% (`runs/drc_coverage.rst`).
 
 ## Status
 
@@ -89,7 +89,7 @@ and the ECO revision is under the 2.0% aim, the compact derivative's C-BTB slot 
 2 um margin (`runs/drc_coverage.rst`).
 
 Open:
-- DRC draws on the release 1.3 layouts were still running when this was written, so the share of each layout never drawn is not yet counted (`runs/drc_coverage.rst`).
+- DRC draws on the release 1.3 layouts had not finished for the grade (21 of 25), the base (14 of 29) and the ECO revision (7 of 29), so the 2% bar of wire never drawn is not met on them yet (2.26%, 6.72% and 12.65%); all finished draws passed.
 - The compact derivative's DRC stand-in: the sign-off's draws never reach 36 of its windows (pending row
   `drc-coverage-compact`, a `tool:` reason; none of seeds 61 to 80, screened in this release, reaches them either).
   `make drc-undrawn-compact` runs the flow's deck on those windows with a 31 um margin; one window took about 50
