@@ -206,11 +206,12 @@ base-freeze: $(FINAL_DIR)/$(TOP).gds $(VIEW_DIR)/$(TOP).lef
 	echo "base-freeze: $(FREEZE_DIR) written from $$(head -1 $(FREEZE_DIR)/commit.txt)"
 
 # LATE CHANGES
-# Each late change is a patch of the RTL and one of the model and testbench
-# in eco/, applied in order to a copy under build/eco. The copy is
-# synthesized like the base, given the base's scan flops and chain order, and
-# brought into the frozen database by flow/eco.tcl. ECO_CHANGES picks the
-# changes, so a revision without the write slot can be built alone.
+# Each late change has a patch of the RTL and one of the model and testbench
+# in eco/, applied in order to a copy under build/eco, which is synthesized
+# for the equivalence proof and the testbench. Its layout is a patch of edit
+# commands on the frozen netlist (eco/CHANGE_edits.tcl), applied to the
+# frozen database by flow/eco.tcl. ECO_CHANGES picks the changes, so either
+# can be built alone.
 ECO_CHANGES ?= write_slot stale_expansions
 ECO_VARIANT ?= eco
 ECO_DIR      = build/eco/$(ECO_VARIANT)
@@ -246,29 +247,18 @@ $(ECO_DIR)/synth/$(TOP).v: $(ECO_DIR)/synth/inputs.sha
 	$(call run_stage,synth,SYNTH_OUT=$(ECO_DIR)/synth RTL_FILES="$(ECO_RTL)" $(SYNTH))
 	@cat $(ECO_DIR)/synth/report.txt
 
-$(ECO_DIR)/target/$(TOP).v: $(ECO_DIR)/synth/$(TOP).v $(FREEZE_DIR)/SOURCES flow/eco_target.tcl
-	$(call run_stage,target,ECO_SYNTH_NETLIST=$(ECO_DIR)/synth/$(TOP).v BASE_NETLIST=$(FREEZE_DIR)/$(TOP).v \
-		BASE_CHAINS=$(FREEZE_DIR)/chains.txt ECO_CHAINS=$(@D)/chains.txt ECO_TARGET=$@ $(PNR) flow/eco_target.tcl)
-	@grep '^eco target: [0-9]' $(@D)/target.log
-
-# The changed netlist is placed on the base's floorplan and repaired as the
-# base was at placement, so that the cones the update brings in arrive with
-# the sizes and buffers that the base's own cones got there.
-$(ECO_DIR)/optimized/$(TOP).v: $(ECO_DIR)/target/$(TOP).v $(FREEZE_DIR)/SOURCES $(FLOW_SDC) flow/eco_optimize.tcl
-	$(call run_stage,optimize,ECO_TARGET=$< BASE_FLOORPLAN_DEF=$(FREEZE_DIR)/$(TOP).def ECO_OPTIMIZED=$@ \
-		SDC_FILE=$(FLOW_SDC) $(PNR) flow/eco_optimize.tcl)
-	@grep '^worst slack max' $(@D)/optimize.log
-
 ECO_SETTINGS = $(TOOL_VERSIONS) $(CLOCK_PERIOD) $(REPAIR_KEEP_LOGIC) $(ECO_SETUP_MARGIN) $(ROUTED_HOLD_MARGIN) $(ROUTED_HOLD_TOOL_ARGS) $(HOLD_CELLS) \
 	$(DONT_USE_CELLS) $(ROUTE_ADJUSTMENT) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER) \
 	$(CLOCK_WIRE_LAYER) $(FILL_CELLS) $(SCAN_CHAINS)
 
-$(ECO_FINAL)/inputs.sha: $(ECO_DIR)/optimized/$(TOP).v $(FREEZE_DIR)/SOURCES $(FLOW_SDC) flow/eco.tcl \
-		flow/read_corners.tcl flow/scan_record.tcl flow/report_clock.tcl $(ECO_UPDATE_HOOK) $(RCX_RULES) FORCE
-	$(call stamp,$(ECO_SETTINGS))
+ECO_EDITS = $(foreach change,$(ECO_CHANGES),eco/$(change)_edits.tcl)
+
+$(ECO_FINAL)/inputs.sha: $(ECO_EDITS) $(FREEZE_DIR)/SOURCES $(FLOW_SDC) flow/eco.tcl flow/eco_edits.tcl \
+		flow/read_corners.tcl flow/scan_record.tcl flow/report_clock.tcl $(RCX_RULES) FORCE
+	$(call stamp,$(ECO_SETTINGS) $(ECO_CHANGES) $(shell cat $(FREEZE_DIR)/MANIFEST 2>/dev/null | sha256sum))
 
 $(ECO_FINAL)/$(TOP).odb: $(ECO_FINAL)/inputs.sha
-	$(call run_stage,eco,BASE_DB=$(FREEZE_DIR)/$(TOP).odb ECO_TARGET=$(ECO_DIR)/optimized/$(TOP).v \
+	$(call run_stage,eco,BASE_DB=$(FREEZE_DIR)/$(TOP).odb ECO_CHANGES="$(ECO_CHANGES)" \
 		SDC_FILE=$(FLOW_SDC) STAGE_DIR=$(@D) $(PNR) flow/eco.tcl)
 	@cat $(@D)/metrics.txt
 
@@ -286,13 +276,13 @@ $(ECO_FINAL)/views/$(TOP).lef: $(ECO_FINAL)/$(TOP).gds flow/views.tcl $(SDC_FILE
 		FINAL_DB=$(ECO_FINAL)/$(TOP).odb VIEW_DIR=$(@D) $(PNR) flow/views.tcl)
 
 # The final netlist of the change against the patched RTL.
-equiv-eco: $(ECO_FINAL)/$(TOP).gds
+equiv-eco: $(ECO_FINAL)/$(TOP).gds $(ECO_DIR)/synth/$(TOP).v
 	@if RTL_FILES="$(ECO_RTL)" $(EQUIV) $(ECO_FINAL)/$(TOP).v $(ECO_DIR)/equiv $(ECO_DIR)/synth/stages; \
 	then echo "equiv-eco: PASS"; else echo "equiv-eco: FAIL, see $(ECO_DIR)/equiv/equiv.out"; exit 1; fi
 
 eco-synth: $(ECO_DIR)/synth/$(TOP).v
 eco-layout: $(ECO_FINAL)/$(TOP).gds
-eco: $(ECO_FINAL)/$(TOP).gds $(ECO_FINAL)/views/$(TOP).lef
+eco: $(ECO_SRC)/design.json $(ECO_FINAL)/$(TOP).gds $(ECO_FINAL)/views/$(TOP).lef
 
 # SPEED GRADE BUILD
 # A grade is laid out from the base's synthesis inputs at its own period,

@@ -28,13 +28,19 @@ set held $base_cells
 puts "eco: [dict size $base_cells] base cells without fill"
 
 # NETLIST CHANGE
-# Registers, macros and ports take the signals of the changed netlist, and
-# only the cells and wires that no longer serve are rebuilt.
+# Each late change is a patch of edit commands on the frozen netlist in eco/,
+# and the stage takes one or both. New cells start beside the cells they
+# connect to.
 global_route -start_incremental
-source $::env(ECO_UPDATE_HOOK)
+source flow/eco_edits.tcl
+foreach change $::env(ECO_CHANGES) {
+    source eco/${change}_edits.tcl
+    puts "eco: $change applied"
+}
+place_new_cells
 
-# A base cell that the update moved or rebuilt under its old name is
-# legalized with the new cells, and is no longer held.
+# A base cell that an edit moved is legalized with the new cells, and is no
+# longer held.
 set new_cells {}
 set new_flops {}
 set touched 0
@@ -46,7 +52,7 @@ foreach inst [$block getInsts] {
             lappend new_flops $inst
         }
     } elseif {[lindex [dict get $base_cells $name] 1] ne [$inst getLocation]} {
-        puts "eco: base cell $name moved by the update"
+        puts "eco: base cell $name moved by an edit"
         dict unset held $name
         incr touched
     }
@@ -71,107 +77,14 @@ detailed_placement
 hold_base $block $held base
 
 # CLOCK LEAVES
-# A new flop gets the gated clock of its unit from the changed netlist, on
-# whichever net carries it. It is moved to the nearest leaf of that clock's
-# tree, so the frozen tree keeps its buffers and the flop its skew.
-proc clock_source {net} {
-    while {1} {
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver $iterm
-            }
-        }
-        if {$driver eq ""} {
-            return $net
-        }
-        set master [[$driver getInst] getMaster]
-        if {[string match ICG* [$master getName]] || [$master isBlock]} {
-            return $net
-        }
-        set input ""
-        foreach iterm [[$driver getInst] getITerms] {
-            if {[$iterm isInputSignal]} {
-                set input $iterm
-            }
-        }
-        set net [$input getNet]
-    }
-}
-
-# A leaf is a net that drives flop clock pins alone. A net that also feeds
-# buffers, gates or macros sits higher in the tree and arrives early: hung
-# there, a new flop came 45 ps ahead of the mean.
-proc clock_leaves {net} {
-    set leaves {}
-    set pending [list $net]
-    while {[llength $pending] > 0} {
-        set net [lindex $pending 0]
-        set pending [lrange $pending 1 end]
-        set feeds_flop 0
-        set feeds_other 0
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} {
-                continue
-            }
-            set inst [$iterm getInst]
-            set master [[$inst getMaster] getName]
-            if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
-                set feeds_flop 1
-                continue
-            }
-            set feeds_other 1
-            if {[string match BUF* $master] || [string match CKINV* $master] || [string match INV* $master]} {
-                foreach out [$inst getITerms] {
-                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-                        lappend pending [$out getNet]
-                    }
-                }
-            }
-        }
-        if {$feeds_flop && !$feeds_other} {
-            lappend leaves $net
-        }
-    }
-    return $leaves
-}
-
-proc net_driver_location {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return [[$iterm getInst] getLocation]
-        }
-    }
-    return ""
-}
-
+# A new register takes the clock leaf of the base register beside it.
 set clock_record [open $reports/new_flop_clocks.txt w]
 foreach flop $new_flops {
-    set clock_pin [$flop findITerm CLK]
-    set source [clock_source [$clock_pin getNet]]
-    lassign [$flop getLocation] x y
-    set best ""
-    set best_distance 0
-    foreach leaf [clock_leaves $source] {
-        lassign [net_driver_location $leaf] leaf_x leaf_y
-        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-        if {$best eq "" || $distance < $best_distance} {
-            set best $leaf
-            set best_distance $distance
-        }
-    }
-    if {$best eq ""} {
-        error "eco: no clock leaf under [$source getName] for [$flop getName]"
-    }
-    $clock_pin disconnect
-    $clock_pin connect $best
-    if {[$best getWire] ne "NULL"} {
-        odb::dbWire_destroy [$best getWire]
-    }
-    puts $clock_record "[$flop getName] [$source getName] [$best getName] [format %.1f [expr {$best_distance / 1000.0}]]"
+    puts $clock_record "[$flop getName] [[[$flop findITerm CLK] getNet] getName]"
 }
 close $clock_record
 
+puts "eco: wiring of [redraw_touched_nets] nets drawn again"
 global_route -end_incremental
 check_placement -verbose
 
