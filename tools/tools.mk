@@ -23,8 +23,3 @@ SIM_VERSION := $(shell poppy --version 2>/dev/null)
 SIM = tools/simulate.sh
 
 TOOL_VERSIONS = $(SYNTH_VERSION) $(PNR_VERSION) $(EQUIV_VERSION)
-
-# LATE CHANGES
-# The router's own netlist update brings a changed netlist into the frozen
-# layout (flow/eco.tcl sources it).
-export ECO_UPDATE_HOOK = tools/eco_update.tcl
