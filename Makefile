@@ -473,6 +473,36 @@ unit-gates: $(FLOW_SDC) flow/report_unit_gates.tcl
 unit-gates-eco: $(FLOW_SDC) flow/report_unit_gates.tcl
 	$(call unit_gates,$(ECO_FINAL)/$(TOP).odb,$(ECO_FINAL)/unit_gates)
 
+# PORT CLOCK GATES
+# Every clock gate enabled from a port, on the final layout with its views'
+# parasitics: place against its edge and registers, clock arrival, enable
+# slack, and the idle power of its trunk from check-idle-split on the same
+# layout. The constraints are the layout's own copy, which this target reads
+# and never remakes.
+PORT_GATES_FROM   ?= $(FINAL_DIR)
+PORT_GATES_SPLIT  ?= build/checks$(if $(GRADE),_$(GRADE))/check-idle-split
+PORT_GATES_REPORT ?= $(PORT_GATES_FROM)/port_gates.txt
+PORT_GATES_SECTIONS = PLACE TIMING UNGATED_TRUNK
+
+.PHONY: port-gates
+port-gates: flow/report_port_gates.tcl
+	@for file in $(PORT_GATES_FROM)/$(TOP).odb $(PORT_GATES_FROM)/$(TOP).def $(FLOW_SDC) \
+		$(PORT_GATES_FROM)/views/$(TOP)_slow.spef $(PORT_GATES_FROM)/views/$(TOP)_fast.spef $(PORT_GATES_SPLIT)/split.txt; do \
+		test -f $$file || { echo "port-gates: FAIL, no $$file"; exit 1; }; \
+	done
+	@digest=$$(sha256sum $(PORT_GATES_FROM)/$(TOP).def | cut -c 1-12); \
+	grep -q "layout sha256 $$digest," $(PORT_GATES_SPLIT)/split.txt || \
+		{ echo "port-gates: FAIL, $(PORT_GATES_SPLIT) is not of $(PORT_GATES_FROM)/$(TOP).def"; exit 1; }
+	@mkdir -p $(dir $(PORT_GATES_REPORT)) && rm -f $(PORT_GATES_REPORT)
+	@PORT_GATES_DB=$(PORT_GATES_FROM)/$(TOP).odb PORT_GATES_SPEF_DIR=$(PORT_GATES_FROM)/views \
+		PORT_GATES_SPLIT=$(PORT_GATES_SPLIT) PORT_GATES_REPORT=$(PORT_GATES_REPORT) SDC_FILE=$(FLOW_SDC) \
+		$(PNR) flow/report_port_gates.tcl > $(PORT_GATES_REPORT:.txt=.log) 2>&1 || \
+		{ rm -f $(PORT_GATES_REPORT); tail -5 $(PORT_GATES_REPORT:.txt=.log); echo "port-gates: FAIL, log in $(PORT_GATES_REPORT:.txt=.log)"; exit 1; }
+	@for section in $(PORT_GATES_SECTIONS); do \
+		grep -q "^$${section//_/ } (" $(PORT_GATES_REPORT) || { echo "port-gates: FAIL, no $${section//_/ } section in $(PORT_GATES_REPORT)"; exit 1; }; \
+	done
+	@cat $(PORT_GATES_REPORT)
+
 # REFILL POCKET
 # The gap between the C-BTB macros against the rest of the die: density in
 # the layout picture's bins, hold buffers, detours of the nets with a pin
