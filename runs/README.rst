@@ -605,6 +605,10 @@ Records:
 - `idle_power_split.rst`: the release 1.2 base's idle and workload power by
   clock part, with the clock wire of the trunk, the free tree and each gate's
   branch, before the unit gates are held at the root.
+- `port_gates.rst`: where the four port clock gates of the release 1.3
+  base, grade and compact derivative stand and why, their enable slack and
+  the idle power of their ungated trunk, and a held-gate trial base beside
+  them.
 
 ``owasco_btb_place.png`` is the placement of the last placement row and
 ``owasco_btb_route.png`` the routed layout of the last row (M2 to M7), both
