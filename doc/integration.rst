@@ -229,6 +229,19 @@ and the tree of the ungated registers and the port gates. There is no second
 clock pin, no clock mux and no generated clock.
 The same pin carries the 100 MHz scan clock in shift.
 
+The first register of the fetch, back-end, fill and access interfaces is
+clocked through a leaf gate of its own, enabled by that interface's valid in
+the same cycle: ``fetch_req_valid``, ``be_valid``, ``l1i_fill_valid`` and
+``l1i_access_valid``. These gates stand
+beside their registers inside the block, not at the pins, and their enables
+are timed against the same port budgets as any other input. In the release
+1.3 layouts every enable keeps at least 189.6 ps of setup at the slow corner
+(``be_valid`` in the 900 MHz grade) and 36.7 ps of hold at the fast corner
+(Owasco-BTB specification, section Clocks and modes, gives each gate's place
+and slack). The clock trunk from the pin to these gates runs in idle and
+draws 71.0 uW in the base and the ECO revision, 81.5 uW in the 900 MHz grade
+and 107.5 uW in the compact derivative.
+
 The port budgets count from the mean clock arrival at the block's
 registers. The chip clock tree must therefore deliver ``clk`` to the pin
 ahead of the neighbours' registers by the block's insertion delay, which the
@@ -327,9 +340,9 @@ C-BTB slot 0 (``VDD``).
      - 9.1%
      - 9.1%
 
-In idle the clock still runs through the root buffer and the free tree: the
-ungated trunk to the unit and port gates draws 71 uW and the free tree with
-its 343 registers about 600 uW of the base's 0.753 mW
+In idle the clock still runs through the root buffer, the trunk to the port
+gates (see Clock) and the free tree, and the free tree with its 343
+registers draws about 600 uW of the base's 0.753 mW
 (``runs/unit_gates_root.rst``).
 
 

@@ -462,15 +462,68 @@ budgets, Clock enables).
 
 A register that captures a port transfer cannot wait a cycle. Each port's
 first register therefore sits on a leaf gate of its own, hung on the free
-clock and enabled straight from that port's valid in the same cycle
-(``u_cg_fetch_port``, ``u_cg_be_port``, ``u_cg_fill_port``,
-``u_cg_access_port``). A leaf clock arrives late, which leaves that enable
-most of the cycle. The tree step places each port gate a few microns inside
-the edge beside its valid pin, and the tree builder then moves it toward its
-registers and hangs it on a leaf buffer there, as it did the unit gates (in
-the base the back-end gate stands 85 um in from the east edge). Holding the
-port gates too was tried and is open (runs/unit_gates_root.rst). Valid bits, the reset pipeline, the readies, the credit
-counter and a few small registers stay on the free clock. Synthesis may add
+clock and enabled straight from that port's valid in the same cycle. No
+other gate has a port in its enable's fan-in.
+
+The tree step places each port gate 3 um inside the edge beside its valid
+pin, but it keeps only the root buffer and the unit gates from the tree
+builder. The builder moves each port gate to the middle of its registers and
+drives it from a leaf buffer at the depth that balances its branch. A port
+gate therefore stands where the placer put its registers, within 6.2 um of
+their mean (18.0 um for the grade's fetch gate, whose registers spread along
+the west edge), and not at its pin. Those registers are not at the pins
+either. The back-end packet register lies 62 um in from the east edge in the
+base, at the west edge in the 900 MHz grade and 89 um in from it in the
+compact derivative. The released designs have their port gates here:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 8 24 24
+
+   * - Gate
+     - Valid pin, edge
+     - Registers
+     - From the edge, base / grade / compact (um)
+     - Enable setup at SS, base / grade / compact (ps)
+   * - ``u_cg_fetch_port``
+     - ``fetch_req_valid``, west
+     - 45
+     - 13.7 / 19.1 / 5.6
+     - 526.6 / 472.8 / 570.5
+   * - ``u_cg_be_port``
+     - ``be_valid``, east
+     - 92
+     - 64.0 / 173.0 / 86.9
+     - 319.4 / 189.6 / 247.1
+   * - ``u_cg_fill_port``
+     - ``l1i_fill_valid``, north
+     - 440
+     - 9.3 / 11.0 / 7.2
+     - 480.8 / 407.0 / 508.0
+   * - ``u_cg_access_port``
+     - ``l1i_access_valid``, north
+     - 40
+     - 30.4 / 31.2 / 33.9
+     - 490.4 / 413.5 / 357.6
+
+A leaf clock arrives late, 134 to 163 ps at SS and 65 to 98 ps ahead of the
+gate's registers, which leaves each enable most of the cycle. Every enable
+keeps at least 36.7 ps of hold at FF. The back-end enable has the least
+setup because ``be_valid`` comes in at 52% of the period and travels to the
+packet register. The trunk from the clk pin to the port gates stays clocked
+in idle. It draws 71.0 uW in the base, 81.5 uW in the grade and 107.5 uW in
+the compact derivative, 8.5 to 12.6% of their idle standard-cell power. The
+ECO revision keeps the base's places. The run record Port clock gates as
+built gives each gate's figures.
+
+Holding the port gates beside their pins is a change for a later base. In
+release 1.3 the ECO revision built on a base with them held missed the clock
+by 71.7 ps. A held gate still hangs on a leaf buffer and its registers stay
+where they are, so it gains its enable no setup, and the packet, request and
+access registers would have to be held at their pins with it.
+
+Valid bits, the reset pipeline, the readies, the credit counter and a few
+small registers stay on the free clock. Synthesis may add
 bank-level gates below the unit gates. At least 90% of all flops must be
 behind a gate, and the idle block (clock running, no traffic) may draw at
 most 15% of its full-load standard-cell power. Every gate's test enable is
@@ -613,7 +666,9 @@ All figures are in ps, minimum delays are 0, every input is driven by a
 BUFx2 and every output carries 5 fF. The inside share holds the pin wire,
 the register's setup or clock to output, and the uncertainty. The east edge
 is tightest, because the back end is far away, so the packet register and
-``be_ready`` sit against the east pins.
+``be_ready`` were planned against the east pins. The regions are not fenced,
+and the placer keeps the packet register 62 um or more inside the block (see
+Clocks and modes), where the east budgets still hold.
 
 Clock enables
 -------------
@@ -1199,7 +1254,7 @@ B put there (``make regions``). The regions are not fenced.
      - 53.0%
    * - east strip
      - 763
-     - back-end packet register and the port gate
+     - back-end packet register
      - 389
      - 50.9%
    * - middle band
@@ -1283,7 +1338,7 @@ entry and footprint macros and got no via to their supply bars.
 The clock has the base's structure: the root at the south edge under the
 spine, the four unit gates at the root before the tree is built, the SRAM
 clock pins 20 to 40 ps ahead of their launching registers, and the port
-gates at their edges. The entry macros and the return buffer stand beside
+gates at their registers (see Clocks and modes). The entry macros and the return buffer stand beside
 the root, so their trunks are short, and the derivative adds BUFx2 and
 BUFx3 to the trunk and macro buffer choices to hold them back. The tree's
 register skew is 17.9 ps at sign-off against its 25 ps target.
