@@ -88,9 +88,9 @@ each clock tree log) to the final place, Manhattan, in um:
      - 42.0
      - 137.1
 
-The 85 um of the back-end gate in the README's open list and in Unit
-clock gates at the root (section Port gates) is this move. The gate's clock pin stands 64.0 um in
-from the east edge.
+The 85 um of the back-end gate in the README's open list and in Unit clock
+gates at the root (section Port gates) is this move. The gate's clock pin
+stands 64.0 um in from the east edge.
 
 Results
 -------
@@ -284,8 +284,9 @@ Base report lines::
 Holding the gates
 -----------------
 
-Release 1.3 held the port gates beside their pins in a trial and the ECO
-revision built on that base missed by 71.7 ps at the route stage. That
+Release 1.3 held the port gates beside their pins in a trial, and the ECO
+revision built on that base missed by 71.7 ps at the route stage (Unit
+clock gates at the root, section Port gates). That
 trial base was not at hand. A later trial base with the port gates held
 (don't-touch, 4.5 to 5.6 um from their edges) was, which also carries
 150 ps more setup uncertainty on the expander queue and has 48,552 cells
@@ -326,11 +327,13 @@ Held at the pins, the gates still hang on leaf buffers (4 to 6 cells from
 the clk pin), so their enables gain no setup worth the name, and their
 registers stay where they were (the back-end gate 87.3 um from its
 registers). The trunk wire to the port gates alone grew from 433.6 to
-551.1 um and the whole ungated trunk from 71.0 to 92.6 uW, and the idle standard-cell power was 0.933 mW against
-0.753 mW, part of which is the trial's other change. Holding the gates beside
-the ports is left as a change for a later base, where the packet, request
-and access registers would have to be held at their pins as well for the
-gates to shorten any path.
+551.1 um and the whole ungated trunk from 71.0 to 92.6 uW. The idle
+standard-cell power was 0.933 mW against 0.753 mW, part of which is the
+trial's other change.
+
+Holding the gates beside the ports is left as a change for a later base,
+where the packet, request and access registers would have to be held at
+their pins as well for the gates to shorten any path.
 
 Checks of the report
 --------------------
