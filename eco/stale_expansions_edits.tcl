@@ -9,10 +9,13 @@ set clear_n [driven_by _43772_ Y]
 set flush_n [driven_by _43699_ Y]
 set compare_valid "$expander/compare_valid\$_SDFF_PP0_"
 
+# The epoch feeds the queue check, which reaches the prefetch address
+# registers through the queue pick, so its registers are the stronger size.
+set epoch_register SDFHx2_ASAP7_75t_L
 set epoch_next0 [new_net stale_epoch_next0]
 set epoch_next1 [new_net stale_epoch_next1]
-set epoch_n0 [add_register "$expander/epoch_q\[0\]\$_DFFE_PP_" $register $compare_valid $epoch_next0 stale_epoch_n0]
-set epoch_n1 [add_register "$expander/epoch_q\[1\]\$_DFFE_PP_" $register $compare_valid $epoch_next1 stale_epoch_n1]
+set epoch_n0 [add_register "$expander/epoch_q\[0\]\$_DFFE_PP_" $epoch_register $compare_valid $epoch_next0 stale_epoch_n0]
+set epoch_n1 [add_register "$expander/epoch_q\[1\]\$_DFFE_PP_" $epoch_register $compare_valid $epoch_next1 stale_epoch_n1]
 
 set toggle0 [new_net stale_epoch_toggle0]
 add_cell stale_epoch_toggle0 XOR2x1_ASAP7_75t_L [list A $epoch_n0 B $flush_n Y $toggle0]

@@ -107,6 +107,9 @@ write_spef $reports/$::env(DESIGN_NAME).spef
 read_spef $reports/$::env(DESIGN_NAME).spef
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end -digits 1 \
+    > $reports/setup_before_repair.txt
+report_checks -path_delay max -fields {slew cap fanout} -digits 1 > $reports/setup_path_before_repair.txt
 
 global_route -start_incremental
 if {$::env(REPAIR_KEEP_LOGIC)} {

@@ -24,8 +24,8 @@ with open(record) as handle:
 lines = ["except = ["]
 labels = {
     "flop": "new flops of the change on existing clock leaves",
-    "removed": "base cells that the netlist update rebuilt",
-    "moved": "base cells that repair resized and legalization moved",
+    "removed": "base cells that the patches remove",
+    "moved": "base cells that sizing after the change moved",
 }
 for kind in ("flop", "removed", "moved"):
     lines.append(f"    # {labels[kind]} ({len(groups[kind])})")

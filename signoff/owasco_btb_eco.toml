@@ -77,44 +77,12 @@ except = [
     "u_footprint.u_expander.mask_epoch_q[1]$_DFFE_PP_",
     "u_footprint.u_expander.queue_epoch_q[0]$_DFF_P_",
     "u_footprint.u_expander.queue_epoch_q[1]$_DFF_P_",
-    # base cells that the netlist update rebuilt (8)
+    # base cells that the patches remove (2)
     "_44807_",
-    "_53318_",
-    "_54064_",
-    "_54074_",
-    "_54086_",
-    "hold6597",
-    "hold8917",
-    "rebuffer8326",
-    # base cells that repair resized and legalization moved (26)
-    "_52519_",
-    "_52901_",
-    "_53187_",
-    "_53458_",
-    "_53460_",
-    "_53590_",
-    "_54097_",
-    "_54098_",
-    "_54099_",
-    "_54100_",
-    "_54180_",
-    "_54181_",
-    "_54190_",
-    "_54236_",
-    "_54264_",
-    "_54779_",
-    "_54792_",
-    "_54863_",
-    "rebuffer4529",
-    "rebuffer4647",
-    "rebuffer4910",
-    "rebuffer8493",
-    "rebuffer8500",
-    "rebuffer8751",
-    "rebuffer8753",
-    "rebuffer8818",
+    "_73795_",
+    # base cells that sizing after the change moved (0)
 ]
-reason = "the late changes: their eight epoch flops join existing leaves of the free and footprint clocks, the netlist update rebuilds the base cells of the changed cones in place of the removed ones, and sizing after the change moves a few base buffers by legalization; pins, pin order, outline, the rest of the placement and the clock tree are the frozen base's. The power grid's M8 and M9 straps and the V7 and V8 vias between them and down to M7 carry no signal, since signals stop at M7, so they are held unchanged layer by layer. The grid's lower layers (the M1 and M2 rails, the M5 straps and the via stacks down from M8) share their layers with signal routing, which the change reroutes, so a layer comparison there would also count the rerouted signal wires; they are only as safe as the stage, which writes no special net"
+reason = "the late changes: their eight epoch flops join existing leaves of the free and footprint clocks beside base registers of their stages, the patches remove two base cells whose function their new gates take over, and sizing after the change may move a few base cells by legalization; pins, pin order, outline, the rest of the placement and the clock tree are the frozen base's. The power grid's M8 and M9 straps and the V7 and V8 vias between them and down to M7 carry no signal, since signals stop at M7, so they are held unchanged layer by layer. The grid's lower layers (the M1 and M2 rails, the M5 straps and the via stacks down from M8) share their layers with signal routing, which the change reroutes, so a layer comparison there would also count the rerouted signal wires; they are only as safe as the stage, which writes no special net"
 
 # CHANGE SIZE
 # At most 1% of the base's 47,469 placed cells are added or moved.
