@@ -25,7 +25,7 @@ FINAL_DIR     = $(BUILD)/final
 EQUIV_DIR     = $(BUILD)/equiv
 
 .PHONY: all flow synth floorplan scan place cts route final views base-freeze picture equiv equiv-final check-floorplan \
-	eco eco-source eco-synth eco-layout equiv-eco \
+	eco eco-source eco-synth eco-layout equiv-eco eco-each \
 	check-place ci-place ci-flow ci signoff-early signoff report-paths clean-flow FORCE
 
 all: flow
@@ -280,6 +280,19 @@ equiv-eco: $(ECO_FINAL)/$(TOP).gds $(ECO_DIR)/synth/$(TOP).v
 	@if RTL_FILES="$(ECO_RTL)" $(EQUIV) $(ECO_FINAL)/$(TOP).v $(ECO_DIR)/equiv $(ECO_DIR)/synth/stages; \
 	then echo "equiv-eco: PASS"; else echo "equiv-eco: FAIL, see $(ECO_DIR)/equiv/equiv.out"; exit 1; fi
 
+# Each change alone, laid into the frozen base and proven against the RTL
+# with that patch alone.
+ECO_ALONE = write_slot stale_expansions
+
+eco-each:
+	@status=0; \
+	for change in $(ECO_ALONE); do \
+		$(MAKE) --no-print-directory eco-layout equiv-eco ECO_VARIANT=$$change ECO_CHANGES=$$change || status=1; \
+		grep -h '^setup_wns_slow_ps\|^hold_wns_fast_ps\|^cells_' build/eco/$$change/final/metrics.txt | \
+			sed "s/^/eco-each $$change: /"; \
+	done; \
+	exit $$status
+
 eco-synth: $(ECO_DIR)/synth/$(TOP).v
 eco-layout: $(ECO_FINAL)/$(TOP).gds
 eco: $(ECO_SRC)/design.json $(ECO_FINAL)/$(TOP).gds $(ECO_FINAL)/views/$(TOP).lef
@@ -414,6 +427,7 @@ signoff: final views picture base-freeze eco grade-900mhz compact
 	signoff run signoff/$(TOP).toml -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory equiv-eco || status=1; \
+	$(MAKE) --no-print-directory eco-each || status=1; \
 	signoff run signoff/$(TOP)_eco.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory checks-eco || status=1; \
 	signoff run signoff/$(TOP)_900mhz.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \

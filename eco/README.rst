@@ -106,6 +106,126 @@ The expansion started at the merge in the flush's own cycle is stale in its
 mask stage and sends nothing. This is the case in which the build differs
 first from the base in a run with flushes.
 
+Layout patches
+--------------
+
+Each change is laid into the frozen layout as a patch of its netlist, a
+list of edit commands in ``write_slot_edits.tcl`` and
+``stale_expansions_edits.tcl``. ``make eco`` runs them on the database that
+``make base-freeze`` copied (``flow/eco.tcl``, with the edit commands of
+``flow/eco_edits.tcl``), places the new cells beside the cells they connect
+to, legalizes them with every base cell locked, routes, sizes and fills.
+``ECO_CHANGES`` takes either patch or both, so each change can be built and
+proven alone::
+
+    make eco equiv-eco                                    # both changes
+    make eco equiv-eco ECO_VARIANT=write_slot ECO_CHANGES=write_slot
+    make eco equiv-eco ECO_VARIANT=stale_expansions ECO_CHANGES=stale_expansions
+
+A patch names base cells and registers by their synthesized names and never
+a buffer that repair or the hold step added. Where a signal's loads sit
+behind such buffers, the edit walks the buffer tree, moves a buffer whole
+when all its loads move and the loads one by one otherwise, and removes a
+buffer left without loads. The same files therefore apply to every layout
+built from the frozen netlist. Constants are folded into the new gates, so
+no tie cell is added. The patches were derived by hand from the RTL patches
+and the frozen netlist's cones, and each build is proven equal to its
+patched RTL by ``make equiv-eco``.
+
+The write-slot patch adds three cells and removes two.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Cell
+     - Type
+     - Function
+   * - ``write_slot_five``
+     - OR3x1
+     - The queue count is the popcount of the eight valid bits, four times
+       the final carry (``_44806_`` CON), twice the final sum (``_44806_``
+       SN) and the two lower sums (``_44801_``, ``_44804_`` SN). The base
+       drops a write-back at six or more, the carry with ``_44807_`` (final
+       sum, or both lower sums). Five or more is the carry with any of the
+       three sums, so this gate replaces ``_44807_`` at ``_44809_`` A2, and
+       ``_44807_`` goes.
+   * - ``write_slot_force``
+     - AND2x2
+     - ``fetch_req_valid`` with six or more entries at the end of the cycle,
+       which the base already forms for the back end's ready under a
+       retire update (``_73792_``).
+   * - ``write_slot_ready``
+     - AOI21x1
+     - The ready register's next state, low when blocked (``_73632_``) or
+       when an accepted lookup (``write_slot_force`` with the ready,
+       ``_40879_``) forces a slot. It replaces the inverter ``_73795_``.
+
+The stale-expansion patch adds eight registers and 21 gates and removes
+nothing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 52
+
+   * - Cells
+     - Types
+     - Function
+   * - ``epoch_q[1:0]``
+     - SDFHx2
+     - Epoch in force, on the free clock leaf of the compare stage's valid.
+       The stronger flop drives the queue check, which reaches the prefetch
+       address registers.
+   * - ``compare_epoch_q[1:0]``, ``queue_epoch_q[1:0]``
+     - SDFHx1
+     - Epoch of the compare stage and of the queue, loaded every cycle, on
+       the leaves of the compare stage's valid and of ``queue_valid_q[0]``.
+   * - ``mask_epoch_q[1:0]``
+     - SDFHx1
+     - Epoch of the mask stage, on the leaf of ``mask_base_q[6]``.
+   * - ``stale_epoch_toggle0``, ``stale_epoch_carry``,
+       ``stale_epoch_toggle1``, ``stale_epoch_clear0``, ``stale_epoch_clear1``
+     - XOR2, NOR2, XNOR2, 2 AND2
+     - Epoch increment on a flush (``_43699_``, inverted) and clear on reset
+       or sweep (``_43772_``, inverted).
+   * - ``stale_epoch_true0``, ``stale_epoch_true1``
+     - 2 INV
+     - The epoch in true polarity for the stage registers, since the scan
+       flops drive their inverted output alone.
+   * - ``stale_mask_epoch_load0``, ``stale_mask_epoch_load1``
+     - 2 AOI22
+     - The mask stage's load with the compare stage's valid (``_54697_``).
+   * - ``stale_mask_differs0``, ``stale_mask_differs1``, ``stale_mask_idle``
+     - 2 XOR2, OR3
+     - The mask stage's valid of a current expansion. It takes every logic
+       load of ``mask_valid_q`` but ``_54229_`` C, the unit clock enable's
+       busy term, which keeps the raw valid.
+   * - ``stale_queue_differs0``, ``stale_queue_differs1``, ``stale_queue``
+     - 2 XOR2, OR2
+     - The queue's epoch differs from the one in force.
+   * - ``stale_queue_empty0`` to ``3``
+     - 4 OR2
+     - Each queue valid bit of a current queue. They take every logic load
+       of the valid bits but the busy term's AND (``_53113_``, ``_53287_``).
+   * - ``stale_queue_low_pair``, ``stale_queue_occupied``
+     - OR2, NOR2
+     - The two outputs of that AND that also feed the request selection
+       (``_53114_`` A3, ``_53410_`` B) take the current queue too.
+
+The RTL keeps the queue check out of the oldest-first pick. The patch gates
+every load of the queue's valid bits instead, because the netlist has no
+single net for the candidate valid or the keep bits. A stale queue then
+looks empty to the pick as well, which changes no register's next state,
+since a stale queue sends and keeps nothing. It puts one OR2 into the pick.
+
+By hand, the write slot needs four gates (the threshold of five, the AND of
+the accepted lookup with six or more, the ready's AND and the six-or-more
+select, which the base already has) and the stale expansions eight
+registers, about five gates of epoch increment, two load selects, two
+inverters for polarity, six gates of epoch compare and six gates of
+gating, 29 cells in all. The counts that each build adds, moves, resizes and
+removes are in the late-change record of release 1.4.
+
 Checks
 ------
 
