@@ -65,20 +65,40 @@ proc port_net {name} {
     return [$bterm getNet]
 }
 
+# A port's signal is taken behind the port's input buffer, so the port
+# keeps a single buffered load.
+proc port_input {name} {
+    set net [port_net $name]
+    set loads [$net getITerms]
+    if {[llength $loads] == 1 && [string match input* [[[lindex $loads 0] getInst] getName]]} {
+        set out [cell_output [[lindex $loads 0] getInst]]
+        if {$out ne "" && [$out getNet] ne "NULL"} {
+            return [$out getNet]
+        }
+    }
+    error "eco edit: port $name has no input buffer"
+}
+
 proc new_net {name} {
-    if {[$::eco_block findNet $name] ne "NULL"} {
-        error "eco edit: net $name exists already"
+    if {[$::eco_block findNet $name] ne "NULL" || [$::eco_block findInst $name] ne "NULL"} {
+        error "eco edit: net $name would share its name with a net or cell"
     }
     return [odb::dbNet_create $::eco_block $name]
 }
 
 # CELLS
 proc add_cell {name master connections} {
+    if {[$::eco_block findNet $name] ne "NULL"} {
+        error "eco edit: cell $name would share its name with a net"
+    }
     set cell [[ord::get_db] findMaster $master]
     if {$cell eq "NULL"} {
         error "eco edit: no cell type $master"
     }
-    set inst [odb::dbInst_create $::eco_block $cell $name]
+    # The database keeps the separators of a flattened name escaped, as in
+    # the base's own registers, so that DEF and netlist readers see one name.
+    set stored [regsub -all {\\?([][/])} $name {\\\1}]
+    set inst [odb::dbInst_create $::eco_block $cell $stored]
     foreach {pin net} $connections {
         set iterm [$inst findITerm $pin]
         if {$iterm eq "NULL"} {

@@ -1,0 +1,191 @@
+Late changes as patches of the frozen netlist
+=============================================
+
+Up to release 1.3 the late-change stage synthesized the patched RTL and let
+the router's netlist update bring it into the frozen layout. The update
+rebuilt every cone whose function changed, so the ECO revision added 343
+cells, moved 26, resized 84 and removed 96 for about 30 cells of new
+function, and its timing followed the base build: +36.0 ps at sign-off on
+the released base, -71.7 ps at the route stage on a trial base with the port
+gates held (``unit_gates_root.rst``, section Late changes on the new base).
+In release 1.4 each change is a patch of the frozen netlist itself, and the
+resynthesis serves only the equivalence proof and the testbench.
+
+Method
+------
+
+We traced each change from its RTL patch into the frozen netlist and wrote
+the edits by hand (``eco/write_slot_edits.tcl``,
+``eco/stale_expansions_edits.tcl``, described cell by cell in the late
+changes' notes in ``eco/``). A short script of our own, not committed,
+computed the function of every net in the cone of a few registers by
+enumeration and found the nets that the edits use. For example, with the
+eight queue valid bits as inputs, ``_44806_`` CON and ``_44807_`` Y together
+give "six or more" and no net gives "five or more", while the adder's sums
+do. The script was a search aid only: the proof is ``make equiv-eco`` on
+every build.
+
+- Registers and base cells are named by their synthesized names, which
+  every layout of the frozen netlist keeps (``REPAIR_KEEP_LOGIC`` keeps
+  repair from restructuring them). Buffers that repair or the hold step
+  added are never named. A signal's loads are found through its buffer tree
+  (``flow/eco_edits.tcl``, ``move_loads``).
+- A new register takes the clock leaf, scan enable and scan position of a
+  base register of its stage: it enters the chain just ahead of it.
+- Constants are folded: no tie cell is added.
+- The stage then places each new cell at the mean of its nets' placed cells,
+  legalizes with every base cell locked, draws the wiring of the touched
+  nets again, routes, sizes at 50 ps past the clock, fixes hold, routes and
+  fills, as before.
+
+Results at the route stage
+--------------------------
+
+Figures are the stage's own (``build/eco/VARIANT/final/metrics.txt``), at
+commit a4c7ded (patch files as released), on the frozen base of release 1.3
+unless named. Slack before sizing is the stage's first timing on extracted
+wires, after the first detailed route.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - Added
+     - Moved
+     - Resized
+     - Removed
+     - Setup before sizing (ps)
+     - Setup SS (ps)
+     - Hold FF (ps)
+     - Equivalence
+   * - release 1.3, cone rebuild (sign-off)
+     - 343
+     - 26
+     - 84
+     - 96
+     - 
+     - +36.0
+     - +9.8
+     - PASS
+   * - write slot alone
+     - 3
+     - 0
+     - 0
+     - 2
+     - +81.4
+     - +81.4
+     - +10.1
+     - PASS
+   * - stale expansions alone
+     - 29
+     - 0
+     - 11
+     - 0
+     - -1.1
+     - +50.6
+     - +10.1
+     - PASS
+   * - both (ECO revision)
+     - 32
+     - 0
+     - 12
+     - 2
+     - -1.1
+     - +50.3
+     - +10.1
+     - PASS
+   * - both, second base (port gates held)
+     - 33
+     - 1
+     - 10
+     - 2
+     - -7.5
+     - +50.0
+     - +10.1
+     - PASS
+   * - both, third base (port gates held, expander margin)
+     - 33
+     - 0
+     - 1
+     - 2
+     - +49.3
+     - +50.7
+     - +10.2
+     - not run
+
+The write slot alone adds no register and leaves the base's timing as it
+was (+81.4 ps is the released base's own route-stage figure). The hand count
+is about four gates for it and 29 cells for the stale expansions (the late
+changes' notes in ``eco/``), so the patch is within one or two cells of the
+hand count. The resized cells are base gates of the expander's pick and
+prefetch address path, sized by the stage because the queue check enters
+the pick (below). The ECO revision changes 32 of the base's cells, 0.07%
+against the 1% allowed (474), and its frozen except list holds 10 names: the
+8 new registers and the 2 removed cells.
+
+First attempt
+-------------
+
+The first patch took the base's SDFHx1 for the epoch registers. Before
+sizing, the prefetch address registers missed by 27.7 ps::
+
+    u_footprint/u_expander/epoch_q[1]$_DFFE_PP_/QN   382.4 ^  fanout 5, slew 145.3
+    stale_queue_differs1/Y                           430.3 ^
+    stale_queue/Y                                    478.5 ^
+    stale_queue_empty1/Y                             520.4 ^
+    _52513_/Y ... _53118_/Y ... _69206_/Y           1460.0 v
+    u_footprint/u_expander/l1i_pf0_addr[40]$_DFFE_PP_/D  slack -27.7
+
+The RTL keeps the epoch check out of the oldest-first pick, but the netlist
+has no net for the candidate valid or the keep bits alone, so the patch
+gates every load of the queue's valid bits and the pick takes the check.
+Sizing closed it at +50.7 ps, resizing 20 base cells and moving 2. The epoch
+registers drive five loads, so they now take SDFHx2: before sizing -1.1 ps,
+12 base cells resized and none moved.
+
+A sign-off run of the ECO revision alone (``--out`` of its own, before the
+release run) then failed two checks::
+
+    FAIL  electrical   fail port_buffers: 1 ports meet logic with no buffer or pad between: fetch_req_valid
+    FAIL  parasitics   fail SS: 40 of 49084 loaded nets have no or partial parasitics
+                       (unrouted or open?): _03575_, clknet_leaf_47__07702_, clknet_leaf_56__07702_, ...
+
+- ``write_slot_force`` took ``fetch_req_valid`` on the port's own net,
+  beside its input buffer. It now takes the buffer's output
+  (``port_input``).
+- The new registers were created under their plain names, where the
+  database keeps the base's flattened names with ``/``, ``[`` and ``]``
+  escaped. The DEF then named them as hierarchical cells with bus pins,
+  and the parasitics reader lost every net on their pins (their clock
+  leaves, scan enables and scan neighbours). They are now created escaped.
+
+The rest of that run was stopped when the stage was built again.
+
+Second and third base
+---------------------
+
+The same patch files, unchanged, were applied to two other base builds:
+
+- The second base is the base at 5e14696 built with the port gates held
+  don't-touch beside their pins and the tree evened out again after them
+  (the release 1.3 trial's tree script), in ``build/trial_pg`` and frozen in
+  ``build/freeze_trial_pg``. Its own route stage gave +72.6 ps. Every cell
+  of the patch found its net. It routed at +50.0 ps after sizing, from
+  -7.5 ps before, on the same path as above (``l1i_pf0_addr[34]``).
+- The third base is a release 1.3 trial frozen from a8adbd1 with the port
+  gates held and 150 ps more setup uncertainty on the expander queue and
+  prefetch address registers during its build, so its expander is faster
+  than the released one's. It routed at +50.7 ps with one cell resized.
+
+Release 1.3's cone rebuild missed by 71.7 ps on the port-gate trial base,
+where the patch now routes with +50.0 ps. The second and third bases were
+not signed off. The second base's final netlist was proven equal to the RTL
+with both patches (``make equiv-eco FREEZE_DIR=build/freeze_trial_pg
+ECO_VARIANT=second_base``), the third's was not. They are run records, not
+deliverables.
+
+Not checked here
+----------------
+
+The route-stage figures above are the stage's own extraction. The signed
+off figures of the ECO revision are in the release 1.4 record.
