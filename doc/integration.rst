@@ -360,11 +360,26 @@ given under Fetch unit, Back end and Prefetch requests, and nowhere else:
 * After a flush, prefetch requests of the discarded path stop.
 
 Its scan chains hold 7,161 flops against the base's 7,153. The eight new
-flops of the stale-expansion change sit behind the expander's own flops in
-chains 2, 3 and 5, and the chain description of the revision gives their
-places. Use the revision's own views and chain description, since the
-netlist and timing differ from the base's. The views of the two revisions
-are built the same way and delivered in separate folders.
+flops of the stale-expansion change sit just ahead of base flops of their
+own stages, in chains 3 and 6, and the chain description of the revision
+gives their places. Use the revision's own views and chain description,
+since the netlist and timing differ from the base's. The views of the two
+revisions are built the same way and delivered in separate folders.
+
+The revision is the frozen base with a patch of its netlist for each
+change, in ``eco/``: ``write_slot_edits.tcl`` adds 3 cells and removes 2,
+and ``stale_expansions_edits.tcl`` adds 8 registers and 21 gates. With both,
+32 cells are added and 2 removed, none moved, and the route stage sizes 8
+base cells of the expander's prefetch address path. No tie cell is added.
+Either change can be built and proven alone, for a stepping that takes the
+stale expansions without the write slot::
+
+    make eco equiv-eco ECO_VARIANT=stale_expansions ECO_CHANGES=stale_expansions
+    make eco equiv-eco ECO_VARIANT=write_slot ECO_CHANGES=write_slot
+
+The patches apply to any layout of the frozen netlist, so a base laid out
+again (for example with the port gates held at their pins) takes the same
+files (``runs/eco_patch.rst``).
 
 900 MHz grade
 =============

@@ -1031,16 +1031,18 @@ added or moved, and new flops join existing clock leaves and scan chains.
 Each is a script on the frozen database with any RTL change as a patch, and
 both revisions are delivered and signed off in the same outline.
 
-The changed RTL is synthesized by the base's script, placed on the frozen
-floorplan and repaired as the base was at placement, and the router's
-netlist update then brings into the frozen layout only the cones whose
-function changed. For that to stay small and shallow the base's repair sizes
-and buffers cells but rebuilds no cones, so the frozen layout keeps the
-logic structure that the changed netlist was synthesized against. With
-rebuilt cones the update spliced the stale-expansion drop behind late base
-signals, and the expander queue missed the clock by hundreds of picoseconds
-(runs/unit_gates_root.rst). The grade and the compact derivative take no late
-change and keep the rebuilding.
+Each change is laid into the frozen layout as a patch of the frozen netlist:
+its new registers, its own gates and the sizes that its new wires need,
+connected at the nets that the change touches, with every other cell
+keeping its name, type, place and connections. The patches are edit
+commands that name base cells by their synthesized names, so they apply to
+any layout of the frozen netlist, and either change can be built alone. The
+changed RTL is still synthesized, for the equivalence proof of each build
+and for the testbench. The base's repair sizes and buffers cells but
+rebuilds no cones, so the synthesized names that the patches use survive in
+every base layout. The grade and the compact derivative take no late change
+and keep the rebuilding. The patches are given cell by cell in the late
+changes' notes in ``eco/``.
 
 Write slot
 ----------

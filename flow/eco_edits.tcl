@@ -65,12 +65,17 @@ proc port_net {name} {
     return [$bterm getNet]
 }
 
-# A port's signal is taken behind the port's input buffer, so the port
-# keeps a single buffered load.
+# A port's signal is taken behind the first buffer on the port's net (its
+# input buffer, or a hold buffer ahead of it), so the port keeps a single
+# buffered load.
 proc port_input {name} {
     set net [port_net $name]
     set loads [$net getITerms]
-    if {[llength $loads] == 1 && [string match input* [[[lindex $loads 0] getInst] getName]]} {
+    set master ""
+    if {[llength $loads] == 1} {
+        set master [[[[lindex $loads 0] getInst] getMaster] getName]
+    }
+    if {[string match BUF* $master] || [string match HB* $master]} {
         set out [cell_output [[lindex $loads 0] getInst]]
         if {$out ne "" && [$out getNet] ne "NULL"} {
             return [$out getNet]

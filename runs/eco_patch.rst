@@ -42,7 +42,8 @@ Results at the route stage
 --------------------------
 
 Figures are the stage's own (``build/eco/VARIANT/final/metrics.txt``), at
-commit a4c7ded (patch files as released), on the frozen base of release 1.3
+commit 68d4976 (patch files as released; the third base at the next
+commit, whose port rule it needed, below), on the frozen base of release 1.3
 unless named. Slack before sizing is the stage's first timing on extracted
 wires, after the first detailed route.
 
@@ -88,23 +89,23 @@ wires, after the first detailed route.
    * - both (ECO revision)
      - 32
      - 0
-     - 12
+     - 8
      - 2
-     - -1.1
-     - +50.3
+     - -0.8
+     - +50.4
      - +10.1
      - PASS
    * - both, second base (port gates held)
-     - 33
-     - 1
-     - 10
+     - 32
      - 2
-     - -7.5
-     - +50.0
+     - 13
+     - 2
+     - -8.0
+     - +51.6
      - +10.1
      - PASS
    * - both, third base (port gates held, expander margin)
-     - 33
+     - 32
      - 0
      - 1
      - 2
@@ -119,9 +120,13 @@ is about four gates for it and 29 cells for the stale expansions (the late
 changes' notes in ``eco/``), so the patch is within one or two cells of the
 hand count. The resized cells are base gates of the expander's pick and
 prefetch address path, sized by the stage because the queue check enters
-the pick (below). The ECO revision changes 32 of the base's cells, 0.07%
+the pick (below). The ECO revision adds 32 cells and moves none, 0.07%
 against the 1% allowed (474), and its frozen except list holds 10 names: the
-8 new registers and the 2 removed cells.
+8 new registers and the 2 removed cells. A sign-off run of the ECO revision
+alone (``--only`` frozen, goals, parasitics, electrical, slack, structure,
+design and placement) gave +62.6 ps of setup at SS and +9.8 ps of hold at FF,
+``eco_cells_changed`` 32 and the frozen check passing; the release record has
+the whole run.
 
 First attempt
 -------------
@@ -140,8 +145,8 @@ The RTL keeps the epoch check out of the oldest-first pick, but the netlist
 has no net for the candidate valid or the keep bits alone, so the patch
 gates every load of the queue's valid bits and the pick takes the check.
 Sizing closed it at +50.7 ps, resizing 20 base cells and moving 2. The epoch
-registers drive five loads, so they now take SDFHx2: before sizing -1.1 ps,
-12 base cells resized and none moved.
+registers drive five loads, so they now take SDFHx2: before sizing -0.8 ps,
+8 base cells resized and none moved.
 
 A sign-off run of the ECO revision alone (``--out`` of its own, before the
 release run) then failed two checks::
@@ -164,21 +169,24 @@ The rest of that run was stopped when the stage was built again.
 Second and third base
 ---------------------
 
-The same patch files, unchanged, were applied to two other base builds:
+The same patch files were applied to two other base builds:
 
 - The second base is the base at 5e14696 built with the port gates held
   don't-touch beside their pins and the tree evened out again after them
   (the release 1.3 trial's tree script), in ``build/trial_pg`` and frozen in
   ``build/freeze_trial_pg``. Its own route stage gave +72.6 ps. Every cell
-  of the patch found its net. It routed at +50.0 ps after sizing, from
-  -7.5 ps before, on the same path as above (``l1i_pf0_addr[34]``).
+  of the patch found its net. It routed at +51.6 ps after sizing, from
+  -8.0 ps before, on the same path as above (``l1i_pf0_addr[34]``).
 - The third base is a release 1.3 trial frozen from a8adbd1 with the port
   gates held and 150 ps more setup uncertainty on the expander queue and
   prefetch address registers during its build, so its expander is faster
-  than the released one's. It routed at +50.7 ps with one cell resized.
+  than the released one's. Its fetch valid port drives a hold buffer ahead of
+  the input buffer, and the first patch, which looked for the input buffer
+  by name, stopped there; the patch now takes the first buffer on the port's
+  net. It routed at +50.7 ps with one cell resized.
 
 Release 1.3's cone rebuild missed by 71.7 ps on the port-gate trial base,
-where the patch now routes with +50.0 ps. The second and third bases were
+where the patch now routes with +51.6 ps. The second and third bases were
 not signed off. The second base's final netlist was proven equal to the RTL
 with both patches (``make equiv-eco FREEZE_DIR=build/freeze_trial_pg
 ECO_VARIANT=second_base``), the third's was not. They are run records, not
