@@ -20,7 +20,7 @@ IDLE_POWER_RESULT_ECO  ?= $(CHECKS_DIR)/check-idle-power.log
 IDLE_POWER_RESULT_900MHZ ?= build/checks_900mhz/check-idle-power.log
 IDLE_POWER_RESULT_COMPACT ?= build/checks_compact/check-idle-power.log
 
-HANDOFF_ECO_FILES = flow/eco.tcl flow/eco_target.tcl flow/eco_optimize.tcl tools/eco_update.tcl \
+HANDOFF_ECO_FILES = flow/eco.tcl flow/eco_edits.tcl eco/write_slot_edits.tcl eco/stale_expansions_edits.tcl \
 	$(wildcard eco/*.patch eco/*.rst)
 
 # STANDALONE CONSTRAINTS
