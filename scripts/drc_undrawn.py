@@ -6,6 +6,7 @@ import os
 import re
 import subprocess
 import sys
+import time
 import xml.etree.ElementTree as ElementTree
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -13,17 +14,26 @@ import drc_coverage  # noqa: E402
 
 import pya  # noqa: E402
 
-# A clip takes the window and this margin around it. Shapes cut at the clip's
-# edge can break width and area rules there, so only markers inside the
-# window itself are judged. The margin is wider than the 30 um reach of the
-# latch-up rule, which with a 2 um margin marked actives whose taps had been
-# cut away. Such a clip took about 50 minutes on a loaded machine.
+# A clip takes its windows and this margin around them. Shapes cut at the
+# clip's edge can break width and area rules there, so only markers inside
+# the windows themselves are judged. The margin is wider than the 30 um reach
+# of the latch-up rule, which with a 2 um margin marked actives whose taps had
+# been cut away.
 MARGIN_UM = 31.0
-TIME_OUT_S = 5400
+
+# Neighbouring windows share a clip while one clip over them is no larger than
+# their own clips together, and no clip grows past MAX_CLIP_UM2 of the die.
+# The latch-up rule grows every device by 30 um and takes most of a clip's time.
+MAX_CLIP_UM2 = 8000.0
+TIME_OUT_S = 4 * 3600
 
 
 def fail(message):
     sys.exit(f"drc_undrawn: FAIL, {message}")
+
+
+class ClipError(Exception):
+    pass
 
 
 # STOCK RULES
@@ -46,13 +56,44 @@ def stock_rules(folders):
     return rules
 
 
+# GROUPS
+def clip_area(windows, boxes, die):
+    extent = pya.DBox()
+    for window in windows:
+        extent += boxes[window]
+    clip = extent.enlarged(MARGIN_UM, MARGIN_UM) & die
+    return clip.width() * clip.height()
+
+
+def group_windows(windows, boxes, die, largest):
+    groups = [[window] for window in windows]
+    while True:
+        best = None
+        for first in range(len(groups)):
+            for second in range(first + 1, len(groups)):
+                joined = groups[first] + groups[second]
+                area = clip_area(joined, boxes, die)
+                saved = clip_area(groups[first], boxes, die) + clip_area(groups[second], boxes, die) - area
+                if area <= largest and saved >= 0 and (best is None or saved > best[0]):
+                    best = (saved, first, second)
+        if best is None:
+            break
+        _, first, second = best
+        groups[first] += groups.pop(second)
+
+    for group in groups:
+        group.sort(key=lambda window: (window[1], window[0]))
+    groups.sort(key=lambda group: (group[0][1], group[0][0]))
+    return groups
+
+
 # CLIPS
 def write_clip(gds, box, path):
     layout = pya.Layout()
     layout.read(gds)
     tops = layout.top_cells()
     if len(tops) != 1:
-        fail(f"{gds}: {len(tops)} top cells, expected one")
+        raise ClipError(f"{gds}: {len(tops)} top cells, expected one")
     region = pya.Box(round(box.left / layout.dbu), round(box.bottom / layout.dbu),
                      round(box.right / layout.dbu), round(box.top / layout.dbu))
     clip = layout.clip(tops[0].cell_index(), region)
@@ -63,34 +104,54 @@ def write_clip(gds, box, path):
     output.write(path)
 
 
-def read_markers(report, window):
+# A marker counts for the window that holds its centre. Windows are half open,
+# so a centre on a shared edge counts once.
+def read_markers(report, windows):
     tree = ElementTree.parse(report)
-    found = {}
+    found = {window: {} for window in windows}
+    outside = 0
     for item in tree.getroot().iter("item"):
         rule = (item.findtext("category") or "").strip().strip("'")
         values = " ".join((value.text or "") for value in item.iter("value")).strip()
         shape = values.partition(":")[2]
-        numbers = [float(token) for token in re.split(r"[(),;|/\s]+", shape) if token]
-        if not rule or len(numbers) < 2:
-            fail(f"{report}: unread marker '{values[:60]}'")
+        try:
+            numbers = [float(token) for token in re.split(r"[(),;|/\s]+", shape) if token]
+        except ValueError:
+            numbers = []
+        if not rule or len(numbers) < 2 or len(numbers) % 2:
+            raise ClipError(f"{report}: unread marker '{values[:60]}'")
         xs, ys = numbers[0::2], numbers[1::2]
         x, y = (min(xs) + max(xs)) / 2, (min(ys) + max(ys)) / 2
-        if window.left <= x < window.right and window.bottom <= y < window.top:
-            found[rule] = found.get(rule, 0) + 1
-    return found
+        inside = [window for window, box in windows.items()
+                  if box.left <= x < box.right and box.bottom <= y < box.top]
+        if inside:
+            found[inside[0]][rule] = found[inside[0]].get(rule, 0) + 1
+        else:
+            outside += 1
+    return found, outside
 
 
-def check_window(deck, gds, name, box, folder):
+def check_group(deck, gds, name, windows, clip_box, folder):
+    start = time.time()
     clip = os.path.abspath(os.path.join(folder, f"{name}.gds"))
     report = os.path.abspath(os.path.join(folder, f"{name}.lyrdb"))
     log = os.path.join(folder, f"{name}.log")
-    write_clip(gds, box.enlarged(MARGIN_UM, MARGIN_UM), clip)
+    for stale in (clip, report):
+        if os.path.exists(stale):
+            os.remove(stale)
+    write_clip(gds, clip_box, clip)
     with open(log, "w") as output:
-        status = subprocess.run(["klayout", "-b", "-r", deck, "-rd", f"in_gds={clip}", "-rd", f"report_file={report}"],
-                                stdout=output, stderr=subprocess.STDOUT, timeout=TIME_OUT_S).returncode
+        try:
+            status = subprocess.run(["klayout", "-b", "-r", deck, "-rd", f"in_gds={clip}",
+                                     "-rd", f"report_file={report}"],
+                                    stdout=output, stderr=subprocess.STDOUT, timeout=TIME_OUT_S).returncode
+        except subprocess.TimeoutExpired:
+            raise ClipError(f"the deck ran past the {TIME_OUT_S} s time-out, log in {log}")
     if status != 0 or not os.path.isfile(report):
-        fail(f"window {name}: the deck ended with status {status} and no report, log in {log}")
-    return read_markers(report, box)
+        raise ClipError(f"the deck ended with status {status}"
+                        + ("" if os.path.isfile(report) else " and no report") + f", log in {log}")
+    found, outside = read_markers(report, windows)
+    return found, outside, time.time() - start
 
 
 def main():
@@ -100,7 +161,9 @@ def main():
     parser.add_argument("draws", metavar="DRAW", nargs="+", help="sign-off output folders of the draws run")
     parser.add_argument("--deck", required=True)
     parser.add_argument("--out", required=True)
-    parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--jobs", type=int, default=2, help="clips run side by side")
+    parser.add_argument("--group", type=int, action="append", metavar="N",
+                        help="run only this group (numbered from 1 as printed); the verdict is then partial")
     arguments = parser.parse_args()
 
     layout = drc_coverage.read_def(arguments.def_file)
@@ -120,30 +183,89 @@ def main():
         print("drc_undrawn: PASS, every window was drawn")
         return
 
+    # Windows and clips
     width, height = grid.width / units / grid.columns, grid.height / units / grid.rows
     left, bottom = grid.left / units, grid.bottom / units
-    os.makedirs(arguments.out, exist_ok=True)
-    jobs = {}
-    with concurrent.futures.ProcessPoolExecutor(arguments.threads) as pool:
-        for column, row in never:
-            box = pya.DBox(left + column * width, bottom + row * height,
-                           left + (column + 1) * width, bottom + (row + 1) * height)
-            name = f"window_{column}_{row}"
-            jobs[(column, row)] = pool.submit(check_window, arguments.deck, arguments.gds, name, box, arguments.out)
-        results = {window: job.result() for window, job in jobs.items()}
+    die = pya.DBox(left, bottom, left + grid.width / units, bottom + grid.height / units)
+    boxes = {(column, row): pya.DBox(left + column * width, bottom + row * height,
+                                     left + (column + 1) * width, bottom + (row + 1) * height)
+             for column, row in never}
+    groups = group_windows(never, boxes, die, MAX_CLIP_UM2)
+    clips = []
+    for windows in groups:
+        extent = pya.DBox()
+        for window in windows:
+            extent += boxes[window]
+        clips.append(extent.enlarged(MARGIN_UM, MARGIN_UM) & die)
+    single = sum(clip_area([window], boxes, die) for window in never)
+    print(f"{len(groups)} clips with a {MARGIN_UM:g} um margin, {sum(c.width() * c.height() for c in clips):,.0f} um2 "
+          f"together against {single:,.0f} um2 for one clip a window")
+    for number, (windows, clip) in enumerate(zip(groups, clips), 1):
+        print(f"  group {number}: clip x {clip.left:.2f} to {clip.right:.2f}, y {clip.bottom:.2f} to {clip.top:.2f} um "
+              f"({clip.width() * clip.height():,.0f} um2), windows "
+              + " ".join(drc_coverage.label(window) for window in windows))
+    chosen = arguments.group or list(range(1, len(groups) + 1))
+    for number in chosen:
+        if not 1 <= number <= len(groups):
+            fail(f"no group {number}, there are {len(groups)}")
+    sys.stdout.flush()
 
+    # Deck runs
+    # The largest clips start first, to end the run sooner.
+    os.makedirs(arguments.out, exist_ok=True)
+    start = time.time()
+    jobs = {}
+    with concurrent.futures.ProcessPoolExecutor(arguments.jobs) as pool:
+        for number in sorted(chosen, key=lambda number: -clips[number - 1].width() * clips[number - 1].height()):
+            windows = {window: boxes[window] for window in groups[number - 1]}
+            jobs[number] = pool.submit(check_group, arguments.deck, arguments.gds, f"group_{number}",
+                                       windows, clips[number - 1], arguments.out)
+        results = {}
+        for job in concurrent.futures.as_completed(jobs.values()):
+            number = next(key for key, value in jobs.items() if value is job)
+            try:
+                results[number] = job.result()
+                print(f"group {number}: clip and deck took {results[number][2] / 60:.0f} min, "
+                      f"{results[number][1]} markers outside its windows not judged")
+            except Exception as error:
+                results[number] = error
+                print(f"group {number}: FAIL, {error}")
+            sys.stdout.flush()
+
+    print(f"{len(chosen)} clips ran in {(time.time() - start) / 60:.0f} min, {arguments.jobs} side by side")
+
+    # Verdict
     judged = {}
-    for window, found in results.items():
-        judged_here = {rule: count for rule, count in found.items() if rule not in stock}
-        markers = sum(found.values())
-        print(f"window {drc_coverage.label(window)}: {markers} markers"
-              + (f", not stock: {judged_here}" if judged_here else ""))
-        for rule, count in judged_here.items():
-            judged[rule] = judged.get(rule, 0) + count
+    unfinished = []
+    for number in chosen:
+        result = results[number]
+        if isinstance(result, Exception):
+            unfinished += groups[number - 1]
+            for window in groups[number - 1]:
+                print(f"window {drc_coverage.label(window)} (group {number}): not finished")
+            continue
+        for window in groups[number - 1]:
+            found = result[0][window]
+            judged_here = {rule: count for rule, count in sorted(found.items()) if rule not in stock}
+            print(f"window {drc_coverage.label(window)} (group {number}): {sum(found.values())} markers"
+                  + (f", not stock: {judged_here}" if judged_here else ""))
+            for rule, count in judged_here.items():
+                judged[rule] = judged.get(rule, 0) + count
+    reasons = []
     if judged:
-        print(f"drc_undrawn: FAIL, {sum(judged.values())} markers in rules that no passing draw shows: {judged}")
+        reasons.append(f"{sum(judged.values())} markers in rules that no passing draw shows: {judged}")
+    if unfinished:
+        reasons.append(f"{len(unfinished)} windows not finished")
+    if reasons:
+        print(f"drc_undrawn: FAIL, {'; '.join(reasons)}")
         sys.exit(1)
-    print(f"drc_undrawn: PASS, {len(never)} windows never drawn ran the deck with no marker outside the stock rules")
+    windows_run = sum(len(groups[number - 1]) for number in chosen)
+    if len(chosen) < len(groups):
+        print(f"drc_undrawn: PARTIAL, {windows_run} windows of group {', '.join(map(str, chosen))} ran the deck "
+              f"with no marker outside the stock rules; the other {len(never) - windows_run} windows were not run")
+        return
+    print(f"drc_undrawn: PASS, {len(never)} windows never drawn ran the deck in {len(groups)} clips "
+          "with no marker outside the stock rules")
 
 
 if __name__ == "__main__":
