@@ -355,3 +355,101 @@ The grade, base and ECO revision draws had not finished (each takes 10 to
 bar is not met on this release's layouts yet. The compact's 36 windows stay
 under the pending ``tool:`` row; screens of seeds 61 to 80 on its new layout
 would add 8 windows with 7 draws and leave 2.45%.
+
+Release 1.4
+-----------
+
+The draws were finished on the release 1.3 layouts, which were not rebuilt.
+Before the runs the GDS checksums were those of release 1.3 (base
+``8ad10f2f...``, grade ``a8a2821d...``, compact derivative ``494e63dc...``),
+and the ``.sha`` stamps of the draw folder still matched the GDS, DEF and
+configuration of each design, so every draw that had passed was kept and only
+the missing ones ran. The ECO revision is being rebuilt and its draws were not
+run.
+
+Base and 900 MHz grade
+~~~~~~~~~~~~~~~~~~~~~~
+
+We ran both targets in one make, two draws side by side at three threads
+each::
+
+    make drc-coverage-900mhz drc-coverage-base -k -j 2 DRC_THREADS=3
+
+This ran the 13 base draws and the 3 grade draws that were missing (base
+seeds 15, 45, 20, 67, 34, 44, 28, 60, 35, 49, 24, 18 and 27, grade seeds 15,
+17 and 56). Each took 667 to 806 s and passed, for example::
+
+    drc base 27: PASS  drc          3 of 3 items passed, 800 s, 802 s
+    drc 900mhz 56: PASS  drc          3 of 3 items passed, 796 s, 798 s
+            note: 34995 markers lie in 12 rules that stock blocks break too, and are not judged
+
+Both designs reach the bar with their listed seeds, so no further seeds were
+screened::
+
+    never drawn: 50 windows with 1.96% of the signal wire (8,201.8 um) and 0.36% of the standard cells (172)
+    drc_coverage: PASS, 1.96% of the signal wire never drawn, at most 2%
+
+    never drawn: 58 windows with 1.87% of the signal wire (8,431.9 um) and 0.43% of the standard cells (209)
+    drc_coverage: PASS, 1.87% of the signal wire never drawn, at most 2%
+
+The base's share after each draw, from ``make drc-coverage-base``::
+
+    draw         new  drawn  wire never drawn  cells never drawn
+    base_default  52     52            68.14%             66.79%
+    base_14        3    176             6.29%              2.69%
+    base_36        5    181             4.83%              1.30%
+    base_60        2    201             2.56%              0.49%
+    base_24        2    207             2.18%              0.44%
+    base_18        1    208             2.06%              0.37%
+    base_27        2    210             1.96%              0.36%
+
+and the grade's, from ``make drc-coverage-900mhz``::
+
+    draw            new  drawn  wire never drawn  cells never drawn
+    900mhz_default   52     52            67.32%             66.74%
+    900mhz_36         3    180             3.34%              0.78%
+    900mhz_9          2    193             2.31%              0.49%
+    900mhz_15         1    194             2.21%              0.49%
+    900mhz_17         2    197             2.03%              0.44%
+    900mhz_5          2    199             1.96%              0.44%
+    900mhz_56         3    202             1.87%              0.43%
+    900mhz_52         0    202             1.87%              0.43%
+
+.. list-table::
+   :header-rows: 1
+
+   * - Design
+     - Draws passed
+     - Windows never drawn
+     - Signal wire never drawn
+     - Standard cells never drawn
+     - Violations
+   * - base
+     - 29 of 29
+     - 50 of 260
+     - 1.96% (8,202 um)
+     - 0.36% (172)
+     - 0
+   * - 900 MHz grade
+     - 25 of 25
+     - 58 of 260
+     - 1.87% (8,432 um)
+     - 0.43% (209)
+     - 0
+   * - compact derivative
+     - 27 of 27
+     - 36 of 216
+     - 3.09% (12,776 um)
+     - 0.17% (83)
+     - 0
+   * - ECO revision
+     - not run
+     - 
+     - 
+     - 
+     - 
+
+The compact derivative's figures are those of its release 1.3 count, on the
+same layout. The largest windows never drawn are 3/12 (582 um), 8/0 (553 um)
+and 10/1 (529 um) on the base, and 8/0 (681 um), 12/4 (671 um) and 8/7
+(634 um) on the grade.
