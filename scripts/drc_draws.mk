@@ -37,11 +37,13 @@ DRC_LAYOUT_COMPACT = build/compact/final/$(TOP)
 # rows, which hold more than 2% of its wire. The flow's deck runs on those
 # windows by itself (make drc-undrawn-compact), neighbouring windows in one
 # clip. A layout given by DRC_UNDRAWN_GDS_COMPACT stands in for the built one,
-# to see the check fail, and DRC_UNDRAWN_GROUP runs one group of windows alone.
+# to see the check fail. DRC_UNDRAWN_GROUP runs some groups of windows alone,
+# and DRC_UNDRAWN_MAX_CLIP (um2) groups them into smaller clips.
 DRC_DECK = $(PLATFORM_DIR)/drc/asap7.lydrc
 DRC_UNDRAWN_DIR  ?= $(DRC_DRAW_DIR)/undrawn
 DRC_UNDRAWN_JOBS ?= 2
 DRC_UNDRAWN_GROUP ?=
+DRC_UNDRAWN_MAX_CLIP ?=
 DRC_UNDRAWN_GDS_BASE    = $(DRC_LAYOUT_BASE).gds
 DRC_UNDRAWN_GDS_ECO     = $(DRC_LAYOUT_ECO).gds
 DRC_UNDRAWN_GDS_900MHZ  = $(DRC_LAYOUT_900MHZ).gds
@@ -77,6 +79,7 @@ drc-undrawn-$(1): $(foreach seed,$(DRC_SEEDS_$(2)),$(DRC_DRAW_DIR)/$(1)_$(seed)/
 	python3 scripts/drc_undrawn.py $(DRC_LAYOUT_$(2)).def $(DRC_UNDRAWN_GDS_$(2)) \
 		$(foreach seed,$(DRC_SEEDS_$(2)),$(DRC_DRAW_DIR)/$(1)_$(seed)) --deck $(DRC_DECK) \
 		--out $(DRC_UNDRAWN_DIR)_$(1) --jobs $(DRC_UNDRAWN_JOBS) \
+		$(if $(DRC_UNDRAWN_MAX_CLIP),--max-clip $(DRC_UNDRAWN_MAX_CLIP)) \
 		$(foreach group,$(DRC_UNDRAWN_GROUP),--group $(group)) | tee $(DRC_UNDRAWN_DIR)_$(1).txt; \
 		exit $$$${PIPESTATUS[0]}
 

@@ -104,30 +104,84 @@ def write_clip(gds, box, path):
     output.write(path)
 
 
+# PLACEMENTS
+# The deck runs hierarchically and reports a marker inside a cell in that
+# cell's own coordinates, with one example placement. Every placement of the
+# cell in the clip carries it, so the marker is judged at each of them. A
+# cell reported with a variant (an orientation) stands only for its
+# placements of that orientation.
+def placements(clip):
+    layout = pya.Layout()
+    layout.read(clip)
+    found = {}
+    instances = pya.RecursiveInstanceIterator(layout, layout.top_cells()[0])
+    while not instances.at_end():
+        trans = instances.dtrans() * instances.inst_dtrans()
+        found.setdefault(instances.inst_cell().name, []).append(trans)
+        instances.next()
+    return found
+
+
+def key(cell):
+    variant = (cell.findtext("variant") or "").strip()
+    return cell.findtext("name") + (f":{variant}" if variant else "")
+
+
 # A marker counts for the window that holds its centre. Windows are half open,
 # so a centre on a shared edge counts once.
-def read_markers(report, windows):
-    tree = ElementTree.parse(report)
+def read_markers(report, clip, windows):
+    root = ElementTree.parse(report).getroot()
+    placed = None
+    cells = {}
+    for cell in root.find("cells"):
+        name = cell.findtext("name")
+        references = cell.find("references")
+        if references is None or len(references) == 0:
+            cells[key(cell)] = [pya.DCplxTrans()]
+            continue
+        if placed is None:
+            placed = placements(clip)
+        example = pya.DCplxTrans.from_s(references[0].findtext("trans"))
+        if name not in placed:
+            raise ClipError(f"{report}: cell {name} has markers but no placement in {clip}")
+        if (cell.findtext("variant") or "").strip():
+            cells[key(cell)] = [trans for trans in placed[name]
+                                if trans.rot() == example.rot() and trans.is_mirror() == example.is_mirror()]
+        else:
+            cells[key(cell)] = placed[name]
+
+    # The deck writes M1.S.2 under a blank name and runs one rule's name into
+    # its description, so the rule is taken from the text before " : ".
+    rules = {}
+    for category in root.find("categories"):
+        text = category.findtext("name").strip("' ") or (category.findtext("description") or "")
+        rule = text.partition(" : ")[0].strip()
+        half = len(rule) // 2
+        rules[category.findtext("name").strip("'")] = rule[:half] if rule[:half] == rule[half:] else rule
+
     found = {window: {} for window in windows}
     outside = 0
-    for item in tree.getroot().iter("item"):
-        rule = (item.findtext("category") or "").strip().strip("'")
+    for item in root.iter("item"):
+        rule = rules.get((item.findtext("category") or "").strip("'"), "")
         values = " ".join((value.text or "") for value in item.iter("value")).strip()
         shape = values.partition(":")[2]
         try:
             numbers = [float(token) for token in re.split(r"[(),;|/\s]+", shape) if token]
         except ValueError:
             numbers = []
-        if not rule or len(numbers) < 2 or len(numbers) % 2:
-            raise ClipError(f"{report}: unread marker '{values[:60]}'")
+        cell = item.findtext("cell")
+        if not rule or len(numbers) < 2 or len(numbers) % 2 or cell not in cells:
+            raise ClipError(f"{report}: unread marker '{values[:60]}' in cell {cell}")
         xs, ys = numbers[0::2], numbers[1::2]
-        x, y = (min(xs) + max(xs)) / 2, (min(ys) + max(ys)) / 2
-        inside = [window for window, box in windows.items()
-                  if box.left <= x < box.right and box.bottom <= y < box.top]
-        if inside:
-            found[inside[0]][rule] = found[inside[0]].get(rule, 0) + 1
-        else:
-            outside += 1
+        centre = pya.DPoint((min(xs) + max(xs)) / 2, (min(ys) + max(ys)) / 2)
+        for trans in cells[cell]:
+            point = trans * centre
+            inside = [window for window, box in windows.items()
+                      if box.left <= point.x < box.right and box.bottom <= point.y < box.top]
+            if inside:
+                found[inside[0]][rule] = found[inside[0]].get(rule, 0) + 1
+            else:
+                outside += 1
     return found, outside
 
 
@@ -150,7 +204,7 @@ def check_group(deck, gds, name, windows, clip_box, folder):
     if status != 0 or not os.path.isfile(report):
         raise ClipError(f"the deck ended with status {status}"
                         + ("" if os.path.isfile(report) else " and no report") + f", log in {log}")
-    found, outside = read_markers(report, windows)
+    found, outside = read_markers(report, clip, windows)
     return found, outside, time.time() - start
 
 
@@ -162,6 +216,8 @@ def main():
     parser.add_argument("--deck", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--jobs", type=int, default=2, help="clips run side by side")
+    parser.add_argument("--max-clip", type=float, default=MAX_CLIP_UM2, metavar="UM2",
+                        help=f"largest clip that groups windows (default {MAX_CLIP_UM2:g} um2 of the die)")
     parser.add_argument("--group", type=int, action="append", metavar="N",
                         help="run only this group (numbered from 1 as printed); the verdict is then partial")
     arguments = parser.parse_args()
@@ -190,7 +246,7 @@ def main():
     boxes = {(column, row): pya.DBox(left + column * width, bottom + row * height,
                                      left + (column + 1) * width, bottom + (row + 1) * height)
              for column, row in never}
-    groups = group_windows(never, boxes, die, MAX_CLIP_UM2)
+    groups = group_windows(never, boxes, die, arguments.max_clip)
     clips = []
     for windows in groups:
         extent = pya.DBox()
