@@ -591,6 +591,9 @@ Records:
 - `drc_coverage.rst`: the DRC draws of the three designs after release 1.1,
   how their seeds were picked, the share of each layout in windows never
   drawn, and the tie cells behind the ECO revision's added stock markers.
+  Release 1.4 finished the base's and the grade's draws on the release 1.3
+  layouts (1.96% and 1.87% of the wire never drawn, 0 violations) and ran
+  the compact derivative's windows never drawn in grouped clips.
 - `refill_pocket.rst`: the rows between the C-BTB macros in the base and the
   compact derivative, their density, hold cells, detours and fill predecode
   paths, and why the placement is left as it is.

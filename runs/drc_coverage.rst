@@ -453,3 +453,176 @@ The compact derivative's figures are those of its release 1.3 count, on the
 same layout. The largest windows never drawn are 3/12 (582 um), 8/0 (553 um)
 and 10/1 (529 um) on the base, and 8/0 (681 um), 12/4 (671 um) and 8/7
 (634 um) on the grade.
+
+Compact derivative, grouped stand-in
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The compact derivative's 27 draws had all passed on this layout, and 36 of
+its 216 windows (3.09% of its wire) are reached by none of them. A clip of
+one window with the 31 um margin took about 50 minutes, and the 36 clips
+would cover 113,767 um2, almost six times the die. ``scripts/drc_undrawn.py``
+now groups neighbouring windows into one clip. Two groups are joined while
+the clip over both, grown by 31 um and cut to the die, is no larger than
+their two clips together, up to ``--max-clip`` (8,000 um2 by default,
+``DRC_UNDRAWN_MAX_CLIP`` in make). The deck runs once per clip, and each
+marker counts for the window of its group that holds its centre. Markers
+outside every window of the group are not judged. Stock rules still come
+from the draws' passing reports, and an unread line, a missing report, a
+non-zero exit or the 4 hour time-out of a clip leaves its windows not
+finished, which fails the check. ``DRC_UNDRAWN_GROUP`` runs some groups
+alone.
+
+The deck runs hierarchically on one thread. Most of a clip's time goes into
+the two ``ACTIVE.LUP.1`` lines, which grow every device by 30 um and take
+more than linear time in the clip's area (185 s on 1,643 um2, 1,328 s on
+5,118 um2). A clip of 5,000 um2 held about 7.5 GB.
+
+The reader of the first runs took every marker in the top cell's
+coordinates. The deck reports a marker inside a cell in that cell's own
+coordinates, with one example placement, so markers of cells cut at the
+clip's edge landed near the origin, in window 0/0, and the markers inside
+whole cells were never judged::
+
+    window 0/0 (group 1): 1210 markers, not stock: {'ACTIVE.AUX.1_edges': 102, ..., 'SDT.W.3': 130, ...}
+
+The reader now judges such a marker at every placement of its cell in the
+clip (of the same orientation, for a cell that the deck reports as a
+variant), and takes the rule from the name before " : ", because the deck
+writes ``M1.S.2`` under a blank name. The reports of the runs below were read
+again with it (``read_markers`` of the committed script on each group's
+report and clip). Window 0/0 then holds 88 markers, all in stock rules.
+
+Bad input
+~~~~~~~~~
+
+A copy of the GDS outside the repository got two M2 bars 10 nm apart at
+x 165.9 um, y 113.1 um, inside window 17/11, written by
+``tests/cases/drc_undrawn/bad_spacing.py``. Its group alone failed::
+
+    make drc-undrawn-compact DRC_UNDRAWN_GDS_COMPACT=.../compact_bad.gds \
+        DRC_UNDRAWN_DIR=build/signoff/draws/undrawn_bad DRC_UNDRAWN_GROUP=6
+
+    group 6: deck finished in 12 min, 1692 markers outside its windows not judged
+    window 17/11 (group 6): 1 markers, not stock: {'M2.S.1': 1}
+    drc_undrawn: FAIL, 1 markers in rules that no passing draw shows: {'M2.S.1': 1}
+
+Read again with the corrected reader, the window holds 145 markers and the
+same single ``M2.S.1`` outside the stock rules. The released layout's clip of
+that group shows 144 markers, all stock.
+
+Runs on the released layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first run grouped the 36 windows into 6 clips of 31,212 um2 together::
+
+    make drc-undrawn-compact DRC_UNDRAWN_JOBS=4
+
+    group 1: clip x 0.00 to 78.70, y 0.00 to 69.16 um (5,443 um2), windows 0/0 1/0 4/0 0/1 3/1 0/2 4/2 0/3
+    group 2: clip x 45.32 to 116.86, y 0.00 to 40.54 um (2,900 um2), windows 8/0
+    group 3: clip x 64.40 to 171.72, y 0.00 to 69.16 um (7,422 um2), windows 10/0 13/0 15/0 16/0 10/1 11/1 14/1 15/1 15/2 11/3 14/3
+    group 4: clip x 64.40 to 145.48, y 35.78 to 114.48 um (6,381 um2), windows 10/7 10/8 10/9 10/11 11/11
+    group 5: clip x 0.00 to 107.32, y 45.32 to 114.48 um (7,422 um2), windows 7/8 6/9 7/9 0/10 1/10 0/11 1/11 5/11 6/11 7/11
+    group 6: clip x 131.18 to 171.72, y 73.94 to 114.48 um (1,643 um2), windows 17/11
+
+Its first 55 minutes shared two cores beside the base and grade draws.
+Groups 2, 6 and 1 finished in 8, 17 and 107 minutes. Groups 3, 4 and 5 were
+ended by signal 9 inside the latch-up rule, each at 1.4 to 7.4 GB, when the
+machine's 48 GB ran out under other runs::
+
+    group 5: FAIL, the deck ended with status -9 and no report, log in build/signoff/draws/undrawn_compact/group_5.log
+    drc_undrawn: FAIL, 1179 markers in rules that no passing draw shows: {...}; 26 windows not finished
+
+The 1,179 markers are the misread markers of window 0/0 described above.
+Their windows were run again in smaller clips with ``DRC_UNDRAWN_MAX_CLIP=5200``,
+which groups the 36 windows into 12 clips, and ``DRC_UNDRAWN_GROUP`` naming
+those that hold them. Clip 8 (7/8, 7/9, 7/11, 4,948 um2) took 66 minutes,
+clip 11 (0/10, 1/10, 0/11, 1/11, 2,508 um2) 35 minutes and clip 3 (13/0,
+2,900 um2) 7 minutes. Clip 10 (6/9, 5/11, 6/11) was ended by signal 9 as
+well. Clip 9 (10/8, 10/9, 10/11, 4,948 um2) took 55 minutes. Clip 7 (10/7,
+5,118 um2), started with it, was still in the deck's enclosure rules when
+this record was written. The clips of the
+other windows at the bottom right (10/0, 10/1, 11/1, 11/3, 14/1, 14/3,
+15/0 to 15/2 and 16/0) and of 11/11 were not run again, because each would
+take about an hour and the machine's memory did not allow more clips side
+by side.
+
+Every window that finished holds markers in the stock rules alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Windows
+     - Signal wire (um)
+     - Clip (run)
+     - Markers in the windows
+     - Result
+   * - 0/0, 1/0, 4/0, 0/1, 3/1, 0/2, 4/2, 0/3
+     - 0, 270, 362, 0, 212, 0, 290, 14
+     - group 1 (8,000 um2 run)
+     - 88, 189, 107, 114, 201, 88, 131, 120
+     - stock only
+   * - 8/0
+     - 719
+     - group 2 (8,000 um2 run)
+     - 184
+     - stock only
+   * - 17/11
+     - 13
+     - group 6 (8,000 um2 run)
+     - 144
+     - stock only
+   * - 7/8, 7/9, 7/11
+     - 493, 229, 412
+     - group 8 (5,200 um2 run)
+     - 179, 147, 102
+     - stock only
+   * - 0/10, 1/10, 0/11, 1/11
+     - 0, 53, 0, 24
+     - group 11 (5,200 um2 run)
+     - 110, 198, 76, 147
+     - stock only
+   * - 13/0
+     - 484
+     - group 3 (5,200 um2 run)
+     - 210
+     - stock only
+   * - 10/7
+     - 2,600
+     - group 7 (5,200 um2 run)
+     - 
+     - not finished (deck still running)
+   * - 10/8, 10/9, 10/11
+     - 876, 336, 629
+     - group 9 (5,200 um2 run)
+     - 219, 179, 115
+     - stock only
+   * - 6/9, 5/11, 6/11
+     - 339, 313, 351
+     - group 10 (5,200 um2 run)
+     - 
+     - not finished (signal 9)
+   * - 10/0, 10/1, 11/1, 11/3, 14/1, 14/3, 15/0, 15/1, 15/2, 16/0
+     - 648, 334, 312, 568, 125, 471, 59, 153, 400, 60
+     - group 3 (8,000 um2 run)
+     - 
+     - not finished (signal 9), not run again
+   * - 11/11
+     - 627
+     - group 4 (8,000 um2 run)
+     - 
+     - not finished (signal 9), not run again
+
+So the stand-in has not passed: 21 of the 36 windows finished with no marker
+outside the stock rules, and the other 15 had not finished. The windows that
+finished hold 5,416 um of the 12,776 um of wire never drawn. Window 10/7,
+with 2,600 um the heaviest, is among those not finished.
+
+Not checked
+~~~~~~~~~~~
+
+- 15 windows of the compact derivative, listed above, with 7,360 um of its
+  wire, were checked neither by a draw nor by the stand-in.
+- The ECO revision's draws were not run on any release 1.4 layout.
+- Clips of 7,000 um2 or more need about 8 GB each and over two hours, so
+  on a shared machine the stand-in is safer with ``DRC_UNDRAWN_MAX_CLIP=5200``
+  and two clips side by side.
