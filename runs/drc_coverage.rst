@@ -538,9 +538,8 @@ which groups the 36 windows into 12 clips, and ``DRC_UNDRAWN_GROUP`` naming
 those that hold them. Clip 8 (7/8, 7/9, 7/11, 4,948 um2) took 66 minutes,
 clip 11 (0/10, 1/10, 0/11, 1/11, 2,508 um2) 35 minutes and clip 3 (13/0,
 2,900 um2) 7 minutes. Clip 10 (6/9, 5/11, 6/11) was ended by signal 9 as
-well. Clip 9 (10/8, 10/9, 10/11, 4,948 um2) took 55 minutes. Clip 7 (10/7,
-5,118 um2), started with it, was still in the deck's enclosure rules when
-this record was written. The clips of the
+well. Clip 9 (10/8, 10/9, 10/11, 4,948 um2) took 55 minutes and clip 7 (10/7,
+5,118 um2) 61 minutes. The clips of the
 other windows at the bottom right (10/0, 10/1, 11/1, 11/3, 14/1, 14/3,
 15/0 to 15/2 and 16/0) and of 11/11 were not run again, because each would
 take about an hour and the machine's memory did not allow more clips side
@@ -589,8 +588,8 @@ Every window that finished holds markers in the stock rules alone:
    * - 10/7
      - 2,600
      - group 7 (5,200 um2 run)
-     - 
-     - not finished (deck still running)
+     - 379
+     - stock only
    * - 10/8, 10/9, 10/11
      - 876, 336, 629
      - group 9 (5,200 um2 run)
@@ -612,16 +611,16 @@ Every window that finished holds markers in the stock rules alone:
      - 
      - not finished (signal 9), not run again
 
-So the stand-in has not passed: 21 of the 36 windows finished with no marker
-outside the stock rules, and the other 15 had not finished. The windows that
-finished hold 5,416 um of the 12,776 um of wire never drawn. Window 10/7,
-with 2,600 um the heaviest, is among those not finished.
+So the stand-in has not passed: 22 of the 36 windows finished with no marker
+outside the stock rules, and the other 14 had not finished. The windows that
+finished hold 8,016 um of the 12,776 um of wire never drawn, the heaviest
+(10/7, 2,600 um) among them.
 
 Not checked
 ~~~~~~~~~~~
 
-- 15 windows of the compact derivative, listed above, with 7,360 um of its
-  wire, were checked neither by a draw nor by the stand-in.
+- 14 windows of the compact derivative, listed above, with 4,760 um of its
+  wire (1.15%), were checked neither by a draw nor by the stand-in.
 - The ECO revision's draws were not run on any release 1.4 layout.
 - Clips of 7,000 um2 or more need about 8 GB each and over two hours, so
   on a shared machine the stand-in is safer with ``DRC_UNDRAWN_MAX_CLIP=5200``
