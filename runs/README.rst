@@ -552,6 +552,126 @@ Area is the standard-cell area from the cell LEF, taps included, macros not.
      - 0
      - 47,994
      - 6,781
+   * - `ECO revision, netlist patches, SDFHx1 epoch registers <eco_patch.rst>`_
+     - cdb844e + eco/ (flow cd87ed4)
+     - route
+     - 50.7
+     - 0
+     - 10.1
+     - 0
+     - 0
+     - not recorded
+     - not recorded
+   * - `ECO revision sign-off alone, first patch build (FAIL: electrical, parasitics) <eco_patch.rst>`_
+     - cdb844e + eco/ (flow a4c7ded)
+     - sign-off, stopped
+     - not recorded
+     - not recorded
+     - not recorded
+     - 0
+     - not run
+     - 47,798
+     - 6,821
+   * - `ECO revision, netlist patches (released) <eco_patch.rst>`_
+     - cdb844e + eco/ (flow 68d4976)
+     - route
+     - 50.4
+     - 0
+     - 10.1
+     - 0
+     - 0
+     - 47,798
+     - 6,821
+   * - `Write slot alone <eco_patch.rst>`_
+     - cdb844e + eco/ (flow 68d4976)
+     - route
+     - 81.4
+     - 0
+     - 10.1
+     - 0
+     - 0
+     - 47,769
+     - 6,815
+   * - `Stale expansions alone <eco_patch.rst>`_
+     - cdb844e + eco/ (flow 68d4976)
+     - route
+     - 50.6
+     - 0
+     - 10.1
+     - 0
+     - 0
+     - 47,797
+     - 6,821
+   * - `Second base, port gates held (trial) <eco_patch.rst>`_
+     - cdb844e (flow 5e14696 and held gates)
+     - route
+     - 72.6
+     - 0
+     - 10.1
+     - 0
+     - 0
+     - 47,747
+     - 6,824
+   * - `ECO revision on the second base <eco_patch.rst>`_
+     - cdb844e + eco/ (flow 68d4976)
+     - route
+     - 51.6
+     - 0
+     - 10.1
+     - 0
+     - 0
+     - 47,777
+     - 6,830
+   * - `ECO revision on the third base (held gates, expander margin) <eco_patch.rst>`_
+     - cdb844e + eco/ (flow 667a783)
+     - route
+     - 50.7
+     - 0
+     - 10.2
+     - 0
+     - 0
+     - 48,582
+     - 6,874
+   * - `Sign-off, release 1.4 at 68d4976, base (PASS) <release_1_4.rst>`_
+     - cdb844e
+     - sign-off
+     - 95.2
+     - 0
+     - 9.5
+     - 0
+     - 0
+     - 47,768
+     - 6,815
+   * - `Sign-off, release 1.4 at 68d4976, ECO revision (PASS) <release_1_4.rst>`_
+     - cdb844e + eco/
+     - sign-off
+     - 62.6
+     - 0
+     - 9.8
+     - 0
+     - 0
+     - 47,798
+     - 6,821
+   * - `Sign-off, release 1.4 at 68d4976, 900 MHz grade (PASS) <release_1_4.rst>`_
+     - cdb844e
+     - sign-off
+     - 90.6
+     - 0
+     - 6.0
+     - 0
+     - 0
+     - 48,219
+     - 6,909
+   * - `Sign-off, release 1.4 at 68d4976, compact derivative (PASS) <release_1_4.rst>`_
+     - cdb844e
+     - sign-off
+     - 120.7
+     - 0
+     - 9.7
+     - 0
+     - 0
+     - 47,994
+     - 6,781
 
 Records:
 
@@ -608,6 +728,12 @@ Records:
 - `idle_power_split.rst`: the release 1.2 base's idle and workload power by
   clock part, with the clock wire of the trunk, the free tree and each gate's
   branch, before the unit gates are held at the root.
+- `eco_patch.rst`: the late changes as patches of the frozen netlist, how
+  they were derived, the cells each build adds, moves, resizes and removes,
+  each change alone, two other base builds, and the first attempts.
+- `release_1_4.rst`: the release 1.4 run of all four designs, its stop in
+  the ECO revision's hand-off, the layouts by checksum and the changed
+  endpoints.
 - `port_gates.rst`: where the four port clock gates of the release 1.3
   base, grade and compact derivative stand and why, their enable slack and
   the idle power of their ungated trunk, and a held-gate trial base beside

@@ -625,3 +625,19 @@ Not checked
 - Clips of 7,000 um2 or more need about 8 GB each and over two hours, so
   on a shared machine the stand-in is safer with ``DRC_UNDRAWN_MAX_CLIP=5200``
   and two clips side by side.
+
+ECO revision on the release 1.4 layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO revision's draws were run on its release 1.4 layout (GDS 15a82178)
+by ``make drc-coverage-eco -k -j 2 DRC_THREADS=3``. The default draw and
+seeds 1 to 15 and 36 passed with 0 violations. The other 12 seeds stopped
+when the machine's disk filled and gave no DRC result, and were not run
+again. The count on the 17 finished draws::
+
+    together: 17 draws, 183 of 260 windows drawn
+    never drawn: 77 windows with 4.32% of the signal wire (18,160.2 um) and 1.21% of the standard cells (578)
+    drc_coverage: FAIL, 4.32% of the signal wire never drawn, at most 2%
+
+The ECO revision therefore misses the 2% bar at landing, with no violation
+found.

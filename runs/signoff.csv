@@ -43,16 +43,16 @@ owasco_btb-compact,timed_endpoints,30201
 owasco_btb-compact,wire_length_um,413208
 owasco_btb-eco,bench_cycles,5291
 owasco_btb-eco,bench_lookups_per_cycle,0.9982
-owasco_btb-eco,cell_area_um2,6851.19
+owasco_btb-eco,cell_area_um2,6820.66
 owasco_btb-eco,core_area_um2,23813.2
 owasco_btb-eco,die_area_um2,25194.2
-owasco_btb-eco,eco_cells_changed,369
+owasco_btb-eco,eco_cells_changed,32
 owasco_btb-eco,excepted_endpoints,0
 owasco_btb-eco,exceptions,2
-owasco_btb-eco,hold_slack_ns,0.009796
+owasco_btb-eco,hold_slack_ns,0.0098
 owasco_btb-eco,period_ns,1.25
-owasco_btb-eco,power_mw,59.6285
-owasco_btb-eco,setup_slack_ns,0.035963
+owasco_btb-eco,power_mw,59.6222
+owasco_btb-eco,setup_slack_ns,0.062643
 owasco_btb-eco,synth_cells,40228
 owasco_btb-eco,timed_endpoints,30233
-owasco_btb-eco,wire_length_um,422406
+owasco_btb-eco,wire_length_um,420053

@@ -16,38 +16,43 @@ show standard-cell placement density in 4 um bins, the eleven SRAM macros by ins
 pins grouped by edge and the clock spine, whose clock gates are labelled in yellow (the four unit gates stand together
 at the root, at the south edge) and whose routed nets from the root buffer to the gated roots are drawn in cyan.
 
-## Release 1.3
+## Release 1.4
 
 Four designs are delivered. The **base** and the **ECO revision** at 800 MHz and the **900 MHz grade** share the
 outline, 194.40 x 129.60 um, and the pins. The **compact derivative** is the base's RTL and synthesized netlist laid
-out anew at 800 MHz in 171.72 x 114.48 um, with two rows of macros and its own pin map (`runs/compact.rst`). A clean
-clone at commit 0f3fa95 ran `make signoff SIGNOFF_ARGS=--record` and gave **SIGNOFF PASS** for `owasco_btb-base`,
-`owasco_btb-eco`, `owasco_btb-900mhz` and `owasco_btb-compact`, the project's own checks passing on each (8 of 8,
-8 of 8, 9 of 9 and 8 of 8), the equivalence proof of the ECO's final netlist against the patched RTL, and all four
-hand-off sets (record in `runs/release_1_3.rst`, figures in `runs/signoff.csv`). Since release 1.2:
+out anew at 800 MHz in 171.72 x 114.48 um (`runs/compact.rst`). A clean clone at commit 68d4976 ran
+`make signoff SIGNOFF_ARGS=--record` and gave **SIGNOFF PASS** for `owasco_btb-base`, `owasco_btb-eco`,
+`owasco_btb-900mhz` and `owasco_btb-compact`, the project's own checks passing on each (8 of 8, 8 of 8, 9 of 9 and
+8 of 8), the equivalence proof of the ECO's final netlist against the patched RTL, and each late change built and
+proven alone (`make eco-each`). The run then stopped in the ECO revision's hand-off, whose file list named removed
+scripts; that was mended at 851c122 and `make handoff` was run again in the same clone (record in
+`runs/release_1_4.rst`, figures in `runs/signoff.csv`). The base, the grade and the compact derivative rebuilt to
+release 1.3's GDS. Since release 1.3:
 
-- The four unit clock gates stand in a column beside the root buffer, which drives each of them with no tree buffer
-  between, in every design (`make check-clock-root`); the delay the tree builder had put ahead of each gate is built
-  behind it as a trimmed chain (`runs/unit_gates_root.rst`). The base's idle standard-cell power fell from 0.820 to
-  0.753 mW.
-- The base's M8 straps are at 10.8 um, derived from where its drop was (`runs/ir_grid.rst`): the base and the ECO
-  revision now drop 1.46% and 1.45% on VSS, 1.06% and 1.06% on VDD, against 2.43% and 2.07%.
-- The base's repair keeps its synthesized logic and the changed netlist is placed and repaired before the netlist
-  update, so the late changes land on the new base (`runs/unit_gates_root.rst`, section Late changes).
+- Each late change is a patch of the frozen netlist, edit commands in `eco/` that name base cells by their
+  synthesized names (`runs/eco_patch.rst`). The ECO revision adds 32 cells, moves none, resizes 8 and removes 2,
+  against 343, 26, 84 and 96 in release 1.3, for a hand count of about 4 and 29 cells. No tie cell is added. Its
+  sign-off setup is +62.6 ps (was +36.0 ps), and the same files routed at +51.6 ps on a base laid out with the port
+  gates held, where release 1.3's cone rebuild missed by 71.7 ps.
+- The write slot alone adds 3 cells and removes 2 (+81.4 ps at the route stage), the stale expansions alone add 29
+  and resize 11 (+50.6 ps); each is proven against the RTL with its patch alone.
+- The port clock gates are documented as built: each stands at its registers, not at its pin
+  (`runs/port_gates.rst`).
+- The base's and the grade's DRC draws are finished, and the compact's stand-in clips neighbouring windows together
+  (`runs/drc_coverage.rst`).
 
-Every commit after 0f3fa95 touches only README, runs/, doc/, signoff/pending and the stand-in DRC script's time-out.
-Release 1.2 (commit b2e79f2, `runs/release_1_2.rst`) and 1.1 (3baa03b) are recorded too. RTL is frozen at cdb844e
-(`runs/rtl_freeze.rst`); the late changes are the patches in `eco/`. SRAM figures rest on the typical-only fakeram
-views and are estimates.
+Later commits touch only README, runs/, doc/, signoff/pending, the hand-off file list and the DRC stand-in's
+scripts. Releases 1.3 (0f3fa95), 1.2 (b2e79f2) and 1.1 (3baa03b) are recorded too. RTL is frozen at cdb844e
+(`runs/rtl_freeze.rst`). SRAM figures rest on the typical-only fakeram views and are estimates.
 
 ## Targets and results
 
 The grade's limits are the base's except where its column gives its own, and the compact derivative's are the base's
-with its own outline as the die-area goal. The figures are release 1.3's, from the run at 0f3fa95.
+with its own outline as the die-area goal. The figures are release 1.4's, from the run at 68d4976.
 
 | target | limit | base | ECO revision | 900 MHz grade | compact derivative |
 |---|---|---|---|---|---|
-| clk setup slack, SS 0.63 V 100 C, 35 ps uncertainty, 5% OCV | >= 0 at 1,250 ps (grade 1,111 ps) | +95.2 ps | +36.0 ps | +90.6 ps | +120.7 ps |
+| clk setup slack, SS 0.63 V 100 C, 35 ps uncertainty, 5% OCV | >= 0 at 1,250 ps (grade 1,111 ps) | +95.2 ps | +62.6 ps | +90.6 ps | +120.7 ps |
 | clk hold slack, FF (worst of SS, TT, FF), 10 ps uncertainty | >= 0 | +9.5 ps | +9.8 ps | +6.0 ps | +9.7 ps |
 | scan_clk, 10 ns, shift mode | >= 0 | setup +6.59 ns, hold +9.5 ps | setup +6.58 ns, hold +9.8 ps | setup +6.63 ns, hold +6.0 ps | setup +6.55 ns, hold +9.7 ps |
 | port budgets, west 36/40%, north 40/44%, east and others 52/48% of the period | as the SDC | 450/500, 500/550, 650/600 ps; sdc and constrained pass | as the base | 400/445, 445/489, 578/534 ps; sdc and constrained pass | as the base |
@@ -58,59 +63,62 @@ with its own outline as the die-area goal. The figures are release 1.3's, from t
 | outline, pins | 3:2, frozen at RTL freeze; the grade in the base's place | 194.40 x 129.60 um (25,194 um2) | unchanged | unchanged, 788 of 788 signal pins as the base's | 171.72 x 114.48 um (19,658.5 um2, the locked goal), its own pin map on the base's edges |
 | signal layers / power layers | M1-M7 / M8-M9 | routing check passes | routing check passes | routing check passes | routing check passes |
 | SLVT share | <= 25% of cells | 3.1% | 3.3% | 1.8% | 7.0% |
-| idle standard-cell power at the design's clock | <= 15% of full load | 9.1% (0.753 of 8.240 mW, typical corner) | 9.1% (0.761 of 8.377 mW) | 9.9% (0.954 of 9.637 mW at 900 MHz) | 10.2% (0.850 of 8.311 mW) |
+| idle standard-cell power at the design's clock | <= 15% of full load | 9.1% (0.753 of 8.240 mW, typical corner) | 9.1% (0.760 of 8.370 mW) | 9.9% (0.954 of 9.637 mW at 900 MHz) | 10.2% (0.850 of 8.311 mW) |
 | flops behind clock gates | >= 90% | 95.2% | 95.2% | 95.2% | 95.2% |
 | static IR drop per rail, fed at the M9 pins; macros at 3 and 2 mW (grade 3.375 and 2.25 mW) | <= 2.5% (aim 2.0%) | 1.46% (VSS), 1.06% (VDD) | 1.45% (VSS), 1.06% (VDD) | 1.63% (VSS), 1.19% (VDD) | 1.46% (VSS), 1.21% (VDD) |
 | prediction latency / first prefetch after its prediction | <= 4 / <= 4 cycles | 4 / 2 | 4 / 2 | 4 / 2 | 4 / 2 |
 | lookups per cycle (workload) | >= 0.95 | 1.00 | 0.998 (0.952 under retire pressure) | 1.00 | 1.00 |
-| cells placed, 11 SRAMs | about 48,000 | 47,768 (40,226 synthesized) | 48,103 | 48,219 (40,401 synthesized) | 47,994 (the base's synthesis) |
-| cells added or moved by the late changes | <= 1% | | 343 added, 26 moved (0.71%; 369 of the 474 allowed) | |  |
+| cells placed, 11 SRAMs | about 48,000 | 47,768 (40,226 synthesized) | 47,798 | 48,219 (40,401 synthesized) | 47,994 (the base's synthesis) |
+| cells added or moved by the late changes | <= 1% | | 32 added, 0 moved (0.07%; 32 of the 474 allowed; 8 resized, 2 removed, no tie cell) | |  |
 | outline, pins, macros, grid, clock buffers | frozen | | frozen check passes (pins, pin order, outline, placement with the macros, clock tree, and the grid's M8, M9, V7 and V8 layers) | |  |
 | DRC / LVS | clean | 0 on its release draw / pass | 0 on its release draw / pass | 0 on its release draw / pass | 0 on its release draw / pass |
 | coverage, mutants | 90%, 85% and 70% | lines 99.3%, branches 97.9%, mutants 30/30 and 20/20 | lines 99.3%, branches 98.3%, mutants 30/30 and 20/20 | lines 99.3%, branches 97.9%, mutants 30/30 and 20/20 | lines 99.3%, branches 97.9%, mutants 30/30 and 20/20 |
-| total power (workload, typical corner) | none | 59.55 mW (50.70 mW in the SRAMs) | 59.63 mW (50.67 mW in the SRAMs) | 67.10 mW (56.85 mW in the SRAMs) | 59.63 mW (50.70 mW in the SRAMs) |
+| total power (workload, typical corner) | none | 59.55 mW (50.70 mW in the SRAMs) | 59.62 mW | 67.10 mW (56.85 mW in the SRAMs) | 59.63 mW (50.70 mW in the SRAMs) |
+
+In the ECO revision's column, setup, hold, cells, the late-change counts, idle share, drop and power were read from
+the release 1.4 run; its skews, scan slack, latencies and coverage are release 1.3's figures and were not read again
+from this run.
 
 DRC runs the flow's deck on a draw of windows of 10 um (52 of the base's 260, 44 of the compact's 216) per run, and
 `make drc-coverage` runs further draws, each with its own seed, and counts the share of each design's signal wire in
-windows that no draw reached, against a bar of 2% (`runs/drc_coverage.rst`). Every design's release draw in the run
-above found no violation. On the release 1.3 layouts (the same by checksum in the build where the draws ran) every finished draw passed with 0 violations: the compact's 27 of 27 leave 3.09% of its wire never drawn (pending), and the grade's 21 of 25, the base's 14 of 29 and the ECO revision's 7 of 29, still running at landing, leave 2.26%, 6.72% and 12.65% (`runs/drc_coverage.rst`).
+windows that no draw reached, against a bar of 2% (`runs/drc_coverage.rst`). Every design's release draw found no
+violation. The base's 29 draws leave 1.96% of its wire never drawn and the grade's 25 leave 1.87%, all with 0
+violations. On the ECO revision's new layout 17 of its 29 draws passed with 0 violations and leave 4.32% never drawn;
+the other 12 stopped when the machine's disk filled, with no DRC result. The compact's 27 draws leave 3.09%
+(pending, below).
 
 ## Status
 
 Closed: the RTL with its reference model and testbench, all four designs from synthesis to GDS with scan, clock
-tree and power grid, the late changes as patches and a scripted stage on the frozen base, the 900 MHz grade and the
-compact derivative from their own settings on the base's scripts, the four whole sign-offs of release 1.3 at
-0f3fa95, the project's own checks on each (scan shift through all 8 chains, reset from an unknown state,
+tree and power grid, the late changes as patches of the frozen netlist, each buildable alone, the 900 MHz grade and the
+compact derivative from their own settings on the base's scripts, the four whole sign-offs of release 1.4 at
+68d4976, the project's own checks on each (scan shift through all 8 chains, reset from an unknown state,
 utilization, Vt mix, clock gating, the unit gates on the root buffer, idle power, latencies, and on the grade its pins
 against the base's), the floorplan and scan check of each placement, and the hand-off sets of all four
-(`make handoff`). In this release the unit clock gates are held at the root in every design, the drop of the base
-and the ECO revision is under the 2.0% aim, the compact derivative's C-BTB slot 0 lead is inside the plan's window
-(30.2 ps), and the two latch-up markers of the compact's window 1/9 are explained as an artefact of the first clip's
-2 um margin (`runs/drc_coverage.rst`).
+(`make handoff`). In this release the ECO revision is the frozen base with a patch of each change (32 cells added,
+none moved, no tie cell), each change is proven alone, the same patches land on a second base, and the base's and
+grade's DRC draws are finished under the 2% bar.
 
 Open:
-- DRC draws on the release 1.3 layouts had not finished for the grade (21 of 25), the base (14 of 29) and the ECO revision (7 of 29), so the 2% bar of wire never drawn is not met on them yet (2.26%, 6.72% and 12.65%); all finished draws passed.
+- ECO revision DRC: 17 of 29 draws on the release 1.4 layout passed with 0 violations, leaving 4.32% of its signal
+  wire never drawn against the 2% bar; the other 12 draws stopped when the disk filled and were not run again
+  (`make drc-coverage-eco` resumes them).
 - The compact derivative's DRC stand-in: the sign-off's draws never reach 36 of its windows (pending row
-  `drc-coverage-compact`, a `tool:` reason; none of seeds 61 to 80, screened in this release, reaches them either).
-  `make drc-undrawn-compact` runs the flow's deck on those windows with a 31 um margin; one window took about 50
-  minutes on the loaded machine, and only window 1/9 was run on this release's layout (no marker outside the stock
-  rules), so the stand-in has not passed on the others.
-- The four port clock gates are placed beside their pins but the tree builder moves them toward their registers (the
-  back-end gate 85 um in from the east edge), as in release 1.2. Holding them there was tried and left the ECO
-  revision's expander queue 71.7 ps short on that base, so the release keeps the builder's places
-  (`runs/unit_gates_root.rst`, section Port gates).
-- The late changes' timing depends on the base layout: the same ECO stage met the clock by +16.8 ps at the route stage
-  on the released base (+36.0 ps at sign-off) and missed by 71.7 ps on the trial base. The netlist update splices the
-  stale-expansion drop into the expander queue's already deep paths; eight attempts are recorded.
+  `drc-coverage-compact`, a `tool:` reason). `make drc-undrawn-compact` now clips neighbouring windows together with
+  one 31 um margin. On the released layout 22 of the 36 windows finished with only stock markers; the other 14 (1.15%
+  of the wire) were stopped when the machine ran out of memory, so the stand-in has not passed.
+- The four port clock gates stand at their registers, where the tree builder puts them, and not beside their pins
+  (the back-end gate 64.0 um in from the east edge in the base, 173.0 um in the grade and 86.9 um in the compact
+  derivative). Their enables keep at least 189.6 ps of setup at SS and 36.7 ps of hold at FF, and their ungated trunk
+  draws 71.0, 81.5 and 107.5 uW idle (`runs/port_gates.rst`). Holding them beside the pins is a change for a later
+  base; the patches were shown to land on such a base (`runs/eco_patch.rst`).
+- The stale-expansion patch gates every load of the expander queue's valid bits, so its check enters the
+  oldest-first pick that the RTL keeps it out of; the prefetch address registers keep 62.6 ps against the base's
+  127.7 ps.
 - With the lookup gate at the root the SRAM clocks lead their registers by about 20 ps at the fast corner, against
   about 30 ps before, so the fakeram's 50 ps hold takes more padding (2,607 hold cells in the base against 2,258).
 - DRC is judged on draws of windows, as the command samples it; the windows never drawn were not checked. The
   fakeram macros are black boxes in DRC and LVS, and every figure through them is an estimate.
-- The ECO revision's change stage places tie cells on inputs that the changed netlist holds constant, which carry
-  `LIG.LISD.S.7` and `V0.S.1` markers of the kit's tie cells, in rules that the sign-off counts as stock
-  (`runs/drc_coverage.rst`, section Stock markers).
-- Most of the ECO's 343 added cells are cones that the netlist update rebuilt from the changed netlist; the new
-  function is about 30 cells by hand count (`runs/eco.rst`).
 - Known limits of the bench: the 4-cycle `be_ready` bound of the write slot is checked by directed cases only, the
   random runs reach the write-back drop at 5 only by chance, the simulator and sign-off's Verilator draw different
   random traffic from one seed, and the return-stack mutant is caught through stack cancels alone (`eco/BENCH.rst`).
