@@ -531,6 +531,33 @@ refill-pocket: flow/report_pocket.tcl
 	done
 	@cat $(POCKET_REPORT)
 
+# HOLD CELLS BY CAUSE
+# Every hold cell of a routed layout, charged to the worst hold path through
+# it at HOLD_CELLS_CORNER: SRAM inputs by macro, port inputs by interface,
+# register to register, scan shift and the rest, with the clock arrivals and
+# hold requirement of those paths. The layout's views give the parasitics,
+# and the constraints are the layout's own copy with scan_en free.
+HOLD_CELLS_FROM    ?= $(FINAL_DIR)
+HOLD_CELLS_CORNER  ?= fast
+HOLD_CELLS_REPORT  ?= $(HOLD_CELLS_FROM)/hold_cells_$(HOLD_CELLS_CORNER).txt
+HOLD_CELLS_SECTIONS = HOLD_CELLS_BY_CLASS GROUPS
+
+.PHONY: hold-cells
+hold-cells: flow/report_hold_cells.tcl
+	@for file in $(HOLD_CELLS_FROM)/$(TOP).odb $(FLOW_SDC) $(HOLD_CELLS_FROM)/views/$(TOP)_slow.spef \
+		$(HOLD_CELLS_FROM)/views/$(TOP)_fast.spef; do \
+		test -f $$file || { echo "hold-cells: FAIL, no $$file"; exit 1; }; \
+	done
+	@mkdir -p $(dir $(HOLD_CELLS_REPORT)) && rm -f $(HOLD_CELLS_REPORT)
+	@HOLD_CELLS_DB=$(HOLD_CELLS_FROM)/$(TOP).odb HOLD_CELLS_SPEF_DIR=$(HOLD_CELLS_FROM)/views \
+		HOLD_CELLS_CORNER=$(HOLD_CELLS_CORNER) HOLD_CELLS_REPORT=$(HOLD_CELLS_REPORT) SDC_FILE=$(FLOW_SDC) \
+		$(PNR) flow/report_hold_cells.tcl > $(HOLD_CELLS_REPORT:.txt=.log) 2>&1 || \
+		{ rm -f $(HOLD_CELLS_REPORT); tail -5 $(HOLD_CELLS_REPORT:.txt=.log); echo "hold-cells: FAIL, log in $(HOLD_CELLS_REPORT:.txt=.log)"; exit 1; }
+	@for section in $(HOLD_CELLS_SECTIONS); do \
+		grep -q "^$${section//_/ } (" $(HOLD_CELLS_REPORT) || { echo "hold-cells: FAIL, no $${section//_/ } section in $(HOLD_CELLS_REPORT)"; exit 1; }; \
+	done
+	@cat $(HOLD_CELLS_REPORT)
+
 # STATIC DROP BY LAYER
 # The router's analysis of the final layout's grid with the instance powers
 # of a sign-off run that held the ir check (IR_FROM, its --out folder), and
