@@ -10,7 +10,8 @@ export PYTHONDONTWRITEBYTECODE = 1
 CHECKS = check-scan-shift check-reset-x check-utilization check-vt check-gating \
 	check-clock-root check-idle-power check-latency
 
-.PHONY: checks checks-eco checks-900mhz checks-compact check-faults check-pins check-idle-split $(CHECKS)
+.PHONY: checks checks-eco checks-900mhz checks-compact check-faults check-pins check-idle-split \
+	check-net-functions $(CHECKS)
 
 # INPUTS
 # The most advanced stage that has written the file is checked, unless a
@@ -85,6 +86,17 @@ export PIN_REFERENCE
 
 check-pins:
 	@$(check_run) 120 python3 scripts/check_pins.py
+
+# NET FUNCTIONS
+# The search aid for late changes, on the synthesized netlist whose cell
+# names the patches use, against the write slot's known answers. It is not
+# one of CHECKS.
+NET_FUNCTIONS_NETLIST ?= $(SYNTH_DIR)/$(TOP).v
+NET_FUNCTIONS_CASE    ?= tests/cases/net_functions/write_slot.txt
+export NET_FUNCTIONS_NETLIST NET_FUNCTIONS_CASE
+
+check-net-functions:
+	@$(check_run) 120 python3 scripts/check_net_functions.py
 
 # ALL CHECKS
 checks:
