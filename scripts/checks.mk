@@ -11,7 +11,7 @@ CHECKS = check-scan-shift check-reset-x check-utilization check-vt check-gating 
 	check-clock-root check-idle-power check-latency
 
 .PHONY: checks checks-eco checks-900mhz checks-compact check-faults check-pins check-idle-split \
-	check-net-functions $(CHECKS)
+	check-net-functions net-functions $(CHECKS)
 
 # INPUTS
 # The most advanced stage that has written the file is checked, unless a
@@ -97,6 +97,10 @@ export NET_FUNCTIONS_NETLIST NET_FUNCTIONS_CASE
 
 check-net-functions:
 	@$(check_run) 120 python3 scripts/check_net_functions.py
+
+# A search of one's own, with its sources and queries in NET_FUNCTIONS_ARGS.
+net-functions:
+	@python3 scripts/net_functions.py --netlist $(NET_FUNCTIONS_NETLIST) --liberty $(LIB_FILES) $(NET_FUNCTIONS_ARGS)
 
 # ALL CHECKS
 checks:
