@@ -226,6 +226,52 @@ inverters for polarity, six gates of epoch compare and six gates of
 gating, 29 cells in all. The counts that each build adds, moves, resizes and
 removes are in the late-change record of release 1.4.
 
+Finding the nets of a patch
+---------------------------
+
+A patch reuses the base nets that already carry the terms of its new
+logic, and ``scripts/net_functions.py`` finds them in a flat netlist that
+keeps the synthesized names (``build/flow/synth/owasco_btb.v`` or the
+frozen copy). Up to 16 source nets or register pins are taken as free
+inputs. Every pattern of them is propagated through the cells that the
+sources alone drive, and each net of that cone is given as a truth table,
+or as a value per count of asserted sources where it is symmetric. A
+target is a count (``count>=5``) or an expression over the sources ``x0``,
+``x1`` and so on in Liberty's syntax. The aid lists the nets equal to it or
+to its complement, and with ``--pairs`` the pairs of nets that give it
+through one AND or OR. A named net that depends on anything but the sources
+is refused. ``make net-functions`` runs the aid with the kit's Liberty
+files on the arguments in ``NET_FUNCTIONS_ARGS``.
+
+For the write slot the sources are the update queue's eight valid
+registers. They drive QN alone, so each is taken inverted::
+
+    make -s net-functions NET_FUNCTIONS_ARGS="--source '!u_update_queue/valid[*]*/QN' \
+        --find 'count>=5' --find 'count>=6' --find 'x3^x4^x7' --pairs"
+
+The cone holds 29 nets beyond the sources, from 25 cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Target
+     - Found
+   * - six or more
+     - no single net, and one pair: ``_44806_`` CON AND ``_44807_`` Y,
+       which the base's write-back drop takes
+   * - five or more
+     - no single net or pair, nor their complements, so the patch builds
+       it from the carry and the three sums
+   * - ``x3^x4^x7``
+     - ``_44801_`` SN, the lower sum of valid bits 3, 4 and 7
+
+``_44809_`` Y is refused, because the drop also takes the queue head's
+write-back flag. ``make check-net-functions`` runs the aid on the
+synthesized netlist against these answers and that refusal, with the
+answers kept in ``tests/cases/net_functions/write_slot.txt``. The aid only
+proposes nets. The proof of every patch remains ``make equiv-eco``.
+
 Checks
 ------
 

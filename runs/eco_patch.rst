@@ -17,9 +17,10 @@ Method
 We traced each change from its RTL patch into the frozen netlist and wrote
 the edits by hand (``eco/write_slot_edits.tcl``,
 ``eco/stale_expansions_edits.tcl``, described cell by cell in the late
-changes' notes in ``eco/``). A short script of our own, not committed,
-computed the function of every net in the cone of a few registers by
-enumeration and found the nets that the edits use. For example, with the
+changes' notes in ``eco/``). We found the nets that the edits use by
+computing the function of every net in the cone of a few registers by
+enumeration, which ``scripts/net_functions.py`` does (``make
+check-net-functions`` runs it on the write slot). For example, with the
 eight queue valid bits as inputs, ``_44806_`` CON and ``_44807_`` Y together
 give "six or more" and no net gives "five or more", while the adder's sums
 do. The script was a search aid only: the proof is ``make equiv-eco`` on
