@@ -124,6 +124,7 @@ estimate_parasitics -placement
 
 source flow/sram_leads.tcl
 source flow/unit_gates.tcl
+source flow/port_gates.tcl
 source flow/sram_clocks.tcl
 
 # TIMING REPAIR
@@ -136,9 +137,17 @@ repair_design
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN)
 # Hold repair keeps the setup margin. Without it a delay cell went onto the
 # shared end of a short and a long refill path and took 17 ps of setup.
+# SRAM inputs are left to the repair on extracted wires, after the route
+# step has sized the macro clock buffers on them: on placement wires the
+# macro clocks read 10 to 20 ps later at the fast corner, and the grade's
+# padding placed on that estimate stayed on paths with more slack than it
+# (runs/hold_cells.rst).
+set macro_inputs [macro_input_pins]
+set_false_path -hold -to $macro_inputs
 unset_dont_use $::env(HOLD_CELLS)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(CTS_SETUP_MARGIN)
 set_dont_use $::env(HOLD_CELLS)
+unset_path_exceptions -hold -to $macro_inputs
 
 # LEGALIZE
 detailed_placement

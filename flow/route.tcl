@@ -42,9 +42,14 @@ if {$::env(REPAIR_KEEP_LOGIC)} {
 }
 repair_design
 repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN)
+# SRAM inputs wait for the extracted wires, as in the tree step.
+source flow/sram_leads.tcl
+set macro_inputs [macro_input_pins]
+set_false_path -hold -to $macro_inputs
 unset_dont_use $::env(HOLD_CELLS)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(ROUTE_SETUP_MARGIN)
 set_dont_use $::env(HOLD_CELLS)
+unset_path_exceptions -hold -to $macro_inputs
 detailed_placement
 global_route -end_incremental
 check_placement -verbose

@@ -30,6 +30,39 @@ proc net_of_output {block inst pin} {
     return $net
 }
 
+# CLOCK GROUPS
+# A chain step from a register under one unit or port gate to one under
+# another, or to an ungated register, crosses 20 to 35 ps of clock skew at
+# the fast corner, and hold repair padded 361 to 540 such scan inputs in
+# each design (runs/hold_cells.rst). Within a stripe the registers are
+# therefore taken group by group, under the topmost clock gate above each.
+proc clock_group {inst} {
+    set group root
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$depth < 20 && $net ne "NULL"} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            break
+        }
+        set input [$driver findITerm CLK]
+        if {$input ne "NULL"} {
+            set group [$driver getName]
+        } else {
+            set input [$driver findITerm A]
+        }
+        if {$input eq "NULL"} {
+            break
+        }
+        set net [$input getNet]
+    }
+    return $group
+}
+
 set record [open $::env(STAGE_DIR)/chains.txt w]
 puts $record "# chain position instance, as stitched before placement"
 
@@ -37,16 +70,23 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set stripe [lrange $flops [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
     set xs [lsort -integer [lmap flop $stripe {lindex $flop 1}]]
     set middle [lindex $xs [expr {[llength $xs] / 2}]]
-    set up {}
-    set down {}
+    set groups [dict create]
     foreach flop $stripe {
-        if {[lindex $flop 1] < $middle} {
-            lappend up $flop
-        } else {
-            lappend down $flop
-        }
+        dict lappend groups [clock_group [lindex $flop 0]] $flop
     }
-    set order [concat [lsort -integer -increasing -index 2 $up] [lsort -integer -decreasing -index 2 $down]]
+    set order {}
+    foreach group [lsort [dict keys $groups]] {
+        set up {}
+        set down {}
+        foreach flop [dict get $groups $group] {
+            if {[lindex $flop 1] < $middle} {
+                lappend up $flop
+            } else {
+                lappend down $flop
+            }
+        }
+        lappend order {*}[lsort -integer -increasing -index 2 $up] {*}[lsort -integer -decreasing -index 2 $down]
+    }
 
     # Chain input
     set scan_in [$block findBTerm [format "scan_in\[%d\]" $chain]]
@@ -87,6 +127,6 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         }
     }
     $scan_out connect $previous
-    puts "scan chain $chain: $position flops"
+    puts "scan chain $chain: $position flops in [dict size $groups] clock groups"
 }
 close $record

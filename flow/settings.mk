@@ -139,12 +139,20 @@ export MIN_CLOCK_LAYER  = M4
 export GATE_CHAIN_DRIVERS    = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export GATE_CHAIN_FILLERS    = BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export GATE_CHAIN_LENGTH_MAX = 12
+# Each port gate's registers are clocked this much ahead of the register
+# mean at the fast corner (flow/port_gates.tcl), so that the port inputs meet
+# hold with no padding. Derived in the plan (section Clocks, reset and test).
+export PORT_CLOCK_ADVANCE    = 40
 # The SRAM clock pins hang on the lookup gate's branch and arrive this much
-# ahead of the registers that drive the macro inputs, because the fakeram
-# needs 50 ps of hold.
+# ahead of the mean of the registers that drive the macro inputs at the fast
+# corner, where the fakeram's 50 ps of hold binds. The lead is derived in the
+# plan (section Clocks, reset and test) from the shortest launch at the fast
+# corner, so that no macro input needs hold padding. The slow corner's lead
+# follows from the tree and costs only the SRAM inputs' setup.
 export SRAM_CLOCK_GATE  = u_cg_lookup
-export SRAM_CLOCK_LEAD  = 30
-export SRAM_CLOCK_WINDOW = 10
+export SRAM_CLOCK_LEAD  = 32
+export SRAM_CLOCK_LEAD_CORNERS = fast
+export SRAM_CLOCK_WINDOW = 5
 export SRAM_TRUNK_BUFFERS = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L \
 	BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 export SRAM_CLOCK_BUFFERS = BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L \
@@ -152,11 +160,13 @@ export SRAM_CLOCK_BUFFERS = BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t
 
 # TIMING REPAIR AFTER THE TREE
 export CTS_SETUP_MARGIN = 50
-# Hold repair before routing aims at 10 ps, as the repair on extracted
-# wires at the end of routing does. At 15 ps it spent about 1,200 more delay
-# cells against errors of the wire estimate, which that last repair now
-# mends where they occur.
-export HOLD_MARGIN      = 10
+# Hold repair before routing works on estimated wires and pads only what
+# lies 10 ps short of the clock or worse, because cells placed there on the
+# estimate stay when the extracted wires later show them unneeded. At +10 ps
+# the release 1.4 base ended with 2,607 hold cells, on paths with a median
+# of 25 to 40 ps of hold slack at the fast corner (runs/hold_cells.rst). The
+# repair on extracted wires at the end of routing pads the rest.
+export HOLD_MARGIN      = -10
 # Hold repair may use the kit's two largest delay cells, which the thin-cell
 # pattern in DONT_USE_CELLS bars. Most hold misses are port inputs, 440 of
 # them on the fill bus under the north pins, where chains of small cells
@@ -175,9 +185,12 @@ export ROUTE_OVERFLOW_MAX = 4
 # Repair on global routes aims 50 ps past the clock, as the tree step does.
 # At 20 ps the refill path ended at 49 ps, and 50 ps cost 225 cells.
 export ROUTE_SETUP_MARGIN = 50
-# Sign-off's extraction reads hold within a picosecond of the flow's own, so
-# the routed layout is held to this much on its extracted wires.
-export ROUTED_HOLD_MARGIN = 10
+# Hold slack on the flow's extracted wires against sign-off's, endpoint by
+# endpoint within 20 ps of the worst (make hold-correlation): at the fast
+# corner the flow read 0.4 to 0.5 ps more on average and at most 4.0 ps
+# more, at the slow corner at most 7.5 ps more where hold has 20 ps or more.
+# The routed layout is held to 5 ps past the 10 ps hold uncertainty.
+export ROUTED_HOLD_MARGIN = 5
 export RCX_RULES          = $(PLATFORM_DIR)/rcx_patterns.rules
 
 # FINAL

@@ -98,8 +98,8 @@ dict for {side pins} $groups {
 
 # TRUNK AND BUFFER SIZES
 # The sizes of the trunk and of the macro buffers set the lead. Each choice is
-# timed, and the one that puts most macro leads inside the window at both
-# corners, with the lookup registers least moved, is kept.
+# timed, and the one that puts most macro leads inside the window at the
+# corners that set the lead, with the lookup registers least moved, is kept.
 set best ""
 set best_score -1e9
 foreach trunk_cell $::env(SRAM_TRUNK_BUFFERS) {
@@ -114,17 +114,19 @@ foreach trunk_cell $::env(SRAM_TRUNK_BUFFERS) {
         set leads [sram_leads $macros $launch_of]
         set inside 0
         set moved 0.0
-        foreach corner {slow fast} {
+        foreach corner $::env(SRAM_CLOCK_LEAD_CORNERS) {
             foreach name $macros {
                 if {abs([dict get $leads $corner $name] - $lead) <= $lead_window} {
                     incr inside
                 }
             }
+        }
+        foreach corner {slow fast} {
             set moved [expr {max($moved, abs([mean_arrival $lookup_registers $corner] - $register_mean($corner)))}]
         }
         set score [expr {$inside - $moved / 5.0}]
         puts [format "trunk %s, macro buffers %s: %d of %d leads in the window, registers moved %.1f ps" \
-            $trunk_cell $macro_cell $inside [expr {2 * [llength $macros]}] $moved]
+            $trunk_cell $macro_cell $inside [expr {[llength $::env(SRAM_CLOCK_LEAD_CORNERS)] * [llength $macros]}] $moved]
         if {$score > $best_score} {
             set best_score $score
             set best [list $trunk_cell $macro_cell]

@@ -69,7 +69,7 @@ proc sram_leads {macros launch_of} {
 }
 
 # Sizes the buffer beside each macro, one macro at a time, so that its lead
-# lies nearest the middle of the window at both corners, and returns the
+# lies nearest the target at the corners that set it, and returns the
 # largest distance left. The launching registers do not move, so their mean
 # arrival is taken once. Every buffer loads the trunk, so further passes
 # correct the macros sized before the others changed. The refresh script
@@ -91,7 +91,7 @@ proc trim_sram_buffers {buffer_of launch_of masters centre refresh passes} {
                 $buffer swapMaster [$db findMaster $master]
                 eval $refresh
                 set off 0.0
-                foreach corner {slow fast} {
+                foreach corner $::env(SRAM_CLOCK_LEAD_CORNERS) {
                     set lead [expr {$launch($corner,$name) - [clock_arrival [get_pins $name/clk] $corner]}]
                     set off [expr {max($off, abs($lead - $centre))}]
                 }
@@ -144,4 +144,20 @@ proc report_sram_leads {buffer_of launch_of} {
         puts [format "sram clock %s: %s, leads by %.1f ps (slow), %.1f ps (fast)" $name [[$buffer getMaster] getName] \
             [dict get $leads slow $name] [dict get $leads fast $name]]
     }
+}
+
+# Data, address and enable pins of every macro.
+proc macro_input_pins {} {
+    set pins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "clk" && [$iterm getNet] ne "NULL"} {
+                lappend pins [get_pins [string map {\\ ""} [$inst getName]]/[[$iterm getMTerm] getName]]
+            }
+        }
+    }
+    return $pins
 }

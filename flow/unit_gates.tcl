@@ -90,15 +90,15 @@ proc set_gate_chain {gate masters} {
     }
 }
 
-# Picks the chain whose registers lie nearest the target arrival at both
-# corners: none, or a run of small cells for the delay and a stronger cell
-# that drives the branch. Longer runs are tried until the registers come late
-# at both corners.
-proc trim_gate_chain {gate registers target} {
+# Picks the chain whose registers lie nearest the target arrival at the
+# given corners: none, or a run of small cells for the delay and a stronger
+# cell that drives the branch. Longer runs are tried until the registers come
+# late at every corner.
+proc trim_gate_chain {gate registers target {corners {slow fast}}} {
     set sample [sample_pins $registers]
     set_gate_chain $gate {}
     estimate_parasitics -placement
-    set offsets [lmap corner {slow fast} {expr {[mean_arrival $sample $corner] - [dict get $target $corner]}}]
+    set offsets [lmap corner $corners {expr {[mean_arrival $sample $corner] - [dict get $target $corner]}}]
     set best [list {} $offsets]
     set best_offset [tcl::mathfunc::max {*}[lmap offset $offsets {expr {abs($offset)}}]]
     foreach driver $::env(GATE_CHAIN_DRIVERS) {
@@ -109,7 +109,7 @@ proc trim_gate_chain {gate registers target} {
                 estimate_parasitics -placement
                 set offsets {}
                 set late 1
-                foreach corner {slow fast} {
+                foreach corner $corners {
                     set offset [expr {[mean_arrival $sample $corner] - [dict get $target $corner]}]
                     lappend offsets $offset
                     if {$offset < 0} {
@@ -129,7 +129,8 @@ proc trim_gate_chain {gate registers target} {
     }
     lassign $best chain offsets
     set_gate_chain $gate $chain
-    puts [format "%s chain %s: registers %+.1f, %+.1f ps from the target (slow, fast)" $gate $chain {*}$offsets]
+    puts [format "%s chain %s: registers %s ps from the target (%s)" $gate $chain \
+        [join [lmap offset $offsets {format %+.1f $offset}] ", "] [join $corners ", "]]
 }
 
 # ROOT BUFFER

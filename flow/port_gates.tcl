@@ -1,0 +1,62 @@
+# PORT GATES AHEAD OF THE MEAN
+# Input delays count from the mean clock arrival of the registers with no
+# delay outside (-min 0), so a port register clocked after that mean needs
+# hold padding on every input bit. The tree builder hangs each port gate on
+# a leaf buffer beside it, which put the port registers about 7 ps after the
+# mean at the fast corner and padded all 441 fill inputs. Each port gate is
+# moved up its trunk to the deepest tree net that still clocks its registers
+# before the target, PORT_CLOCK_ADVANCE ahead of the mean at the fast corner,
+# where hold binds, and the remaining delay is built behind the gate as a
+# chain. The slow corner follows.
+set port_target [dict create fast [expr {[dict get $target fast] - $::env(PORT_CLOCK_ADVANCE)}]]
+puts [format "port register target %.1f ps fast" [dict get $port_target fast]]
+
+foreach gate $::env(CLOCK_GATES_PORT) {
+    set inst [$block findInst $gate/u_icg]
+    set clock_pin [$inst findITerm CLK]
+    set gate_net [[$inst findITerm GCLK] getNet]
+    dict set branch_loads $gate [lsearch -all -inline -not \
+        [lmap iterm [$gate_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : ""}}] {}]
+    set sample [sample_pins [gated_registers $gate_net]]
+
+    # trunk from the gate's own net up to the root
+    set leaf_net [$clock_pin getNet]
+    set trunk [list $leaf_net]
+    set net $leaf_net
+    while {$net ne $root_net} {
+        set driver [driver_of $net]
+        if {$driver eq "" || [$driver findITerm A] eq "NULL"} {
+            error "$gate: no buffer drives [$net getName] on the way to the root"
+        }
+        set net [[$driver findITerm A] getNet]
+        lappend trunk $net
+    }
+
+    set chosen $root_net
+    foreach net $trunk {
+        $clock_pin disconnect
+        $clock_pin connect $net
+        estimate_parasitics -placement
+        set arrival [mean_arrival $sample fast]
+        puts [format "%s on %s: registers at %.1f ps (fast)" $gate [$net getName] $arrival]
+        if {$arrival <= [dict get $port_target fast]} {
+            set chosen $net
+            break
+        }
+    }
+    $clock_pin disconnect
+    $clock_pin connect $chosen
+
+    # Tree buffers left driving nothing go.
+    set net $leaf_net
+    while {$net ne $chosen && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+        set driver [driver_of $net]
+        set input [[$driver findITerm A] getNet]
+        puts "removed [$driver getName] ([[$driver getMaster] getName])"
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        set net $input
+    }
+
+    trim_gate_chain $gate [gated_registers $gate_net] $port_target fast
+}
