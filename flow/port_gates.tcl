@@ -5,11 +5,17 @@
 # a leaf buffer beside it, which put the port registers about 7 ps after the
 # mean at the fast corner and padded all 441 fill inputs. Each port gate is
 # moved up its trunk to the deepest tree net that still clocks its registers
-# before the target, PORT_CLOCK_ADVANCE ahead of the mean at the fast corner,
-# where hold binds, and the remaining delay is built behind the gate as a
-# chain. The slow corner follows.
-set port_target [dict create fast [expr {[dict get $target fast] - $::env(PORT_CLOCK_ADVANCE)}]]
-puts [format "port register target %.1f ps fast" [dict get $port_target fast]]
+# before the fast corner's target, and the remaining delay is built behind
+# the gate as a chain. The targets lie PORT_CLOCK_ADVANCE ahead of the mean
+# at each corner, inside sign-off's window for port registers. A tree delay
+# grows about 1.6 times from the fast corner to the slow one, so the slow
+# corner's advance, held inside that window, sets how far the fast one goes.
+set port_target {}
+foreach pair $::env(PORT_CLOCK_ADVANCE) {
+    lassign [split $pair :] corner advance
+    dict set port_target $corner [expr {[dict get $target $corner] - $advance}]
+}
+puts [format "port register target %.1f ps slow, %.1f ps fast" [dict get $port_target slow] [dict get $port_target fast]]
 
 foreach gate $::env(CLOCK_GATES_PORT) {
     set inst [$block findInst $gate/u_icg]
@@ -58,5 +64,5 @@ foreach gate $::env(CLOCK_GATES_PORT) {
         set net $input
     }
 
-    trim_gate_chain $gate [gated_registers $gate_net] $port_target fast
+    trim_gate_chain $gate [gated_registers $gate_net] $port_target
 }

@@ -140,9 +140,11 @@ export GATE_CHAIN_DRIVERS    = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7
 export GATE_CHAIN_FILLERS    = BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export GATE_CHAIN_LENGTH_MAX = 12
 # Each port gate's registers are clocked this much ahead of the register
-# mean at the fast corner (flow/port_gates.tcl), so that the port inputs meet
-# hold with no padding. Derived in the plan (section Clocks, reset and test).
-export PORT_CLOCK_ADVANCE    = 40
+# mean (flow/port_gates.tcl), so that the port inputs need little hold
+# padding at the fast corner while the slow corner stays 10 ps inside the
+# 62.5 ps window of sign-off's port-register check. Derived in the plan
+# (section Clocks, reset and test).
+export PORT_CLOCK_ADVANCE    = slow:52 fast:34
 # The SRAM clock pins hang on the lookup gate's branch and arrive this much
 # ahead of the mean of the registers that drive the macro inputs at the fast
 # corner, where the fakeram's 50 ps of hold binds. The lead is derived in the

@@ -11,3 +11,7 @@ export PIN_LAYOUT_DEF = build/flow/final/$(DESIGN_NAME).def
 # REPAIR
 # The grade takes no late change, so repair may rebuild cones for speed.
 export REPAIR_KEEP_LOGIC = 0
+
+# CLOCK TREE
+# Sign-off's window for port registers is 5% of the shorter period, 55.6 ps.
+export PORT_CLOCK_ADVANCE = slow:45 fast:29
