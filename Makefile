@@ -558,6 +558,32 @@ hold-cells: flow/report_hold_cells.tcl
 	done
 	@cat $(HOLD_CELLS_REPORT)
 
+# HOLD CORRELATION
+# Hold slack of every endpoint near the worst, on the flow's extracted wires
+# (the layout's views) and on a sign-off run's parasitics (its --out folder),
+# both in one session with the functional constraints. The routed hold
+# margin in flow/settings.mk is set from the largest difference.
+CORRELATION_FROM    ?= $(FINAL_DIR)
+CORRELATION_SIGNOFF ?= build/signoff/$(TOP)-$(if $(GRADE),$(GRADE),base)
+CORRELATION_WINDOW  ?= 20
+CORRELATION_REPORT  ?= $(CORRELATION_FROM)/hold_correlation.txt
+
+.PHONY: hold-correlation
+hold-correlation: flow/report_hold_correlation.tcl
+	@for file in $(CORRELATION_FROM)/$(TOP).odb $(CORRELATION_FROM)/views/$(TOP)_slow.spef \
+		$(CORRELATION_FROM)/views/$(TOP)_fast.spef $(CORRELATION_SIGNOFF)/parasitics/SS.spef \
+		$(CORRELATION_SIGNOFF)/parasitics/FF.spef; do \
+		test -f $$file || { echo "hold-correlation: FAIL, no $$file"; exit 1; }; \
+	done
+	@rm -f $(CORRELATION_REPORT)
+	@CORRELATION_DB=$(CORRELATION_FROM)/$(TOP).odb CORRELATION_FLOW_SPEF_DIR=$(CORRELATION_FROM)/views \
+		CORRELATION_SIGNOFF_SPEF_DIR=$(CORRELATION_SIGNOFF)/parasitics CORRELATION_WINDOW=$(CORRELATION_WINDOW) \
+		CORRELATION_REPORT=$(CORRELATION_REPORT) SDC_FILE=$(SDC_FILE) \
+		$(PNR) flow/report_hold_correlation.tcl > $(CORRELATION_REPORT:.txt=.log) 2>&1 || \
+		{ rm -f $(CORRELATION_REPORT); tail -5 $(CORRELATION_REPORT:.txt=.log); echo "hold-correlation: FAIL, log in $(CORRELATION_REPORT:.txt=.log)"; exit 1; }
+	@grep -q "^HOLD SLACK CORRELATION (" $(CORRELATION_REPORT) || { echo "hold-correlation: FAIL, no section in $(CORRELATION_REPORT)"; exit 1; }
+	@cat $(CORRELATION_REPORT)
+
 # STATIC DROP BY LAYER
 # The router's analysis of the final layout's grid with the instance powers
 # of a sign-off run that held the ir check (IR_FROM, its --out folder), and

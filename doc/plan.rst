@@ -529,13 +529,43 @@ behind a gate, and the idle block (clock running, no traffic) may draw at
 most 15% of its full-load standard-cell power. Every gate's test enable is
 ``scan_en``.
 
-The SRAM clock pins hang on the lookup gate and arrive 20 to 40 ps before the
+The SRAM clock pins hang on the lookup gate and arrive ahead of the
 registers that drive their inputs. A buffer beside the gate drives the three
 SRAM trunks (C-BTB slots, west and east U-BTB columns), so that their wire
-does not load the gate ahead of the lookup registers' chain. The fakeram needs 50 ps of hold at every
-corner, and a late SRAM clock would add that hold to all 652 macro inputs,
-about 1,300 buffer cells. The read cycle gains the time and the access cycle
-pays it.
+does not load the gate ahead of the lookup registers' chain. The fakeram
+needs 50 ps of hold at every corner, and a late SRAM clock would add that
+hold to all 652 macro inputs. The read cycle gains the time and the access
+cycle pays it.
+
+The lead is set at the fast corner, where hold binds. A macro input needs
+no padding when its own delay from the launching register's early clock is
+at least the hold requirement plus the margin of the routed repair, plus the
+capture clock's late arrival less the launch clock's early one. On the
+release 1.4 base, at a lead of 19.8 ps (macro clock against the mean of its
+launching registers, both midway between early and late), the shortest
+launch was 41.7 ps (C-BTB slot 1, ``wd_in[9]``), the requirement 54 ps
+(50 ps library hold, 10 ps uncertainty, 6 ps reconvergence credit) and the
+late capture 0.5 ps before the early launch, so the mean-to-pin offset was
+19.4 ps. The lead that leaves that pin unpadded is then
+54 + 5 - 41.7 + 19.4 = 36.7 ps, and 1% of the pins need more than 31.4 ps.
+We set the lead to 32 ps at the fast corner (``SRAM_CLOCK_LEAD``), since the
+C-BTB trunk reaches no further with its largest buffers. The slow corner's
+lead follows from the tree, 54 to 64 ps in the base, and costs only the
+SRAM inputs' setup, which keeps its 150 ps (see Timing budgets).
+
+SRAM input hold is repaired only on extracted wires, after the route step
+has sized the macro clock buffers on them. On placement wires the macro
+clocks read 10 to 20 ps later at the fast corner than once extracted, and
+padding placed on that estimate stayed.
+
+Hold repair before routing pads only paths that are 10 ps short or worse on
+estimated wires. The repair on extracted wires at the end of routing holds
+every path 5 ps past the 10 ps hold uncertainty. That margin covers the
+difference between the flow's extraction and sign-off's: endpoint by
+endpoint within 20 ps of the worst, on the release 1.4 layouts, the flow
+read hold 0.4 to 0.5 ps higher on average and at most 4.0 ps higher at the
+fast corner (``make hold-correlation``). Sign-off's own uncertainty stays
+10 ps.
 
 
 Scan

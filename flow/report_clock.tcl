@@ -65,6 +65,29 @@ foreach pin [get_fanin -to [get_ports $data_outputs] -startpoints_only] {
     }
 }
 
+# INTENDED OFFSET
+# The port gates' registers are clocked ahead of the mean on purpose, so the
+# tree's own spread is also read without them.
+set offset_registers {}
+foreach gate $::env(CLOCK_GATES_PORT) {
+    set pending [list [[[ord::get_db_block] findInst $gate/u_icg] findITerm GCLK] getNet]]
+    while {[llength $pending] > 0} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set output [[$iterm getInst] findITerm Y]
+            if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+                lappend pending [$output getNet]
+            } else {
+                dict set offset_registers [string map {\\ ""} [[$iterm getInst] getName]] 1
+            }
+        }
+    }
+}
+
 # CLOCK TREE
 report_clock_skew > $reports/clock_skew.txt
 report_clock_latency > $reports/clock_latency.txt
@@ -77,6 +100,14 @@ foreach corner $corners {
     set mean [mean_of $values]
     dict set summary clock_mean_${corner}_ps [format %.1f $mean]
     dict set summary clock_spread_${corner}_ps [format %.1f [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]]
+    set tree_values {}
+    dict for {pin arrival} $arrivals {
+        if {![dict exists $offset_registers [file dirname $pin]]} {
+            lappend tree_values $arrival
+        }
+    }
+    dict set summary clock_spread_tree_${corner}_ps [format %.1f [expr {[tcl::mathfunc::max {*}$tree_values] - [tcl::mathfunc::min {*}$tree_values]}]]
+    dict set summary offset_registers [dict size $offset_registers]
 
     set port_off 0.0
     set port_worst ""
