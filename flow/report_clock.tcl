@@ -70,7 +70,7 @@ foreach pin [get_fanin -to [get_ports $data_outputs] -startpoints_only] {
 # tree's own spread is also read without them.
 set offset_registers {}
 foreach gate $::env(CLOCK_GATES_PORT) {
-    set pending [list [[[ord::get_db_block] findInst $gate/u_icg] findITerm GCLK] getNet]]
+    set pending [list [[[[ord::get_db_block] findInst $gate/u_icg] findITerm GCLK] getNet]]
     while {[llength $pending] > 0} {
         set net [lindex $pending 0]
         set pending [lrange $pending 1 end]
