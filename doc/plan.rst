@@ -506,8 +506,11 @@ compact derivative. The released designs have their port gates here:
      - 30.4 / 31.2 / 33.9
      - 490.4 / 413.5 / 357.6
 
-A leaf clock arrives late, 134 to 163 ps at SS and 65 to 98 ps ahead of the
-gate's registers, which leaves each enable most of the cycle. Every enable
+The places and enable slacks in the table are release 1.4's (``make
+port-gates``, run record Port clock gates as built); release 1.5 moves each
+gate's clock input up its trunk, as below, and its places follow from that
+build. A port gate's clock arrives 65 to 98 ps ahead of its registers, which
+leaves each enable most of the cycle. Every enable
 keeps at least 36.7 ps of hold at FF. The back-end enable has the least
 setup because ``be_valid`` comes in at 52% of the period and travels to the
 packet register. The trunk from the clk pin to the port gates stays clocked
@@ -568,13 +571,56 @@ fast corner (``make hold-correlation``). Sign-off's own uncertainty stays
 10 ps.
 
 
+Port registers ahead of the mean
+--------------------------------
+
+Input delays count from the mean clock arrival of the registers, and every
+input has no delay outside at hold (-min 0). A port register clocked at or
+after that mean therefore needs hold padding on each input bit. In release
+1.4 the port registers arrived 7 to 20 ps after the reference of the input
+delays at FF, and 1,225 hold cells padded port inputs, 939 of them on the
+fill bus (run record Hold cells by cause). At FF an input's own delay, its
+input buffer and the wire to the register, is 11 to 13 ps on the fill bus,
+against a requirement of 10 ps uncertainty, 5 to 6 ps of register hold and
+the routed repair's 5 ps margin, about 21 ps. The port register must then
+arrive about 10 ps before the reference, plus half the difference between
+its late and early arrival (about 8 ps at 5% derates on a 150 ps path).
+
+After the tree each port gate's clock input is moved up its trunk to the
+deepest tree net whose registers still arrive before the target, and the
+delay that is left is built behind the gate as a chain
+(``flow/port_gates.tcl``). The target lies ``PORT_CLOCK_ADVANCE`` ahead of
+the mean of all registers at SS: 45 ps in the base and the compact
+derivative, 38 ps in the 900 MHz grade, which gives about 28 and 24 ps at
+FF. Sign-off holds every register on a port path within 5% of the period of
+the mean at each corner (62.5 ps, 55.6 ps in the grade), and a tree delay
+grows about 1.6 times from FF to SS, so the slow corner sets how far the
+port registers can go. The 17.5 ps left of the window take the spread of a
+gate's registers around their mean (up to 13 ps for the access registers of
+the compact derivative) and the move from estimated to extracted wires.
+Targets at both corners left a gate up to 9 ps off each, and an advance of
+40 ps set at FF alone put the port registers 80 ps ahead at SS.
+
+This offset is intended. The clock report keeps it apart from the tree's own
+25 ps skew target: ``clock_spread_tree`` in the stage metrics is the spread
+of every register except those behind the four port gates, and the port
+registers' distance from the mean is the port skew. Paths that start at a
+port register into the rest of the block gain the offset at setup and lose
+it at hold, which the routed repair pads where it binds (register to
+register in the run record).
+
+
 Scan
 ====
 
 Every functional flop becomes a scan flop on one of 8 chains, from
 ``scan_in[k]`` to ``scan_out[k]``. The flops are swapped to their scan twins
 after the floorplan and stitched by location after a first global placement,
-so the RTL ties ``scan_out`` low and reads no ``scan_in``. The ASAP7 scan flop
+so the RTL ties ``scan_out`` low and reads no ``scan_in``. Each chain takes
+a stripe of the die, and within it the registers under one unit or port
+gate (or the free clock) are taken together, because a step between two
+gates' registers crosses 20 to 35 ps of clock skew at FF, which took hold
+padding on up to 1,483 scan inputs in release 1.4. The ASAP7 scan flop
 has an inverting output only, so each chain inverts at every stage, and the
 chain order with its inversions is written out with the netlist. Chains are
 balanced to within one flop.

@@ -5,17 +5,22 @@
 # a leaf buffer beside it, which put the port registers about 7 ps after the
 # mean at the fast corner and padded all 441 fill inputs. Each port gate is
 # moved up its trunk to the deepest tree net that still clocks its registers
-# before the fast corner's target, and the remaining delay is built behind
-# the gate as a chain. The targets lie PORT_CLOCK_ADVANCE ahead of the mean
-# at each corner, inside sign-off's window for port registers. A tree delay
-# grows about 1.6 times from the fast corner to the slow one, so the slow
-# corner's advance, held inside that window, sets how far the fast one goes.
+# before the target, PORT_CLOCK_ADVANCE ahead of the mean at the slow corner,
+# and the remaining delay is built behind the gate as a chain. Sign-off holds
+# every register on a port path within 5% of the period of the mean at each
+# corner, and a tree delay grows about 1.6 times from the fast corner to the
+# slow one, so the slow corner sets how far the port registers can go. A
+# target at both corners left a gate up to 9 ps off each, and the spread of
+# its registers came on top.
 set port_target {}
 foreach pair $::env(PORT_CLOCK_ADVANCE) {
     lassign [split $pair :] corner advance
     dict set port_target $corner [expr {[dict get $target $corner] - $advance}]
 }
-puts [format "port register target %.1f ps slow, %.1f ps fast" [dict get $port_target slow] [dict get $port_target fast]]
+set port_corner [lindex [dict keys $port_target] 0]
+dict for {corner time} $port_target {
+    puts [format "port register target %.1f ps (%s)" $time $corner]
+}
 
 foreach gate $::env(CLOCK_GATES_PORT) {
     set inst [$block findInst $gate/u_icg]
@@ -43,9 +48,9 @@ foreach gate $::env(CLOCK_GATES_PORT) {
         $clock_pin disconnect
         $clock_pin connect $net
         estimate_parasitics -placement
-        set arrival [mean_arrival $sample fast]
-        puts [format "%s on %s: registers at %.1f ps (fast)" $gate [$net getName] $arrival]
-        if {$arrival <= [dict get $port_target fast]} {
+        set arrival [mean_arrival $sample $port_corner]
+        puts [format "%s on %s: registers at %.1f ps (%s)" $gate [$net getName] $arrival $port_corner]
+        if {$arrival <= [dict get $port_target $port_corner]} {
             set chosen $net
             break
         }
@@ -64,5 +69,5 @@ foreach gate $::env(CLOCK_GATES_PORT) {
         set net $input
     }
 
-    trim_gate_chain $gate [gated_registers $gate_net] $port_target
+    trim_gate_chain $gate [gated_registers $gate_net] $port_target [dict keys $port_target]
 }

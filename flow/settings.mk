@@ -140,11 +140,12 @@ export GATE_CHAIN_DRIVERS    = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7
 export GATE_CHAIN_FILLERS    = BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export GATE_CHAIN_LENGTH_MAX = 12
 # Each port gate's registers are clocked this much ahead of the register
-# mean (flow/port_gates.tcl), so that the port inputs need little hold
-# padding at the fast corner while the slow corner stays 10 ps inside the
-# 62.5 ps window of sign-off's port-register check. Derived in the plan
-# (section Clocks, reset and test).
-export PORT_CLOCK_ADVANCE    = slow:52 fast:34
+# mean at the slow corner (flow/port_gates.tcl), about 28 ps at the fast
+# corner, so that the port inputs need little hold padding there. The
+# 17.5 ps left of the 62.5 ps window of sign-off's port-register check takes
+# the spread of a gate's registers and the move from estimated to extracted
+# wires (plan, section Port registers ahead of the mean).
+export PORT_CLOCK_ADVANCE    = slow:45
 # The SRAM clock pins hang on the lookup gate's branch and arrive this much
 # ahead of the mean of the registers that drive the macro inputs at the fast
 # corner, where the fakeram's 50 ps of hold binds. The lead is derived in the
@@ -188,11 +189,14 @@ export ROUTE_OVERFLOW_MAX = 4
 # At 20 ps the refill path ended at 49 ps, and 50 ps cost 225 cells.
 export ROUTE_SETUP_MARGIN = 50
 # Hold slack on the flow's extracted wires against sign-off's, endpoint by
-# endpoint within 20 ps of the worst (make hold-correlation): at the fast
-# corner the flow read 0.4 to 0.5 ps more on average and at most 4.0 ps
-# more, at the slow corner at most 7.5 ps more where hold has 20 ps or more.
-# The routed layout is held to 5 ps past the 10 ps hold uncertainty.
-export ROUTED_HOLD_MARGIN = 5
+# endpoint within 20 ps of the worst (make hold-correlation): on the release
+# 1.4 layouts the flow read 0.4 to 0.5 ps more on average and at most 4.0 ps
+# more at the fast corner. Port inputs add the choice of the register that
+# the input delays count from, which sign-off makes over three corners and
+# the flow over two: with port registers ahead of the mean, a base held to
+# 5 ps in the flow had 0.8 ps at sign-off on fetch_req_addr. The routed
+# layout is held to 8 ps past the 10 ps hold uncertainty.
+export ROUTED_HOLD_MARGIN = 8
 export RCX_RULES          = $(PLATFORM_DIR)/rcx_patterns.rules
 
 # FINAL

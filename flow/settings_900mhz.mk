@@ -13,5 +13,6 @@ export PIN_LAYOUT_DEF = build/flow/final/$(DESIGN_NAME).def
 export REPAIR_KEEP_LOGIC = 0
 
 # CLOCK TREE
-# Sign-off's window for port registers is 5% of the shorter period, 55.6 ps.
-export PORT_CLOCK_ADVANCE = slow:45 fast:29
+# Sign-off's window for port registers is 5% of the shorter period, 55.6 ps,
+# and the advance leaves the base's 17.5 ps of it.
+export PORT_CLOCK_ADVANCE = slow:38

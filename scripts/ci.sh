@@ -88,6 +88,10 @@ step equiv make "${CI_EQUIV_TARGET:-equiv}"
 # EARLY SIGN-OFF ON THE PLACED DEF
 step early early
 
+# NET-FUNCTION SEARCH AID FOR LATE CHANGES
+# Its known answers on the write slot, on the synthesized netlist.
+step net_functions make check-net-functions
+
 # FLOORPLAN AND SCAN TARGETS
 step floorplan make "${CI_FLOORPLAN_TARGET:-check-floorplan}"
 

@@ -1,0 +1,283 @@
+Hold cells by cause
+===================
+
+Release 1.4 carried 2,607 hold cells in the base, 2,757 in the 900 MHz grade
+and 2,724 in the compact derivative, about 5.5% of the placed cells, and 942
+to 1,100 of them stood in the refill pocket between the C-BTB macros, which
+peaked at 100% density. Release 1.5 builds every layout again from the same
+synthesized netlist with the padding taken back at its causes.
+
+Where the padding was
+---------------------
+
+``make hold-cells`` (``flow/report_hold_cells.tcl``) charges each cell named
+``hold<N>`` by hold repair to the worst hold path through it at the fast
+corner, on the layout's own extracted views with the layout's constraints
+(``scan_en`` free, so shift paths are timed). For each class it gives the
+cells and endpoints and the medians of: the capture clock's late arrival
+less the launch clock's early one (for a port, less the reference of the
+input delays), the library hold, the need (hold requirement with the 10 ps
+uncertainty and the reconvergence credit, plus that clock difference), the
+path's own delay without hold cells, the padding, the slack, and the count of
+cells whose path has more slack than all of its padding. It fails on a
+missing layout, corner or section (seen with a folder that holds no layout
+and with the corner ``typical``).
+
+On the release 1.4 base (``8ad10f2f``) at the fast corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Cells
+     - Endpoints
+     - Clock (ps)
+     - Need (ps)
+     - Own (ps)
+     - Padding (ps)
+     - Slack (ps)
+     - Slack above padding
+   * - port ``l1i_fill``
+     - 939
+     - 441
+     - 17.9
+     - 33.9
+     - 12.5
+     - 46.8
+     - 25.6
+     - 1
+   * - other port inputs (fetch, back end, access, credits, scan in, reset)
+     - 286
+     - 170
+     - 14.5 to 19.1
+     - 30 to 35
+     - 15 to 37
+     - 21 to 46
+     - 20 to 28
+     - 16
+   * - scan shift
+     - 989
+     - 849
+     - 22.5
+     - 32.1
+     - 36.2
+     - 28.1
+     - 31.0
+     - 738
+   * - register to register
+     - 173
+     - 159
+     - 23.4
+     - 35.0
+     - 54.7
+     - 12.6
+     - 36.4
+     - 169
+   * - SRAM inputs (nine macros, 136 of them on the C-BTB pair)
+     - 173
+     - 169
+     - -5.3 to 0.5
+     - 51 to 57
+     - 50 to 82
+     - 12 to 76
+     - 30 to 88
+     - 66
+   * - output ports
+     - 47
+     - 47
+     - 24.2
+     - 30.6
+     - 57.7
+     - 15.4
+     - 42.6
+     - 47
+
+The grade had 980 cells on port inputs (853 on the fill bus), 1,483 on
+scan shift, 99 register to register and 188 at SRAM inputs; the compact
+derivative 1,132, 1,334, 107 and 150.
+
+Three things stand out. The median padded path had 25 to 40 ps of hold slack
+where the repair aimed at 10 ps past the uncertainty, and 1,040 of the
+base's cells sat on paths whose slack exceeded all their padding: the cells
+were placed on estimated wires before routing and stayed when the extracted
+wires no longer needed them. The port registers were clocked 18 to 26 ps
+after the reference of the input delays at the fast corner, so every one of
+the 441 fill inputs took two or three cells. And the SRAM clocks led their
+launching registers by only 20 ps at the fast corner.
+
+Causes and fixes
+----------------
+
+Repair margins
+~~~~~~~~~~~~~~
+
+Hold repair ran three times, at the tree on placement wires, on global
+routes, and on extracted wires after detailed routing, each aiming 10 ps past
+the 10 ps uncertainty. ``make hold-correlation`` reads the same layout with
+the flow's extraction and with a sign-off run's parasitics in one session
+and compares the hold slack of every endpoint within 20 ps of the worst. On
+the release 1.4 layouts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Design
+     - Corner
+     - Endpoints
+     - Flow worst (ps)
+     - Sign-off worst (ps)
+     - Mean difference (ps)
+     - 99th percentile (ps)
+     - Largest (ps)
+   * - base
+     - FF
+     - 6,892
+     - 8.85
+     - 9.60
+     - 0.45
+     - 1.50
+     - 3.32
+   * - base
+     - SS
+     - 2,904
+     - 28.79
+     - 29.98
+     - 0.75
+     - 2.06
+     - 3.46
+   * - 900 MHz grade
+     - FF
+     - 6,482
+     - 6.28
+     - 5.91
+     - 0.40
+     - 1.89
+     - 4.00
+   * - 900 MHz grade
+     - SS
+     - 2,454
+     - 28.47
+     - 28.67
+     - 0.83
+     - 2.34
+     - 7.45
+   * - compact
+     - FF
+     - 7,204
+     - 10.12
+     - 9.68
+     - 0.52
+     - 1.64
+     - 3.07
+   * - compact
+     - SS
+     - 978
+     - 21.70
+     - 22.53
+     - 0.55
+     - 2.05
+     - 3.55
+
+The difference is flow minus sign-off, so the flow reads at most 4.0 ps more
+at FF, where hold binds. The routed repair now aims 5 ps past the
+uncertainty (``ROUTED_HOLD_MARGIN``), and the two repairs before routing pad
+only paths 10 ps short or worse (``HOLD_MARGIN`` = -10), leaving the rest to
+the extracted wires. This alone took the base from 2,607 to 1,091 cells at
+the route stage (attempt A below).
+
+SRAM clocks
+~~~~~~~~~~~
+
+The lead is now set at the fast corner, where the fakeram's 50 ps hold
+binds, and derived in the plan (section Clocks and modes): the shortest
+launch at FF was 41.7 ps, so a lead of 36.7 ps leaves every pin unpadded and
+31.4 ps all but 1%. ``SRAM_CLOCK_LEAD`` is 32 ps at FF; 38 ps was tried and
+the C-BTB trunk reached only 25 ps with its largest buffers. The SRAM
+inputs are also kept out of the two repairs before routing, because the
+route step sizes the macro clock buffers again on extracted wires: in the
+grade the macro clocks read 10 to 20 ps later at FF on placement wires, and
+171 of its 245 SRAM hold cells were left on paths with more slack than their
+padding.
+
+Port inputs
+~~~~~~~~~~~
+
+Each port gate's clock input is moved up its trunk and a chain is built
+behind the gate, so that its registers arrive ahead of the mean of all
+registers (``flow/port_gates.tcl``, plan section Port registers ahead of the
+mean). A first target of 25 ps at both corners left the fill registers
+13 ps behind the reference at FF, because the trim split the difference
+between corners. A target at FF alone (30, then 40 ps) cleared the fill
+bus, but put the port registers 80 ps ahead of the mean at SS (flow metric
+``port_skew_slow_ps`` 79.6), outside sign-off's 62.5 ps window for port
+registers. The targets are now set at both corners, 52 and 34 ps in the base
+and the compact derivative and 45 and 29 ps in the grade, whose window is
+55.6 ps.
+
+Scan shift
+~~~~~~~~~~
+
+Chains were stitched by place alone, so a chain stepped between registers
+under different unit or port gates or the free clock, 20 to 35 ps apart at
+FF. Within each stripe the registers are now taken group by group, under the
+topmost clock gate above each, five or six groups a chain. Scan-shift padding
+fell from 361 cells to 14 in the base at the route stage.
+
+Attempts
+--------
+
+All on the base at the route stage (setup at SS, hold at FF, the flow's own
+extraction). Each was built from placement with 8 threads, about two
+minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Change
+     - Hold cells
+     - Ports / scan / reg-reg / SRAM
+     - Setup (ps)
+     - Port skew SS (ps)
+   * - release 1.4
+     - as released
+     - 2,607
+     - 1,225 / 989 / 173 / 173
+     - 81.4
+     - 8.9
+   * - A
+     - margins -10 before routing, 5 routed
+     - 1,091
+     - 604 / 363 / 3 / 121
+     - 67.6
+     - not read
+   * - B
+     - A, SRAM lead 38 ps at FF, port target 25 ps at both corners
+     - 1,391
+     - 944 / 395 / 28 / 24
+     - 73.5
+     - not read
+   * - C
+     - A, SRAM lead 32 ps, port target 30 ps at FF
+     - 871
+     - 449 / 361 / 58 / 3
+     - 70.5
+     - not read
+   * - D
+     - C, port target 40 ps at FF, scan by clock group, SRAM inputs
+       repaired only on extracted wires
+     - 245
+     - 68 / 14 / 163 / 0
+     - 60.8
+     - 79.6 (fails the 62.5 ps window)
+   * - E
+     - D with the port targets at both corners (52 and 34 ps)
+     - 464
+     - 346 / 12 / 106 / 0
+     - 52.4
+     - 57.7
+
+E is the release's setting. The grade and the compact derivative were built
+with A to E in step; at D the grade had 718 cells and the compact 751, and
+their port skew at SS was 69.9 and 75.6 ps against windows of 55.6 and
+62.5 ps.
