@@ -589,17 +589,18 @@ its late and early arrival (about 8 ps at 5% derates on a 150 ps path).
 After the tree each port gate's clock input is moved up its trunk to the
 deepest tree net whose registers still arrive before the target, and the
 delay that is left is built behind the gate as a chain
-(``flow/port_gates.tcl``). The target lies ``PORT_CLOCK_ADVANCE`` ahead of
-the mean of all registers at SS: 45 ps in the base and the compact
-derivative, 38 ps in the 900 MHz grade, which gives about 28 and 24 ps at
-FF. Sign-off holds every register on a port path within 5% of the period of
-the mean at each corner (62.5 ps, 55.6 ps in the grade), and a tree delay
-grows about 1.6 times from FF to SS, so the slow corner sets how far the
-port registers can go. The 17.5 ps left of the window take the spread of a
-gate's registers around their mean (up to 13 ps for the access registers of
-the compact derivative) and the move from estimated to extracted wires.
-Targets at both corners left a gate up to 9 ps off each, and an advance of
-40 ps set at FF alone put the port registers 80 ps ahead at SS.
+(``flow/port_gates.tcl``). The target holds the gate's earliest register
+``PORT_CLOCK_ADVANCE`` ahead of the mean of all registers at SS: 44 ps in
+the base and the compact derivative, 37 ps in the 900 MHz grade. Sign-off
+holds every register on a port path within 5% of the period of the mean at
+each corner (62.5 ps, 55.6 ps in the grade), and a tree delay grows about
+1.6 times from FF to SS, so the slow corner sets how far the port registers
+can go. The tree step works on estimated wires, and once extracted the long
+trunks from the root to the north gates came out faster: the fill and
+access registers of the grade ended 13.6 ps further ahead than their
+target. The advance leaves that much of the window and 5 ps more. Targets
+for a gate's mean, or at both corners, left gates up to 9 ps off, and an
+advance of 40 ps set at FF alone put the port registers 80 ps ahead at SS.
 
 This offset is intended. The clock report keeps it apart from the tree's own
 25 ps skew target: ``clock_spread_tree`` in the stage metrics is the spread

@@ -9,9 +9,9 @@
 # and the remaining delay is built behind the gate as a chain. Sign-off holds
 # every register on a port path within 5% of the period of the mean at each
 # corner, and a tree delay grows about 1.6 times from the fast corner to the
-# slow one, so the slow corner sets how far the port registers can go. A
-# target at both corners left a gate up to 9 ps off each, and the spread of
-# its registers came on top.
+# slow one, so the slow corner sets how far the port registers can go. The
+# target holds each gate's earliest register, since a gate's registers
+# spread up to 13 ps below their mean.
 set port_target {}
 foreach pair $::env(PORT_CLOCK_ADVANCE) {
     lassign [split $pair :] corner advance
@@ -28,7 +28,8 @@ foreach gate $::env(CLOCK_GATES_PORT) {
     set gate_net [[$inst findITerm GCLK] getNet]
     dict set branch_loads $gate [lsearch -all -inline -not \
         [lmap iterm [$gate_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : ""}}] {}]
-    set sample [sample_pins [gated_registers $gate_net]]
+    set registers [gated_registers $gate_net]
+    set sample [sample_pins $registers]
 
     # trunk from the gate's own net up to the root
     set leaf_net [$clock_pin getNet]
@@ -43,6 +44,17 @@ foreach gate $::env(CLOCK_GATES_PORT) {
         lappend trunk $net
     }
 
+    # The earliest register is held to the target, so the gate's mean aims
+    # later by the spread below the gate, which a new tap does not change.
+    estimate_parasitics -placement
+    set spread {}
+    dict for {corner time} $port_target {
+        set earliest [tcl::mathfunc::min {*}[lmap pin $registers {clock_arrival $pin $corner}]]
+        dict set spread $corner [expr {[mean_arrival $sample $corner] - $earliest}]
+    }
+    set gate_target [dict map {corner time} $port_target {expr {$time + [dict get $spread $corner]}}]
+    puts [format "%s: registers spread %.1f ps below their mean (%s)" $gate [dict get $spread $port_corner] $port_corner]
+
     set chosen $root_net
     foreach net $trunk {
         $clock_pin disconnect
@@ -50,7 +62,7 @@ foreach gate $::env(CLOCK_GATES_PORT) {
         estimate_parasitics -placement
         set arrival [mean_arrival $sample $port_corner]
         puts [format "%s on %s: registers at %.1f ps (%s)" $gate [$net getName] $arrival $port_corner]
-        if {$arrival <= [dict get $port_target $port_corner]} {
+        if {$arrival <= [dict get $gate_target $port_corner]} {
             set chosen $net
             break
         }
@@ -69,5 +81,5 @@ foreach gate $::env(CLOCK_GATES_PORT) {
         set net $input
     }
 
-    trim_gate_chain $gate [gated_registers $gate_net] $port_target [dict keys $port_target]
+    trim_gate_chain $gate $registers $gate_target [dict keys $gate_target]
 }

@@ -139,13 +139,14 @@ export MIN_CLOCK_LAYER  = M4
 export GATE_CHAIN_DRIVERS    = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export GATE_CHAIN_FILLERS    = BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export GATE_CHAIN_LENGTH_MAX = 12
-# Each port gate's registers are clocked this much ahead of the register
-# mean at the slow corner (flow/port_gates.tcl), about 28 ps at the fast
-# corner, so that the port inputs need little hold padding there. The
-# 17.5 ps left of the 62.5 ps window of sign-off's port-register check takes
-# the spread of a gate's registers and the move from estimated to extracted
-# wires (plan, section Port registers ahead of the mean).
-export PORT_CLOCK_ADVANCE    = slow:45
+# The earliest register of each port gate is clocked this much ahead of the
+# register mean at the slow corner (flow/port_gates.tcl), about 27 ps at the
+# fast corner, so that the port inputs need little hold padding there. Of the
+# 62.5 ps window of sign-off's port-register check, 13.6 ps take the move
+# from estimated to extracted wires, which shortens the long trunks to the
+# north gates, and 5 ps are left (plan, section Port registers ahead of the
+# mean).
+export PORT_CLOCK_ADVANCE    = slow:44
 # The SRAM clock pins hang on the lookup gate's branch and arrive this much
 # ahead of the mean of the registers that drive the macro inputs at the fast
 # corner, where the fakeram's 50 ps of hold binds. The lead is derived in the

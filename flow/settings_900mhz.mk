@@ -14,5 +14,5 @@ export REPAIR_KEEP_LOGIC = 0
 
 # CLOCK TREE
 # Sign-off's window for port registers is 5% of the shorter period, 55.6 ps,
-# and the advance leaves the base's 17.5 ps of it.
-export PORT_CLOCK_ADVANCE = slow:38
+# and the advance leaves the base's 18.6 ps of it.
+export PORT_CLOCK_ADVANCE = slow:37
