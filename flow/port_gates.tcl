@@ -55,10 +55,31 @@ foreach gate $::env(CLOCK_GATES_PORT) {
     set gate_target [dict map {corner time} $port_target {expr {$time + [dict get $spread $corner]}}]
     puts [format "%s: registers spread %.1f ps below their mean (%s)" $gate [dict get $spread $port_corner] $port_corner]
 
+    # A tap above the leaf drives the gate through a buffer of its own beside
+    # the tap's driver, so that the trunk's wire, out to the edge, loads no
+    # tree net. Hung straight on the tree, it slowed every free register
+    # below the tap, and those of the grade came 30 ps after the mean.
+    set trunk_buffer [odb::dbInst_create $block [$db findMaster [lindex $::env(CTS_BUFFERS) end]] ${gate}_trunk_buffer]
+    set trunk_net [odb::dbNet_create $block ${gate}_trunk_clock]
+    $trunk_net setSigType CLOCK
+    [$trunk_buffer findITerm Y] connect $trunk_net
+    proc hang_port_gate {clock_pin net leaf_net trunk_buffer trunk_net} {
+        $clock_pin disconnect
+        [$trunk_buffer findITerm A] disconnect
+        if {$net eq $leaf_net} {
+            $clock_pin connect $net
+            return
+        }
+        set box [[driver_of $net] getBBox]
+        $trunk_buffer setLocation [$box xMax] [$box yMin]
+        $trunk_buffer setPlacementStatus PLACED
+        [$trunk_buffer findITerm A] connect $net
+        $clock_pin connect $trunk_net
+    }
+
     set chosen $root_net
     foreach net $trunk {
-        $clock_pin disconnect
-        $clock_pin connect $net
+        hang_port_gate $clock_pin $net $leaf_net $trunk_buffer $trunk_net
         estimate_parasitics -placement
         set arrival [mean_arrival $sample $port_corner]
         puts [format "%s on %s: registers at %.1f ps (%s)" $gate [$net getName] $arrival $port_corner]
@@ -67,8 +88,11 @@ foreach gate $::env(CLOCK_GATES_PORT) {
             break
         }
     }
-    $clock_pin disconnect
-    $clock_pin connect $chosen
+    hang_port_gate $clock_pin $chosen $leaf_net $trunk_buffer $trunk_net
+    if {$chosen eq $leaf_net} {
+        odb::dbInst_destroy $trunk_buffer
+        odb::dbNet_destroy $trunk_net
+    }
 
     # Tree buffers left driving nothing go.
     set net $leaf_net
