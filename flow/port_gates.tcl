@@ -107,3 +107,44 @@ foreach gate $::env(CLOCK_GATES_PORT) {
 
     trim_gate_chain $gate $registers $gate_target [dict keys $gate_target]
 }
+
+# UNIT GATES AGAIN
+# The unit gates' chains were trimmed to the mean of all registers while the
+# port gates still hung on the free tree's leaves. Their registers are now
+# trimmed again to the mean of the free registers, which the port gates no
+# longer share, so that the tree's spread stays near its own target.
+proc free_registers {net} {
+    set registers {}
+    set pending [list $net]
+    while {[llength $pending] > 0} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] isBlock] || [$inst findITerm GCLK] ne "NULL"} {
+                continue
+            }
+            set output [$inst findITerm Y]
+            if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+                lappend pending [$output getNet]
+            } else {
+                lappend registers [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+            }
+        }
+    }
+    return $registers
+}
+
+estimate_parasitics -placement
+set free_sample [sample_pins [free_registers $root_net]]
+set target {}
+foreach corner {slow fast} {
+    dict set target $corner [mean_arrival $free_sample $corner]
+}
+puts [format "free register target %.1f ps slow, %.1f ps fast" [dict get $target slow] [dict get $target fast]]
+foreach gate $chained_gates {
+    trim_gate_chain $gate [gated_registers [[[$block findInst $gate/u_icg] findITerm GCLK] getNet]] $target
+}

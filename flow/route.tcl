@@ -97,7 +97,7 @@ dict for {trunk group} [sram_trunks $buffer_of] {
 report_sram_leads $buffer_of $launch_of
 
 unset_dont_use $::env(HOLD_CELLS)
-repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN) -setup_margin $::env(ROUTE_SETUP_MARGIN) \
+repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN) -setup_margin $::env(ROUTED_HOLD_SETUP_MARGIN) \
     {*}$::env(ROUTED_HOLD_TOOL_ARGS)
 set_dont_use $::env(HOLD_CELLS)
 detailed_placement

@@ -198,6 +198,11 @@ export ROUTE_SETUP_MARGIN = 50
 # 5 ps in the flow had 0.8 ps at sign-off on fetch_req_addr. The routed
 # layout is held to 8 ps past the 10 ps hold uncertainty.
 export ROUTED_HOLD_MARGIN = 8
+# The routed hold repair may take setup down to this much. The fill address
+# and the predecode sum meet at the refill words, and with the fill
+# registers clocked ahead of the mean the short path there needs hold
+# padding that the 50 ps kept elsewhere did not allow (3.2 ps left).
+export ROUTED_HOLD_SETUP_MARGIN = 25
 export RCX_RULES          = $(PLATFORM_DIR)/rcx_patterns.rules
 
 # FINAL
