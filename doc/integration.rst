@@ -245,9 +245,17 @@ and 107.5 uW in the compact derivative.
 The port budgets count from the mean clock arrival at the block's
 registers. The chip clock tree must therefore deliver ``clk`` to the pin
 ahead of the neighbours' registers by the block's insertion delay, which the
-Liberty view gives as the latency of ``clk``. The fakeram macros are clocked
-20 to 40 ps ahead of the block's registers inside the block, and nothing of
-that is seen at the pin.
+Liberty view gives as the latency of ``clk``. Inside the block two offsets
+are intended and seen at no pin. The fakeram macros are clocked about 32 ps
+ahead of the registers that drive them at the fast corner (about 55 to
+64 ps at the slow corner), so that their 50 ps hold needs no padding. The
+registers behind the four port gates are clocked ahead of the mean, the
+earliest of them 44 ps at the slow corner in the base, the ECO revision and
+the compact derivative and 37 ps in the 900 MHz grade, so that an input
+with no delay outside meets hold with little padding (Owasco-BTB
+specification, section Port registers ahead of the mean). Every port
+register stays within 5% of the period of the mean, as the limits require,
+and the input and output budgets are unchanged.
 
 Clock insertion and skew at sign-off, release 1.3 (limit for the port
 registers 5% of the period). The insertion is the mean clock arrival at the

@@ -563,12 +563,16 @@ padding placed on that estimate stayed.
 
 Hold repair before routing pads only paths that are 10 ps short or worse on
 estimated wires. The repair on extracted wires at the end of routing holds
-every path 5 ps past the 10 ps hold uncertainty. That margin covers the
-difference between the flow's extraction and sign-off's: endpoint by
-endpoint within 20 ps of the worst, on the release 1.4 layouts, the flow
-read hold 0.4 to 0.5 ps higher on average and at most 4.0 ps higher at the
-fast corner (``make hold-correlation``). Sign-off's own uncertainty stays
-10 ps.
+every path 8 ps past the 10 ps hold uncertainty. Endpoint by endpoint
+within 20 ps of the worst, on the release 1.4 layouts, the flow read hold
+0.4 to 0.5 ps higher than sign-off on average and at most 4.0 ps higher at
+the fast corner (``make hold-correlation``). Port inputs add about 4 ps
+more, because sign-off picks the register that the input delays count from
+over three corners and the flow over two, and with the port registers ahead
+of the mean that choice moves every port path: a base held to 5 ps in the
+flow read 0.8 ps at sign-off. Sign-off's own uncertainty stays 10 ps. The
+routed repair may take setup down to 25 ps, since the fill address and the
+predecode sum meet at the refill words.
 
 
 Port registers ahead of the mean
@@ -589,7 +593,11 @@ its late and early arrival (about 8 ps at 5% derates on a 150 ps path).
 After the tree each port gate's clock input is moved up its trunk to the
 deepest tree net whose registers still arrive before the target, and the
 delay that is left is built behind the gate as a chain
-(``flow/port_gates.tcl``). The target holds the gate's earliest register
+(``flow/port_gates.tcl``). A tap above the leaf drives the gate through a
+buffer of its own beside the tap's driver, so that the trunk's wire out to
+the edge loads no tree net: hung straight on the tree, it slowed every free
+register below the tap, by 30 ps in the 900 MHz grade. The target holds the
+gate's earliest register
 ``PORT_CLOCK_ADVANCE`` ahead of the mean of all registers at SS: 44 ps in
 the base and the compact derivative, 37 ps in the 900 MHz grade. Sign-off
 holds every register on a port path within 5% of the period of the mean at
@@ -601,6 +609,10 @@ access registers of the grade ended 13.6 ps further ahead than their
 target. The advance leaves that much of the window and 5 ps more. Targets
 for a gate's mean, or at both corners, left gates up to 9 ps off, and an
 advance of 40 ps set at FF alone put the port registers 80 ps ahead at SS.
+
+The unit gates' chains are trimmed once more after the port gates have
+left the free tree, to the mean of the free registers, so that the tree's
+own spread stays within its 25 ps target.
 
 This offset is intended. The clock report keeps it apart from the tree's own
 25 ps skew target: ``clock_spread_tree`` in the stage metrics is the spread

@@ -205,14 +205,41 @@ Port inputs
 Each port gate's clock input is moved up its trunk and a chain is built
 behind the gate, so that its registers arrive ahead of the mean of all
 registers (``flow/port_gates.tcl``, plan section Port registers ahead of the
-mean). A first target of 25 ps at both corners left the fill registers
-13 ps behind the reference at FF, because the trim split the difference
-between corners. A target at FF alone (30, then 40 ps) cleared the fill
-bus, but put the port registers 80 ps ahead of the mean at SS (flow metric
-``port_skew_slow_ps`` 79.6), outside sign-off's 62.5 ps window for port
-registers. The targets are now set at both corners, 52 and 34 ps in the base
-and the compact derivative and 45 and 29 ps in the grade, whose window is
-55.6 ps.
+mean). Sign-off holds every register on a port path within 5% of the period
+of that mean (62.5 ps, 55.6 ps in the grade), and that window, at the slow
+corner, sets how far the port registers can go:
+
+- A target of 25 ps for a gate's mean at both corners left the fill
+  registers 13 ps behind the reference at FF, since the trim split the
+  difference between corners (attempt B).
+- 30 and then 40 ps at FF alone cleared the fill bus (D: 1 cell left on it),
+  but put the port registers 80 ps ahead at SS (``port_skew_slow_ps`` 79.6).
+- 52 and 34 ps at the two corners (E) held the base at 57.7 ps; its sign-off
+  passed every check but the record of the last release's figures, with
+  port skew 56.4 ps, but hold was +0.8 ps, on ``fetch_req_addr`` (below).
+  The grade (69.9 ps) and compact derivative (75.6 ps) were outside.
+- A target at SS alone for the gate's mean (F, 45 ps) still let the
+  access registers of the grade out (57.6 ps against 55.6 ps), since a
+  gate's registers spread up to 13 ps below their mean.
+- A target for each gate's earliest register (H, 50 ps, 43 in the grade)
+  still ended the grade's fill and access registers at 56.6 ps: once
+  extracted, the long trunks from the root to the north gates came out
+  13.6 ps faster than estimated in the tree step.
+- I, the release's setting: the earliest register 44 ps ahead at SS (37 ps
+  in the grade), which leaves 13.6 ps of the window for that move and 5 ps
+  more. Route-stage port skew 42.9, 46.6 and 55.0 ps in the base, grade and
+  compact derivative; about 27, 23 and 23 ps at FF.
+
+Routed margin, again
+~~~~~~~~~~~~~~~~~~~~
+
+At 5 ps the base's sign-off (E) read +0.8 ps of hold on ``fetch_req_addr``
+where the flow held 5 ps. Sign-off picks the register that the input delays
+count from over three corners and the flow over two, and with the port
+registers ahead of the mean that choice moved the port paths by about
+4 ps. The routed repair now aims 8 ps past the uncertainty: the same base
+with that margin (G) signed off at +4.6 ps of hold at FF and +82.1 ps of
+setup, with port skew 53.5 ps against the flow's 54.5 ps.
 
 Scan shift
 ~~~~~~~~~~
@@ -228,7 +255,8 @@ Attempts
 
 All on the base at the route stage (setup at SS, hold at FF, the flow's own
 extraction). Each was built from placement with 8 threads, about two
-minutes.
+minutes; port skew is the flow's own figure at SS, about 1 ps above
+sign-off's.
 
 .. list-table::
    :header-rows: 1
@@ -238,30 +266,35 @@ minutes.
      - Hold cells
      - Ports / scan / reg-reg / SRAM
      - Setup (ps)
+     - Hold (ps)
      - Port skew SS (ps)
    * - release 1.4
      - as released
      - 2,607
      - 1,225 / 989 / 173 / 173
      - 81.4
+     - 10.1
      - 8.9
    * - A
      - margins -10 before routing, 5 routed
      - 1,091
      - 604 / 363 / 3 / 121
      - 67.6
+     - 5.1
      - not read
    * - B
      - A, SRAM lead 38 ps at FF, port target 25 ps at both corners
      - 1,391
      - 944 / 395 / 28 / 24
      - 73.5
+     - 5.0
      - not read
    * - C
      - A, SRAM lead 32 ps, port target 30 ps at FF
      - 871
      - 449 / 361 / 58 / 3
      - 70.5
+     - 4.7
      - not read
    * - D
      - C, port target 40 ps at FF, scan by clock group, SRAM inputs
@@ -269,15 +302,83 @@ minutes.
      - 245
      - 68 / 14 / 163 / 0
      - 60.8
-     - 79.6 (fails the 62.5 ps window)
+     - 5.1
+     - 79.6 (outside 62.5)
    * - E
-     - D with the port targets at both corners (52 and 34 ps)
+     - D, port targets 52 and 34 ps at SS and FF
      - 464
      - 346 / 12 / 106 / 0
      - 52.4
+     - 4.9 (sign-off +0.8)
      - 57.7
+   * - F
+     - E, port target 45 ps at SS for the gate's mean
+     - 579
+     - not split
+     - 66.7
+     - 5.0
+     - 54.5
+   * - G
+     - F, routed margin 8 ps
+     - 694
+     - 550 / 51 / 93 / 0
+     - 66.6
+     - 6.8 (sign-off +4.6)
+     - 54.5 (sign-off 53.5)
+   * - H
+     - G, port target 50 ps at SS for the gate's earliest register
+     - not counted
+     - 
+     - 61.6
+     - 8.1
+     - 55.8 (grade 56.6, outside 55.6)
+   * - I
+     - H with 44 ps (grade 37 ps)
+     - 720
+     - 565 / 52 / 103 / 0
+     - 76.9
+     - 7.9
+     - 42.9 (grade 46.6, compact 55.0)
+   * - J
+     - I, port trunks behind a buffer of their own
+     - 700
+     - 533 / 52 / 115 / 0
+     - 50.4
+     - 8.1
+     - 49.2 (grade 49.9, compact 53.0)
+   * - K
+     - J, unit gates trimmed again to the free registers
+     - not counted
+     - 
+     - 50.7
+     - 3.2
+     - 44.5
+   * - L
+     - K, routed hold repair down to 25 ps of setup
+     - see the tables below
+     - 
+     - 38.0
+     - 8.1
+     - 44.5
 
-E is the release's setting. The grade and the compact derivative were built
-with A to E in step; at D the grade had 718 cells and the compact 751, and
-their port skew at SS was 69.9 and 75.6 ps against windows of 55.6 and
-62.5 ps.
+The grade and the compact derivative were built at each of D to I; at D
+the grade had 718 cells and the compact 751, with port skew 69.9 and
+75.6 ps at SS. At I the grade's tree, read without the port registers,
+spread 44.0 ps at SS and the compact's 33.5 ps, against 19.1 and 14.8 ps in
+release 1.4 and the tree's own 25 ps target: its free registers came 30 to
+35 ps after the mean. The port gates had been hung straight on tree nets
+above their leaves, and the trunk's wire out to the edge slowed every
+register below the tap. In J a tap above the leaf drives the gate through a buffer of its own
+beside the tap's driver; the grade's tree spread fell back to 18.5 ps, with
+port skew 49.9 ps, but the base's was 25.2 ps and the compact's 28.8 ps, now
+with the free registers early. The unit gates' chains had been trimmed to
+the mean of all registers while the port gates still hung on the free
+tree's leaves, so in K they are trimmed again, after the port gates, to
+the mean of the free registers: the base's spread fell to 23.5 ps. K left
+the base's hold at 3.2 ps against the 8 ps aim (RSZ-0064), on
+``fill_addr`` into the refill words, where the predecode sum, the setup
+path of the design, also ends and the repair kept 50 ps of setup. In L, the
+release's setting, the routed hold repair may take setup down to 25 ps
+(``ROUTED_HOLD_SETUP_MARGIN``): hold +8.1 ps, setup +38.0 ps at the route
+stage. The tree stage failed once on a misplaced
+bracket in the new clock report, and was built again.
