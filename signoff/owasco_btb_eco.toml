@@ -80,10 +80,7 @@ except = [
     # base cells that the patches remove (2)
     "_44807_",
     "_73795_",
-    # base cells that sizing after the change moved (3)
-    "hold6208",
-    "hold6209",
-    "rebuffer3729",
+    # base cells that sizing after the change moved (0)
 ]
 reason = "the late changes: their eight epoch flops join existing leaves of the free and footprint clocks beside base registers of their stages, the patches remove two base cells whose function their new gates take over, and sizing after the change may move a few base cells by legalization; pins, pin order, outline, the rest of the placement and the clock tree are the frozen base's. The power grid's M8 and M9 straps and the V7 and V8 vias between them and down to M7 carry no signal, since signals stop at M7, so they are held unchanged layer by layer. The grid's lower layers (the M1 and M2 rails, the M5 straps and the via stacks down from M8) share their layers with signal routing, which the change reroutes, so a layer comparison there would also count the rerouted signal wires; they are only as safe as the stage, which writes no special net"
 
