@@ -238,9 +238,11 @@ are timed against the same port budgets as any other input. In the release
 1.3 layouts every enable keeps at least 189.6 ps of setup at the slow corner
 (``be_valid`` in the 900 MHz grade) and 36.7 ps of hold at the fast corner
 (Owasco-BTB specification, section Clocks and modes, gives each gate's place
-and slack). The clock trunk from the pin to these gates runs in idle and
-draws 71.0 uW in the base and the ECO revision, 81.5 uW in the 900 MHz grade
-and 107.5 uW in the compact derivative.
+and slack). The clock trunk from the pin to these gates runs in idle; in the
+release 1.4 layouts it drew 71.0 uW in the base and the ECO revision,
+81.5 uW in the 900 MHz grade and 107.5 uW in the compact derivative. In
+release 1.5 each gate hangs from a tree net nearer the root through a buffer
+of its own, so its trunk is longer; it was not measured again.
 
 The port budgets count from the mean clock arrival at the block's
 registers. The chip clock tree must therefore deliver ``clk`` to the pin
@@ -257,9 +259,11 @@ specification, section Port registers ahead of the mean). Every port
 register stays within 5% of the period of the mean, as the limits require,
 and the input and output budgets are unchanged.
 
-Clock insertion and skew at sign-off, release 1.3 (limit for the port
+Clock insertion and skew at sign-off, release 1.5 (limit for the port
 registers 5% of the period). The insertion is the mean clock arrival at the
-registers, which the port budgets count from:
+registers, which the port budgets count from. The tree's own spread is read
+without the port registers, whose offset ahead of the mean is intended; it
+is the flow's route-stage figure of the same layouts.
 
 .. list-table::
    :header-rows: 1
@@ -271,26 +275,25 @@ registers, which the port budgets count from:
      - 900 MHz grade
      - Compact
    * - insertion, slow corner
-     - 238.0 ps
-     - 238.4 ps
-     - 228.0 ps
-     - 219.6 ps
+     - 272.0 ps
+     - 272.0 ps
+     - 222.9 ps
+     - 211.0 ps
    * - insertion, fast corner
-     - 145.6 ps
-     - 145.8 ps
-     - 136.3 ps
-     - 131.1 ps
-   * - register clock skew, slow corner
-     - 15.6 ps
-     - 16.0 ps
-     - 19.0 ps
-     - 16.0 ps
-   * - port-register skew, slow corner
-     - 8.9 ps
-     - 9.3 ps
-     - 9.0 ps
-     - 8.7 ps
-
+     - 165.0 ps
+     - 165.0 ps
+     - 136.1 ps
+     - 127.4 ps
+   * - tree spread without the port registers, slow corner
+     - 23.5 ps
+     - 23.5 ps
+     - 16.5 ps
+     - 28.2 ps
+   * - port-register skew, worst corner
+     - 43.9 ps
+     - 44.0 ps
+     - 45.8 ps
+     - 50.2 ps
 
 Power
 =====
@@ -317,41 +320,42 @@ Power
        specification gives it and the block's sign-off measures it
 
 The block's sign-off feeds the grid at its M9 pins, so the drop that it
-judges runs from those pins to every cell. In the release 1.3 run the base
-reaches 1.46% on ``VSS`` and 1.06% on ``VDD`` and the ECO revision
-1.45% and 1.06%, at the power of the workload run and with the macro
-powers above, with M8 straps at 10.8 um (2.43% and 2.07% with 21.6 um in
-release 1.2). That leaves the chip about 1.0% of the supply for its own drop
-from the bumps to the pins, which comes on top. The worst points lie at the return buffer macro (``VSS``) and at
-C-BTB slot 0 (``VDD``).
+judges runs from those pins to every cell. In the release 1.5 run the base
+and the ECO revision reach 1.45% on ``VSS`` and 1.06% on ``VDD``, at the
+power of the workload run and with the macro powers above, with M8 straps
+at 10.8 um (2.43% and 2.07% with 21.6 um in release 1.2). That leaves the
+chip about 1.0% of the supply for its own drop from the bumps to the pins,
+which comes on top. The worst points lie at the return buffer macro
+(``VSS``) and at C-BTB slot 0 (``VDD``).
 
 .. list-table::
    :header-rows: 1
    :widths: 34 33 33
 
-   * - Power, release 1.3 run
+   * - Power, release 1.5 run
      - Base
      - ECO revision
    * - total on the workload run (typical corner)
-     - 59.55 mW
-     - 59.63 mW
+     - 59.45 mW
+     - 59.52 mW
    * - of which the SRAM macros
      - 50.70 mW
      - 50.67 mW
    * - standard cells idle, clock running
-     - 0.753 mW
-     - 0.761 mW
+     - 0.832 mW
+     - 0.837 mW
    * - standard cells on the workload
-     - 8.240 mW
-     - 8.377 mW
+     - 8.141 mW
+     - 8.267 mW
    * - idle share of full load (limit 15%)
-     - 9.1%
-     - 9.1%
+     - 10.2%
+     - 10.1%
 
 In idle the clock still runs through the root buffer, the trunk to the port
 gates (see Clock) and the free tree, and the free tree with its 343
-registers draws about 600 uW of the base's 0.753 mW
-(``runs/unit_gates_root.rst``).
+registers drew about 600 uW of the base's 0.753 mW in release 1.3
+(``runs/unit_gates_root.rst``). The longer trunks to the port gates of
+release 1.5 raise the base's idle power to 0.832 mW.
 
 
 ECO revision
@@ -426,8 +430,8 @@ What differs from the base:
   order.
 * The grid is the base's (M8 at 10.8 um, M9 with the supply pins at
   21.6 um), so the chip connects to the grade exactly as to the base.
-* The clock tree inserts 228.0 ps at the slow corner and 136.3 ps at
-  the fast one (release 1.3 sign-off), against 238.0 and 145.6 ps in the
+* The clock tree inserts 222.9 ps at the slow corner and 136.1 ps at
+  the fast one (release 1.5 sign-off), against 272.0 and 165.0 ps in the
   base.
 * Power rises with the clock, and so does the macros' share of the drop.
 
@@ -435,23 +439,23 @@ What differs from the base:
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Figure, release 1.3 sign-off
+   * - Figure, release 1.5 sign-off
      - Base, 800 MHz
      - Grade, 900 MHz
    * - total power on the workload (typical corner)
-     - 59.55 mW
-     - 67.10 mW
+     - 59.45 mW
+     - 66.67 mW
    * - of which the SRAM macros
      - 50.70 mW
-     - 56.85 mW
+     - 56.84 mW
    * - standard cells idle, and on the workload (own check)
-     - 0.753 and 8.240 mW
-     - 0.954 and 9.637 mW
+     - 0.832 and 8.141 mW
+     - 0.877 and 9.158 mW
    * - idle share of full load (limit 15%)
-     - 9.1%
-     - 9.9%
+     - 10.2%
+     - 9.6%
    * - static drop at the M9 pins, VSS and VDD (limit 2.5%)
-     - 1.46% and 1.06%
+     - 1.45% and 1.06%
      - 1.63% and 1.19%
 
 The drop of the grade is taken with the macro powers scaled to the access
@@ -479,8 +483,8 @@ What differs from the base:
   timing models, parasitics, netlists and scan chain description must be
   used in place of the base's. The 8 chains hold the base's 7,153 flops in
   another order.
-* The clock tree inserts 219.6 ps at the slow corner and 131.1 ps at the
-  fast one (release 1.3 sign-off), against 238.0 and 145.6 ps in the base.
+* The clock tree inserts 211.0 ps at the slow corner and 127.4 ps at the
+  fast one (release 1.5 sign-off), against 272.0 and 165.0 ps in the base.
 * The M8 straps are at 10.8 um, as in the base, and the M9
   straps, which carry the supply pins, have the base's 21.6 um pitch
   (8 pin shapes of each supply over the smaller die).
@@ -523,23 +527,23 @@ What differs from the base:
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Figure, release 1.3 sign-off
+   * - Figure, release 1.5 sign-off
      - Base
      - Compact derivative
    * - total power on the workload (typical corner)
-     - 59.55 mW
-     - 59.63 mW
+     - 59.45 mW
+     - 59.39 mW
    * - of which the SRAM macros
      - 50.70 mW
      - 50.70 mW
    * - standard cells idle, and on the workload (own check)
-     - 0.753 and 8.240 mW
-     - 0.850 and 8.311 mW
+     - 0.832 and 8.141 mW
+     - 0.729 and 8.067 mW
    * - idle share of full load (limit 15%)
-     - 9.1%
      - 10.2%
+     - 9.0%
    * - static drop at the M9 pins, VSS and VDD (limit 2.5%)
-     - 1.46% and 1.06%
+     - 1.45% and 1.06%
      - 1.46% and 1.21%
 
 The derivative's drop is taken with the base's macro powers (3 mW per

@@ -224,7 +224,7 @@ select, which the base already has) and the stale expansions eight
 registers, about five gates of epoch increment, two load selects, two
 inverters for polarity, six gates of epoch compare and six gates of
 gating, 29 cells in all. The counts that each build adds, moves, resizes and
-removes are in the late-change record of release 1.4.
+removes are in the late-change record, for releases 1.4 and 1.5.
 
 Finding the nets of a patch
 ---------------------------

@@ -672,6 +672,56 @@ Area is the standard-cell area from the cell LEF, taps included, macros not.
      - 0
      - 47,994
      - 6,781
+   * - `Hold margins only, base (attempt A) <hold_cells.rst>`_
+     - cdb844e
+     - route
+     - 67.6
+     - 0
+     - 5.1
+     - 0
+     - 0
+     - 45,990
+     - not read
+   * - `Port targets at both corners, base (attempt E) <hold_cells.rst>`_
+     - cdb844e
+     - route
+     - 52.4
+     - 0
+     - 4.9
+     - 0
+     - 0
+     - 45,172
+     - not read
+   * - `Sign-off of attempt E, base (FAIL: record only; hold +0.8 ps) <hold_cells.rst>`_
+     - cdb844e
+     - sign-off
+     - 70.8
+     - 0
+     - 0.8
+     - 0
+     - 0
+     - 45,172
+     - 6,587
+   * - `Sign-off of attempt G, base (FAIL: record only) <hold_cells.rst>`_
+     - cdb844e
+     - sign-off
+     - 82.1
+     - 0
+     - 4.6
+     - 0
+     - 0
+     - 45,438
+     - 6,601
+   * - `Release 1.5 setting, base (attempt L) <hold_cells.rst>`_
+     - cdb844e
+     - route
+     - 38.0
+     - 0
+     - 8.1
+     - 0
+     - 0
+     - 45,345
+     - 6,594
 
 Records:
 
@@ -734,6 +784,10 @@ Records:
 - `release_1_4.rst`: the release 1.4 run of all four designs, its stop in
   the ECO revision's hand-off, the layouts by checksum and the changed
   endpoints.
+- `hold_cells.rst`: the hold cells of every design by cause, the margins
+  set from the flow-to-sign-off correlation, the SRAM lead at the fast
+  corner, the port registers ahead of the mean, scan chains by clock group,
+  attempts A to L and the before-and-after tables of release 1.5.
 - `port_gates.rst`: where the four port clock gates of the release 1.3
   base, grade and compact derivative stand and why, their enable slack and
   the idle power of their ungated trunk, and a held-gate trial base beside

@@ -382,3 +382,229 @@ release's setting, the routed hold repair may take setup down to 25 ps
 (``ROUTED_HOLD_SETUP_MARGIN``): hold +8.1 ps, setup +38.0 ps at the route
 stage. The tree stage failed once on a misplaced
 bracket in the new clock report, and was built again.
+
+Before and after
+----------------
+
+Release 1.4 from its run at 68d4976, release 1.5 from the release run at
+08f2777 (``runs/release_1_5.rst``). Hold cells by class are ``make
+hold-cells`` on each layout at the fast corner; the pocket figures are
+``make refill-pocket``; idle share is ``make check-idle-power``; the rest is
+sign-off's.
+
+Base
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - Release 1.4
+     - Release 1.5
+   * - hold cells
+     - 2,607
+     - 689
+   * - on port inputs / scan shift / register to register / SRAM inputs / other
+     - 1,225 / 989 / 173 / 173 / 47
+     - 547 / 48 / 94 / 0 / 0
+   * - placed cells
+     - 47,768
+     - 45,345
+   * - standard-cell area (um2)
+     - 6,815.1
+     - 6,593.5
+   * - routed utilization
+     - 51.4%
+     - 50.4%
+   * - setup slack, SS (ps)
+     - +95.2
+     - +95.4
+   * - hold slack, worst corner (ps)
+     - +9.5
+     - +5.3
+   * - port-register skew (ps)
+     - 8.9
+     - 43.9
+   * - workload power, typical (mW)
+     - 59.55
+     - 59.45
+   * - idle share of standard-cell power
+     - 9.1% (0.753 of 8.240 mW)
+     - 10.2% (0.832 of 8.141 mW)
+   * - leakage, typical (mW)
+     - 1.500
+     - 1.513
+   * - refill pocket: peak / mean density, hold cells
+     - 100.0% / 87.9%, 1042
+     - 98.0% / 78.1%, 439
+
+ECO revision
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - Release 1.4
+     - Release 1.5
+   * - hold cells
+     - 2,607
+     - 689
+   * - on port inputs / scan shift / register to register / SRAM inputs / other
+     - 1,225 / 989 / 173 / 173 / 47
+     - 547 / 48 / 94 / 0 / 0
+   * - placed cells
+     - 47,798
+     - 45,375
+   * - standard-cell area (um2)
+     - 6,820.7
+     - 6,599.2
+   * - routed utilization
+     - 51.4%
+     - 50.5%
+   * - setup slack, SS (ps)
+     - +62.6
+     - +65.6
+   * - hold slack, worst corner (ps)
+     - +9.8
+     - +5.3
+   * - port-register skew (ps)
+     - 8.9
+     - 44.0
+   * - workload power, typical (mW)
+     - 59.62
+     - 59.52
+   * - idle share of standard-cell power
+     - 9.1% (0.760 of 8.370 mW)
+     - 10.1% (0.837 of 8.267 mW)
+   * - leakage, typical (mW)
+     - 1.500
+     - 1.513
+   * - refill pocket: peak / mean density, hold cells
+     - 100.0% / 87.9%, 1042
+     - 98.0% / 78.2%, 439
+
+900 MHz grade
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - Release 1.4
+     - Release 1.5
+   * - hold cells
+     - 2,757
+     - 674
+   * - on port inputs / scan shift / register to register / SRAM inputs / other
+     - 980 / 1,483 / 99 / 188 / 7
+     - 511 / 17 / 34 / 112 / 0
+   * - placed cells
+     - 48,219
+     - 45,812
+   * - standard-cell area (um2)
+     - 6,909.4
+     - 6,658.2
+   * - routed utilization
+     - 51.8%
+     - 50.7%
+   * - setup slack, SS (ps)
+     - +90.6
+     - +63.1
+   * - hold slack, worst corner (ps)
+     - +6.0
+     - +6.1
+   * - port-register skew (ps)
+     - 9.0
+     - 45.8
+   * - workload power, typical (mW)
+     - 67.10
+     - 66.67
+   * - idle share of standard-cell power
+     - 9.9% (0.954 of 9.637 mW)
+     - 9.6% (0.877 of 9.158 mW)
+   * - leakage, typical (mW)
+     - 1.493
+     - 1.493
+   * - refill pocket: peak / mean density, hold cells
+     - 100.0% / 89.7%, 1024
+     - 99.7% / 79.2%, 541
+
+Compact derivative
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - Release 1.4
+     - Release 1.5
+   * - hold cells
+     - 2,724
+     - 756
+   * - on port inputs / scan shift / register to register / SRAM inputs / other
+     - 1,132 / 1,334 / 107 / 150 / 1
+     - 506 / 54 / 51 / 145 / 0
+   * - placed cells
+     - 47,994
+     - 46,152
+   * - standard-cell area (um2)
+     - 6,781.4
+     - 6,650.2
+   * - routed utilization
+     - 66.0%
+     - 65.3%
+   * - setup slack, SS (ps)
+     - +120.7
+     - +115.1
+   * - hold slack, worst corner (ps)
+     - +9.7
+     - +6.2
+   * - port-register skew (ps)
+     - 8.7
+     - 50.2
+   * - workload power, typical (mW)
+     - 59.63
+     - 59.39
+   * - idle share of standard-cell power
+     - 10.2% (0.850 of 8.311 mW)
+     - 9.0% (0.729 of 8.067 mW)
+   * - leakage, typical (mW)
+     - 1.517
+     - 1.482
+   * - refill pocket: peak / mean density, hold cells
+     - 100.0% / 95.3%, 1100
+     - 100.0% / 88.6%, 601
+
+The placed count of every design falls below the plan's estimate of about
+48,000; the region filter stays at 48 entries and nothing is padded back.
+Setup at sign-off holds in the base, falls 5.6 ps in the compact
+derivative and 27.5 ps in the grade, where the routed hold repair may now
+take setup down to 25 ps. Idle share rises by one point in the base and the
+ECO revision, because the trunks from the tree to the port gates, which run
+in idle, are longer and end in a buffer of their own, and falls in the grade
+and the compact derivative, whose idle power fell with their padding. Leakage is unchanged within 1%: the SLVT share rose (for example
+3.1% to 6.4% in the base) as setup repair worked with less slack to spare.
+
+Not done or not met
+-------------------
+
+- The compact derivative's tree, read without the port registers, spreads
+  28.2 ps at SS against the tree's own 25 ps target. Its lookup and footprint
+  gates sit on the root net with no chain, 8 to 12 ps after the free
+  registers, and the free tree itself spreads 24 ps once the port gates
+  have left its leaves. No limit of sign-off measures this, and sign-off's
+  own clock skew figure counts the port registers' intended offset.
+- The port inputs still take 502 to 547 hold cells, one small buffer on
+  most fill inputs, because the slow corner's port window stops the advance
+  at about 27 ps at FF.
+- Sign-off's hold slack is 5.3 to 6.2 ps, against 6.0 to 9.8 ps in release
+  1.4, since the routed repair now aims 8 ps past the uncertainty, not 10.
+- The flow-to-sign-off correlation was measured on the release 1.4 layouts
+  and on one base of this release (attempt G), not on every release 1.5
+  layout.
+

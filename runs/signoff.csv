@@ -1,58 +1,58 @@
 name,figure,value
 owasco_btb-900mhz,bench_cycles,5291
 owasco_btb-900mhz,bench_lookups_per_cycle,1
-owasco_btb-900mhz,cell_area_um2,6909.4
+owasco_btb-900mhz,cell_area_um2,6658.25
 owasco_btb-900mhz,core_area_um2,23813.2
 owasco_btb-900mhz,die_area_um2,25194.2
 owasco_btb-900mhz,excepted_endpoints,0
 owasco_btb-900mhz,exceptions,2
-owasco_btb-900mhz,hold_slack_ns,0.005998
+owasco_btb-900mhz,hold_slack_ns,0.006137
 owasco_btb-900mhz,period_ns,1.111
-owasco_btb-900mhz,power_mw,67.1032
-owasco_btb-900mhz,setup_slack_ns,0.090608
+owasco_btb-900mhz,power_mw,66.6673
+owasco_btb-900mhz,setup_slack_ns,0.063141
 owasco_btb-900mhz,synth_cells,40401
 owasco_btb-900mhz,timed_endpoints,30201
-owasco_btb-900mhz,wire_length_um,450265
+owasco_btb-900mhz,wire_length_um,439850
 owasco_btb-base,bench_cycles,5291
 owasco_btb-base,bench_lookups_per_cycle,1
-owasco_btb-base,cell_area_um2,6815.14
+owasco_btb-base,cell_area_um2,6593.54
 owasco_btb-base,core_area_um2,23813.2
 owasco_btb-base,die_area_um2,25194.2
 owasco_btb-base,excepted_endpoints,0
 owasco_btb-base,exceptions,2
-owasco_btb-base,hold_slack_ns,0.009508
+owasco_btb-base,hold_slack_ns,0.005282
 owasco_btb-base,period_ns,1.25
-owasco_btb-base,power_mw,59.5488
-owasco_btb-base,setup_slack_ns,0.095154
+owasco_btb-base,power_mw,59.4483
+owasco_btb-base,setup_slack_ns,0.095368
 owasco_btb-base,synth_cells,40226
 owasco_btb-base,timed_endpoints,30201
-owasco_btb-base,wire_length_um,419166
+owasco_btb-base,wire_length_um,407441
 owasco_btb-compact,bench_cycles,5291
 owasco_btb-compact,bench_lookups_per_cycle,1
-owasco_btb-compact,cell_area_um2,6781.39
+owasco_btb-compact,cell_area_um2,6650.23
 owasco_btb-compact,core_area_um2,18440.8
 owasco_btb-compact,die_area_um2,19658.5
 owasco_btb-compact,excepted_endpoints,0
 owasco_btb-compact,exceptions,2
-owasco_btb-compact,hold_slack_ns,0.009674
+owasco_btb-compact,hold_slack_ns,0.006219
 owasco_btb-compact,period_ns,1.25
-owasco_btb-compact,power_mw,59.6347
-owasco_btb-compact,setup_slack_ns,0.120702
+owasco_btb-compact,power_mw,59.3856
+owasco_btb-compact,setup_slack_ns,0.115088
 owasco_btb-compact,synth_cells,40226
 owasco_btb-compact,timed_endpoints,30201
-owasco_btb-compact,wire_length_um,413208
+owasco_btb-compact,wire_length_um,416798
 owasco_btb-eco,bench_cycles,5291
 owasco_btb-eco,bench_lookups_per_cycle,0.9982
-owasco_btb-eco,cell_area_um2,6820.66
+owasco_btb-eco,cell_area_um2,6599.24
 owasco_btb-eco,core_area_um2,23813.2
 owasco_btb-eco,die_area_um2,25194.2
 owasco_btb-eco,eco_cells_changed,32
 owasco_btb-eco,excepted_endpoints,0
 owasco_btb-eco,exceptions,2
-owasco_btb-eco,hold_slack_ns,0.0098
+owasco_btb-eco,hold_slack_ns,0.005322
 owasco_btb-eco,period_ns,1.25
-owasco_btb-eco,power_mw,59.6222
-owasco_btb-eco,setup_slack_ns,0.062643
+owasco_btb-eco,power_mw,59.5184
+owasco_btb-eco,setup_slack_ns,0.065578
 owasco_btb-eco,synth_cells,40228
 owasco_btb-eco,timed_endpoints,30233
-owasco_btb-eco,wire_length_um,420053
+owasco_btb-eco,wire_length_um,407870
