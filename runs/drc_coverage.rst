@@ -641,3 +641,22 @@ again. The count on the 17 finished draws::
 
 The ECO revision therefore misses the 2% bar at landing, with no violation
 found.
+
+Release 1.5
+-----------
+
+The release 1.5 layouts are new, so every design's draws were run again on
+them, in the working tree, whose builds gave the release run's GDS by
+checksum. At landing, with the listed seeds run two or three at a time
+beside the release run, these had finished, every one with 0 violations::
+
+    base    26 of 29 draws, 207 of 260 windows drawn, 2.36% of the signal wire never drawn (9,604.1 um)
+    eco      4 of 29 draws, 120 of 260 windows drawn, 27.61% never drawn
+    900mhz   6 of 25 draws, 153 of 260 windows drawn, 10.59% never drawn
+
+The base's seeds 18, 24 and 27, and the rest of the ECO revision's and the
+grade's, were still running or not started when the session ended; no draw
+stopped on disk or memory (the disk kept over 90 GB free and memory under
+10 GB in use). The compact derivative's draws and its stand-in on the
+windows never drawn were not run on the release 1.5 layout. None of the
+four reaches the 2% bar here yet; ``make drc-coverage -j 5`` runs the rest.

@@ -16,107 +16,109 @@ show standard-cell placement density in 4 um bins, the eleven SRAM macros by ins
 pins grouped by edge and the clock spine, whose clock gates are labelled in yellow (the four unit gates stand together
 at the root, at the south edge) and whose routed nets from the root buffer to the gated roots are drawn in cyan.
 
-## Release 1.4
+## Release 1.5
 
 Four designs are delivered. The **base** and the **ECO revision** at 800 MHz and the **900 MHz grade** share the
 outline, 194.40 x 129.60 um, and the pins. The **compact derivative** is the base's RTL and synthesized netlist laid
-out anew at 800 MHz in 171.72 x 114.48 um (`runs/compact.rst`). A clean clone at commit 68d4976 ran
-`make signoff SIGNOFF_ARGS=--record` and gave **SIGNOFF PASS** for `owasco_btb-base`, `owasco_btb-eco`,
-`owasco_btb-900mhz` and `owasco_btb-compact`, the project's own checks passing on each (8 of 8, 8 of 8, 9 of 9 and
-8 of 8), the equivalence proof of the ECO's final netlist against the patched RTL, and each late change built and
-proven alone (`make eco-each`). The run then stopped in the ECO revision's hand-off, whose file list named removed
-scripts; that was mended at 851c122 and `make handoff` was run again in the same clone (record in
-`runs/release_1_4.rst`, figures in `runs/signoff.csv`). The base, the grade and the compact derivative rebuilt to
-release 1.3's GDS. Since release 1.3:
+out anew at 800 MHz in 171.72 x 114.48 um (`runs/compact.rst`). A clean clone at commit 08f2777 ran
+`make signoff SIGNOFF_ARGS=--record` once, uninterrupted, in 94 minutes, and gave **SIGNOFF PASS** for
+`owasco_btb-base`, `owasco_btb-eco`, `owasco_btb-900mhz` and `owasco_btb-compact`, the project's own checks passing
+on each (8 of 8, 8 of 8, 9 of 9 and 8 of 8), the equivalence proof of the ECO's final netlist against the patched
+RTL, each late change built and proven alone, and all four hand-off sets (record in `runs/release_1_5.rst`, figures
+in `runs/signoff.csv`). The synthesized netlists are release 1.4's by checksum. Since release 1.4 every layout is
+built again with its hold padding taken back at its causes (`runs/hold_cells.rst`):
 
-- Each late change is a patch of the frozen netlist, edit commands in `eco/` that name base cells by their
-  synthesized names (`runs/eco_patch.rst`). The ECO revision adds 32 cells, moves none, resizes 8 and removes 2,
-  against 343, 26, 84 and 96 in release 1.3, for a hand count of about 4 and 29 cells. No tie cell is added. Its
-  sign-off setup is +62.6 ps (was +36.0 ps), and the same files routed at +51.6 ps on a base laid out with the port
-  gates held, where release 1.3's cone rebuild missed by 71.7 ps.
-- The write slot alone adds 3 cells and removes 2 (+81.4 ps at the route stage), the stale expansions alone add 29
-  and resize 11 (+50.6 ps); each is proven against the RTL with its patch alone.
-- The port clock gates are documented as built: each stands at its registers, not at its pin
-  (`runs/port_gates.rst`).
-- The base's and the grade's DRC draws are finished, and the compact's stand-in clips neighbouring windows together
-  (`runs/drc_coverage.rst`).
+- `make hold-cells` charges each hold cell to the path it pads. Release 1.4 had 2,607 in the base, most of them on
+  the fill bus and on scan steps, on paths with 25 to 40 ps of hold slack to spare.
+- Hold repair before routing pads only what is 10 ps short or worse on estimated wires, and the repair on extracted
+  wires holds 8 ps past the uncertainty, from the flow-to-sign-off correlation (`make hold-correlation`).
+- The SRAM clocks lead their launching registers by 32 ps at the fast corner, derived from the fakeram's hold, and
+  SRAM inputs are repaired only on extracted wires. No SRAM input of the base needs a hold cell.
+- The port registers are clocked ahead of the register mean, the earliest 44 ps at the slow corner (37 ps in the
+  grade), inside sign-off's 5% window for port registers, through port gates moved up their trunks behind a buffer
+  of their own.
+- Scan chains are stitched by clock group within each stripe, so scan-shift padding fell from 989 cells to 48.
+- Hold cells: base 689, ECO revision 689, grade 674, compact 756, each under half of release 1.4's. The placed
+  count falls to 45,345 in the base, below the plan's estimate of 48,000; the filter stays at 48 entries.
 
-Later commits touch only README, runs/, doc/, signoff/pending, the hand-off file list and the DRC stand-in's
-scripts. Releases 1.3 (0f3fa95), 1.2 (b2e79f2) and 1.1 (3baa03b) are recorded too. RTL is frozen at cdb844e
-(`runs/rtl_freeze.rst`). SRAM figures rest on the typical-only fakeram views and are estimates.
+The ECO patches apply unchanged to the new base: 32 cells added, none moved (`runs/eco_patch.rst`). The net-function
+search aid that the patches were written with is committed (`scripts/net_functions.py`, `make check-net-functions`).
+
+Later commits touch only README, runs/, doc/ and signoff/pending. Release 1.4 (68d4976, `runs/release_1_4.rst`),
+1.3 (0f3fa95), 1.2 (b2e79f2) and 1.1 (3baa03b) are recorded too and build from their commits. RTL is frozen at
+cdb844e (`runs/rtl_freeze.rst`). SRAM figures rest on the typical-only fakeram views and are estimates.
 
 ## Targets and results
 
 The grade's limits are the base's except where its column gives its own, and the compact derivative's are the base's
-with its own outline as the die-area goal. The figures are release 1.4's, from the run at 68d4976.
+with its own outline as the die-area goal. Every figure is release 1.5's, from the run at 08f2777, except the tree's
+spread (the flow's own route-stage figure of the same layouts) and the hold-cell counts (`make hold-cells` on them).
 
 | target | limit | base | ECO revision | 900 MHz grade | compact derivative |
 |---|---|---|---|---|---|
-| clk setup slack, SS 0.63 V 100 C, 35 ps uncertainty, 5% OCV | >= 0 at 1,250 ps (grade 1,111 ps) | +95.2 ps | +62.6 ps | +90.6 ps | +120.7 ps |
-| clk hold slack, FF (worst of SS, TT, FF), 10 ps uncertainty | >= 0 | +9.5 ps | +9.8 ps | +6.0 ps | +9.7 ps |
-| scan_clk, 10 ns, shift mode | >= 0 | setup +6.59 ns, hold +9.5 ps | setup +6.58 ns, hold +9.8 ps | setup +6.63 ns, hold +6.0 ps | setup +6.55 ns, hold +9.7 ps |
+| clk setup slack, SS 0.63 V 100 C, 35 ps uncertainty, 5% OCV | >= 0 at 1,250 ps (grade 1,111 ps) | +95.4 ps | +65.6 ps | +63.1 ps | +115.1 ps |
+| clk hold slack, FF (worst of SS, TT, FF), 10 ps uncertainty | >= 0 | +5.3 ps | +5.3 ps | +6.1 ps | +6.2 ps |
+| scan_clk, 10 ns, shift mode | >= 0 | setup +6.58 ns, hold +5.3 ps | setup +6.58 ns, hold +5.3 ps | setup +6.61 ns, hold +6.1 ps | setup +6.58 ns, hold +6.2 ps |
 | port budgets, west 36/40%, north 40/44%, east and others 52/48% of the period | as the SDC | 450/500, 500/550, 650/600 ps; sdc and constrained pass | as the base | 400/445, 445/489, 578/534 ps; sdc and constrained pass | as the base |
-| port-register clock skew | 5% of the period | 8.9 ps | 9.3 ps | 9.0 ps | 8.7 ps |
-| register clock skew (the tree's own target) | 25 ps | 15.6 ps | 16.0 ps | 19.0 ps | 16.0 ps |
-| unit clock gates at the root | on the root buffer's net, within 5.0 um | 0.75 to 2.37 um | as the base | 0.59 to 2.21 um | 0.64 to 2.26 um |
-| starting utilization | 46% | 45.9% at the floorplan, 51.4% routed | 51.5% routed | 45.9% at the floorplan, 51.8% routed | 59.0% at the floorplan (its own 60%), 66.0% routed (band 57 to 70%) |
+| port-register clock skew (port registers ahead of the mean on purpose) | 5% of the period | 43.9 ps | 44.0 ps | 45.8 ps | 50.2 ps |
+| register clock skew without the port registers (the tree's own target; flow's routed spread at SS) | 25 ps | 23.5 ps | 23.5 ps | 16.5 ps | 28.2 ps (over the target) |
+| hold cells | at most half of release 1.4's (1,300 / 1,300 / 1,378 / 1,362) | 689 (was 2,607) | 689 (was 2,607) | 674 (was 2,757) | 756 (was 2,724) |
+| unit clock gates at the root | on the root buffer's net, within 5.0 um | 0.91 to 2.53 um | as the base | 1.13 to 2.75 um | 1.40 to 2.69 um |
+| starting utilization | 46% | 45.9% at the floorplan, 50.4% routed | 50.5% routed | 45.9% at the floorplan, 50.7% routed | 59.0% at the floorplan (its own 60%), 65.3% routed (band 57 to 70%) |
 | outline, pins | 3:2, frozen at RTL freeze; the grade in the base's place | 194.40 x 129.60 um (25,194 um2) | unchanged | unchanged, 788 of 788 signal pins as the base's | 171.72 x 114.48 um (19,658.5 um2, the locked goal), its own pin map on the base's edges |
 | signal layers / power layers | M1-M7 / M8-M9 | routing check passes | routing check passes | routing check passes | routing check passes |
-| SLVT share | <= 25% of cells | 3.1% | 3.3% | 1.8% | 7.0% |
-| idle standard-cell power at the design's clock | <= 15% of full load | 9.1% (0.753 of 8.240 mW, typical corner) | 9.1% (0.760 of 8.370 mW) | 9.9% (0.954 of 9.637 mW at 900 MHz) | 10.2% (0.850 of 8.311 mW) |
+| SLVT share | <= 25% of cells | 6.4% | 6.4% | 2.9% | 0.8% |
+| idle standard-cell power at the design's clock | <= 15% of full load | 10.2% (0.832 of 8.141 mW, typical corner) | 10.1% (0.837 of 8.267 mW) | 9.6% (0.877 of 9.158 mW at 900 MHz) | 9.0% (0.729 of 8.067 mW) |
 | flops behind clock gates | >= 90% | 95.2% | 95.2% | 95.2% | 95.2% |
-| static IR drop per rail, fed at the M9 pins; macros at 3 and 2 mW (grade 3.375 and 2.25 mW) | <= 2.5% (aim 2.0%) | 1.46% (VSS), 1.06% (VDD) | 1.45% (VSS), 1.06% (VDD) | 1.63% (VSS), 1.19% (VDD) | 1.46% (VSS), 1.21% (VDD) |
+| static IR drop per rail, fed at the M9 pins; macros at 3 and 2 mW (grade 3.375 and 2.25 mW) | <= 2.5% (aim 2.0%) | 1.45% (VSS), 1.06% (VDD) | 1.45% (VSS), 1.06% (VDD) | 1.63% (VSS), 1.19% (VDD) | 1.46% (VSS), 1.21% (VDD) |
 | prediction latency / first prefetch after its prediction | <= 4 / <= 4 cycles | 4 / 2 | 4 / 2 | 4 / 2 | 4 / 2 |
 | lookups per cycle (workload) | >= 0.95 | 1.00 | 0.998 (0.952 under retire pressure) | 1.00 | 1.00 |
-| cells placed, 11 SRAMs | about 48,000 | 47,768 (40,226 synthesized) | 47,798 | 48,219 (40,401 synthesized) | 47,994 (the base's synthesis) |
-| cells added or moved by the late changes | <= 1% | | 32 added, 0 moved (0.07%; 32 of the 474 allowed; 8 resized, 2 removed, no tie cell) | |  |
+| cells placed, 11 SRAMs | about 48,000 (an estimate) | 45,345 (40,226 synthesized) | 45,375 | 45,812 (40,401 synthesized) | 46,152 (the base's synthesis) |
+| cells added or moved by the late changes | <= 1% | | 32 added, 0 moved (0.07%; 5 resized, 2 removed, no tie cell) | |  |
 | outline, pins, macros, grid, clock buffers | frozen | | frozen check passes (pins, pin order, outline, placement with the macros, clock tree, and the grid's M8, M9, V7 and V8 layers) | |  |
 | DRC / LVS | clean | 0 on its release draw / pass | 0 on its release draw / pass | 0 on its release draw / pass | 0 on its release draw / pass |
 | coverage, mutants | 90%, 85% and 70% | lines 99.3%, branches 97.9%, mutants 30/30 and 20/20 | lines 99.3%, branches 98.3%, mutants 30/30 and 20/20 | lines 99.3%, branches 97.9%, mutants 30/30 and 20/20 | lines 99.3%, branches 97.9%, mutants 30/30 and 20/20 |
-| total power (workload, typical corner) | none | 59.55 mW (50.70 mW in the SRAMs) | 59.62 mW | 67.10 mW (56.85 mW in the SRAMs) | 59.63 mW (50.70 mW in the SRAMs) |
+| total power (workload, typical corner) | none | 59.45 mW (50.70 mW in the SRAMs) | 59.52 mW (50.67 mW in the SRAMs) | 66.67 mW (56.84 mW in the SRAMs) | 59.39 mW (50.70 mW in the SRAMs) |
 
-In the ECO revision's column, setup, hold, cells, the late-change counts, idle share, drop and power were read from
-the release 1.4 run; its skews, scan slack, latencies and coverage are release 1.3's figures and were not read again
-from this run.
+The port registers sit ahead of the mean on purpose (`doc/plan.rst`, section Port registers ahead of the mean), so
+sign-off's own clock skew figure, 58.2 ps in the base, counts that offset; the tree's row reads the other registers.
 
 DRC runs the flow's deck on a draw of windows of 10 um (52 of the base's 260, 44 of the compact's 216) per run, and
 `make drc-coverage` runs further draws, each with its own seed, and counts the share of each design's signal wire in
 windows that no draw reached, against a bar of 2% (`runs/drc_coverage.rst`). Every design's release draw found no
-violation. The base's 29 draws leave 1.96% of its wire never drawn and the grade's 25 leave 1.87%, all with 0
-violations. On the ECO revision's new layout 17 of its 29 draws passed with 0 violations and leave 4.32% never drawn;
-the other 12 stopped when the machine's disk filled, with no DRC result. The compact's 27 draws leave 3.09%
-(pending, below).
+violation. On the release 1.5 layouts the draws that finished before landing all found 0 violations: the base's 26
+of 29 leave 2.36% of its wire never drawn, the ECO revision's 4 of 29 leave 27.61% and the grade's 6 of 25 leave
+10.59%; the compact derivative's draws were not run on its new layout (open, below).
 
 ## Status
 
 Closed: the RTL with its reference model and testbench, all four designs from synthesis to GDS with scan, clock
 tree and power grid, the late changes as patches of the frozen netlist, each buildable alone, the 900 MHz grade and the
-compact derivative from their own settings on the base's scripts, the four whole sign-offs of release 1.4 at
-68d4976, the project's own checks on each (scan shift through all 8 chains, reset from an unknown state,
+compact derivative from their own settings on the base's scripts, the four whole sign-offs of release 1.5 at
+08f2777 in one run, the project's own checks on each (scan shift through all 8 chains, reset from an unknown state,
 utilization, Vt mix, clock gating, the unit gates on the root buffer, idle power, latencies, and on the grade its pins
 against the base's), the floorplan and scan check of each placement, and the hand-off sets of all four
-(`make handoff`). In this release the ECO revision is the frozen base with a patch of each change (32 cells added,
-none moved, no tie cell), each change is proven alone, the same patches land on a second base, and the base's and
-grade's DRC draws are finished under the 2% bar.
+(`make handoff`). In this release the hold padding of every design is under half of release 1.4's, with setup and
+hold positive in every mode and corner at sign-off.
 
 Open:
-- ECO revision DRC: 17 of 29 draws on the release 1.4 layout passed with 0 violations, leaving 4.32% of its signal
-  wire never drawn against the 2% bar; the other 12 draws stopped when the disk filled and were not run again
-  (`make drc-coverage-eco` resumes them).
+- DRC draws on the release 1.5 layouts are unfinished: base 26 of 29 draws (2.36% of the signal wire never drawn),
+  ECO revision 4 of 29 (27.61%), grade 6 of 25 (10.59%), compact none, all finished draws with 0 violations;
+  `make drc-coverage -j 5` runs the rest (`runs/drc_coverage.rst`, section Release 1.5).
 - The compact derivative's DRC stand-in: the sign-off's draws never reach 36 of its windows (pending row
-  `drc-coverage-compact`, a `tool:` reason). `make drc-undrawn-compact` now clips neighbouring windows together with
-  one 31 um margin. On the released layout 22 of the 36 windows finished with only stock markers; the other 14 (1.15%
-  of the wire) were stopped when the machine ran out of memory, so the stand-in has not passed.
-- The four port clock gates stand at their registers, where the tree builder puts them, and not beside their pins
-  (the back-end gate 64.0 um in from the east edge in the base, 173.0 um in the grade and 86.9 um in the compact
-  derivative). Their enables keep at least 189.6 ps of setup at SS and 36.7 ps of hold at FF, and their ungated trunk
-  draws 71.0, 81.5 and 107.5 uW idle (`runs/port_gates.rst`). Holding them beside the pins is a change for a later
-  base; the patches were shown to land on such a base (`runs/eco_patch.rst`).
+  `drc-coverage-compact`, a `tool:` reason). On the release 1.4 layout 22 of them finished with only stock markers
+  and 14 did not; on the release 1.5 layout the stand-in has not been run, so it has not passed.
+- The compact derivative's tree, read without the port registers, spreads 28.2 ps at SS against the tree's own 25 ps
+  target: its lookup and footprint gates hang on the root net with no chain to trim, 8 to 12 ps after the free
+  registers, and the free tree spreads 24 ps once the port gates have left its leaves (`runs/hold_cells.rst`).
+- Port inputs still take 502 to 547 hold cells, mostly one small buffer per fill input, because the slow corner's
+  port window stops the advance at about 27 ps at the fast corner. Sign-off hold is +5.3 to +6.2 ps.
+- The port clock gates stand at their registers, not beside their pins, and their places, enable slack and ungated
+  trunk power in `runs/port_gates.rst` and the plan are release 1.4's: `make port-gates` was not run on the release
+  1.5 layouts, whose trunks from the tree to the gates are longer. Idle share rose from 9.1% to 10.2% in the base.
 - The stale-expansion patch gates every load of the expander queue's valid bits, so its check enters the
-  oldest-first pick that the RTL keeps it out of; the prefetch address registers keep 62.6 ps against the base's
-  127.7 ps.
-- With the lookup gate at the root the SRAM clocks lead their registers by about 20 ps at the fast corner, against
-  about 30 ps before, so the fakeram's 50 ps hold takes more padding (2,607 hold cells in the base against 2,258).
+  oldest-first pick that the RTL keeps it out of; the prefetch address registers keep 65.6 ps against the base's
+  105.0 ps.
 - DRC is judged on draws of windows, as the command samples it; the windows never drawn were not checked. The
   fakeram macros are black boxes in DRC and LVS, and every figure through them is an estimate.
 - Known limits of the bench: the 4-cycle `be_ready` bound of the write slot is checked by directed cases only, the
@@ -149,7 +151,7 @@ bash, Python 3 and Tcl. Nothing is fetched at build time.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: function checks with mutants and coverage, the bench of the ECO revision and of each change alone, the flow through global placement, equivalence of the placed netlist, the early sign-off on the placed DEF and the floorplan and scan check, then the compact derivative's placement, early sign-off and floorplan check; it ends with `N passed, N failed` |
+| `make ci` | the test command: function checks with mutants and coverage, the bench of the ECO revision and of each change alone, the flow through global placement, equivalence of the placed netlist, the early sign-off on the placed DEF, the net-function aid's known answers and the floorplan and scan check, then the compact derivative's placement, early sign-off and floorplan check; it ends with `N passed, N failed` |
 | `make place` | the base from synthesis through scan and placement |
 | `make final` | the base through clock tree, routing, fill and GDS (`make flow` adds views and pictures) |
 | `make views` | hand-off views (LEF, Liberty, SPEF, SDC, netlist, GDS) |
@@ -164,6 +166,9 @@ bash, Python 3 and Tcl. Nothing is fetched at build time.
 | `make check-idle-split` | after `make check-idle-power`, on its activity: the idle and workload power of the clock trunk up to the unit and port gates, the free tree, the gates, each gate's branch and the rest of the block, with the routed clock wire of each part (for another design, `make checks-eco CHECKS="check-idle-power check-idle-split"`, and so for the grade and the derivative) |
 | `make report-paths PATHS_PERIOD=1111` | the worst path to each endpoint of a built layout at another period (`scripts/path_causes.py` groups them by cause) |
 | `make refill-pocket` | the gap between the two C-BTB macros against the rest of the die on a built layout: density in the layout picture's 4 um bins, hold buffers per area, detour of the nets with a pin there and the fill predecode sum paths (`POCKET_STAGE=place` for a placement, `GRADE=compact` for the derivative) |
+| `make hold-cells` | every hold cell of a built layout charged to the worst hold path through it at the fast corner: port inputs by interface, SRAM inputs by macro, register to register, scan shift, with clock arrivals, hold requirement, own delay, padding and slack (`GRADE=` or `HOLD_CELLS_FROM=` for another design) |
+| `make hold-correlation` | hold slack of every endpoint near the worst on the flow's extracted wires against a sign-off run's parasitics (`CORRELATION_SIGNOFF=` its `--out` folder) |
+| `make check-net-functions`, `make net-functions` | the search aid for late changes (`scripts/net_functions.py`) on its known answers for the write slot, and on a search of one's own (`NET_FUNCTIONS_ARGS`) |
 | `make handoff` | the hand-off sets of all four designs under `build/handoff` (GDS, netlists, standalone SDC per mode and corner, LEF, Liberty, SPEF, limits, scan chains, ECO scripts and patches, idle power, checksums) |
 | `make drc-undrawn-compact` | the flow's DRC deck on each window of the derivative that no draw reached |
 | `make drc-coverage -j 5` | after the builds: every listed DRC draw of the four designs (one sign-off run each, three threads, about 10 minutes), and the share of each layout in windows never drawn; fails above 2% of the signal wire |
