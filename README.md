@@ -44,7 +44,7 @@ built again with its hold padding taken back at its causes (`runs/hold_cells.rst
 The ECO patches apply unchanged to the new base: 32 cells added, none moved (`runs/eco_patch.rst`). The net-function
 search aid that the patches were written with is committed (`scripts/net_functions.py`, `make check-net-functions`).
 
-Later commits touch only README, runs/, doc/ and signoff/pending. Release 1.4 (68d4976, `runs/release_1_4.rst`),
+Later commits touch only README, runs/, doc/, the late changes' notes in eco/ and signoff/pending. Release 1.4 (68d4976, `runs/release_1_4.rst`),
 1.3 (0f3fa95), 1.2 (b2e79f2) and 1.1 (3baa03b) are recorded too and build from their commits. RTL is frozen at
 cdb844e (`runs/rtl_freeze.rst`). SRAM figures rest on the typical-only fakeram views and are estimates.
 
