@@ -127,6 +127,18 @@ source flow/unit_gates.tcl
 source flow/port_gates.tcl
 source flow/sram_clocks.tcl
 
+# The SRAM trunks load the lookup gate, so the free tree follows its
+# registers once more.
+if {$::env(CLOCK_FREE_TREE_DELAY)} {
+    set root_target [align_free_tree]
+    if {$root_target ne ""} {
+        set target $root_target
+        foreach gate $chained_gates {
+            trim_gate_chain $gate [gated_registers [[[$block findInst $gate/u_icg] findITerm GCLK] getNet]] $target
+        }
+    }
+}
+
 # TIMING REPAIR
 # Port delays count from the mean arrival of the built tree, so the
 # constraints are read again before repair.

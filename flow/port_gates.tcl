@@ -77,6 +77,9 @@ foreach gate $::env(CLOCK_GATES_PORT) {
         $clock_pin connect $trunk_net
     }
 
+    # The free tree's own chain is rebuilt after the port gates, so no gate
+    # hangs on its nets.
+    set trunk [lmap net $trunk {if {[string match clk_free_* [$net getName]]} continue; set net}]
     set chosen $root_net
     foreach net $trunk {
         hang_port_gate $clock_pin $net $leaf_net $trunk_buffer $trunk_net
@@ -113,31 +116,6 @@ foreach gate $::env(CLOCK_GATES_PORT) {
 # port gates still hung on the free tree's leaves. Their registers are now
 # trimmed again to the mean of the free registers, which the port gates no
 # longer share, so that the tree's spread stays near its own target.
-proc free_registers {net} {
-    set registers {}
-    set pending [list $net]
-    while {[llength $pending] > 0} {
-        set net [lindex $pending 0]
-        set pending [lrange $pending 1 end]
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} {
-                continue
-            }
-            set inst [$iterm getInst]
-            if {[[$inst getMaster] isBlock] || [$inst findITerm GCLK] ne "NULL"} {
-                continue
-            }
-            set output [$inst findITerm Y]
-            if {$output ne "NULL" && [$output getNet] ne "NULL"} {
-                lappend pending [$output getNet]
-            } else {
-                lappend registers [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-            }
-        }
-    }
-    return $registers
-}
-
 estimate_parasitics -placement
 set free_sample [sample_pins [free_registers $root_net]]
 set target {}
@@ -145,6 +123,12 @@ foreach corner {slow fast} {
     dict set target $corner [mean_arrival $free_sample $corner]
 }
 puts [format "free register target %.1f ps slow, %.1f ps fast" [dict get $target slow] [dict get $target fast]]
+if {$::env(CLOCK_FREE_TREE_DELAY)} {
+    set root_target [align_free_tree]
+    if {$root_target ne ""} {
+        set target $root_target
+    }
+}
 foreach gate $chained_gates {
     trim_gate_chain $gate [gated_registers [[[$block findInst $gate/u_icg] findITerm GCLK] getNet]] $target
 }

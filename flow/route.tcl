@@ -95,6 +95,9 @@ dict for {trunk group} [sram_trunks $buffer_of] {
         $::env(SRAM_CLOCK_LEAD) {}
 }
 report_sram_leads $buffer_of $launch_of
+if {$::env(CLOCK_LEAF_WINDOW) > 0} {
+    source flow/clock_leaves.tcl
+}
 
 unset_dont_use $::env(HOLD_CELLS)
 repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN) -setup_margin $::env(ROUTED_HOLD_SETUP_MARGIN) \

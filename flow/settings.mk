@@ -139,6 +139,14 @@ export MIN_CLOCK_LAYER  = M4
 export GATE_CHAIN_DRIVERS    = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export GATE_CHAIN_FILLERS    = BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export GATE_CHAIN_LENGTH_MAX = 12
+# The free tree gets a chain of its own only where a unit gate's branch is
+# deeper than it (flow/unit_gates.tcl).
+export CLOCK_FREE_TREE_DELAY = 0
+# Leaf buffers are sized again on extracted wires where their registers end
+# more than this from the tree's mean at SS (flow/clock_leaves.tcl; 0 is off).
+export CLOCK_LEAF_WINDOW  = 0
+export CLOCK_LEAF_BUFFERS = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L \
+	BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 # The earliest register of each port gate is clocked this much ahead of the
 # register mean at the slow corner (flow/port_gates.tcl), about 27 ps at the
 # fast corner, so that the port inputs need little hold padding there. Of the

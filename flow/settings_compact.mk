@@ -39,6 +39,14 @@ export SRAM_TRUNK_BUFFERS = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_
 export SRAM_CLOCK_BUFFERS = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L \
 	BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 
+# The lookup and footprint gates hang on the root net, and their branches are
+# deeper than the free tree of this smaller die: their registers came 8 to
+# 17 ps after the free ones. The free tree is delayed to them.
+export CLOCK_FREE_TREE_DELAY = 1
+# The free tree's leaves over this die's spread-out registers read up to
+# 15 ps later on extracted wires than on placement ones.
+export CLOCK_LEAF_WINDOW = 10
+
 # CHECKS
 # The utilization check holds the placed and routed derivative between its
 # floorplan's 57% and the 70% that leaves room for the tree and repair.

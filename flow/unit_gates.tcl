@@ -55,10 +55,17 @@ proc driver_of {net} {
 }
 
 # Rebuilds the delay chain between a unit gate's output and the loads of its
-# branch. An empty chain puts the loads back on the gate.
+# branch. An empty chain puts the loads back on the gate. The free tree's
+# chain, named clk_free, starts at the root buffer.
 proc set_gate_chain {gate masters} {
     set block [ord::get_db_block]
-    set gate_inst [$block findInst $gate/u_icg]
+    if {$gate eq "clk_free"} {
+        set gate_inst [$block findInst clk_root_buffer]
+        set start [$gate_inst findITerm Y]
+    } else {
+        set gate_inst [$block findInst $gate/u_icg]
+        set start [$gate_inst findITerm GCLK]
+    }
     set loads [dict get $::branch_loads $gate]
     foreach iterm $loads {
         $iterm disconnect
@@ -71,7 +78,7 @@ proc set_gate_chain {gate masters} {
         }
     }
     set box [$gate_inst getBBox]
-    set previous [[$gate_inst findITerm GCLK] getNet]
+    set previous [$start getNet]
     set index 0
     foreach master $masters {
         set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${gate}_delay_$index]
@@ -131,6 +138,77 @@ proc trim_gate_chain {gate registers target {corners {slow fast}}} {
     set_gate_chain $gate $chain
     puts [format "%s chain %s: registers %s ps from the target (%s)" $gate $chain \
         [join [lmap offset $offsets {format %+.1f $offset}] ", "] [join $corners ", "]]
+}
+
+# Register clock pins below a net that no clock gate drives.
+proc free_registers {net} {
+    set registers {}
+    set pending [list $net]
+    while {[llength $pending] > 0} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] isBlock] || [$inst findITerm GCLK] ne "NULL"} {
+                continue
+            }
+            set output [$inst findITerm Y]
+            if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+                lappend pending [$output getNet]
+            } else {
+                lappend registers [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+            }
+        }
+    }
+    return $registers
+}
+
+# FREE TREE DELAY
+# A unit gate that the tree builder hangs on the root net gets no chain, and
+# a branch that is deeper than the free tree then clocks its registers late,
+# which no chain behind the other gates can mend. In the compact derivative
+# the lookup registers came 17 ps after the free ones at the slow corner.
+# With CLOCK_FREE_TREE_DELAY set, the free tree hangs on a chain of its own
+# behind the root buffer, trimmed to the mean of the registers behind the
+# gates on the root net, and that mean is the target of the other chains.
+proc align_free_tree {} {
+    set block [ord::get_db_block]
+    set root_net [$block findNet clk_root]
+    set root_gates {}
+    foreach gate $::env(CLOCK_GATES_UNIT) {
+        if {$gate ni $::chained_gates} {
+            lappend root_gates $gate
+        }
+    }
+    if {[llength $root_gates] == 0} {
+        return ""
+    }
+    if {![dict exists $::branch_loads clk_free]} {
+        set gate_insts [lmap gate $::env(CLOCK_GATES_UNIT) {$block findInst $gate/u_icg}]
+        set loads {}
+        foreach iterm [$root_net getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getInst] ni $gate_insts} {
+                lappend loads $iterm
+            }
+        }
+        dict set ::branch_loads clk_free $loads
+    }
+    set pins {}
+    foreach gate $root_gates {
+        lappend pins {*}[sample_pins [gated_registers [[[$block findInst $gate/u_icg] findITerm GCLK] getNet]]]
+    }
+    estimate_parasitics -placement
+    set root_target {}
+    foreach corner {slow fast} {
+        dict set root_target $corner [mean_arrival $pins $corner]
+    }
+    puts [format "registers behind %s at %.1f ps slow, %.1f ps fast" [join $root_gates ", "] \
+        [dict get $root_target slow] [dict get $root_target fast]]
+    trim_gate_chain clk_free [free_registers $root_net] $root_target
+    return $root_target
 }
 
 # ROOT BUFFER
@@ -199,6 +277,13 @@ foreach gate $::env(CLOCK_GATES_UNIT) {
     }
 
     lappend chained_gates $gate
+}
+
+if {$::env(CLOCK_FREE_TREE_DELAY)} {
+    set root_target [align_free_tree]
+    if {$root_target ne ""} {
+        set target $root_target
+    }
 }
 
 foreach gate $chained_gates {
