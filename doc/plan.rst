@@ -614,6 +614,20 @@ The unit gates' chains are trimmed once more after the port gates have
 left the free tree, to the mean of the free registers, so that the tree's
 own spread stays within its 25 ps target.
 
+In the compact derivative the tree builder hangs the lookup and footprint
+gates straight on the root net, and their branches are deeper than the
+free tree of the smaller die, so no chain can bring them back (17.6 ps late
+at SS). There the free tree hangs on a chain of its own beside the root
+buffer, trimmed to the mean of the registers behind those gates, which is
+then the other chains' target (``CLOCK_FREE_TREE_DELAY``). The free tree
+holds only 343 registers spread over the die, and on its long nets the
+extracted wires put the prefetch outputs 16 ps later against the lookup
+registers than the placement estimate did, so the route
+step sizes each leaf buffer again after extraction where its registers end
+more than 10 ps from the tree's mean at SS (``CLOCK_LEAF_WINDOW``). The
+routed spread fell from 28.2 to 17.4 ps (``runs/compact_tree.rst``). The
+base and the grade set neither option.
+
 This offset is intended. The clock report keeps it apart from the tree's own
 25 ps skew target: ``clock_spread_tree`` in the stage metrics is the spread
 of every register except those behind the four port gates, and the port

@@ -43,8 +43,8 @@ export SRAM_CLOCK_BUFFERS = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_
 # deeper than the free tree of this smaller die: their registers came 8 to
 # 17 ps after the free ones. The free tree is delayed to them.
 export CLOCK_FREE_TREE_DELAY = 1
-# The free tree's leaves over this die's spread-out registers read up to
-# 15 ps later on extracted wires than on placement ones.
+# On extracted wires the free tree's prefetch outputs came 16 ps later
+# against the lookup registers than on placement wires.
 export CLOCK_LEAF_WINDOW = 10
 
 # CHECKS
