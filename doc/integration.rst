@@ -278,22 +278,22 @@ is the flow's route-stage figure of the same layouts.
      - 272.0 ps
      - 272.0 ps
      - 222.9 ps
-     - 211.0 ps
+     - 211.9 ps
    * - insertion, fast corner
      - 165.0 ps
      - 165.0 ps
      - 136.1 ps
-     - 127.4 ps
+     - 127.8 ps
    * - tree spread without the port registers, slow corner
      - 23.5 ps
      - 23.5 ps
      - 16.5 ps
-     - 28.2 ps
+     - 17.4 ps
    * - port-register skew, worst corner
      - 43.9 ps
      - 44.0 ps
      - 45.8 ps
-     - 50.2 ps
+     - 56.5 ps
 
 Power
 =====

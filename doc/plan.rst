@@ -868,7 +868,7 @@ That is close enough to 48,000 that ``FILTER_ENTRIES`` stays at 48.
 Release 1.5 takes back most of the hold padding (about 1,900 to 2,100 cells
 in each design), so the placed count falls below the estimate: 45,345 cells
 in the base, 45,375 in the ECO revision, 45,812 in the 900 MHz grade and
-46,152 in the compact derivative at sign-off. The filter stays at 48
+45,945 in the compact derivative at sign-off. The filter stays at 48
 entries, and nothing is padded back.
 
 

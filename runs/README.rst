@@ -722,6 +722,86 @@ Area is the standard-cell area from the cell LEF, taps included, macros not.
      - 0
      - 45,345
      - 6,594
+   * - `Sign-off, release 1.5 first run at 08f2777, compact derivative (PASS; tree 28.2 ps) <release_1_5.rst>`_
+     - cdb844e
+     - sign-off
+     - 115.1
+     - 0
+     - 6.2
+     - 0
+     - 0
+     - 46,152
+     - 6,650
+   * - `Compact tree, free tree delayed (attempt M) <compact_tree.rst>`_
+     - cdb844e
+     - route
+     - 76.8
+     - 0
+     - 7.9
+     - 0
+     - 0
+     - 45,944
+     - 6,639
+   * - `Compact tree, leaf buffers alone (attempt O) <compact_tree.rst>`_
+     - cdb844e
+     - route
+     - 101.3
+     - 0
+     - 8.0
+     - 0
+     - 0
+     - 46,162
+     - not read
+   * - `Compact tree, M and O (release setting) <compact_tree.rst>`_
+     - cdb844e
+     - route
+     - 76.6
+     - 0
+     - 7.8
+     - 0
+     - 0
+     - 45,945
+     - 6,640
+   * - `Sign-off, release 1.5 at e916d86, base (PASS) <release_1_5.rst>`_
+     - cdb844e
+     - sign-off
+     - 95.4
+     - 0
+     - 5.3
+     - 0
+     - 0
+     - 45,345
+     - 6,594
+   * - `Sign-off, release 1.5 at e916d86, ECO revision (PASS) <release_1_5.rst>`_
+     - cdb844e
+     - sign-off
+     - 65.6
+     - 0
+     - 5.3
+     - 0
+     - 0
+     - 45,375
+     - 6,599
+   * - `Sign-off, release 1.5 at e916d86, 900 MHz grade (PASS) <release_1_5.rst>`_
+     - cdb844e
+     - sign-off
+     - 63.1
+     - 0
+     - 6.1
+     - 0
+     - 0
+     - 45,812
+     - 6,658
+   * - `Sign-off, release 1.5 at e916d86, compact derivative (PASS) <release_1_5.rst>`_
+     - cdb844e
+     - sign-off
+     - 104.4
+     - 0
+     - 3.3
+     - 0
+     - 0
+     - 45,945
+     - 6,640
 
 Records:
 
@@ -788,6 +868,11 @@ Records:
   set from the flow-to-sign-off correlation, the SRAM lead at the fast
   corner, the port registers ahead of the mean, scan chains by clock group,
   attempts A to L and the before-and-after tables of release 1.5.
+- `compact_tree.rst`: the compact derivative's tree spread, the free tree
+  delayed to the unit gates on the root net, the leaf buffers sized on
+  extracted wires, and the bound that changed nothing.
+- `release_1_5.rst`: the release 1.5 runs of all four designs at 08f2777
+  and at e916d86, the layouts by checksum and the worst paths.
 - `port_gates.rst`: where the four port clock gates of the release 1.3
   base, grade and compact derivative stand and why, their enable slack and
   the idle power of their ungated trunk, and a held-gate trial base beside

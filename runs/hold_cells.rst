@@ -387,7 +387,10 @@ Before and after
 ----------------
 
 Release 1.4 from its run at 68d4976, release 1.5 from the release run at
-08f2777 (``runs/release_1_5.rst``). Hold cells by class are ``make
+08f2777 (``runs/release_1_5.rst``). The release was run again at e916d86,
+which changed the compact derivative's tree alone: the base, ECO revision
+and grade gave the same GDS by checksum, and the compact derivative has a
+column of its own. Hold cells by class are ``make
 hold-cells`` on each layout at the fast corner; the pocket figures are
 ``make refill-pocket``; idle share is ``make check-idle-power``; the rest is
 sign-off's.
@@ -538,47 +541,60 @@ Compact derivative
 
 .. list-table::
    :header-rows: 1
-   :widths: 46 27 27
+   :widths: 40 20 20 20
 
    * - Figure
      - Release 1.4
-     - Release 1.5
+     - Release 1.5 at 08f2777
+     - Release 1.5 at e916d86
    * - hold cells
      - 2,724
      - 756
+     - 782
    * - on port inputs / scan shift / register to register / SRAM inputs / other
      - 1,132 / 1,334 / 107 / 150 / 1
      - 506 / 54 / 51 / 145 / 0
+     - 468 / 55 / 115 / 144 / 0
    * - placed cells
      - 47,994
      - 46,152
+     - 45,945
    * - standard-cell area (um2)
      - 6,781.4
      - 6,650.2
+     - 6,639.6
    * - routed utilization
      - 66.0%
      - 65.3%
+     - 65.2%
    * - setup slack, SS (ps)
      - +120.7
      - +115.1
+     - +104.4
    * - hold slack, worst corner (ps)
      - +9.7
      - +6.2
+     - +3.3
    * - port-register skew (ps)
      - 8.7
      - 50.2
+     - 56.5
    * - workload power, typical (mW)
      - 59.63
+     - 59.39
      - 59.39
    * - idle share of standard-cell power
      - 10.2% (0.850 of 8.311 mW)
      - 9.0% (0.729 of 8.067 mW)
+     - 9.1% (0.738 of 8.072 mW)
    * - leakage, typical (mW)
      - 1.517
      - 1.482
+     - 1.481
    * - refill pocket: peak / mean density, hold cells
      - 100.0% / 95.3%, 1100
      - 100.0% / 88.6%, 601
+     - 100.0% / 88.7%, 609
 
 The placed count of every design falls below the plan's estimate of about
 48,000; the region filter stays at 48 entries and nothing is padded back.
@@ -593,17 +609,21 @@ and the compact derivative, whose idle power fell with their padding. Leakage is
 Not done or not met
 -------------------
 
-- The compact derivative's tree, read without the port registers, spreads
-  28.2 ps at SS against the tree's own 25 ps target. Its lookup and footprint
-  gates sit on the root net with no chain, 8 to 12 ps after the free
-  registers, and the free tree itself spreads 24 ps once the port gates
-  have left its leaves. No limit of sign-off measures this, and sign-off's
-  own clock skew figure counts the port registers' intended offset.
-- The port inputs still take 502 to 547 hold cells, one small buffer on
+- The compact derivative's tree, read without the port registers, spread
+  28.2 ps at SS at 08f2777 against the tree's own 25 ps target, because its
+  lookup and footprint gates hang on the root net with no chain. The free
+  tree's own chain and the leaf buffers sized on extracted wires took it to
+  17.4 ps at e916d86 (``compact_tree.rst``), at the cost of 26 more hold
+  cells (782), 2.9 ps of sign-off hold (+3.3 ps) and 10.7 ps of setup
+  (+104.4 ps) in that design.
+- The port inputs still take 468 to 547 hold cells, one small buffer on
   most fill inputs, because the slow corner's port window stops the advance
   at about 27 ps at FF.
-- Sign-off's hold slack is 5.3 to 6.2 ps, against 6.0 to 9.8 ps in release
+- Sign-off's hold slack is 3.3 to 6.1 ps, against 6.0 to 9.8 ps in release
   1.4, since the routed repair now aims 8 ps past the uncertainty, not 10.
+  In the compact derivative at e916d86 the flow read +7.8 ps at FF where
+  sign-off reads +3.3 ps, 4.5 ps apart, which is past the 4.0 ps that the
+  correlation on the release 1.4 layouts showed.
 - The flow-to-sign-off correlation was measured on the release 1.4 layouts
   and on one base of this release (attempt G), not on every release 1.5
   layout.

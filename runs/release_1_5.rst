@@ -3,8 +3,8 @@ Release 1.5
 
 Release 1.5 builds every layout again from the netlist that release 1.4
 froze, with the hold padding taken back at its causes (``hold_cells.rst``).
-A clean clone at 08f2777 ran ``make signoff SIGNOFF_ARGS=--record
-NUM_CORES=8`` once, uninterrupted, in 94.4 minutes, through the hand-off of
+A clean clone at e916d86 ran ``make signoff SIGNOFF_ARGS=--record
+NUM_CORES=8`` once, uninterrupted, in 99.6 minutes, through the hand-off of
 all four designs::
 
     SIGNOFF PASS owasco_btb-base: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
@@ -18,6 +18,15 @@ all four designs::
                  note: clock_tree: frozen.except allows 8 changes
     handoff-900mhz: build/handoff/900mhz, 16 files, 252M
     handoff-compact: build/handoff/compact, 16 files, 238M
+
+An earlier clean clone at 08f2777 had run the same command, also
+uninterrupted, in 94.4 minutes, with the same four verdicts and the same
+GDS of the base, the ECO revision and the grade. Its compact derivative
+spread its tree 28.2 ps without the port registers, over the tree's own
+25 ps target, and e916d86 changed only that design's tree
+(``compact_tree.rst``), so the release was run again. The base's and the
+grade's scripts take neither new option, and their GDS are the first run's
+by checksum.
 
 The synthesized netlists are release 1.4's by checksum (the base's, which
 the compact derivative shares, 40,226 cells, and the grade's at 1,111 ps,
@@ -67,12 +76,12 @@ Layouts
      - +6.1
      - 45.8
    * - compact derivative
-     - 8eceaea8
-     - 756
-     - 46,152
-     - +115.1
-     - +6.2
-     - 50.2
+     - 66ec3060
+     - 782
+     - 45,945
+     - +104.4
+     - +3.3
+     - 56.5
 
 Worst paths
 -----------
@@ -85,10 +94,10 @@ Setup at SS and hold at FF, functional mode, from the run's timing reports::
     eco      hold   l1i_access_addr[20] -> u_footprint/u_recorder/access_line_q[20]                            +5.3 ps
     900mhz   setup  u_refill/fill_predecode[198] -> u_refill/refill_slot0_word[19]                             +63.1 ps
     900mhz   hold   l1i_fill_predecode[312] -> u_refill/fill_predecode[312]                                    +6.1 ps
-    compact  setup  u_refill/fill_predecode[99] -> u_refill/refill_slot1_word[22]                              +115.1 ps
-    compact  hold   u_footprint/u_expander/compare_vector_q[3] -> u_footprint/u_expander/mask_vector_q[3]        +6.2 ps
+    compact  setup  u_footprint/u_recorder/head_select_q[0] -> u_update_queue/payload[515]                     +104.4 ps
+    compact  hold   l1i_fill_addr[31] -> u_refill/fill_addr[31]                                                 +3.3 ps
 
-The worst hold of three designs is now a port input, as the routed repair's
+The worst hold of every design is now a port input, as the routed repair's
 margin for the reference register expects (``hold_cells.rst``, Routed margin,
 again). The ECO revision's changed endpoints against the new base are in
 ``eco_patch.rst``, section On the release 1.5 base: the SRAM address and
@@ -97,6 +106,9 @@ enable pins keep 445.7 ps and the read-cycle registers 264.5 ps, against the
 
 Figures are in ``signoff.csv`` and the README's targets table. The grade's
 setup fell from +90.6 to +63.1 ps and its hold rose from +6.0 to +6.1 ps.
+The compact derivative's hold fell from +6.2 ps at 08f2777 to +3.3 ps, on
+``l1i_fill_addr`` as in the base, and its setup from +115.1 to +104.4 ps;
+its port-register skew rose from 50.2 to 56.5 ps of the 62.5 ps window.
 
 Not run here
 ------------

@@ -29,18 +29,18 @@ owasco_btb-base,timed_endpoints,30201
 owasco_btb-base,wire_length_um,407441
 owasco_btb-compact,bench_cycles,5291
 owasco_btb-compact,bench_lookups_per_cycle,1
-owasco_btb-compact,cell_area_um2,6650.23
+owasco_btb-compact,cell_area_um2,6639.64
 owasco_btb-compact,core_area_um2,18440.8
 owasco_btb-compact,die_area_um2,19658.5
 owasco_btb-compact,excepted_endpoints,0
 owasco_btb-compact,exceptions,2
-owasco_btb-compact,hold_slack_ns,0.006219
+owasco_btb-compact,hold_slack_ns,0.0033
 owasco_btb-compact,period_ns,1.25
-owasco_btb-compact,power_mw,59.3856
-owasco_btb-compact,setup_slack_ns,0.115088
+owasco_btb-compact,power_mw,59.3925
+owasco_btb-compact,setup_slack_ns,0.104427
 owasco_btb-compact,synth_cells,40226
 owasco_btb-compact,timed_endpoints,30201
-owasco_btb-compact,wire_length_um,416798
+owasco_btb-compact,wire_length_um,416411
 owasco_btb-eco,bench_cycles,5291
 owasco_btb-eco,bench_lookups_per_cycle,0.9982
 owasco_btb-eco,cell_area_um2,6599.24

@@ -20,8 +20,8 @@ at the root, at the south edge) and whose routed nets from the root buffer to th
 
 Four designs are delivered. The **base** and the **ECO revision** at 800 MHz and the **900 MHz grade** share the
 outline, 194.40 x 129.60 um, and the pins. The **compact derivative** is the base's RTL and synthesized netlist laid
-out anew at 800 MHz in 171.72 x 114.48 um (`runs/compact.rst`). A clean clone at commit 08f2777 ran
-`make signoff SIGNOFF_ARGS=--record` once, uninterrupted, in 94 minutes, and gave **SIGNOFF PASS** for
+out anew at 800 MHz in 171.72 x 114.48 um (`runs/compact.rst`). A clean clone at commit e916d86 ran
+`make signoff SIGNOFF_ARGS=--record` once, uninterrupted, in 100 minutes, and gave **SIGNOFF PASS** for
 `owasco_btb-base`, `owasco_btb-eco`, `owasco_btb-900mhz` and `owasco_btb-compact`, the project's own checks passing
 on each (8 of 8, 8 of 8, 9 of 9 and 8 of 8), the equivalence proof of the ECO's final netlist against the patched
 RTL, each late change built and proven alone, and all four hand-off sets (record in `runs/release_1_5.rst`, figures
@@ -38,42 +38,47 @@ built again with its hold padding taken back at its causes (`runs/hold_cells.rst
   grade), inside sign-off's 5% window for port registers, through port gates moved up their trunks behind a buffer
   of their own.
 - Scan chains are stitched by clock group within each stripe, so scan-shift padding fell from 989 cells to 48.
-- Hold cells: base 689, ECO revision 689, grade 674, compact 756, each under half of release 1.4's. The placed
+- Hold cells: base 689, ECO revision 689, grade 674, compact 782, each under half of release 1.4's. The placed
   count falls to 45,345 in the base, below the plan's estimate of 48,000; the filter stays at 48 entries.
+- In the compact derivative the free tree hangs on a delay chain of its own, trimmed to the unit gates that the tree
+  builder put on the root net, and the route step sizes leaf buffers again on extracted wires, so the tree spreads
+  17.4 ps without the port registers against its own 25 ps target (28.2 ps in a first release run at 08f2777,
+  `runs/compact_tree.rst`). The other designs take neither option and have the first run's GDS by checksum.
 
 The ECO patches apply unchanged to the new base: 32 cells added, none moved (`runs/eco_patch.rst`). The net-function
 search aid that the patches were written with is committed (`scripts/net_functions.py`, `make check-net-functions`).
 
-Later commits touch only README, runs/, doc/, the late changes' notes in eco/ and signoff/pending. Release 1.4 (68d4976, `runs/release_1_4.rst`),
+Later commits touch only README, runs/, doc/, signoff/pending, the DRC draws' seed lists in `scripts/drc_draws.mk`
+and one comment in `flow/settings_compact.mk`. Release 1.4 (68d4976, `runs/release_1_4.rst`),
 1.3 (0f3fa95), 1.2 (b2e79f2) and 1.1 (3baa03b) are recorded too and build from their commits. RTL is frozen at
 cdb844e (`runs/rtl_freeze.rst`). SRAM figures rest on the typical-only fakeram views and are estimates.
 
 ## Targets and results
 
 The grade's limits are the base's except where its column gives its own, and the compact derivative's are the base's
-with its own outline as the die-area goal. Every figure is release 1.5's, from the run at 08f2777, except the tree's
+with its own outline as the die-area goal. Every figure is release 1.5's, from the run at e916d86, except the tree's
 spread (the flow's own route-stage figure of the same layouts) and the hold-cell counts (`make hold-cells` on them).
 
 | target | limit | base | ECO revision | 900 MHz grade | compact derivative |
 |---|---|---|---|---|---|
-| clk setup slack, SS 0.63 V 100 C, 35 ps uncertainty, 5% OCV | >= 0 at 1,250 ps (grade 1,111 ps) | +95.4 ps | +65.6 ps | +63.1 ps | +115.1 ps |
-| clk hold slack, FF (worst of SS, TT, FF), 10 ps uncertainty | >= 0 | +5.3 ps | +5.3 ps | +6.1 ps | +6.2 ps |
-| scan_clk, 10 ns, shift mode | >= 0 | setup +6.58 ns, hold +5.3 ps | setup +6.58 ns, hold +5.3 ps | setup +6.61 ns, hold +6.1 ps | setup +6.58 ns, hold +6.2 ps |
+| clk setup slack, SS 0.63 V 100 C, 35 ps uncertainty, 5% OCV | >= 0 at 1,250 ps (grade 1,111 ps) | +95.4 ps | +65.6 ps | +63.1 ps | +104.4 ps |
+| clk hold slack, FF (worst of SS, TT, FF), 10 ps uncertainty | >= 0 | +5.3 ps | +5.3 ps | +6.1 ps | +3.3 ps |
+| scan_clk, 10 ns, shift mode | >= 0 | setup +6.58 ns, hold +5.3 ps | setup +6.58 ns, hold +5.3 ps | setup +6.61 ns, hold +6.1 ps | setup +6.57 ns, hold +3.3 ps |
 | port budgets, west 36/40%, north 40/44%, east and others 52/48% of the period | as the SDC | 450/500, 500/550, 650/600 ps; sdc and constrained pass | as the base | 400/445, 445/489, 578/534 ps; sdc and constrained pass | as the base |
-| port-register clock skew (port registers ahead of the mean on purpose) | 5% of the period | 43.9 ps | 44.0 ps | 45.8 ps | 50.2 ps |
-| register clock skew without the port registers (the tree's own target; flow's routed spread at SS) | 25 ps | 23.5 ps | 23.5 ps | 16.5 ps | 28.2 ps (over the target) |
-| hold cells | at most half of release 1.4's (1,300 / 1,300 / 1,378 / 1,362) | 689 (was 2,607) | 689 (was 2,607) | 674 (was 2,757) | 756 (was 2,724) |
-| unit clock gates at the root | on the root buffer's net, within 5.0 um | 0.91 to 2.53 um | as the base | 1.13 to 2.75 um | 1.40 to 2.69 um |
-| starting utilization | 46% | 45.9% at the floorplan, 50.4% routed | 50.5% routed | 45.9% at the floorplan, 50.7% routed | 59.0% at the floorplan (its own 60%), 65.3% routed (band 57 to 70%) |
+| port-register clock skew (port registers ahead of the mean on purpose) | 5% of the period | 43.9 ps | 44.0 ps | 45.8 ps | 56.5 ps |
+| register clock skew without the port registers (the tree's own target; flow's routed spread at SS) | 25 ps | 23.5 ps | 23.5 ps | 16.5 ps | 17.4 ps |
+| hold cells | at most half of release 1.4's (1,300 / 1,300 / 1,378 / 1,362) | 689 (was 2,607) | 689 (was 2,607) | 674 (was 2,757) | 782 (was 2,724) |
+| unit clock gates at the root | on the root buffer's net, within 5.0 um | 0.91 to 2.53 um | as the base | 1.13 to 2.75 um | 0.53 to 1.07 um |
+| starting utilization | 46% | 45.9% at the floorplan, 50.4% routed | 50.5% routed | 45.9% at the floorplan, 50.7% routed | 59.0% at the floorplan (its own 60%), 65.2% routed (band 57 to 70%) |
 | outline, pins | 3:2, frozen at RTL freeze; the grade in the base's place | 194.40 x 129.60 um (25,194 um2) | unchanged | unchanged, 788 of 788 signal pins as the base's | 171.72 x 114.48 um (19,658.5 um2, the locked goal), its own pin map on the base's edges |
 | signal layers / power layers | M1-M7 / M8-M9 | routing check passes | routing check passes | routing check passes | routing check passes |
-| SLVT share | <= 25% of cells | 6.4% | 6.4% | 2.9% | 0.8% |
-| idle standard-cell power at the design's clock | <= 15% of full load | 10.2% (0.832 of 8.141 mW, typical corner) | 10.1% (0.837 of 8.267 mW) | 9.6% (0.877 of 9.158 mW at 900 MHz) | 9.0% (0.729 of 8.067 mW) |
+| SLVT share | <= 25% of cells | 6.4% | 6.4% | 2.9% | 0.7% |
+| idle standard-cell power at the design's clock | <= 15% of full load | 10.2% (0.832 of 8.141 mW, typical corner) | 10.1% (0.837 of 8.267 mW) | 9.6% (0.877 of 9.158 mW at 900 MHz) | 9.1% (0.738 of 8.072 mW) |
 | flops behind clock gates | >= 90% | 95.2% | 95.2% | 95.2% | 95.2% |
 | static IR drop per rail, fed at the M9 pins; macros at 3 and 2 mW (grade 3.375 and 2.25 mW) | <= 2.5% (aim 2.0%) | 1.45% (VSS), 1.06% (VDD) | 1.45% (VSS), 1.06% (VDD) | 1.63% (VSS), 1.19% (VDD) | 1.46% (VSS), 1.21% (VDD) |
 | prediction latency / first prefetch after its prediction | <= 4 / <= 4 cycles | 4 / 2 | 4 / 2 | 4 / 2 | 4 / 2 |
 | lookups per cycle (workload) | >= 0.95 | 1.00 | 0.998 (0.952 under retire pressure) | 1.00 | 1.00 |
-| cells placed, 11 SRAMs | about 48,000 (an estimate) | 45,345 (40,226 synthesized) | 45,375 | 45,812 (40,401 synthesized) | 46,152 (the base's synthesis) |
+| cells placed, 11 SRAMs | about 48,000 (an estimate) | 45,345 (40,226 synthesized) | 45,375 | 45,812 (40,401 synthesized) | 45,945 (the base's synthesis) |
 | cells added or moved by the late changes | <= 1% | | 32 added, 0 moved (0.07%; 5 resized, 2 removed, no tie cell) | |  |
 | outline, pins, macros, grid, clock buffers | frozen | | frozen check passes (pins, pin order, outline, placement with the macros, clock tree, and the grid's M8, M9, V7 and V8 layers) | |  |
 | DRC / LVS | clean | 0 on its release draw / pass | 0 on its release draw / pass | 0 on its release draw / pass | 0 on its release draw / pass |
@@ -95,7 +100,7 @@ of 29 leave 2.36% of its wire never drawn, the ECO revision's 4 of 29 leave 27.6
 Closed: the RTL with its reference model and testbench, all four designs from synthesis to GDS with scan, clock
 tree and power grid, the late changes as patches of the frozen netlist, each buildable alone, the 900 MHz grade and the
 compact derivative from their own settings on the base's scripts, the four whole sign-offs of release 1.5 at
-08f2777 in one run, the project's own checks on each (scan shift through all 8 chains, reset from an unknown state,
+e916d86 in one run, the project's own checks on each (scan shift through all 8 chains, reset from an unknown state,
 utilization, Vt mix, clock gating, the unit gates on the root buffer, idle power, latencies, and on the grade its pins
 against the base's), the floorplan and scan check of each placement, and the hand-off sets of all four
 (`make handoff`). In this release the hold padding of every design is under half of release 1.4's, with setup and
@@ -108,11 +113,8 @@ Open:
 - The compact derivative's DRC stand-in: the sign-off's draws never reach 36 of its windows (pending row
   `drc-coverage-compact`, a `tool:` reason). On the release 1.4 layout 22 of them finished with only stock markers
   and 14 did not; on the release 1.5 layout the stand-in has not been run, so it has not passed.
-- The compact derivative's tree, read without the port registers, spreads 28.2 ps at SS against the tree's own 25 ps
-  target: its lookup and footprint gates hang on the root net with no chain to trim, 8 to 12 ps after the free
-  registers, and the free tree spreads 24 ps once the port gates have left its leaves (`runs/hold_cells.rst`).
-- Port inputs still take 502 to 547 hold cells, mostly one small buffer per fill input, because the slow corner's
-  port window stops the advance at about 27 ps at the fast corner. Sign-off hold is +5.3 to +6.2 ps.
+- Port inputs still take 468 to 547 hold cells, mostly one small buffer per fill input, because the slow corner's
+  port window stops the advance at about 27 ps at the fast corner. Sign-off hold is +3.3 to +6.1 ps.
 - The port clock gates stand at their registers, not beside their pins, and their places, enable slack and ungated
   trunk power in `runs/port_gates.rst` and the plan are release 1.4's: `make port-gates` was not run on the release
   1.5 layouts, whose trunks from the tree to the gates are longer. Idle share rose from 9.1% to 10.2% in the base.
