@@ -509,13 +509,15 @@ compact derivative. The released designs have their port gates here:
 The places and enable slacks in the table are release 1.4's (``make
 port-gates``, run record Port clock gates as built); release 1.5 moves each
 gate's clock input up its trunk, as below, and its places follow from that
-build. A port gate's clock arrives 65 to 98 ps ahead of its registers, which
-leaves each enable most of the cycle. Every enable
-keeps at least 36.7 ps of hold at FF. The back-end enable has the least
+build. A port gate's clock arrives 65 to 98 ps ahead of its registers
+(80 to 112 ps at SS on the release 1.5 base), which leaves each enable most
+of the cycle. Every enable keeps at least 36.7 ps of hold at FF (89.6 ps on
+the release 1.5 base). The back-end enable has the least
 setup because ``be_valid`` comes in at 52% of the period and travels to the
 packet register. The trunk from the clk pin to the port gates stays clocked
-in idle. It draws 71.0 uW in the base, 81.5 uW in the grade and 107.5 uW in
-the compact derivative, 8.5 to 12.6% of their idle standard-cell power. The
+in idle. It drew 71.0 uW in the base, 81.5 uW in the grade and 107.5 uW in
+the compact derivative of release 1.4, 8.5 to 12.6% of their idle
+standard-cell power, and draws 69.1 uW (8.3%) in the release 1.5 base. The
 ECO revision keeps the base's places. The run record Port clock gates as
 built gives each gate's figures.
 

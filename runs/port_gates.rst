@@ -335,6 +335,37 @@ Holding the gates beside the ports is left as a change for a later base,
 where the packet, request and access registers would have to be held at
 their pins as well for the gates to shorten any path.
 
+Release 1.5 base
+----------------
+
+``make check-idle-split`` and ``make port-gates`` were run on the release
+1.5 base (layout sha256 5ae338d78245, the same at 08f2777 and e916d86), in
+the clean clone of the release run at e916d86. In release 1.5 each port
+gate hangs from a tree net nearer the root through a trunk buffer of its
+own::
+
+    gate                       CLK SS  regs SS   CLK FF ENA setup from                 ENA hold from
+    u_cg_access_port/u_icg      149.5    235.5     95.1     398.7 l1i_access_valid        103.7 l1i_access_valid
+    u_cg_be_port/u_icg          127.6    229.9     80.5     190.3 be_valid                137.9 be_valid
+    u_cg_fetch_port/u_icg       145.1    233.1     91.2     476.0 fetch_req_valid          89.6 fetch_req_valid
+    u_cg_fill_port/u_icg        123.9    230.2     77.5     435.3 l1i_fill_valid           92.8 l1i_fill_valid
+
+    part                                 cells      idle uW   share  workload uW   share   wire um
+    ungated trunk                           10       81.587    9.8%       81.587    1.0%     486.5
+      to port gates only                     9       69.147    8.3%       69.147    0.8%     443.1
+    free tree                               57      341.149   41.0%      341.149    4.2%    1418.4
+    rest of the block                    44953      404.168   48.6%     5523.901   67.9%
+      registers on the free clock          343      312.536   37.6%      415.931    5.1%
+
+Each gate's clock now comes 80 to 112 ps ahead of its registers at SS, and
+every enable keeps at least 190.3 ps of setup (``be_valid``) and 89.6 ps of
+hold. The trunk to the port gates draws 69.1 uW in idle, against 71.0 uW in
+release 1.4, although its wire is longer, so the longer trunks do not
+explain why the base's idle power rose from 0.753 to 0.832 mW. The release
+1.4 split of the free tree and of the rest of the block was not kept, so
+that rise is not yet placed. The ECO revision, the grade and the compact
+derivative were not measured on their release 1.5 layouts.
+
 Checks of the report
 --------------------
 

@@ -13,7 +13,9 @@
 # (scripts/drc_screen.sh, scripts/drc_pick_seeds.py) in the order picked. The
 # ECO revision takes the base's seeds, which draw nearly the same windows on
 # it. The grade's seeds were all picked from its own screened draws
-# (runs/drc_coverage.rst, section Seeds).
+# (runs/drc_coverage.rst, section Seeds). The last three seeds of the base
+# and the last seven of the grade were picked from screens of their release
+# 1.5 layouts.
 
 DRC_DRAW_DIR        = build/signoff/draws
 DRC_THREADS        ?= 3
@@ -22,7 +24,7 @@ DRC_NEVER_DRAWN_MAX = 2
 DRC_SEEDS_BASE   = default 1 2 3 4 5 6 7 8 9 10 11 12 13 14 36 15 45 20 67 34 44 28 60 35 49 24 18 27 90 91 83
 DRC_SEEDS_ECO    = $(DRC_SEEDS_BASE)
 DRC_SEEDS_COMPACT = default 49 14 33 45 48 58 7 8 59 44 10 28 4 26 35 57 20 41 42 16 36 37 13 47 1 5
-DRC_SEEDS_900MHZ = default 21 18 33 45 54 3 13 12 20 35 44 36 27 58 16 25 24 9 15 19 17 5 56 52
+DRC_SEEDS_900MHZ = default 21 18 33 45 54 3 13 12 20 35 44 36 27 58 16 25 24 9 15 19 17 5 56 52 75 67 76 72 64 79 62
 
 DRC_CONFIG_BASE   = signoff/$(TOP).toml
 DRC_CONFIG_ECO    = signoff/$(TOP)_eco.toml

@@ -115,9 +115,10 @@ Open:
   and 14 did not; on the release 1.5 layout the stand-in has not been run, so it has not passed.
 - Port inputs still take 468 to 547 hold cells, mostly one small buffer per fill input, because the slow corner's
   port window stops the advance at about 27 ps at the fast corner. Sign-off hold is +3.3 to +6.1 ps.
-- The port clock gates stand at their registers, not beside their pins, and their places, enable slack and ungated
-  trunk power in `runs/port_gates.rst` and the plan are release 1.4's: `make port-gates` was not run on the release
-  1.5 layouts, whose trunks from the tree to the gates are longer. Idle share rose from 9.1% to 10.2% in the base.
+- The port clock gates stand at their registers, not beside their pins. On the release 1.5 base their trunk draws
+  69.1 uW in idle against 71.0 uW in release 1.4, so the base's rise in idle share from 9.1% to 10.2% (0.753 to
+  0.832 mW) is not the trunk's and is not yet placed; the other designs' port gates were not measured again
+  (`runs/port_gates.rst`, section Release 1.5 base).
 - The stale-expansion patch gates every load of the expander queue's valid bits, so its check enters the
   oldest-first pick that the RTL keeps it out of; the prefetch address registers keep 65.6 ps against the base's
   105.0 ps.
