@@ -41,11 +41,14 @@ DRC_LAYOUT_COMPACT = build/compact/final/$(TOP)
 # clip. A layout given by DRC_UNDRAWN_GDS_COMPACT stands in for the built one,
 # to see the check fail. DRC_UNDRAWN_GROUP runs some groups of windows alone,
 # and DRC_UNDRAWN_MAX_CLIP (um2) groups them into smaller clips.
+# DRC_UNDRAWN_JUDGE_ONLY=1 runs no deck and judges the reports that an
+# earlier run left in its folder, for a run that was stopped.
 DRC_DECK = $(PLATFORM_DIR)/drc/asap7.lydrc
 DRC_UNDRAWN_DIR  ?= $(DRC_DRAW_DIR)/undrawn
 DRC_UNDRAWN_JOBS ?= 2
 DRC_UNDRAWN_GROUP ?=
 DRC_UNDRAWN_MAX_CLIP ?=
+DRC_UNDRAWN_JUDGE_ONLY ?=
 DRC_UNDRAWN_GDS_BASE    = $(DRC_LAYOUT_BASE).gds
 DRC_UNDRAWN_GDS_ECO     = $(DRC_LAYOUT_ECO).gds
 DRC_UNDRAWN_GDS_900MHZ  = $(DRC_LAYOUT_900MHZ).gds
@@ -81,7 +84,7 @@ drc-undrawn-$(1): $(foreach seed,$(DRC_SEEDS_$(2)),$(DRC_DRAW_DIR)/$(1)_$(seed)/
 	python3 scripts/drc_undrawn.py $(DRC_LAYOUT_$(2)).def $(DRC_UNDRAWN_GDS_$(2)) \
 		$(foreach seed,$(DRC_SEEDS_$(2)),$(DRC_DRAW_DIR)/$(1)_$(seed)) --deck $(DRC_DECK) \
 		--out $(DRC_UNDRAWN_DIR)_$(1) --jobs $(DRC_UNDRAWN_JOBS) \
-		$(if $(DRC_UNDRAWN_MAX_CLIP),--max-clip $(DRC_UNDRAWN_MAX_CLIP)) \
+		$(if $(DRC_UNDRAWN_MAX_CLIP),--max-clip $(DRC_UNDRAWN_MAX_CLIP)) $(if $(DRC_UNDRAWN_JUDGE_ONLY),--judge-only) \
 		$(foreach group,$(DRC_UNDRAWN_GROUP),--group $(group)) | tee $(DRC_UNDRAWN_DIR)_$(1).txt; \
 		exit $$$${PIPESTATUS[0]}
 

@@ -185,11 +185,18 @@ def read_markers(report, clip, windows):
     return found, outside
 
 
-def check_group(deck, gds, name, windows, clip_box, folder):
+def check_group(deck, gds, name, windows, clip_box, folder, judge_only=False):
     start = time.time()
     clip = os.path.abspath(os.path.join(folder, f"{name}.gds"))
     report = os.path.abspath(os.path.join(folder, f"{name}.lyrdb"))
     log = os.path.join(folder, f"{name}.log")
+    # The deck writes its report only when it ends, and a run deletes the
+    # report before it starts the deck, so a report found here is whole.
+    if judge_only:
+        if not (os.path.isfile(clip) and os.path.isfile(report)):
+            raise ClipError(f"no clip and report of an earlier run in {folder}")
+        found, outside = read_markers(report, clip, windows)
+        return found, outside, time.time() - start
     for stale in (clip, report):
         if os.path.exists(stale):
             os.remove(stale)
@@ -220,6 +227,8 @@ def main():
                         help=f"largest clip that groups windows (default {MAX_CLIP_UM2:g} um2 of the die)")
     parser.add_argument("--group", type=int, action="append", metavar="N",
                         help="run only this group (numbered from 1 as printed); the verdict is then partial")
+    parser.add_argument("--judge-only", action="store_true",
+                        help="run no deck: judge the reports that an earlier run left in --out")
     arguments = parser.parse_args()
 
     layout = drc_coverage.read_def(arguments.def_file)
@@ -275,7 +284,7 @@ def main():
         for number in sorted(chosen, key=lambda number: -clips[number - 1].width() * clips[number - 1].height()):
             windows = {window: boxes[window] for window in groups[number - 1]}
             jobs[number] = pool.submit(check_group, arguments.deck, arguments.gds, f"group_{number}",
-                                       windows, clips[number - 1], arguments.out)
+                                       windows, clips[number - 1], arguments.out, arguments.judge_only)
         results = {}
         for job in concurrent.futures.as_completed(jobs.values()):
             number = next(key for key, value in jobs.items() if value is job)
