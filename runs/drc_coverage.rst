@@ -646,17 +646,54 @@ Release 1.5
 -----------
 
 The release 1.5 layouts are new, so every design's draws were run again on
-them, in the working tree, whose builds gave the release run's GDS by
-checksum. At landing, with the listed seeds run two or three at a time
-beside the release run, these had finished, every one with 0 violations::
+them, in the working tree, whose builds gave the GDS of the release run at
+e916d86 by checksum (the base, the ECO revision and the grade are also the
+GDS of the first run at 08f2777). Every draw passed with 0 violations. With
+their listed seeds the base and the ECO revision left 2.10% of their wire
+never drawn and the grade 3.11%, so further seeds were picked from screens
+of the release 1.5 layouts (``scripts/drc_screen.sh`` on seeds 75 to 94 of
+the base and 60 to 79 of the grade, ``scripts/drc_pick_seeds.py``) and run
+in full::
 
-    base    26 of 29 draws, 207 of 260 windows drawn, 2.36% of the signal wire never drawn (9,604.1 um)
-    eco      4 of 29 draws, 120 of 260 windows drawn, 27.61% never drawn
-    900mhz   6 of 25 draws, 153 of 260 windows drawn, 10.59% never drawn
+    base     + seeds 90, 91, 83           32 draws, 2.10% -> 1.67%
+    900mhz   + seeds 75, 67, 76, 72, 64, 79, 62   32 draws, 3.11% -> 1.89%
 
-The base's seeds 18, 24 and 27, and the rest of the ECO revision's and the
-grade's, were still running or not started when the session ended; no draw
-stopped on disk or memory (the disk kept over 90 GB free and memory under
-10 GB in use). The compact derivative's draws and its stand-in on the
-windows never drawn were not run on the release 1.5 layout. None of the
-four reaches the 2% bar here yet; ``make drc-coverage -j 5`` runs the rest.
+    base     32 draws, 215 of 260 windows, never drawn 1.67% of the signal wire (6,796.7 um)   PASS
+    eco      32 draws, 215 of 260 windows, never drawn 1.67% (6,816.2 um)                     PASS
+    900mhz   32 draws, 210 of 260 windows, never drawn 1.89% (8,322.1 um)                     PASS
+    compact  27 draws, 177 of 216 windows, never drawn 3.25% (13,525.8 um)                    FAIL
+
+The screens predicted the counts that the full draws gave. The ECO
+revision takes the base's seeds and drew the same windows.
+
+Seven draws (base 83, ECO 83 and 91, compact 4, 10, 26 and 28) ended when
+the disk filled, while the release run, the draws and three copies of older
+builds shared it, and three base draws had been stopped earlier to leave
+memory to the release run's sign-off. All ten were run again, not counted. Each passed draw's copy of the layout (``layout/`` and
+``routing/``, about 260 MB) is now deleted once it has passed, since the
+count reads only its clips and report.
+
+The compact derivative's draws again never reach the windows over its
+macro rows: its listed seeds leave 39 windows, 3.25% of its wire, on the
+layout of e916d86, so its ``tool:`` row stays. Its stand-in (``make
+drc-undrawn-compact DRC_UNDRAWN_MAX_CLIP=5200``) groups the 39 windows into
+13 clips of 2,804 to 4,948 um2, run three at a time, and a second run took
+groups 3, 6, 11, 12 and 13 two at a time
+(``DRC_UNDRAWN_GROUP``, ``DRC_UNDRAWN_DIR=build/signoff/draws/undrawn_small``)::
+
+    group 13: clip and deck took 18 min        group 9: clip and deck took 60 min
+    group 3:  clip and deck took 10 min        group 5: clip and deck took 61 min
+    group 11: clip and deck took 35 min        group 7: clip and deck took 73 min
+    group 12: clip and deck took 21 min
+    group 6:  clip and deck took 16 min
+    drc_undrawn: PARTIAL, 11 windows of group 3, 6, 12, 11, 13 ran the deck with no marker outside the stock rules; the other 28 windows were not run
+    drc_undrawn: PARTIAL, 8 windows of group 5, 7, 9 ran the deck with no marker outside the stock rules; the other 31 windows were not run
+
+The main run was stopped at landing with groups 8, 4 and 10 running and
+groups 1 and 2 not started, and its three finished clips were judged from
+their reports (``DRC_UNDRAWN_JUDGE_ONLY=1 DRC_UNDRAWN_GROUP="5 7 9"``,
+which fails on a folder without them: ``group 1: FAIL, no clip and report
+of an earlier run``). So 19 of the 39 windows ran the deck with only stock
+markers, and 20 windows (groups 1, 2, 4, 8 and 10), 1.58% of the signal
+wire, were checked neither by a draw nor by the stand-in. No clip ran out of
+memory. The stand-in has not passed, and the ``tool:`` row stays.

@@ -114,8 +114,9 @@ Not run here
 ------------
 
 The DRC draws beyond each design's release draw, and the compact
-derivative's stand-in on its windows never drawn, are in
-``drc_coverage.rst``, section Release 1.5, with what finished at landing.
-``make port-gates`` and ``make check-idle-split`` were not run on the
-release 1.5 layouts, so the port gates' places and their trunks' idle power
-in the plan and the integration notes are release 1.4's.
+derivative's stand-in on its windows never drawn, ran in the working tree
+on the same GDS (``drc_coverage.rst``, section Release 1.5): the base and
+the ECO revision reach 1.67% never drawn and the grade 1.89%, while the
+compact derivative's draws leave 3.25% and its stand-in finished 19 of its
+39 windows. ``make port-gates`` and ``make check-idle-split`` were run on
+the release 1.5 base only (``port_gates.rst``, section Release 1.5 base).

@@ -48,7 +48,8 @@ built again with its hold padding taken back at its causes (`runs/hold_cells.rst
 The ECO patches apply unchanged to the new base: 32 cells added, none moved (`runs/eco_patch.rst`). The net-function
 search aid that the patches were written with is committed (`scripts/net_functions.py`, `make check-net-functions`).
 
-Later commits touch only README, runs/, doc/, signoff/pending, the DRC draws' seed lists in `scripts/drc_draws.mk`
+Later commits touch only README, runs/, doc/, signoff/pending, the DRC draws' seed lists and the stand-in's judging
+of a stopped run (`scripts/drc_draws.mk`, `scripts/drc_undrawn.py`, which neither the build nor `make signoff` uses)
 and one comment in `flow/settings_compact.mk`. Release 1.4 (68d4976, `runs/release_1_4.rst`),
 1.3 (0f3fa95), 1.2 (b2e79f2) and 1.1 (3baa03b) are recorded too and build from their commits. RTL is frozen at
 cdb844e (`runs/rtl_freeze.rst`). SRAM figures rest on the typical-only fakeram views and are estimates.
@@ -91,9 +92,9 @@ sign-off's own clock skew figure, 58.2 ps in the base, counts that offset; the t
 DRC runs the flow's deck on a draw of windows of 10 um (52 of the base's 260, 44 of the compact's 216) per run, and
 `make drc-coverage` runs further draws, each with its own seed, and counts the share of each design's signal wire in
 windows that no draw reached, against a bar of 2% (`runs/drc_coverage.rst`). Every design's release draw found no
-violation. On the release 1.5 layouts the draws that finished before landing all found 0 violations: the base's 26
-of 29 leave 2.36% of its wire never drawn, the ECO revision's 4 of 29 leave 27.61% and the grade's 6 of 25 leave
-10.59%; the compact derivative's draws were not run on its new layout (open, below).
+violation. On the release 1.5 layouts every listed draw found 0 violations, and the windows never drawn hold 1.67% of
+the wire in the base and the ECO revision (32 draws each) and 1.89% in the grade (32 draws), under the bar. The
+compact derivative's 27 draws leave 39 windows over its macro rows, 3.25% of its wire (open, below).
 
 ## Status
 
@@ -107,12 +108,9 @@ against the base's), the floorplan and scan check of each placement, and the han
 hold positive in every mode and corner at sign-off.
 
 Open:
-- DRC draws on the release 1.5 layouts are unfinished: base 26 of 29 draws (2.36% of the signal wire never drawn),
-  ECO revision 4 of 29 (27.61%), grade 6 of 25 (10.59%), compact none, all finished draws with 0 violations;
-  `make drc-coverage -j 5` runs the rest (`runs/drc_coverage.rst`, section Release 1.5).
-- The compact derivative's DRC stand-in: the sign-off's draws never reach 36 of its windows (pending row
-  `drc-coverage-compact`, a `tool:` reason). On the release 1.4 layout 22 of them finished with only stock markers
-  and 14 did not; on the release 1.5 layout the stand-in has not been run, so it has not passed.
+- The compact derivative's DRC: the sign-off's draws never reach 39 of its windows, 3.25% of its signal wire on the
+  release 1.5 layout (pending row `drc-coverage-compact`, a `tool:` reason). The flow's deck stands in on those
+  windows in 13 clips (`make drc-undrawn-compact`): 19 of the 39 windows ran it with only stock markers, and 20 (1.58% of the wire) were not finished at landing, so it has not passed (`runs/drc_coverage.rst`, section Release 1.5).
 - Port inputs still take 468 to 547 hold cells, mostly one small buffer per fill input, because the slow corner's
   port window stops the advance at about 27 ps at the fast corner. Sign-off hold is +3.3 to +6.1 ps.
 - The port clock gates stand at their registers, not beside their pins. On the release 1.5 base their trunk draws
