@@ -857,7 +857,9 @@ Records:
   pitch derived from it.
 - `idle_power_split.rst`: the release 1.2 base's idle and workload power by
   clock part, with the clock wire of the trunk, the free tree and each gate's
-  branch, before the unit gates are held at the root.
+  branch, before the unit gates are held at the root, and the release 1.4 and
+  1.5 bases side by side, where the free tree's deeper levels hold most of
+  the idle rise.
 - `eco_patch.rst`: the late changes as patches of the frozen netlist, how
   they were derived, the cells each build adds, moves, resizes and removes,
   each change alone, two other base builds, and the first attempts.
