@@ -105,9 +105,10 @@ $(FLOW_SDC): $(SDC_FILE)
 	grep -v '$(SCAN_CASE)' $< > $@
 
 # PLACEMENT
-PLACE_SETTINGS = $(TOOL_VERSIONS) $(CLOCK_PERIOD) $(PLACE_DENSITY) $(PLACE_SETUP_MARGIN) $(DONT_USE_CELLS) $(REPAIR_KEEP_LOGIC)
+PLACE_SETTINGS = $(TOOL_VERSIONS) $(CLOCK_PERIOD) $(PLACE_DENSITY) $(PLACE_SETUP_MARGIN) $(DONT_USE_CELLS) $(REPAIR_KEEP_LOGIC) \
+	$(SPARE_GRID) $(SPARE_REACH) $(SPARE_GROUP) $(subst $$,_,$(SPARE_ANCHORS)) $(SPARE_ROOT_KEEPOUT) $(SPARE_CLOCK_NEIGHBOURS) $(MACRO_HALO) $(SCAN_CHAINS)
 
-$(PLACE_DIR)/inputs.sha: $(SCAN_DIR)/$(TOP).odb $(FLOW_SDC) flow/place.tcl \
+$(PLACE_DIR)/inputs.sha: $(SCAN_DIR)/$(TOP).odb $(FLOW_SDC) flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl \
 		flow/scan_record.tcl flow/report_place.tcl FORCE
 	$(call stamp,$(PLACE_SETTINGS))
 
@@ -190,7 +191,7 @@ views: $(VIEW_DIR)/$(TOP).lef
 # unless REFREEZE=1, so that no change starts from a moved layout by mistake.
 FREEZE_DIR     = build/freeze
 FREEZE_SOURCES = $(FINAL_DIR)/$(TOP).odb $(FINAL_DIR)/$(TOP).def $(FINAL_DIR)/$(TOP).v \
-	$(FINAL_DIR)/$(TOP).gds $(FINAL_DIR)/chains.txt $(VIEW_DIR)/$(TOP).lef \
+	$(FINAL_DIR)/$(TOP).gds $(FINAL_DIR)/chains.txt $(PLACE_DIR)/spares.txt $(VIEW_DIR)/$(TOP).lef \
 	$(VIEW_DIR)/$(TOP)_slow.spef $(VIEW_DIR)/$(TOP)_fast.spef
 
 base-freeze: $(FINAL_DIR)/$(TOP).gds $(VIEW_DIR)/$(TOP).lef

@@ -139,6 +139,15 @@ if {$::env(CLOCK_FREE_TREE_DELAY)} {
     }
 }
 
+# SPARE FLOPS
+# The tree builder stops at a flop that is kept from changes, so the spare
+# flops are kept only once their clock pins hang on leaves.
+foreach inst [$block getInsts] {
+    if {[string match spare_g* [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
+
 # TIMING REPAIR
 # Port delays count from the mean arrival of the built tree, so the
 # constraints are read again before repair.

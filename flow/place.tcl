@@ -11,6 +11,11 @@ if {$::env(REPAIR_KEEP_LOGIC)} {
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 
+# SPARE CELLS
+if {$::env(SPARE_GRID) ne ""} {
+    source flow/spares.tcl
+}
+
 # PORTS AND DESIGN RULES
 estimate_parasitics -placement
 buffer_ports -inputs -outputs

@@ -13,12 +13,14 @@ if {[llength $flops] == 0} {
     error "no scan flops to stitch"
 }
 
-# The die is cut into as many vertical stripes of equal flop count as
-# there are chains. Each chain climbs the west half of its stripe and comes
-# back down the east half, so both ends stay near the south edge where the
-# scan ports are.
+# The die is cut into as many vertical stripes as there are chains, of
+# equal flop count but for a shorter last one, or of counts within one flop
+# of each other when the place stage stitches again with the spare flops.
+# Each chain climbs the west half of its stripe and comes back down the east
+# half, so both ends stay near the south edge where the scan ports are.
 set flops [lsort -integer -index 1 $flops]
 set per_chain [expr {int(ceil(double([llength $flops]) / $chain_count))}]
+set balanced [expr {[info exists ::scan_stripes] && $::scan_stripes eq "balanced"}]
 
 proc net_of_output {block inst pin} {
     set iterm [$inst findITerm $pin]
@@ -67,7 +69,12 @@ set record [open $::env(STAGE_DIR)/chains.txt w]
 puts $record "# chain position instance, as stitched before placement"
 
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-    set stripe [lrange $flops [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
+    if {$balanced} {
+        set stripe [lrange $flops [expr {$chain * [llength $flops] / $chain_count}] \
+            [expr {($chain + 1) * [llength $flops] / $chain_count - 1}]]
+    } else {
+        set stripe [lrange $flops [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
+    }
     set xs [lsort -integer [lmap flop $stripe {lindex $flop 1}]]
     set middle [lindex $xs [expr {[llength $xs] / 2}]]
     set groups [dict create]

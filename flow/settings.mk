@@ -103,6 +103,9 @@ export MAX_ROUTING_LAYER = M7
 
 # SCAN
 export SCAN_CHAINS = 8
+# The place stage stitches the chains again with the spare flops, to
+# lengths within one flop of each other.
+export SCAN_CHAIN_SPREAD_MAX = 1
 export SCAN_SWAP   = DFFHQNx1_ASAP7_75t_L:SDFHx1_ASAP7_75t_L \
 	DFFHQNx2_ASAP7_75t_L:SDFHx2_ASAP7_75t_L \
 	DFFHQNx3_ASAP7_75t_L:SDFHx3_ASAP7_75t_L
@@ -123,6 +126,28 @@ export REPAIR_KEEP_LOGIC ?= 1
 export PLACE_DENSITY      = 0.62
 export PLACE_SETUP_MARGIN ?= 100
 
+# SPARE CELLS
+# Groups of spare cells on an even grid of SPARE_GRID (columns, rows) points
+# over the core, 23.7 by 20.9 um apart (no row site farther than 15.8 um
+# from a point, were there no macros), and extra groups beside the cells named in
+# SPARE_ANCHORS (name:count), placed after the timing-driven global
+# placement (plan, section Spare cells). A group's cells stand in two rows,
+# split at the slash. Its flop takes the clock of most of its
+# SPARE_CLOCK_NEIGHBOURS nearest registers, or an anchor's own. Where the
+# grid leaves a row site farther than SPARE_REACH um from every group, a
+# group is added there. An empty grid places none.
+export SPARE_GRID  = 8 6
+export SPARE_REACH = 16.5
+export SPARE_GROUP = SDFHx2_ASAP7_75t_L TIEHIx1_ASAP7_75t_L TIELOx1_ASAP7_75t_L BUFx4_ASAP7_75t_L \
+	HB4xp67_ASAP7_75t_L XOR2x1_ASAP7_75t_L / INVx2_ASAP7_75t_L INVx2_ASAP7_75t_L NAND2x1_ASAP7_75t_L \
+	NOR2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L AND2x2_ASAP7_75t_L OR2x2_ASAP7_75t_L OR3x1_ASAP7_75t_L \
+	AOI21x1_ASAP7_75t_L AOI22x1_ASAP7_75t_L
+export SPARE_ANCHORS = u_footprint/u_expander/compare_valid$$_SDFF_PP0_:4 \
+	u_footprint/u_expander/mask_base_q[6]$$_DFFE_PP_:1 u_footprint/u_expander/queue_valid_q[0]$$_DFF_P_:1 \
+	_44806_:1 u_request_stage/fetch_req_ready$$_DFF_P_:1
+export SPARE_ROOT_KEEPOUT     = 8
+export SPARE_CLOCK_NEIGHBOURS = 8
+
 # CLOCK TREE
 # Clock wires are estimated as M5, the layer they are routed on, in place of
 # the platform's 51 ohm/um average.
@@ -140,11 +165,15 @@ export GATE_CHAIN_DRIVERS    = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7
 export GATE_CHAIN_FILLERS    = BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export GATE_CHAIN_LENGTH_MAX = 12
 # The free tree gets a chain of its own only where a unit gate's branch is
-# deeper than it (flow/unit_gates.tcl).
-export CLOCK_FREE_TREE_DELAY = 0
+# deeper than it (flow/unit_gates.tcl). With the spare cells the tree builder
+# hangs the footprint gate on the root net, where no chain can delay it, and
+# its registers came 25 ps after the lookup ones on extracted wires (tree
+# spread 31.2 ps). The free tree is delayed to that gate's registers, and
+# the other chains follow it.
+export CLOCK_FREE_TREE_DELAY = 1
 # Leaf buffers are sized again on extracted wires where their registers end
 # more than this from the tree's mean at SS (flow/clock_leaves.tcl; 0 is off).
-export CLOCK_LEAF_WINDOW  = 0
+export CLOCK_LEAF_WINDOW  = 10
 export CLOCK_LEAF_BUFFERS = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L \
 	BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 # The earliest register of each port gate is clocked this much ahead of the

@@ -56,3 +56,10 @@ export UTILIZATION_MAX = 70
 # REPAIR
 # The derivative takes no late change, so repair may rebuild cones.
 export REPAIR_KEEP_LOGIC = 0
+
+# SPARE CELLS
+# The derivative takes no spare cells in this release.
+export SPARE_GRID =
+# Without spares the chains keep the first stitch, whose last chain is 7
+# flops shorter than the others.
+export SCAN_CHAIN_SPREAD_MAX = 7

@@ -343,6 +343,9 @@ dict for {name master} $flops {
 }
 result scan_coverage [expr {$missing == 0 && [dict size $flops] > 0}] \
     "$missing of [dict size $flops] flops on no chain; lengths $lengths"
+set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
+result scan_balance [expr {$spread <= $::env(SCAN_CHAIN_SPREAD_MAX)}] \
+    "longest and shortest chain differ by $spread flops (at most $::env(SCAN_CHAIN_SPREAD_MAX))"
 
 # ROUTING LAYERS
 set layer_faults {}

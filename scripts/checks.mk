@@ -7,10 +7,11 @@ export CHECKS_DIR CHECK_THREADS SIM
 # beside the sources.
 export PYTHONDONTWRITEBYTECODE = 1
 
-CHECKS = check-scan-shift check-reset-x check-utilization check-vt check-gating \
+CHECKS_COMMON = check-scan-shift check-reset-x check-utilization check-vt check-gating \
 	check-clock-root check-idle-power check-latency
+CHECKS = $(CHECKS_COMMON) $(if $(SPARE_GRID),check-spares)
 
-.PHONY: checks checks-eco checks-900mhz checks-compact check-faults check-pins check-idle-split \
+.PHONY: checks checks-eco checks-metal checks-900mhz checks-compact check-faults check-pins check-idle-split check-spares \
 	check-net-functions net-functions $(CHECKS)
 
 # INPUTS
@@ -78,6 +79,18 @@ check-gating:
 check-clock-root:
 	@CHECK_DEF=$(LAYOUT) $(check_run) 300 $(PNR) scripts/check_clock_root.tcl
 
+# SPARE CELLS
+# Every spare at the master and place that the place stage recorded, and
+# every row site within reach of a group. The place stage adds groups until
+# a sample of every fourth row lies within 16.5 um, and every site is read
+# here.
+SPARES_RECORD  ?= $(PLACE_DIR)/spares.txt
+SPARE_REACH_MAX = 17
+export SPARES_RECORD SPARE_REACH_MAX
+
+check-spares:
+	@CHECK_DEF=$(LAYOUT) $(check_run) 120 python3 scripts/check_spares.py
+
 # PINS AGAINST THE BASE
 # A speed grade must drop into the base's place: every signal pin on the
 # same layer, with the same shape, at the same place.
@@ -118,13 +131,20 @@ ECO_CHECKED = build/eco/eco
 checks-eco:
 	@$(MAKE) --no-print-directory checks DESIGN_JSON=$(ECO_CHECKED)/design.json \
 		NETLIST=$(ECO_CHECKED)/final/$(TOP).v LAYOUT=$(ECO_CHECKED)/final/$(TOP).def \
-		CHAINS=$(ECO_CHECKED)/final/chains.txt CHECKS_DIR=build/checks_eco
+		CHAINS=$(ECO_CHECKED)/final/chains.txt SPARES_RECORD=build/freeze/spares.txt CHECKS_DIR=build/checks_eco
+
+# METAL-ONLY REVISION
+METAL_CHECKED = build/eco/metal
+checks-metal:
+	@$(MAKE) --no-print-directory checks DESIGN_JSON=$(METAL_CHECKED)/design.json \
+		NETLIST=$(METAL_CHECKED)/final/$(TOP).v LAYOUT=$(METAL_CHECKED)/final/$(TOP).def \
+		CHAINS=$(METAL_CHECKED)/final/chains.txt SPARES_RECORD=build/freeze/spares.txt CHECKS_DIR=build/checks_metal
 
 # 900 MHZ SPEED GRADE
 # The same checks and the pins on the grade, at its own clock period.
 GRADE_CHECKED = build/900mhz
 checks-900mhz:
-	@$(MAKE) --no-print-directory checks GRADE=900mhz CHECKS="$(CHECKS) check-pins" \
+	@$(MAKE) --no-print-directory checks GRADE=900mhz CHECKS="$(CHECKS_COMMON) check-pins" \
 		DESIGN_JSON=$(GRADE_CHECKED)/design.json NETLIST=$(GRADE_CHECKED)/final/$(TOP).v \
 		LAYOUT=$(GRADE_CHECKED)/final/$(TOP).def CHAINS=$(GRADE_CHECKED)/final/chains.txt \
 		CHECKS_DIR=build/checks_900mhz

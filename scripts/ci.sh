@@ -95,6 +95,23 @@ step net_functions make check-net-functions
 # FLOORPLAN AND SCAN TARGETS
 step floorplan make "${CI_FLOORPLAN_TARGET:-check-floorplan}"
 
+# SPARE CELLS
+# The spares of the placed base at their recorded masters and places, and
+# the checks of spares and chain balance failing on their bad inputs.
+spares() {
+    make check-spares LAYOUT="$placed" || return 1
+    local case line
+    for case in tests/cases/spares/bad_*; do
+        line=$(make -s check-spares LAYOUT="$placed" CASE="$case" | tail -n 1)
+        echo "$case: $line"
+        [[ $line == "FAIL check-spares "* && $line != *"cannot run"* ]] || return 1
+    done
+    line=$(make -s check-floorplan CASE=tests/cases/floorplan/unbalanced_chains.tcl | grep '^FAIL scan_balance')
+    echo "unbalanced chains: ${line:-no scan_balance failure}"
+    [ -n "$line" ]
+}
+step spares spares
+
 # COMPACT DERIVATIVE
 # Its own layout of the same netlist through global placement, its early
 # sign-off on that DEF, and its floorplan and scan targets.
