@@ -216,6 +216,8 @@ base-freeze: $(FINAL_DIR)/$(TOP).gds $(VIEW_DIR)/$(TOP).lef
 # can be built alone.
 ECO_CHANGES ?= write_slot stale_expansions
 ECO_VARIANT ?= eco
+# A variant named metal* is built as a metal-only change of the base.
+ECO_STAGE   ?= $(if $(filter metal%,$(ECO_VARIANT)),metal,layers)
 ECO_DIR      = build/eco/$(ECO_VARIANT)
 ECO_SRC      = $(ECO_DIR)/src
 ECO_PATCHES  = $(foreach change,$(ECO_CHANGES),eco/$(change)_rtl.patch eco/$(change)_bench.patch)
@@ -255,6 +257,38 @@ ECO_SETTINGS = $(TOOL_VERSIONS) $(CLOCK_PERIOD) $(REPAIR_KEEP_LOGIC) $(ECO_SETUP
 
 ECO_EDITS = $(foreach change,$(ECO_CHANGES),eco/$(change)_edits.tcl)
 
+ifeq ($(ECO_STAGE),metal)
+# METAL-ONLY CHANGE
+# The patches' gates and registers are spare cells of the base
+# (eco/CHANGE_metal.tcl, with the commands of flow/metal_edits.tcl), and only
+# the nets whose pins change are drawn again. The stage first proves that
+# the frozen base is the one whose layers the base digest records. The
+# router draws the touched nets in a session of its own from the DEF, with
+# every other net held as a special net, and their wiring is spliced into
+# the base's DEF.
+METAL_EDITS  = $(foreach change,$(ECO_CHANGES),eco/$(change)_metal.tcl)
+BASE_DIGEST  = eco/base_digest.txt
+
+$(ECO_FINAL)/inputs.sha: $(METAL_EDITS) $(BASE_DIGEST) $(FREEZE_DIR)/SOURCES $(FLOW_SDC) flow/metal.tcl flow/metal_edits.tcl \
+		flow/eco_edits.tcl flow/metal_route.tcl flow/metal_final.tcl scripts/def_splice.py scripts/base_digest.py \
+		flow/read_corners.tcl flow/scan_record.tcl flow/report_clock.tcl $(RCX_RULES) FORCE
+	$(call stamp,$(TOOL_VERSIONS) $(CLOCK_PERIOD) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(FILL_CELLS) $(SCAN_CHAINS) \
+		$(ECO_CHANGES) $(shell cat $(FREEZE_DIR)/MANIFEST 2>/dev/null | sha256sum))
+
+$(ECO_FINAL)/$(TOP).odb: $(ECO_FINAL)/inputs.sha
+	@mkdir -p $(@D)/reports
+	@python3 scripts/base_digest.py verify $(BASE_DIGEST) $(FREEZE_DIR)/$(TOP).gds $(FREEZE_DIR)/$(TOP).def \
+		| tee $(@D)/base_digest.txt; exit $${PIPESTATUS[0]}
+	$(call run_stage,metal_edit,BASE_DB=$(FREEZE_DIR)/$(TOP).odb ECO_CHANGES="$(ECO_CHANGES)" \
+		SDC_FILE=$(FLOW_SDC) STAGE_DIR=$(@D) $(PNR) flow/metal.tcl)
+	$(call run_stage,metal_route,EDITED_DEF=$(@D)/edited.def TOUCHED_NETS=$(@D)/touched_nets.txt \
+		ROUTED_DEF=$(@D)/routed.def STAGE_DIR=$(@D) $(PNR) flow/metal_route.tcl)
+	python3 scripts/def_splice.py $(@D)/edited.def $(@D)/routed.def $(@D)/touched_nets.txt $(@D)/metal.def
+	$(call run_stage,metal_final,METAL_DEF=$(@D)/metal.def SDC_FILE=$(FLOW_SDC) STAGE_DIR=$(@D) \
+		$(PNR) flow/metal_final.tcl)
+	@rm -f $(@D)/edited.def $(@D)/routed.def $(@D)/metal.def
+	@cat $(@D)/metrics.txt
+else
 $(ECO_FINAL)/inputs.sha: $(ECO_EDITS) $(FREEZE_DIR)/SOURCES $(FLOW_SDC) flow/eco.tcl flow/eco_edits.tcl \
 		flow/read_corners.tcl flow/scan_record.tcl flow/report_clock.tcl $(RCX_RULES) FORCE
 	$(call stamp,$(ECO_SETTINGS) $(ECO_CHANGES) $(shell cat $(FREEZE_DIR)/MANIFEST 2>/dev/null | sha256sum))
@@ -263,6 +297,7 @@ $(ECO_FINAL)/$(TOP).odb: $(ECO_FINAL)/inputs.sha
 	$(call run_stage,eco,BASE_DB=$(FREEZE_DIR)/$(TOP).odb ECO_CHANGES="$(ECO_CHANGES)" \
 		SDC_FILE=$(FLOW_SDC) STAGE_DIR=$(@D) $(PNR) flow/eco.tcl)
 	@cat $(@D)/metrics.txt
+endif
 
 $(ECO_FINAL)/$(TOP).gds: $(ECO_FINAL)/$(TOP).odb flow/stream_gds.py
 	$(call run_stage,gds,klayout -zz -r flow/stream_gds.py -rd def_file=$(ECO_FINAL)/$(TOP).def -rd gds_file=$@)
@@ -298,6 +333,14 @@ eco-each:
 eco-synth: $(ECO_DIR)/synth/$(TOP).v
 eco-layout: $(ECO_FINAL)/$(TOP).gds
 eco: $(ECO_SRC)/design.json $(ECO_FINAL)/$(TOP).gds $(ECO_FINAL)/views/$(TOP).lef
+
+# The metal-only revision, with both changes, and the write slot alone as
+# a metal-only change too, since it is the change that may come late.
+.PHONY: metal metal-write-slot
+metal:
+	@$(MAKE) --no-print-directory ECO_VARIANT=metal eco
+metal-write-slot:
+	@$(MAKE) --no-print-directory ECO_VARIANT=metal_write_slot ECO_CHANGES=write_slot eco-layout equiv-eco
 
 # SPEED GRADE BUILD
 # A grade is laid out from the base's synthesis inputs at its own period,

@@ -1,0 +1,81 @@
+set expander u_footprint/u_expander
+
+# EPOCH
+# Spare flops on the free clock beside the compare stage's valid. They are
+# the x2 scan flop of the spare groups, the size that the layout patch gives
+# the epoch in force.
+set clear_n [driven_by _43772_ Y]
+set flush_n [driven_by _43699_ Y]
+set compare_valid "$expander/compare_valid\$_SDFF_PP0_"
+
+set epoch_next0 [new_net stale_epoch_next0]
+set epoch_next1 [new_net stale_epoch_next1]
+set epoch_n0 [spare_register "$expander/epoch_q\[0\]\$_DFFE_PP_" $compare_valid $epoch_next0]
+set epoch_n1 [spare_register "$expander/epoch_q\[1\]\$_DFFE_PP_" $compare_valid $epoch_next1]
+
+set epoch0 [new_net stale_epoch0]
+set epoch1 [new_net stale_epoch1]
+spare_cell stale_epoch_true0 inv [list A $epoch_n0 Y $epoch0]
+spare_cell stale_epoch_true1 inv [list A $epoch_n1 Y $epoch1]
+
+set toggle0 [new_net stale_epoch_toggle0_out]
+spare_cell stale_epoch_toggle0 xor2 [list A $epoch_n0 B $flush_n Y $toggle0]
+spare_cell stale_epoch_clear0 and2 [list A $clear_n B $toggle0 Y $epoch_next0]
+set carry [new_net stale_epoch_carry_out]
+spare_cell stale_epoch_carry nor2 [list A $flush_n B $epoch_n0 Y $carry]
+
+# The groups hold no XNOR2, so the upper bit toggles on the true epoch.
+set toggle1 [new_net stale_epoch_toggle1_out]
+spare_cell stale_epoch_toggle1 xor2 [list A $epoch1 B $carry Y $toggle1]
+spare_cell stale_epoch_clear1 and2 [list A $clear_n B $toggle1 Y $epoch_next1]
+
+# STAGE EPOCHS
+set compare_n0 [spare_register "$expander/compare_epoch_q\[0\]\$_DFF_P_" $compare_valid $epoch0]
+set compare_n1 [spare_register "$expander/compare_epoch_q\[1\]\$_DFF_P_" $compare_valid $epoch1]
+
+set mask_base "$expander/mask_base_q\[6\]\$_DFFE_PP_"
+set mask_next0 [new_net stale_mask_epoch_next0]
+set mask_next1 [new_net stale_mask_epoch_next1]
+set mask_n0 [spare_register "$expander/mask_epoch_q\[0\]\$_DFFE_PP_" $mask_base $mask_next0]
+set mask_n1 [spare_register "$expander/mask_epoch_q\[1\]\$_DFFE_PP_" $mask_base $mask_next1]
+set load [driven_by _54697_ Y]
+set hold [driven_by $compare_valid QN]
+spare_cell stale_mask_epoch_load0 aoi22 [list A1 $load A2 $compare_n0 B1 $hold B2 $mask_n0 Y $mask_next0]
+spare_cell stale_mask_epoch_load1 aoi22 [list A1 $load A2 $compare_n1 B1 $hold B2 $mask_n1 Y $mask_next1]
+
+set queue_valid "$expander/queue_valid_q\[0\]\$_DFF_P_"
+set queue_n0 [spare_register "$expander/queue_epoch_q\[0\]\$_DFF_P_" $queue_valid $epoch0]
+set queue_n1 [spare_register "$expander/queue_epoch_q\[1\]\$_DFF_P_" $queue_valid $epoch1]
+
+# MASK STAGE CHECK
+set mask_differs0 [new_net stale_mask_differs0_out]
+set mask_differs1 [new_net stale_mask_differs1_out]
+set mask_idle [new_net stale_mask_idle_out]
+spare_cell stale_mask_differs0 xor2 [list A $mask_n0 B $epoch_n0 Y $mask_differs0]
+spare_cell stale_mask_differs1 xor2 [list A $mask_n1 B $epoch_n1 Y $mask_differs1]
+set mask_valid_n [driven_by "$expander/mask_valid_q\$_SDFF_PP0_" QN]
+move_loads $mask_valid_n $mask_idle {_54229_/C}
+spare_cell stale_mask_idle or3 [list A $mask_valid_n B $mask_differs0 C $mask_differs1 Y $mask_idle]
+
+# QUEUE CHECK
+set queue_differs0 [new_net stale_queue_differs0_out]
+set queue_differs1 [new_net stale_queue_differs1_out]
+set stale [new_net stale_queue_out]
+spare_cell stale_queue_differs0 xor2 [list A $queue_n0 B $epoch_n0 Y $queue_differs0]
+spare_cell stale_queue_differs1 xor2 [list A $queue_n1 B $epoch_n1 Y $queue_differs1]
+spare_cell stale_queue or2 [list A $queue_differs0 B $queue_differs1 Y $stale]
+
+set busy_inputs {_53113_/A _53113_/B _53287_/A _53287_/B}
+for {set slot 0} {$slot < 4} {incr slot} {
+    set valid_n [driven_by "$expander/queue_valid_q\[$slot\]\$_DFF_P_" QN]
+    set empty [new_net stale_queue_empty${slot}_out]
+    move_loads $valid_n $empty $busy_inputs
+    spare_cell stale_queue_empty$slot or2 [list A $valid_n B $stale Y $empty]
+}
+
+set low_pair [new_net stale_queue_low_pair_out]
+move_loads [driven_by _53113_ Y] $low_pair {_53287_/C}
+spare_cell stale_queue_low_pair or2 [list A [driven_by _53113_ Y] B $stale Y $low_pair]
+set occupied [new_net stale_queue_occupied_out]
+move_loads [driven_by _53288_ Y] $occupied {_53289_/B}
+spare_cell stale_queue_occupied nor2 [list A [driven_by _53287_ Y] B $stale Y $occupied]
