@@ -257,17 +257,19 @@ ECO_SETTINGS = $(TOOL_VERSIONS) $(CLOCK_PERIOD) $(REPAIR_KEEP_LOGIC) $(ECO_SETUP
 
 ECO_EDITS = $(foreach change,$(ECO_CHANGES),eco/$(change)_edits.tcl)
 
-ifeq ($(ECO_STAGE),metal)
 # METAL-ONLY CHANGE
 # The patches' gates and registers are spare cells of the base
 # (eco/CHANGE_metal.tcl, with the commands of flow/metal_edits.tcl), and only
 # the nets whose pins change are drawn again. The stage first proves that
-# the frozen base is the one whose layers the base digest records. The
-# router draws the touched nets in a session of its own from the DEF, with
-# every other net held as a special net, and their wiring is spliced into
-# the base's DEF.
-METAL_EDITS  = $(foreach change,$(ECO_CHANGES),eco/$(change)_metal.tcl)
-BASE_DIGEST  = eco/base_digest.txt
+# the frozen base is the one that the base digest records, the digest of
+# the released base's layers below M1 and of its placement written by
+# scripts/base_digest.py. The router draws the touched nets in a session of
+# its own from the DEF, with every other net held as a special net, and
+# their wiring is spliced into the base's DEF.
+METAL_EDITS = $(foreach change,$(ECO_CHANGES),eco/$(change)_metal.tcl)
+BASE_DIGEST = eco/base_digest.txt
+
+ifeq ($(ECO_STAGE),metal)
 
 $(ECO_FINAL)/inputs.sha: $(METAL_EDITS) $(BASE_DIGEST) $(FREEZE_DIR)/SOURCES $(FLOW_SDC) flow/metal.tcl flow/metal_edits.tcl \
 		flow/eco_edits.tcl flow/metal_route.tcl flow/metal_final.tcl scripts/def_splice.py scripts/base_digest.py \
@@ -333,6 +335,12 @@ eco-each:
 eco-synth: $(ECO_DIR)/synth/$(TOP).v
 eco-layout: $(ECO_FINAL)/$(TOP).gds
 eco: $(ECO_SRC)/design.json $(ECO_FINAL)/$(TOP).gds $(ECO_FINAL)/views/$(TOP).lef
+
+# The digest of the frozen base, written once for the base whose layers are
+# released and committed with it.
+.PHONY: base-digest
+base-digest: $(FREEZE_DIR)/SOURCES
+	python3 scripts/base_digest.py write $(BASE_DIGEST) $(FREEZE_DIR)/$(TOP).gds $(FREEZE_DIR)/$(TOP).def
 
 # The metal-only revision, with both changes, and the write slot alone as
 # a metal-only change too, since it is the change that may come late.
@@ -458,16 +466,17 @@ signoff-early: $(PLACE_DIR)/$(TOP).odb
 	signoff run signoff/$(TOP).toml -j $(NUM_CORES) --early $(PLACE_DIR)/$(TOP).def --out build/signoff/early
 
 # SIGN-OFF
-# Both revisions, the 900 MHz grade and the compact derivative from
-# synthesis to GDS and views, the base frozen first and the late changes
-# built on it, then for each design the sign-off run and the project's own
-# checks, the equivalence proof of the change's final netlist against the
-# patched RTL, and last the hand-off sets.
+# Both revisions, the metal-only revision, the 900 MHz grade and the compact
+# derivative from synthesis to GDS and views, the base frozen first and the
+# late changes built on it, then for each design the sign-off run and the
+# project's own checks, the equivalence proof of each change's final netlist
+# against the patched RTL (the write slot alone also as a metal-only
+# change), and last the hand-off sets.
 # Every verdict is reported before the target fails.
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
 
-signoff: final views picture base-freeze eco grade-900mhz compact
+signoff: final views picture base-freeze eco metal grade-900mhz compact
 	@status=0; \
 	signoff run signoff/$(TOP).toml -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
@@ -475,11 +484,16 @@ signoff: final views picture base-freeze eco grade-900mhz compact
 	$(MAKE) --no-print-directory eco-each || status=1; \
 	signoff run signoff/$(TOP)_eco.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory checks-eco || status=1; \
+	$(MAKE) --no-print-directory equiv-eco ECO_VARIANT=metal || status=1; \
+	$(MAKE) --no-print-directory metal-write-slot || status=1; \
+	signoff run signoff/$(TOP)_metal.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory checks-metal || status=1; \
 	signoff run signoff/$(TOP)_900mhz.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory checks-900mhz || status=1; \
 	signoff run signoff/$(TOP)_compact.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory checks-compact || status=1; \
 	$(MAKE) --no-print-directory handoff IDLE_POWER_RESULT_ECO=build/checks_eco/check-idle-power.log \
+		IDLE_POWER_RESULT_METAL=build/checks_metal/check-idle-power.log \
 		IDLE_POWER_RESULT_900MHZ=build/checks_900mhz/check-idle-power.log \
 		IDLE_POWER_RESULT_COMPACT=build/checks_compact/check-idle-power.log || status=1; \
 	exit $$status

@@ -12,6 +12,7 @@ CHECKS_COMMON = check-scan-shift check-reset-x check-utilization check-vt check-
 CHECKS = $(CHECKS_COMMON) $(if $(SPARE_GRID),check-spares)
 
 .PHONY: checks checks-eco checks-metal checks-900mhz checks-compact check-faults check-pins check-idle-split check-spares \
+	check-layers check-nets check-base-digest \
 	check-net-functions net-functions $(CHECKS)
 
 # INPUTS
@@ -134,11 +135,27 @@ checks-eco:
 		CHAINS=$(ECO_CHECKED)/final/chains.txt SPARES_RECORD=build/freeze/spares.txt CHECKS_DIR=build/checks_eco
 
 # METAL-ONLY REVISION
-METAL_CHECKED = build/eco/metal
+# The same checks, and three of the change itself against the frozen base:
+# the GDS layers (every layer below M1 the same, the changed metal and via
+# layers listed), every net outside the touched list drawn as in the base's
+# DEF, and the base matching the digest of the released base.
+METAL_CHECKED ?= build/eco/metal
+METAL_BASE    ?= build/freeze/$(TOP)
 checks-metal:
-	@$(MAKE) --no-print-directory checks DESIGN_JSON=$(METAL_CHECKED)/design.json \
+	@$(MAKE) --no-print-directory checks CHECKS="$(CHECKS) check-layers check-nets check-base-digest" \
+		DESIGN_JSON=$(METAL_CHECKED)/design.json \
 		NETLIST=$(METAL_CHECKED)/final/$(TOP).v LAYOUT=$(METAL_CHECKED)/final/$(TOP).def \
 		CHAINS=$(METAL_CHECKED)/final/chains.txt SPARES_RECORD=build/freeze/spares.txt CHECKS_DIR=build/checks_metal
+
+check-layers:
+	@$(check_run) 900 python3 scripts/check_layers.py $(METAL_BASE).gds $(METAL_CHECKED)/final/$(TOP).gds
+
+check-nets:
+	@$(check_run) 600 python3 scripts/check_nets.py $(METAL_BASE).def $(METAL_CHECKED)/final/$(TOP).def \
+		$(METAL_CHECKED)/final/touched_nets.txt
+
+check-base-digest:
+	@$(check_run) 900 python3 scripts/base_digest.py verify $(BASE_DIGEST) $(METAL_BASE).gds $(METAL_BASE).def
 
 # 900 MHZ SPEED GRADE
 # The same checks and the pins on the grade, at its own clock period.

@@ -112,6 +112,11 @@ spares() {
 }
 step spares spares
 
+# METAL-ONLY CHANGE
+# The layer, digest and net checks on small layouts of their own, good and
+# bad.
+step metal_checks python3 tests/metal_checks.py
+
 # COMPACT DERIVATIVE
 # Its own layout of the same netlist through global placement, its early
 # sign-off on that DEF, and its floorplan and scan targets.

@@ -19,9 +19,19 @@ IDLE_POWER_RESULT_BASE ?= $(CHECKS_DIR)/check-idle-power.log
 IDLE_POWER_RESULT_ECO  ?= $(CHECKS_DIR)/check-idle-power.log
 IDLE_POWER_RESULT_900MHZ ?= build/checks_900mhz/check-idle-power.log
 IDLE_POWER_RESULT_COMPACT ?= build/checks_compact/check-idle-power.log
+IDLE_POWER_RESULT_METAL ?= build/checks_metal/check-idle-power.log
 
 HANDOFF_ECO_FILES = flow/eco.tcl flow/eco_edits.tcl eco/write_slot_edits.tcl eco/stale_expansions_edits.tcl \
 	$(wildcard eco/*.patch eco/*.rst)
+
+# The metal-only revision's set adds its mapping and edit scripts, the
+# digest of the base, and the layer and net comparisons against that base.
+METAL_DIR = build/eco/metal
+HANDOFF_METAL_FILES = flow/metal.tcl flow/metal_edits.tcl flow/metal_route.tcl flow/metal_final.tcl \
+	flow/eco_edits.tcl scripts/def_splice.py eco/write_slot_metal.tcl eco/stale_expansions_metal.tcl \
+	$(BASE_DIGEST) $(METAL_DIR)/final/touched_nets.txt $(METAL_DIR)/final/reports/spares_used.txt \
+	$(METAL_DIR)/final/reports/spares_left.txt build/checks_metal/check-layers.log build/checks_metal/check-nets.log \
+	build/checks_metal/check-base-digest.log $(wildcard eco/*.patch eco/*.rst)
 
 # STANDALONE CONSTRAINTS
 # One file for each mode and corner. It is written on the final database in
@@ -63,6 +73,9 @@ GRADE_900MHZ_DIR    = build/900mhz
 GRADE_900MHZ_PERIOD = $(shell sed -n 's/^export CLOCK_PERIOD = //p' flow/settings_900mhz.mk)
 $(eval $(call handoff_sdc,900mhz,$(GRADE_900MHZ_DIR)/final,func,$(SDC_FILE),$(GRADE_900MHZ_PERIOD)))
 $(eval $(call handoff_sdc,900mhz,$(GRADE_900MHZ_DIR)/final,shift,constraints/shift.sdc,$(GRADE_900MHZ_PERIOD)))
+
+$(eval $(call handoff_sdc,metal,$(METAL_DIR)/final,func,$(SDC_FILE),$(CLOCK_PERIOD)))
+$(eval $(call handoff_sdc,metal,$(METAL_DIR)/final,shift,constraints/shift.sdc,$(CLOCK_PERIOD)))
 
 # The compact derivative is built by make compact in a folder of its own.
 COMPACT_DIR = build/compact
@@ -111,7 +124,7 @@ handoff-$(1): $(2)/$(TOP).gds $(2)/views/$(TOP).lef $(3) $(4) $(6)
 			$(notdir $(4)) "locked sign-off limits" \
 			idle_power.txt "idle-power check result of this revision"; \
 		for file in $(6); do \
-			case $$$$file in *.patch) kind=patch;; *.rst) kind=note;; *) kind=script;; esac; \
+			case $$$$file in *.patch) kind=patch;; *.rst) kind=note;; *.txt|*.log) kind=record;; *) kind=script;; esac; \
 			printf '%-28s %s\n' $$$$file "late-change $$$$kind"; \
 		done; \
 		printf '%-28s %s\n' README.txt "this list" MANIFEST.sha256 "SHA-256 of every other file"; \
@@ -126,5 +139,6 @@ endef
 
 $(eval $(call handoff_set,base,$(FINAL_DIR),$(SYNTH_DIR)/$(TOP).v,signoff/$(TOP).limits.toml,IDLE_POWER_RESULT_BASE,))
 $(eval $(call handoff_set,eco,$(ECO_FINAL),$(ECO_DIR)/synth/$(TOP).v,signoff/$(TOP).limits.toml,IDLE_POWER_RESULT_ECO,$(HANDOFF_ECO_FILES)))
+$(eval $(call handoff_set,metal,$(METAL_DIR)/final,$(METAL_DIR)/synth/$(TOP).v,signoff/$(TOP).limits.toml,IDLE_POWER_RESULT_METAL,$(HANDOFF_METAL_FILES)))
 $(eval $(call handoff_set,900mhz,$(GRADE_900MHZ_DIR)/final,$(GRADE_900MHZ_DIR)/synth/$(TOP).v,signoff/$(TOP)_900mhz.limits.toml,IDLE_POWER_RESULT_900MHZ,))
 $(eval $(call handoff_set,compact,$(COMPACT_DIR)/final,$(COMPACT_DIR)/synth/$(TOP).v,signoff/$(TOP)_compact.limits.toml,IDLE_POWER_RESULT_COMPACT,))
