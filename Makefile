@@ -283,9 +283,9 @@ $(ECO_FINAL)/$(TOP).odb: $(ECO_FINAL)/inputs.sha
 		| tee $(@D)/base_digest.txt; exit $${PIPESTATUS[0]}
 	$(call run_stage,metal_edit,BASE_DB=$(FREEZE_DIR)/$(TOP).odb ECO_CHANGES="$(ECO_CHANGES)" \
 		SDC_FILE=$(FLOW_SDC) STAGE_DIR=$(@D) $(PNR) flow/metal.tcl)
-	$(call run_stage,metal_route,EDITED_DEF=$(@D)/edited.def TOUCHED_NETS=$(@D)/touched_nets.txt \
+	$(call run_stage,metal_route,EDITED_DEF=$(@D)/edited.def TOUCHED_NETS=$(@D)/drawn_nets.txt \
 		ROUTED_DEF=$(@D)/routed.def STAGE_DIR=$(@D) $(PNR) flow/metal_route.tcl)
-	python3 scripts/def_splice.py $(@D)/edited.def $(@D)/routed.def $(@D)/touched_nets.txt $(@D)/metal.def
+	python3 scripts/def_splice.py $(@D)/edited.def $(@D)/routed.def $(@D)/drawn_nets.txt $(@D)/metal.def
 	$(call run_stage,metal_final,METAL_DEF=$(@D)/metal.def SDC_FILE=$(FLOW_SDC) STAGE_DIR=$(@D) \
 		$(PNR) flow/metal_final.tcl)
 	@rm -f $(@D)/edited.def $(@D)/routed.def $(@D)/metal.def
@@ -315,8 +315,19 @@ $(ECO_FINAL)/views/$(TOP).lef: $(ECO_FINAL)/$(TOP).gds flow/views.tcl $(SDC_FILE
 		FINAL_DB=$(ECO_FINAL)/$(TOP).odb VIEW_DIR=$(@D) $(PNR) flow/views.tcl)
 
 # The final netlist of the change against the patched RTL.
-equiv-eco: $(ECO_FINAL)/$(TOP).gds $(ECO_DIR)/synth/$(TOP).v
-	@if RTL_FILES="$(ECO_RTL)" $(EQUIV) $(ECO_FINAL)/$(TOP).v $(ECO_DIR)/equiv $(ECO_DIR)/synth/stages; \
+# A metal-only change implements its registers on spare flops, which keep
+# their own names, so the proof reads a copy of the netlist in which each
+# used spare flop takes the name of the register it implements.
+ifeq ($(ECO_STAGE),metal)
+EQUIV_NETLIST = $(ECO_FINAL)/$(TOP)_registers.v
+$(EQUIV_NETLIST): $(ECO_FINAL)/$(TOP).gds scripts/spare_names.py
+	python3 scripts/spare_names.py $(ECO_FINAL)/reports/spares_used.txt $(ECO_FINAL)/$(TOP).v $@
+else
+EQUIV_NETLIST = $(ECO_FINAL)/$(TOP).v
+endif
+
+equiv-eco: $(ECO_FINAL)/$(TOP).gds $(ECO_DIR)/synth/$(TOP).v $(EQUIV_NETLIST)
+	@if RTL_FILES="$(ECO_RTL)" $(EQUIV) $(EQUIV_NETLIST) $(ECO_DIR)/equiv $(ECO_DIR)/synth/stages; \
 	then echo "equiv-eco: PASS"; else echo "equiv-eco: FAIL, see $(ECO_DIR)/equiv/equiv.out"; exit 1; fi
 
 # Each change alone, laid into the frozen base and proven against the RTL

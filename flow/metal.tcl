@@ -36,10 +36,8 @@ if {[llength [$block getInsts]] != [dict size $base_cells]} {
 
 # TOUCHED NETS
 # Their wires go, and the route step draws them again. A net left with no
-# pin goes too.
-set touched_file [open $::env(STAGE_DIR)/touched_nets.txt w]
-puts $touched_file "# nets whose pins the metal-only change alters, as drawn again"
-set touched_count 0
+# pin goes too. The touched list holds both, the drawn list those to draw.
+set drawn {}
 dict for {name net} $eco_touched_nets {
     if {[$block findNet $name] eq "NULL"} {
         continue
@@ -48,14 +46,21 @@ dict for {name net} $eco_touched_nets {
         odb::dbWire_destroy [$net getWire]
     }
     if {[llength [$net getITerms]] + [llength [$net getBTerms]] == 0} {
+        lappend metal_removed_nets [string map {\\ {}} $name]
         odb::dbNet_destroy $net
         continue
     }
-    puts $touched_file [string map {\\ {}} $name]
-    incr touched_count
+    lappend drawn [string map {\\ {}} $name]
 }
+set drawn_file [open $::env(STAGE_DIR)/drawn_nets.txt w]
+puts $drawn_file "# nets that the metal-only change draws again"
+puts $drawn_file [join $drawn \n]
+close $drawn_file
+set touched_file [open $::env(STAGE_DIR)/touched_nets.txt w]
+puts $touched_file "# nets whose pins the metal-only change alters: [llength $drawn] drawn again, [llength $metal_removed_nets] removed"
+puts $touched_file [join [concat $drawn $metal_removed_nets] \n]
 close $touched_file
-puts "metal: $touched_count nets to draw again"
+puts "metal: [llength $drawn] nets to draw again, [llength $metal_removed_nets] removed"
 
 # SPARES USED
 # Each used spare with the farthest pin of its nets, in um.

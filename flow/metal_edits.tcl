@@ -5,6 +5,7 @@
 
 set metal_used [dict create]
 set metal_record {}
+set metal_removed_nets {}
 
 proc spare_position {inst} {
     set box [$inst getBBox]
@@ -159,6 +160,7 @@ proc release_cell {name} {
             $iterm disconnect
             if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
                 dict unset ::eco_touched_nets [$net getName]
+                lappend ::metal_removed_nets [string map {\\ {}} [$net getName]]
                 odb::dbNet_destroy $net
             }
         }

@@ -49,9 +49,15 @@ def main():
     touched = read_list(arguments.touched)
     with open(arguments.routed) as source:
         routed = {name: entry for name, entry in net_entries(source) if name in touched}
-    missing = touched - set(routed)
+    # A touched net that the change removed is in neither DEF.
+    with open(arguments.edited) as source:
+        edited = {name for name, _ in net_entries(source)}
+    removed = touched - edited
+    missing = (touched & edited) - set(routed)
     if missing:
         sys.exit(f"def_splice: {len(missing)} touched nets not in {arguments.routed}: {sorted(missing)[:5]}")
+    if removed & set(routed):
+        sys.exit(f"def_splice: removed nets drawn by the router: {sorted(removed & set(routed))[:5]}")
 
     spliced = 0
     with open(arguments.edited) as source, open(arguments.output, "w") as output:
@@ -75,9 +81,9 @@ def main():
                     entry = []
                 continue
             output.write(line)
-    if spliced != len(touched):
-        sys.exit(f"def_splice: {spliced} of {len(touched)} touched nets found in {arguments.edited}")
-    print(f"def_splice: wiring of {spliced} nets spliced into {arguments.output}")
+    if spliced != len(touched) - len(removed):
+        sys.exit(f"def_splice: {spliced} of {len(touched) - len(removed)} touched nets found in {arguments.edited}")
+    print(f"def_splice: wiring of {spliced} nets spliced into {arguments.output}, {len(removed)} nets removed")
 
 
 if __name__ == "__main__":
