@@ -136,6 +136,29 @@ foreach gate $clock_gates {
     gui::add_label $x $y $label "left center" "#ffff40" 13
 }
 
+# SPARE GROUPS
+# A group is a few microns wide, so each is marked at its flop.
+set spares 0
+set spare_groups 0
+foreach inst [$block getInsts] {
+    if {[string match spare_g* [$inst getName]]} {
+        incr spares
+    }
+    if {[string match spare_g*_sdfh_0 [$inst getName]]} {
+        set box [$inst getBBox]
+        gui::add_label [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {[$box yMax] / $dbu}] \
+            "\u25a0" "center" "#ff40ff" 15
+        incr spare_groups
+    }
+}
+if {$spares > 0} {
+    set box [$block getDieArea]
+    gui::add_label [expr {[$box xMax] / $dbu + 4.0}] [expr {[$box yMin] / $dbu + 12.0}] \
+        "\u25a0 spares" "left center" "#ff40ff" 14
+    gui::add_label [expr {[$box xMax] / $dbu + 4.0}] [expr {[$box yMin] / $dbu + 7.0}] \
+        "$spare_groups groups" "left center" "#ff40ff" 12
+}
+
 # PIN GROUPS
 # Each group is labelled beside the middle of its span on the edge that holds it.
 foreach bterm [$block getBTerms] {

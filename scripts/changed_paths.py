@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Worst setup slack at SS and hold slack at FF of the endpoints that the late changes touch, in two sign-off runs."""
+"""Worst setup slack at SS and hold slack at FF of the endpoints that the late changes touch, in two or three sign-off runs."""
 import re
 import sys
 
@@ -17,7 +17,20 @@ GROUPS = [
 READ_START = re.compile(r"/u_macro/rd_out")
 
 
-def worst(run, corner, check):
+def spare_registers(path):
+    # Spare flops of a metal-only change by the register each implements.
+    names = {}
+    with open(path) as used:
+        for line in used:
+            words = line.split()
+            if len(words) == 6 and words[1] == "sdfh":
+                names[words[2]] = words[0]
+    if not names:
+        sys.exit(f"{path}: no spare flop")
+    return names
+
+
+def worst(run, corner, check, renamed=None):
     found = {}
     path = f"{run}/timing/func/{corner}/sta.tsv"
     with open(path) as handle:
@@ -27,6 +40,9 @@ def worst(run, corner, check):
                 continue
             slack_ps = float(fields[4]) * 1000.0
             end, start = fields[5], fields[6]
+            if renamed:
+                cell, _, pin = end.rpartition("/")
+                end = f"{renamed[cell]}/{pin}" if cell in renamed else end
             for name, pattern in GROUPS:
                 if pattern is None:
                     hit = bool(READ_START.search(start)) and check == "setup"
@@ -44,18 +60,22 @@ def cell(found, name):
 
 
 def main():
-    if len(sys.argv) != 3:
-        sys.exit("usage: changed_paths.py BASE_RUN ECO_RUN")
-    base, eco = sys.argv[1], sys.argv[2]
-    tables = {(run, check): worst(run, corner, check)
-              for run in (base, eco) for corner, check in (("SS", "setup"), ("FF", "hold"))}
-    print(f"{'endpoints':32s} {'setup SS':>17s} {'hold FF':>17s}   worst ECO endpoint")
-    print(f"{'':32s} {'base':>8s} {'ECO':>8s} {'base':>8s} {'ECO':>8s}")
+    if len(sys.argv) not in (3, 5):
+        sys.exit("usage: changed_paths.py BASE_RUN ECO_RUN [METAL_RUN SPARES_USED]")
+    runs = sys.argv[1:3] + sys.argv[3:4]
+    renamed = {sys.argv[3]: spare_registers(sys.argv[4])} if len(sys.argv) == 5 else {}
+    titles = ["base", "ECO", "metal"][:len(runs)]
+    tables = {(run, check): worst(run, corner, check, renamed.get(run))
+              for run in runs for corner, check in (("SS", "setup"), ("FF", "hold"))}
+    width = 9 * len(runs)
+    print(f"{'endpoints':32s} {'setup SS':>{width}s} {'hold FF':>{width}s}   worst endpoint of the last run")
+    print(f"{'':32s} " + "".join(f"{title:>9s}" for title in titles) + " " + "".join(f"{title:>9s}" for title in titles))
+    last = runs[-1]
     for name, _ in GROUPS:
-        eco_setup = tables[(eco, "setup")]
-        print(f"{name:32s} {cell(tables[(base, 'setup')], name)} {cell(eco_setup, name)} "
-              f"{cell(tables[(base, 'hold')], name)} {cell(tables[(eco, 'hold')], name)}   "
-              f"{eco_setup[name][1] if name in eco_setup else '-'}")
+        row = "".join(f" {cell(tables[(run, 'setup')], name)}" for run in runs)
+        row += " " + "".join(f" {cell(tables[(run, 'hold')], name)}" for run in runs)
+        ends = tables[(last, "setup")]
+        print(f"{name:32s}{row}   {ends[name][1] if name in ends else '-'}")
 
 
 if __name__ == "__main__":
