@@ -525,3 +525,88 @@ below, so it needed no further review.
      - ``make checks-compact`` (66.0% routed, in the band), and the same
        check on the base's band, seen failing (``runs/compact.rst``,
        section Sign-off)
+
+Review of spare cells and metal-only changes
+============================================
+
+The section on spare cells and metal-only changes was reviewed against the
+flow's stage order, the tree builder, the router and sign-off's frozen
+check. The review showed five faults, M1 to M5, which the specification now
+fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - M1
+     - Rerouting the stale-expansion nets also moves neighbouring nets and
+       a port gate's trunk. The access registers clock a few ps later at FF,
+       the base's thin hold on an access input goes negative, and the
+       frozen check, which compares cells, places and sinks, still passes
+       with no cell left to repair it.
+     - serious
+     - Only the touched nets are drawn, in a session from the DEF in which
+       every other net is a special net of its own shapes, and their wiring
+       is spliced into the base's DEF. The grid's M8, M9, V7 and V8 stay in
+       the frozen check.
+     - ``make check-nets`` (every net outside the touched list keeps its
+       wires and vias, 46,821 nets compared on the metal revision; seen
+       failing on a DEF with one moved wire in ``tests/metal_checks.py``),
+       and sign-off hold at FF on the metal revision
+   * - M2
+     - Spares kept from changes as soon as they are placed stop the tree
+       builder at the first spare flop, whose clock pin it must move onto a
+       leaf.
+     - serious
+     - Spare gates and ties are kept from repair when placed, spare flops
+       only after the tree. A check at the end of the base build finds every
+       spare at the master and place recorded when it was placed.
+     - The tree stage of the base with 57 spare flops as sinks, and ``make
+       check-spares`` (seen failing on a resized and on a moved spare,
+       ``tests/cases/spares``, in CI)
+   * - M3
+     - Spares placed after the scan stage's untimed placement stay where the
+       cones were, while the timing-driven placement moves the expander,
+       the queue count and the ready register elsewhere, so the expander's
+       tightest path gets spares at a distance and no sizing.
+     - major
+     - Spares are placed after the last timing-driven global placement and
+       before repair, and the spare flops join their stripe's chain there,
+       beside registers of their clock group, in chains balanced to one
+       flop. The mapped logic keeps the patches' structure, and the spare
+       flop is the x2 size of the epoch register.
+     - ``make check-floorplan`` on the base (chains of 901 and 902 flops, every
+       chain as written; seen failing on an unbalanced chain in CI), the
+       extra groups within 3.5 um of their cones' cells, and the changed
+       endpoints' slack in the metal revision beside the all-layer one
+       (``runs/metal_revision.rst``)
+   * - M4
+     - A later release changes a setting, the base is rebuilt, and the
+       metal change with its frozen check, equivalence and layer comparison
+       all pass against the new base, while the released base layers
+       differ.
+     - serious
+     - The release records a digest of each GDS layer below M1 and of the
+       placement of the base (``eco/base_digest.txt``). The metal stage and
+       ``make checks-metal`` fail unless the frozen base matches it.
+     - ``make check-base-digest`` on the release's base, and the same check
+       seen failing on a base built with one setting changed
+       (``runs/metal_revision.rst``)
+   * - M5
+     - Each sign-off run draws 52 of 260 windows and the coverage bar lets
+       2% of the wire go undrawn, so the few dozen windows that the rerouted
+       nets and used spares cross can all go unchecked.
+     - major
+     - Every window that a touched net or used spare crosses is drawn by a
+       listed sign-off draw with seeds picked for it, and a window that no
+       draw reaches is run through the flow's deck as the compact
+       derivative's stand-in does.
+     - ``scripts/drc_touched.py``, which lists the 39 touched windows of the
+       metal revision with the draws that checked them
+       (``runs/drc_coverage.rst``, section Metal revision)
+

@@ -312,6 +312,7 @@ for {set round 0} {$round < 10} {incr round} {
 }
 puts [format "spares: farthest sampled site %.1f um from a group" [expr {[lindex [farthest_site] 0] / $dbu}]]
 close $record
+global_connect
 puts "spares: $anchored groups beside the late changes' cones, [expr {$gridded - $anchored}] on the grid, [expr {$group_number - $gridded}] filled in"
 
 # CHAINS AGAIN
