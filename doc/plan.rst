@@ -1230,6 +1230,145 @@ mask stage when the epoch has moved, so it sends nothing, not even its first
 line. It is the one exception to the first-prefetch bound, and its lookup
 was accepted before the flush, on the discarded path.
 
+Spare cells and metal-only changes
+==================================
+
+A late change that arrives after the base layers have gone to the mask shop
+can only be made in the metal layers, and the write slot still waits for its
+approval. The base therefore carries spare cells, and the ECO revision's
+function is built a second time as a metal-only change of that base
+(``owasco_btb-metal``, variant ``metal``, built in ``build/eco/metal``). In it
+every cell of the base, spares, ties, taps and fill included, keeps its
+master and place, and only signal wiring and vias on M1 to M7 change. The
+all-layer ECO revision, whose patches add 32 cells, stays the route for a
+stepping with new base layers. The 900 MHz grade and the compact derivative
+take no spares in this release and keep their earlier layouts.
+
+Spare group
+-----------
+
+The group's masters follow from mapping both patches onto it. The patches
+use OR3, AND2, AOI21, XOR2, XNOR2, NOR2, INV, AOI22, OR2 and eight scan
+flops. The XNOR2 of the epoch increment becomes an XOR2 on the true epoch,
+which the patch forms anyway for the stage registers, so the group needs no
+XNOR2. A NAND2 is kept as the general gate, a BUFx4 and the flow's hold cell
+(HB4xp67) let a metal change drive a long net or pad a short path, and the
+flop is the x2 scan flop that the epoch register needs. A group holds 16
+cells in two adjacent rows, all LVT like the base:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Master
+     - Count
+     - Use in the late changes
+   * - SDFHx2
+     - 1
+     - epoch and stage epoch registers
+   * - XOR2x1
+     - 1
+     - epoch increment and compares
+   * - OR2x2, OR3x1
+     - 1 each
+     - queue gating, mask idle, write-back drop at five
+   * - AND2x2, AOI21x1, AOI22x1
+     - 1 each
+     - epoch clear, forced slot, ready, mask load
+   * - NOR2x1
+     - 2
+     - epoch carry, queue occupied
+   * - INVx2
+     - 2
+     - true epoch
+   * - NAND2x1, BUFx4, HB4xp67
+     - 1 each
+     - none (general gate, drive, hold padding)
+   * - TIEHIx1, TIELOx1
+     - 1 each
+     - tie every spare input, and the constants of a change
+
+The place stage puts the groups down after its timing-driven global
+placement and before repair, so the extra groups stand where the changes'
+cones finally sit. They are fixed in place. Spare gates and ties are kept
+from repair at once. Spare flops are kept only after the tree, because the
+tree builder must move their clock pins onto leaves. Inputs are tied
+(NAND2 and AND2 high, the others low), the flop's D is tied low, and every
+output but the flop's is left open.
+
+- Grid: 8 by 6 points spread evenly over the core, 23.7 by 20.9 um apart,
+  so no row site lies farther than 15.8 um from a point. A point over a
+  macro takes the nearest free rows within half a step, or else within a
+  step, so the channels get groups too. None stands in a macro halo or
+  within 8 um of the clock root above the clk pin.
+- Fill-in: where the grid leaves a row site farther than 16.5 um from
+  every group, a group goes at that site. One was needed, between the
+  footprint macros of ways 2 and 3.
+- Cones: one group beside ``_44806_`` (the update queue count) and one
+  beside ``fetch_req_ready`` for the write slot. For the stale expansions,
+  four beside the compare stage's valid on the free clock, for the epoch
+  and compare-stage registers, and one each beside ``mask_base_q[6]`` and
+  ``queue_valid_q[0]`` on the footprint clock.
+
+The base of this release holds 57 groups, 912 cells or 2.0% of its 46,251
+placed cells, and its farthest row site is 16.6 um from a group (``make
+check-spares``). Each spare flop takes the clock of most of its eight
+nearest registers, or an anchor register's own, so it is an ordinary sink
+of the tree. The chains are stitched again at the place stage with the
+spare flops, in stripes whose lengths differ by at most one flop, and every
+spare flop sits in its stripe's chain beside registers of its clock group.
+A spare flop behind a unit gate draws no clock power in idle.
+
+Clock tree with spares
+----------------------
+
+With the spares and the chains stitched again after the timing-driven
+placement, the tree builder hangs the footprint gate on the root net, where
+no gate chain can delay its branch. On extracted wires its registers came
+25 ps after the lookup ones, a tree spread of 31.2 ps against the 25 ps
+target. The base therefore takes the free-tree chain and the leaf sizing on
+extracted wires that the compact derivative uses (Clocks and modes), and
+its spread is 12.5 ps at routing. The free tree also sits three levels
+shallower than in release 1.5, whose deeper tree drew most of that
+release's rise in idle power.
+
+Metal-only change
+-----------------
+
+The patches are mapped onto spares by their own edit scripts
+(``eco/write_slot_metal.tcl``, ``eco/stale_expansions_metal.tcl``), written
+from the same notes as the layout patches. Each gate takes the nearest
+unused spare of its kind to the cells on its nets, and each register the
+nearest spare flop of the clock group of the base register beside it. The
+mapped logic has the patches' structure. A base cell that a patch removes
+stays in place with its inputs as they were and its output open, and a
+buffer of repair left without loads keeps its place the same way. The
+spare flop drives its inverted output, which already leads along its scan
+chain, and its clock and scan pins stay as built.
+
+The stage starts from the frozen base's routed database. The router also
+moves neighbours and clock trunks when it draws a few nets, which could take
+the base's thin hold or its tree spread past their limits with no cell left
+to repair them. Only the nets whose pins change are therefore drawn again,
+in a session of their own from the DEF in which every other net is a special
+net whose shapes are its drawn wires and vias. Their wiring is then spliced
+into the base's DEF. Timing closes only through the choice of spares, the
+structure of the mapped logic, spare buffers and the route of the touched
+nets.
+
+The base whose layers are out is the reference. ``eco/base_digest.txt``
+records a digest of each GDS layer below M1 and of the placement (names,
+masters, places and fill), and the metal stage fails unless the frozen
+base matches it. The proof of the change is sign-off's frozen check with
+the base layers, pins, pin order, outline and clock tree kept and the
+grid's M8, M9, V7 and V8 held, equivalence against the patched synthesis,
+a layer comparison of the two GDS streams in which every layer below M1 is
+identical and which names the metal and via layers that changed (the masks
+of a metal stepping), and a net-by-net comparison in which every net
+outside the touched list keeps its wires and vias. The write slot alone is
+built and proven as a metal-only change too (``make metal-write-slot``),
+since it is the change that may come late.
+
 Compact derivative
 ==================
 
