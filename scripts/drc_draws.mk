@@ -23,15 +23,18 @@ DRC_NEVER_DRAWN_MAX = 2
 
 DRC_SEEDS_BASE   = default 1 2 3 4 5 6 7 8 9 10 11 12 13 14 36 15 45 20 67 34 44 28 60 35 49 24 18 27 90 91 83
 DRC_SEEDS_ECO    = $(DRC_SEEDS_BASE)
+DRC_SEEDS_METAL  = $(DRC_SEEDS_BASE)
 DRC_SEEDS_COMPACT = default 49 14 33 45 48 58 7 8 59 44 10 28 4 26 35 57 20 41 42 16 36 37 13 47 1 5
 DRC_SEEDS_900MHZ = default 21 18 33 45 54 3 13 12 20 35 44 36 27 58 16 25 24 9 15 19 17 5 56 52 75 67 76 72 64 79 62
 
 DRC_CONFIG_BASE   = signoff/$(TOP).toml
 DRC_CONFIG_ECO    = signoff/$(TOP)_eco.toml
+DRC_CONFIG_METAL  = signoff/$(TOP)_metal.toml
 DRC_CONFIG_900MHZ = signoff/$(TOP)_900mhz.toml
 DRC_CONFIG_COMPACT = signoff/$(TOP)_compact.toml
 DRC_LAYOUT_BASE   = build/flow/final/$(TOP)
 DRC_LAYOUT_ECO    = build/eco/eco/final/$(TOP)
+DRC_LAYOUT_METAL  = build/eco/metal/final/$(TOP)
 DRC_LAYOUT_900MHZ = build/900mhz/final/$(TOP)
 DRC_LAYOUT_COMPACT = build/compact/final/$(TOP)
 
@@ -51,12 +54,14 @@ DRC_UNDRAWN_MAX_CLIP ?=
 DRC_UNDRAWN_JUDGE_ONLY ?=
 DRC_UNDRAWN_GDS_BASE    = $(DRC_LAYOUT_BASE).gds
 DRC_UNDRAWN_GDS_ECO     = $(DRC_LAYOUT_ECO).gds
+DRC_UNDRAWN_GDS_METAL   = $(DRC_LAYOUT_METAL).gds
 DRC_UNDRAWN_GDS_900MHZ  = $(DRC_LAYOUT_900MHZ).gds
 DRC_UNDRAWN_GDS_COMPACT ?= $(DRC_LAYOUT_COMPACT).gds
 
-.PHONY: drc-coverage drc-coverage-base drc-coverage-eco drc-coverage-900mhz drc-coverage-compact
+.PHONY: drc-coverage drc-coverage-base drc-coverage-eco drc-coverage-metal drc-coverage-900mhz drc-coverage-compact \
+	drc-touched-metal
 
-drc-coverage: drc-coverage-base drc-coverage-eco drc-coverage-900mhz drc-coverage-compact
+drc-coverage: drc-coverage-base drc-coverage-eco drc-coverage-metal drc-coverage-900mhz drc-coverage-compact
 
 # One design: $(1) its name in lower case, $(2) in upper case.
 # A draw reruns only when the content of the design's GDS or DEF changes. Its
@@ -95,5 +100,15 @@ endef
 
 $(eval $(call drc_design,base,BASE))
 $(eval $(call drc_design,eco,ECO))
+$(eval $(call drc_design,metal,METAL))
 $(eval $(call drc_design,900mhz,900MHZ))
 $(eval $(call drc_design,compact,COMPACT))
+
+# TOUCHED WINDOWS
+# Every window that the metal-only change's drawn nets or used spares cross
+# must be drawn by one of its listed draws (scripts/drc_touched.py).
+drc-touched-metal: $(foreach seed,$(DRC_SEEDS_METAL),$(DRC_DRAW_DIR)/metal_$(seed)/passed)
+	python3 scripts/drc_touched.py $(DRC_LAYOUT_METAL).def build/eco/metal/final/drawn_nets.txt \
+		build/eco/metal/final/reports/spares_used.txt $(foreach seed,$(DRC_SEEDS_METAL),$(DRC_DRAW_DIR)/metal_$(seed)) \
+		| tee $(DRC_DRAW_DIR)/touched_metal.txt; exit $${PIPESTATUS[0]}
+

@@ -18,8 +18,8 @@ def main():
             words = line.split()
             if len(words) == 6 and words[1] == "sdfh":
                 names[words[2]] = words[0]
-    if not names:
-        sys.exit(f"spare_names: no spare flop in {arguments.used}")
+    # A change with no register of its own, such as the write slot alone,
+    # uses no spare flop, and its netlist is copied as it is.
 
     with open(arguments.netlist) as source:
         text = source.read()
