@@ -52,6 +52,7 @@ DRC_UNDRAWN_JOBS ?= 2
 DRC_UNDRAWN_GROUP ?=
 DRC_UNDRAWN_MAX_CLIP ?=
 DRC_UNDRAWN_JUDGE_ONLY ?=
+DRC_UNDRAWN_WINDOWS ?=
 DRC_UNDRAWN_GDS_BASE    = $(DRC_LAYOUT_BASE).gds
 DRC_UNDRAWN_GDS_ECO     = $(DRC_LAYOUT_ECO).gds
 DRC_UNDRAWN_GDS_METAL   = $(DRC_LAYOUT_METAL).gds
@@ -90,7 +91,8 @@ drc-undrawn-$(1): $(foreach seed,$(DRC_SEEDS_$(2)),$(DRC_DRAW_DIR)/$(1)_$(seed)/
 		$(foreach seed,$(DRC_SEEDS_$(2)),$(DRC_DRAW_DIR)/$(1)_$(seed)) --deck $(DRC_DECK) \
 		--out $(DRC_UNDRAWN_DIR)_$(1) --jobs $(DRC_UNDRAWN_JOBS) \
 		$(if $(DRC_UNDRAWN_MAX_CLIP),--max-clip $(DRC_UNDRAWN_MAX_CLIP)) $(if $(DRC_UNDRAWN_JUDGE_ONLY),--judge-only) \
-		$(foreach group,$(DRC_UNDRAWN_GROUP),--group $(group)) | tee $(DRC_UNDRAWN_DIR)_$(1).txt; \
+		$(foreach group,$(DRC_UNDRAWN_GROUP),--group $(group)) $(foreach window,$(DRC_UNDRAWN_WINDOWS),--window $(window)) \
+		| tee $(DRC_UNDRAWN_DIR)_$(1).txt; \
 		exit $$$${PIPESTATUS[0]}
 
 drc-coverage-$(1): $(foreach seed,$(DRC_SEEDS_$(2)),$(DRC_DRAW_DIR)/$(1)_$(seed)/passed)
@@ -106,7 +108,9 @@ $(eval $(call drc_design,compact,COMPACT))
 
 # TOUCHED WINDOWS
 # Every window that the metal-only change's drawn nets or used spares cross
-# must be drawn by one of its listed draws (scripts/drc_touched.py).
+# must be drawn by one of its listed draws (scripts/drc_touched.py). Touched
+# windows that no screened seed draws run through the flow's deck as the
+# compact derivative's do (make drc-undrawn-metal DRC_UNDRAWN_WINDOWS="...").
 drc-touched-metal: $(foreach seed,$(DRC_SEEDS_METAL),$(DRC_DRAW_DIR)/metal_$(seed)/passed)
 	python3 scripts/drc_touched.py $(DRC_LAYOUT_METAL).def build/eco/metal/final/drawn_nets.txt \
 		build/eco/metal/final/reports/spares_used.txt $(foreach seed,$(DRC_SEEDS_METAL),$(DRC_DRAW_DIR)/metal_$(seed)) \

@@ -229,6 +229,8 @@ def main():
                         help="run only this group (numbered from 1 as printed); the verdict is then partial")
     parser.add_argument("--judge-only", action="store_true",
                         help="run no deck: judge the reports that an earlier run left in --out")
+    parser.add_argument("--window", action="append", metavar="COLUMN/ROW",
+                        help="take only these of the windows never drawn (the touched windows of a metal change)")
     arguments = parser.parse_args()
 
     layout = drc_coverage.read_def(arguments.def_file)
@@ -240,6 +242,16 @@ def main():
         drc_coverage.check_report(folder, def_sha)
         drawn |= drc_coverage.read_draw(folder, grid, units)[0]
     never = sorted(grid.every() - drawn, key=lambda window: (window[1], window[0]))
+    if arguments.window:
+        wanted = set()
+        for text in arguments.window:
+            column, _, row = text.partition("/")
+            if not (column.isdigit() and row.isdigit()) or (int(column), int(row)) not in grid.every():
+                fail(f"no window {text}")
+            wanted.add((int(column), int(row)))
+        print(f"of the windows asked for, {len(wanted & set(never))} are never drawn and "
+              f"{len(wanted - set(never))} drawn")
+        never = [window for window in never if window in wanted]
     stock = stock_rules(arguments.draws)
     print(f"{len(arguments.draws)} draws reach {len(drawn)} of {grid.columns * grid.rows} windows; "
           f"{len(never)} never drawn, {drc_coverage.share(wire, never):.2f}% of the signal wire")
