@@ -16,43 +16,42 @@ show standard-cell placement density in 4 um bins, the eleven SRAM macros by ins
 pins grouped by edge and the clock spine, whose clock gates are labelled in yellow (the four unit gates stand together
 at the root, at the south edge) and whose routed nets from the root buffer to the gated roots are drawn in cyan.
 
-## Release 1.5
+## Release 1.6
 
-Four designs are delivered. The **base** and the **ECO revision** at 800 MHz and the **900 MHz grade** share the
-outline, 194.40 x 129.60 um, and the pins. The **compact derivative** is the base's RTL and synthesized netlist laid
-out anew at 800 MHz in 171.72 x 114.48 um (`runs/compact.rst`). A clean clone at commit e916d86 ran
-`make signoff SIGNOFF_ARGS=--record` once, uninterrupted, in 100 minutes, and gave **SIGNOFF PASS** for
-`owasco_btb-base`, `owasco_btb-eco`, `owasco_btb-900mhz` and `owasco_btb-compact`, the project's own checks passing
-on each (8 of 8, 8 of 8, 9 of 9 and 8 of 8), the equivalence proof of the ECO's final netlist against the patched
-RTL, each late change built and proven alone, and all four hand-off sets (record in `runs/release_1_5.rst`, figures
-in `runs/signoff.csv`). The synthesized netlists are release 1.4's by checksum. Since release 1.4 every layout is
-built again with its hold padding taken back at its causes (`runs/hold_cells.rst`):
+Five designs are delivered. The **base**, the **ECO revision** and the **metal-only revision** at 800 MHz and the
+**900 MHz grade** share the outline, 194.40 x 129.60 um, and the pins. The **compact derivative** is the base's RTL
+and synthesized netlist laid out anew at 800 MHz in 171.72 x 114.48 um (`runs/compact.rst`). A clean clone at
+commit bf3a469 ran `make signoff SIGNOFF_ARGS=--record` once, uninterrupted, in REL_MINUTES minutes, and gave
+**SIGNOFF PASS** for `owasco_btb-base`, `owasco_btb-eco`, `owasco_btb-metal`, `owasco_btb-900mhz` and
+`owasco_btb-compact`, the project's own checks passing on each (REL_CHECKS), the equivalence proofs of
+the ECO and metal-only revisions against the patched RTL, each late change built and proven alone (the write slot
+also as a metal-only change), and all five hand-off sets (record in `runs/release_1_6.rst`, figures in
+`runs/signoff.csv`). The synthesized netlists are release 1.4's by checksum, and the grade and the compact derivative
+have release 1.5's GDS by checksum.
 
-- `make hold-cells` charges each hold cell to the path it pads. Release 1.4 had 2,607 in the base, most of them on
-  the fill bus and on scan steps, on paths with 25 to 40 ps of hold slack to spare.
-- Hold repair before routing pads only what is 10 ps short or worse on estimated wires, and the repair on extracted
-  wires holds 8 ps past the uncertainty, from the flow-to-sign-off correlation (`make hold-correlation`).
-- The SRAM clocks lead their launching registers by 32 ps at the fast corner, derived from the fakeram's hold, and
-  SRAM inputs are repaired only on extracted wires. No SRAM input of the base needs a hold cell.
-- The port registers are clocked ahead of the register mean, the earliest 44 ps at the slow corner (37 ps in the
-  grade), inside sign-off's 5% window for port registers, through port gates moved up their trunks behind a buffer
-  of their own.
-- Scan chains are stitched by clock group within each stripe, so scan-shift padding fell from 989 cells to 48.
-- Hold cells: base 689, ECO revision 689, grade 674, compact 782, each under half of release 1.4's. The placed
-  count falls to 45,345 in the base, below the plan's estimate of 48,000; the filter stays at 48 entries.
-- In the compact derivative the free tree hangs on a delay chain of its own, trimmed to the unit gates that the tree
-  builder put on the root net, and the route step sizes leaf buffers again on extracted wires, so the tree spreads
-  17.4 ps without the port registers against its own 25 ps target (28.2 ps in a first release run at 08f2777,
-  `runs/compact_tree.rst`). The other designs take neither option and have the first run's GDS by checksum.
+- **Spare cells.** The base carries 57 groups of 16 spare cells (912 cells, 2.0% of its 46,251 placed cells), 48 on
+  an even 8 x 6 grid over the core, 8 beside the cones that the late changes reach and one where a macro left a gap.
+  No row site is farther than 16.6 um from a group. Spares are placed after the timing-driven global placement, the
+  gates and ties kept from repair at once and the flops after the tree, whose sinks they are. The chains are stitched
+  again with the spare flops, 901 or 902 flops each (`runs/spare_cells.rst`).
+- **Metal-only revision.** `owasco_btb-metal` is the ECO revision's function as a change of the base's wiring alone:
+  32 spares take the patches' 8 registers and 24 gates, 65 nets are drawn again with every other net held as the
+  base drew it, and 0 cells are added, moved, resized or removed. Every layer below M1 is the base's; M2 to M7 and V1
+  to V6 change. The base's layers below M1 and its placement are recorded in `eco/base_digest.txt`, and the metal
+  stage fails on any other base (`runs/metal_revision.rst`).
+- **Idle power.** Release 1.5's rise in the base's idle share, 9.1% to 10.2%, came from the free tree, three levels
+  deeper on that placement (+53.9 of the 78.7 uW, `runs/idle_power_split.rst`). The spare-bearing base draws
+  0.783 mW in idle (9.5%), with the free tree at 307.9 uW.
+- **Clock tree.** With the spares the tree builder hangs the footprint gate on the root net, and the base now takes the
+  compact derivative's free-tree chain and leaf sizing: its tree spreads 12.5 ps without the port registers.
+- **ECO revision.** The release 1.4 patches apply unchanged to the new base: ECO_ADDED cells added, ECO_MOVED moved
+  (`runs/eco_patch.rst`).
 
-The ECO patches apply unchanged to the new base: 32 cells added, none moved (`runs/eco_patch.rst`). The net-function
-search aid that the patches were written with is committed (`scripts/net_functions.py`, `make check-net-functions`).
-
-Later commits touch only README, runs/, doc/, signoff/pending, the DRC draws' seed lists and the stand-in's judging
-of a stopped run (`scripts/drc_draws.mk`, `scripts/drc_undrawn.py`, which neither the build nor `make signoff` uses)
-and one comment in `flow/settings_compact.mk`. Release 1.4 (68d4976, `runs/release_1_4.rst`),
-1.3 (0f3fa95), 1.2 (b2e79f2) and 1.1 (3baa03b) are recorded too and build from their commits. RTL is frozen at
-cdb844e (`runs/rtl_freeze.rst`). SRAM figures rest on the typical-only fakeram views and are estimates.
+Later commits touch only README, runs/, doc/, signoff/pending and the DRC draw and stand-in scripts
+(`scripts/drc_draws.mk`, `scripts/drc_undrawn.py`, `scripts/drc_touched.py`, which neither the build nor `make
+signoff` uses). Release 1.5 (e916d86, `runs/release_1_5.rst`), 1.4 (68d4976), 1.3 (0f3fa95), 1.2 (b2e79f2) and 1.1
+(3baa03b) are recorded too and build from their commits. RTL is frozen at cdb844e (`runs/rtl_freeze.rst`). SRAM
+figures rest on the typical-only fakeram views and are estimates.
 
 ## Targets and results
 
@@ -152,13 +151,17 @@ bash, Python 3 and Tcl. Nothing is fetched at build time.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: function checks with mutants and coverage, the bench of the ECO revision and of each change alone, the flow through global placement, equivalence of the placed netlist, the early sign-off on the placed DEF, the net-function aid's known answers and the floorplan and scan check, then the compact derivative's placement, early sign-off and floorplan check; it ends with `N passed, N failed` |
+| `make ci` | the test command: function checks with mutants and coverage, the bench of the ECO revision and of each change alone, the flow through global placement with the spare cells, equivalence of the placed netlist, the early sign-off on the placed DEF, the net-function aid's known answers, the floorplan and scan check, the spare check and the chain balance with their bad inputs, the metal-only change's layer, digest and net checks on their good and bad inputs, then the compact derivative's placement, early sign-off and floorplan check; it ends with `N passed, N failed` |
 | `make place` | the base from synthesis through scan and placement |
 | `make final` | the base through clock tree, routing, fill and GDS (`make flow` adds views and pictures) |
 | `make views` | hand-off views (LEF, Liberty, SPEF, SDC, netlist, GDS) |
-| `make checks` | the project's own checks: scan shift through every chain, reset from an unknown state, utilization, Vt mix, clock gating, the unit clock gates on the root buffer's net within 5 um of it, idle power and latencies |
+| `make checks` | the project's own checks: scan shift through every chain, reset from an unknown state, utilization, Vt mix, clock gating, the unit clock gates on the root buffer's net within 5 um of it, idle power, latencies, and every spare cell at its recorded master and place with every row site within 17 um of a group (`make check-spares`) |
 | `make eco` | the ECO revision: the patches applied to a copy, synthesis, the change brought into the frozen base (`make base-freeze`), routing, GDS and views |
 | `make checks-eco`, `make equiv-eco` | the project's own checks and the equivalence proof on the ECO revision |
+| `make metal` | the metal-only revision in `build/eco/metal`: the base digest verified against the frozen base, both patches mapped onto spare cells, the touched nets drawn again with every other net held, GDS and views |
+| `make checks-metal`, `make equiv-eco ECO_VARIANT=metal` | the project's own checks on the metal-only revision with its layer comparison against the base (`make check-layers`), its net-by-net comparison (`make check-nets`) and the base digest (`make check-base-digest`), and its equivalence proof |
+| `make metal-write-slot` | the write slot alone as a metal-only change, built and proven |
+| `make base-digest` | writes `eco/base_digest.txt` from the frozen base, once for the base whose layers are released |
 | `make grade-900mhz` | the 900 MHz grade in `build/900mhz`, after the base whose pins it copies: synthesis at 1,111 ps, layout with `flow/settings_900mhz.mk`, GDS, views and pictures |
 | `make compact`, `make checks-compact` | the compact derivative in `build/compact` from `flow/settings_compact.mk` on the base's synthesis, and the project's own checks on it |
 | `make regions`, `make congestion`, `make place-picture` | a placement's density by region of its macro plan, its global-route congestion map and its picture (with `GRADE=compact` for the derivative) |
@@ -170,7 +173,8 @@ bash, Python 3 and Tcl. Nothing is fetched at build time.
 | `make hold-cells` | every hold cell of a built layout charged to the worst hold path through it at the fast corner: port inputs by interface, SRAM inputs by macro, register to register, scan shift, with clock arrivals, hold requirement, own delay, padding and slack (`GRADE=` or `HOLD_CELLS_FROM=` for another design) |
 | `make hold-correlation` | hold slack of every endpoint near the worst on the flow's extracted wires against a sign-off run's parasitics (`CORRELATION_SIGNOFF=` its `--out` folder) |
 | `make check-net-functions`, `make net-functions` | the search aid for late changes (`scripts/net_functions.py`) on its known answers for the write slot, and on a search of one's own (`NET_FUNCTIONS_ARGS`) |
-| `make handoff` | the hand-off sets of all four designs under `build/handoff` (GDS, netlists, standalone SDC per mode and corner, LEF, Liberty, SPEF, limits, scan chains, ECO scripts and patches, idle power, checksums) |
-| `make drc-undrawn-compact` | the flow's DRC deck on each window of the derivative that no draw reached |
-| `make drc-coverage -j 5` | after the builds: every listed DRC draw of the four designs (one sign-off run each, three threads, about 10 minutes), and the share of each layout in windows never drawn; fails above 2% of the signal wire |
-| `make signoff` | rebuilds the four designs from a clean checkout and runs the whole sign-off, the project's own checks and the hand-off on each |
+| `make handoff` | the hand-off sets of all five designs under `build/handoff` (GDS, netlists, standalone SDC per mode and corner, LEF, Liberty, SPEF, limits, scan chains, ECO scripts and patches, idle power, checksums; the metal-only revision's also its mapping and edit scripts, the base digest and its layer and net comparisons) |
+| `make drc-undrawn-compact` | the flow's DRC deck on each window of the derivative that no draw reached (`make drc-undrawn-metal DRC_UNDRAWN_WINDOWS="C/R ..."` on touched windows of the metal-only revision that no draw reaches) |
+| `make drc-touched-metal` | after the metal-only revision's draws: every window that its touched nets and used spares cross, with the draws that checked it; fails on one that none did |
+| `make drc-coverage -j 5` | after the builds: every listed DRC draw of the five designs (one sign-off run each, three threads, about 10 minutes), and the share of each layout in windows never drawn; fails above 2% of the signal wire |
+| `make signoff` | rebuilds the five designs from a clean checkout and runs the whole sign-off, the project's own checks and the hand-off on each |
