@@ -802,6 +802,86 @@ Area is the standard-cell area from the cell LEF, taps included, macros not.
      - 0
      - 45,945
      - 6,640
+   * - `Base with spare cells, release 1.5 tree settings <spare_cells.rst>`_
+     - cdb844e
+     - route
+     - 71.3
+     - 0
+     - 7.6
+     - 0
+     - 0
+     - 46,238
+     - 6,743
+   * - `Base with spare cells, free-tree chain and leaf sizing <spare_cells.rst>`_
+     - cdb844e
+     - route
+     - 58.8
+     - 0
+     - 8.1
+     - 0
+     - 0
+     - 46,251
+     - 6,716
+   * - `Metal-only revision, metal stage <metal_revision.rst>`_
+     - cdb844e
+     - route
+     - 22.6
+     - 0
+     - 8.1
+     - 0
+     - 0
+     - 46,251
+     - 6,716
+   * - `Sign-off, release 1.6 at bf3a469, base (PASS) <release_1_6.rst>`_
+     - cdb844e
+     - sign-off
+     - 113.3
+     - 0
+     - 5.9
+     - 0
+     - 0
+     - 46,251
+     - 6,716
+   * - `Sign-off, release 1.6 at bf3a469, ECO revision (PASS) <release_1_6.rst>`_
+     - cdb844e
+     - sign-off
+     - 63.4
+     - 0
+     - 5.3
+     - 0
+     - 0
+     - 46,279
+     - 6,722
+   * - `Sign-off, release 1.6 at bf3a469, metal-only revision (PASS) <release_1_6.rst>`_
+     - cdb844e
+     - sign-off
+     - 35.1
+     - 0
+     - 5.8
+     - 0
+     - 0
+     - 46,251
+     - 6,716
+   * - `Sign-off, release 1.6 at bf3a469, 900 MHz grade (PASS) <release_1_6.rst>`_
+     - cdb844e
+     - sign-off
+     - 63.1
+     - 0
+     - 6.1
+     - 0
+     - 0
+     - 45,812
+     - 6,658
+   * - `Sign-off, release 1.6 at bf3a469, compact derivative (PASS) <release_1_6.rst>`_
+     - cdb844e
+     - sign-off
+     - 104.4
+     - 0
+     - 3.3
+     - 0
+     - 0
+     - 45,945
+     - 6,640
 
 Records:
 
@@ -875,6 +955,16 @@ Records:
   extracted wires, and the bound that changed nothing.
 - `release_1_5.rst`: the release 1.5 runs of all four designs at 08f2777
   and at e916d86, the layouts by checksum and the worst paths.
+- `spare_cells.rst`: the spare groups of the base of release 1.6, their
+  placement and reach, the spares by master with area, leakage and idle
+  power, the base against release 1.5, the tree with spares and the idle
+  split beside releases 1.4 and 1.5.
+- `metal_revision.rst`: the ECO revision's function as a metal-only change of
+  the spare-bearing base, its mapping onto spares, spares left, wiring and
+  layer checks, equivalence, the write slot alone, the base digest, and its
+  changed endpoints beside the ECO revision's.
+- `release_1_6.rst`: the release 1.6 run of all five designs, the runs that
+  did not count, and the layouts by checksum.
 - `port_gates.rst`: where the four port clock gates of the release 1.3
   base, grade and compact derivative stand and why, their enable slack and
   the idle power of their ungated trunk, and a held-gate trial base beside

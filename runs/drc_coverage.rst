@@ -697,3 +697,53 @@ of an earlier run``). So 19 of the 39 windows ran the deck with only stock
 markers, and 20 windows (groups 1, 2, 4, 8 and 10), 1.58% of the signal
 wire, were checked neither by a draw nor by the stand-in. No clip ran out of
 memory. The stand-in has not passed, and the ``tool:`` row stays.
+
+Release 1.6
+-----------
+
+The grade's and the compact derivative's layouts are release 1.5's by
+checksum (b01d1535 and 66ec3060), so their draws above still hold. The base,
+the ECO revision and the metal-only revision are new.
+
+Compact derivative
+~~~~~~~~~~~~~~~~~~
+
+The stand-in ran the five groups left open at release 1.5 (1, 2, 4, 8 and
+10) two and three at a time, in 27 to 74 minutes a clip, and the reports of
+all 13 groups were then judged together (``make drc-undrawn-compact
+DRC_UNDRAWN_DIR=build/signoff/draws/undrawn_small DRC_UNDRAWN_MAX_CLIP=5200
+DRC_UNDRAWN_JUDGE_ONLY=1``; the reports of groups 5, 7 and 9 are those of
+the main run at release 1.5, on the same clips of the same GDS)::
+
+    drc_undrawn: PASS, 39 windows never drawn ran the deck in 13 clips with no marker outside the stock rules
+
+The windows of groups 7 and 9 (6/8, 6/9, 6/11, 10/8, 10/9, 10/11) lie over
+the derivative's macro rows and hold no stock marker at all. The ``tool:``
+row was tried again under sign-off 1.6d: four new seeds (201 to 204),
+screened on the derivative's layout, drew 44 windows each and none of the
+39. The row stays, with the stand-in passing in its place.
+
+Metal revision
+~~~~~~~~~~~~~~
+
+The metal-only revision takes the base's 32 seeds and 16 and 26, picked
+for touched windows from 34 seeds screened on its layout
+(``scripts/drc_touched.py --screened``). No screened seed draws windows 1/6
+and 8/7, so they ran through the flow's deck on their own, in clips with
+the 31 um margin (``scripts/drc_undrawn.py --window``, at most one clip at a
+time)::
+
+    group 2: clip and deck took 56 min, 29793 markers outside its windows not judged
+    group 1: clip and deck took 23 min, 16103 markers outside its windows not judged
+    window 1/6 (group 1): 332 markers
+    window 8/7 (group 2): 212 markers
+    drc_undrawn: PASS, 2 windows never drawn ran the deck in 2 clips with no marker outside the stock rules
+
+METAL_TOUCHED
+
+The screens wrote about 420 MB of clips each and filled the disk once
+during this work, which stopped a first release run and corrupted some
+screens. The screens were run again, each kept only as its list of windows,
+and those with clips cut short were not used.
+
+METAL_COVERAGE

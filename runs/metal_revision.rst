@@ -5,9 +5,10 @@ Metal-only revision, release 1.6
 spare-bearing base's wiring alone (specification, section Spare cells and
 metal-only changes). ``make metal`` maps both patches onto spares, draws the
 touched nets again with every other net held, and streams the GDS. The
-figures below are from the build at 4a4738f and its sign-off run
+first figures below are from the build at 4a4738f and its sign-off run
 (``signoff run signoff/owasco_btb_metal.toml -j 8``), whose layout the
-release run at bf3a469 built again (``release_1_6.rst``).
+release run at bf3a469 built again (``release_1_6.rst``), and the
+comparison with the ECO revision is the release run's.
 
 Sign-off
 --------
@@ -133,6 +134,119 @@ The write slot alone was built and proven as a metal-only change too
 (``make metal-write-slot``): 13 nets drawn again, one removed, the three
 gates on the same spares as above, no spare flop, equivalence PASS, and
 setup +58.8 ps and hold +8.1 ps in the flow.
+
+Beside the ECO revision
+-----------------------
+
+Both revisions from the release run at bf3a469, on the same frozen base.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ECO revision (all layers)
+     - Metal-only revision
+   * - cells added / moved / resized / removed
+     - 32 / 0 / 1 / 4
+     - 0 / 0 / 0 / 0
+   * - spares used
+     - none
+     - 32 from 11 groups
+   * - nets rerouted (frozen check)
+     - 81
+     - 66
+   * - layers that differ from the base
+     - every layer, with the new cells
+     - M2 to M7 and V1 to V6
+   * - sign-off setup / hold
+     - +63.4 / +5.3 ps
+     - +35.1 / +5.8 ps
+
+The endpoints that the changes touch, from the three sign-off runs of the
+release (``scripts/changed_paths.py`` with the metal run's spare flops read
+as the registers they implement), setup at SS and hold at FF in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoints
+     - Setup, base
+     - Setup, ECO
+     - Setup, metal
+     - Hold, base
+     - Hold, ECO
+     - Hold, metal
+   * - fetch ready register
+     - 798.6
+     - 173.9
+     - 144.5
+     - 14.4
+     - 14.0
+     - 14.4
+   * - back-end ready register
+     - 164.5
+     - 163.7
+     - 145.5
+     - 31.1
+     - 31.1
+     - 31.1
+   * - update queue valid registers
+     - 213.8
+     - 213.9
+     - 213.8
+     - 9.0
+     - 9.0
+     - 9.0
+   * - SRAM address and enable pins (150 kept)
+     - 441.0
+     - 440.8
+     - 436.8
+     - 18.5
+     - 18.6
+     - 18.5
+   * - read-cycle registers (100 kept)
+     - 403.2
+     - 403.3
+     - 403.2
+     -
+     -
+     -
+   * - expander mask stage
+     - 671.9
+     - 668.6
+     - 670.7
+     - 7.7
+     - 7.7
+     - 7.7
+   * - expander queue registers
+     - 113.3
+     - 63.4
+     - 43.4
+     - 11.0
+     - 8.7
+     - 11.0
+   * - prefetch port registers
+     - 131.0
+     - 64.2
+     - 35.1
+     - 11.4
+     - 11.4
+     - 11.4
+   * - epoch registers
+     -
+     - 869.7
+     - 869.8
+     -
+     - 10.2
+     - 9.7
+
+The prefetch address registers bind in both revisions. The stale-expansion
+check gates every load of the queue's valid bits, so it enters the
+oldest-first pick, and from ``epoch_q[0]`` to ``l1i_pf0_addr[45]`` the metal
+revision has only unsized spares at up to 20 um, where the ECO revision's
+stage sizes its new cells and one base buffer. It still keeps 35.1 ps, so
+no attempt to close it was needed. The read cycle and the SRAM inputs keep
+their margins.
 
 Base digest
 -----------

@@ -15,18 +15,18 @@ owasco_btb-900mhz,timed_endpoints,30201
 owasco_btb-900mhz,wire_length_um,439850
 owasco_btb-base,bench_cycles,5291
 owasco_btb-base,bench_lookups_per_cycle,1
-owasco_btb-base,cell_area_um2,6593.54
+owasco_btb-base,cell_area_um2,6716.26
 owasco_btb-base,core_area_um2,23813.2
 owasco_btb-base,die_area_um2,25194.2
 owasco_btb-base,excepted_endpoints,0
 owasco_btb-base,exceptions,2
-owasco_btb-base,hold_slack_ns,0.005282
+owasco_btb-base,hold_slack_ns,0.005864
 owasco_btb-base,period_ns,1.25
-owasco_btb-base,power_mw,59.4483
-owasco_btb-base,setup_slack_ns,0.095368
+owasco_btb-base,power_mw,59.5278
+owasco_btb-base,setup_slack_ns,0.113284
 owasco_btb-base,synth_cells,40226
-owasco_btb-base,timed_endpoints,30201
-owasco_btb-base,wire_length_um,407441
+owasco_btb-base,timed_endpoints,30315
+owasco_btb-base,wire_length_um,414928
 owasco_btb-compact,bench_cycles,5291
 owasco_btb-compact,bench_lookups_per_cycle,1
 owasco_btb-compact,cell_area_um2,6639.64
@@ -43,16 +43,31 @@ owasco_btb-compact,timed_endpoints,30201
 owasco_btb-compact,wire_length_um,416411
 owasco_btb-eco,bench_cycles,5291
 owasco_btb-eco,bench_lookups_per_cycle,0.9982
-owasco_btb-eco,cell_area_um2,6599.24
+owasco_btb-eco,cell_area_um2,6721.66
 owasco_btb-eco,core_area_um2,23813.2
 owasco_btb-eco,die_area_um2,25194.2
 owasco_btb-eco,eco_cells_changed,32
 owasco_btb-eco,excepted_endpoints,0
 owasco_btb-eco,exceptions,2
-owasco_btb-eco,hold_slack_ns,0.005322
+owasco_btb-eco,hold_slack_ns,0.005296
 owasco_btb-eco,period_ns,1.25
-owasco_btb-eco,power_mw,59.5184
-owasco_btb-eco,setup_slack_ns,0.065578
+owasco_btb-eco,power_mw,59.5991
+owasco_btb-eco,setup_slack_ns,0.063352
 owasco_btb-eco,synth_cells,40228
-owasco_btb-eco,timed_endpoints,30233
-owasco_btb-eco,wire_length_um,407870
+owasco_btb-eco,timed_endpoints,30347
+owasco_btb-eco,wire_length_um,415223
+owasco_btb-metal,bench_cycles,5291
+owasco_btb-metal,bench_lookups_per_cycle,0.9982
+owasco_btb-metal,cell_area_um2,6716.26
+owasco_btb-metal,core_area_um2,23813.2
+owasco_btb-metal,die_area_um2,25194.2
+owasco_btb-metal,excepted_endpoints,0
+owasco_btb-metal,exceptions,2
+owasco_btb-metal,hold_slack_ns,0.00576
+owasco_btb-metal,metal_cells_changed,0
+owasco_btb-metal,period_ns,1.25
+owasco_btb-metal,power_mw,59.5923
+owasco_btb-metal,setup_slack_ns,0.035087
+owasco_btb-metal,synth_cells,40228
+owasco_btb-metal,timed_endpoints,30331
+owasco_btb-metal,wire_length_um,415343

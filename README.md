@@ -7,23 +7,25 @@ prefetches the instruction lines that were fetched after each call, jump and ret
 from L1-I predecode, a return buffer, an 8-entry return stack, a footprint recorder, an expander with a 48-entry region
 filter, and an update queue fed by the back end. It is one flat block (`owasco_btb`) on one clock with eleven SRAM
 macros, built in ASAP7 for 800 MHz at SS, 0.63 V, 100 C, in a 900 MHz speed grade of the same outline and pins,
-and in a compact derivative in 22% less area.
+and in a compact derivative in 22% less area. The base carries spare cells, so that its two late changes are built
+both as patches of the frozen netlist and as a change of its metal layers alone.
 
 <img src="runs/owasco_btb_layout.png" alt="Layout of the base" width="49%"> <img src="runs/owasco_btb_compact_layout.png" alt="Layout of the compact derivative" width="43%">
 
 The base (left, 194.40 x 129.60 um) and the compact derivative (right, 171.72 x 114.48 um, drawn to the same scale)
 show standard-cell placement density in 4 um bins, the eleven SRAM macros by instance name, the
 pins grouped by edge and the clock spine, whose clock gates are labelled in yellow (the four unit gates stand together
-at the root, at the south edge) and whose routed nets from the root buffer to the gated roots are drawn in cyan.
+at the root, at the south edge) and whose routed nets from the root buffer to the gated roots are drawn in cyan. The
+base's 57 spare groups are marked in magenta.
 
 ## Release 1.6
 
 Five designs are delivered. The **base**, the **ECO revision** and the **metal-only revision** at 800 MHz and the
 **900 MHz grade** share the outline, 194.40 x 129.60 um, and the pins. The **compact derivative** is the base's RTL
 and synthesized netlist laid out anew at 800 MHz in 171.72 x 114.48 um (`runs/compact.rst`). A clean clone at
-commit bf3a469 ran `make signoff SIGNOFF_ARGS=--record` once, uninterrupted, in REL_MINUTES minutes, and gave
+commit bf3a469 ran `make signoff SIGNOFF_ARGS=--record` once, uninterrupted, in 99 minutes, and gave
 **SIGNOFF PASS** for `owasco_btb-base`, `owasco_btb-eco`, `owasco_btb-metal`, `owasco_btb-900mhz` and
-`owasco_btb-compact`, the project's own checks passing on each (REL_CHECKS), the equivalence proofs of
+`owasco_btb-compact`, the project's own checks passing on each (9, 9, 12, 9 and 8 of as many), the equivalence proofs of
 the ECO and metal-only revisions against the patched RTL, each late change built and proven alone (the write slot
 also as a metal-only change), and all five hand-off sets (record in `runs/release_1_6.rst`, figures in
 `runs/signoff.csv`). The synthesized netlists are release 1.4's by checksum, and the grade and the compact derivative
@@ -44,7 +46,7 @@ have release 1.5's GDS by checksum.
   0.783 mW in idle (9.5%), with the free tree at 307.9 uW.
 - **Clock tree.** With the spares the tree builder hangs the footprint gate on the root net, and the base now takes the
   compact derivative's free-tree chain and leaf sizing: its tree spreads 12.5 ps without the port registers.
-- **ECO revision.** The release 1.4 patches apply unchanged to the new base: ECO_ADDED cells added, ECO_MOVED moved
+- **ECO revision.** The release 1.4 patches apply unchanged to the new base: 32 cells added, none moved, 1 resized and 4 removed
   (`runs/eco_patch.rst`).
 
 Later commits touch only README, runs/, doc/, signoff/pending and the DRC draw and stand-in scripts
@@ -56,69 +58,81 @@ figures rest on the typical-only fakeram views and are estimates.
 ## Targets and results
 
 The grade's limits are the base's except where its column gives its own, and the compact derivative's are the base's
-with its own outline as the die-area goal. Every figure is release 1.5's, from the run at e916d86, except the tree's
+with its own outline as the die-area goal. Every figure is release 1.6's, from the run at bf3a469, except the tree's
 spread (the flow's own route-stage figure of the same layouts) and the hold-cell counts (`make hold-cells` on them).
+The grade and the compact derivative have release 1.5's GDS, and their figures are those of release 1.5.
 
-| target | limit | base | ECO revision | 900 MHz grade | compact derivative |
-|---|---|---|---|---|---|
-| clk setup slack, SS 0.63 V 100 C, 35 ps uncertainty, 5% OCV | >= 0 at 1,250 ps (grade 1,111 ps) | +95.4 ps | +65.6 ps | +63.1 ps | +104.4 ps |
-| clk hold slack, FF (worst of SS, TT, FF), 10 ps uncertainty | >= 0 | +5.3 ps | +5.3 ps | +6.1 ps | +3.3 ps |
-| scan_clk, 10 ns, shift mode | >= 0 | setup +6.58 ns, hold +5.3 ps | setup +6.58 ns, hold +5.3 ps | setup +6.61 ns, hold +6.1 ps | setup +6.57 ns, hold +3.3 ps |
-| port budgets, west 36/40%, north 40/44%, east and others 52/48% of the period | as the SDC | 450/500, 500/550, 650/600 ps; sdc and constrained pass | as the base | 400/445, 445/489, 578/534 ps; sdc and constrained pass | as the base |
-| port-register clock skew (port registers ahead of the mean on purpose) | 5% of the period | 43.9 ps | 44.0 ps | 45.8 ps | 56.5 ps |
-| register clock skew without the port registers (the tree's own target; flow's routed spread at SS) | 25 ps | 23.5 ps | 23.5 ps | 16.5 ps | 17.4 ps |
-| hold cells | at most half of release 1.4's (1,300 / 1,300 / 1,378 / 1,362) | 689 (was 2,607) | 689 (was 2,607) | 674 (was 2,757) | 782 (was 2,724) |
-| unit clock gates at the root | on the root buffer's net, within 5.0 um | 0.91 to 2.53 um | as the base | 1.13 to 2.75 um | 0.53 to 1.07 um |
-| starting utilization | 46% | 45.9% at the floorplan, 50.4% routed | 50.5% routed | 45.9% at the floorplan, 50.7% routed | 59.0% at the floorplan (its own 60%), 65.2% routed (band 57 to 70%) |
-| outline, pins | 3:2, frozen at RTL freeze; the grade in the base's place | 194.40 x 129.60 um (25,194 um2) | unchanged | unchanged, 788 of 788 signal pins as the base's | 171.72 x 114.48 um (19,658.5 um2, the locked goal), its own pin map on the base's edges |
-| signal layers / power layers | M1-M7 / M8-M9 | routing check passes | routing check passes | routing check passes | routing check passes |
-| SLVT share | <= 25% of cells | 6.4% | 6.4% | 2.9% | 0.7% |
-| idle standard-cell power at the design's clock | <= 15% of full load | 10.2% (0.832 of 8.141 mW, typical corner) | 10.1% (0.837 of 8.267 mW) | 9.6% (0.877 of 9.158 mW at 900 MHz) | 9.1% (0.738 of 8.072 mW) |
-| flops behind clock gates | >= 90% | 95.2% | 95.2% | 95.2% | 95.2% |
-| static IR drop per rail, fed at the M9 pins; macros at 3 and 2 mW (grade 3.375 and 2.25 mW) | <= 2.5% (aim 2.0%) | 1.45% (VSS), 1.06% (VDD) | 1.45% (VSS), 1.06% (VDD) | 1.63% (VSS), 1.19% (VDD) | 1.46% (VSS), 1.21% (VDD) |
-| prediction latency / first prefetch after its prediction | <= 4 / <= 4 cycles | 4 / 2 | 4 / 2 | 4 / 2 | 4 / 2 |
-| lookups per cycle (workload) | >= 0.95 | 1.00 | 0.998 (0.952 under retire pressure) | 1.00 | 1.00 |
-| cells placed, 11 SRAMs | about 48,000 (an estimate) | 45,345 (40,226 synthesized) | 45,375 | 45,812 (40,401 synthesized) | 45,945 (the base's synthesis) |
-| cells added or moved by the late changes | <= 1% | | 32 added, 0 moved (0.07%; 5 resized, 2 removed, no tie cell) | |  |
-| outline, pins, macros, grid, clock buffers | frozen | | frozen check passes (pins, pin order, outline, placement with the macros, clock tree, and the grid's M8, M9, V7 and V8 layers) | |  |
-| DRC / LVS | clean | 0 on its release draw / pass | 0 on its release draw / pass | 0 on its release draw / pass | 0 on its release draw / pass |
-| coverage, mutants | 90%, 85% and 70% | lines 99.3%, branches 97.9%, mutants 30/30 and 20/20 | lines 99.3%, branches 98.3%, mutants 30/30 and 20/20 | lines 99.3%, branches 97.9%, mutants 30/30 and 20/20 | lines 99.3%, branches 97.9%, mutants 30/30 and 20/20 |
-| total power (workload, typical corner) | none | 59.45 mW (50.70 mW in the SRAMs) | 59.52 mW (50.67 mW in the SRAMs) | 66.67 mW (56.84 mW in the SRAMs) | 59.39 mW (50.70 mW in the SRAMs) |
+| target | limit | base | ECO revision | metal-only revision | 900 MHz grade | compact derivative |
+|---|---|---|---|---|---|---|
+| clk setup slack, SS 0.63 V 100 C, 35 ps uncertainty, 5% OCV | >= 0 at 1,250 ps (grade 1,111 ps) | +113.3 ps | +63.4 ps | +35.1 ps | +63.1 ps | +104.4 ps |
+| clk hold slack, FF (worst of SS, TT, FF), 10 ps uncertainty | >= 0 | +5.9 ps | +5.3 ps | +5.8 ps | +6.1 ps | +3.3 ps |
+| scan_clk, 10 ns, shift mode | >= 0 | setup +6.56 ns, hold +5.9 ps | setup +6.56 ns, hold +5.3 ps | setup +6.56 ns, hold +5.8 ps | setup +6.61 ns, hold +6.1 ps | setup +6.57 ns, hold +3.3 ps |
+| port budgets, west 36/40%, north 40/44%, east and others 52/48% of the period | as the SDC | 450/500, 500/550, 650/600 ps; sdc and constrained pass | as the base | as the base | 400/445, 445/489, 578/534 ps; sdc and constrained pass | as the base |
+| port-register clock skew (port registers ahead of the mean on purpose) | 5% of the period | 47.8 ps | 47.8 ps | 47.7 ps | 45.8 ps | 56.5 ps |
+| register clock skew without the port registers (the tree's own target; flow's routed spread at SS) | 25 ps | 12.5 ps | 12.6 ps | 12.5 ps | 16.5 ps | 17.4 ps |
+| hold cells | at most half of release 1.4's (1,300 / 1,300 / 1,300 / 1,378 / 1,362) | 681 | 681 | 681 (the base's cells) | 674 | 782 |
+| unit clock gates at the root | on the root buffer's net, within 5.0 um | 0.64 to 2.26 um | as the base | as the base | 1.13 to 2.75 um | 0.53 to 1.07 um |
+| starting utilization | 46% | 45.9% at the floorplan, 51.0% routed | 51.0% routed | 51.0% routed | 45.9% at the floorplan, 50.7% routed | 59.0% at the floorplan (its own 60%), 65.2% routed (band 57 to 70%) |
+| outline, pins | 3:2, frozen at RTL freeze; the grade in the base's place | 194.40 x 129.60 um (25,194 um2) | unchanged | unchanged | unchanged, 788 of 788 signal pins as the base's | 171.72 x 114.48 um (19,658.5 um2, the locked goal), its own pin map on the base's edges |
+| signal layers / power layers | M1-M7 / M8-M9 | routing check passes | routing check passes | routing check passes; only M2 to M7 and V1 to V6 differ from the base | routing check passes | routing check passes |
+| SLVT share | <= 25% of cells | 4.6% | 4.6% | 4.6% | 2.9% | 0.7% |
+| idle standard-cell power at the design's clock | <= 15% of full load | 9.5% (0.783 of 8.232 mW, typical corner) | 9.4% (0.788 of 8.360 mW) | 9.4% (0.784 of 8.353 mW) | 9.6% (0.877 of 9.158 mW at 900 MHz) | 9.1% (0.738 of 8.072 mW) |
+| flops behind clock gates | >= 90% | 95.2% | 95.1% | 95.2% | 95.2% | 95.2% |
+| static IR drop per rail, fed at the M9 pins; macros at 3 and 2 mW (grade 3.375 and 2.25 mW) | <= 2.5% (aim 2.0%) | 1.45% (VSS), 1.06% (VDD) | 1.45% (VSS), 1.06% (VDD) | 1.45% (VSS), 1.06% (VDD) | 1.63% (VSS), 1.19% (VDD) | 1.46% (VSS), 1.21% (VDD) |
+| prediction latency / first prefetch after its prediction | <= 4 / <= 4 cycles | 4 / 2 | 4 / 2 | 4 / 2 | 4 / 2 | 4 / 2 |
+| lookups per cycle (workload) | >= 0.95 | 1.00 | 0.998 (0.952 under retire pressure) | 0.998 | 1.00 | 1.00 |
+| cells placed, 11 SRAMs | about 48,000 (an estimate) | 46,251 with 912 spares (40,226 synthesized) | 46,279 | 46,251 | 45,812 (40,401 synthesized) | 45,945 (the base's synthesis) |
+| spare cells | 1 to 2% of placed cells, every row site within about 15 um of a group | 57 groups, 912 cells (2.0%), farthest site 16.6 um | as the base | 32 used, from 11 groups | none | none |
+| cells added, moved, resized or removed by the late changes | <= 1% added or moved; metal-only 0 | | 32 added, 0 moved (0.07%; 1 resized, 4 removed, no tie cell) | 0 of each, 66 nets rerouted | | |
+| outline, pins, macros, grid, clock buffers | frozen | | frozen check passes (pins, pin order, outline, placement, clock tree, the grid's M8, M9, V7 and V8) | frozen check passes (base layers, pins, pin order, outline, clock tree, the grid's M8, M9, V7 and V8, no exception) | | |
+| DRC / LVS | clean | 0 on its release draw / pass | 0 on its release draw / pass | 0 on its release draw / pass | 0 on its release draw / pass | 0 on its release draw / pass |
+| coverage, mutants | 90%, 85% and 70% | lines 99.3%, branches 97.9%, mutants 30/30 and 20/20 | lines 99.3%, branches 98.3%, mutants 30/30 and 20/20 | lines 99.3%, branches 98.3%, mutants 30/30 and 20/20 | lines 99.3%, branches 97.9%, mutants 30/30 and 20/20 | lines 99.3%, branches 97.9%, mutants 30/30 and 20/20 |
+| total power (workload, typical corner) | none | 59.53 mW (50.70 mW in the SRAMs) | 59.60 mW (50.67 mW in the SRAMs) | 59.59 mW (50.67 mW in the SRAMs) | 66.67 mW (56.84 mW in the SRAMs) | 59.39 mW (50.70 mW in the SRAMs) |
 
 The port registers sit ahead of the mean on purpose (`doc/plan.rst`, section Port registers ahead of the mean), so
-sign-off's own clock skew figure, 58.2 ps in the base, counts that offset; the tree's row reads the other registers.
+sign-off's own clock skew figure, 56.3 ps in the base, counts that offset; the tree's row reads the other registers.
+The metal-only revision's setup is its prefetch address registers', which take the stale-expansion check through the
+oldest-first pick on unsized spares (the ECO revision sizes its cells there); its other changed endpoints are beside
+the ECO revision's in `runs/metal_revision.rst`.
 
 DRC runs the flow's deck on a draw of windows of 10 um (52 of the base's 260, 44 of the compact's 216) per run, and
 `make drc-coverage` runs further draws, each with its own seed, and counts the share of each design's signal wire in
 windows that no draw reached, against a bar of 2% (`runs/drc_coverage.rst`). Every design's release draw found no
-violation. On the release 1.5 layouts every listed draw found 0 violations, and the windows never drawn hold 1.67% of
-the wire in the base and the ECO revision (32 draws each) and 1.89% in the grade (32 draws), under the bar. The
-compact derivative's 27 draws leave 39 windows over its macro rows, 3.25% of its wire (open, below).
+violation. The grade's and the compact derivative's layouts are release 1.5's: the grade's 32 draws leave 1.89% of its
+wire never drawn, and the compact derivative's 27 draws leave 39 windows over its macro rows (3.25%), all 39 of which
+now pass the flow's deck in the stand-in. On the new layouts only the metal-only revision's draws were run here: 17 of its 34 listed draws
+passed with 0 violations and leave 5.02% of its wire never drawn, over the bar, while every one of the 39 windows that
+its touched nets and used spares cross was checked, 37 by a listed draw and 2 (1/6, 8/7, which no screened seed draws)
+by the flow's deck in the stand-in (`make drc-touched-metal`, `runs/drc_coverage.rst`, section Metal revision).
 
 ## Status
 
-Closed: the RTL with its reference model and testbench, all four designs from synthesis to GDS with scan, clock
-tree and power grid, the late changes as patches of the frozen netlist, each buildable alone, the 900 MHz grade and the
-compact derivative from their own settings on the base's scripts, the four whole sign-offs of release 1.5 at
-e916d86 in one run, the project's own checks on each (scan shift through all 8 chains, reset from an unknown state,
-utilization, Vt mix, clock gating, the unit gates on the root buffer, idle power, latencies, and on the grade its pins
-against the base's), the floorplan and scan check of each placement, and the hand-off sets of all four
-(`make handoff`). In this release the hold padding of every design is under half of release 1.4's, with setup and
-hold positive in every mode and corner at sign-off.
+Closed: the RTL with its reference model and testbench, all five designs from synthesis to GDS with scan, clock
+tree and power grid, the base's spare cells with their placement check, the late changes as patches of the frozen
+netlist and as a metal-only change onto the spares, each buildable alone, the 900 MHz grade and the compact
+derivative from their own settings on the base's scripts, the five whole sign-offs of release 1.6 at bf3a469 in one
+run, the project's own checks on each (scan shift through all 8 chains, reset from an unknown state, utilization, Vt
+mix, clock gating, the unit gates on the root buffer, idle power, latencies, the spares at their recorded masters and
+places, on the metal-only revision its layer, net and base-digest comparisons, and on the grade its pins against the
+base's), the floorplan and scan check of each placement, and the hand-off sets of all five (`make handoff`).
 
 Open:
-- The compact derivative's DRC: the sign-off's draws never reach 39 of its windows, 3.25% of its signal wire on the
-  release 1.5 layout (pending row `drc-coverage-compact`, a `tool:` reason). The flow's deck stands in on those
-  windows in 13 clips (`make drc-undrawn-compact`): 19 of the 39 windows ran it with only stock markers, and 20 (1.58% of the wire) were not finished at landing, so it has not passed (`runs/drc_coverage.rst`, section Release 1.5).
-- Port inputs still take 468 to 547 hold cells, mostly one small buffer per fill input, because the slow corner's
-  port window stops the advance at about 27 ps at the fast corner. Sign-off hold is +3.3 to +6.1 ps.
-- The port clock gates stand at their registers, not beside their pins. On the release 1.5 base their trunk draws
-  69.1 uW in idle against 71.0 uW in release 1.4, so the base's rise in idle share from 9.1% to 10.2% (0.753 to
-  0.832 mW) is not the trunk's and is not yet placed; the other designs' port gates were not measured again
-  (`runs/port_gates.rst`, section Release 1.5 base).
-- The stale-expansion patch gates every load of the expander queue's valid bits, so its check enters the
-  oldest-first pick that the RTL keeps it out of; the prefetch address registers keep 65.6 ps against the base's
-  105.0 ps.
+- DRC draws on the new layouts: the metal-only revision's listed draws were not all run at landing (17 of 34, 5.02%
+  of its wire never drawn against the 2% bar), though every window that its change touches was checked. The base's
+  and the ECO revision's listed draws were not run on the release 1.6 layouts, so their share of wire never drawn is
+  not known. Every release draw of the five designs found no violation.
+- The compact derivative's DRC: the sign-off's draws never reach 39 of its windows, 3.25% of its signal wire (pending
+  row `drc-coverage-compact`, a `tool:` reason, tried again with four new seeds under sign-off 1.6d). The flow's deck
+  stands in on those windows in 13 clips (`make drc-undrawn-compact`), and all 39 passed it with stock markers only.
+- The grade and the compact derivative take no spare cells in this release and keep release 1.5's layouts.
+- The metal-only revision keeps 35.1 ps of setup at the prefetch address registers, against the ECO revision's
+  64.2 ps with sizing: the stale-expansion check gates every load of the queue's valid bits, so it enters the
+  oldest-first pick that the RTL keeps it out of, in both revisions.
+- Port inputs still take 522 hold cells in the base, most of them one small buffer per fill input. Sign-off hold is
+  +3.3 to +6.1 ps.
+- The ECO revision's exception list names an inverter pair (`rebuffer772`, `rebuffer773`) that the base's repair left
+  without loads and that the stage's sweep of idle repair buffers removes; the list's reason counts it with the cells
+  that the patches remove.
 - DRC is judged on draws of windows, as the command samples it; the windows never drawn were not checked. The
   fakeram macros are black boxes in DRC and LVS, and every figure through them is an estimate.
 - Known limits of the bench: the 4-cycle `be_ready` bound of the write slot is checked by directed cases only, the
