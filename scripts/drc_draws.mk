@@ -116,5 +116,6 @@ $(eval $(call drc_design,compact,COMPACT))
 drc-touched-metal: $(foreach seed,$(DRC_SEEDS_METAL),$(DRC_DRAW_DIR)/metal_$(seed)/passed)
 	python3 scripts/drc_touched.py $(DRC_LAYOUT_METAL).def build/eco/metal/final/drawn_nets.txt \
 		build/eco/metal/final/reports/spares_used.txt $(foreach seed,$(DRC_SEEDS_METAL),$(DRC_DRAW_DIR)/metal_$(seed)) \
+		$(if $(wildcard $(DRC_UNDRAWN_DIR)_metal.txt),--stand-in $(DRC_UNDRAWN_DIR)_metal.txt) \
 		| tee $(DRC_DRAW_DIR)/touched_metal.txt; exit $${PIPESTATUS[0]}
 

@@ -8,6 +8,7 @@ windows left over are picked in turn.
 """
 import argparse
 import os
+import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -63,6 +64,8 @@ def main():
     parser.add_argument("draws", nargs="*", metavar="DRAW", help="sign-off folders of passing draws")
     parser.add_argument("--screened", nargs="+", default=[], metavar="DRAW",
                         help="folders of screened draws, named ..._seedN, to pick seeds from")
+    parser.add_argument("--stand-in", metavar="REPORT",
+                        help="printout of a passing stand-in run (scripts/drc_undrawn.py) on windows no draw reaches")
     arguments = parser.parse_args()
 
     touched_nets.update(read_list(arguments.touched))
@@ -91,6 +94,15 @@ def main():
         drc_coverage.check_report(folder, def_sha)
         for window in drc_coverage.read_draw(folder, grid, units)[0]:
             drawn_by.setdefault(window, []).append(os.path.basename(os.path.normpath(folder)))
+
+    # A stand-in counts only when it passed as a whole.
+    if arguments.stand_in:
+        with open(arguments.stand_in) as source:
+            text = source.read()
+        if not re.search(r"^drc_undrawn: PASS", text, re.M):
+            drc_coverage.fail(f"{arguments.stand_in}: the stand-in did not pass")
+        for column, row, group in re.findall(r"^window (\d+)/(\d+) \(group (\d+)\): \d+ markers", text, re.M):
+            drawn_by.setdefault((int(column), int(row)), []).append(f"stand-in-{group}")
 
     print(f"{len(touched_windows)} windows touched by {len(touched_nets)} nets and {spares} used spares; "
           f"{len(arguments.draws)} draws read")
@@ -127,7 +139,7 @@ def main():
         print(f"FAIL drc-touched {len(left)} of {len(touched_windows)} touched windows drawn by no listed draw: "
               + ", ".join(drc_coverage.label(window) for window in sorted(left)))
         return 1
-    print(f"PASS drc-touched every one of {len(touched_windows)} touched windows drawn by a listed draw")
+    print(f"PASS drc-touched every one of {len(touched_windows)} touched windows drawn by a listed draw or checked by the stand-in")
     return 0
 
 
