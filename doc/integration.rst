@@ -242,7 +242,8 @@ and slack). The clock trunk from the pin to these gates runs in idle; in the
 release 1.4 layouts it drew 71.0 uW in the base and the ECO revision,
 81.5 uW in the 900 MHz grade and 107.5 uW in the compact derivative. In
 release 1.5 each gate hangs from a tree net nearer the root through a buffer
-of its own. On the release 1.5 base its trunk draws 69.1 uW, its clock
+of its own. On the release 1.5 base its trunk draws 81.6 uW with the root
+buffer, counted as in release 1.4 (64.0 uW on the release 1.6 base), its clock
 comes 80 to 112 ps ahead of its registers at SS, and every enable keeps at
 least 190.3 ps of setup and 89.6 ps of hold; the other designs were not
 measured again.

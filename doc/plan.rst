@@ -517,7 +517,8 @@ setup because ``be_valid`` comes in at 52% of the period and travels to the
 packet register. The trunk from the clk pin to the port gates stays clocked
 in idle. It drew 71.0 uW in the base, 81.5 uW in the grade and 107.5 uW in
 the compact derivative of release 1.4, 8.5 to 12.6% of their idle
-standard-cell power, and draws 69.1 uW (8.3%) in the release 1.5 base. The
+standard-cell power, and, counted the same way with the root buffer, draws
+81.6 uW in the release 1.5 base and 64.0 uW in the release 1.6 base. The
 ECO revision keeps the base's places. The run record Port clock gates as
 built gives each gate's figures.
 

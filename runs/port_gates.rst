@@ -359,11 +359,12 @@ own::
 
 Each gate's clock now comes 80 to 112 ps ahead of its registers at SS, and
 every enable keeps at least 190.3 ps of setup (``be_valid``) and 89.6 ps of
-hold. The trunk to the port gates draws 69.1 uW in idle, against 71.0 uW in
-release 1.4, although its wire is longer, so the longer trunks do not
-explain why the base's idle power rose from 0.753 to 0.832 mW. The release
-1.4 split of the free tree and of the rest of the block was not kept, so
-that rise is not yet placed. The ECO revision, the grade and the compact
+hold. The trunk to the port gates alone draws 69.1 uW in idle. The 71.0 uW
+of release 1.4 counted the root buffer too, and counted so the whole
+ungated trunk draws 81.6 uW, 10.6 uW more. The rest of the base's rise in
+idle power, from 0.753 to 0.832 mW, is the free tree's, which release 1.5
+built three levels deeper (``idle_power_split.rst``, section Release 1.4
+and 1.5 base, where both layouts are split side by side). The ECO revision, the grade and the compact
 derivative were not measured on their release 1.5 layouts.
 
 Checks of the report

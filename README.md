@@ -25,7 +25,7 @@ Five designs are delivered. The **base**, the **ECO revision** and the **metal-o
 and synthesized netlist laid out anew at 800 MHz in 171.72 x 114.48 um (`runs/compact.rst`). A clean clone at
 commit bf3a469 ran `make signoff SIGNOFF_ARGS=--record` once, uninterrupted, in 99 minutes, and gave
 **SIGNOFF PASS** for `owasco_btb-base`, `owasco_btb-eco`, `owasco_btb-metal`, `owasco_btb-900mhz` and
-`owasco_btb-compact`, the project's own checks passing on each (9, 9, 12, 9 and 8 of as many), the equivalence proofs of
+`owasco_btb-compact`, the project's own checks passing on each (9 of 9, 9 of 9, 12 of 12, 9 of 9 and 8 of 8), the equivalence proofs of
 the ECO and metal-only revisions against the patched RTL, each late change built and proven alone (the write slot
 also as a metal-only change), and all five hand-off sets (record in `runs/release_1_6.rst`, figures in
 `runs/signoff.csv`). The synthesized netlists are release 1.4's by checksum, and the grade and the compact derivative
@@ -60,7 +60,7 @@ figures rest on the typical-only fakeram views and are estimates.
 The grade's limits are the base's except where its column gives its own, and the compact derivative's are the base's
 with its own outline as the die-area goal. Every figure is release 1.6's, from the run at bf3a469, except the tree's
 spread (the flow's own route-stage figure of the same layouts) and the hold-cell counts (`make hold-cells` on them).
-The grade and the compact derivative have release 1.5's GDS, and their figures are those of release 1.5.
+The grade and the compact derivative have release 1.5's GDS, and the run gave them release 1.5's figures again.
 
 | target | limit | base | ECO revision | metal-only revision | 900 MHz grade | compact derivative |
 |---|---|---|---|---|---|---|
