@@ -211,6 +211,8 @@ period.
 * ``scan_en`` opens every clock gate and holds every SRAM enable low, so the
   arrays keep their contents through shift. The arrays are not on the
   chains.
+* The chains of the base hold 7,210 flops, 901 or 902 each, among them
+  the 57 spare flops, whose D is tied low. They shift like any other flop.
 * Capture runs with ``scan_en`` low at the functional clock or slower.
 * After scan, the block holds whatever was shifted in, and it must be reset
   before functional use.
@@ -375,10 +377,9 @@ given under Fetch unit, Back end and Prefetch requests, and nowhere else:
 * ``be_ready`` falls for at most 5 cycles in a row.
 * After a flush, prefetch requests of the discarded path stop.
 
-Its scan chains hold 7,161 flops against the base's 7,153. The eight new
+Its scan chains hold 7,218 flops against the base's 7,210. The eight new
 flops of the stale-expansion change sit just ahead of base flops of their
-own stages, in chains 3 and 6, and the chain description of the revision
-gives their places. Use the revision's own views and chain description,
+own stages, and the chain description of the revision gives their places. Use the revision's own views and chain description,
 since the netlist and timing differ from the base's. The views of the two
 revisions are built the same way and delivered in separate folders.
 
@@ -396,6 +397,20 @@ stale expansions without the write slot::
 The patches apply to any layout of the frozen netlist, so a base laid out
 again (for example with the port gates held at their pins) takes the same
 files (``runs/eco_patch.rst``).
+
+Metal-only revision
+-------------------
+
+``owasco_btb-metal`` has the ECO revision's function and ports and behaves
+as it does at every port. It is the base with the same cells in the same
+places, only its M1 to M7 wiring changed, so a stepping that keeps the
+base's lower masks takes it: the masks of M2 to M7 and V1 to V6 differ from
+the base's, and every layer below M1 is the base's. Its eight epoch
+registers are spare flops of the base, which keep their names
+(``spare_gNN_sdfh_0``) and their places in the chains, so its scan chains
+are the base's, flop for flop. Use its own views and chain description,
+since its timing differs from the base's. The hand-off set holds the
+mapping of each patch cell onto its spare.
 
 900 MHz grade
 =============
