@@ -1329,9 +1329,10 @@ no gate chain can delay its branch. On extracted wires its registers came
 25 ps after the lookup ones, a tree spread of 31.2 ps against the 25 ps
 target. The base therefore takes the free-tree chain and the leaf sizing on
 extracted wires that the compact derivative uses (Clocks and modes), and
-its spread is 12.5 ps at routing. The free tree also sits three levels
-shallower than in release 1.5, whose deeper tree drew most of that
-release's rise in idle power.
+its spread is 12.5 ps at routing. The free tree also has 44 buffers
+against release 1.5's 57, and the mean clock arrival at routing is
+230.7 ps at SS against 272.1 ps. Release 1.5's deeper free tree had drawn
+most of that release's rise in idle power.
 
 Metal-only change
 -----------------
