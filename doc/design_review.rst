@@ -606,7 +606,9 @@ fixes.
        listed sign-off draw with seeds picked for it, and a window that no
        draw reaches is run through the flow's deck as the compact
        derivative's stand-in does.
-     - ``scripts/drc_touched.py``, which lists the 39 touched windows of the
-       metal revision with the draws that checked them
-       (``runs/drc_coverage.rst``, section Metal revision)
+     - ``make drc-touched-metal``, which lists the 39 touched windows of the
+       metal revision with the draws or the stand-in clip that checked each
+       and passes (38 by listed draws, 1/6 by the stand-in; seen failing with
+       no draws and on a stand-in that did not pass), in
+       ``runs/drc_coverage.rst``, section Metal revision
 

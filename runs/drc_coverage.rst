@@ -727,11 +727,11 @@ Metal revision
 ~~~~~~~~~~~~~~
 
 The metal-only revision takes the base's 32 seeds and 16 and 26, picked
-for touched windows from 34 seeds screened on its layout
-(``scripts/drc_touched.py --screened``). No screened seed draws windows 1/6
-and 8/7, so they ran through the flow's deck on their own, in clips with
-the 31 um margin (``scripts/drc_undrawn.py --window``, at most one clip at a
-time)::
+for touched windows from the seeds screened on its layout
+(``scripts/drc_touched.py --screened``). No seed screened by then drew
+windows 1/6 and 8/7, so they ran through the flow's deck on their own, in
+clips with the 31 um margin (``scripts/drc_undrawn.py --window``, at most
+one clip at a time). Seed 64, picked later for coverage, also draws 8/7::
 
     group 2: clip and deck took 56 min, 29793 markers outside its windows not judged
     group 1: clip and deck took 23 min, 16103 markers outside its windows not judged
@@ -739,11 +739,68 @@ time)::
     window 8/7 (group 2): 212 markers
     drc_undrawn: PASS, 2 windows never drawn ran the deck in 2 clips with no marker outside the stock rules
 
-METAL_TOUCHED
+``make drc-touched-metal`` lists every touched window with the draws (up
+to three) or the stand-in clip that checked it::
+
+    39 windows touched by 65 nets and 32 used spares; 38 draws read
+    window   draws                          touched by
+    0/7      metal_67                       net net4545
+    0/8      metal_8                        net net4545
+    0/9      metal_16                       net net1156, net net4545
+    1/5      metal_10 metal_11 metal_34     net net4545
+    1/6      stand-in-1                     net net4545
+    1/7      metal_11 metal_28 metal_90     net net4545
+    1/9      metal_1 metal_36 metal_49      net net1156
+    2/7      metal_3 metal_4 metal_6        net net4545
+    2/9      metal_default metal_9 metal_11 net net1156
+    3/7      metal_2 metal_3 metal_4        net net4545
+    3/9      metal_default metal_2 metal_4  net net1156
+    4/7      metal_36 metal_20 metal_18     net net4545
+    4/9      metal_default metal_1 metal_2  net net1156
+    5/7      metal_default metal_1 metal_5  net net4545
+    5/9      metal_3 metal_7 metal_49       net net1156
+    6/7      metal_3 metal_4 metal_7        net _40738_, net net4545, net spare_g34_one and 2 more
+    6/8      metal_5 metal_6 metal_12       net _10620_, net _40571_, net net1156 and 2 more
+    6/9      metal_90                       net net1156
+    7/5      metal_2 metal_5 metal_14       net write_slot_five_out
+    7/7      metal_default metal_1 metal_7  net _40738_, net write_slot_force_out
+    7/8      metal_6 metal_11 metal_15      net _10620_, net _40571_, net _40741_ and 6 more
+    8/5      metal_default metal_26         net write_slot_five_out
+    8/7      metal_64 stand-in-2            net _03351_, net _03352_, net _07139_ and 24 more
+    8/8      metal_3 metal_9 metal_28       net _07136_, net _10620_, net _40571_ and 2 more
+    9/5      metal_1 metal_7 metal_8        net write_slot_five_out
+    9/7      metal_1 metal_2 metal_8        net _03351_, net _03352_, net _03353_ and 61 more
+    9/8      metal_default metal_5 metal_9  net _03351_, net _07136_, net _07139_ and 12 more
+    10/4     metal_default metal_2 metal_3  net _11651_, net _11655_, net _11658_ and 3 more
+    10/5     metal_default metal_1 metal_5  net write_slot_five_out
+    10/6     metal_default metal_14         net _40738_
+    10/7     metal_3 metal_4 metal_6        net _07136_, net _10620_, net _40738_ and 13 more
+    10/8     metal_5 metal_6 metal_7        net _10620_, net _40571_, net stale_mask_idle_out
+    11/5     metal_13 metal_45 metal_67     net _40738_
+    11/6     metal_default metal_3 metal_36 net _40738_
+    11/7     metal_1 metal_3 metal_5        net _07136_, net spare_g36_sdfh_0_scan_out, net spare_g36_zero and 6 more
+    11/8     metal_default metal_1 metal_2  net _40571_, net stale_mask_idle_out
+    12/8     metal_2 metal_7                net stale_mask_idle_out
+    12/9     metal_2 metal_3 metal_5        net stale_mask_idle_out
+    13/8     metal_default metal_1 metal_3  net stale_mask_idle_out
+    PASS drc-touched every one of 39 touched windows drawn by a listed draw or checked by the stand-in
 
 The screens wrote about 420 MB of clips each and filled the disk once
 during this work, which stopped a first release run and corrupted some
 screens. The screens were run again, each kept only as its list of windows,
 and those with clips cut short were not used.
 
-METAL_COVERAGE
+All 38 listed draws of the metal-only revision passed with 0 violations,
+four of them (64, 25, 55, 68) picked from the same screens for the wire
+that the others left (``make drc-coverage-metal``)::
+
+    together: 38 draws, 221 of 260 windows drawn
+    never drawn: 39 windows with 1.43% of the signal wire (5,925.2 um) and 0.44% of the standard cells (204)
+    drc_coverage: PASS, 1.43% of the signal wire never drawn, at most 2%
+
+Base and ECO revision
+~~~~~~~~~~~~~~~~~~~~~
+
+Their listed draws were not run on the release 1.6 layouts, so their share
+of wire never drawn is not known. Each passed its release draw with 0
+violations.

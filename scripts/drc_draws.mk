@@ -23,9 +23,10 @@ DRC_NEVER_DRAWN_MAX = 2
 
 DRC_SEEDS_BASE   = default 1 2 3 4 5 6 7 8 9 10 11 12 13 14 36 15 45 20 67 34 44 28 60 35 49 24 18 27 90 91 83
 DRC_SEEDS_ECO    = $(DRC_SEEDS_BASE)
-# The metal-only revision takes the base's seeds, and 16 and 26, screened on
-# its layout, for the touched windows that they alone draw (0/9, 8/5).
-DRC_SEEDS_METAL  = $(DRC_SEEDS_BASE) 16 26
+# The metal-only revision takes the base's seeds, 16 and 26, screened on its
+# layout, for the touched windows that they alone draw (0/9, 8/5), and then
+# seeds picked from the same screens for the wire that no draw reached.
+DRC_SEEDS_METAL  = $(DRC_SEEDS_BASE) 16 26 64 25 55 68
 DRC_SEEDS_COMPACT = default 49 14 33 45 48 58 7 8 59 44 10 28 4 26 35 57 20 41 42 16 36 37 13 47 1 5
 DRC_SEEDS_900MHZ = default 21 18 33 45 54 3 13 12 20 35 44 36 27 58 16 25 24 9 15 19 17 5 56 52 75 67 76 72 64 79 62
 

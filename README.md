@@ -100,10 +100,10 @@ DRC runs the flow's deck on a draw of windows of 10 um (52 of the base's 260, 44
 windows that no draw reached, against a bar of 2% (`runs/drc_coverage.rst`). Every design's release draw found no
 violation. The grade's and the compact derivative's layouts are release 1.5's: the grade's 32 draws leave 1.89% of its
 wire never drawn, and the compact derivative's 27 draws leave 39 windows over its macro rows (3.25%), all 39 of which
-now pass the flow's deck in the stand-in. On the new layouts only the metal-only revision's draws were run here: 17 of its 34 listed draws
-passed with 0 violations and leave 5.02% of its wire never drawn, over the bar, while every one of the 39 windows that
-its touched nets and used spares cross was checked, 37 by a listed draw and 2 (1/6, 8/7, which no screened seed draws)
-by the flow's deck in the stand-in (`make drc-touched-metal`, `runs/drc_coverage.rst`, section Metal revision).
+now pass the flow's deck in the stand-in. On the new layouts only the metal-only revision's draws were run here: its 38 listed draws passed
+with 0 violations and leave 1.43% of its wire never drawn, under the bar, and every one of the 39 windows that its
+touched nets and used spares cross was checked, 38 by listed draws and 1/6, which no screened seed draws, by the
+flow's deck in the stand-in (`make drc-touched-metal`, `runs/drc_coverage.rst`, section Metal revision).
 
 ## Status
 
@@ -117,10 +117,9 @@ places, on the metal-only revision its layer, net and base-digest comparisons, a
 base's), the floorplan and scan check of each placement, and the hand-off sets of all five (`make handoff`).
 
 Open:
-- DRC draws on the new layouts: the metal-only revision's listed draws were not all run at landing (17 of 34, 5.02%
-  of its wire never drawn against the 2% bar), though every window that its change touches was checked. The base's
-  and the ECO revision's listed draws were not run on the release 1.6 layouts, so their share of wire never drawn is
-  not known. Every release draw of the five designs found no violation.
+- DRC draws on the new base and ECO revision layouts: their listed draws were not run on the release 1.6 layouts,
+  so their share of wire never drawn is not known (the metal-only revision's 38 draws leave 1.43%). Every release
+  draw of the five designs found no violation.
 - The compact derivative's DRC: the sign-off's draws never reach 39 of its windows, 3.25% of its signal wire (pending
   row `drc-coverage-compact`, a `tool:` reason, tried again with four new seeds under sign-off 1.6d). The flow's deck
   stands in on those windows in 13 clips (`make drc-undrawn-compact`), and all 39 passed it with stock markers only.
