@@ -801,6 +801,32 @@ that the others left (``make drc-coverage-metal``)::
 Base and ECO revision
 ~~~~~~~~~~~~~~~~~~~~~
 
-Their listed draws were not run on the release 1.6 layouts, so their share
-of wire never drawn is not known. Each passed its release draw with 0
-violations.
+The 32 listed draws of each (the default and the seeds of
+``DRC_SEEDS_BASE``) were run on the release 1.6 layouts in one ``make
+drc-coverage-base drc-coverage-eco -j 5 DRC_THREADS=3`` of 2 hours 40
+minutes, 10 to 14 minutes a draw, on the base at GDS 0703dc5a (DEF
+b8cbb1bd) and the ECO revision at GDS 35f0cd96 (DEF 2f54f8ba), the release
+run's layouts by checksum. All 64 draws passed with 0 violations. Each seed
+drew the same windows on both layouts as on the metal-only revision's,
+whose 32 base seeds alone leave 1.76% too. The base::
+
+    standard cells: 46,251 placed cells of COMPONENTS, each in the window of its placement point; left out: 11 macros, 335,908 filler cells, 4,480 tap cells
+    32 sign-off reports: DRC passed with 0 violations, drawn on this DEF (sha256 b8cbb1bd9fa9...)
+    build/signoff/draws/base_91         2    214             1.90%              0.66%
+    build/signoff/draws/base_83         2    216             1.76%              0.62%
+    together: 32 draws, 216 of 260 windows drawn
+    never drawn: 44 windows with 1.76% of the signal wire (7,316.5 um) and 0.62% of the standard cells (289)
+    drc_coverage: PASS, 1.76% of the signal wire never drawn, at most 2%
+
+The ECO revision::
+
+    standard cells: 46,279 placed cells of COMPONENTS, each in the window of its placement point; left out: 11 macros, 335,723 filler cells, 4,480 tap cells
+    32 sign-off reports: DRC passed with 0 violations, drawn on this DEF (sha256 2f54f8bafe97...)
+    together: 32 draws, 216 of 260 windows drawn
+    never drawn: 44 windows with 1.76% of the signal wire (7,316.1 um) and 0.62% of the standard cells (289)
+    drc_coverage: PASS, 1.76% of the signal wire never drawn, at most 2%
+
+The windows with most wire never drawn are the same in both: 8/7 (539 um),
+13/1, 12/3, 11/2, 3/12, 2/2, 14/1 and 11/1. In the metal-only
+revision seed 64 and the stand-in reach 8/7; the base and the ECO revision
+are under the bar without them.

@@ -59,7 +59,8 @@ figures rest on the typical-only fakeram views and are estimates.
 
 The grade's limits are the base's except where its column gives its own, and the compact derivative's are the base's
 with its own outline as the die-area goal. Every figure is release 1.6's, from the run at bf3a469, except the tree's
-spread (the flow's own route-stage figure of the same layouts) and the hold-cell counts (`make hold-cells` on them).
+spread (the flow's own route-stage figure of the same layouts), the hold-cell counts (`make hold-cells` on them) and
+the DRC draws (`make drc-coverage` on the same layouts by checksum).
 The grade and the compact derivative have release 1.5's GDS, and the run gave them release 1.5's figures again.
 
 | target | limit | base | ECO revision | metal-only revision | 900 MHz grade | compact derivative |
@@ -85,7 +86,7 @@ The grade and the compact derivative have release 1.5's GDS, and the run gave th
 | spare cells | 1 to 2% of placed cells, every row site within about 15 um of a group | 57 groups, 912 cells (2.0%), farthest site 16.6 um | as the base | 32 used, from 11 groups | none | none |
 | cells added, moved, resized or removed by the late changes | <= 1% added or moved; metal-only 0 | | 32 added, 0 moved (0.07%; 1 resized, 4 removed, no tie cell) | 0 of each, 66 nets rerouted | | |
 | outline, pins, macros, grid, clock buffers | frozen | | frozen check passes (pins, pin order, outline, placement, clock tree, the grid's M8, M9, V7 and V8) | frozen check passes (base layers, pins, pin order, outline, clock tree, the grid's M8, M9, V7 and V8, no exception) | | |
-| DRC / LVS | clean | 0 on its release draw / pass | 0 on its release draw / pass | 0 on its release draw / pass | 0 on its release draw / pass | 0 on its release draw / pass |
+| DRC / LVS | clean; at most 2% of the signal wire in windows no draw reached | 0 on its release draw and on all 32 listed draws (1.76% never drawn) / pass | 0 on its release draw and on all 32 listed draws (1.76% never drawn) / pass | 0 on its release draw and on all 38 listed draws (1.43% never drawn) / pass | 0 on its release draw and on all 32 listed draws (1.89% never drawn) / pass | 0 on its release draw and on all 27 listed draws (3.25% never drawn, those 39 windows pass the flow's deck in the stand-in; pending `tool:` row) / pass |
 | coverage, mutants | 90%, 85% and 70% | lines 99.3%, branches 97.9%, mutants 30/30 and 20/20 | lines 99.3%, branches 98.3%, mutants 30/30 and 20/20 | lines 99.3%, branches 98.3%, mutants 30/30 and 20/20 | lines 99.3%, branches 97.9%, mutants 30/30 and 20/20 | lines 99.3%, branches 97.9%, mutants 30/30 and 20/20 |
 | total power (workload, typical corner) | none | 59.53 mW (50.70 mW in the SRAMs) | 59.60 mW (50.67 mW in the SRAMs) | 59.59 mW (50.67 mW in the SRAMs) | 66.67 mW (56.84 mW in the SRAMs) | 59.39 mW (50.70 mW in the SRAMs) |
 
@@ -100,10 +101,12 @@ DRC runs the flow's deck on a draw of windows of 10 um (52 of the base's 260, 44
 windows that no draw reached, against a bar of 2% (`runs/drc_coverage.rst`). Every design's release draw found no
 violation. The grade's and the compact derivative's layouts are release 1.5's: the grade's 32 draws leave 1.89% of its
 wire never drawn, and the compact derivative's 27 draws leave 39 windows over its macro rows (3.25%), all 39 of which
-now pass the flow's deck in the stand-in. On the new layouts only the metal-only revision's draws were run here: its 38 listed draws passed
-with 0 violations and leave 1.43% of its wire never drawn, under the bar, and every one of the 39 windows that its
-touched nets and used spares cross was checked, 38 by listed draws and 1/6, which no screened seed draws, by the
-flow's deck in the stand-in (`make drc-touched-metal`, `runs/drc_coverage.rst`, section Metal revision).
+pass the flow's deck in the stand-in. On the release 1.6 layouts (checked by their GDS and DEF checksums) the base's
+and the ECO revision's 32 listed draws each passed with 0 violations and leave 1.76% of their wire never drawn, and
+the metal-only revision's 38 leave 1.43%, all under the bar. Every one of the 39 windows that the metal-only
+revision's touched nets and used spares cross was checked, 38 by listed draws and 1/6, which no screened seed draws,
+by the flow's deck in the stand-in (`make drc-touched-metal`, `runs/drc_coverage.rst`, sections Base and ECO revision
+and Metal revision).
 
 ## Status
 
@@ -114,12 +117,10 @@ derivative from their own settings on the base's scripts, the five whole sign-of
 run, the project's own checks on each (scan shift through all 8 chains, reset from an unknown state, utilization, Vt
 mix, clock gating, the unit gates on the root buffer, idle power, latencies, the spares at their recorded masters and
 places, on the metal-only revision its layer, net and base-digest comparisons, and on the grade its pins against the
-base's), the floorplan and scan check of each placement, and the hand-off sets of all five (`make handoff`).
+base's), the floorplan and scan check of each placement, the hand-off sets of all five (`make handoff`), and the DRC
+draws of the five layouts, with at most 2% of the signal wire never drawn on all but the compact derivative.
 
 Open:
-- DRC draws on the new base and ECO revision layouts: their listed draws were not run on the release 1.6 layouts,
-  so their share of wire never drawn is not known (the metal-only revision's 38 draws leave 1.43%). Every release
-  draw of the five designs found no violation.
 - The compact derivative's DRC: the sign-off's draws never reach 39 of its windows, 3.25% of its signal wire (pending
   row `drc-coverage-compact`, a `tool:` reason, tried again with four new seeds under sign-off 1.6d). The flow's deck
   stands in on those windows in 13 clips (`make drc-undrawn-compact`), and all 39 passed it with stock markers only.
