@@ -721,7 +721,36 @@ The windows of groups 7 and 9 (6/8, 6/9, 6/11, 10/8, 10/9, 10/11) lie over
 the derivative's macro rows and hold no stock marker at all. The ``tool:``
 row was tried again under sign-off 1.6d: four new seeds (201 to 204),
 screened on the derivative's layout, drew 44 windows each and none of the
-39. The row stays, with the stand-in passing in its place.
+39. The row stayed then, with the stand-in passing in its place.
+
+The row was tried once more on the same layout (GDS 66ec3060) under the
+same sign-off 1.6d, with 72 more seeds (205 to 276) screened
+(``scripts/drc_screen.sh``, one thread each, keeping only each draw's list
+of windows). 31 of them draw at least one of the 39 windows: the draws
+reach the windows over the macro rows seldom, not never, and the four seeds
+of the earlier try drew none by chance. Nine of them were picked greedily
+by the wire that they add (259, 211, 221, 230, 244, 229, 218, 238 and 223)
+and run in full (``make drc-coverage-compact -j 5 DRC_THREADS=3``, 10 to
+11 minutes a draw). All nine passed with 0 violations::
+
+    36 sign-off reports: DRC passed with 0 violations, drawn on this DEF (sha256 a188a35ce11b...)
+    build/signoff/draws/compact_5          1    177             3.25%              0.29%
+    build/signoff/draws/compact_259        3    180             2.69%              0.26%
+    build/signoff/draws/compact_211        2    182             2.35%              0.14%
+    build/signoff/draws/compact_221        2    184             2.08%              0.14%
+    build/signoff/draws/compact_230        2    186             1.83%              0.12%
+    build/signoff/draws/compact_244        2    188             1.60%              0.09%
+    build/signoff/draws/compact_229        2    190             1.41%              0.09%
+    build/signoff/draws/compact_218        1    191             1.30%              0.09%
+    build/signoff/draws/compact_238        1    192             1.22%              0.09%
+    build/signoff/draws/compact_223        2    194             1.16%              0.04%
+    together: 36 draws, 194 of 216 windows drawn
+    never drawn: 22 windows with 1.16% of the signal wire (4,809.8 um) and 0.04% of the standard cells (19)
+    drc_coverage: PASS, 1.16% of the signal wire never drawn, at most 2%
+
+The derivative meets the bar by sign-off's own draws, so its ``tool:``
+row is removed from the pending list. The 22 windows still never drawn
+are among the 39 that passed the flow's deck in the stand-in above.
 
 Metal revision
 ~~~~~~~~~~~~~~

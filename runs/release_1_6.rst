@@ -87,4 +87,7 @@ Not run here
 
 The DRC draws beyond each design's release draw ran in the working tree on
 the same GDS (``drc_coverage.rst``, section Release 1.6). The base's and the
-ECO revision's listed draws were not run on their new layouts.
+ECO revision's 32 listed draws each were run there after this release run,
+on its layouts by GDS and DEF checksum (1.76% of the wire never drawn in
+each), and nine more seeds of the compact derivative on its unchanged
+layout (1.16%).

@@ -11,11 +11,13 @@
 # "default" is the draw of a run without --seed, as in the whole sign-off.
 # The base took seeds 1 to 14 in order, then seeds picked from screened draws
 # (scripts/drc_screen.sh, scripts/drc_pick_seeds.py) in the order picked. The
-# ECO revision takes the base's seeds, which draw nearly the same windows on
-# it. The grade's seeds were all picked from its own screened draws
-# (runs/drc_coverage.rst, section Seeds). The last three seeds of the base
+# ECO revision takes the base's seeds, which draw the same windows on its
+# release 1.6 layout. The grade's seeds were all picked from its own
+# screened draws (runs/drc_coverage.rst, section Seeds). The last three seeds of the base
 # and the last seven of the grade were picked from screens of their release
-# 1.5 layouts.
+# 1.5 layouts. The compact derivative's last nine seeds were picked from 72
+# screens of its layout for the windows over its macro rows, which the draws
+# reach only rarely.
 
 DRC_DRAW_DIR        = build/signoff/draws
 DRC_THREADS        ?= 3
@@ -27,7 +29,7 @@ DRC_SEEDS_ECO    = $(DRC_SEEDS_BASE)
 # layout, for the touched windows that they alone draw (0/9, 8/5), and then
 # seeds picked from the same screens for the wire that no draw reached.
 DRC_SEEDS_METAL  = $(DRC_SEEDS_BASE) 16 26 64 25 55 68
-DRC_SEEDS_COMPACT = default 49 14 33 45 48 58 7 8 59 44 10 28 4 26 35 57 20 41 42 16 36 37 13 47 1 5
+DRC_SEEDS_COMPACT = default 49 14 33 45 48 58 7 8 59 44 10 28 4 26 35 57 20 41 42 16 36 37 13 47 1 5 259 211 221 230 244 229 218 238 223
 DRC_SEEDS_900MHZ = default 21 18 33 45 54 3 13 12 20 35 44 36 27 58 16 25 24 9 15 19 17 5 56 52 75 67 76 72 64 79 62
 
 DRC_CONFIG_BASE   = signoff/$(TOP).toml
@@ -41,12 +43,13 @@ DRC_LAYOUT_METAL  = build/eco/metal/final/$(TOP)
 DRC_LAYOUT_900MHZ = build/900mhz/final/$(TOP)
 DRC_LAYOUT_COMPACT = build/compact/final/$(TOP)
 
-# The compact derivative's draws never reach the windows over its macro
-# rows, which hold more than 2% of its wire. The flow's deck runs on those
-# windows by itself (make drc-undrawn-compact), neighbouring windows in one
-# clip. A layout given by DRC_UNDRAWN_GDS_COMPACT stands in for the built one,
-# to see the check fail. DRC_UNDRAWN_GROUP runs some groups of windows alone,
-# and DRC_UNDRAWN_MAX_CLIP (um2) groups them into smaller clips.
+# The compact derivative's draws seldom reach the windows over its macro
+# rows, which held more than 2% of its wire after its first 27 draws. The
+# flow's deck runs on the windows that no draw reached by itself (make
+# drc-undrawn-compact), neighbouring windows in one clip. A layout given by
+# DRC_UNDRAWN_GDS_COMPACT stands in for the built one, to see the check fail.
+# DRC_UNDRAWN_GROUP runs some groups of windows alone, and
+# DRC_UNDRAWN_MAX_CLIP (um2) groups them into smaller clips.
 # DRC_UNDRAWN_JUDGE_ONLY=1 runs no deck and judges the reports that an
 # earlier run left in its folder, for a run that was stopped.
 DRC_DECK = $(PLATFORM_DIR)/drc/asap7.lydrc
