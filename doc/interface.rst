@@ -733,7 +733,8 @@ Footprint recorder
 
 The recorder keeps a queue of 8 recordings. An on-path lookup inserts at
 most one per cycle, at its merge, while ``recorder_enable`` is set and the
-queue is not full. Otherwise the recording is dropped. A recording holds its
+fewer than 8 recordings were held at the start of the merge cycle, counting
+a head that leaves in that cycle. Otherwise the recording is dropped. A recording holds its
 kind, base line, set, way and word, and its branch line, which is the line
 (address bits [45:6]) of the lookup that made it. For a call or jump that is
 the line holding the branch, and for a return the line holding the return.
@@ -844,6 +845,9 @@ Line a goes to ``l1i_pf0_*`` and line b to ``l1i_pf1_*`` in the next cycle.
 Sent lines are no longer pending. The expansion in its mask stage then joins
 the expansion queue if it still has pending lines. The queue has 4 entries,
 and when it is full the oldest queued expansion is dropped to make room.
+An expansion leaves the queue in the cycle in which its last pending line is
+sent, and the queue is full when 4 expansions still have pending lines after
+the selection.
 
 The first line of an expansion started at merge m is therefore on
 ``l1i_pf0_*`` in cycle m+3, two cycles after its prediction, whenever F >= 1
@@ -875,7 +879,9 @@ Region filter
 The filter has ``FILTER_ENTRIES`` entries, each a valid bit, a region tag
 (line bits [45:10], 16 lines) and a 16-bit mask of lines sent, and one
 round-robin pointer. At the end of each cycle u the lines on
-``l1i_pf0_*`` and ``l1i_pf1_*`` in u update it, pf0 first.
+``l1i_pf0_*`` and ``l1i_pf1_*`` in u update it, pf0 first. pf1 is judged
+against the filter as pf0 left it, so when pf0's allocation overwrites the
+entry that pf1's region matched, pf1 allocates the next entry.
 
 * A line whose region matches a valid entry sets mask bit line[9:6] of that
   entry.

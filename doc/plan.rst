@@ -629,7 +629,7 @@ registers than the placement estimate did, so the route
 step sizes each leaf buffer again after extraction where its registers end
 more than 10 ps from the tree's mean at SS (``CLOCK_LEAF_WINDOW``). The
 routed spread fell from 28.2 to 17.4 ps (``runs/compact_tree.rst``). The
-base and the grade set neither option.
+grade sets neither option.
 
 This offset is intended. The clock report keeps it apart from the tree's own
 25 ps skew target: ``clock_spread_tree`` in the stage metrics is the spread
