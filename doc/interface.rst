@@ -746,24 +746,31 @@ once the stream has then shown its base. A new recording is pending.
 An access beat (``l1i_access_valid`` in cycle a) is captured at the end of a
 and processed in a+1 against the queue as it stands at the start of a+1, so
 a recording inserted in a+1 does not see it. Let X be the accessed line. The
+recordings behind the head are the later ones, and where several of them
+qualify in a rule below, the oldest of them (R) is taken. Skipping to R drops
+every recording ahead of R without a write-back, and R becomes the head. The
 first rule that applies is taken.
 
-1. Head open, a second recording exists and X equals the second's base. The
-   head closes, and the second becomes the head and opens with count 0 and
-   vector 0.
+1. Head open, and X equals the base of a later recording that is the second
+   or whose branch line was the line of the previous beat. The head closes, the
+   recordings between it and R are dropped without a write-back, and R
+   becomes the head and opens with count 0 and vector 0.
 2. Head open. Vector bit i is set when X = base+1+i (i = 0 to 11). The count
    then advances by one, and the head closes when the count reaches or
-   passes window+1.
+   passes window+1. If X equals the branch line of a later recording, the
+   block then skips to R, which is armed. Otherwise the next recording, if
+   any, becomes the head, pending.
 3. Head armed and X equals its base. The head opens with count 0 and
    vector 0.
 4. Head pending or armed and X equals its branch line. The head is armed
    (or stays armed).
 5. Head armed. The head is dropped without a write-back, because its branch
-   was not followed. The second recording, if any, becomes the head, armed
-   when X equals its branch line and pending otherwise.
-6. Head pending, a second recording exists and X equals the second's branch
-   line. The head is dropped without a write-back, because the stream has
-   passed its branch. The second becomes the head, armed.
+   was not followed. If X equals the branch line of a later recording, the
+   block skips to R, which is armed. Otherwise the second recording, if
+   any, becomes the head, pending.
+6. Head pending and X equals the branch line of a later recording. The block
+   skips to R, which is armed, because the stream has passed every recording
+   ahead of it.
 7. Otherwise nothing changes.
 
 A pending head never opens on its base directly, and no rule drops a head
@@ -774,15 +781,15 @@ the return's recording has been queued. That line arms the call's recording
 instead of dropping it. When fetch redirects itself after a predicted call,
 the call's target is never fetched. The recording is then dropped at the
 first line other than the target that follows the call's line, or, if the
-call's line was not fetched either, at the branch line of the next
-recording.
+call's line was not fetched either, at the branch line of any later
+recording. A copy event that cancels R in the cycle of the beat leaves the
+recording after R as the head, pending.
 
 When a recording closes and its vector differs from the footprint of its
 kind in its word, it emits a write-back in that cycle. The write-back holds
 its set, way and kind, and the word with that footprint replaced by the
 vector. A recording whose vector equals the stored footprint closes without
-a write-back. After a close under rule 2 the next recording, if any, becomes
-the head, pending.
+a write-back.
 
 The rules rely on the access stream showing a line only after the
 prediction of that line's lookup has left the block (Integration notes,

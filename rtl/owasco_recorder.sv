@@ -76,6 +76,7 @@ module owasco_recorder (
   logic [1:0]            entry_way_q [DEPTH];
   logic [31:0]           entry_word_q [DEPTH];
   logic [ORDER_BITS-1:0] order_q;          // bit set when the lower-numbered entry is older
+  logic [DEPTH-1:0]      entry_seen_q;     // the last beat showed the entry's branch line
 
   // The merge stage's recording lands in a free-clocked slot first, because the unit gate is
   // set a cycle ahead. That slot counts as the youngest queue entry until it moves in.
@@ -124,40 +125,32 @@ module owasco_recorder (
   assign second_is_incoming = stored_any_q && !stored_several && incoming_valid_q;
   assign head_exists = stored_any_q || incoming_valid_q;
 
-  // HEAD AND SECOND FIELDS
+  // HEAD FIELDS
   logic        head_kind;
   logic [45:6] head_base;
   logic [7:0]  head_set;
   logic [1:0]  head_way;
   logic [31:0] head_word;
-  logic [7:0]  second_set;
-  logic [1:0]  second_way;
   always_comb begin
     head_kind = (head_is_incoming && incoming_kind_q) || (head_select_q & entry_kind_q) != '0;
     head_base = head_is_incoming ? incoming_base_q : '0;
     head_set = head_is_incoming ? incoming_set_q : '0;
     head_way = head_is_incoming ? incoming_way_q : '0;
     head_word = head_is_incoming ? incoming_word_q : '0;
-    second_set = second_is_incoming ? incoming_set_q : '0;
-    second_way = second_is_incoming ? incoming_way_q : '0;
     for (int entry = 0; entry < DEPTH; entry++) begin
       head_base = head_base | (entry_base_q[entry] & {40{head_select_q[entry]}});
       head_set = head_set | (entry_set_q[entry] & {8{head_select_q[entry]}});
       head_way = head_way | (entry_way_q[entry] & {2{head_select_q[entry]}});
       head_word = head_word | (entry_word_q[entry] & {32{head_select_q[entry]}});
-      second_set = second_set | (entry_set_q[entry] & {8{second_select_q[entry]}});
-      second_way = second_way | (entry_way_q[entry] & {2{second_select_q[entry]}});
     end
   end
 
   // COPY EVENTS
   logic head_cancelled;
-  logic second_cancelled;
   logic head_refreshed;
   logic incoming_cancelled;
   logic incoming_refreshed;
   assign head_cancelled = event_valid && event_cancel && event_set == head_set && event_way == head_way;
-  assign second_cancelled = event_valid && event_cancel && event_set == second_set && event_way == second_way;
   assign head_refreshed = event_valid && !event_cancel && event_set == head_set && event_way == head_way;
   assign incoming_cancelled = event_valid && event_cancel && event_set == incoming_set_q && event_way == incoming_way_q;
   assign incoming_refreshed = event_valid && !event_cancel && event_set == incoming_set_q && event_way == incoming_way_q;
@@ -189,12 +182,48 @@ module owasco_recorder (
 
   logic at_head_base;
   logic at_head_branch;
-  logic at_second_base;
-  logic at_second_branch;
   assign at_head_base = (head_is_incoming && incoming_at_base) || (head_select_q & entry_at_base) != '0;
   assign at_head_branch = (head_is_incoming && incoming_at_branch) || (head_select_q & entry_at_branch) != '0;
-  assign at_second_base = (second_is_incoming && incoming_at_base) || (second_select_q & entry_at_base) != '0;
-  assign at_second_branch = (second_is_incoming && incoming_at_branch) || (second_select_q & entry_at_branch) != '0;
+
+  // LATER RECORDINGS
+  // A beat can show the branch line of any recording behind the head, when fetch never read
+  // the ones between. The first such recording in age order is the one the stream follows.
+  // Its base closes an open head only after its branch line came in the beat before, except
+  // for the second, which the stream reaches in order.
+  logic [DEPTH-1:0] later_entries;
+  logic [DEPTH-1:0] later_branch;
+  logic [DEPTH-1:0] later_base;
+  logic             incoming_later;
+  logic             incoming_later_branch;
+  logic             incoming_later_base;
+  assign later_entries = entry_valid_q & ~head_select_q;
+  assign later_branch = later_entries & entry_at_branch;
+  assign later_base = later_entries & entry_at_base & (second_select_q | entry_seen_q);
+  assign incoming_later = incoming_valid_q && !head_is_incoming;
+  assign incoming_later_branch = incoming_later && incoming_at_branch;
+  assign incoming_later_base = second_is_incoming && incoming_at_base;
+
+  logic [DEPTH-1:0] first_branch;
+  logic [DEPTH-1:0] first_base;
+  logic [DEPTH-1:0] ahead_of_branch;
+  logic [DEPTH-1:0] ahead_of_base;
+  always_comb begin
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      first_branch[entry] = later_branch[entry] && (later_branch & older_than[entry]) == '0;
+      first_base[entry] = later_base[entry] && (later_base & older_than[entry]) == '0;
+      ahead_of_branch[entry] = !later_branch[entry] && (later_branch & older_than[entry]) == '0;
+      ahead_of_base[entry] = !later_base[entry] && (later_base & older_than[entry]) == '0;
+    end
+  end
+
+  logic any_later_branch;
+  logic any_later_base;
+  logic incoming_first_branch;
+  logic incoming_first_base;
+  assign any_later_branch = later_branch != '0 || incoming_later_branch;
+  assign any_later_base = later_base != '0 || incoming_later_base;
+  assign incoming_first_branch = incoming_later_branch && later_branch == '0;
+  assign incoming_first_base = incoming_later_base && later_base == '0;
 
   // ACCESS BEAT AGAINST THE HEAD
   // A pending head is armed by its own branch line and only an armed head opens on its base.
@@ -205,18 +234,18 @@ module owasco_recorder (
   assign beat = access_valid_q && active && head_exists;
   assign head_pending = !head_open_q && !head_armed_q;
 
-  logic reach_second;
+  logic reach_later;
   logic mark_head;
   logic reach_head;
   logic arm_head;
   logic abandon_head;
   logic pass_head;
-  assign reach_second = beat && head_open_q && at_second_base;
-  assign mark_head = beat && head_open_q && !at_second_base;
+  assign reach_later = beat && head_open_q && any_later_base;
+  assign mark_head = beat && head_open_q && !any_later_base;
   assign reach_head = beat && head_armed_q && at_head_base;
   assign arm_head = beat && !head_open_q && !reach_head && at_head_branch;
   assign abandon_head = beat && head_armed_q && !at_head_base && !at_head_branch;   // branch not followed
-  assign pass_head = beat && head_pending && !at_head_branch && at_second_branch;
+  assign pass_head = beat && head_pending && !at_head_branch && any_later_branch;
 
   logic [45:6] distance;
   logic        in_window;
@@ -237,7 +266,7 @@ module owasco_recorder (
   logic [11:0] close_vector;
   logic [11:0] stored_field;
   assign close_by_window = mark_head && window_done;
-  assign head_leaves = reach_second || close_by_window || abandon_head || pass_head;
+  assign head_leaves = reach_later || close_by_window || abandon_head || pass_head;
   assign close_vector = close_by_window ? marked_vector : head_vector_q;
   assign stored_field = head_kind ? head_word[23:12] : head_word[11:0];
 
@@ -246,38 +275,51 @@ module owasco_recorder (
   logic [31:0] closed_word;
   assign closed_word = patch_word(head_word, head_kind, close_vector);
 
-  assign writeback_valid = (close_by_window || reach_second) && close_vector != stored_field && !head_cancelled;
+  assign writeback_valid = (close_by_window || reach_later) && close_vector != stored_field && !head_cancelled;
   assign writeback_set = head_set;
   assign writeback_way = head_way;
   assign writeback_kind = head_kind;
   assign writeback_word = (head_refreshed && event_kind != head_kind) ? patch_word(closed_word, event_kind, event_vector) : closed_word;
 
+  // SKIP TO A LATER RECORDING
+  // Every recording ahead of the one that the beat reaches is dropped without a write-back.
+  logic             skip_by_branch;
+  logic [DEPTH-1:0] target_select;
+  logic             incoming_target;
+  logic [DEPTH-1:0] skipped;
+  logic             target_cancelled;
+  assign skip_by_branch = (pass_head || abandon_head || close_by_window) && any_later_branch;
+  assign target_select = reach_later ? first_base : skip_by_branch ? first_branch : '0;
+  assign incoming_target = (reach_later && incoming_first_base) || (skip_by_branch && incoming_first_branch);
+  assign skipped = reach_later ? ahead_of_base : skip_by_branch ? ahead_of_branch : '0;
+  assign target_cancelled = (target_select & entry_cancelled) != '0 || (incoming_target && incoming_cancelled);
+
   // HEAD STATE
   // The state that a beat gives a cancelled head leaves with it, so the recording after it starts pending.
   logic keep_open;
-  logic open_second;
+  logic open_later;
   logic open_head;
   logic keep_armed;
-  logic arm_second;
+  logic arm_later;
   assign keep_open = head_open_q && !head_leaves && !head_cancelled;
-  assign open_second = reach_second && !second_cancelled;
+  assign open_later = reach_later && !target_cancelled;
   assign open_head = reach_head && !head_cancelled;
   assign keep_armed = (arm_head || (head_armed_q && !beat)) && !head_cancelled;
-  assign arm_second = (pass_head || (abandon_head && at_second_branch)) && !second_cancelled;
+  assign arm_later = skip_by_branch && !target_cancelled;
 
   always_ff @(posedge unit_clk) begin
     if (clear || !active) begin
       head_open_q <= 1'b0;
       head_armed_q <= 1'b0;
     end else begin
-      head_open_q <= keep_open || open_second || open_head;
-      head_armed_q <= keep_armed || arm_second;
+      head_open_q <= keep_open || open_later || open_head;
+      head_armed_q <= keep_armed || arm_later;
     end
   end
 
   // COUNT
   logic restart_count;
-  assign restart_count = open_second || open_head || head_leaves || head_cancelled;
+  assign restart_count = open_later || open_head || head_leaves || head_cancelled;
 
   always_ff @(posedge unit_clk) begin
     if (clear || !active || restart_count) begin
@@ -288,7 +330,7 @@ module owasco_recorder (
   end
 
   always_ff @(posedge unit_clk) begin
-    if (open_second || open_head) begin
+    if (open_later || open_head) begin
       head_vector_q <= '0;
     end else if (mark_head) begin
       head_vector_q <= marked_vector;
@@ -333,7 +375,7 @@ module owasco_recorder (
   assign incoming_word = incoming_refreshed ? patch_word(incoming_word_q, event_kind, event_vector) : incoming_word_q;
 
   logic [DEPTH-1:0] survivors;
-  assign survivors = entry_valid_q & ~entry_cancelled & ~(head_leaves ? head_select_q : '0);
+  assign survivors = entry_valid_q & ~entry_cancelled & ~(head_leaves ? head_select_q : '0) & ~skipped;
 
   always_ff @(posedge unit_clk) begin
     if (clear || !active) begin
@@ -386,6 +428,16 @@ module owasco_recorder (
         entry_word_q[entry] <= incoming_word;
       end else if (entry_refreshed[entry]) begin
         entry_word_q[entry] <= patch_word(entry_word_q[entry], event_kind, event_vector);
+      end
+    end
+  end
+
+  always_ff @(posedge unit_clk) begin
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      if (insert_select[entry]) begin
+        entry_seen_q[entry] <= beat && incoming_at_branch;
+      end else if (beat) begin
+        entry_seen_q[entry] <= entry_at_branch[entry];
       end
     end
   end
