@@ -91,29 +91,16 @@ $(SCAN_DIR)/$(TOP).odb: $(SCAN_DIR)/inputs.sha
 
 scan: $(SCAN_DIR)/$(TOP).odb
 
-# LAYOUT CONSTRAINTS
-# The functional constraints hold scan_en at 0, which keeps the scan enable
-# tree out of every repair after placement: its slew reached 397 ps at the
-# slow corner on the routed layout. Placement, the tree and routing read a
-# copy with scan_en left free, and sign-off's modes hold it again.
-FLOW_SDC = $(BUILD)/flow.sdc
-SCAN_CASE = ^set_case_analysis 0 \[get_ports scan_en\]$$
-
-$(FLOW_SDC): $(SDC_FILE)
-	@mkdir -p $(@D)
-	@grep -q '$(SCAN_CASE)' $< || { echo "$@: no case analysis on scan_en in $<"; exit 1; }
-	grep -v '$(SCAN_CASE)' $< > $@
-
 # PLACEMENT
 PLACE_SETTINGS = $(TOOL_VERSIONS) $(CLOCK_PERIOD) $(PLACE_DENSITY) $(PLACE_SETUP_MARGIN) $(DONT_USE_CELLS) $(REPAIR_KEEP_LOGIC) \
 	$(SPARE_GRID) $(SPARE_REACH) $(SPARE_GROUP) $(subst $$,_,$(SPARE_ANCHORS)) $(SPARE_ROOT_KEEPOUT) $(SPARE_CLOCK_NEIGHBOURS) $(MACRO_HALO) $(SCAN_CHAINS)
 
-$(PLACE_DIR)/inputs.sha: $(SCAN_DIR)/$(TOP).odb $(FLOW_SDC) flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl \
+$(PLACE_DIR)/inputs.sha: $(SCAN_DIR)/$(TOP).odb $(SDC_FILE) flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl \
 		flow/scan_record.tcl flow/report_place.tcl FORCE
 	$(call stamp,$(PLACE_SETTINGS))
 
 $(PLACE_DIR)/$(TOP).odb: $(PLACE_DIR)/inputs.sha
-	$(call run_stage,place,SCAN_DB=$(SCAN_DIR)/$(TOP).odb SDC_FILE=$(FLOW_SDC) STAGE_DIR=$(@D) $(PNR) flow/place.tcl)
+	$(call run_stage,place,SCAN_DB=$(SCAN_DIR)/$(TOP).odb SDC_FILE=$(SDC_FILE) STAGE_DIR=$(@D) $(PNR) flow/place.tcl)
 	@cat $(@D)/metrics.txt
 
 place: $(PLACE_DIR)/$(TOP).odb
@@ -124,12 +111,12 @@ CTS_SETTINGS = $(TOOL_VERSIONS) $(CLOCK_PERIOD) $(REPAIR_KEEP_LOGIC) $(FAST_LIB_
 	$(MIN_CLOCK_LAYER) $(SRAM_CLOCK_GATE) $(SRAM_CLOCK_LEAD) $(SRAM_CLOCK_LEAD_CORNERS) $(SRAM_CLOCK_WINDOW) $(SRAM_CLOCK_BUFFERS) $(SRAM_TRUNK_BUFFERS) \
 	$(GATE_CHAIN_DRIVERS) $(GATE_CHAIN_FILLERS) $(GATE_CHAIN_LENGTH_MAX) $(CLOCK_FREE_TREE_DELAY) $(PORT_CLOCK_ADVANCE) $(CTS_SETUP_MARGIN) $(HOLD_MARGIN) $(HOLD_CELLS) $(MACRO_HALO)
 
-$(CTS_DIR)/inputs.sha: $(PLACE_DIR)/$(TOP).odb $(FLOW_SDC) flow/cts.tcl flow/read_corners.tcl \
+$(CTS_DIR)/inputs.sha: $(PLACE_DIR)/$(TOP).odb $(SDC_FILE) flow/cts.tcl flow/read_corners.tcl \
 		flow/sram_leads.tcl flow/unit_gates.tcl flow/port_gates.tcl flow/sram_clocks.tcl flow/report_clock.tcl FORCE
 	$(call stamp,$(CTS_SETTINGS))
 
 $(CTS_DIR)/$(TOP).odb: $(CTS_DIR)/inputs.sha
-	$(call run_stage,cts,PLACE_DB=$(PLACE_DIR)/$(TOP).odb SDC_FILE=$(FLOW_SDC) STAGE_DIR=$(@D) $(PNR) flow/cts.tcl)
+	$(call run_stage,cts,PLACE_DB=$(PLACE_DIR)/$(TOP).odb SDC_FILE=$(SDC_FILE) STAGE_DIR=$(@D) $(PNR) flow/cts.tcl)
 	@cat $(@D)/metrics.txt
 
 cts: $(CTS_DIR)/$(TOP).odb
@@ -140,12 +127,12 @@ ROUTE_SETTINGS = $(TOOL_VERSIONS) $(CLOCK_PERIOD) $(REPAIR_KEEP_LOGIC) $(ROUTE_A
 	$(SRAM_CLOCK_LEAD) $(SRAM_CLOCK_LEAD_CORNERS) $(SRAM_CLOCK_BUFFERS) $(SRAM_TRUNK_BUFFERS) \
 	$(CLOCK_GATES_PORT) $(CLOCK_LEAF_WINDOW) $(CLOCK_LEAF_BUFFERS)
 
-$(ROUTE_DIR)/inputs.sha: $(CTS_DIR)/$(TOP).odb $(FLOW_SDC) flow/route.tcl flow/read_corners.tcl \
+$(ROUTE_DIR)/inputs.sha: $(CTS_DIR)/$(TOP).odb $(SDC_FILE) flow/route.tcl flow/read_corners.tcl \
 		flow/sram_leads.tcl flow/clock_leaves.tcl flow/report_clock.tcl $(RCX_RULES) FORCE
 	$(call stamp,$(ROUTE_SETTINGS))
 
 $(ROUTE_DIR)/$(TOP).odb: $(ROUTE_DIR)/inputs.sha
-	$(call run_stage,route,CTS_DB=$(CTS_DIR)/$(TOP).odb SDC_FILE=$(FLOW_SDC) STAGE_DIR=$(@D) $(PNR) flow/route.tcl)
+	$(call run_stage,route,CTS_DB=$(CTS_DIR)/$(TOP).odb SDC_FILE=$(SDC_FILE) STAGE_DIR=$(@D) $(PNR) flow/route.tcl)
 	@cat $(@D)/metrics.txt
 
 route: $(ROUTE_DIR)/$(TOP).odb
@@ -271,7 +258,7 @@ BASE_DIGEST = eco/base_digest.txt
 
 ifeq ($(ECO_STAGE),metal)
 
-$(ECO_FINAL)/inputs.sha: $(METAL_EDITS) $(BASE_DIGEST) $(FREEZE_DIR)/SOURCES $(FLOW_SDC) flow/metal.tcl flow/metal_edits.tcl \
+$(ECO_FINAL)/inputs.sha: $(METAL_EDITS) $(BASE_DIGEST) $(FREEZE_DIR)/SOURCES $(SDC_FILE) flow/metal.tcl flow/metal_edits.tcl \
 		flow/eco_edits.tcl flow/metal_route.tcl flow/metal_final.tcl scripts/def_splice.py scripts/base_digest.py \
 		flow/read_corners.tcl flow/scan_record.tcl flow/report_clock.tcl $(RCX_RULES) FORCE
 	$(call stamp,$(TOOL_VERSIONS) $(CLOCK_PERIOD) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(FILL_CELLS) $(SCAN_CHAINS) \
@@ -282,22 +269,22 @@ $(ECO_FINAL)/$(TOP).odb: $(ECO_FINAL)/inputs.sha
 	@python3 scripts/base_digest.py verify $(BASE_DIGEST) $(FREEZE_DIR)/$(TOP).gds $(FREEZE_DIR)/$(TOP).def \
 		| tee $(@D)/base_digest.txt; exit $${PIPESTATUS[0]}
 	$(call run_stage,metal_edit,BASE_DB=$(FREEZE_DIR)/$(TOP).odb ECO_CHANGES="$(ECO_CHANGES)" \
-		SDC_FILE=$(FLOW_SDC) STAGE_DIR=$(@D) $(PNR) flow/metal.tcl)
+		SDC_FILE=$(SDC_FILE) STAGE_DIR=$(@D) $(PNR) flow/metal.tcl)
 	$(call run_stage,metal_route,EDITED_DEF=$(@D)/edited.def TOUCHED_NETS=$(@D)/drawn_nets.txt \
 		ROUTED_DEF=$(@D)/routed.def STAGE_DIR=$(@D) $(PNR) flow/metal_route.tcl)
 	python3 scripts/def_splice.py $(@D)/edited.def $(@D)/routed.def $(@D)/drawn_nets.txt $(@D)/metal.def
-	$(call run_stage,metal_final,METAL_DEF=$(@D)/metal.def SDC_FILE=$(FLOW_SDC) STAGE_DIR=$(@D) \
+	$(call run_stage,metal_final,METAL_DEF=$(@D)/metal.def SDC_FILE=$(SDC_FILE) STAGE_DIR=$(@D) \
 		$(PNR) flow/metal_final.tcl)
 	@rm -f $(@D)/edited.def $(@D)/routed.def $(@D)/metal.def
 	@cat $(@D)/metrics.txt
 else
-$(ECO_FINAL)/inputs.sha: $(ECO_EDITS) $(FREEZE_DIR)/SOURCES $(FLOW_SDC) flow/eco.tcl flow/eco_edits.tcl \
+$(ECO_FINAL)/inputs.sha: $(ECO_EDITS) $(FREEZE_DIR)/SOURCES $(SDC_FILE) flow/eco.tcl flow/eco_edits.tcl \
 		flow/read_corners.tcl flow/scan_record.tcl flow/report_clock.tcl $(RCX_RULES) FORCE
 	$(call stamp,$(ECO_SETTINGS) $(ECO_CHANGES) $(shell cat $(FREEZE_DIR)/MANIFEST 2>/dev/null | sha256sum))
 
 $(ECO_FINAL)/$(TOP).odb: $(ECO_FINAL)/inputs.sha
 	$(call run_stage,eco,BASE_DB=$(FREEZE_DIR)/$(TOP).odb ECO_CHANGES="$(ECO_CHANGES)" \
-		SDC_FILE=$(FLOW_SDC) STAGE_DIR=$(@D) $(PNR) flow/eco.tcl)
+		SDC_FILE=$(SDC_FILE) STAGE_DIR=$(@D) $(PNR) flow/eco.tcl)
 	@cat $(@D)/metrics.txt
 endif
 
@@ -536,23 +523,22 @@ report-paths: flow/report_paths.tcl
 define unit_gates
 	@test -f $(1) || { echo "$@: FAIL, no $(1)"; exit 1; }
 	@mkdir -p $(2) && rm -f $(2)/unit_gates.txt
-	@UNIT_GATES_DB=$(1) UNIT_GATES_DIR=$(2) SDC_FILE=$(FLOW_SDC) $(PNR) flow/report_unit_gates.tcl \
+	@UNIT_GATES_DB=$(1) UNIT_GATES_DIR=$(2) SDC_FILE=$(SDC_FILE) $(PNR) flow/report_unit_gates.tcl \
 		> $(2)/unit_gates.log 2>&1 || { tail -5 $(2)/unit_gates.log; echo "$@: FAIL"; exit 1; }
 	@cat $(2)/unit_gates.txt
 endef
 
-unit-gates: $(FLOW_SDC) flow/report_unit_gates.tcl
+unit-gates: $(SDC_FILE) flow/report_unit_gates.tcl
 	$(call unit_gates,$(ROUTE_DIR)/$(TOP).odb,$(ROUTE_DIR)/unit_gates)
 
-unit-gates-eco: $(FLOW_SDC) flow/report_unit_gates.tcl
+unit-gates-eco: $(SDC_FILE) flow/report_unit_gates.tcl
 	$(call unit_gates,$(ECO_FINAL)/$(TOP).odb,$(ECO_FINAL)/unit_gates)
 
 # PORT CLOCK GATES
 # Every clock gate enabled from a port, on the final layout with its views'
 # parasitics: place against its edge and registers, clock arrival, enable
 # slack, and the idle power of its trunk from check-idle-split on the same
-# layout. The constraints are the layout's own copy, which this target reads
-# and never remakes.
+# layout.
 PORT_GATES_FROM   ?= $(FINAL_DIR)
 PORT_GATES_SPLIT  ?= build/checks$(if $(GRADE),_$(GRADE))/check-idle-split
 PORT_GATES_REPORT ?= $(PORT_GATES_FROM)/port_gates.txt
@@ -560,7 +546,7 @@ PORT_GATES_SECTIONS = PLACE TIMING UNGATED_TRUNK
 
 .PHONY: port-gates
 port-gates: flow/report_port_gates.tcl
-	@for file in $(PORT_GATES_FROM)/$(TOP).odb $(PORT_GATES_FROM)/$(TOP).def $(FLOW_SDC) \
+	@for file in $(PORT_GATES_FROM)/$(TOP).odb $(PORT_GATES_FROM)/$(TOP).def $(SDC_FILE) \
 		$(PORT_GATES_FROM)/views/$(TOP)_slow.spef $(PORT_GATES_FROM)/views/$(TOP)_fast.spef $(PORT_GATES_SPLIT)/split.txt; do \
 		test -f $$file || { echo "port-gates: FAIL, no $$file"; exit 1; }; \
 	done
@@ -569,7 +555,7 @@ port-gates: flow/report_port_gates.tcl
 		{ echo "port-gates: FAIL, $(PORT_GATES_SPLIT) is not of $(PORT_GATES_FROM)/$(TOP).def"; exit 1; }
 	@mkdir -p $(dir $(PORT_GATES_REPORT)) && rm -f $(PORT_GATES_REPORT)
 	@PORT_GATES_DB=$(PORT_GATES_FROM)/$(TOP).odb PORT_GATES_SPEF_DIR=$(PORT_GATES_FROM)/views \
-		PORT_GATES_SPLIT=$(PORT_GATES_SPLIT) PORT_GATES_REPORT=$(PORT_GATES_REPORT) SDC_FILE=$(FLOW_SDC) \
+		PORT_GATES_SPLIT=$(PORT_GATES_SPLIT) PORT_GATES_REPORT=$(PORT_GATES_REPORT) SDC_FILE=$(SDC_FILE) \
 		$(PNR) flow/report_port_gates.tcl > $(PORT_GATES_REPORT:.txt=.log) 2>&1 || \
 		{ rm -f $(PORT_GATES_REPORT); tail -5 $(PORT_GATES_REPORT:.txt=.log); echo "port-gates: FAIL, log in $(PORT_GATES_REPORT:.txt=.log)"; exit 1; }
 	@for section in $(PORT_GATES_SECTIONS); do \
@@ -605,8 +591,7 @@ refill-pocket: flow/report_pocket.tcl
 # Every hold cell of a routed layout, charged to the worst hold path through
 # it at HOLD_CELLS_CORNER: SRAM inputs by macro, port inputs by interface,
 # register to register, scan shift and the rest, with the clock arrivals and
-# hold requirement of those paths. The layout's views give the parasitics,
-# and the constraints are the layout's own copy with scan_en free.
+# hold requirement of those paths. The layout's views give the parasitics.
 HOLD_CELLS_FROM    ?= $(FINAL_DIR)
 HOLD_CELLS_CORNER  ?= fast
 HOLD_CELLS_REPORT  ?= $(HOLD_CELLS_FROM)/hold_cells_$(HOLD_CELLS_CORNER).txt
@@ -614,13 +599,13 @@ HOLD_CELLS_SECTIONS = HOLD_CELLS_BY_CLASS GROUPS
 
 .PHONY: hold-cells
 hold-cells: flow/report_hold_cells.tcl
-	@for file in $(HOLD_CELLS_FROM)/$(TOP).odb $(FLOW_SDC) $(HOLD_CELLS_FROM)/views/$(TOP)_slow.spef \
+	@for file in $(HOLD_CELLS_FROM)/$(TOP).odb $(SDC_FILE) $(HOLD_CELLS_FROM)/views/$(TOP)_slow.spef \
 		$(HOLD_CELLS_FROM)/views/$(TOP)_fast.spef; do \
 		test -f $$file || { echo "hold-cells: FAIL, no $$file"; exit 1; }; \
 	done
 	@mkdir -p $(dir $(HOLD_CELLS_REPORT)) && rm -f $(HOLD_CELLS_REPORT)
 	@HOLD_CELLS_DB=$(HOLD_CELLS_FROM)/$(TOP).odb HOLD_CELLS_SPEF_DIR=$(HOLD_CELLS_FROM)/views \
-		HOLD_CELLS_CORNER=$(HOLD_CELLS_CORNER) HOLD_CELLS_REPORT=$(HOLD_CELLS_REPORT) SDC_FILE=$(FLOW_SDC) \
+		HOLD_CELLS_CORNER=$(HOLD_CELLS_CORNER) HOLD_CELLS_REPORT=$(HOLD_CELLS_REPORT) SDC_FILE=$(SDC_FILE) \
 		$(PNR) flow/report_hold_cells.tcl > $(HOLD_CELLS_REPORT:.txt=.log) 2>&1 || \
 		{ rm -f $(HOLD_CELLS_REPORT); tail -5 $(HOLD_CELLS_REPORT:.txt=.log); echo "hold-cells: FAIL, log in $(HOLD_CELLS_REPORT:.txt=.log)"; exit 1; }
 	@for section in $(HOLD_CELLS_SECTIONS); do \

@@ -8,10 +8,6 @@ create_clock -name clk -period $::env(CLOCK_PERIOD) [get_ports clk]
 set_clock_uncertainty -setup 35 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
 
-# MODE
-# Scan shift has its own constraints, so the functional mode holds the scan enable low.
-set_case_analysis 0 [get_ports scan_en]
-
 # PORT ELECTRICAL
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
@@ -20,10 +16,13 @@ set_load 5 [all_outputs]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# The fakeram macros have a typical view only, so their arcs take 10% each way.
+# The fakeram macros have a typical view only, so their delay arcs take 10%
+# each way, and their setup and hold checks both grow by 10%.
 foreach macro {fakeram_256x64 fakeram7_256x32 fakeram7_128x64} {
     set_timing_derate -cell_delay -early 0.90 [get_lib_cells */$macro]
     set_timing_derate -cell_delay -late 1.10 [get_lib_cells */$macro]
+    set_timing_derate -cell_check -early 1.10 [get_lib_cells */$macro]
+    set_timing_derate -cell_check -late 1.10 [get_lib_cells */$macro]
 }
 
 # Port delays count from the mean clock arrival at the registers once the tree is built.
@@ -58,6 +57,8 @@ set_output_delay {*}$outside -max [budget 48] $be_outputs
 set_output_delay {*}$outside -min 0 $be_outputs
 
 # SOUTH, RESET AND SCAN
+# scan_en is timed here and not held, because it falls before a capture at
+# this clock and rises after it. The shift mode holds it high.
 set south_inputs [get_ports {rst_n scan_en scan_in*}]
 set south_outputs [get_ports scan_out*]
 set_input_delay {*}$outside -max [budget 52] $south_inputs

@@ -17,10 +17,13 @@ set_load 5 [all_outputs]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# The fakeram macros have a typical view only, so their arcs take 10% each way.
+# The fakeram macros have a typical view only, so their delay arcs take 10%
+# each way, and their setup and hold checks both grow by 10%.
 foreach macro {fakeram_256x64 fakeram7_256x32 fakeram7_128x64} {
     set_timing_derate -cell_delay -early 0.90 [get_lib_cells */$macro]
     set_timing_derate -cell_delay -late 1.10 [get_lib_cells */$macro]
+    set_timing_derate -cell_check -early 1.10 [get_lib_cells */$macro]
+    set_timing_derate -cell_check -late 1.10 [get_lib_cells */$macro]
 }
 
 # TESTER PORTS

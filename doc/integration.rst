@@ -217,8 +217,13 @@ period.
 * After scan, the block holds whatever was shifted in, and it must be reset
   before functional use.
 
-``scan_en`` must be held low in functional operation. It needs a buffer tree
-inside the block, so it is timed like any south input.
+``scan_en`` must be held low in functional operation. It drives a buffer tree
+inside the block to every scan flop, clock gate and SRAM enable, and the
+functional mode times it like any south input (52% of the period after the
+mean clock arrival, hold from 0), so its fall before a capture at the
+functional clock and its rise after it must meet that budget. The shift mode
+holds it high. The functional mode's hand-off constraints and timing models
+carry its arcs.
 
 
 Clock
@@ -635,9 +640,10 @@ gives the insertion delay of the block's clock tree as the minimum and
 maximum clock tree path of ``clk`` (see Clock).
 
 Use the slow model for setup and the fast model for hold. There is no
-typical model. The fakeram macros have typical views only, which the block's
-constraints derate by 10% each way at both corners, so every figure that runs
-through a macro is an estimate.
+typical model. The fakeram macros have typical views only, so the block's
+constraints derate their delay arcs by 10% each way and grow their setup and
+hold checks by 10% at both corners, and every figure that runs through a
+macro is an estimate.
 
 Parasitics
 ----------

@@ -656,9 +656,10 @@ chain order with its inversions is written out with the netlist. Chains are
 balanced to within one flop.
 
 ``scan_en`` holds every SRAM enable low during shift (inside each wrapper),
-so the arrays keep their contents, and it opens every clock gate. It is held
-at 0 by case analysis in the functional mode, and the shift mode has
-constraints of its own (Integration notes, section Scan).
+so the arrays keep their contents, and it opens every clock gate. The
+functional mode times it as a south input, since it falls before a capture
+at the functional clock, and the shift mode holds it high (Integration notes,
+section Scan).
 
 
 Timing budgets
@@ -668,8 +669,9 @@ Read cycle
 ----------
 
 The read cycle runs from the SRAM clock to the read-cycle register. The
-fakeram views are typical-only, so the SRAM delay takes a 10% derate and the
-figures that rest on it are estimates.
+fakeram views are typical-only, so the SRAM delay takes a 10% derate, its
+setup and hold checks grow by 10%, and the figures that rest on them are
+estimates.
 
 .. list-table::
    :header-rows: 1
