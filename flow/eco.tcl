@@ -105,6 +105,11 @@ route_details $reports/route_drc.rpt
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $reports/$::env(DESIGN_NAME).spef
 read_spef $reports/$::env(DESIGN_NAME).spef
+
+# The port delays are set again on the extracted wires, since their
+# reference register is picked when the constraints are read, and the pick
+# on unextracted wires left every port input about 20 ps short at hold.
+read_sdc $::env(SDC_FILE)
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end -digits 1 \
@@ -181,6 +186,7 @@ write_verilog -remove_cells [concat $::env(TAP_CELL_NAME) $::env(FILL_CELLS)] $s
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $reports/$::env(DESIGN_NAME).spef
 read_spef $reports/$::env(DESIGN_NAME).spef
+read_sdc $::env(SDC_FILE)
 source flow/report_clock.tcl
 
 set metrics [open $::env(STAGE_DIR)/metrics.txt a]

@@ -17,6 +17,10 @@ write_def $stage.def
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $reports/$::env(DESIGN_NAME).spef
 read_spef $reports/$::env(DESIGN_NAME).spef
+
+# The port delays are set again on the extracted wires, whose register
+# nearest the mean clock arrival is the one that sign-off takes.
+read_sdc $::env(SDC_FILE)
 source flow/report_clock.tcl
 report_checks -path_delay max -group_path_count 40 -endpoint_path_count 1 -format end -digits 1 \
     > $reports/setup_ends.txt
