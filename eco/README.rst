@@ -161,7 +161,7 @@ The write-slot patch adds three cells and removes two.
        when an accepted lookup (``write_slot_force`` with the ready,
        ``_40879_``) forces a slot. It replaces the inverter ``_73795_``.
 
-The stale-expansion patch adds eight registers and 21 gates and removes
+The stale-expansion patch adds eight registers and 20 gates and removes
 nothing.
 
 .. list-table::
@@ -172,10 +172,8 @@ nothing.
      - Types
      - Function
    * - ``epoch_q[1:0]``
-     - SDFHx2
+     - SDFHx1
      - Epoch in force, on the free clock leaf of the compare stage's valid.
-       The stronger flop drives the queue check, which reaches the prefetch
-       address registers.
    * - ``compare_epoch_q[1:0]``, ``queue_epoch_q[1:0]``
      - SDFHx1
      - Epoch of the compare stage and of the queue, loaded every cycle, on
@@ -186,44 +184,48 @@ nothing.
    * - ``stale_epoch_toggle0``, ``stale_epoch_carry``,
        ``stale_epoch_toggle1``, ``stale_epoch_clear0``, ``stale_epoch_clear1``
      - XOR2, NOR2, XNOR2, 2 AND2
-     - Epoch increment on a flush (``_43699_``, inverted) and clear on reset
-       or sweep (``_43772_``, inverted).
+     - Epoch increment on a flush (``_41290_``, inverted) and clear on reset
+       or sweep (``_47500_``, inverted).
    * - ``stale_epoch_true0``, ``stale_epoch_true1``
      - 2 INV
      - The epoch in true polarity for the stage registers, since the scan
        flops drive their inverted output alone.
    * - ``stale_mask_epoch_load0``, ``stale_mask_epoch_load1``
      - 2 AOI22
-     - The mask stage's load with the compare stage's valid (``_54697_``).
+     - The mask stage's load with the compare stage's valid (``_49441_``).
    * - ``stale_mask_differs0``, ``stale_mask_differs1``, ``stale_mask_idle``
      - 2 XOR2, OR3
-     - The mask stage's valid of a current expansion. It takes every logic
-       load of ``mask_valid_q`` but ``_54229_`` C, the unit clock enable's
-       busy term, which keeps the raw valid.
+     - The mask stage's valid of a current expansion. It takes the 13
+       pending gates on ``mask_valid_q``, and ``_73655_`` C, the unit clock
+       enable's busy term, keeps the raw valid.
    * - ``stale_queue_differs0``, ``stale_queue_differs1``, ``stale_queue``
      - 2 XOR2, OR2
      - The queue's epoch differs from the one in force.
-   * - ``stale_queue_empty0`` to ``3``
-     - 4 OR2
-     - Each queue valid bit of a current queue. They take every logic load
-       of the valid bits but the busy term's AND (``_53113_``, ``_53287_``).
-   * - ``stale_queue_low_pair``, ``stale_queue_occupied``
-     - OR2, NOR2
-     - The two outputs of that AND that also feed the request selection
-       (``_53114_`` A3, ``_53410_`` B) take the current queue too.
+   * - ``stale_queue_no_candidate``
+     - OR2
+     - The queue's empty term (``_47467_``) of a current queue, for the
+       request selection (``_47494_`` A, ``_53490_`` A1). The busy term
+       (``_73656_`` A) keeps the raw term.
+   * - ``stale_queue_current0`` to ``3``
+     - 4 NOR2
+     - Each queue valid bit of a current queue, for the keep bits
+       (``_54136_``, ``_54098_``, ``_54744_``, ``_54076_``, ``_54045_``).
+       They take these loads from the valid bits' inverters (``_47468_``,
+       ``_47295_``, ``_47291_``, ``_47301_``), whose pins in the pick stay.
 
-The RTL keeps the queue check out of the oldest-first pick. The patch gates
-every load of the queue's valid bits instead, because the netlist has no
-single net for the candidate valid or the keep bits. A stale queue then
-looks empty to the pick as well, which changes no register's next state,
-since a stale queue sends and keeps nothing. It puts one OR2 into the pick.
+The patch keeps the queue check out of the oldest-first pick, as the RTL
+does. The pick's cone holds the valid and started bits alone, and the
+search below finds its four selects and the picked entry's started flag in
+it. The valid bits leave that cone only through the empty term and the
+inverters' loads in the keep bits, which is where the patch gates them.
+The stage's setup slack before repair therefore stays at the base's 67.7 ps.
 
 By hand, the write slot needs four gates (the threshold of five, the AND of
 the accepted lookup with six or more, the ready's AND and the six-or-more
 select, which the base already has) and the stale expansions eight
 registers, about five gates of epoch increment, two load selects, two
-inverters for polarity, six gates of epoch compare and six gates of
-gating, 29 cells in all. The counts that each build adds, moves, resizes and
+inverters for polarity, six gates of epoch compare and five gates of
+gating, 28 cells in all. The counts that each build adds, moves, resizes and
 removes are in the late-change record, for releases 1.4 and 1.5.
 
 Finding the nets of a patch
@@ -271,6 +273,50 @@ write-back flag. ``make check-net-functions`` runs the aid on the
 synthesized netlist against these answers and that refusal, with the
 answers kept in ``tests/cases/net_functions/write_slot.txt``. The aid only
 proposes nets. The proof of every patch remains ``make equiv-eco``.
+
+For the stale expansions each term had a search of its own, with the
+registers named below as sources, taken inverted. The pick's cone, with the
+queue's four valid bits as ``x0`` to ``x3`` and its four started bits as
+``x4`` to ``x7``, holds 27 nets beyond the sources, from 27 cells::
+
+    make -s net-functions NET_FUNCTIONS_ARGS="--source '!u_footprint/u_expander/queue_valid_q[*]*/QN' \
+        '!u_footprint/u_expander/queue_started_q[*]*/QN' --find '!(x0|x1|x2|x3)' --show _47468_/Y"
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 30 45
+
+   * - Target
+     - Sources
+     - Found
+   * - flush
+     - ``u_backend/packet_valid``, ``packet_kind[1:0]``
+     - ``_41290_`` Y, the complement
+   * - clear
+     - ``u_reset_sweep/reset``, ``blocked``
+     - ``_47500_`` Y, the complement. Its buffer ``_47507_`` gives the
+       same, but repair replaced it in the layout.
+   * - compare stage's valid
+     - ``compare_valid``
+     - ``_49441_`` Y
+   * - busy term of the unit clock enable
+     - the expander's six valid bits, ``reset``, ``blocked`` and the
+       recorder's ``stored_any_q`` and ``incoming_valid_q``
+     - ``_73656_`` Y. The mask stage's valid enters it at ``_73655_`` C
+       and the queue's through ``_47467_``.
+   * - queue empty
+     - queue valid and started bits
+     - ``_47467_`` Y
+   * - pick selects, slots 0 to 3
+     - queue valid and started bits
+     - ``_47300_`` Y (the complement), ``_47297_``, ``_47307_`` and
+       ``_47304_`` Y
+   * - started flag of the picked entry
+     - queue valid and started bits
+     - ``_47471_`` Y
+   * - valid bits in true polarity
+     - queue valid and started bits
+     - ``_47468_``, ``_47295_``, ``_47291_`` and ``_47301_`` Y
 
 Checks
 ------
