@@ -752,9 +752,10 @@ every recording ahead of R without a write-back, and R becomes the head. The
 first rule that applies is taken.
 
 1. Head open, and X equals the base of a later recording that is the second
-   or whose branch line was the line of the previous beat. The head closes, the
-   recordings between it and R are dropped without a write-back, and R
-   becomes the head and opens with count 0 and vector 0.
+   or whose branch line was the line of the last beat it saw before this
+   one. The head closes, the recordings between it and R are dropped
+   without a write-back, and R becomes the head and opens with count 0 and
+   vector 0.
 2. Head open. Vector bit i is set when X = base+1+i (i = 0 to 11). The count
    then advances by one, and the head closes when the count reaches or
    passes window+1. If X equals the branch line of a later recording, the

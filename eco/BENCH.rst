@@ -60,8 +60,10 @@ epoch differs from the current one is removed from its stage or the queue
 before the request selection. Two expectations of the flush test change:
 a flush accepted in the merge cycle of the call or return leaves the
 expansion stale in its mask stage, so only a flush one cycle later lets its
-first line out. The first-line check of the workload skips an expansion
-whose merge cycle took a flush, for the same reason.
+first line out. For the same reason the model reports the first line of a
+stale expansion as dropped by a flush, and the first-line record of each
+run counts it so. Such a drop never fails a run, because the expansion
+belongs to the discarded path.
 
 New tests
 ---------

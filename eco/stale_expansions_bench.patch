@@ -11,15 +11,23 @@
        "+test=credits",
 --- a/model/owasco_btb_model.sv
 +++ b/model/owasco_btb_model.sv
-@@ -92,6 +92,7 @@
+@@ -93,6 +93,7 @@
      logic [39:0] base;
      logic [12:0] pending;
      logic        first_sent;
 +    logic [1:0]  epoch;         // epoch in force at its merge
+     longint      merge_cycle;
    } expansion_t;
  
-   // HASHES AND WORD FIELDS
-@@ -212,6 +213,7 @@
+@@ -101,6 +102,7 @@
+   localparam logic [2:0] FIRST_FILTERED   = 3'd1;  // every line was sent before
+   localparam logic [2:0] FIRST_QUEUE_FULL = 3'd2;
+   localparam logic [2:0] FIRST_DISABLED   = 3'd3;
++  localparam logic [2:0] FIRST_FLUSHED    = 3'd4;
+ 
+   typedef struct packed {
+     longint      merge_cycle;
+@@ -227,6 +229,7 @@
    logic [35:0] filter_tag   [FILTER_ENTRIES];
    logic [15:0] filter_mask  [FILTER_ENTRIES];
    int          filter_pointer;
@@ -27,40 +35,46 @@
    int          outstanding;     // prefetch requests not yet returned by the L1-I
    int          free_count;
    logic [1:0]  credit_reg;
-@@ -360,6 +362,7 @@
+@@ -376,6 +379,7 @@
      e.base = base;
      e.pending = {vector, 1'b1};
      e.first_sent = 1'b0;
 +    e.epoch = epoch;
+     e.merge_cycle = cycle;
      return e;
    endfunction
- 
-@@ -671,6 +674,15 @@
+@@ -723,6 +727,21 @@
      logic [35:0] reg0, reg1;
      logic        alloc0;
  
 +    // an expansion of an older epoch is removed from its stage or the queue before it can be selected
-+    if (compare_valid && compare_expansion.epoch != epoch)
++    if (compare_valid && compare_expansion.epoch != epoch) begin
++      note_first_line(compare_expansion, FIRST_FLUSHED, 40'b0);
 +      compare_valid = 1'b0;
-+    if (mask_valid && mask_expansion.epoch != epoch)
++    end
++    if (mask_valid && mask_expansion.epoch != epoch) begin
++      note_first_line(mask_expansion, FIRST_FLUSHED, 40'b0);
 +      mask_valid = 1'b0;
++    end
 +    for (int i = expansion_queue.size() - 1; i >= 0; i--)
-+      if (expansion_queue[i].epoch != epoch)
++      if (expansion_queue[i].epoch != epoch) begin
++        note_first_line(expansion_queue[i], FIRST_FLUSHED, 40'b0);
 +        expansion_queue.delete(i);
++      end
 +
      // compare stage
      r0 = compare_expansion.base[39:4];
      r1 = r0 + 36'd1;
-@@ -804,6 +816,8 @@
+@@ -861,6 +880,8 @@
      compare_expansion = new_expansion;
      if (new_expansion_valid)
        count_expansions++;
 +    if (flush_now)
 +      epoch = epoch + 2'd1;
      if (!prefetch_enable) begin
-       compare_valid = 1'b0;
-       mask_valid = 1'b0;
-@@ -877,6 +891,7 @@
+       if (mask_valid)
+         note_first_line(mask_expansion, FIRST_DISABLED, 40'b0);
+@@ -938,6 +959,7 @@
      for (int k = 0; k < FILTER_ENTRIES; k++)
        filter_valid[k] = 1'b0;
      filter_pointer = 0;
@@ -70,33 +84,57 @@
      prefetch_enable = 1'b1;
 --- a/tb/owasco_btb_tb.sv
 +++ b/tb/owasco_btb_tb.sv
-@@ -262,6 +262,7 @@
-   logic [39:0] first_line_value [longint];
-   bit          sent_lines_seen [logic [39:0]];
-   bit          check_first_line;
-+  longint      last_flush_accept = -1000;
+@@ -283,6 +283,7 @@
+   localparam int DROP_DISABLED   = 2;
+   localparam int DROP_RESET      = 3;
+   localparam int DROP_UNRESOLVED = 4;
++  localparam int DROP_FLUSHED    = 5;
  
-   // mismatch report
-   string       history [$];
-@@ -662,6 +663,9 @@
-   // The first line of an expansion that starts on a line never sent must be on pf0 two cycles after the
-   // prediction whenever a credit is free.
-   task automatic note_first_line();
-+    // a flush accepted in the merge cycle makes the expansion stale in its mask stage
-+    if (last_flush_accept == cycle - 1)
-+      return;
-     if (check_first_line && model_expansion === 1'b1 && !sent_lines_seen.exists(fetch_pred_target[45:6])) begin
-       first_line_expected[cycle + 2] = 1'b1;
-       first_line_value[cycle + 2] = fetch_pred_target[45:6];
-@@ -868,6 +872,7 @@
-         be_log.push_back(cycle);
-         if (be_kind == KIND_FLUSH) begin
-           stat_flushes++;
-+          last_flush_accept = cycle;
-           if (waiting_flush) begin
-             waiting_flush = 1'b0;
-             wrong_path = 1'b0;
-@@ -1359,8 +1364,9 @@
+   localparam int CAUSE_CREDITS   = 0;
+   localparam int CAUSE_SPACING   = 1;
+@@ -758,6 +759,8 @@
+       return DROP_QUEUE_FULL;
+     if (outcome == model.FIRST_DISABLED)
+       return DROP_DISABLED;
++    if (outcome == model.FIRST_FLUSHED)
++      return DROP_FLUSHED;
+     return DROP_UNRESOLVED;
+   endfunction
+ 
+@@ -843,7 +846,7 @@
+   // figures over the results from the given index on
+   task automatic report_first_lines(input string what, input int from);
+     int     after [int];
+-    int     drops [5];
++    int     drops [6];
+     int     causes [4];
+     int     checked, on_time, late, worst, met, waited, delay;
+     string  histogram;
+@@ -853,7 +856,7 @@
+     worst = 0;
+     met = 0;
+     waited = 0;
+-    for (int k = 0; k < 5; k++)
++    for (int k = 0; k < 6; k++)
+       drops[k] = 0;
+     for (int k = 0; k < 4; k++)
+       causes[k] = 0;
+@@ -882,10 +885,10 @@
+     histogram = "";
+     foreach (after[delay])
+       histogram = {histogram, $sformatf(" %0d:%0d", delay, after[delay])};
+-    $display("first lines, %s: %0d checked, %0d on time and %0d late, worst %0d cycles after the prediction, %0d dropped (queue full %0d, prefetch off %0d, reset %0d, unresolved %0d)",
+-             what, checked, on_time, late, worst, drops[DROP_QUEUE_FULL] + drops[DROP_DISABLED] + drops[DROP_RESET] +
+-             drops[DROP_UNRESOLVED], drops[DROP_QUEUE_FULL], drops[DROP_DISABLED], drops[DROP_RESET],
+-             drops[DROP_UNRESOLVED]);
++    $display("first lines, %s: %0d checked, %0d on time and %0d late, worst %0d cycles after the prediction, %0d dropped (queue full %0d, flush %0d, prefetch off %0d, reset %0d, unresolved %0d)",
++             what, checked, on_time, late, worst, drops[DROP_QUEUE_FULL] + drops[DROP_FLUSHED] + drops[DROP_DISABLED] +
++             drops[DROP_RESET] + drops[DROP_UNRESOLVED], drops[DROP_QUEUE_FULL], drops[DROP_FLUSHED],
++             drops[DROP_DISABLED], drops[DROP_RESET], drops[DROP_UNRESOLVED]);
+     $display("first lines, %s: cycles after the prediction:%s", what, histogram);
+     $display("first lines, %s: %0d inside the bound's conditions, %0d outside (credits late %0d, hits closer than 5 cycles %0d, earlier line late %0d, pool lowered %0d, a line can count under several), %0d later than 2 cycles",
+              what, met, checked - met, causes[CAUSE_CREDITS], causes[CAUSE_SPACING], causes[CAUSE_WAIT],
+@@ -1660,8 +1663,9 @@
        send_packet(KIND_FLUSH, 96'b0, c + d);
        wait_until(c + 14);
        expect_prediction(index, 1'b1, TYPE_CALL, 4'd5, at(call_target[d + 1], 0), "call under flush");
@@ -108,7 +146,7 @@
      end
  
      // return at c after an on-path call, flush accepted at c+d
-@@ -1375,8 +1381,8 @@
+@@ -1676,8 +1680,8 @@
        wait_until(c + 14);
        expect_prediction(index, 1'b1, TYPE_RETURN, 4'd2, (d <= 1) ? at(stale_line, 0) : at(outer_line[d + 1], 5),
                          "return under flush");
@@ -119,7 +157,7 @@
      end
  
      // restarts accepted from f-2 to f merge in f+1 to f+3 and stay off path, so the return after them finds the
-@@ -1496,6 +1502,66 @@
+@@ -1797,6 +1801,66 @@
      fetch_mode = FETCH_OFF;
    endtask
  
@@ -186,7 +224,7 @@
    // OFF-PATH: lookups behind a taken prediction change nothing
    task automatic test_offpath();
      logic [39:0] a, l, f, q, p, q2, l2;
-@@ -2970,6 +3036,8 @@
+@@ -3863,6 +3927,8 @@
    //                 sweep, after a scan shift; first-cycle lookup, packet, fill, access and credit (R9, R10)
    //   flush         flush in each cycle c-1..c+4 around a call and a return (R3); restarts accepted in f-2..f
    //                 stay off path (V2); flush held back by be_ready
@@ -195,11 +233,11 @@
    //   offpath       call in L and return in L+1 (R2); jump from L to L+1 with stack A, B; return on the
    //                 empty stack after a reset; cancels of stacked calls in every way
    //   recorder      access stream lagging 0, 4, 8 and 16 blocks and a 30-cycle miss, with a callee of 4 and
-@@ -3024,6 +3092,7 @@
+@@ -3930,6 +3996,7 @@
        "workload":     begin watchdog_cycles = cycle + 7000;  test_workload();     end
        "reset":        begin watchdog_cycles = cycle + 9000;  test_reset();        end
        "flush":        begin watchdog_cycles = cycle + 3000;  test_flush();        end
 +      "stale_expansions": begin watchdog_cycles = cycle + 4000; test_stale_expansions(); end
        "offpath":      begin watchdog_cycles = cycle + 2000;  test_offpath();      end
-       "recorder":     begin watchdog_cycles = cycle + 15000; test_recorder();     end
-       "sameline":     begin watchdog_cycles = cycle + 3000;  test_sameline();     end
+       "recorder":     begin watchdog_cycles = cycle + 24000; test_recorder();     end
+       "recorder_unfetched":     begin watchdog_cycles = cycle + 2000; test_recorder_unfetched();     end

@@ -11,7 +11,7 @@
        "+test=random +seed=2",
 --- a/model/owasco_btb_model.sv
 +++ b/model/owasco_btb_model.sv
-@@ -903,6 +903,7 @@
+@@ -964,6 +964,7 @@
      logic lookup_accepted;
      logic packet_accepted;
      logic next_fetch_ready;
@@ -19,7 +19,7 @@
      int   next_held;
  
      quiet = stage2 || sweep_active;
-@@ -997,7 +998,8 @@
+@@ -1058,7 +1059,8 @@
        update_queue.push_back('{writeback: 1'b0, update_type: packet_data[1:0], branch: packet_data[45:2],
                                 target: packet_data[89:46], set: 8'b0, way: 2'b0, kind: 1'b0, word: 32'b0});
      end
@@ -29,7 +29,7 @@
        update_queue.push_back(writeback_entry);
        count_writebacks++;
      end else if (writeback_valid) begin
-@@ -1040,9 +1042,12 @@
+@@ -1101,9 +1103,12 @@
      if (update_queue.size() > 8)
        $error("model: update queue holds %0d entries", update_queue.size());
  
@@ -45,7 +45,7 @@
      stage2 = stage1;
 --- a/tb/owasco_btb_tb.sv
 +++ b/tb/owasco_btb_tb.sv
-@@ -254,6 +254,18 @@
+@@ -258,6 +258,18 @@
    longint      stat_accesses;
    longint      stat_be_ready_low;
    longint      stat_first_lines;
@@ -64,7 +64,7 @@
    bit          counting;
  
    // latency and handshake checks
-@@ -894,6 +906,27 @@
+@@ -1157,6 +1169,27 @@
        end
        if (counting && be_ready !== 1'b1 && !quiet_now)
          stat_be_ready_low++;
@@ -92,7 +92,7 @@
  
        // prefetch requests and credit returns; the L1-I drops what was outstanding at a reset
        credits_returned_lag[3] = credits_returned_lag[2];
-@@ -1013,7 +1046,7 @@
+@@ -1280,7 +1313,7 @@
              next_addr = script_lookups[0].addr;
              next_restart = script_lookups[0].restart;
              driving_script <= 1'b1;
@@ -101,7 +101,7 @@
              next_valid = 1'b1;
              next_addr = at(filler_line + 40'(cycle % 64), 0);
            end
-@@ -2237,7 +2270,7 @@
+@@ -2723,7 +2756,7 @@
    endtask
  
    // HELD REFRESH: the call and the return footprint write-backs of one way wait in the update queue together,
@@ -110,7 +110,7 @@
    // lines and no reset comes between cases, so the pair moves through the queue's entries. With no entry
    // ahead, the first slot is also moved from a cycle before the second write-back is emitted to well after
    // it, so that the first write refreshes the open recording, the entry entering in its own cycle, or the
-@@ -2334,7 +2367,7 @@
+@@ -2820,7 +2853,7 @@
        held_refresh_case(order == 1, -1, 0, number++);
        held_refresh_case(order == 1, 0, 0, number++);
        held_refresh_case(order == 1, 1, 0, number++);
@@ -119,7 +119,7 @@
          held_refresh_case(order == 1, 6, ahead, number++);
      end
    endtask
-@@ -2742,6 +2775,8 @@
+@@ -3469,6 +3502,8 @@
      logic [39:0] callee [16];
      longint queued_before;
      longint dropped_before;
@@ -128,7 +128,7 @@
  
      // program traffic with no stalls and bursts of retire updates
      build_program();
-@@ -2776,7 +2811,7 @@
+@@ -3503,7 +3538,7 @@
      if (low_cycles == 0 || max_queue < 7)
        fail("the update queue never reached 7 entries with be_ready low");
  
@@ -137,7 +137,7 @@
      for (int i = 0; i < 16; i++) begin
        site[i] = area + 40'h4000 + 40'(8 * i + 1);
        callee[i] = area + 40'h5000 + 40'(32 * i);
-@@ -2792,36 +2827,50 @@
+@@ -3519,36 +3554,50 @@
      queued_before = model.count_writebacks;
      dropped_before = model.count_writebacks_dropped;
  
@@ -207,7 +207,7 @@
      // two write-backs of one kind to one way: the later one is written last and keeps its own vector
      filler_lookups = 1;
      fetch_mode = FETCH_SCRIPT;
-@@ -2842,6 +2891,122 @@
+@@ -3569,6 +3618,122 @@
      fetch_mode = FETCH_OFF;
    endtask
  
@@ -330,9 +330,9 @@
    // CONFIGURATION: changes with lookups, recordings, expansions and credits in flight
    task automatic test_config();
      bit lowered;
-@@ -2981,7 +3146,11 @@
-   //   credits       pools of 4 and 3, late credits, hits every 1 to 16 lookups with full vectors (R6);
-   //                 pf1 matching a filter entry while pf0 allocates the next
+@@ -3715,7 +3880,11 @@
+   //                 under a pool of 3; spaced hits that keep the bound's conditions, where every first line
+   //                 leaves two cycles after its prediction (V3); random redirects and program traffic
    //   idle_start    first lookup, packet, fill, access and credit after 20 idle cycles (R7)
 -  //   backpressure  be_ready low at 7 held entries, write-backs dropped at 6
 +  //   backpressure  be_ready low at 7 held entries; with the write slot, write-backs dropped at 5, a forced
@@ -342,16 +342,16 @@
 +  //                 and dropped at 5; one retire update per 42 cycles at 0.95 lookups per cycle or more
    //   config        enables, window and pool changed with work in flight; pool lowered from 15 to 3 with
    //                 13 requests outstanding (V5)
-   //   random        random settings, configuration changes and minimum-length resets from running traffic
-@@ -3030,6 +3199,7 @@
-       "credits":      begin watchdog_cycles = cycle + 6000;  test_credits();      end
+   //   random        random settings, configuration changes and minimum-length resets from running traffic,
+@@ -3774,6 +3943,7 @@
+       "first_lines":  begin watchdog_cycles = cycle + 400000; test_first_lines(); end
        "idle_start":   begin watchdog_cycles = cycle + 2000;  test_idle_start();   end
        "backpressure": begin watchdog_cycles = cycle + 5000;  test_backpressure(); end
 +      "write_slot":   begin watchdog_cycles = cycle + 6000;  test_write_slot();   end
        "config":       begin watchdog_cycles = cycle + 5000;  test_config();       end
        "random":       begin watchdog_cycles = cycle + 9000;  test_random();       end
        "return_way":   begin watchdog_cycles = cycle + 3000;  test_return_way();   end
-@@ -3125,6 +3295,15 @@
+@@ -3869,6 +4039,15 @@
      stat_fills = 0;
      stat_accesses = 0;
      stat_be_ready_low = 0;
@@ -365,11 +365,11 @@
 +    forced_writeback = 0;
 +    fetch_low_last = 1'b0;
      stat_first_lines = 0;
+     request_number = 0;
      main_entry = 44'b0;
- 
-@@ -3140,6 +3319,15 @@
- 
-     run_test();
+@@ -3888,6 +4067,15 @@
+     if (stat_first_lines != 0)
+       report_first_lines("whole run", 0);
  
 +    // With the write slot be_ready is low for at most 4 cycles in a row while a lookup is presented in every
 +    // cycle, and for at most 5 with idle fetch cycles. Reset and the sweep do not count.
@@ -383,7 +383,7 @@
      if (failures == 0) begin
        $display("FIGURE cycles %0d", cycle);
        $display("BENCH PASS");
-@@ -3150,6 +3338,18 @@
+@@ -3898,6 +4086,18 @@
      $finish(0);
    end
  

@@ -81,6 +81,7 @@ module owasco_btb_model #(
     logic        kind;
     logic [39:0] base;
     logic [39:0] branch;        // line of the lookup that made it
+    logic        branch_seen;   // the last beat it saw showed its branch line
     logic [7:0]  set;
     logic [1:0]  way;
     logic [31:0] word;
@@ -92,7 +93,21 @@ module owasco_btb_model #(
     logic [39:0] base;
     logic [12:0] pending;
     logic        first_sent;
+    longint      merge_cycle;
   } expansion_t;
+
+  // What became of the first line of each expansion, for the bench
+  localparam logic [2:0] FIRST_SENT       = 3'd0;
+  localparam logic [2:0] FIRST_FILTERED   = 3'd1;  // every line was sent before
+  localparam logic [2:0] FIRST_QUEUE_FULL = 3'd2;
+  localparam logic [2:0] FIRST_DISABLED   = 3'd3;
+
+  typedef struct packed {
+    longint      merge_cycle;
+    longint      cycle;          // of the selection or the drop
+    logic [2:0]  outcome;
+    logic [39:0] line;
+  } first_line_t;
 
   // HASHES AND WORD FIELDS
   function automatic logic [15:0] ubtb_tag(input logic [45:0] a);
@@ -221,6 +236,7 @@ module owasco_btb_model #(
   longint      count_writebacks;
   longint      count_writebacks_dropped;
   longint      count_expansions;
+  first_line_t first_lines [$];  // emptied by the bench
 
   // per-cycle values
   copy_event_t event_now;
@@ -360,6 +376,7 @@ module owasco_btb_model #(
     e.base = base;
     e.pending = {vector, 1'b1};
     e.first_sent = 1'b0;
+    e.merge_cycle = cycle;
     return e;
   endfunction
 
@@ -471,7 +488,7 @@ module owasco_btb_model #(
       if (recorder_enable) begin
         new_recording_valid = 1'b1;
         new_recording = '{open: 1'b0, armed: 1'b0, kind: CALLFP, base: merge_u_target[43:4], branch: line,
-                          set: set, way: merge_u_way, word: word, count: 6'd0, vector: 12'b0};
+                          branch_seen: 1'b0, set: set, way: merge_u_way, word: word, count: 6'd0, vector: 12'b0};
       end
       if (prefetch_enable) begin
         new_expansion_valid = 1'b1;
@@ -485,7 +502,8 @@ module owasco_btb_model #(
         if (recorder_enable) begin
           new_recording_valid = 1'b1;
           new_recording = '{open: 1'b0, armed: 1'b0, kind: RETFP, base: popped.ret[43:4], branch: line,
-                            set: popped.set, way: popped.way, word: popped.word, count: 6'd0, vector: 12'b0};
+                            branch_seen: 1'b0, set: popped.set, way: popped.way, word: popped.word, count: 6'd0,
+                            vector: 12'b0};
         end
         if (prefetch_enable) begin
           new_expansion_valid = 1'b1;
@@ -573,15 +591,27 @@ module owasco_btb_model #(
     logic [39:0] x;
     logic [39:0] distance;
     recording_t  head;
+    int          by_base;
+    int          by_branch;
     x = access_reg_line;
     if (recordings.size() == 0)
       return;
     head = recordings[0];
 
+    // oldest later recordings reached by their base and by their branch line
+    by_base = 0;
+    by_branch = 0;
+    for (int i = recordings.size() - 1; i >= 1; i--) begin
+      if (x == recordings[i].base && (i == 1 || recordings[i].branch_seen))
+        by_base = i;
+      if (x == recordings[i].branch)
+        by_branch = i;
+    end
+
     // open head
-    if (head.open && recordings.size() >= 2 && x == recordings[1].base) begin
+    if (head.open && by_base != 0) begin
       close_recording(head);
-      void'(recordings.pop_front());
+      skip_to(by_base);
       recordings[0].open = 1'b1;
       recordings[0].count = 6'd0;
       recordings[0].vector = 12'b0;
@@ -593,7 +623,12 @@ module owasco_btb_model #(
       recordings[0] = head;
       if ({1'b0, head.count} >= {2'b0, window} + 7'd1) begin
         close_recording(head);
-        void'(recordings.pop_front());
+        if (by_branch != 0) begin
+          skip_to(by_branch);
+          recordings[0].armed = 1'b1;
+        end else begin
+          void'(recordings.pop_front());
+        end
       end
 
     // pending or armed head
@@ -605,14 +640,26 @@ module owasco_btb_model #(
       recordings[0].armed = 1'b1;
     end else if (head.armed) begin
       // fetch did not follow the branch
-      void'(recordings.pop_front());
-      if (recordings.size() != 0 && x == recordings[0].branch)
+      if (by_branch != 0) begin
+        skip_to(by_branch);
         recordings[0].armed = 1'b1;
-    end else if (recordings.size() >= 2 && x == recordings[1].branch) begin
+      end else begin
+        void'(recordings.pop_front());
+      end
+    end else if (by_branch != 0) begin
       // the stream has passed the pending head
-      void'(recordings.pop_front());
+      skip_to(by_branch);
       recordings[0].armed = 1'b1;
     end
+
+    // rule 1 of the next beat
+    foreach (recordings[i])
+      recordings[i].branch_seen = x == recordings[i].branch;
+  endtask
+
+  task automatic skip_to(input int index);
+    repeat (index)
+      void'(recordings.pop_front());
   endtask
 
   // COPY EVENT ON EVERY HOLDER
@@ -652,6 +699,11 @@ module owasco_btb_model #(
         return i;
     return -1;
   endfunction
+
+  task automatic note_first_line(input expansion_t e, input logic [2:0] outcome, input logic [39:0] line);
+    if (!e.first_sent)
+      first_lines.push_back('{merge_cycle: e.merge_cycle, cycle: cycle, outcome: outcome, line: line});
+  endtask
 
   task automatic expander_stage();
     logic        match0 [FILTER_ENTRIES];
@@ -693,6 +745,8 @@ module owasco_btb_model #(
         if (region_mask[bit_index])
           mask_expansion.pending[i] = 1'b0;
       end
+      if (mask_expansion.pending == 13'b0)
+        note_first_line(mask_expansion, FIRST_FILTERED, 40'b0);
     end
 
     // the pool in force this cycle, so a lowered pool holds back every request until enough return
@@ -729,6 +783,7 @@ module owasco_btb_model #(
       if (send_a) begin
         pf0_v = 1'b1;
         pf0_line = e.base + 40'(a);
+        note_first_line(e, FIRST_SENT, pf0_line);
         e.pending[a] = 1'b0;
         e.first_sent = 1'b1;
         sent_lines = 1;
@@ -750,8 +805,10 @@ module owasco_btb_model #(
       if (expansion_queue[i].pending == 13'b0)
         expansion_queue.delete(i);
     if (mask_valid && mask_expansion.pending != 13'b0) begin
-      if (expansion_queue.size() == 4)
+      if (expansion_queue.size() == 4) begin
+        note_first_line(expansion_queue[0], FIRST_QUEUE_FULL, 40'b0);
         void'(expansion_queue.pop_front());
+      end
       expansion_queue.push_back(mask_expansion);
     end
 
@@ -805,6 +862,10 @@ module owasco_btb_model #(
     if (new_expansion_valid)
       count_expansions++;
     if (!prefetch_enable) begin
+      if (mask_valid)
+        note_first_line(mask_expansion, FIRST_DISABLED, 40'b0);
+      foreach (expansion_queue[i])
+        note_first_line(expansion_queue[i], FIRST_DISABLED, 40'b0);
       compare_valid = 1'b0;
       mask_valid = 1'b0;
       expansion_queue.delete();

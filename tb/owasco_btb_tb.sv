@@ -199,7 +199,11 @@ module owasco_btb_tb;
   longint      miss_until;
   bit          l1i_present [logic [39:0]];
   int          fill_percent;
-  longint      credit_due [$];
+  typedef struct {
+    longint      due;
+    longint      number;
+  } credit_due_t;
+  credit_due_t credit_due [$];
   int          credit_delay_min;
   int          credit_delay_max;
   int          credits_dropped;
@@ -258,10 +262,47 @@ module owasco_btb_tb;
 
   // latency and handshake checks
   longint      accept_history [$];
-  logic        first_line_expected [longint];
-  logic [39:0] first_line_value [longint];
   bit          sent_lines_seen [logic [39:0]];
   bit          check_first_line;
+
+  // FIRST LINES
+  localparam int DROP_NONE       = 0;
+  localparam int DROP_QUEUE_FULL = 1;
+  localparam int DROP_DISABLED   = 2;
+  localparam int DROP_RESET      = 3;
+  localparam int DROP_UNRESOLVED = 4;
+
+  localparam int CAUSE_CREDITS   = 0;
+  localparam int CAUSE_SPACING   = 1;
+  localparam int CAUSE_WAIT      = 2;
+  localparam int CAUSE_POOL      = 3;
+
+  typedef struct {
+    bit          checked;        // predicted while first lines are checked
+    bit          fresh;          // its base had never been requested, so the base goes first
+    logic [39:0] base;
+  } first_watch_t;
+  first_watch_t first_watch [longint];    // by merge cycle
+
+  typedef struct {
+    longint      merge;
+    longint      leave;          // cycle on l1i_pf0, or -1 when dropped
+    int          dropped;
+    logic [3:0]  causes;         // conditions of the bound that failed, by CAUSE_*
+  } first_result_t;
+  first_result_t first_waiting [$];      // resolved, judged once their credits are known
+  first_result_t first_results [$];
+
+  typedef struct {
+    longint      merge;
+    longint      selected;
+  } first_selection_t;
+  first_selection_t first_selections [$];
+  longint      expansion_merges [$];
+  longint      pool_decreases [$];        // first cycle of a lowered pool
+  longint      request_port [longint];    // by request number
+  longint      request_return [longint];
+  longint      request_number;
 
   // mismatch report
   string       history [$];
@@ -644,29 +685,253 @@ module owasco_btb_tb;
       fail($sformatf("%0d prefetch requests outstanding after the pool fell from %0d", requests_seen - credits_returned_lag[2], pool_slack_bound));
     if (pool_slack && requests_seen - credits_returned_lag[2] <= pool_tb)
       pool_slack = 0;
+  endtask
 
-    // first line of a fresh call or jump target two cycles after its prediction, when a credit is free
-    if (first_line_expected.exists(cycle + 1) && model_free == 4'd0) begin
-      first_line_expected.delete(cycle + 1);
-      first_line_value.delete(cycle + 1);
+  // FIRST-LINE BOUND
+  // Every expansion that an on-path hit starts is followed until its first line is on l1i_pf0 or the model drops
+  // it. A line is judged once the credits outstanding when it was first tried are back, against the conditions of
+  // the bound, and inside them it must leave exactly two cycles after its prediction.
+  task automatic watch_first_line();
+    logic [39:0] base;
+    bit          fresh;
+    base = fetch_pred_target[45:6];
+    fresh = !sent_lines_seen.exists(base) && !(l1i_pf0_valid === 1'b1 && l1i_pf0_addr == base) &&
+            !(l1i_pf1_valid === 1'b1 && l1i_pf1_addr == base);
+    expansion_merges.push_back(cycle - 1);
+    first_watch[cycle - 1] = '{checked: check_first_line, fresh: fresh, base: base};
+  endtask
+
+  // Conditions that fail for the first line of the expansion merged in the given cycle. The line is tried two
+  // cycles after that merge, and with credits back in time the requests outstanding then were selected in the ten
+  // cycles before.
+  function automatic logic [3:0] first_line_causes(input longint merge);
+    logic [3:0] causes;
+    longint     tried;
+    longint     previous;
+    causes = 4'b0;
+    tried = merge + 2;
+
+    // every outstanding credit back within 8 cycles of its request
+    foreach (request_port[n]) begin
+      if (request_port[n] > tried || (request_return.exists(n) && request_return[n] < tried - 1))
+        continue;
+      if (!request_return.exists(n) || request_return[n] - request_port[n] > 8)
+        causes[CAUSE_CREDITS] = 1'b1;
     end
-    if (first_line_expected.exists(cycle)) begin
-      if (!(l1i_pf0_valid === 1'b1 && l1i_pf0_addr === first_line_value[cycle]))
-        fail($sformatf("first prefetch line %h expected on pf0 in cycle %0d", first_line_value[cycle], cycle));
-      stat_first_lines++;
-      first_line_expected.delete(cycle);
-      first_line_value.delete(cycle);
+
+    // expansions merged at least five cycles apart
+    previous = -1;
+    foreach (expansion_merges[i]) begin
+      if (expansion_merges[i] < merge - 10 || expansion_merges[i] > merge)
+        continue;
+      if (previous >= 0 && expansion_merges[i] - previous < 5)
+        causes[CAUSE_SPACING] = 1'b1;
+      previous = expansion_merges[i];
+    end
+
+    // no earlier first line selected late within the window
+    foreach (first_selections[i])
+      if (first_selections[i].selected >= tried - 10 && first_selections[i].selected < tried &&
+          first_selections[i].selected != first_selections[i].merge + 2)
+        causes[CAUSE_WAIT] = 1'b1;
+
+    foreach (pool_decreases[i])
+      if (pool_decreases[i] >= tried - 10 && pool_decreases[i] <= tried)
+        causes[CAUSE_POOL] = 1'b1;
+    return causes;
+  endfunction
+
+  function automatic int drop_of(input logic [2:0] outcome);
+    if (outcome == model.FIRST_QUEUE_FULL)
+      return DROP_QUEUE_FULL;
+    if (outcome == model.FIRST_DISABLED)
+      return DROP_DISABLED;
+    return DROP_UNRESOLVED;
+  endfunction
+
+  task automatic judge_first_line(input first_result_t result);
+    longint after;
+    result.causes = first_line_causes(result.merge);
+    stat_first_lines++;
+    first_results.push_back(result);
+
+    // Only a full queue drops a first line for want of credits. The other drops discard the expansion.
+    if (result.dropped != DROP_NONE) begin
+      if (result.causes == 4'b0 && (result.dropped == DROP_QUEUE_FULL || result.dropped == DROP_UNRESOLVED))
+        fail($sformatf("first line of the expansion merged in cycle %0d never left, with the bound's conditions met",
+                       result.merge));
+      return;
+    end
+    after = result.leave - result.merge - 1;
+    if (result.causes == 4'b0 && after != 2)
+      fail($sformatf("first line of the expansion merged in cycle %0d left %0d cycles after its prediction, with the bound's conditions met",
+                     result.merge, after));
+  endtask
+
+  task automatic judge_waiting_first_lines(input bit all);
+    int i;
+    i = 0;
+    while (i < first_waiting.size()) begin
+      if (all || cycle > first_waiting[i].merge + 42) begin
+        judge_first_line(first_waiting[i]);
+        first_waiting.delete(i);
+      end else begin
+        i++;
+      end
     end
   endtask
 
-  // The first line of an expansion that starts on a line never sent must be on pf0 two cycles after the
-  // prediction whenever a credit is free.
-  task automatic note_first_line();
-    if (check_first_line && model_expansion === 1'b1 && !sent_lines_seen.exists(fetch_pred_target[45:6])) begin
-      first_line_expected[cycle + 2] = 1'b1;
-      first_line_value[cycle + 2] = fetch_pred_target[45:6];
+  task automatic forget_first_line_history();
+    longint horizon;
+    longint old [$];
+    horizon = cycle - 200;
+    foreach (first_watch[m])
+      if (m - 50 < horizon)
+        horizon = m - 50;
+    foreach (first_waiting[i])
+      if (first_waiting[i].merge - 50 < horizon)
+        horizon = first_waiting[i].merge - 50;
+    while (expansion_merges.size() != 0 && expansion_merges[0] < horizon)
+      void'(expansion_merges.pop_front());
+    while (first_selections.size() != 0 && first_selections[0].selected < horizon)
+      void'(first_selections.pop_front());
+    while (pool_decreases.size() != 0 && pool_decreases[0] < horizon)
+      void'(pool_decreases.pop_front());
+    foreach (request_return[n])
+      if (request_return[n] < horizon)
+        old.push_back(n);
+    foreach (old[k]) begin
+      request_return.delete(old[k]);
+      request_port.delete(old[k]);
     end
   endtask
+
+  // End of a run: lines still waiting count as dropped, except those too recent to have been tried.
+  task automatic close_first_lines();
+    foreach (first_watch[m])
+      if (first_watch[m].checked && cycle > m + 3)
+        first_waiting.push_back('{merge: m, leave: -1, dropped: DROP_UNRESOLVED, causes: 4'b0});
+    first_watch.delete();
+    judge_waiting_first_lines(1);
+  endtask
+
+  task automatic settle_first_lines();
+    int checked;
+    for (int k = 0; k < 400; k++) begin
+      checked = 0;
+      foreach (first_watch[m])
+        if (first_watch[m].checked)
+          checked++;
+      if (checked == 0 && first_waiting.size() == 0)
+        return;
+      @(negedge clk);
+    end
+  endtask
+
+  // figures over the results from the given index on
+  task automatic report_first_lines(input string what, input int from);
+    int     after [int];
+    int     drops [5];
+    int     causes [4];
+    int     checked, on_time, late, worst, met, waited, delay;
+    string  histogram;
+    checked = 0;
+    on_time = 0;
+    late = 0;
+    worst = 0;
+    met = 0;
+    waited = 0;
+    for (int k = 0; k < 5; k++)
+      drops[k] = 0;
+    for (int k = 0; k < 4; k++)
+      causes[k] = 0;
+    for (int i = from; i < first_results.size(); i++) begin
+      checked++;
+      if (first_results[i].causes == 4'b0)
+        met++;
+      for (int k = 0; k < 4; k++)
+        if (first_results[i].causes[k])
+          causes[k]++;
+      if (first_results[i].dropped != DROP_NONE) begin
+        drops[first_results[i].dropped]++;
+        continue;
+      end
+      delay = int'(first_results[i].leave - first_results[i].merge - 1);
+      after[delay] = after.exists(delay) ? after[delay] + 1 : 1;
+      if (delay <= 4)
+        on_time++;
+      else
+        late++;
+      if (delay > 2)
+        waited++;
+      if (delay > worst)
+        worst = delay;
+    end
+    histogram = "";
+    foreach (after[delay])
+      histogram = {histogram, $sformatf(" %0d:%0d", delay, after[delay])};
+    $display("first lines, %s: %0d checked, %0d on time and %0d late, worst %0d cycles after the prediction, %0d dropped (queue full %0d, prefetch off %0d, reset %0d, unresolved %0d)",
+             what, checked, on_time, late, worst, drops[DROP_QUEUE_FULL] + drops[DROP_DISABLED] + drops[DROP_RESET] +
+             drops[DROP_UNRESOLVED], drops[DROP_QUEUE_FULL], drops[DROP_DISABLED], drops[DROP_RESET],
+             drops[DROP_UNRESOLVED]);
+    $display("first lines, %s: cycles after the prediction:%s", what, histogram);
+    $display("first lines, %s: %0d inside the bound's conditions, %0d outside (credits late %0d, hits closer than 5 cycles %0d, earlier line late %0d, pool lowered %0d, a line can count under several), %0d later than 2 cycles",
+             what, met, checked - met, causes[CAUSE_CREDITS], causes[CAUSE_SPACING], causes[CAUSE_WAIT],
+             causes[CAUSE_POOL], waited);
+  endtask
+
+  // The model lists what became of each first line as it selects or drops it, and the selected line is on the port
+  // when the list is read here.
+  always @(negedge clk) begin
+    longint      merge;
+    longint      selected;
+    logic [2:0]  outcome;
+    logic [39:0] line;
+    first_watch_t watch;
+    while (model.first_lines.size() != 0) begin
+      merge = model.first_lines[0].merge_cycle;
+      selected = model.first_lines[0].cycle;
+      outcome = model.first_lines[0].outcome;
+      line = model.first_lines[0].line;
+      void'(model.first_lines.pop_front());
+      if (outcome == model.FIRST_SENT)
+        first_selections.push_back('{merge: merge, selected: selected});
+      if (!first_watch.exists(merge))
+        continue;
+      watch = first_watch[merge];
+      first_watch.delete(merge);
+      if (!watch.checked || outcome == model.FIRST_FILTERED)
+        continue;
+      if (outcome != model.FIRST_SENT) begin
+        first_waiting.push_back('{merge: merge, leave: -1, dropped: drop_of(outcome), causes: 4'b0});
+        continue;
+      end
+      if (!(l1i_pf0_valid === 1'b1 && l1i_pf0_addr === line))
+        fail($sformatf("first line %h of the expansion merged in cycle %0d missing from pf0", line, merge));
+      if (watch.fresh && line != watch.base)
+        fail($sformatf("expansion merged in cycle %0d sent %h first, ahead of its base %h that was never requested",
+                       merge, line, watch.base));
+      first_waiting.push_back('{merge: merge, leave: cycle, dropped: DROP_NONE, causes: 4'b0});
+    end
+
+    // a reset drops every expansion and the requests outstanding at the L1-I
+    if (model_quiet === 1'b1) begin
+      foreach (first_watch[m])
+        if (first_watch[m].checked)
+          first_waiting.push_back('{merge: m, leave: -1, dropped: DROP_RESET, causes: 4'b0});
+      first_watch.delete();
+      judge_waiting_first_lines(1);
+      expansion_merges.delete();
+      first_selections.delete();
+      pool_decreases.delete();
+      request_port.delete();
+      request_return.delete();
+    end
+
+    judge_waiting_first_lines(0);
+    if (cycle % 64 == 0)
+      forget_first_line_history();
+  end
 
   // FETCH AGENT: prediction handling on the program path
   task automatic handle_program_prediction(input inflight_t e);
@@ -718,7 +983,6 @@ module owasco_btb_tb;
         inflight[i].kept = 1'b0;
       fetch_pc = next_fetch;
       stat_hits++;
-      note_first_line();
     end
 
     if (!(e.correct_path && !wrong_path))
@@ -799,8 +1063,6 @@ module owasco_btb_tb;
           cfg_recorder = 1;
           cfg_window = 15;
           sent_lines_seen.delete();
-          first_line_expected.delete();
-          first_line_value.delete();
         end
       end
       if (rst_n === 1'b1 && rst_shift[0] === 1'b0)
@@ -851,10 +1113,10 @@ module owasco_btb_tb;
           end
           if (fetch_mode == FETCH_PROGRAM && e.kept)
             handle_program_prediction(e);
-          if (fetch_mode == FETCH_SCRIPT && fetch_pred_hit === 1'b1)
-            note_first_line();
         end
       end
+      if (model_expansion === 1'b1 && model_defined === 1'b1 && cycle >= judge_from)
+        watch_first_line();
       if (last_low_cycle >= 0 && cycle == last_low_cycle + 2)
         inflight.delete();
       else if (last_low_cycle >= 0 && cycle < last_low_cycle + 2)
@@ -882,6 +1144,7 @@ module owasco_btb_tb;
           if (((be_data[12:9] < 4'd3) ? 3 : int'(be_data[12:9])) < pool_tb) begin
             pool_slack = 1;
             pool_slack_bound = pool_tb;
+            pool_decreases.push_back(cycle + 1);
           end
           pool_tb = (be_data[12:9] < 4'd3) ? 3 : int'(be_data[12:9]);
           cfg_ubtb = be_data[0];
@@ -908,14 +1171,18 @@ module owasco_btb_tb;
           stat_prefetches++;
           sent_lines_seen[l1i_pf0_addr] = 1'b1;
           pf_log.push_back('{cycle: cycle, line: l1i_pf0_addr});
-          credit_due.push_back(cycle + rand_range(credit_delay_min, credit_delay_max));
+          request_port[request_number] = cycle;
+          credit_due.push_back('{due: cycle + rand_range(credit_delay_min, credit_delay_max), number: request_number});
+          request_number++;
         end
         if (l1i_pf1_valid === 1'b1) begin
           requests_seen++;
           stat_prefetches++;
           sent_lines_seen[l1i_pf1_addr] = 1'b1;
           pf_log.push_back('{cycle: cycle, line: l1i_pf1_addr});
-          credit_due.push_back(cycle + rand_range(credit_delay_min, credit_delay_max));
+          request_port[request_number] = cycle;
+          credit_due.push_back('{due: cycle + rand_range(credit_delay_min, credit_delay_max), number: request_number});
+          request_number++;
         end
 
         // A request selected in cycle t fits the pool in force in t, counting the credits returned up to
@@ -1078,7 +1345,8 @@ module owasco_btb_tb;
         credits_dropped--;
       end else begin
         for (int i = credit_due.size() - 1; i >= 0; i--) begin
-          if (credit_due[i] <= cycle && returning < 3) begin
+          if (credit_due[i].due <= cycle && returning < 3) begin
+            request_return[credit_due[i].number] = cycle;
             credit_due.delete(i);
             returning++;
           end
@@ -2058,6 +2326,217 @@ module owasco_btb_tb;
         fail($sformatf("line base+%0d of the call footprint lost to the held return write-back", k));
   endtask
 
+  // SKIPS TO A LATER RECORDING
+  // Each call sits in a set of its own and its target in a region of its own. Every lookup carries the restart
+  // bit, so no recording waits for a shadow, and fetch reads nothing but the given beats. The calls are then looked
+  // up again with the recorder off, and each must prefetch its base and exactly the lines written for it.
+  logic [39:0] skip_site [6];
+  logic [39:0] skip_base [6];
+  logic [39:0] skip_lines [$];
+  int          skip_cycles [$];
+
+  task automatic skip_beats(input int first, input logic [39:0] lines [$]);
+    foreach (lines[k]) begin
+      skip_lines.push_back(lines[k]);
+      skip_cycles.push_back(first + k);
+    end
+  endtask
+
+  task automatic skip_unrelated(input int first, input int count);
+    for (int k = 0; k < count; k++) begin
+      skip_lines.push_back(area + 40'h7000 + 40'(k));
+      skip_cycles.push_back(first + k);
+    end
+  endtask
+
+  task automatic skip_case(input string what, input logic [4:0] window, input int lookups [$],
+                           input logic [11:0] expected [$], input int cancel_call = -1, input int cancel_beat = -1);
+    longint c, check, from, to;
+    longint queued_before, dropped_before;
+    int calls, writebacks, found;
+    logic [11:0] read_back;
+    calls = lookups.size();
+    for (int i = 0; i < 6; i++) begin
+      skip_site[i] = area + 40'h0100 + 40'(8 * i + 1);
+      skip_base[i] = area + 40'h2000 + 40'(64 * i);
+    end
+    reset_left = 2;
+    wait_cycles(3);
+    wait_ready();
+    credit_delay_min = 2;
+    credit_delay_max = 4;
+    send_packet(KIND_CONFIG, config_data(1, 1, 0, 1, window, 4'd8), 0);
+    for (int i = 0; i < calls; i++)
+      train(TYPE_CALL, at(skip_site[i], 2), at(skip_base[i], 0));
+    send_packet(KIND_FLUSH, 96'b0, 0);
+    wait_written();
+    queued_before = model.count_writebacks;
+    dropped_before = model.count_writebacks_dropped;
+
+    // recordings and beats
+    fetch_mode = FETCH_SCRIPT;
+    c = cycle + 4;
+    foreach (lookups[i])
+      lookup_at(at(skip_site[i], 0), 1'b1, c + lookups[i]);
+    foreach (skip_lines[k])
+      access_queue.push_back('{line: skip_lines[k], at_cycle: c + skip_cycles[k]});
+
+    // An idle fetch unit gives a retire update its read slot two cycles after acceptance and its write slot two
+    // later, so the cancel lands in the cycle that processes the beat.
+    if (cancel_call >= 0) begin
+      send_packet(KIND_RETIRE, retire_data(TYPE_CALL, at(skip_site[cancel_call], 2), at(skip_base[cancel_call], 0)),
+                  c + skip_cycles[cancel_beat] - 3);
+      wait_until(c + skip_cycles[cancel_beat] + 2);
+      if (!(model.event_prev.valid && model.event_prev.cancel && model.event_prev.set == skip_site[cancel_call][7:0]))
+        fail($sformatf("%s: the cancel of call %0d missed the cycle of beat %0d", what, cancel_call, cancel_beat));
+    end
+    wait_until(c + skip_cycles[skip_cycles.size() - 1] + 8);
+    wait_written();
+    writebacks = 0;
+    foreach (expected[i])
+      if (expected[i] != 12'b0)
+        writebacks++;
+    if (model.count_writebacks - queued_before != writebacks || model.count_writebacks_dropped != dropped_before)
+      fail($sformatf("%s: %0d write-backs queued and %0d dropped, expected %0d and none", what,
+                     model.count_writebacks - queued_before, model.count_writebacks_dropped - dropped_before,
+                     writebacks));
+
+    // read back
+    send_packet(KIND_CONFIG, config_data(1, 1, 1, 0, window, 4'd8), 0);
+    wait_written();
+    check = cycle + 4;
+    for (int i = 0; i < calls; i++)
+      lookup_at(at(skip_site[i], 0), 1'b1, check + 20 * i);
+    wait_until(check + 20 * calls + 10);
+    fetch_mode = FETCH_OFF;
+    for (int i = 0; i < calls; i++) begin
+      from = check + 20 * i + 6;
+      to = from + 17;
+      read_back = 12'b0;
+      for (int k = 0; k < 12; k++)
+        read_back[k] = count_pf(skip_base[i] + 40'(k + 1), from, to) != 0;
+      found = count_pf_any(from, to);
+      if (count_pf(skip_base[i], from, to) != 1)
+        fail($sformatf("%s: call %0d did not prefetch its base", what, i));
+      if (read_back != expected[i] || found != 1 + $countones(expected[i]))
+        fail($sformatf("%s: call %0d read back footprint %03h in %0d lines, expected %03h", what, i, read_back,
+                       found, expected[i]));
+    end
+    $display("recorder: %s: %0d write-backs, footprints as expected", what, writebacks);
+    skip_lines.delete();
+    skip_cycles.delete();
+  endtask
+
+  // six calls, the first two never fetched, and the next four each read from its branch line on
+  task automatic test_recorder_unfetched();
+    new_area();
+    be_gap_percent = 0;
+    wait_ready();
+    for (int i = 2; i < 6; i++)
+      skip_beats(15 + 13 * (i - 2), '{area + 40'h0100 + 40'(8 * i + 1), area + 40'h2000 + 40'(64 * i),
+                                      area + 40'h2001 + 40'(64 * i), area + 40'h2002 + 40'(64 * i),
+                                      area + 40'h2003 + 40'(64 * i), area + 40'h2004 + 40'(64 * i)});
+    skip_case("calls 0 and 1 never fetched", 5'd3, '{0, 5, 10, 23, 36, 49},
+              '{12'h000, 12'h000, 12'h00f, 12'h00f, 12'h00f, 12'h00f});
+  endtask
+
+  // A closes by its window on the branch line of the next recording, which is then armed
+  task automatic test_recorder_window_skip();
+    logic [39:0] a, c2, c3;
+    logic [39:0] lines [$];
+    logic [11:0] vector;
+    new_area();
+    be_gap_percent = 0;
+    wait_ready();
+    a = area + 40'h2000;
+    c2 = area + 40'h2040;
+    c3 = area + 40'h2080;
+    for (int window = 2; window <= 6; window++) begin
+      lines = '{area + 40'h0101, a};
+      vector = 12'b0;
+      for (int j = 0; j < window; j++) begin
+        lines.push_back(a + 40'((j == 0) ? 1 : j + 2));
+        vector[(j == 0) ? 0 : j + 1] = 1'b1;
+      end
+      lines = {lines, area + 40'h0109, c2, c2 + 40'd1, c2 + 40'd2, area + 40'h0111, c3, c3 + 40'd1, c3 + 40'd3};
+      skip_beats(15, lines);
+      skip_unrelated(15 + lines.size(), window + 1);
+      skip_case($sformatf("window %0d closed on the next branch line", window), 5'(window), '{0, 5, 10},
+                '{vector, 12'h003, 12'h005});
+    end
+  endtask
+
+  // The third recording's branch line and then its base reach past an open head and a second never fetched. With
+  // another line between the two, the base alone does not.
+  task automatic test_recorder_open_skip();
+    logic [39:0] a, c3;
+    new_area();
+    be_gap_percent = 0;
+    wait_ready();
+    a = area + 40'h2000;
+    c3 = area + 40'h2080;
+    skip_beats(15, '{area + 40'h0101, a, a + 40'd1, a + 40'd2, area + 40'h0111, c3, c3 + 40'd1, c3 + 40'd4});
+    skip_unrelated(23, 6);
+    skip_case("third base after its branch line closes the open head", 5'd7, '{0, 5, 10},
+              '{12'h003, 12'h000, 12'h009});
+    skip_beats(15, '{area + 40'h0101, a, a + 40'd1, a + 40'd2, area + 40'h0111, area + 40'h7100, c3, c3 + 40'd1,
+                     c3 + 40'd4});
+    skip_unrelated(24, 6);
+    skip_case("third base one beat after its branch line", 5'd7, '{0, 5, 10}, '{12'h003, 12'h000, 12'h000});
+  endtask
+
+  // an armed head and the second are passed by the third's branch line
+  task automatic test_recorder_armed_skip();
+    logic [39:0] c3;
+    new_area();
+    be_gap_percent = 0;
+    wait_ready();
+    c3 = area + 40'h2080;
+    skip_beats(15, '{area + 40'h0101, area + 40'h0111, c3, c3 + 40'd2, c3 + 40'd3});
+    skip_unrelated(20, 2);
+    skip_case("armed head passed by the third's branch line", 5'd3, '{0, 5, 10}, '{12'h000, 12'h000, 12'h006});
+  endtask
+
+  // A retire write cancels the recording that a beat skips to, in the cycle of that beat, so the fourth becomes the
+  // head, pending: its base does not open it until its branch line has come.
+  task automatic test_recorder_cancel_skip();
+    logic [39:0] a, d;
+    new_area();
+    be_gap_percent = 0;
+    wait_ready();
+    a = area + 40'h2000;
+    d = area + 40'h20c0;
+    skip_beats(20, '{area + 40'h0111, d, d + 40'd1, area + 40'h0119, d, d + 40'd2});
+    skip_unrelated(26, 3);
+    skip_case("third skipped to from a pending head and cancelled", 5'd3, '{0, 5, 10, 15},
+              '{12'h000, 12'h000, 12'h000, 12'h002}, 2, 0);
+    skip_beats(20, '{area + 40'h0101, a, a + 40'd1, area + 40'h0111, area + 40'h2080, d, d + 40'd1, area + 40'h0119,
+                     d, d + 40'd2});
+    skip_unrelated(30, 7);
+    skip_case("third opened from an open head and cancelled", 5'd7, '{0, 5, 10, 15},
+              '{12'h001, 12'h000, 12'h000, 12'h002}, 2, 4);
+  endtask
+
+  // The beat comes in the merge cycle of the recording that it reaches, so that recording is the newest in the queue
+  // when the beat is processed: its base as the second closes an open head, and its branch line as the third passes
+  // a pending head.
+  task automatic test_recorder_newest_skip();
+    logic [39:0] a, r;
+    new_area();
+    be_gap_percent = 0;
+    wait_ready();
+    a = area + 40'h2000;
+    r = area + 40'h2040;
+    skip_beats(5, '{area + 40'h0101, a, a + 40'd1, a + 40'd2});
+    skip_beats(10, '{r, r + 40'd1, r + 40'd3});
+    skip_unrelated(13, 2);
+    skip_case("second's base in its merge cycle", 5'd3, '{0, 7}, '{12'h003, 12'h005});
+    r = area + 40'h2080;
+    skip_beats(15, '{area + 40'h0111, r, r + 40'd2});
+    skip_unrelated(18, 3);
+    skip_case("third's branch line in its merge cycle", 5'd3, '{0, 5, 12}, '{12'h000, 12'h000, 12'h002});
+  endtask
+
   task automatic test_recorder();
     new_area();
     be_gap_percent = 0;
@@ -2086,6 +2565,13 @@ module owasco_btb_tb;
     recorder_cancel();
     recorder_kinds();
     recorder_held_pair();
+
+    test_recorder_unfetched();
+    test_recorder_window_skip();
+    test_recorder_open_skip();
+    test_recorder_armed_skip();
+    test_recorder_cancel_skip();
+    test_recorder_newest_skip();
   endtask
 
   // CANCEL IN ANOTHER SET: jumps A and B sit in way 0 of two sets and jump C in way 1 of A's set. A's
@@ -2582,6 +3068,239 @@ module owasco_btb_tb;
       fail("the first line of R+1 was sent again while entry 15 still held it");
   endtask
 
+  // CREDITS AND THE FIRST-LINE BOUND
+  function automatic longint first_line_after(input longint merge);
+    foreach (first_results[i])
+      if (first_results[i].merge == merge)
+        return (first_results[i].dropped == DROP_NONE) ? first_results[i].leave - merge - 1 : -1;
+    return -2;
+  endfunction
+
+  // Six calls to regions the filter does not hold hit in consecutive cycles under a pool of 3, with every credit
+  // back 8 cycles after its request. The first three take the pool and the other three wait for its credits.
+  task automatic credits_close_hits();
+    logic [39:0] site [6];
+    logic [39:0] target [6];
+    longint c;
+    longint after [6];
+    longint expected [6];
+    reset_left = 2;
+    wait_cycles(3);
+    wait_ready();
+    send_packet(KIND_CONFIG, config_data(1, 1, 1, 1, 5'd15, 4'd3), 0);
+    for (int i = 0; i < 6; i++) begin
+      site[i] = area + 40'h9000 + 40'(8 * i + 1);
+      target[i] = area + 40'ha000 + 40'(64 * i);
+      train(TYPE_CALL, at(site[i], 3), at(target[i], 0));
+    end
+    wait_written();
+    credit_delay_min = 8;
+    credit_delay_max = 8;
+    check_first_line = 1;
+    fetch_mode = FETCH_SCRIPT;
+    c = cycle + 4;
+    for (int i = 0; i < 6; i++)
+      lookup_at(at(site[i], 0), 1'b1, c + i);
+    wait_until(c + 40);
+    fetch_mode = FETCH_OFF;
+    check_first_line = 0;
+    settle_first_lines();
+    expected = '{2, 2, 2, 10, 10, 10};
+    for (int i = 0; i < 6; i++) begin
+      after[i] = first_line_after(c + 3 + i);
+      if (after[i] != expected[i])
+        fail($sformatf("six close hits: first line of hit %0d left %0d cycles after its prediction, expected %0d", i,
+                       after[i], expected[i]));
+    end
+    $display("credits: six hits in consecutive cycles, pool 3, credits back after 8 cycles: first lines %0d %0d %0d %0d %0d %0d cycles after their predictions",
+             after[0], after[1], after[2], after[3], after[4], after[5]);
+  endtask
+
+  // Calls with full footprints hit at least five cycles apart, one group per setting, and every credit is back within
+  // its delay. The groups use regions of their own, so the filter drops none of their lines. Up to 8 cycles every
+  // first line must leave two cycles after its prediction. The group with 9 cycles is only reported.
+  task automatic credits_spaced_hits();
+    logic [39:0] site [48];
+    logic [39:0] callee [48];
+    int pools [4];
+    int delay_min [4];
+    int delay_max [4];
+    int spacing_max [4];
+    longint c;
+    int from, met, requests;
+    pools = '{3, 4, 8, 4};
+    delay_min = '{8, 1, 8, 9};
+    delay_max = '{8, 8, 8, 9};
+    spacing_max = '{5, 8, 5, 5};
+    reset_left = 2;
+    wait_cycles(3);
+    wait_ready();
+
+    // full footprints, recorded with prefetch off
+    send_packet(KIND_CONFIG, config_data(1, 1, 0, 1, 5'd15, 4'd8), 0);
+    for (int i = 0; i < 48; i++) begin
+      site[i] = area + 40'h20000 + 40'(32 * i + (i / 8));
+      callee[i] = area + 40'h30000 + 40'(64 * i);
+      train(TYPE_CALL, at(site[i], 1), at(callee[i], 0));
+    end
+    wait_written();
+    fetch_mode = FETCH_SCRIPT;
+    for (int i = 0; i < 48; i++) begin
+      c = cycle + 3;
+      lookup_at(at(site[i], 0), 1'b1, c);
+      access_queue.push_back('{line: site[i], at_cycle: c + 4});
+      for (int k = 0; k < 14; k++) begin
+        lookup_at(at(callee[i] + 40'(k), 0), 1'b0, c + 5 + k);
+        access_queue.push_back('{line: callee[i] + 40'(k), at_cycle: c + 9 + k});
+      end
+      wait_until(c + 26);
+    end
+    access_queue.push_back('{line: site[0], at_cycle: cycle + 2});
+    wait_cycles(10);
+    wait_written();
+
+    for (int group = 0; group < 4; group++) begin
+      send_packet(KIND_CONFIG, config_data(1, 1, 1, 0, 5'd15, 4'(pools[group])), 0);
+      wait_written();
+      wait_cycles(20);
+      credit_delay_min = delay_min[group];
+      credit_delay_max = delay_max[group];
+      from = first_results.size();
+      requests = stat_prefetches;
+      check_first_line = 1;
+      c = cycle + 3;
+      for (int i = 12 * group; i < 12 * group + 12; i++) begin
+        lookup_at(at(site[i], 0), 1'b1, c);
+        c = c + rand_range(5, spacing_max[group]);
+      end
+      wait_until(c + 60);
+      check_first_line = 0;
+      settle_first_lines();
+      report_first_lines($sformatf("pool %0d, credits back after %0d to %0d cycles, hits 5 to %0d cycles apart, %0d requests",
+                                   pools[group], delay_min[group], delay_max[group], spacing_max[group],
+                                   stat_prefetches - requests), from);
+      met = 0;
+      for (int i = from; i < first_results.size(); i++)
+        if (first_results[i].causes == 4'b0)
+          met++;
+      if (delay_max[group] <= 8 && (first_results.size() - from != 12 || met != 12))
+        fail($sformatf("spaced hits under a pool of %0d: %0d of %0d first lines inside the bound's conditions, expected 12 of 12",
+                       pools[group], met, first_results.size() - from));
+    end
+    fetch_mode = FETCH_OFF;
+  endtask
+
+  // Program traffic in which fetch redirects itself inside the shadows of hits, under one pool and one range of
+  // credit delays, with the first lines judged against the bound.
+  task automatic first_line_traffic(input int pool, input int delay_min, input int delay_max, input int cycles);
+    int from;
+    reset_left = 2;
+    wait_cycles(3);
+    wait_ready();
+    build_program();
+    send_packet(KIND_CONFIG, config_data(1, 1, 1, 1, 5'd15, 4'(pool)), 0);
+    wait_written();
+    access_lag = 4;
+    stall_percent = 5;
+    stall_max = 3;
+    credit_delay_min = delay_min;
+    credit_delay_max = delay_max;
+    be_gap_percent = 20;
+    from = first_results.size();
+    check_first_line = 1;
+    program_on();
+    wait_cycles(cycles);
+    program_off();
+    check_first_line = 0;
+    settle_first_lines();
+    report_first_lines($sformatf("program traffic, pool %0d, credits back after %0d to %0d cycles", pool, delay_min,
+                                 delay_max), from);
+  endtask
+
+  // Restart lookups of 64 calls at random gaps of 1 to 10 cycles, so that fetch often redirects itself inside the
+  // shadow of the hit before, with sequential lookups filling some gaps. The footprints are recorded first with
+  // prefetch off, each a random part of its callee's 12 lines, and 64 regions keep the filter turning over.
+  task automatic first_line_redirects(input int pool, input int delay_min, input int delay_max, input int hits);
+    logic [39:0] site [64];
+    logic [39:0] callee [64];
+    longint c;
+    int from, call, gap;
+    reset_left = 2;
+    wait_cycles(3);
+    wait_ready();
+    send_packet(KIND_CONFIG, config_data(1, 1, 0, 1, 5'd15, 4'd8), 0);
+    for (int i = 0; i < 64; i++) begin
+      site[i] = area + 40'h40000 + 40'(32 * i + (i / 8));
+      callee[i] = area + 40'h50000 + 40'(64 * i);
+      train(TYPE_CALL, at(site[i], 1), at(callee[i], 0));
+    end
+    wait_written();
+    fetch_mode = FETCH_SCRIPT;
+    c = cycle + 3;
+    for (int i = 0; i < 64; i++) begin
+      lookup_at(at(site[i], 0), 1'b1, c);
+      access_queue.push_back('{line: site[i], at_cycle: c + 5});
+      access_queue.push_back('{line: callee[i], at_cycle: c + 6});
+      c = c + 7;
+      for (int k = 1; k <= 12; k++)
+        if (chance(60)) begin
+          access_queue.push_back('{line: callee[i] + 40'(k), at_cycle: c});
+          c++;
+        end
+    end
+    wait_until(c + 20);
+    wait_written();
+
+    send_packet(KIND_CONFIG, config_data(1, 1, 1, 0, 5'd15, 4'(pool)), 0);
+    wait_written();
+    wait_cycles(20);
+    credit_delay_min = delay_min;
+    credit_delay_max = delay_max;
+    from = first_results.size();
+    check_first_line = 1;
+    c = cycle + 3;
+    for (int n = 0; n < hits; n++) begin
+      call = rand_range(0, 63);
+      lookup_at(at(site[call], 0), 1'b1, c);
+      gap = rand_range(1, 10);
+      for (int k = 1; k < gap; k++)
+        if (chance(50))
+          lookup_at(at(site[call] + 40'(k), 0), 1'b0, c + k);
+      c = c + gap;
+    end
+    wait_until(c + 80);
+    fetch_mode = FETCH_OFF;
+    check_first_line = 0;
+    settle_first_lines();
+    report_first_lines($sformatf("redirects 1 to 10 cycles apart, pool %0d, credits back after %0d to %0d cycles",
+                                 pool, delay_min, delay_max), from);
+  endtask
+
+  // Settings from plusargs: +pool=P, +credit_min=N and +credit_max=N, +hits=N redirects and +cycles=N of program
+  // traffic.
+  task automatic test_first_lines();
+    int pool;
+    int delay_min;
+    int delay_max;
+    int hits;
+    int cycles;
+    if (!$value$plusargs("pool=%d", pool))
+      pool = 3;
+    if (!$value$plusargs("credit_min=%d", delay_min))
+      delay_min = 1;
+    if (!$value$plusargs("credit_max=%d", delay_max))
+      delay_max = 8;
+    if (!$value$plusargs("hits=%d", hits))
+      hits = 2000;
+    if (!$value$plusargs("cycles=%d", cycles))
+      cycles = 8000;
+    new_area();
+    be_gap_percent = 0;
+    wait_ready();
+    first_line_redirects(pool, delay_min, delay_max, hits);
+    first_line_traffic(pool, delay_min, delay_max, cycles);
+  endtask
+
   // CREDITS: small pool, late returns, hits every 1 to 16 lookups with full vectors
   task automatic test_credits();
     logic [39:0] site [40];
@@ -2649,10 +3368,18 @@ module owasco_btb_tb;
     end
     check_first_line = 0;
     fetch_mode = FETCH_OFF;
+    settle_first_lines();
     $display("credits: %0d prefetch requests, %0d first lines checked against the bound", stat_prefetches, stat_first_lines);
-    if (stat_first_lines < 6)
+    report_first_lines("pools of 4 and 3, credits back after 8 to 30 cycles", 0);
+    if (stat_first_lines < 12)
       fail($sformatf("only %0d first lines were checked against the bound", stat_first_lines));
     filter_second_match();
+
+    new_area();
+    credits_close_hits();
+    credits_spaced_hits();
+    first_line_redirects(3, 1, 8, 400);
+    first_line_traffic(3, 1, 8, 3000);
   endtask
 
   // IDLE START: the first transfer on each port after 20 idle cycles
@@ -2933,6 +3660,7 @@ module owasco_btb_tb;
     $display("random settings: lag %0d, stall %0d%% up to %0d, credit delay %0d..%0d, back-end gaps %0d%%",
              access_lag, stall_percent, stall_max, credit_delay_min, credit_delay_max, be_gap_percent);
     wait_ready();
+    check_first_line = 1;
     program_on();
     events = 0;
     while (cycle < 4200) begin
@@ -2965,7 +3693,7 @@ module owasco_btb_tb;
   endtask
 
   // RUNS AND THE CASES THEY COVER
-  //   workload      steady program traffic, throughput figure, first-line bound on fresh targets
+  //   workload      steady program traffic, throughput figure, first lines judged against the bound
   //   reset         resets alone, mid-traffic, minimum length, valids held high, back to back, in the
   //                 sweep, after a scan shift; first-cycle lookup, packet, fill, access and credit (R9, R10)
   //   flush         flush in each cycle c-1..c+4 around a call and a return (R3); restarts accepted in f-2..f
@@ -2975,20 +3703,29 @@ module owasco_btb_tb;
   //   recorder      access stream lagging 0, 4, 8 and 16 blocks and a 30-cycle miss, with a callee of 4 and
   //                 of 20 lines (R4, T2); branch lines that arm, open and drop the head, fetch's own redirect
   //                 after a jump (V1), 40 older lines ahead of the branch line (V9); cancelled recordings,
-  //                 both kinds in a full queue, calls outside way 0, refreshes of stacked and queued copies
+  //                 both kinds in a full queue, calls outside way 0, refreshes of stacked and queued copies;
+  //                 skips to a later recording: two calls never fetched, a head closed by its window on the next
+  //                 branch line, the third's base after its branch line, an armed head passed by the third's branch
+  //                 line, the recording skipped to cancelled in the cycle of the beat, and a beat in the merge
+  //                 cycle of the recording that it reaches
   //   sameline      J at 9 and C at 3 of one line (R5); evicted call with its write-back queued;
   //                 invalidation of a stale jump and of a return-buffer entry; cancel in read and merge cycle
   //   credits       pools of 4 and 3, late credits, hits every 1 to 16 lookups with full vectors (R6);
-  //                 pf1 matching a filter entry while pf0 allocates the next
+  //                 pf1 matching a filter entry while pf0 allocates the next; six hits in consecutive cycles
+  //                 under a pool of 3; spaced hits that keep the bound's conditions, where every first line
+  //                 leaves two cycles after its prediction (V3); random redirects and program traffic
   //   idle_start    first lookup, packet, fill, access and credit after 20 idle cycles (R7)
   //   backpressure  be_ready low at 7 held entries, write-backs dropped at 6
   //   config        enables, window and pool changed with work in flight; pool lowered from 15 to 3 with
   //                 13 requests outstanding (V5)
-  //   random        random settings, configuration changes and minimum-length resets from running traffic
+  //   random        random settings, configuration changes and minimum-length resets from running traffic,
+  //                 first lines judged against the bound
   //   return_way    eight stacked calls in one way, each cancelled by a write to that way while lookups in
   //                 another way merge between its read and write slots
   //   held_refresh  call and return write-backs of one way queued together in either order, behind 0 to 4
   //                 retire updates, drained back to back; first slot moved around the second's emission
+  //   first_lines   no sign-off run; first-line figures of redirect and program traffic under the pool and
+  //                 credit delays given as plusargs
   //
   // A run may list several tests separated by commas, because sign-off takes twelve runs at most. Each test
   // after the first starts from a reset with the agents at their defaults.
@@ -3025,9 +3762,16 @@ module owasco_btb_tb;
       "reset":        begin watchdog_cycles = cycle + 9000;  test_reset();        end
       "flush":        begin watchdog_cycles = cycle + 3000;  test_flush();        end
       "offpath":      begin watchdog_cycles = cycle + 2000;  test_offpath();      end
-      "recorder":     begin watchdog_cycles = cycle + 15000; test_recorder();     end
+      "recorder":     begin watchdog_cycles = cycle + 24000; test_recorder();     end
+      "recorder_unfetched":     begin watchdog_cycles = cycle + 2000; test_recorder_unfetched();     end
+      "recorder_window_skip":   begin watchdog_cycles = cycle + 5000; test_recorder_window_skip();   end
+      "recorder_open_skip":     begin watchdog_cycles = cycle + 2000; test_recorder_open_skip();     end
+      "recorder_armed_skip":    begin watchdog_cycles = cycle + 2000; test_recorder_armed_skip();    end
+      "recorder_cancel_skip":   begin watchdog_cycles = cycle + 2000; test_recorder_cancel_skip();   end
+      "recorder_newest_skip":   begin watchdog_cycles = cycle + 2000; test_recorder_newest_skip();   end
       "sameline":     begin watchdog_cycles = cycle + 3000;  test_sameline();     end
-      "credits":      begin watchdog_cycles = cycle + 6000;  test_credits();      end
+      "credits":      begin watchdog_cycles = cycle + 20000; test_credits();      end
+      "first_lines":  begin watchdog_cycles = cycle + 400000; test_first_lines(); end
       "idle_start":   begin watchdog_cycles = cycle + 2000;  test_idle_start();   end
       "backpressure": begin watchdog_cycles = cycle + 5000;  test_backpressure(); end
       "config":       begin watchdog_cycles = cycle + 5000;  test_config();       end
@@ -3126,6 +3870,7 @@ module owasco_btb_tb;
     stat_accesses = 0;
     stat_be_ready_low = 0;
     stat_first_lines = 0;
+    request_number = 0;
     main_entry = 44'b0;
 
     if (!$value$plusargs("test=%s", test_name))
@@ -3139,6 +3884,9 @@ module owasco_btb_tb;
     $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
 
     run_test();
+    close_first_lines();
+    if (stat_first_lines != 0)
+      report_first_lines("whole run", 0);
 
     if (failures == 0) begin
       $display("FIGURE cycles %0d", cycle);
