@@ -132,7 +132,7 @@ no tie cell is added. The patches were derived by hand from the RTL patches
 and the frozen netlist's cones, and each build is proven equal to its
 patched RTL by ``make equiv-eco``.
 
-The write-slot patch adds three cells and removes two.
+The write-slot patch adds two cells and removes none.
 
 .. list-table::
    :header-rows: 1
@@ -142,24 +142,27 @@ The write-slot patch adds three cells and removes two.
      - Type
      - Function
    * - ``write_slot_five``
-     - OR3x1
-     - The queue count is the popcount of the eight valid bits, four times
-       the final carry (``_44806_`` CON), twice the final sum (``_44806_``
-       SN) and the two lower sums (``_44801_``, ``_44804_`` SN). The base
-       drops a write-back at six or more, the carry with ``_44807_`` (final
-       sum, or both lower sums). Five or more is the carry with any of the
-       three sums, so this gate replaces ``_44807_`` at ``_44809_`` A2, and
-       ``_44807_`` goes.
-   * - ``write_slot_force``
-     - AND2x2
-     - ``fetch_req_valid`` with six or more entries at the end of the cycle,
-       which the base already forms for the back end's ready under a
-       retire update (``_73792_``).
+     - AO31x2
+     - The queue count is the popcount of the eight valid bits, two sums of
+       weight one (``_45271_`` SN and ``_45273_`` SN, both inverted) and
+       three carries of weight two, whose inverted majority is
+       ``_45274_``. The base drops a write-back at six or more through
+       ``_45275_``, the count below six, which every gate of the drop takes
+       directly or through the inverter ``_45641_``. The count is below five
+       when fewer than two carries are set, or when it is below six with
+       both sums low. This gate takes every load of ``_45275_``.
    * - ``write_slot_ready``
-     - AOI21x1
-     - The ready register's next state, low when blocked (``_73632_``) or
-       when an accepted lookup (``write_slot_force`` with the ready,
-       ``_40879_``) forces a slot. It replaces the inverter ``_73795_``.
+     - OA21x2
+     - The ready register's next state, high when not blocked (``_73626_``)
+       and either no lookup was accepted (``_73623_``, the inverted
+       handshake) or the queue ends the cycle with fewer than six entries.
+       The latter is the back end's ready term under an accepted retire
+       update (``_73644_``). The gate takes the register's D from
+       ``_73626_``, which still drives ``be_ready``.
+
+The metal-only patch maps the AO31 onto an AND2 of both sums low, an AOI21
+and an inverter, and the OA21 onto an OR2 and an AND2, since the spare
+groups hold neither cell.
 
 The stale-expansion patch adds eight registers and 20 gates and removes
 nothing.
@@ -249,9 +252,9 @@ For the write slot the sources are the update queue's eight valid
 registers. They drive QN alone, so each is taken inverted::
 
     make -s net-functions NET_FUNCTIONS_ARGS="--source '!u_update_queue/valid[*]*/QN' \
-        --find 'count>=5' --find 'count>=6' --find 'x3^x4^x7' --pairs"
+        --find 'count>=5' --find 'count>=6' --find 'x4^x5^x7' --find 'x3^x4^x7' --pairs"
 
-The cone holds 29 nets beyond the sources, from 25 cells.
+The cone holds 24 nets beyond the sources, from 21 cells.
 
 .. list-table::
    :header-rows: 1
@@ -260,18 +263,22 @@ The cone holds 29 nets beyond the sources, from 25 cells.
    * - Target
      - Found
    * - six or more
-     - no single net, and one pair: ``_44806_`` CON AND ``_44807_`` Y,
-       which the base's write-back drop takes
+     - ``_45641_`` Y, and its complement ``_45275_`` Y, which the base's
+       write-back drop takes
    * - five or more
      - no single net or pair, nor their complements, so the patch builds
-       it from the carry and the three sums
+       it from ``_45275_``, the two sums and the majority of the carries
+   * - ``x4^x5^x7``
+     - the complement ``_45271_`` SN, the sum of valid bits 4, 5 and 7
    * - ``x3^x4^x7``
-     - ``_44801_`` SN, the lower sum of valid bits 3, 4 and 7
+     - no net, because the adder sums bits 4, 5 and 7 and then bits 0, 1,
+       2, 3 and 6
 
-``_44809_`` Y is refused, because the drop also takes the queue head's
-write-back flag. ``make check-net-functions`` runs the aid on the
-synthesized netlist against these answers and that refusal, with the
-answers kept in ``tests/cases/net_functions/write_slot.txt``. The aid only
+``_73453_`` Y is refused, because the write-back drop that it forms for the
+back end's ready also takes the write-back valid and the copy event. ``make
+check-net-functions`` runs the aid on the synthesized netlist against these
+answers and that refusal, with the answers kept in
+``tests/cases/net_functions/write_slot.txt``. The aid only
 proposes nets. The proof of every patch remains ``make equiv-eco``.
 
 For the stale expansions each term had a search of its own, with the
