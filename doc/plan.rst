@@ -330,6 +330,11 @@ R = 8 is the limit. With R = 9 the later lines selected eleven cycles
 ahead can still hold their credits while the first lines of t-5 and t-10
 hold the reserve, so a first line can wait a cycle.
 
+The requirement states the bound for every hit, and outside these
+conditions the block misses it. No design that keeps to its credits can
+meet it there, since a pool of 3 with credits back after 8 cycles pays for
+three first lines in 8 cycles, not six.
+
 When hits come closer than five cycles, a blocked first line waits for the
 oldest outstanding request. That credit is back at most R+1 cycles after the
 first line was first tried, so it leaves at most R+3 cycles after its
@@ -1307,7 +1312,7 @@ output but the flop's is left open.
 - Fill-in: where the grid leaves a row site farther than 16.5 um from
   every group, a group goes at that site. One was needed, between the
   footprint macros of ways 2 and 3.
-- Cones: one group beside ``_44806_`` (the update queue count) and one
+- Cones: one group beside ``_45275_`` (the update queue count) and one
   beside ``fetch_req_ready`` for the write slot. For the stale expansions,
   four beside the compare stage's valid on the free clock, for the epoch
   and compare-stage registers, and one each beside ``mask_base_q[6]`` and
