@@ -77,14 +77,20 @@ except = [
     "u_footprint.u_expander.mask_epoch_q[1]$_DFFE_PP_",
     "u_footprint.u_expander.queue_epoch_q[0]$_DFF_P_",
     "u_footprint.u_expander.queue_epoch_q[1]$_DFF_P_",
-    # base cells that the patches remove (4)
-    "_44807_",
-    "_73795_",
-    "rebuffer772",
-    "rebuffer773",
-    # base cells that sizing after the change moved (0)
+    # base cells that the patches remove (0)
+    # base cells that sizing after the change moved (10)
+    "input4877",
+    "input4878",
+    "input4908",
+    "input4978",
+    "input4984",
+    "input4987",
+    "input4989",
+    "input4990",
+    "input4991",
+    "input4997",
 ]
-reason = "the late changes: their eight epoch flops join existing leaves of the free and footprint clocks beside base registers of their stages, the patches remove two base cells whose function their new gates take over and the repair inverter pairs left without loads behind them, and sizing after the change may move a few base cells by legalization; pins, pin order, outline, the rest of the placement and the clock tree are the frozen base's. The power grid's M8 and M9 straps and the V7 and V8 vias between them and down to M7 carry no signal, since signals stop at M7, so they are held unchanged layer by layer. The grid's lower layers (the M1 and M2 rails, the M5 straps and the via stacks down from M8) share their layers with signal routing, which the change reroutes, so a layer comparison there would also count the rerouted signal wires; they are only as safe as the stage, which writes no special net"
+reason = "the late changes: their eight epoch flops join existing leaves of the free and footprint clocks beside base registers of their stages, the patches remove no base cell, and sizing after the change moves a few base cells by legalization (port input buffers); pins, pin order, outline, the rest of the placement and the clock tree are the frozen base's. The power grid's M8 and M9 straps and the V7 and V8 vias between them and down to M7 carry no signal, since signals stop at M7, so they are held unchanged layer by layer. The grid's lower layers (the M1 and M2 rails, the M5 straps and the via stacks down from M8) share their layers with signal routing, which the change reroutes, so a layer comparison there would also count the rerouted signal wires; they are only as safe as the stage, which writes no special net"
 
 # CHANGE SIZE
 # At most 1% of the base's 46,251 placed cells are added or moved.
