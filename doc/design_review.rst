@@ -245,9 +245,9 @@ Review of the amended plan
      - serious
      - Every recording holds its branch line. A head is armed by its branch
        line and opens only on its base after that. An armed head that sees
-       another line, and a pending head whose successor's branch line
-       appears, are dropped (Owasco-BTB interface, section Footprint
-       recorder).
+       another line is dropped, and a pending head is dropped when a later
+       recording's branch line appears (Owasco-BTB interface, section
+       Footprint recorder, and W1).
      - ``bench test=recorder`` (fetch's own redirect after a call hit, and
        the next recording still writes its footprint)
    * - V2
@@ -269,7 +269,13 @@ Review of the amended plan
        conditions (hits at least five merge cycles apart, credits back
        within 8 cycles, no pool decrease pending), derives the 8 cycles, and
        says what a first line waits otherwise (section First-line bound).
-     - ``bench test=credits`` (the bound asserted under its conditions)
+     - ``bench test=credits``: 36 first lines inside the conditions, each
+       asserted at two cycles after its prediction, and the specification's
+       six-call case outside them asserted at 2, 2, 2, 10, 10 and 10
+       cycles. The run's own random part redirects inside shadows and
+       returns credits after 8 to 30 cycles, so its first lines are
+       mostly outside the conditions and are counted, not asserted.
+       ``bench test=first_lines`` measures the miss outside them (W6)
    * - V4
      - The unit gate enables were described as set a cycle ahead from
        registered valids, which cannot see a lookup, packet, fill or access
@@ -612,3 +618,84 @@ fixes.
        no draws and on a stand-in that did not pass), in
        ``runs/drc_coverage.rst``, section Metal revision
 
+Later findings
+--------------
+
+W1 to W6 came up after release 1.6, from concrete cases worked through the
+recorder rules, the constraints and the first-line check. W3 was found by
+reasoning about the fix of W1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - W1
+     - Two predicted calls that fetch never reads (restart lookups of L0,
+       then L1, then L2). The first's recording stays the pending head,
+       since only the second's branch line passed it, every later recording
+       queues behind it, and once eight are held each new one is dropped,
+       until a flush. V1's case with two unfetched calls in place of one.
+     - serious
+     - A beat that shows the branch line of any later recording skips to
+       the oldest such recording, which is armed, and drops every recording
+       ahead of it without a write-back, from a pending head and from an
+       armed head whose branch was not followed (interface rules 5 and 6).
+     - ``bench test=recorder`` (``recorder_unfetched``: C2 to C5 each write
+       back 0x00F and prefetch it; ``recorder_armed_skip``)
+   * - W2
+     - A head closed by its window on the beat that is the next
+       recording's branch line. The next recording becomes the head
+       pending, its base cannot open it, and it records nothing.
+     - minor
+     - The closing beat skips to a later recording whose branch line it
+       shows (rule 2).
+     - ``bench test=recorder`` (``recorder_window_skip``, windows 2 to 6)
+   * - W3
+     - With W1 fixed, an open head, a second recording that fetch never
+       reads, and the third's branch line followed by its base inside the
+       head's window. The head marks both lines and the third records
+       nothing, because only the second's base closes an open head.
+     - minor
+     - An open head also closes at the base of a later recording whose
+       branch line was the last beat it saw (rule 1), and the recordings
+       between are dropped.
+     - ``bench test=recorder`` (``recorder_open_skip``, also with one line
+       between the two, where the third records nothing)
+   * - W4
+     - The constraints derated the fakeram views by ``-cell_delay`` alone,
+       so their 50 ps setup and hold checks stood unguarded, where the
+       access-cycle budget counts 55 ps.
+     - minor
+     - Both checks grow by 10% (``-cell_check``) in both modes, so sign-off
+       reads 55 ps for each.
+     - sign-off slack (the library setup time of 55 ps at every macro
+       input)
+   * - W5
+     - The functional mode held ``scan_en`` at 0 and the shift mode at 1,
+       so no path from it to the scan enables, clock-gate test enables or
+       SRAM enable gates was timed at sign-off or in the hand-off views,
+       although capture may run at the functional clock.
+     - minor
+     - The functional mode times ``scan_en`` as a south input, and its
+       hand-off constraints and timing models carry it. The shift mode
+       still holds it high.
+     - sign-off slack and constrained in the functional mode
+   * - W6
+     - The requirement bounds every first prefetch at 4 cycles after its
+       prediction. With a pool of 3, credits back after 8 cycles and six
+       restart lookups that hit in consecutive cycles, the last three first
+       lines leave 10 cycles after their predictions. The bench deleted
+       every first line that found no credit, so none was ever reported.
+     - serious
+     - None in the design, because no design that keeps to its credits can
+       send six first lines within 8 cycles from a pool of 3. The bound
+       holds under the specification's three conditions, and the miss
+       outside them is listed with its measured figures. The bench counts
+       late and dropped first lines and fails one inside the conditions.
+     - ``bench test=credits`` (V3), ``bench test=first_lines`` (not a
+       sign-off run; its figures are in the release record)
