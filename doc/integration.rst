@@ -211,7 +211,7 @@ period.
 * ``scan_en`` opens every clock gate and holds every SRAM enable low, so the
   arrays keep their contents through shift. The arrays are not on the
   chains.
-* The chains of the base hold 7,210 flops, 901 or 902 each, among them
+* The chains of the base hold 7,218 flops, 902 or 903 each, among them
   the 57 spare flops, whose D is tied low. They shift like any other flop.
 * Capture runs with ``scan_en`` low at the functional clock or slower.
 * After scan, the block holds whatever was shifted in, and it must be reset
@@ -382,17 +382,18 @@ given under Fetch unit, Back end and Prefetch requests, and nowhere else:
 * ``be_ready`` falls for at most 5 cycles in a row.
 * After a flush, prefetch requests of the discarded path stop.
 
-Its scan chains hold 7,218 flops against the base's 7,210. The eight new
+Its scan chains hold 7,226 flops against the base's 7,218. The eight new
 flops of the stale-expansion change sit just ahead of base flops of their
 own stages, and the chain description of the revision gives their places. Use the revision's own views and chain description,
 since the netlist and timing differ from the base's. The views of the two
 revisions are built the same way and delivered in separate folders.
 
 The revision is the frozen base with a patch of its netlist for each
-change, in ``eco/``: ``write_slot_edits.tcl`` adds 3 cells and removes 2,
-and ``stale_expansions_edits.tcl`` adds 8 registers and 21 gates. With both,
-32 cells are added and 2 removed, none moved, and the route stage sizes 8
-base cells of the expander's prefetch address path. No tie cell is added.
+change, in ``eco/``: ``write_slot_edits.tcl`` adds 2 cells and removes
+none, and ``stale_expansions_edits.tcl`` adds 8 registers and 20 gates.
+With both, 38 cells are added (the patches' 30 and 8 hold buffers) and none
+removed, and the route stage sizes 17 port input buffers of the base, of
+which legalization moves 10. No tie cell is added.
 Either change can be built and proven alone, for a stepping that takes the
 stale expansions without the write slot::
 

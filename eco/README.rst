@@ -221,7 +221,8 @@ does. The pick's cone holds the valid and started bits alone, and the
 search below finds its four selects and the picked entry's started flag in
 it. The valid bits leave that cone only through the empty term and the
 inverters' loads in the keep bits, which is where the patch gates them.
-The stage's setup slack before repair therefore stays at the base's 67.7 ps.
+The stage's setup slack before repair therefore stays at the base's own
+(51.6 ps on the release 1.7 base).
 
 By hand, the write slot needs four gates (the threshold of five, the AND of
 the accepted lookup with six or more, the ready's AND and the six-or-more
@@ -229,7 +230,8 @@ select, which the base already has) and the stale expansions eight
 registers, about five gates of epoch increment, two load selects, two
 inverters for polarity, six gates of epoch compare and five gates of
 gating, 28 cells in all. The counts that each build adds, moves, resizes and
-removes are in the late-change record, for releases 1.4 and 1.5.
+removes are in the late-change record for releases 1.4 and 1.5, and in the
+release 1.7 record.
 
 Finding the nets of a patch
 ---------------------------
@@ -329,9 +331,11 @@ Checks
 ------
 
 We built the base and the three builds with one or both patches from clean
-copies of the repository.
+copies of the repository for release 1.4. The lint and the synthesis
+figures below are release 1.7's, on the recorder's new RTL.
 
-* Verilator lint (``-Wall``) reports nothing new.
+* Verilator lint (``-Wall``) reports nothing in the project's RTL, with the
+  patches or without.
 * Synthesis with the project's script keeps every base register under its
   name, polarity and clock gate, and adds the eight registers above.
 * The base testbench passes on the base. On each patched build its runs
@@ -352,17 +356,17 @@ copies of the repository.
      - Cells
      - Registers
    * - base
-     - 40,237
-     - 7,164
+     - 40,168
+     - 7,172
    * - write slot
-     - 40,396
-     - 7,164
+     - 40,157
+     - 7,172
    * - stale expansions
-     - 40,136
-     - 7,172
+     - 39,927
+     - 7,180
    * - both
-     - 40,239
-     - 7,172
+     - 40,375
+     - 7,180
 
 The cell counts move by more than the logic that the patches add, because
 synthesis draws its mapping anew after any change of the text. The cells

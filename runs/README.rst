@@ -882,6 +882,76 @@ Area is the standard-cell area from the cell LEF, taps included, macros not.
      - 0
      - 45,945
      - 6,640
+   * - `Base with the recorder mend, slack and electrical at b69891f <release_1_7.rst>`_
+     - 5194c31
+     - sign-off (slack, electrical)
+     - 88.5
+     - 0
+     - 7.3
+     - 0
+     - not run
+     - 46,669
+     - 6,764
+   * - `Stale expansions alone, constraints read before the wires, at 3cffea3 <release_1_7.rst>`_
+     - 5194c31
+     - late-change layout
+     - 63.2
+     - 0
+     - 6.5
+     - 0
+     - 0
+     - +618
+     - not read
+   * - `Sign-off, release 1.7 at a44e6ab, base (PASS) <release_1_7.rst>`_
+     - 5194c31
+     - sign-off
+     - 70.8
+     - 0
+     - 5.5
+     - 0
+     - 0
+     - 47,062
+     - 6,800
+   * - `Sign-off, release 1.7 at a44e6ab, ECO revision (PASS) <release_1_7.rst>`_
+     - 5194c31
+     - sign-off
+     - 70.9
+     - 0
+     - 5.5
+     - 0
+     - 0
+     - 47,100
+     - 6,806
+   * - `Sign-off, release 1.7 at a44e6ab, metal-only revision (PASS) <release_1_7.rst>`_
+     - 5194c31
+     - sign-off
+     - 70.4
+     - 0
+     - 5.5
+     - 0
+     - 0
+     - 47,062
+     - 6,800
+   * - `Sign-off, release 1.7 at a44e6ab, 900 MHz grade (PASS) <release_1_7.rst>`_
+     - 5194c31
+     - sign-off
+     - 69.5
+     - 0
+     - 4.2
+     - 0
+     - 0
+     - 46,217
+     - 6,729
+   * - `Sign-off, release 1.7 at a44e6ab, compact derivative (PASS) <release_1_7.rst>`_
+     - 5194c31
+     - sign-off
+     - 79.5
+     - 0
+     - 3.3
+     - 0
+     - 0
+     - 45,837
+     - 6,672
 
 Records:
 
@@ -965,6 +1035,13 @@ Records:
   changed endpoints beside the ECO revision's.
 - `release_1_6.rst`: the release 1.6 run of all five designs, the runs that
   did not count, and the layouts by checksum.
+- `first_line_bound.rst`: the first-line check that counts late and
+  dropped first lines, the directed cases inside and outside the bound's
+  conditions, and the first lines measured outside them.
+- `release_1_7.rst`: the recorder mend laid out in all five designs, the
+  late-change patches written again for the new netlist, the constraints'
+  SRAM check guard and ``scan_en`` timing, the release run and the layouts
+  by checksum.
 - `port_gates.rst`: where the four port clock gates of the release 1.3
   base, grade and compact derivative stand and why, their enable slack and
   the idle power of their ungated trunk, and a held-gate trial base beside

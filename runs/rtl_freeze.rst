@@ -48,3 +48,28 @@ grid on which the 0.27 um rows and the macros' 0.048 um M4 pins line up.
 
 ``DIE_HEIGHT`` in ``flow/settings.mk`` holds the outline from here on, so
 later netlists change the utilization and not the die.
+
+Recorder mend
+-------------
+
+After release 1.6 the recorder's rules were mended (commit 5194c31): a beat
+that shows the branch line of any later recording skips to it, the beat
+that closes a head by its window does the same, and an open head also
+closes at the base of a later recording whose branch line came just before.
+The change adds one seen bit per queue entry and touches no other module
+and no port. Synthesis of the new RTL with release 1.7's constraints gives
+the figures below, and the outline stays as frozen (45.7% at the
+floorplan).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Synthesis
+     - cdb844e
+     - 9be7845
+   * - Cells
+     - 40,248
+     - 40,168
+   * - Registers
+     - 7,164
+     - 7,172

@@ -18,136 +18,143 @@ pins grouped by edge and the clock spine, whose clock gates are labelled in yell
 at the root, at the south edge) and whose routed nets from the root buffer to the gated roots are drawn in cyan. The
 base's 57 spare groups are marked in magenta.
 
-## Release 1.6
+## Release 1.7
 
 Five designs are delivered. The **base**, the **ECO revision** and the **metal-only revision** at 800 MHz and the
 **900 MHz grade** share the outline, 194.40 x 129.60 um, and the pins. The **compact derivative** is the base's RTL
 and synthesized netlist laid out anew at 800 MHz in 171.72 x 114.48 um (`runs/compact.rst`). A clean clone at
-commit bf3a469 ran `make signoff SIGNOFF_ARGS=--record` once, uninterrupted, in 99 minutes, and gave
+commit a44e6ab ran `make signoff SIGNOFF_ARGS=--record` once, uninterrupted, in 136 minutes, and gave
 **SIGNOFF PASS** for `owasco_btb-base`, `owasco_btb-eco`, `owasco_btb-metal`, `owasco_btb-900mhz` and
-`owasco_btb-compact`, the project's own checks passing on each (9 of 9, 9 of 9, 12 of 12, 9 of 9 and 8 of 8), the equivalence proofs of
-the ECO and metal-only revisions against the patched RTL, each late change built and proven alone (the write slot
-also as a metal-only change), and all five hand-off sets (record in `runs/release_1_6.rst`, figures in
-`runs/signoff.csv`). The synthesized netlists are release 1.4's by checksum, and the grade and the compact derivative
-have release 1.5's GDS by checksum.
+`owasco_btb-compact`, the project's own checks passing on each (9 of 9, 9 of 9, 12 of 12, 9 of 9 and 8 of 8), the
+equivalence proofs of the ECO and metal-only revisions against the patched RTL, each late change built and proven
+alone (the write slot also as a metal-only change), and all five hand-off sets (record in `runs/release_1_7.rst`,
+figures in `runs/signoff.csv`). One requirement is not met for all traffic: the first-prefetch bound (below, and
+`signoff/pending`).
 
-- **Spare cells.** The base carries 57 groups of 16 spare cells (912 cells, 2.0% of its 46,251 placed cells), 48 on
-  an even 8 x 6 grid over the core, 8 beside the cones that the late changes reach and one where a macro left a gap.
-  No row site is farther than 16.6 um from a group. Spares are placed after the timing-driven global placement, the
-  gates and ties kept from repair at once and the flops after the tree, whose sinks they are. The chains are stitched
-  again with the spare flops, 901 or 902 flops each (`runs/spare_cells.rst`).
-- **Metal-only revision.** `owasco_btb-metal` is the ECO revision's function as a change of the base's wiring alone:
-  32 spares take the patches' 8 registers and 24 gates, 65 nets are drawn again with every other net held as the
-  base drew it, and 0 cells are added, moved, resized or removed. Every layer below M1 is the base's; M2 to M7 and V1
-  to V6 change. The base's layers below M1 and its placement are recorded in `eco/base_digest.txt`, and the metal
-  stage fails on any other base (`runs/metal_revision.rst`).
-- **Idle power.** Release 1.5's rise in the base's idle share, 9.1% to 10.2%, came from the free tree, three levels
-  deeper on that placement (+53.9 of the 78.7 uW, `runs/idle_power_split.rst`). The spare-bearing base draws
-  0.783 mW in idle (9.5%), with the free tree at 307.9 uW.
-- **Clock tree.** With the spares the tree builder hangs the footprint gate on the root net, and the base now takes the
-  compact derivative's free-tree chain and leaf sizing: its tree spreads 12.5 ps without the port registers.
-- **ECO revision.** The release 1.4 patches apply unchanged to the new base: 32 cells added, none moved, 1 resized and 4 removed
-  (`runs/eco_patch.rst`).
+- **Recorder.** A beat that shows the branch line of any later recording now skips to it, from a pending head, from
+  an armed head whose branch was not followed and on the beat that closes a head by its window, and an open head
+  closes at the base of a later recording whose branch line came just before (Owasco-BTB interface, section
+  Footprint recorder). Two predicted calls that fetch never reads no longer hold the queue until a flush. The change
+  is the recorder alone (5194c31, `runs/rtl_freeze.rst`), so every design is synthesized or laid out again. The
+  testbench's recorder run has six new cases, each seen failing on the old recorder.
+- **Constraints.** The fakeram views' setup and hold checks grow by 10% as their delays do (55 ps each), and
+  `scan_en` is timed in the functional mode as a south input, in sign-off and in the hand-off views; the shift mode
+  holds it high.
+- **Late changes.** The release 1.6 patches named cells of the release 1.4 netlist, so both were written again for
+  the new one (`eco/README.rst`). The old ones stay in `eco/release_1_6`, outside the build and CI, and run at
+  bf3a469. The ECO revision adds 38 cells (the patches' 30 and 8 hold buffers), removes none and moves 10 port
+  input buffers that sizing enlarged; the metal-only revision takes 33 spares from 12 groups and draws 71 nets again.
+  The late-change stages now read the constraints again on extracted wires, without which the stale-expansion
+  change alone took 590 hold buffers.
+- **First prefetch.** The requirement bounds every first prefetch at 4 cycles after its prediction. The block meets
+  it under the specification's three conditions (credits back within 8 cycles, on-path hits merging at least five
+  cycles apart, no pool decrease pending), where every first line leaves 2 cycles after its prediction. Outside them
+  it misses, and no design that keeps to its credits can meet it there (Owasco-BTB specification, section
+  First-line bound). The testbench now counts late and dropped first lines instead of deleting them
+  (`runs/first_line_bound.rst`).
 
-Later commits touch only README, runs/, doc/, signoff/pending (now removed) and the DRC draw and stand-in scripts
-(`scripts/drc_draws.mk`, `scripts/drc_undrawn.py`, `scripts/drc_touched.py`, which neither the build nor `make
-signoff` uses). Release 1.5 (e916d86, `runs/release_1_5.rst`), 1.4 (68d4976), 1.3 (0f3fa95), 1.2 (b2e79f2) and 1.1
-(3baa03b) are recorded too and build from their commits. RTL is frozen at cdb844e (`runs/rtl_freeze.rst`). SRAM
-figures rest on the typical-only fakeram views and are estimates.
+Later commits touch only README, runs/ and doc/. Release 1.6 (bf3a469, `runs/release_1_6.rst`),
+1.5 (e916d86), 1.4 (68d4976), 1.3 (0f3fa95), 1.2 (b2e79f2) and 1.1 (3baa03b) are recorded too and build from their
+commits. SRAM figures rest on the typical-only fakeram views and are estimates.
 
 ## Targets and results
 
 The grade's limits are the base's except where its column gives its own, and the compact derivative's are the base's
-with its own outline as the die-area goal. Every figure is release 1.6's, from the run at bf3a469, except the tree's
-spread (the flow's own route-stage figure of the same layouts), the hold-cell counts (`make hold-cells` on them) and
-the DRC draws (`make drc-coverage` on the same layouts by checksum).
-The grade and the compact derivative have release 1.5's GDS, and the run gave them release 1.5's figures again.
+with its own outline as the die-area goal. Every figure is release 1.7's, from the run at a44e6ab, except the tree's
+spread (the flow's own route-stage figure of the same layouts), the hold-cell counts (`make hold-cells`), the unit
+gates' distances (`make unit-gates`) and the first-prefetch figures outside the bound's conditions (the testbench's
+`first_lines` run, `runs/first_line_bound.rst`). The first three were read in the working tree's builds, whose GDS
+checksums are the release run's.
 
 | target | limit | base | ECO revision | metal-only revision | 900 MHz grade | compact derivative |
 |---|---|---|---|---|---|---|
-| clk setup slack, SS 0.63 V 100 C, 35 ps uncertainty, 5% OCV | >= 0 at 1,250 ps (grade 1,111 ps) | +113.3 ps | +63.4 ps | +35.1 ps | +63.1 ps | +104.4 ps |
-| clk hold slack, FF (worst of SS, TT, FF), 10 ps uncertainty | >= 0 | +5.9 ps | +5.3 ps | +5.8 ps | +6.1 ps | +3.3 ps |
-| scan_clk, 10 ns, shift mode | >= 0 | setup +6.56 ns, hold +5.9 ps | setup +6.56 ns, hold +5.3 ps | setup +6.56 ns, hold +5.8 ps | setup +6.61 ns, hold +6.1 ps | setup +6.57 ns, hold +3.3 ps |
+| clk setup slack, SS 0.63 V 100 C, 35 ps uncertainty, 5% OCV | >= 0 at 1,250 ps (grade 1,111 ps) | +70.8 ps | +70.9 ps | +70.4 ps | +69.5 ps | +79.5 ps |
+| clk hold slack, FF (worst of SS, TT, FF), 10 ps uncertainty | >= 0 | +5.5 ps | +5.5 ps | +5.5 ps | +4.2 ps | +3.3 ps |
+| scan_clk, 10 ns, shift mode | >= 0 | setup +6.57 ns, hold +5.5 ps | setup +6.57 ns, hold +5.5 ps | setup +6.57 ns, hold +5.5 ps | setup +6.60 ns, hold +4.2 ps | setup +6.54 ns, hold +3.3 ps |
+| scan_en in the functional mode (a south input at 52% of the period) | >= 0 | setup +225.7 ps (TT), hold +21.1 ps (SS), to the SRAM enables and scan enables; within the worst paths above at each corner | as the base | as the base | timed, within the rows above | timed, within the rows above |
 | port budgets, west 36/40%, north 40/44%, east and others 52/48% of the period | as the SDC | 450/500, 500/550, 650/600 ps; sdc and constrained pass | as the base | as the base | 400/445, 445/489, 578/534 ps; sdc and constrained pass | as the base |
-| port-register clock skew (port registers ahead of the mean on purpose) | 5% of the period | 47.8 ps | 47.8 ps | 47.7 ps | 45.8 ps | 56.5 ps |
-| register clock skew without the port registers (the tree's own target; flow's routed spread at SS) | 25 ps | 12.5 ps | 12.6 ps | 12.5 ps | 16.5 ps | 17.4 ps |
-| hold cells | at most half of release 1.4's (1,300 / 1,300 / 1,300 / 1,378 / 1,362) | 681 | 681 | 681 (the base's cells) | 674 | 782 |
-| unit clock gates at the root | on the root buffer's net, within 5.0 um | 0.64 to 2.26 um | as the base | as the base | 1.13 to 2.75 um | 0.53 to 1.07 um |
-| starting utilization | 46% | 45.9% at the floorplan, 51.0% routed | 51.0% routed | 51.0% routed | 45.9% at the floorplan, 50.7% routed | 59.0% at the floorplan (its own 60%), 65.2% routed (band 57 to 70%) |
+| port-register clock skew (port registers ahead of the mean on purpose) | 5% of the period | 47.6 ps | 47.6 ps | 47.6 ps | 38.7 ps | 47.6 ps |
+| register clock skew without the port registers (the tree's own target; flow's routed spread at SS) | 25 ps | 13.2 ps | 13.2 ps | 13.2 ps | 15.0 ps | 23.2 ps |
+| hold cells | at most half of release 1.4's (1,300 / 1,300 / 1,300 / 1,378 / 1,362) | 789 (missed, 650) | 797 (missed) | 789, the base's cells (missed) | 901 (missed, 689) | 714 (missed, 681) |
+| unit clock gates at the root | on the root buffer's net, within 5.0 um | 0.91 to 2.53 um | as the base | as the base | 1.34 to 2.96 um | 0.75 to 2.42 um |
+| starting utilization | 46% | 45.7% at the floorplan, 51.3% routed | 51.3% routed | 51.3% routed | 46.0% at the floorplan, 51.0% routed | 59.0% at the floorplan (its own 60%), 65.4% routed (band 57 to 70%) |
 | outline, pins | 3:2, frozen at RTL freeze; the grade in the base's place | 194.40 x 129.60 um (25,194 um2) | unchanged | unchanged | unchanged, 788 of 788 signal pins as the base's | 171.72 x 114.48 um (19,658.5 um2, the locked goal), its own pin map on the base's edges |
 | signal layers / power layers | M1-M7 / M8-M9 | routing check passes | routing check passes | routing check passes; only M2 to M7 and V1 to V6 differ from the base | routing check passes | routing check passes |
-| SLVT share | <= 25% of cells | 4.6% | 4.6% | 4.6% | 2.9% | 0.7% |
-| idle standard-cell power at the design's clock | <= 15% of full load | 9.5% (0.783 of 8.232 mW, typical corner) | 9.4% (0.788 of 8.360 mW) | 9.4% (0.784 of 8.353 mW) | 9.6% (0.877 of 9.158 mW at 900 MHz) | 9.1% (0.738 of 8.072 mW) |
+| SLVT share | <= 25% of cells | 3.4% | 3.4% | 3.4% | 2.4% | 0.9% |
+| idle standard-cell power at the design's clock | <= 15% of full load | 10.0% (0.814 of 8.177 mW, typical corner) | 9.9% (0.820 of 8.281 mW) | 9.8% (0.815 of 8.271 mW) | 10.6% (0.948 of 8.976 mW at 900 MHz) | 9.2% (0.761 of 8.268 mW) |
 | flops behind clock gates | >= 90% | 95.2% | 95.1% | 95.2% | 95.2% | 95.2% |
-| static IR drop per rail, fed at the M9 pins; macros at 3 and 2 mW (grade 3.375 and 2.25 mW) | <= 2.5% (aim 2.0%) | 1.45% (VSS), 1.06% (VDD) | 1.45% (VSS), 1.06% (VDD) | 1.45% (VSS), 1.06% (VDD) | 1.63% (VSS), 1.19% (VDD) | 1.46% (VSS), 1.21% (VDD) |
-| prediction latency / first prefetch after its prediction | <= 4 / <= 4 cycles | 4 / 2 | 4 / 2 | 4 / 2 | 4 / 2 | 4 / 2 |
+| static IR drop per rail, fed at the M9 pins; macros at 3 and 2 mW (grade 3.375 and 2.25 mW) | <= 2.5% (aim 2.0%) | 1.46% (VSS), 1.06% (VDD) | 1.46% (VSS), 1.06% (VDD) | 1.46% (VSS), 1.06% (VDD) | 1.63% (VSS), 1.19% (VDD) | 1.46% (VSS), 1.21% (VDD) |
+| prediction latency | <= 4 cycles | 4 | 4 | 4 | 4 | 4 |
+| first prefetch after its prediction | <= 4 cycles | 2 under the specification's three conditions (`check-latency` and the credits run); outside them missed: 644 of 9,781 first lines late, the worst 18 cycles after its prediction, and 4 dropped by a full expansion queue (pool 3, credits back after 8 cycles, fetch redirecting itself inside hits' shadows) | as the base; first lines of stale expansions are dropped by the flush as the change intends | as the ECO revision | as the base | as the base |
 | lookups per cycle (workload) | >= 0.95 | 1.00 | 0.998 (0.952 under retire pressure) | 0.998 | 1.00 | 1.00 |
-| cells placed, 11 SRAMs | about 48,000 (an estimate) | 46,251 with 912 spares (40,226 synthesized) | 46,279 | 46,251 | 45,812 (40,401 synthesized) | 45,945 (the base's synthesis) |
-| spare cells | 1 to 2% of placed cells, every row site within about 15 um of a group | 57 groups, 912 cells (2.0%), farthest site 16.6 um | as the base | 32 used, from 11 groups | none | none |
-| cells added, moved, resized or removed by the late changes | <= 1% added or moved; metal-only 0 | | 32 added, 0 moved (0.07%; 1 resized, 4 removed, no tie cell) | 0 of each, 66 nets rerouted | | |
+| cells placed, 11 SRAMs | about 48,000 (an estimate) | 47,062 with 912 spares (40,157 synthesized) | 47,100 | 47,062 | 46,217 (40,440 synthesized) | 45,837 (the base's synthesis) |
+| spare cells | 1 to 2% of placed cells, every row site within about 15 um of a group | 57 groups, 912 cells (1.9%), farthest site 16.6 um | as the base | 33 used, from 12 groups | none | none |
+| cells added, moved, resized or removed by the late changes | <= 1% added or moved; metal-only 0 | | 38 added, 10 moved (0.10%; 17 resized, 0 removed, no tie cell) | 0 of each, 71 nets drawn again | | |
 | outline, pins, macros, grid, clock buffers | frozen | | frozen check passes (pins, pin order, outline, placement, clock tree, the grid's M8, M9, V7 and V8) | frozen check passes (base layers, pins, pin order, outline, clock tree, the grid's M8, M9, V7 and V8, no exception) | | |
-| DRC / LVS | clean; at most 2% of the signal wire in windows no draw reached | 0 on its release draw and on all 32 listed draws (1.76% never drawn) / pass | 0 on its release draw and on all 32 listed draws (1.76% never drawn) / pass | 0 on its release draw and on all 38 listed draws (1.43% never drawn) / pass | 0 on its release draw and on all 32 listed draws (1.89% never drawn) / pass | 0 on its release draw and on all 36 listed draws (1.16% never drawn) / pass |
-| coverage, mutants | 90%, 85% and 70% | lines 99.3%, branches 97.9%, mutants 30/30 and 20/20 | lines 99.3%, branches 98.3%, mutants 30/30 and 20/20 | lines 99.3%, branches 98.3%, mutants 30/30 and 20/20 | lines 99.3%, branches 97.9%, mutants 30/30 and 20/20 | lines 99.3%, branches 97.9%, mutants 30/30 and 20/20 |
-| total power (workload, typical corner) | none | 59.53 mW (50.70 mW in the SRAMs) | 59.60 mW (50.67 mW in the SRAMs) | 59.59 mW (50.67 mW in the SRAMs) | 66.67 mW (56.84 mW in the SRAMs) | 59.39 mW (50.70 mW in the SRAMs) |
+| DRC / LVS | clean; at most 2% of the signal wire in windows no draw reached | 0 on its release draw; listed draws not run on this layout / pass | 0 on its release draw; listed draws not run / pass | 0 on its release draw and on 8 of its 38 listed draws; the rest not run / pass | 0 on its release draw; listed draws not run / pass | 0 on its release draw; listed draws not run / pass |
+| coverage, mutants | 90%, 85% and 70% | lines 99.3%, branches 98.0%, mutants 29/30 and 20/20 | lines 99.3%, branches 98.3%, mutants 29/30 and 20/20 | lines 99.3%, branches 98.3%, mutants 29/30 and 20/20 | lines 99.3%, branches 98.0%, mutants 29/30 and 20/20 | lines 99.3%, branches 98.0%, mutants 29/30 and 20/20 |
+| total power (workload, typical corner) | none | 59.50 mW (50.70 mW in the SRAMs) | 59.54 mW (50.67 mW in the SRAMs) | 59.53 mW (50.67 mW in the SRAMs) | 66.49 mW (56.85 mW in the SRAMs) | 59.58 mW (50.70 mW in the SRAMs) |
 
 The port registers sit ahead of the mean on purpose (`doc/plan.rst`, section Port registers ahead of the mean), so
-sign-off's own clock skew figure, 56.3 ps in the base, counts that offset; the tree's row reads the other registers.
-The metal-only revision's setup is its prefetch address registers', which take the stale-expansion check through the
-oldest-first pick on unsized spares (the ECO revision sizes its cells there); its other changed endpoints are beside
-the ECO revision's in `runs/metal_revision.rst`.
+sign-off's own clock skew figure, 57.2 ps in the base, counts that offset; the tree's row reads the other registers.
+The metal-only revision's worst setup path runs through the write slot's spares into `fetch_req_ready`; the base's
+and the ECO revision's is the refill's predecode sum, as in earlier releases. The mutant that survives in every
+design is the `later_base == '0` term of the recorder's `incoming_first_base`, which matters only when the incoming
+recording is the second while a later stored entry exists, and the queue never holds that state.
 
 DRC runs the flow's deck on a draw of windows of 10 um (52 of the base's 260, 44 of the compact's 216) per run, and
 `make drc-coverage` runs further draws, each with its own seed, and counts the share of each design's signal wire in
 windows that no draw reached, against a bar of 2% (`runs/drc_coverage.rst`). Every design's release draw found no
-violation. The grade's and the compact derivative's layouts are release 1.5's: the grade's 32 draws leave 1.89% of its
-wire never drawn, and the compact derivative's 36 draws leave 1.16%. Its last nine seeds, picked from 72 screens for
-the windows over its macro rows, which the draws reach seldom, bring it under the bar, and its pending `tool:` row is
-removed; the 22 windows that no draw reaches passed the flow's deck in the stand-in. On the release 1.6 layouts
-(checked by their GDS and DEF checksums) the base's and the ECO revision's 32 listed draws each passed with 0
-violations and leave 1.76% of their wire never drawn, and the metal-only revision's 38 leave 1.43%, all under the bar.
-Every one of the 39 windows that the metal-only revision's touched nets and used spares cross was checked, 38 by
-listed draws and 1/6, which no screened seed draws, by the flow's deck in the stand-in (`make drc-touched-metal`,
-`runs/drc_coverage.rst`, sections Base and ECO revision and Metal revision).
+violation. On the release 1.7 layouts only the metal-only revision's listed draws were started, and 8 of its
+38 passed with 0 violations before landing; the other designs' listed draws, the coverage count and `make
+drc-touched-metal` were not run, so the share of wire never drawn is not known for this release. Release 1.6's
+figures (1.16% to 1.89%) were on other layouts.
 
 ## Status
 
 Closed: the RTL with its reference model and testbench, all five designs from synthesis to GDS with scan, clock
 tree and power grid, the base's spare cells with their placement check, the late changes as patches of the frozen
 netlist and as a metal-only change onto the spares, each buildable alone, the 900 MHz grade and the compact
-derivative from their own settings on the base's scripts, the five whole sign-offs of release 1.6 at bf3a469 in one
+derivative from their own settings on the base's scripts, the five whole sign-offs of release 1.7 at a44e6ab in one
 run, the project's own checks on each (scan shift through all 8 chains, reset from an unknown state, utilization, Vt
 mix, clock gating, the unit gates on the root buffer, idle power, latencies, the spares at their recorded masters and
 places, on the metal-only revision its layer, net and base-digest comparisons, and on the grade its pins against the
-base's), the floorplan and scan check of each placement, the hand-off sets of all five (`make handoff`), and the DRC
-draws of the five layouts, with at most 2% of the signal wire never drawn on each.
+base's), the floorplan and scan check of each placement, and the hand-off sets of all five (`make handoff`).
 
 Open:
-- The grade and the compact derivative take no spare cells in this release and keep release 1.5's layouts.
-- The metal-only revision keeps 35.1 ps of setup at the prefetch address registers, against the ECO revision's
-  64.2 ps with sizing: the stale-expansion check gates every load of the queue's valid bits, so it enters the
-  oldest-first pick that the RTL keeps it out of, in both revisions.
-- Port inputs still take 522 hold cells in the base, most of them one small buffer per fill input. Sign-off hold is
-  +3.3 to +6.1 ps.
-- The ECO revision's exception list names an inverter pair (`rebuffer772`, `rebuffer773`) that the base's repair left
-  without loads and that the stage's sweep of idle repair buffers removes; the list's reason counts it with the cells
-  that the patches remove.
-- DRC is judged on draws of windows, as the command samples it; the windows never drawn were not checked. The
-  fakeram macros are black boxes in DRC and LVS, and every figure through them is an estimate.
+- First prefetch: the requirement's 4-cycle bound is met only under the specification's three conditions. Outside
+  them, with a pool of 3, credits back after exactly 8 cycles and fetch redirecting itself inside hits' shadows, the
+  testbench's `first_lines` run (seeds 1 to 5, base RTL) left 644 of 9,781 first lines late, the worst 18 cycles
+  after its prediction, and dropped 4 by a full expansion queue; with credits back after 1 to 8 cycles 176 of 9,574
+  were late, the worst 15, and 2 dropped. The specification's own case (six restart hits in consecutive cycles)
+  sends its last three first lines 10 cycles after their predictions. Listed in `signoff/pending` as
+  `first-prefetch-bound`.
+- DRC draws on the release 1.7 layouts: see above. Only the release draw of each design and 8 listed draws of
+  the metal-only revision ran, and the windows that the metal-only revision's touched nets cross were not checked
+  as `make drc-touched-metal` does.
+- Hold cells: every design is over the bar of half of release 1.4's count. The base's 789 hold 92 at the SRAM
+  inputs, whose hold check is now 55 ps and whose clock lead came out smaller on the new tree, 513 at port inputs
+  (most of them one small buffer per fill input) and 120 register to register (`runs/release_1_7.rst`). Sign-off
+  hold is +5.5 ps and above.
+- The grade and the compact derivative take no spare cells.
+- The fakeram macros are black boxes in DRC and LVS, and every figure through them is an estimate.
 - Known limits of the bench: the 4-cycle `be_ready` bound of the write slot is checked by directed cases only, the
-  random runs reach the write-back drop at 5 only by chance, the simulator and sign-off's Verilator draw different
-  random traffic from one seed, and the return-stack mutant is caught through stack cancels alone (`eco/BENCH.rst`).
+  random runs reach the write-back drop at 5 only by chance and never reach a recorder skip (the old bench's runs
+  passed on the new RTL with the old model), the simulator and sign-off's Verilator draw different random traffic
+  from one seed, the return-stack mutant is caught through stack cancels alone (`eco/BENCH.rst`), and the
+  recorder's surviving mutant above has no test that can reach it.
 
 ## Repository
 
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file; `rtl/macros/` holds the behavioural SRAM models |
-| `eco/` | the late changes: RTL and bench patches of the write slot and of stale expansions, with their notes |
+| `eco/` | the late changes: RTL and bench patches of the write slot and of stale expansions, their layout and metal-only patches, the base digest and their notes; `eco/release_1_6/` keeps release 1.6's layout patches, outside the build |
 | `model/`, `tb/` | reference model and the self-checking testbench |
 | `constraints/` | SDC of the functional (`func`) and scan-shift (`shift`) modes |
 | `flow/` | floorplan, power grid, scan, placement, clock tree, routing, final and hand-off stages |
 | `tools/` | the tool layer: synthesis script, tool make include, wrappers and versions (see `tools/README.rst`) |
-| `signoff/` | sign-off configuration and locked limits (no row is pending) |
+| `signoff/` | sign-off configuration, locked limits and the pending list (`first-prefetch-bound`) |
 | `scripts/`, `tests/` | the project's own checks, their benches and their good and bad inputs |
 | `doc/` | specification, interface, integration notes and design review |
 | `runs/` | the runs table, run records, layout pictures and sign-off excerpts |
