@@ -85,7 +85,7 @@ checksums are the release run's.
 | flops behind clock gates | >= 90% | 95.2% | 95.1% | 95.2% | 95.2% | 95.2% |
 | static IR drop per rail, fed at the M9 pins; macros at 3 and 2 mW (grade 3.375 and 2.25 mW) | <= 2.5% (aim 2.0%) | 1.46% (VSS), 1.06% (VDD) | 1.46% (VSS), 1.06% (VDD) | 1.46% (VSS), 1.06% (VDD) | 1.63% (VSS), 1.19% (VDD) | 1.46% (VSS), 1.21% (VDD) |
 | prediction latency | <= 4 cycles | 4 | 4 | 4 | 4 | 4 |
-| first prefetch after its prediction | <= 4 cycles | 2 under the specification's three conditions (`check-latency` and the credits run); outside them missed: 644 of 9,781 first lines late, the worst 18 cycles after its prediction, and 4 dropped by a full expansion queue (pool 3, credits back after 8 cycles, fetch redirecting itself inside hits' shadows) | as the base; first lines of stale expansions are dropped by the flush as the change intends | as the ECO revision | as the base | as the base |
+| first prefetch after its prediction | <= 4 cycles | 2 under the specification's three conditions (`check-latency` and the credits run); outside them missed: 644 of 9,781 first lines late, the worst 18 cycles after its prediction (14 over the bound), and 4 dropped, each the first line of the oldest queued expansion, which a full expansion queue drops to make room (pool 3, credits back after 8 cycles, fetch redirecting itself inside hits' shadows) | as the base; first lines of stale expansions are dropped by the flush as the change intends | as the ECO revision | as the base | as the base |
 | lookups per cycle (workload) | >= 0.95 | 1.00 | 0.998 (0.952 under retire pressure) | 0.998 | 1.00 | 1.00 |
 | cells placed, 11 SRAMs | about 48,000 (an estimate) | 47,062 with 912 spares (40,157 synthesized) | 47,100 | 47,062 | 46,217 (40,440 synthesized) | 45,837 (the base's synthesis) |
 | spare cells | 1 to 2% of placed cells, every row site within about 15 um of a group | 57 groups, 912 cells (1.9%), farthest site 16.6 um | as the base | 33 used, from 12 groups | none | none |
@@ -125,8 +125,9 @@ Open:
 - First prefetch: the requirement's 4-cycle bound is met only under the specification's three conditions. Outside
   them, with a pool of 3, credits back after exactly 8 cycles and fetch redirecting itself inside hits' shadows, the
   testbench's `first_lines` run (seeds 1 to 5, base RTL) left 644 of 9,781 first lines late, the worst 18 cycles
-  after its prediction, and dropped 4 by a full expansion queue; with credits back after 1 to 8 cycles 176 of 9,574
-  were late, the worst 15, and 2 dropped. The specification's own case (six restart hits in consecutive cycles)
+  after its prediction (14 over the bound), and dropped 4, each the first line of the oldest queued expansion,
+  which a full expansion queue drops to make room for a new one; with credits back after 1 to 8 cycles 176 of 9,574
+  were late, the worst 15 cycles after its prediction, and 2 dropped the same way. The specification's own case (six restart hits in consecutive cycles)
   sends its last three first lines 10 cycles after their predictions. Listed in `signoff/pending` as
   `first-prefetch-bound`.
 - DRC draws on the release 1.7 layouts: see above. Only the release draw of each design and 8 listed draws of
