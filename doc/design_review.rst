@@ -612,11 +612,11 @@ fixes.
        listed sign-off draw with seeds picked for it, and a window that no
        draw reaches is run through the flow's deck as the compact
        derivative's stand-in does.
-     - ``make drc-touched-metal``, which lists the 39 touched windows of the
+     - ``make drc-touched-metal``, which lists the touched windows of the
        metal revision with the draws or the stand-in clip that checked each
-       and passes (38 by listed draws, 1/6 by the stand-in; seen failing with
-       no draws and on a stand-in that did not pass), in
-       ``runs/drc_coverage.rst``, section Metal revision
+       and passes (release 1.7: all 35 by listed draws; seen failing with no
+       draws and on a stand-in that did not pass), in
+       ``runs/drc_coverage.rst``, sections Metal revision and Release 1.7
 
 Later findings
 --------------

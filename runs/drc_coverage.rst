@@ -859,3 +859,31 @@ The windows with most wire never drawn are the same in both: 8/7 (539 um),
 13/1, 12/3, 11/2, 3/12, 2/2, 14/1 and 11/1. In the metal-only
 revision seed 64 and the stand-in reach 8/7; the base and the ECO revision
 are under the bar without them.
+
+Release 1.7
+-----------
+
+The metal-only revision's 38 listed draws (``DRC_SEEDS_METAL``) ran on its
+release 1.7 layout, GDS bb5e3aec and DEF 4dc254b0, the release run's by
+checksum, in ``make drc-coverage-metal`` with one to four draws side by
+side, 12 to 14 minutes a draw. Every draw passed with 0 violations::
+
+    standard cells: 47,062 placed cells of COMPONENTS, each in the window of its placement point; left out: 11 macros, 333,031 filler cells, 4,480 tap cells
+    38 sign-off reports: DRC passed with 0 violations, drawn on this DEF (sha256 4dc254b0e3d6...)
+    together: 38 draws, 218 of 260 windows drawn
+    never drawn: 42 windows with 1.90% of the signal wire (8,261.9 um) and 0.72% of the standard cells (340)
+    most wire never drawn: 13/1 913 um, 3/12 719 um, 12/3 659 um, 8/7 483 um, 14/1 454 um, 8/1 408 um, 2/2 398 um, 0/5 388 um
+    drc_coverage: PASS, 1.90% of the signal wire never drawn, at most 2%
+
+The new patches touch other nets than release 1.6's. ``make
+drc-touched-metal`` lists 35 windows that the 71 drawn nets and the 33 used
+spares cross, and every one of them is drawn by a listed draw::
+
+    PASS drc-touched every one of 35 touched windows drawn by a listed draw or checked by the stand-in
+
+After the first 12 draws five touched windows (9/0, 9/2, 12/4, 12/5, 13/2)
+were still undrawn, and the flow's deck was started on them in the
+stand-in. The later draws reached all five, so the stand-in was stopped
+unfinished and is not counted. The base's, the ECO revision's, the grade's
+and the compact derivative's listed draws were not run on their release 1.7
+layouts.

@@ -255,9 +255,10 @@ ran:
 DRC
 ---
 
-Every release draw passed with 0 violations. Of the metal-only revision's
-38 listed draws, the first ones ran on its layout after the release run
-(``make drc-coverage-metal``), and every one that finished passed with 0
-violations; the README gives their count at its commit. The other designs'
-listed draws, the coverage count and ``make drc-touched-metal`` were not
-run on these layouts.
+Every release draw passed with 0 violations. After the release run the
+metal-only revision's 38 listed draws ran on its layout (``make
+drc-coverage-metal``) and all passed with 0 violations, leaving 1.90% of
+its signal wire never drawn, and all 35 windows that its touched nets and
+used spares cross were drawn by them (``make drc-touched-metal``; record in
+``drc_coverage.rst``, section Release 1.7). The other designs' listed draws
+were not run on these layouts.

@@ -62,8 +62,8 @@ commits. SRAM figures rest on the typical-only fakeram views and are estimates.
 The grade's limits are the base's except where its column gives its own, and the compact derivative's are the base's
 with its own outline as the die-area goal. Every figure is release 1.7's, from the run at a44e6ab, except the tree's
 spread (the flow's own route-stage figure of the same layouts), the hold-cell counts (`make hold-cells`), the unit
-gates' distances (`make unit-gates`) and the first-prefetch figures outside the bound's conditions (the testbench's
-`first_lines` run, `runs/first_line_bound.rst`). The first three were read in the working tree's builds, whose GDS
+gates' distances (`make unit-gates`), the metal-only revision's DRC draws (`make drc-coverage-metal`) and the first-prefetch figures outside the bound's conditions (the testbench's
+`first_lines` run, `runs/first_line_bound.rst`). The first four were read in the working tree's builds, whose GDS
 checksums are the release run's.
 
 | target | limit | base | ECO revision | metal-only revision | 900 MHz grade | compact derivative |
@@ -91,7 +91,7 @@ checksums are the release run's.
 | spare cells | 1 to 2% of placed cells, every row site within about 15 um of a group | 57 groups, 912 cells (1.9%), farthest site 16.6 um | as the base | 33 used, from 12 groups | none | none |
 | cells added, moved, resized or removed by the late changes | <= 1% added or moved; metal-only 0 | | 38 added, 10 moved (0.10%; 17 resized, 0 removed, no tie cell) | 0 of each, 71 nets drawn again | | |
 | outline, pins, macros, grid, clock buffers | frozen | | frozen check passes (pins, pin order, outline, placement, clock tree, the grid's M8, M9, V7 and V8) | frozen check passes (base layers, pins, pin order, outline, clock tree, the grid's M8, M9, V7 and V8, no exception) | | |
-| DRC / LVS | clean; at most 2% of the signal wire in windows no draw reached | 0 on its release draw; listed draws not run on this layout / pass | 0 on its release draw; listed draws not run / pass | 0 on its release draw and on 8 of its 38 listed draws; the rest not run / pass | 0 on its release draw; listed draws not run / pass | 0 on its release draw; listed draws not run / pass |
+| DRC / LVS | clean; at most 2% of the signal wire in windows no draw reached | 0 on its release draw; listed draws not run on this layout / pass | 0 on its release draw; listed draws not run / pass | 0 on its release draw and on all 38 listed draws (1.90% never drawn; all 35 touched windows drawn) / pass | 0 on its release draw; listed draws not run / pass | 0 on its release draw; listed draws not run / pass |
 | coverage, mutants | 90%, 85% and 70% | lines 99.3%, branches 98.0%, mutants 29/30 and 20/20 | lines 99.3%, branches 98.3%, mutants 29/30 and 20/20 | lines 99.3%, branches 98.3%, mutants 29/30 and 20/20 | lines 99.3%, branches 98.0%, mutants 29/30 and 20/20 | lines 99.3%, branches 98.0%, mutants 29/30 and 20/20 |
 | total power (workload, typical corner) | none | 59.50 mW (50.70 mW in the SRAMs) | 59.54 mW (50.67 mW in the SRAMs) | 59.53 mW (50.67 mW in the SRAMs) | 66.49 mW (56.85 mW in the SRAMs) | 59.58 mW (50.70 mW in the SRAMs) |
 
@@ -105,10 +105,11 @@ recording is the second while a later stored entry exists, and the queue never h
 DRC runs the flow's deck on a draw of windows of 10 um (52 of the base's 260, 44 of the compact's 216) per run, and
 `make drc-coverage` runs further draws, each with its own seed, and counts the share of each design's signal wire in
 windows that no draw reached, against a bar of 2% (`runs/drc_coverage.rst`). Every design's release draw found no
-violation. On the release 1.7 layouts only the metal-only revision's listed draws were started, and 8 of its
-38 passed with 0 violations before landing; the other designs' listed draws, the coverage count and `make
-drc-touched-metal` were not run, so the share of wire never drawn is not known for this release. Release 1.6's
-figures (1.16% to 1.89%) were on other layouts.
+violation. On the release 1.7 layouts the metal-only revision's 38 listed draws all passed with 0 violations and
+leave 1.90% of its signal wire never drawn (PASS), and every one of the 35 windows that its touched nets and used
+spares cross is drawn by one of them (`make drc-touched-metal` passes, `runs/drc_coverage.rst`, section Release 1.7).
+The other four designs' listed draws were not run on these layouts, so their share of wire never drawn is not known
+for this release; release 1.6's figures (1.16% to 1.89%) were on other layouts.
 
 ## Status
 
@@ -130,9 +131,8 @@ Open:
   were late, the worst 15 cycles after its prediction, and 2 dropped the same way. The specification's own case (six restart hits in consecutive cycles)
   sends its last three first lines 10 cycles after their predictions. Listed in `signoff/pending` as
   `first-prefetch-bound`.
-- DRC draws on the release 1.7 layouts: see above. Only the release draw of each design and 8 listed draws of
-  the metal-only revision ran, and the windows that the metal-only revision's touched nets cross were not checked
-  as `make drc-touched-metal` does.
+- DRC draws on the release 1.7 layouts: the base's, the ECO revision's, the grade's and the compact derivative's
+  listed draws were not run, so only their release draws (52 or 44 windows each, 0 violations) stand for them.
 - Hold cells: every design is over the bar of half of release 1.4's count. The base's 789 hold 92 at the SRAM
   inputs, whose hold check is now 55 ps and whose clock lead came out smaller on the new tree, 513 at port inputs
   (most of them one small buffer per fill input) and 120 register to register (`runs/release_1_7.rst`). Sign-off
