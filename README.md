@@ -120,7 +120,8 @@ derivative from their own settings on the base's scripts, the five whole sign-of
 run, the project's own checks on each (scan shift through all 8 chains, reset from an unknown state, utilization, Vt
 mix, clock gating, the unit gates on the root buffer, idle power, latencies, the spares at their recorded masters and
 places, on the metal-only revision its layer, net and base-digest comparisons, and on the grade its pins against the
-base's), the floorplan and scan check of each placement, and the hand-off sets of all five (`make handoff`).
+base's), the floorplan and scan check of each placement, the hand-off sets of all five (`make handoff`), and the
+metal-only revision's 38 listed DRC draws with every window that its change touches.
 
 Open:
 - First prefetch: the requirement's 4-cycle bound is met only under the specification's three conditions. Outside
@@ -136,7 +137,7 @@ Open:
 - Hold cells: every design is over the bar of half of release 1.4's count. The base's 789 hold 92 at the SRAM
   inputs, whose hold check is now 55 ps and whose clock lead came out smaller on the new tree, 513 at port inputs
   (most of them one small buffer per fill input) and 120 register to register (`runs/release_1_7.rst`). Sign-off
-  hold is +5.5 ps and above.
+  hold is +3.3 to +5.5 ps.
 - The grade and the compact derivative take no spare cells.
 - The fakeram macros are black boxes in DRC and LVS, and every figure through them is an estimate.
 - Known limits of the bench: the 4-cycle `be_ready` bound of the write slot is checked by directed cases only, the
