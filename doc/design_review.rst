@@ -623,7 +623,8 @@ Later findings
 
 W1 to W6 came up after release 1.6, from concrete cases worked through the
 recorder rules, the constraints and the first-line check. W3 was found by
-reasoning about the fix of W1.
+reasoning about the fix of W1. W7 came up after release 1.7, from a case
+that the fix of W1 leaves.
 
 .. list-table::
    :header-rows: 1
@@ -699,3 +700,14 @@ reasoning about the fix of W1.
        late and dropped first lines and fails one inside the conditions.
      - ``bench test=credits`` (V3), ``bench test=first_lines`` (not a
        sign-off run; its figures are in the release record)
+   * - W7
+     - With W1 fixed, eight predicted calls that fetch never reads fill the
+       queue, all pending. No later recording can enter, so no beat can
+       skip past them, and every new recording is dropped until a flush:
+       four calls that fetch then follows record nothing.
+     - serious
+     - A recording that moves in while all 8 entries are held takes the
+       entry of the oldest pending recording, which is dropped without a
+       write-back (interface, section Footprint recorder).
+     - ``bench test=recorder`` (``recorder_unread_full``: N0 to N3 each
+       write back 0x00F and prefetch it)

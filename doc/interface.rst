@@ -731,17 +731,28 @@ The stack entry popped in cycle m also applies ev(m).
 Footprint recorder
 ==================
 
-The recorder keeps a queue of 8 recordings. An on-path lookup inserts at
-most one per cycle, at its merge, while ``recorder_enable`` is set and the
-fewer than 8 recordings were held at the start of the merge cycle, counting
-a head that leaves in that cycle. Otherwise the recording is dropped. A recording holds its
-kind, base line, set, way and word, and its branch line, which is the line
-(address bits [45:6]) of the lookup that made it. For a call or jump that is
-the line holding the branch, and for a return the line holding the return.
+The recorder keeps a queue of recordings in age order. An on-path lookup
+inserts one at its merge in cycle m while ``recorder_enable`` is set, and
+the recording is the youngest in the queue from m+1 on. A recording holds
+its kind, base line, set, way and word, and its branch line, which is the
+line (address bits [45:6]) of the lookup that made it. For a call or jump
+that is the line holding the branch, and for a return the line holding the
+return.
 
 Only the head of the queue follows the access stream. It is pending when it
 becomes the head, armed once the stream has shown its branch line, and open
-once the stream has then shown its base. A new recording is pending.
+once the stream has then shown its base. A new recording is pending, and so
+is every recording behind the head.
+
+The queue has room for 8 recordings besides the one inserted in the cycle
+before. When 8 older recordings are held at the start of m+1, the oldest
+pending one among them, which is the head when the head is pending and the
+second otherwise, is dropped at the end of m+1 without a write-back, unless
+a copy event cancels the new recording in m+1. The drop takes effect after
+the beat rules below, as a cancel in m+1 would: when the beat of m+1 arms
+or opens the dropped recording, the recording after it becomes the head,
+pending. The queue thus never holds more than 9 recordings, and recordings
+that fetch never reads cannot keep a new one out.
 
 An access beat (``l1i_access_valid`` in cycle a) is captured at the end of a
 and processed in a+1 against the queue as it stands at the start of a+1, so

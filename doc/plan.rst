@@ -253,23 +253,25 @@ The recorder works from the L1-I access stream, which runs behind the
 predictions because fetch is decoupled. Each on-path call or jump that hits,
 and each on-path return with a valid stack word, queues a recording: kind,
 base line, set, way, the captured footprint word, and the branch line (the
-line of the lookup that predicted the branch). The head of the queue is
-armed when the access stream shows its branch line, opens when the stream
-then reaches its base, and marks line base+1+i (i = 0 to 11) when that line
-is fetched within the configured window. It closes at the end of the window,
-or when the stream reaches the base of the next recording. A closed
-recording whose footprint changed queues a write-back.
+line of the lookup that predicted the branch). Only the head of the queue
+follows the stream. It is armed when the stream shows its branch line,
+opens when the stream then reaches its base, and marks line base+1+i
+(i = 0 to 11) when that line is fetched, until the configured window or the
+stream's arrival at a later recording closes it. A closed recording whose
+footprint changed queues a write-back.
 
 A recording whose branch fetch did not follow is dropped without a
-write-back. An armed head is dropped at the first line that is neither its
-branch line nor its base, and a head that was never armed is dropped when
-the stream shows the branch line of the recording behind it. The branch
-line is needed because the base alone confuses two cases. A call below slot 15 returns into
-its own line, so with a lagging stream the call's line arrives after the
-return's recording is queued, and the call's recording must survive it.
-When fetch redirects itself past a predicted call, the call's target is
-never fetched, and that recording must not hold up the ones behind it. The
-exact rules are in the Owasco-BTB interface, section Footprint recorder.
+write-back, and so is every recording that the stream passes to reach a
+later one. When a new recording finds the queue full, the oldest recording
+that is still pending makes room for it, so recordings that fetch never
+reads cannot keep out those of the path that fetch follows. The branch
+line is needed because the base alone confuses two cases. A call below slot
+15 returns into its own line, so with a lagging stream the call's line
+arrives after the return's recording is queued, and the call's recording
+must survive it. When fetch redirects itself past a predicted call, the
+call's target is never fetched, and that recording must not hold up the
+ones behind it. The exact rules are in the Owasco-BTB interface, section
+Footprint recorder.
 
 The expander turns the footprint of each on-path call, jump or return into
 prefetch requests. It sends the base line first and then the marked lines,

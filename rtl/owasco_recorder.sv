@@ -281,6 +281,19 @@ module owasco_recorder (
   assign writeback_kind = head_kind;
   assign writeback_word = (head_refreshed && event_kind != head_kind) ? patch_word(closed_word, event_kind, event_vector) : closed_word;
 
+  // ROOM FOR THE INCOMING RECORDING
+  // When all entries are held, the incoming recording takes the entry of the oldest pending one, the head when it
+  // is pending and otherwise the second, which is dropped without a write-back. Recordings that fetch never reads
+  // therefore cannot keep later ones out. The drop acts as a cancel in the same cycle would.
+  logic             move_in;
+  logic             queue_full;
+  logic             drop_head;
+  logic [DEPTH-1:0] dropped;
+  assign move_in = incoming_valid_q && !incoming_cancelled;
+  assign queue_full = entry_valid_q == '1;
+  assign dropped = (move_in && queue_full) ? (head_pending ? head_select_q : second_select_q) : '0;
+  assign drop_head = move_in && queue_full && head_pending;
+
   // SKIP TO A LATER RECORDING
   // Every recording ahead of the one that the beat reaches is dropped without a write-back.
   logic             skip_by_branch;
@@ -292,10 +305,11 @@ module owasco_recorder (
   assign target_select = reach_later ? first_base : skip_by_branch ? first_branch : '0;
   assign incoming_target = (reach_later && incoming_first_base) || (skip_by_branch && incoming_first_branch);
   assign skipped = reach_later ? ahead_of_base : skip_by_branch ? ahead_of_branch : '0;
-  assign target_cancelled = (target_select & entry_cancelled) != '0 || (incoming_target && incoming_cancelled);
+  assign target_cancelled = (target_select & (entry_cancelled | dropped)) != '0 || (incoming_target && incoming_cancelled);
 
   // HEAD STATE
-  // The state that a beat gives a cancelled head leaves with it, so the recording after it starts pending.
+  // The state that a beat gives a cancelled or dropped head leaves with it, so the recording after it starts
+  // pending.
   logic keep_open;
   logic open_later;
   logic open_head;
@@ -304,7 +318,7 @@ module owasco_recorder (
   assign keep_open = head_open_q && !head_leaves && !head_cancelled;
   assign open_later = reach_later && !target_cancelled;
   assign open_head = reach_head && !head_cancelled;
-  assign keep_armed = (arm_head || (head_armed_q && !beat)) && !head_cancelled;
+  assign keep_armed = (arm_head || (head_armed_q && !beat)) && !head_cancelled && !drop_head;
   assign arm_later = skip_by_branch && !target_cancelled;
 
   always_ff @(posedge unit_clk) begin
@@ -338,16 +352,12 @@ module owasco_recorder (
   end
 
   // INCOMING SLOT
-  logic [3:0] held_count;
-  logic       queue_full;
-  assign held_count = 4'($countones(entry_valid_q)) + {3'b000, incoming_valid_q};
-  assign queue_full = held_count >= 4'(DEPTH);
-
+  // Every recording of an on-path lookup enters. Room is made when it moves in.
   always_ff @(posedge clk) begin
     if (clear || !active) begin
       incoming_valid_q <= 1'b0;
     end else begin
-      incoming_valid_q <= record_valid && !queue_full;
+      incoming_valid_q <= record_valid;
     end
   end
 
@@ -364,18 +374,16 @@ module owasco_recorder (
 
   // QUEUE UPDATE
   // The incoming recording takes the lowest free entry and becomes the youngest.
-  logic             move_in;
   logic [DEPTH-1:0] free_entries;
   logic [DEPTH-1:0] insert_select;
-  assign move_in = incoming_valid_q && !incoming_cancelled;
   assign free_entries = ~entry_valid_q;
-  assign insert_select = move_in ? (free_entries & (~free_entries + 1'b1)) : '0;
+  assign insert_select = !move_in ? '0 : queue_full ? dropped : (free_entries & (~free_entries + 1'b1));
 
   logic [31:0] incoming_word;
   assign incoming_word = incoming_refreshed ? patch_word(incoming_word_q, event_kind, event_vector) : incoming_word_q;
 
   logic [DEPTH-1:0] survivors;
-  assign survivors = entry_valid_q & ~entry_cancelled & ~(head_leaves ? head_select_q : '0) & ~skipped;
+  assign survivors = entry_valid_q & ~entry_cancelled & ~(head_leaves ? head_select_q : '0) & ~skipped & ~dropped;
 
   always_ff @(posedge unit_clk) begin
     if (clear || !active) begin
