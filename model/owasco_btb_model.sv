@@ -87,6 +87,7 @@ module owasco_btb_model #(
     logic [31:0] word;
     logic [5:0]  count;
     logic [11:0] vector;
+    logic        drop;          // makes room for the newest, at the end of this cycle
   } recording_t;
 
   typedef struct packed {
@@ -243,7 +244,8 @@ module owasco_btb_model #(
   logic        flush_now;
   logic        quiet;
   int          queue_count_start;
-  int          recordings_start;
+  logic        room_needed;
+  recording_t  newest_recording;
   logic        new_recording_valid;
   recording_t  new_recording;
   logic        new_expansion_valid;
@@ -488,7 +490,8 @@ module owasco_btb_model #(
       if (recorder_enable) begin
         new_recording_valid = 1'b1;
         new_recording = '{open: 1'b0, armed: 1'b0, kind: CALLFP, base: merge_u_target[43:4], branch: line,
-                          branch_seen: 1'b0, set: set, way: merge_u_way, word: word, count: 6'd0, vector: 12'b0};
+                          branch_seen: 1'b0, set: set, way: merge_u_way, word: word, count: 6'd0, vector: 12'b0,
+                          drop: 1'b0};
       end
       if (prefetch_enable) begin
         new_expansion_valid = 1'b1;
@@ -503,7 +506,7 @@ module owasco_btb_model #(
           new_recording_valid = 1'b1;
           new_recording = '{open: 1'b0, armed: 1'b0, kind: RETFP, base: popped.ret[43:4], branch: line,
                             branch_seen: 1'b0, set: popped.set, way: popped.way, word: popped.word, count: 6'd0,
-                            vector: 12'b0};
+                            vector: 12'b0, drop: 1'b0};
         end
         if (prefetch_enable) begin
           new_expansion_valid = 1'b1;
@@ -655,6 +658,34 @@ module owasco_btb_model #(
     // rule 1 of the next beat
     foreach (recordings[i])
       recordings[i].branch_seen = x == recordings[i].branch;
+  endtask
+
+  // Nine recordings at the start of a cycle are eight older ones and the newest. The oldest pending one of the
+  // eight is marked here and removed after the beat and the copy event, wherever the beat has moved it.
+  task automatic mark_drop();
+    room_needed = recordings.size() == 9;
+    if (!room_needed)
+      return;
+    newest_recording = recordings[8];
+    if (recordings[0].open || recordings[0].armed)
+      recordings[1].drop = 1'b1;
+    else
+      recordings[0].drop = 1'b1;
+  endtask
+
+  task automatic make_room();
+    logic newest_cancelled;
+    if (!room_needed)
+      return;
+    newest_cancelled = event_now.valid && event_now.cancel && event_now.set == newest_recording.set &&
+                       event_now.way == newest_recording.way;
+    for (int i = recordings.size() - 1; i >= 0; i--)
+      if (recordings[i].drop) begin
+        if (newest_cancelled)
+          recordings[i].drop = 1'b0;
+        else
+          recordings.delete(i);
+      end
   endtask
 
   task automatic skip_to(input int index);
@@ -968,7 +999,6 @@ module owasco_btb_model #(
 
     quiet = stage2 || sweep_active;
     queue_count_start = update_queue.size();
-    recordings_start = recordings.size();
     event_now = '0;
     new_recording_valid = 1'b0;
     new_expansion_valid = 1'b0;
@@ -1042,9 +1072,10 @@ module owasco_btb_model #(
     end
 
     // recorder
+    mark_drop();
     if (access_reg_valid && !quiet && !flush_now && recorder_enable)
       recorder_access();
-    if (new_recording_valid && recordings_start < 8) begin
+    if (new_recording_valid) begin
       recordings.push_back(new_recording);
       count_recordings++;
     end
@@ -1068,6 +1099,7 @@ module owasco_btb_model #(
     // copy event of this cycle
     apply_event_to_holders(event_now);
     event_prev = event_now;
+    make_room();
 
     // expander, filter and credits
     expander_stage();
@@ -1100,6 +1132,8 @@ module owasco_btb_model #(
     end
     if (update_queue.size() > 8)
       $error("model: update queue holds %0d entries", update_queue.size());
+    if (recordings.size() > 9)
+      $error("model: recorder holds %0d recordings", recordings.size());
 
     next_fetch_ready = !stage1 && !stage2 && !sweep_active;
     next_held = update_queue.size() + ((packet_valid && packet_kind == KIND_RETIRE) ? 1 : 0);
