@@ -1962,7 +1962,8 @@ module owasco_btb_tb;
              lag, miss, found);
   endtask
 
-  // a ninth recording arrives in the cycle in which the second's branch line removes the pending head of a full queue
+  // A ninth recording moves in while the second's branch line skips past the pending head of a full queue. The head
+  // is the one dropped to make room, so the ninth is kept and records its callee.
   task automatic recorder_full();
     logic [39:0] site [9];
     logic [39:0] callee [9];
@@ -2002,8 +2003,9 @@ module owasco_btb_tb;
     lookup_at(at(site[8], 0), 1'b1, c);
     wait_until(c + 20);
     fetch_mode = FETCH_OFF;
-    $display("recorder: ninth recording %s while the queue was full", (count_pf(callee[8] + 40'd1, c + 4, c + 20) != 0) ?
-             "kept" : "dropped");
+    if (count_pf(callee[8] + 40'd1, c + 4, c + 20) == 0)
+      fail("ninth recording lost in a full queue whose pending head makes room");
+    $display("recorder: ninth recording kept in a full queue, the pending head dropped");
   endtask
 
   // jumps A and B queue their recordings, then the given beats run; a window of 3 closes an open head on
@@ -2334,6 +2336,7 @@ module owasco_btb_tb;
   logic [39:0] skip_base [6];
   logic [39:0] skip_lines [$];
   int          skip_cycles [$];
+  logic [39:0] chain_line [9];
 
   task automatic skip_beats(input int first, input logic [39:0] lines [$]);
     foreach (lines[k]) begin
@@ -2349,47 +2352,40 @@ module owasco_btb_tb;
     end
   endtask
 
-  task automatic skip_case(input string what, input logic [4:0] window, input int lookups [$],
-                           input logic [11:0] expected [$], input int cancel_call = -1, input int cancel_beat = -1);
-    longint c, check, from, to;
-    longint queued_before, dropped_before;
-    int calls, writebacks, found;
-    logic [11:0] read_back;
-    calls = lookups.size();
+  // Calls 0 to calls-1 are trained on the skip sites, after a chain of the given length when one is asked for.
+  task automatic skip_train(input logic [4:0] window, input int calls, input int chain = 0);
     for (int i = 0; i < 6; i++) begin
       skip_site[i] = area + 40'h0100 + 40'(8 * i + 1);
       skip_base[i] = area + 40'h2000 + 40'(64 * i);
     end
+    for (int i = 0; i <= 8; i++)
+      chain_line[i] = area + 40'h0340 + 40'(2 * i);
     reset_left = 2;
     wait_cycles(3);
     wait_ready();
     credit_delay_min = 2;
     credit_delay_max = 4;
     send_packet(KIND_CONFIG, config_data(1, 1, 0, 1, window, 4'd8), 0);
+    for (int i = 0; i < chain; i++)
+      train(TYPE_CALL, at(chain_line[i], 2), at(chain_line[i + 1], 0));
     for (int i = 0; i < calls; i++)
       train(TYPE_CALL, at(skip_site[i], 2), at(skip_base[i], 0));
     send_packet(KIND_FLUSH, 96'b0, 0);
     wait_written();
-    queued_before = model.count_writebacks;
-    dropped_before = model.count_writebacks_dropped;
+  endtask
 
-    // recordings and beats
-    fetch_mode = FETCH_SCRIPT;
-    c = cycle + 4;
-    foreach (lookups[i])
-      lookup_at(at(skip_site[i], 0), 1'b1, c + lookups[i]);
+  task automatic skip_send_beats(input longint c);
     foreach (skip_lines[k])
       access_queue.push_back('{line: skip_lines[k], at_cycle: c + skip_cycles[k]});
+  endtask
 
-    // An idle fetch unit gives a retire update its read slot two cycles after acceptance and its write slot two
-    // later, so the cancel lands in the cycle that processes the beat.
-    if (cancel_call >= 0) begin
-      send_packet(KIND_RETIRE, retire_data(TYPE_CALL, at(skip_site[cancel_call], 2), at(skip_base[cancel_call], 0)),
-                  c + skip_cycles[cancel_beat] - 3);
-      wait_until(c + skip_cycles[cancel_beat] + 2);
-      if (!(model.event_prev.valid && model.event_prev.cancel && model.event_prev.set == skip_site[cancel_call][7:0]))
-        fail($sformatf("%s: the cancel of call %0d missed the cycle of beat %0d", what, cancel_call, cancel_beat));
-    end
+  // write-back count and read-back footprints of the first expected.size() calls
+  task automatic skip_check(input string what, input logic [4:0] window, input logic [11:0] expected [$],
+                            input longint c, input longint queued_before, input longint dropped_before);
+    longint check, from, to;
+    int calls, writebacks, found;
+    logic [11:0] read_back;
+    calls = expected.size();
     wait_until(c + skip_cycles[skip_cycles.size() - 1] + 8);
     wait_written();
     writebacks = 0;
@@ -2425,6 +2421,33 @@ module owasco_btb_tb;
     $display("recorder: %s: %0d write-backs, footprints as expected", what, writebacks);
     skip_lines.delete();
     skip_cycles.delete();
+  endtask
+
+  task automatic skip_case(input string what, input logic [4:0] window, input int lookups [$],
+                           input logic [11:0] expected [$], input int cancel_call = -1, input int cancel_beat = -1);
+    longint c;
+    longint queued_before, dropped_before;
+    skip_train(window, lookups.size());
+    queued_before = model.count_writebacks;
+    dropped_before = model.count_writebacks_dropped;
+
+    // recordings and beats
+    fetch_mode = FETCH_SCRIPT;
+    c = cycle + 4;
+    foreach (lookups[i])
+      lookup_at(at(skip_site[i], 0), 1'b1, c + lookups[i]);
+    skip_send_beats(c);
+
+    // An idle fetch unit gives a retire update its read slot two cycles after acceptance and its write slot two
+    // later, so the cancel lands in the cycle that processes the beat.
+    if (cancel_call >= 0) begin
+      send_packet(KIND_RETIRE, retire_data(TYPE_CALL, at(skip_site[cancel_call], 2), at(skip_base[cancel_call], 0)),
+                  c + skip_cycles[cancel_beat] - 3);
+      wait_until(c + skip_cycles[cancel_beat] + 2);
+      if (!(model.event_prev.valid && model.event_prev.cancel && model.event_prev.set == skip_site[cancel_call][7:0]))
+        fail($sformatf("%s: the cancel of call %0d missed the cycle of beat %0d", what, cancel_call, cancel_beat));
+    end
+    skip_check(what, window, expected, c, queued_before, dropped_before);
   endtask
 
   // six calls, the first two never fetched, and the next four each read from its branch line on
@@ -2537,6 +2560,78 @@ module owasco_btb_tb;
     skip_case("third's branch line in its merge cycle", 5'd3, '{0, 5, 12}, '{12'h000, 12'h000, 12'h002});
   endtask
 
+  // FULL QUEUE OF UNREAD RECORDINGS
+  // Chain call i sits in chain line i and targets byte 0 of line i+1. Each chain lookup after the first is the
+  // predicted target of the one before, so every chain call records, and no beat ever shows a chain line.
+  task automatic chain_lookups(input longint c, input int chain);
+    lookup_at(at(chain_line[0], 0), 1'b1, c);
+    for (int i = 1; i < chain; i++)
+      lookup_at(at(chain_line[i], 0), 1'b0, c + 5 * i);
+  endtask
+
+  // The chain fills the queue with pending recordings that fetch never reads. The first call then drops the
+  // oldest of them as it moves in, its branch line skips past the rest, and every call records base+1 to base+4.
+  // With a chain of 7 the queue is never full, and the expected footprints are the same.
+  task automatic unread_full_case(input int chain);
+    longint c;
+    longint queued_before, dropped_before;
+    skip_train(5'd3, 4, chain);
+    queued_before = model.count_writebacks;
+    dropped_before = model.count_writebacks_dropped;
+    fetch_mode = FETCH_SCRIPT;
+    c = cycle + 4;
+    chain_lookups(c, chain);
+    for (int i = 0; i < 4; i++) begin
+      lookup_at(at(skip_site[i], 0), 1'b1, c + 40 + 13 * i);
+      skip_beats(45 + 13 * i, '{skip_site[i], skip_base[i], skip_base[i] + 40'd1, skip_base[i] + 40'd2,
+                                skip_base[i] + 40'd3, skip_base[i] + 40'd4});
+    end
+    skip_send_beats(c);
+    skip_check($sformatf("four calls behind %0d unread chain calls", chain), 5'd3,
+               '{12'h00f, 12'h00f, 12'h00f, 12'h00f}, c, queued_before, dropped_before);
+  endtask
+
+  // Call 0 is armed, or open with base+1 and base+3 seen, while seven unread chain calls queue behind it. Call 1
+  // then moves in and drops the second, the first chain call. Call 0 closes on base+5 and base+6 (0x035, armed
+  // first opening on its base), and the branch line of call 1 skips past the chain to record base+2, +3, +4 and +8
+  // (0x08E).
+  task automatic unread_followed_case(input bit open);
+    logic [39:0] a, b;
+    longint c;
+    longint queued_before, dropped_before;
+    skip_train(5'd3, 2, 7);
+    a = skip_base[0];
+    b = skip_base[1];
+    queued_before = model.count_writebacks;
+    dropped_before = model.count_writebacks_dropped;
+    fetch_mode = FETCH_SCRIPT;
+    c = cycle + 4;
+    lookup_at(at(skip_site[0], 0), 1'b1, c);
+    if (open)
+      skip_beats(5, '{skip_site[0], a, a + 40'd1, a + 40'd3});
+    else
+      skip_beats(5, '{skip_site[0]});
+    chain_lookups(c + 12, 7);
+    lookup_at(at(skip_site[1], 0), 1'b1, c + 50);
+    if (open)
+      skip_beats(55, '{a + 40'd5, a + 40'd6});
+    else
+      skip_beats(55, '{a, a + 40'd1, a + 40'd3, a + 40'd5, a + 40'd6});
+    skip_beats(62, '{skip_site[1], b, b + 40'd2, b + 40'd3, b + 40'd4, b + 40'd8});
+    skip_send_beats(c);
+    skip_check($sformatf("%s head ahead of seven unread chain calls", open ? "open" : "armed"), 5'd3,
+               '{12'h035, 12'h08e}, c, queued_before, dropped_before);
+  endtask
+
+  task automatic test_recorder_unread_full();
+    new_area();
+    be_gap_percent = 0;
+    wait_ready();
+    unread_full_case(8);
+    unread_followed_case(1'b0);
+    unread_followed_case(1'b1);
+  endtask
+
   task automatic test_recorder();
     new_area();
     be_gap_percent = 0;
@@ -2572,6 +2667,7 @@ module owasco_btb_tb;
     test_recorder_armed_skip();
     test_recorder_cancel_skip();
     test_recorder_newest_skip();
+    test_recorder_unread_full();
   endtask
 
   // CANCEL IN ANOTHER SET: jumps A and B sit in way 0 of two sets and jump C in way 1 of A's set. A's
@@ -3769,6 +3865,7 @@ module owasco_btb_tb;
       "recorder_armed_skip":    begin watchdog_cycles = cycle + 2000; test_recorder_armed_skip();    end
       "recorder_cancel_skip":   begin watchdog_cycles = cycle + 2000; test_recorder_cancel_skip();   end
       "recorder_newest_skip":   begin watchdog_cycles = cycle + 2000; test_recorder_newest_skip();   end
+      "recorder_unread_full":   begin watchdog_cycles = cycle + 3000; test_recorder_unread_full();   end
       "sameline":     begin watchdog_cycles = cycle + 3000;  test_sameline();     end
       "credits":      begin watchdog_cycles = cycle + 20000; test_credits();      end
       "first_lines":  begin watchdog_cycles = cycle + 400000; test_first_lines(); end
