@@ -11,7 +11,7 @@
        "+test=random +seed=2",
 --- a/model/owasco_btb_model.sv
 +++ b/model/owasco_btb_model.sv
-@@ -964,6 +964,7 @@
+@@ -995,6 +995,7 @@
      logic lookup_accepted;
      logic packet_accepted;
      logic next_fetch_ready;
@@ -19,7 +19,7 @@
      int   next_held;
  
      quiet = stage2 || sweep_active;
-@@ -1058,7 +1059,8 @@
+@@ -1089,7 +1090,8 @@
        update_queue.push_back('{writeback: 1'b0, update_type: packet_data[1:0], branch: packet_data[45:2],
                                 target: packet_data[89:46], set: 8'b0, way: 2'b0, kind: 1'b0, word: 32'b0});
      end
@@ -29,9 +29,9 @@
        update_queue.push_back(writeback_entry);
        count_writebacks++;
      end else if (writeback_valid) begin
-@@ -1101,9 +1103,12 @@
-     if (update_queue.size() > 8)
-       $error("model: update queue holds %0d entries", update_queue.size());
+@@ -1135,9 +1137,12 @@
+     if (recordings.size() > 9)
+       $error("model: recorder holds %0d recordings", recordings.size());
  
 +    // A lookup taken while the queue ends the cycle at 6 or more forces the next cycle without one, so
 +    // the cycle after that is an update slot. be_ready keeps the base rule.
@@ -101,7 +101,7 @@
              next_valid = 1'b1;
              next_addr = at(filler_line + 40'(cycle % 64), 0);
            end
-@@ -2723,7 +2756,7 @@
+@@ -2819,7 +2852,7 @@
    endtask
  
    // HELD REFRESH: the call and the return footprint write-backs of one way wait in the update queue together,
@@ -110,7 +110,7 @@
    // lines and no reset comes between cases, so the pair moves through the queue's entries. With no entry
    // ahead, the first slot is also moved from a cycle before the second write-back is emitted to well after
    // it, so that the first write refreshes the open recording, the entry entering in its own cycle, or the
-@@ -2820,7 +2853,7 @@
+@@ -2916,7 +2949,7 @@
        held_refresh_case(order == 1, -1, 0, number++);
        held_refresh_case(order == 1, 0, 0, number++);
        held_refresh_case(order == 1, 1, 0, number++);
@@ -119,7 +119,7 @@
          held_refresh_case(order == 1, 6, ahead, number++);
      end
    endtask
-@@ -3469,6 +3502,8 @@
+@@ -3565,6 +3598,8 @@
      logic [39:0] callee [16];
      longint queued_before;
      longint dropped_before;
@@ -128,7 +128,7 @@
  
      // program traffic with no stalls and bursts of retire updates
      build_program();
-@@ -3503,7 +3538,7 @@
+@@ -3599,7 +3634,7 @@
      if (low_cycles == 0 || max_queue < 7)
        fail("the update queue never reached 7 entries with be_ready low");
  
@@ -137,7 +137,7 @@
      for (int i = 0; i < 16; i++) begin
        site[i] = area + 40'h4000 + 40'(8 * i + 1);
        callee[i] = area + 40'h5000 + 40'(32 * i);
-@@ -3519,36 +3554,50 @@
+@@ -3615,36 +3650,50 @@
      queued_before = model.count_writebacks;
      dropped_before = model.count_writebacks_dropped;
  
@@ -207,7 +207,7 @@
      // two write-backs of one kind to one way: the later one is written last and keeps its own vector
      filler_lookups = 1;
      fetch_mode = FETCH_SCRIPT;
-@@ -3569,6 +3618,122 @@
+@@ -3665,6 +3714,122 @@
      fetch_mode = FETCH_OFF;
    endtask
  
@@ -330,7 +330,7 @@
    // CONFIGURATION: changes with lookups, recordings, expansions and credits in flight
    task automatic test_config();
      bit lowered;
-@@ -3715,7 +3880,11 @@
+@@ -3811,7 +3976,11 @@
    //                 under a pool of 3; spaced hits that keep the bound's conditions, where every first line
    //                 leaves two cycles after its prediction (V3); random redirects and program traffic
    //   idle_start    first lookup, packet, fill, access and credit after 20 idle cycles (R7)
@@ -343,7 +343,7 @@
    //   config        enables, window and pool changed with work in flight; pool lowered from 15 to 3 with
    //                 13 requests outstanding (V5)
    //   random        random settings, configuration changes and minimum-length resets from running traffic,
-@@ -3774,6 +3943,7 @@
+@@ -3871,6 +4040,7 @@
        "first_lines":  begin watchdog_cycles = cycle + 400000; test_first_lines(); end
        "idle_start":   begin watchdog_cycles = cycle + 2000;  test_idle_start();   end
        "backpressure": begin watchdog_cycles = cycle + 5000;  test_backpressure(); end
@@ -351,7 +351,7 @@
        "config":       begin watchdog_cycles = cycle + 5000;  test_config();       end
        "random":       begin watchdog_cycles = cycle + 9000;  test_random();       end
        "return_way":   begin watchdog_cycles = cycle + 3000;  test_return_way();   end
-@@ -3869,6 +4039,15 @@
+@@ -3966,6 +4136,15 @@
      stat_fills = 0;
      stat_accesses = 0;
      stat_be_ready_low = 0;
@@ -367,7 +367,7 @@
      stat_first_lines = 0;
      request_number = 0;
      main_entry = 44'b0;
-@@ -3888,6 +4067,15 @@
+@@ -3985,6 +4164,15 @@
      if (stat_first_lines != 0)
        report_first_lines("whole run", 0);
  
@@ -383,7 +383,7 @@
      if (failures == 0) begin
        $display("FIGURE cycles %0d", cycle);
        $display("BENCH PASS");
-@@ -3898,6 +4086,18 @@
+@@ -3995,6 +4183,18 @@
      $finish(0);
    end
  
