@@ -2215,8 +2215,9 @@ module owasco_btb_tb;
       fail("a cancelled recording still wrote its footprint");
   endtask
 
-  // four calls and their returns fill the queue with both kinds, a fifth recording is dropped, and a sixth
-  // is taken once the first pair has closed
+  // Four calls and their returns fill the queue with both kinds. A fifth recording drops the first call's, the
+  // pending head, so the first return is armed by its branch line and dropped at the next line, and the first
+  // pair writes nothing. A sixth is taken while the first pair's lines are fetched.
   task automatic recorder_kinds();
     logic [39:0] p [4];
     logic [39:0] f [4];
@@ -2274,7 +2275,9 @@ module owasco_btb_tb;
     end
     wait_until(c + 20);
     fetch_mode = FETCH_OFF;
-    for (int i = 0; i < 4; i++)
+    if (count_pf(f[0] + 40'd2, c - 44, c + 20) != 0 || count_pf(p[0] + 40'd4, c - 44, c + 20) != 0)
+      fail("pair 0: a footprint was written although the fifth recording dropped the call's recording");
+    for (int i = 1; i < 4; i++)
       if (count_pf(f[i] + 40'd2, c - 44, c + 20) != 1 || count_pf(p[i] + 40'(4 + i), c - 44, c + 20) != 1)
         fail($sformatf("pair %0d: a footprint was written under the wrong kind", i));
   endtask
