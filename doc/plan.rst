@@ -1314,7 +1314,7 @@ output but the flop's is left open.
 - Fill-in: where the grid leaves a row site farther than 16.5 um from
   every group, a group goes at that site. One was needed, between the
   footprint macros of ways 2 and 3.
-- Cones: one group beside ``_45275_`` (the update queue count) and one
+- Cones: one group beside ``_44898_`` (the update queue count) and one
   beside ``fetch_req_ready`` for the write slot. For the stale expansions,
   four beside the compare stage's valid on the free clock, for the epoch
   and compare-stage registers, and one each beside ``mask_base_q[6]`` and

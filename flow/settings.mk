@@ -144,7 +144,7 @@ export SPARE_GROUP = SDFHx2_ASAP7_75t_L TIEHIx1_ASAP7_75t_L TIELOx1_ASAP7_75t_L 
 	AOI21x1_ASAP7_75t_L AOI22x1_ASAP7_75t_L
 export SPARE_ANCHORS = u_footprint/u_expander/compare_valid$$_SDFF_PP0_:4 \
 	u_footprint/u_expander/mask_base_q[6]$$_DFFE_PP_:1 u_footprint/u_expander/queue_valid_q[0]$$_DFF_P_:1 \
-	_45275_:1 u_request_stage/fetch_req_ready$$_DFF_P_:1
+	_44898_:1 u_request_stage/fetch_req_ready$$_DFF_P_:1
 export SPARE_ROOT_KEEPOUT     = 8
 export SPARE_CLOCK_NEIGHBOURS = 8
 
