@@ -132,7 +132,7 @@ no tie cell is added. The patches were derived by hand from the RTL patches
 and the frozen netlist's cones, and each build is proven equal to its
 patched RTL by ``make equiv-eco``.
 
-The write-slot patch adds two cells and removes none.
+The write-slot patch adds six cells and removes none.
 
 .. list-table::
    :header-rows: 1
@@ -144,27 +144,50 @@ The write-slot patch adds two cells and removes none.
    * - ``write_slot_five``
      - AO31x2
      - The queue count is the popcount of the eight valid bits, two sums of
-       weight one (``_45271_`` SN and ``_45273_`` SN, both inverted) and
+       weight one (``_44894_`` SN and ``_44896_`` SN, both inverted) and
        three carries of weight two, whose inverted majority is
-       ``_45274_``. The base drops a write-back at six or more through
-       ``_45275_``, the count below six, which every gate of the drop takes
-       directly or through the inverter ``_45641_``. The count is below five
+       ``_44897_``. The base drops a write-back at six or more through
+       ``_44898_``, the count below six, which every gate of the drop takes
+       directly or through the inverter ``_44899_``. The count is below five
        when fewer than two carries are set, or when it is below six with
-       both sums low. This gate takes every load of ``_45275_``.
+       both sums low. This gate takes every load of ``_44898_``.
+   * - ``write_slot_pick_carry``, ``write_slot_pick_writeback``
+     - 2 AO22x1
+     - The back end's ready is not blocked (``_50188_``) and the count at
+       the end of the cycle, with the accepted retire update and this
+       cycle's write-back, below seven. Synthesis built it as one threshold
+       on the sums of the count (``_50210_``, ``_50211_``, ``_50207_``),
+       with the retire term (``_50191_``, inverted) inside three majority
+       gates and the write-back in three terms (``_45957_``, ``_45960_``,
+       ``_45916_``) that the carry ``_44889_`` CON and ``_45093_`` pick
+       from, ``_45095_`` and ``_45094_`` being their complements. With the
+       retire term tied on, the twelve gates of that cone reduce to these
+       two selects and one AO31.
+   * - ``write_slot_room``
+     - AO31x2
+     - The count at the end of the cycle, with this cycle's write-back,
+       below six.
+   * - ``write_slot_no_accept``
+     - NAND2x1
+     - No lookup accepted, from the port's input buffer and the ready
+       (``_41200_``, true polarity).
    * - ``write_slot_ready``
      - OA21x2
-     - The ready register's next state, high when not blocked (``_73626_``)
-       and either no lookup was accepted (``_73623_``, the inverted
-       handshake) or the queue ends the cycle with fewer than six entries.
-       The latter is the back end's ready term under an accepted retire
-       update (``_73644_``). The gate takes the register's D from
-       ``_73626_``, which still drives ``be_ready``.
+     - The ready register's next state, high when not blocked and either
+       no lookup was accepted or the queue ends the cycle with fewer than
+       six entries. The gate takes the register's D from ``_50188_``, which
+       still drives the back end's ready cone.
 
-The metal-only patch maps the AO31 onto an AND2 of both sums low, an AOI21
-and an inverter, and the OA21 onto an OR2 and an AND2, since the spare
-groups hold neither cell.
+The metal-only patch maps the AO31 of the drop onto an AND2 of both sums
+low, an AOI21 and an inverter, and the forced slot onto nine spares: the
+selects as an AOI22, a NOR2, an AOI21 and an inverter, the AO31 as an AND2
+and an AOI21, and the handshake as an AND2 and a last AOI21 with the
+blocked term (``_50187_``). ``_44889_`` and ``_45093_`` sit by the update
+queue's count, far from the rest of the cone, on base setup paths that a
+metal-only change cannot buffer, so the spare selects take their local
+complements and one more spare inverter makes the carry from ``_45095_``.
 
-The stale-expansion patch adds eight registers and 20 gates and removes
+The stale-expansion patch adds eight registers and 21 gates and removes
 nothing.
 
 .. list-table::
@@ -187,51 +210,54 @@ nothing.
    * - ``stale_epoch_toggle0``, ``stale_epoch_carry``,
        ``stale_epoch_toggle1``, ``stale_epoch_clear0``, ``stale_epoch_clear1``
      - XOR2, NOR2, XNOR2, 2 AND2
-     - Epoch increment on a flush (``_41290_``, inverted) and clear on reset
-       or sweep (``_47500_``, inverted).
+     - Epoch increment on a flush (``_44630_``, inverted) and clear on reset
+       or sweep (``_48375_``, inverted).
    * - ``stale_epoch_true0``, ``stale_epoch_true1``
      - 2 INV
      - The epoch in true polarity for the stage registers, since the scan
        flops drive their inverted output alone.
    * - ``stale_mask_epoch_load0``, ``stale_mask_epoch_load1``
      - 2 AOI22
-     - The mask stage's load with the compare stage's valid (``_49441_``).
+     - The mask stage's load with the compare stage's valid (``_52732_``).
    * - ``stale_mask_differs0``, ``stale_mask_differs1``, ``stale_mask_idle``
      - 2 XOR2, OR3
      - The mask stage's valid of a current expansion. It takes the 13
-       pending gates on ``mask_valid_q``, and ``_73655_`` C, the unit clock
+       pending gates on ``mask_valid_q``, and ``_54076_`` C, the unit clock
        enable's busy term, keeps the raw valid.
    * - ``stale_queue_differs0``, ``stale_queue_differs1``, ``stale_queue``
      - 2 XOR2, OR2
      - The queue's epoch differs from the one in force.
-   * - ``stale_queue_no_candidate``
-     - OR2
-     - The queue's empty term (``_47467_``) of a current queue, for the
-       request selection (``_47494_`` A, ``_53490_`` A1). The busy term
-       (``_73656_`` A) keeps the raw term.
-   * - ``stale_queue_current0`` to ``3``
-     - 4 NOR2
-     - Each queue valid bit of a current queue, for the keep bits
-       (``_54136_``, ``_54098_``, ``_54744_``, ``_54076_``, ``_54045_``).
-       They take these loads from the valid bits' inverters (``_47468_``,
-       ``_47295_``, ``_47291_``, ``_47301_``), whose pins in the pick stay.
+   * - ``stale_queue_no_candidate``, ``stale_queue_candidate``
+     - OR2, NOR2
+     - The queue's empty term (``_54135_``) and its complement (``_48387_``)
+       of a current queue, for the request selection (``_54140_`` A3 and
+       ``_48388_`` B). The busy term of the unit clock enable (``_74429_``
+       A) keeps the raw term.
+   * - ``stale_queue_idle0``, ``1``, ``3`` and ``stale_queue_current2``
+     - 3 OR2, NOR2
+     - Each queue valid bit of a current queue, for the keep and compaction
+       logic. Slots 0, 1 and 3 reach it from the registers' inverted output
+       (``_54787_``, ``_54719_``, ``_54790_``, ``_54836_``, ``_54681_``) and
+       take an inverted valid, and slot 2 from the inverter ``_47982_``
+       (``_54756_``, ``_54820_``, ``_55368_``, ``_55373_``) and takes a true
+       one. The pins of the pick stay on the raw bits.
 
 The patch keeps the queue check out of the oldest-first pick, as the RTL
 does. The pick's cone holds the valid and started bits alone, and the
 search below finds its four selects and the picked entry's started flag in
 it. The valid bits leave that cone only through the empty term and the
-inverters' loads in the keep bits, which is where the patch gates them.
-The stage's setup slack before repair therefore stays at the base's own
-(51.6 ps on the release 1.7 base).
+loads named above, which is where the patch gates them. The stage's setup
+slack before repair therefore stays at the base's own (32.6 ps at the
+routed base's estimate).
 
-By hand, the write slot needs four gates (the threshold of five, the AND of
-the accepted lookup with six or more, the ready's AND and the six-or-more
-select, which the base already has) and the stale expansions eight
+By hand, the write slot needs the threshold of five, the six-or-more
+select, the AND of the accepted lookup with it and the ready's AND. In this
+netlist the select exists only inside the back end's ready, so it is built
+anew from that cone's terms in three gates. The stale expansions need eight
 registers, about five gates of epoch increment, two load selects, two
-inverters for polarity, six gates of epoch compare and five gates of
-gating, 28 cells in all. The counts that each build adds, moves, resizes and
-removes are in the late-change record for releases 1.4 and 1.5, and in the
-release 1.7 record.
+inverters for polarity, six gates of epoch compare and six gates of gating,
+29 cells in all. The counts that each build adds, moves, resizes and
+removes are in the late-change records of the releases.
 
 Finding the nets of a patch
 ---------------------------
@@ -256,7 +282,7 @@ registers. They drive QN alone, so each is taken inverted::
     make -s net-functions NET_FUNCTIONS_ARGS="--source '!u_update_queue/valid[*]*/QN' \
         --find 'count>=5' --find 'count>=6' --find 'x4^x5^x7' --find 'x3^x4^x7' --pairs"
 
-The cone holds 24 nets beyond the sources, from 21 cells.
+The cone holds 23 nets beyond the sources, from 20 cells.
 
 .. list-table::
    :header-rows: 1
@@ -265,19 +291,19 @@ The cone holds 24 nets beyond the sources, from 21 cells.
    * - Target
      - Found
    * - six or more
-     - ``_45641_`` Y, and its complement ``_45275_`` Y, which the base's
+     - ``_44899_`` Y, and its complement ``_44898_`` Y, which the base's
        write-back drop takes
    * - five or more
      - no single net or pair, nor their complements, so the patch builds
-       it from ``_45275_``, the two sums and the majority of the carries
+       it from ``_44898_``, the two sums and the majority of the carries
    * - ``x4^x5^x7``
-     - the complement ``_45271_`` SN, the sum of valid bits 4, 5 and 7
+     - the complement ``_44894_`` SN, the sum of valid bits 4, 5 and 7
    * - ``x3^x4^x7``
      - no net, because the adder sums bits 4, 5 and 7 and then bits 0, 1,
        2, 3 and 6
 
-``_73453_`` Y is refused, because the write-back drop that it forms for the
-back end's ready also takes the write-back valid and the copy event. ``make
+``_45084_`` Y is refused, because the write-back drop that it forms also
+takes the write-back valid and the copy event. ``make
 check-net-functions`` runs the aid on the synthesized netlist against these
 answers and that refusal, with the answers kept in
 ``tests/cases/net_functions/write_slot.txt``. The aid only
@@ -286,10 +312,10 @@ proposes nets. The proof of every patch remains ``make equiv-eco``.
 For the stale expansions each term had a search of its own, with the
 registers named below as sources, taken inverted. The pick's cone, with the
 queue's four valid bits as ``x0`` to ``x3`` and its four started bits as
-``x4`` to ``x7``, holds 27 nets beyond the sources, from 27 cells::
+``x4`` to ``x7``, holds 28 nets beyond the sources, from 28 cells::
 
     make -s net-functions NET_FUNCTIONS_ARGS="--source '!u_footprint/u_expander/queue_valid_q[*]*/QN' \
-        '!u_footprint/u_expander/queue_started_q[*]*/QN' --find '!(x0|x1|x2|x3)' --show _47468_/Y"
+        '!u_footprint/u_expander/queue_started_q[*]*/QN' --find '!(x0|x1|x2|x3)' --show-cone"
 
 .. list-table::
    :header-rows: 1
@@ -300,39 +326,45 @@ queue's four valid bits as ``x0`` to ``x3`` and its four started bits as
      - Found
    * - flush
      - ``u_backend/packet_valid``, ``packet_kind[1:0]``
-     - ``_41290_`` Y, the complement
+     - ``_44630_`` Y, the complement
    * - clear
      - ``u_reset_sweep/reset``, ``blocked``
-     - ``_47500_`` Y, the complement. Its buffer ``_47507_`` gives the
-       same, but repair replaced it in the layout.
+     - ``_48375_`` Y, the complement
    * - compare stage's valid
      - ``compare_valid``
-     - ``_49441_`` Y
-   * - busy term of the unit clock enable
-     - the expander's six valid bits, ``reset``, ``blocked`` and the
-       recorder's ``stored_any_q`` and ``incoming_valid_q``
-     - ``_73656_`` Y. The mask stage's valid enters it at ``_73655_`` C
-       and the queue's through ``_47467_``.
+     - ``_52732_`` Y
    * - queue empty
      - queue valid and started bits
-     - ``_47467_`` Y
+     - ``_54135_`` Y, and its complement ``_48387_`` Y, which also feeds
+       the busy term of the unit clock enable (``_74429_`` A). The mask
+       stage's valid enters that term at ``_54076_`` C.
    * - pick selects, slots 0 to 3
      - queue valid and started bits
-     - ``_47300_`` Y (the complement), ``_47297_``, ``_47307_`` and
-       ``_47304_`` Y
+     - ``_48323_``, ``_48320_``, ``_48328_`` and ``_48325_`` Y, and their
+       complements ``_47992_``, ``_47995_``, ``_47986_`` and ``_47990_`` Y
    * - started flag of the picked entry
      - queue valid and started bits
-     - ``_47471_`` Y
+     - ``_48385_`` Y, the complement
    * - valid bits in true polarity
      - queue valid and started bits
-     - ``_47468_``, ``_47295_``, ``_47291_`` and ``_47301_`` Y
+     - ``_47977_``, ``_47976_``, ``_47982_`` and ``_47983_`` Y
+
+The pick's selects were matched against the oldest-first rule computed
+over the same eight sources. Every load of a valid bit or of these
+inverters outside the cone is a load that the patch gates.
+
+For the forced slot the sources are the back-end port's valid and kind,
+the back end's ready and the fetch handshake. The accepted retire update
+is ``_74426_`` Y, with the complement ``_50191_`` Y that enters the ready
+cone's majority gates, and the fetch handshake has no net of its own, only
+the pairs of ``fetch_req_valid`` with the ready.
 
 Checks
 ------
 
 We built the base and the three builds with one or both patches from clean
 copies of the repository for release 1.4. The lint and the synthesis
-figures below are release 1.7's, on the recorder's new RTL.
+figures below are release 1.8's, on the recorder's new RTL.
 
 * Verilator lint (``-Wall``) reports nothing in the project's RTL, with the
   patches or without.
@@ -356,16 +388,16 @@ figures below are release 1.7's, on the recorder's new RTL.
      - Cells
      - Registers
    * - base
-     - 40,168
+     - 40,554
      - 7,172
    * - write slot
-     - 40,157
+     - 40,273
      - 7,172
    * - stale expansions
-     - 39,927
+     - 40,032
      - 7,180
    * - both
-     - 40,375
+     - 40,347
      - 7,180
 
 The cell counts move by more than the logic that the patches add, because
