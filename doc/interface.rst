@@ -817,6 +817,12 @@ Known limits
   footprint. If the two are equal it emits nothing, and the first's
   write-back then stores the older of the two observations. Footprints are
   hints, and the next recording of that branch corrects it.
+* The drop that makes room is decided on the queue as it stands at the
+  start of m+1, so a recording is dropped even when the beat or a copy
+  event of m+1 frees an entry.
+* When the access stream lags the predictions by 8 recordings or more, the
+  pending head that the stream is about to reach is the one dropped, and
+  its footprint is not recorded.
 * After a flush, beats of discarded-path lines that were fetched before the
   redirect can still arrive, and they are processed after the flush has
   dropped every recording. Such beats affect a recording of the new path
