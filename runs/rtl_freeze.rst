@@ -73,3 +73,32 @@ floorplan).
    * - Registers
      - 7,164
      - 7,172
+
+Full-queue mend
+---------------
+
+After release 1.7 the recorder's queue was mended (commit 4422b7e). A
+recording that moves in while all 8 entries are held takes the entry of the
+oldest pending recording, which is dropped without a write-back, and the
+merge no longer drops a recording on a full count. The change touches the
+recorder alone, adds no register and removes the held-count adder.
+Synthesis with release 1.7's constraints gives the figures below, and the
+outline stays as frozen (46.0% at the floorplan).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Synthesis
+     - 9be7845
+     - 4422b7e
+   * - Cells
+     - 40,168
+     - 40,554
+   * - Registers
+     - 7,172
+     - 7,172
+
+The cell count moves by more than the recorder's logic, because synthesis
+maps the whole block anew. The synthesized names of every other module
+moved with it, so the late changes' patches were written again
+(``eco/README.rst``).
