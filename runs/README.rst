@@ -952,6 +952,66 @@ Area is the standard-cell area from the cell LEF, taps included, macros not.
      - 0
      - 45,837
      - 6,672
+   * - `Sign-off, release run at 898ae0c, ECO revision (FAIL, frozen: stale except list) <release_1_8.rst>`_
+     - 4422b7e
+     - sign-off (stopped in the metal-only revision)
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0
+     - 46,754
+     - 6,816
+   * - `Sign-off, release 1.8 at dcc3b1f, base (PASS) <release_1_8.rst>`_
+     - 4422b7e
+     - sign-off
+     - 53.9
+     - 0
+     - 2.6
+     - 0
+     - 0
+     - 46,658
+     - 6,804
+   * - `Sign-off, release 1.8 at dcc3b1f, ECO revision (PASS) <release_1_8.rst>`_
+     - 4422b7e
+     - sign-off
+     - 63.5
+     - 0
+     - 5.2
+     - 0
+     - 0
+     - 46,754
+     - 6,816
+   * - `Sign-off, release 1.8 at dcc3b1f, metal-only revision (PASS) <release_1_8.rst>`_
+     - 4422b7e
+     - sign-off
+     - 54.0
+     - 0
+     - 2.7
+     - 0
+     - 0
+     - 46,658
+     - 6,804
+   * - `Sign-off, release 1.8 at dcc3b1f, 900 MHz grade (PASS) <release_1_8.rst>`_
+     - 4422b7e
+     - sign-off
+     - 38.1
+     - 0
+     - 3.0
+     - 0
+     - 0
+     - 46,439
+     - 6,734
+   * - `Sign-off, release 1.8 at dcc3b1f, compact derivative (PASS) <release_1_8.rst>`_
+     - 4422b7e
+     - sign-off
+     - 96.9
+     - 0
+     - 6.3
+     - 0
+     - 0
+     - 46,548
+     - 6,762
 
 Records:
 
@@ -1042,6 +1102,10 @@ Records:
   late-change patches written again for the new netlist, the constraints'
   SRAM check guard and ``scan_en`` timing, the release run and the layouts
   by checksum.
+- `release_1_8.rst`: the recorder's full-queue mend laid out in all five
+  designs, its directed test, the late-change patches written again for the
+  new netlist with the metal-only write slot's first mapping, the release
+  run, the stopped run before it, and the layouts by checksum.
 - `port_gates.rst`: where the four port clock gates of the release 1.3
   base, grade and compact derivative stand and why, their enable slack and
   the idle power of their ungated trunk, and a held-gate trial base beside
