@@ -34,8 +34,10 @@ flop. Its latest input is the recorder's write-back, which already ends in
 ``be_ready`` at the east edge through the same room flags. After the
 write-back the new logic is three cells deep (the flag select, the AND with
 the fetch handshake and the reset term), and from the queue's own valid bits
-the path is 16 to 17 cells deep in synthesis. In the synthesis of both
-changes it had 3 ps of slack by the estimate, where ``be_ready`` had -2 ps.
+the path was 16 to 17 cells deep in release 1.4's synthesis of both
+changes, with 3 ps of slack by the estimate, where ``be_ready`` had -2 ps.
+In the layout patch of release 1.8 the write-back reaches the ready flop
+through the write-back select, the AO31 and the OA21.
 
 We derived the back-pressure bounds from the RTL and agree with the
 interface.
