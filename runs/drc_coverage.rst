@@ -887,3 +887,27 @@ stand-in. The later draws reached all five, so the stand-in was stopped
 unfinished and is not counted. The base's, the ECO revision's, the grade's
 and the compact derivative's listed draws were not run on their release 1.7
 layouts.
+
+Release 1.8
+-----------
+
+The metal-only revision's 38 listed draws ran on its release 1.8 layout,
+GDS 45edd24c and DEF 16cca3b3, the release run's by checksum, in ``make
+drc-coverage-metal`` with one to five draws side by side, 12 to 16 minutes
+a draw. Every draw passed with 0 violations, and the count fails::
+
+    38 sign-off reports: DRC passed with 0 violations, drawn on this DEF (sha256 16cca3b3e562...)
+    together: 38 draws, 214 of 260 windows drawn
+    never drawn: 46 windows with 2.21% of the signal wire (9,556.6 um) and 0.69% of the standard cells (321)
+    most wire never drawn: 14/1 920 um, 13/1 811 um, 11/2 716 um, 16/0 633 um, 18/0 624 um, 12/3 539 um, 1/4 529 um, 0/4 459 um
+    drc_coverage: FAIL, 2.21% of the signal wire never drawn, at most 2%
+
+The seeds were screened on earlier layouts, and no screen of this one was
+run. ``make drc-touched-metal`` stopped before its verdict::
+
+    drc_coverage: 1 touched nets have no wire in build/eco/metal/final/owasco_btb.def: ['net5549']
+
+``net5549`` is the output net of the repair buffer ``rebuffer5557``, whose
+loads the change moved, and a metal-only change keeps the buffer in place.
+The touched-window check was not run further, and the other designs'
+listed draws were not run on their release 1.8 layouts.

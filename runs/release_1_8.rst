@@ -299,7 +299,11 @@ derivative 791 (681, missed). The compact derivative's SRAM inputs take
 DRC
 ---
 
-Every release draw passed with 0 violations. The metal-only revision's
-listed draws then started on its layout (``make drc-coverage-metal``); 13 of
-its 38 had run when this record was written, all with 0 violations. The
-other designs' listed draws were not run on these layouts.
+Every release draw passed with 0 violations. After the release run the
+metal-only revision's 38 listed draws ran on its layout (``make
+drc-coverage-metal``, DEF 16cca3b3). All passed with 0 violations, but they
+draw 214 of the 260 windows and leave 2.21% of its signal wire never drawn,
+over the 2% bar (``drc_coverage.rst``, section Release 1.8). ``make
+drc-touched-metal`` stopped without a verdict, because one drawn net
+(``net5549``, the output of a repair buffer whose loads the change moved)
+has no wire. The other designs' listed draws were not run on these layouts.

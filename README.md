@@ -87,7 +87,7 @@ release run's.
 | spare cells | 1 to 2% of placed cells, every row site within about 15 um of a group | 57 groups, 912 cells (2.0%), farthest site 16.6 um | as the base | 41 used, from 13 groups | none | none |
 | cells added, moved, resized or removed by the late changes | <= 1% added or moved; metal-only 0 | | 96 added, 53 moved (0.32%; 64 resized, 0 removed, no tie cell) | 0 of each, 87 nets drawn again | | |
 | outline, pins, macros, grid, clock buffers | frozen | | frozen check passes (pins, pin order, outline, placement, clock tree, the grid's M8, M9, V7 and V8) | frozen check passes (base layers, pins, pin order, outline, clock tree, the grid's M8, M9, V7 and V8, no exception) | | |
-| DRC / LVS | clean; at most 2% of the signal wire in windows no draw reached | 0 on its release draw; listed draws not run on this layout / pass | 0 on its release draw; listed draws not run / pass | 0 on its release draw and on 13 of its 38 listed draws; the other 25 not yet run on this layout / pass | 0 on its release draw; listed draws not run / pass | 0 on its release draw; listed draws not run / pass |
+| DRC / LVS | clean; at most 2% of the signal wire in windows no draw reached | 0 on its release draw; listed draws not run on this layout / pass | 0 on its release draw; listed draws not run / pass | 0 on its release draw and on all 38 listed draws, but 2.21% of its signal wire never drawn (missed, 2%); touched-window check could not run / pass | 0 on its release draw; listed draws not run / pass | 0 on its release draw; listed draws not run / pass |
 | coverage, mutants | 90%, 85% and 70% | lines 99.3%, branches 98.0%, mutants 29/30 and 20/20 | lines 99.3%, branches 98.3%, mutants 29/30 and 20/20 | lines 99.3%, branches 98.3%, mutants 29/30 and 20/20 | lines 99.3%, branches 98.0%, mutants 29/30 and 20/20 | lines 99.3%, branches 98.0%, mutants 29/30 and 20/20 |
 | total power (workload, typical corner) | none | 59.51 mW (50.70 mW in the SRAMs) | 59.56 mW (50.67 mW in the SRAMs) | 59.55 mW (50.67 mW in the SRAMs) | 66.78 mW (56.85 mW in the SRAMs) | 59.74 mW (50.70 mW in the SRAMs) |
 
@@ -102,11 +102,11 @@ exists, and the queue never holds that state.
 DRC runs the flow's deck on a draw of windows of 10 um (52 of the base's 260, 44 of the compact's 216) per run, and
 `make drc-coverage` runs further draws, each with its own seed, and counts the share of each design's signal wire in
 windows that no draw reached, against a bar of 2% (`runs/drc_coverage.rst`). Every design's release draw found no
-violation. On the release 1.8 layouts 13 of the metal-only revision's 38 listed draws have run, all
-with 0 violations; its other 25 draws, its share of wire never drawn and `make drc-touched-metal` are not yet known
-for this layout. The other four designs' listed draws were not run on these layouts, so their share of wire never
-drawn is not known for this release; release 1.7's metal-only figure (1.90%) and release 1.6's (1.16% to 1.89%)
-were on other layouts.
+violation. On the release 1.8 layouts the metal-only revision's 38 listed draws all passed with 0 violations,
+but they leave 2.21% of its signal wire never drawn (46 windows), over the 2% bar, and `make drc-touched-metal` could
+not run: one drawn net (`net5549`, the output of a repair buffer whose loads the change moved) has no wire, which the
+touched-window script refuses (`runs/drc_coverage.rst`, section Release 1.8). The other four designs' listed draws
+were not run on these layouts, so their share of wire never drawn is not known for this release.
 
 ## Status
 
@@ -128,9 +128,11 @@ Open:
   176 of 9,574 were late, the worst 15 cycles after its prediction, and 2 dropped the same way. The specification's
   own case (six restart hits in consecutive cycles) sends its last three first lines 10 cycles after their
   predictions. Listed in `signoff/pending` as `first-prefetch-bound`.
-- DRC draws on the release 1.8 layouts: 13 of the metal-only revision's 38 listed draws ran (0 violations); its
-  other draws and its touched-window check, and the listed draws of the other four designs, were not run, so only
-  their release draws (52 or 44 windows each, 0 violations) stand for them.
+- DRC draws on the release 1.8 layouts: the metal-only revision's 38 listed draws passed with 0 violations but leave
+  2.21% of its wire never drawn (bar 2%, missed; no seeds were screened for the new layout), and its touched-window
+  check stops on a drawn net without wire (`net5549`), so whether every touched window was drawn is not known. The
+  other four designs' listed draws were not run, so only their release draws (52 or 44 windows each, 0 violations)
+  stand for them.
 - Hold cells: the ECO revision (689 against 650) and the compact derivative (791 against 681) are over the bar of
   half of release 1.4's count; the base (628), the metal-only revision (the base's cells) and the grade (680) meet
   it. The ECO revision's excess is the late-change stage's own hold repair, which pads about 60 port inputs whatever
