@@ -624,7 +624,8 @@ Later findings
 W1 to W6 came up after release 1.6, from concrete cases worked through the
 recorder rules, the constraints and the first-line check. W3 was found by
 reasoning about the fix of W1. W7 came up after release 1.7, from a case
-that the fix of W1 leaves.
+that the fix of W1 leaves, and W8 after release 1.8, from a lagging stream
+that the fix of W7 fails.
 
 .. list-table::
    :header-rows: 1
@@ -711,3 +712,20 @@ that the fix of W1 leaves.
        write-back (interface, section Footprint recorder).
      - ``bench test=recorder`` (``recorder_unread_full``: N0 to N3 each
        write back 0x00F and prefetch it)
+   * - W8
+     - With W7 fixed, fetch reads every line and the access stream lags the
+       predictions by 36 to 60 cycles on a chain of 40 calls, each
+       predicted from the one before, so 8 to 12 recordings are
+       outstanding. Every move-in drops the pending head, which is the
+       recording that the stream reaches next, and from a lag of 48 cycles
+       none of the 23 calls in the middle of the chain records its
+       footprint.
+     - serious
+     - The full queue keeps its held recordings and drops the new one,
+       except that recordings held when a restart lookup merged (which
+       fetch may never read) make room for later ones, the youngest first
+       (interface, section Footprint recorder). The unread cases of W7
+       still hold with 8 and with 16 unread calls.
+     - ``bench test=recorder`` (``recorder_lag``: lags of 20 to 60 cycles,
+       and a lag of 20 after 8 or 16 unread calls; ``recorder_unread_full``
+       with 8 and 16 unread calls)

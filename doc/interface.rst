@@ -745,14 +745,26 @@ once the stream has then shown its base. A new recording is pending, and so
 is every recording behind the head.
 
 The queue has room for 8 recordings besides the one inserted in the cycle
-before. When 8 older recordings are held at the start of m+1, the oldest
-pending one among them, which is the head when the head is pending and the
-second otherwise, is dropped at the end of m+1 without a write-back, unless
-a copy event cancels the new recording in m+1. The drop takes effect after
-the beat rules below, as a cancel in m+1 would: when the beat of m+1 arms
-or opens the dropped recording, the recording after it becomes the head,
-pending. The queue thus never holds more than 9 recordings, and recordings
-that fetch never reads cannot keep a new one out.
+before. A recording is redirected once an on-path lookup with the restart
+bit has merged in a cycle after the recording's own merge. When 8 older
+recordings are held at the start of m+1, room is made at the end of m+1,
+unless a copy event cancels the new recording in m+1:
+
+* If a held recording that is redirected by a restart lookup merged in m or
+  earlier is pending (the head when it is pending, or any recording behind
+  the head), the youngest such recording is dropped without a write-back,
+  and the new recording takes its place as the youngest.
+* Otherwise the new recording is dropped.
+
+Either drop takes effect after the beat rules below, as a cancel in m+1
+would: when the beat of m+1 arms or opens the dropped recording, the
+recording after it, if any, becomes the head, pending. The queue thus never
+holds more than 9 recordings. A restart lookup begins every redirect of
+fetch's own (Integration notes, section Fetch unit), so recordings that
+fetch never reads are redirected before a new path's recordings arrive, and
+they cannot keep the new path out. A stream that lags the predictions
+without a redirect still reaches every held recording in turn, so the
+recordings that do not fit are the ones lost.
 
 An access beat (``l1i_access_valid`` in cycle a) is captured at the end of a
 and processed in a+1 against the queue as it stands at the start of a+1, so
@@ -820,9 +832,10 @@ Known limits
 * The drop that makes room is decided on the queue as it stands at the
   start of m+1, so a recording is dropped even when the beat or a copy
   event of m+1 frees an entry.
-* When the access stream lags the predictions by 8 recordings or more, the
-  pending head that the stream is about to reach is the one dropped, and
-  its footprint is not recorded.
+* A restart lookup redirects every held recording, including those whose
+  lines fetch read before it redirected. When the stream lags across such a
+  redirect with the queue full, a recording of the new path takes the place
+  of the youngest of them, whose footprint is then not recorded.
 * After a flush, beats of discarded-path lines that were fetched before the
   redirect can still arrive, and they are processed after the flush has
   dropped every recording. Such beats affect a recording of the new path

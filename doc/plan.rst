@@ -262,9 +262,13 @@ footprint changed queues a write-back.
 
 A recording whose branch fetch did not follow is dropped without a
 write-back, and so is every recording that the stream passes to reach a
-later one. When a new recording finds the queue full, the oldest recording
-that is still pending makes room for it, so recordings that fetch never
-reads cannot keep out those of the path that fetch follows. The branch
+later one. Fetch begins each redirect of its own with a restart lookup,
+and a recording held when one merges is redirected, because fetch may never
+read it. When a new recording finds the queue full, the youngest redirected
+recording that is still pending makes room for it, so recordings that fetch
+never reads cannot keep out those of the path that fetch follows. With none
+the new recording is dropped, because a stream that only lags still reaches
+the held ones in order. The branch
 line is needed because the base alone confuses two cases. A call below slot
 15 returns into its own line, so with a lagging stream the call's line
 arrives after the return's recording is queued, and the call's recording

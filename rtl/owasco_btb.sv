@@ -830,6 +830,9 @@ module owasco_btb #(
   );
 
   // FOOTPRINT PATH
+  logic path_restart;
+  assign path_restart = path_update & merge_restart;
+
   owasco_footprint #(
     .FILTER_ENTRIES (FILTER_ENTRIES)
   ) u_footprint (
@@ -844,6 +847,7 @@ module owasco_btb #(
     .window            (window),
     .pool              (pool),
     .flush             (flush),
+    .restart           (path_restart),
     .record_valid      (record_valid),
     .record_kind       (record_kind),
     .record_base       (record_base),

@@ -7,6 +7,7 @@ module owasco_recorder (
   input  logic        recorder_enable,
   input  logic [4:0]  window,
   input  logic        flush,
+  input  logic        restart,
   input  logic        record_valid,
   input  logic        record_kind,
   input  logic [45:6] record_base,
@@ -77,6 +78,7 @@ module owasco_recorder (
   logic [31:0]           entry_word_q [DEPTH];
   logic [ORDER_BITS-1:0] order_q;          // bit set when the lower-numbered entry is older
   logic [DEPTH-1:0]      entry_seen_q;     // the last beat showed the entry's branch line
+  logic [DEPTH-1:0]      entry_redirected_q;   // held when a later restart lookup merged
 
   // The merge stage's recording lands in a free-clocked slot first, because the unit gate is
   // set a cycle ahead. That slot counts as the youngest queue entry until it moves in.
@@ -282,17 +284,40 @@ module owasco_recorder (
   assign writeback_word = (head_refreshed && event_kind != head_kind) ? patch_word(closed_word, event_kind, event_vector) : closed_word;
 
   // ROOM FOR THE INCOMING RECORDING
-  // When all entries are held, the incoming recording takes the entry of the oldest pending one, the head when it
-  // is pending and otherwise the second, which is dropped without a write-back. Recordings that fetch never reads
-  // therefore cannot keep later ones out. The drop acts as a cancel in the same cycle would.
+  // A restart lookup tells that fetch may have left the path of every recording held before it. When all
+  // entries are held, the incoming recording takes the entry of the youngest such recording that is pending,
+  // and is itself dropped when there is none. A lagging stream still reaches the older recordings, and
+  // recordings that fetch never reads cannot keep later paths out. Either drop acts as a cancel would.
+  logic restart_q;
+
+  always_ff @(posedge clk) begin
+    restart_q <= restart;
+  end
+
+  logic [DEPTH-1:0] replaceable;
+  logic [DEPTH-1:0] youngest_replaceable;
+  assign replaceable = entry_valid_q & (entry_redirected_q | {DEPTH{restart_q}}) & ~(head_pending ? '0 : head_select_q);
+  always_comb begin
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      youngest_replaceable[entry] = replaceable[entry];
+      for (int other = 0; other < DEPTH; other++) begin
+        if (replaceable[other] && older_than[other][entry]) begin
+          youngest_replaceable[entry] = 1'b0;
+        end
+      end
+    end
+  end
+
   logic             move_in;
   logic             queue_full;
+  logic             incoming_dropped;
   logic             drop_head;
   logic [DEPTH-1:0] dropped;
   assign move_in = incoming_valid_q && !incoming_cancelled;
   assign queue_full = entry_valid_q == '1;
-  assign dropped = (move_in && queue_full) ? (head_pending ? head_select_q : second_select_q) : '0;
-  assign drop_head = move_in && queue_full && head_pending;
+  assign incoming_dropped = move_in && queue_full && replaceable == '0;
+  assign dropped = (move_in && queue_full) ? youngest_replaceable : '0;
+  assign drop_head = (dropped & head_select_q) != '0;
 
   // SKIP TO A LATER RECORDING
   // Every recording ahead of the one that the beat reaches is dropped without a write-back.
@@ -305,7 +330,7 @@ module owasco_recorder (
   assign target_select = reach_later ? first_base : skip_by_branch ? first_branch : '0;
   assign incoming_target = (reach_later && incoming_first_base) || (skip_by_branch && incoming_first_branch);
   assign skipped = reach_later ? ahead_of_base : skip_by_branch ? ahead_of_branch : '0;
-  assign target_cancelled = (target_select & (entry_cancelled | dropped)) != '0 || (incoming_target && incoming_cancelled);
+  assign target_cancelled = (target_select & (entry_cancelled | dropped)) != '0 || (incoming_target && (incoming_cancelled || incoming_dropped));
 
   // HEAD STATE
   // The state that a beat gives a cancelled or dropped head leaves with it, so the recording after it starts
@@ -436,6 +461,16 @@ module owasco_recorder (
         entry_word_q[entry] <= incoming_word;
       end else if (entry_refreshed[entry]) begin
         entry_word_q[entry] <= patch_word(entry_word_q[entry], event_kind, event_vector);
+      end
+    end
+  end
+
+  always_ff @(posedge unit_clk) begin
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      if (insert_select[entry]) begin
+        entry_redirected_q[entry] <= 1'b0;
+      end else if (restart_q) begin
+        entry_redirected_q[entry] <= 1'b1;
       end
     end
   end
