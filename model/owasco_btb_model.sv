@@ -87,7 +87,8 @@ module owasco_btb_model #(
     logic [31:0] word;
     logic [5:0]  count;
     logic [11:0] vector;
-    logic        drop;          // makes room for the newest, at the end of this cycle
+    logic        redirected;    // held when a later on-path restart lookup merged
+    logic        drop;          // dropped at the end of this cycle for a full queue
   } recording_t;
 
   typedef struct packed {
@@ -245,6 +246,7 @@ module owasco_btb_model #(
   logic        quiet;
   int          queue_count_start;
   logic        room_needed;
+  logic        restart_now;     // an on-path restart lookup merged
   recording_t  newest_recording;
   logic        new_recording_valid;
   recording_t  new_recording;
@@ -468,6 +470,7 @@ module owasco_btb_model #(
       return;
 
     path_on = 1'b1;
+    restart_now = merge_restart;
     allowed1_valid = 1'b0;
     case (pick)
       2'd0: allowed0 = {line + 40'd1, 4'b0};
@@ -491,7 +494,7 @@ module owasco_btb_model #(
         new_recording_valid = 1'b1;
         new_recording = '{open: 1'b0, armed: 1'b0, kind: CALLFP, base: merge_u_target[43:4], branch: line,
                           branch_seen: 1'b0, set: set, way: merge_u_way, word: word, count: 6'd0, vector: 12'b0,
-                          drop: 1'b0};
+                          redirected: 1'b0, drop: 1'b0};
       end
       if (prefetch_enable) begin
         new_expansion_valid = 1'b1;
@@ -506,7 +509,7 @@ module owasco_btb_model #(
           new_recording_valid = 1'b1;
           new_recording = '{open: 1'b0, armed: 1'b0, kind: RETFP, base: popped.ret[43:4], branch: line,
                             branch_seen: 1'b0, set: popped.set, way: popped.way, word: popped.word, count: 6'd0,
-                            vector: 12'b0, drop: 1'b0};
+                            vector: 12'b0, redirected: 1'b0, drop: 1'b0};
         end
         if (prefetch_enable) begin
           new_expansion_valid = 1'b1;
@@ -660,17 +663,28 @@ module owasco_btb_model #(
       recordings[i].branch_seen = x == recordings[i].branch;
   endtask
 
-  // Nine recordings at the start of a cycle are eight older ones and the newest. The oldest pending one of the
-  // eight is marked here and removed after the beat and the copy event, wherever the beat has moved it.
+  // Nine recordings at the start of a cycle are eight older ones and the newest. The youngest redirected
+  // pending one of the eight, or the newest when there is none, is marked here and removed after the beat and
+  // the copy event, wherever the beat has moved it.
   task automatic mark_drop();
+    int victim;
     room_needed = recordings.size() == 9;
     if (!room_needed)
       return;
     newest_recording = recordings[8];
-    if (recordings[0].open || recordings[0].armed)
-      recordings[1].drop = 1'b1;
-    else
-      recordings[0].drop = 1'b1;
+    victim = 8;
+    for (int i = 7; i >= 0 && victim == 8; i--)
+      if (recordings[i].redirected && (i != 0 || !(recordings[0].open || recordings[0].armed)))
+        victim = i;
+    recordings[victim].drop = 1'b1;
+  endtask
+
+  // The restart of this cycle's merge counts from the next cycle's drop on, and never for its own recording.
+  task automatic note_restart();
+    if (!restart_now)
+      return;
+    foreach (recordings[i])
+      recordings[i].redirected = 1'b1;
   endtask
 
   task automatic make_room();
@@ -1001,6 +1015,7 @@ module owasco_btb_model #(
     queue_count_start = update_queue.size();
     event_now = '0;
     new_recording_valid = 1'b0;
+    restart_now = 1'b0;
     new_expansion_valid = 1'b0;
     writeback_valid = 1'b0;
 
@@ -1075,6 +1090,7 @@ module owasco_btb_model #(
     mark_drop();
     if (access_reg_valid && !quiet && !flush_now && recorder_enable)
       recorder_access();
+    note_restart();
     if (new_recording_valid) begin
       recordings.push_back(new_recording);
       count_recordings++;
