@@ -1962,8 +1962,9 @@ module owasco_btb_tb;
              lag, miss, found);
   endtask
 
-  // A ninth recording moves in while the second's branch line skips past the pending head of a full queue. The head
-  // is the one dropped to make room, so the ninth is kept and records its callee.
+  // Eight calls fill the queue, and the second's branch line skips past the pending head in the merge cycle of a
+  // ninth. Only seven older recordings are then held when the ninth moves in, so no recording is dropped to make
+  // room, and the eighth and the ninth both record their callees.
   task automatic recorder_full();
     logic [39:0] site [9];
     logic [39:0] callee [9];
@@ -2000,12 +2001,15 @@ module owasco_btb_tb;
     wait_written();
     fetch_mode = FETCH_SCRIPT;
     c = cycle + 2;
-    lookup_at(at(site[8], 0), 1'b1, c);
-    wait_until(c + 20);
+    lookup_at(at(site[7], 0), 1'b1, c);
+    lookup_at(at(site[8], 0), 1'b1, c + 20);
+    wait_until(c + 40);
     fetch_mode = FETCH_OFF;
-    if (count_pf(callee[8] + 40'd1, c + 4, c + 20) == 0)
-      fail("ninth recording lost in a full queue whose pending head makes room");
-    $display("recorder: ninth recording kept in a full queue, the pending head dropped");
+    if (count_pf(callee[7] + 40'd1, c + 4, c + 20) == 0)
+      fail("eighth recording lost although the skip past the head left room for the ninth");
+    if (count_pf(callee[8] + 40'd1, c + 24, c + 40) == 0)
+      fail("ninth recording lost although the skip past the head left room for it");
+    $display("recorder: ninth recording kept after a skip past the pending head of a full queue");
   endtask
 
   // jumps A and B queue their recordings, then the given beats run; a window of 3 closes an open head on
@@ -2215,9 +2219,9 @@ module owasco_btb_tb;
       fail("a cancelled recording still wrote its footprint");
   endtask
 
-  // Four calls and their returns fill the queue with both kinds. A fifth recording drops the first call's, the
-  // pending head, so the first return is armed by its branch line and dropped at the next line, and the first
-  // pair writes nothing. A sixth is taken while the first pair's lines are fetched.
+  // Four calls and their returns fill the queue with both kinds. The fifth recording's restart lookup redirects all
+  // eight, so it takes the place of the youngest, the fourth return, whose footprint is never written. The other
+  // seven are read in order. A sixth is taken while the first pair's lines are fetched.
   task automatic recorder_kinds();
     logic [39:0] p [4];
     logic [39:0] f [4];
@@ -2275,11 +2279,12 @@ module owasco_btb_tb;
     end
     wait_until(c + 20);
     fetch_mode = FETCH_OFF;
-    if (count_pf(f[0] + 40'd2, c - 44, c + 20) != 0 || count_pf(p[0] + 40'd4, c - 44, c + 20) != 0)
-      fail("pair 0: a footprint was written although the fifth recording dropped the call's recording");
-    for (int i = 1; i < 4; i++)
-      if (count_pf(f[i] + 40'd2, c - 44, c + 20) != 1 || count_pf(p[i] + 40'(4 + i), c - 44, c + 20) != 1)
+    for (int i = 0; i < 4; i++)
+      if (count_pf(f[i] + 40'd2, c - 44, c + 20) != 1 || (i < 3 && count_pf(p[i] + 40'(4 + i), c - 44, c + 20) != 1))
         fail($sformatf("pair %0d: a footprint was written under the wrong kind", i));
+    for (int k = 4; k <= 7; k++)
+      if (count_pf(p[3] + 40'(k), c - 44, c + 20) != 0)
+        fail("pair 3: the return footprint was written although the fifth recording took its place");
   endtask
 
   // a call and a return footprint of one way are queued around a retire update while fetch fills every
