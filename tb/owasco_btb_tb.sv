@@ -2344,7 +2344,7 @@ module owasco_btb_tb;
   logic [39:0] skip_base [6];
   logic [39:0] skip_lines [$];
   int          skip_cycles [$];
-  logic [39:0] chain_line [9];
+  logic [39:0] chain_line [17];
 
   task automatic skip_beats(input int first, input logic [39:0] lines [$]);
     foreach (lines[k]) begin
@@ -2366,7 +2366,7 @@ module owasco_btb_tb;
       skip_site[i] = area + 40'h0100 + 40'(8 * i + 1);
       skip_base[i] = area + 40'h2000 + 40'(64 * i);
     end
-    for (int i = 0; i <= 8; i++)
+    for (int i = 0; i <= 16; i++)
       chain_line[i] = area + 40'h0340 + 40'(2 * i);
     reset_left = 2;
     wait_cycles(3);
@@ -2577,9 +2577,11 @@ module owasco_btb_tb;
       lookup_at(at(chain_line[i], 0), 1'b0, c + 5 * i);
   endtask
 
-  // The chain fills the queue with pending recordings that fetch never reads. The first call then drops the
-  // oldest of them as it moves in, its branch line skips past the rest, and every call records base+1 to base+4.
-  // With a chain of 7 the queue is never full, and the expected footprints are the same.
+  // The chain fills the queue with pending recordings that fetch never reads. Only the first chain lookup carries
+  // the restart bit, so chain calls after the eighth find no redirected recording and are dropped themselves. The
+  // first call's restart lookup redirects every chain recording, the call takes the place of the youngest, its
+  // branch line skips past the rest, and every call records base+1 to base+4. With a chain of 7 the queue is never
+  // full, and the expected footprints are the same.
   task automatic unread_full_case(input int chain);
     longint c;
     longint queued_before, dropped_before;
@@ -2590,19 +2592,19 @@ module owasco_btb_tb;
     c = cycle + 4;
     chain_lookups(c, chain);
     for (int i = 0; i < 4; i++) begin
-      lookup_at(at(skip_site[i], 0), 1'b1, c + 40 + 13 * i);
-      skip_beats(45 + 13 * i, '{skip_site[i], skip_base[i], skip_base[i] + 40'd1, skip_base[i] + 40'd2,
-                                skip_base[i] + 40'd3, skip_base[i] + 40'd4});
+      lookup_at(at(skip_site[i], 0), 1'b1, c + 5 * chain + 13 * i);
+      skip_beats(5 * chain + 5 + 13 * i, '{skip_site[i], skip_base[i], skip_base[i] + 40'd1, skip_base[i] + 40'd2,
+                                           skip_base[i] + 40'd3, skip_base[i] + 40'd4});
     end
     skip_send_beats(c);
     skip_check($sformatf("four calls behind %0d unread chain calls", chain), 5'd3,
                '{12'h00f, 12'h00f, 12'h00f, 12'h00f}, c, queued_before, dropped_before);
   endtask
 
-  // Call 0 is armed, or open with base+1 and base+3 seen, while seven unread chain calls queue behind it. Call 1
-  // then moves in and drops the second, the first chain call. Call 0 closes on base+5 and base+6 (0x035, armed
-  // first opening on its base), and the branch line of call 1 skips past the chain to record base+2, +3, +4 and +8
-  // (0x08E).
+  // Call 0 is armed, or open with base+1 and base+3 seen, while seven unread chain calls queue behind it. The
+  // restart lookup of call 1 redirects all eight, and as the head is not pending, call 1 takes the place of the
+  // youngest chain call. Call 0 closes on base+5 and base+6 (0x035, armed first opening on its base), and the branch
+  // line of call 1 skips past the chain to record base+2, +3, +4 and +8 (0x08E).
   task automatic unread_followed_case(input bit open);
     logic [39:0] a, b;
     longint c;
@@ -2636,6 +2638,7 @@ module owasco_btb_tb;
     be_gap_percent = 0;
     wait_ready();
     unread_full_case(8);
+    unread_full_case(16);
     unread_followed_case(1'b0);
     unread_followed_case(1'b1);
   endtask
