@@ -2643,6 +2643,141 @@ module owasco_btb_tb;
     unread_followed_case(1'b1);
   endtask
 
+  // LAGGING ACCESS STREAM
+  // Call i sits at slot 2 of lag_line[i], in set 0x80+i, and targets byte 0 of lag_base[i], 256 lines on in the same
+  // set. The next call sits in the line after that target. Only the first lookup carries the restart bit, each
+  // target lookup comes after the hit's shadow and misses, and the stream shows every lookup's line in order, lag+1
+  // cycles after its prediction. No other line of the stream lies within 12 lines of a base, so every call records
+  // 0x001 or nothing, except the last, whose window closes on the four lines after its base (0x00F).
+  logic [39:0] lag_line [41];
+  logic [39:0] lag_base [40];
+  int          lag_cycles [7] = '{0, 20, 36, 42, 48, 54, 60};
+
+  task automatic lag_case(input int lag, input int unread);
+    longint c, check, from, to;
+    longint queued_before, dropped_before;
+    longint scheduled [$];
+    int first_index;
+    int recorded, middle, found;
+    logic [11:0] full, read_back;
+    for (int i = 0; i <= 40; i++)
+      lag_line[i] = area + 40'h8080 + 40'(257 * i);
+    for (int i = 0; i < 40; i++)
+      lag_base[i] = lag_line[i] + 40'd256;
+    for (int i = 0; i <= 16; i++)
+      chain_line[i] = area + 40'h0340 + 40'(2 * i);
+    reset_left = 2;
+    wait_cycles(3);
+    wait_ready();
+    credit_delay_min = 2;
+    credit_delay_max = 4;
+    for (int i = 0; i < unread; i++)
+      train(TYPE_CALL, at(chain_line[i], 2), at(chain_line[i + 1], 0));
+    for (int i = 0; i < 40; i++)
+      train(TYPE_CALL, at(lag_line[i], 2), at(lag_base[i], 0));
+    send_packet(KIND_CONFIG, config_data(1, 1, 0, 1, 5'd3, 4'd8), 0);
+    send_packet(KIND_FLUSH, 96'b0, 0);
+    wait_written();
+    queued_before = model.count_writebacks;
+    dropped_before = model.count_writebacks_dropped;
+
+    // unread calls, then the chain and the four lines after the last target
+    fetch_mode = FETCH_SCRIPT;
+    c = cycle + 4;
+    if (unread > 0) begin
+      chain_lookups(c, unread);
+      c = c + 5 * unread;
+    end
+    first_index = lookup_log.size() + unread;
+    for (int i = 0; i < 40; i++) begin
+      lookup_at(at(lag_line[i], 0), i == 0, c + 6 * i);
+      lookup_at(at(lag_base[i], 0), 1'b0, c + 6 * i + 5);
+      access_queue.push_back('{line: lag_line[i], at_cycle: c + 6 * i + 5 + lag});
+      access_queue.push_back('{line: lag_base[i], at_cycle: c + 6 * i + 10 + lag});
+      scheduled.push_back(c + 6 * i);
+      scheduled.push_back(c + 6 * i + 5);
+    end
+    for (int k = 1; k <= 4; k++) begin
+      lookup_at(at(lag_base[39] + 40'(k), 0), 1'b0, c + 239 + k);
+      access_queue.push_back('{line: lag_base[39] + 40'(k), at_cycle: c + 244 + k + lag});
+      scheduled.push_back(c + 239 + k);
+    end
+    wait_until(c + 260 + lag);
+    wait_written();
+
+    // A lookup presented in cycle x is predicted in x+4, so the beats above come lag+1 cycles after each
+    // prediction as long as no lookup waited.
+    foreach (scheduled[k])
+      if (first_index + k >= lookup_log.size() || lookup_log[first_index + k].pred_cycle != scheduled[k] + 4)
+        fail($sformatf("lag %0d: chain lookup %0d was not predicted in cycle %0d", lag, k, scheduled[k] + 4));
+    for (int k = 0; k < 84; k++)
+      if (lookup_log[first_index + k].hit !== (k < 80 && k % 2 == 0))
+        fail($sformatf("lag %0d: chain lookup %0d %s", lag, k, (k < 80 && k % 2 == 0) ? "missed its call" : "hit"));
+
+    // read back
+    send_packet(KIND_CONFIG, config_data(1, 1, 1, 0, 5'd3, 4'd8), 0);
+    wait_written();
+    check = cycle + 4;
+    for (int i = 0; i < 40; i++)
+      lookup_at(at(lag_line[i], 0), 1'b1, check + 20 * i);
+    wait_until(check + 20 * 40 + 10);
+    fetch_mode = FETCH_OFF;
+    recorded = 0;
+    middle = 0;
+    for (int i = 0; i < 40; i++) begin
+      from = check + 20 * i + 6;
+      to = from + 17;
+      full = (i == 39) ? 12'h00f : 12'h001;
+      read_back = 12'b0;
+      for (int k = 0; k < 12; k++)
+        read_back[k] = count_pf(lag_base[i] + 40'(k + 1), from, to) != 0;
+      found = count_pf_any(from, to);
+      if (count_pf(lag_base[i], from, to) != 1)
+        fail($sformatf("lag %0d: call %0d did not prefetch its base", lag, i));
+      if ((read_back != full && read_back != 12'b0) || found != 1 + $countones(read_back))
+        fail($sformatf("lag %0d: call %0d read back footprint %03h in %0d lines, expected %03h or none", lag, i,
+                       read_back, found, full));
+      if (read_back == full) begin
+        recorded++;
+        if (i >= 8 && i <= 30)
+          middle++;
+      end else if (lag <= 20) begin
+        fail($sformatf("lag %0d after %0d unread calls: call %0d recorded nothing", lag, unread, i));
+      end
+    end
+    if (model.count_writebacks - queued_before != recorded || model.count_writebacks_dropped != dropped_before)
+      fail($sformatf("lag %0d: %0d write-backs queued and %0d dropped for %0d recorded calls", lag,
+                     model.count_writebacks - queued_before, model.count_writebacks_dropped - dropped_before, recorded));
+    $display("recorder: lag %0d after %0d unread calls: %0d of 23 calls C8 to C30 recorded, %0d of 40 in all", lag, unread,
+             middle, recorded);
+    if (middle < 8)
+      fail($sformatf("lag %0d: only %0d of the 23 calls C8 to C30 recorded", lag, middle));
+  endtask
+
+  // 8 or 16 calls that fetch never reads ahead of the chain; the chain's restart lookup redirects them
+  task automatic test_recorder_lag_unread();
+    new_area();
+    be_gap_percent = 0;
+    wait_ready();
+    lag_case(20, 8);
+    lag_case(20, 16);
+  endtask
+
+  // +lag=N runs that lag alone, without the unread calls.
+  task automatic test_recorder_lag();
+    int lag;
+    new_area();
+    be_gap_percent = 0;
+    wait_ready();
+    if ($value$plusargs("lag=%d", lag)) begin
+      lag_case(lag, 0);
+    end else begin
+      foreach (lag_cycles[k])
+        lag_case(lag_cycles[k], 0);
+      test_recorder_lag_unread();
+    end
+  endtask
+
   task automatic test_recorder();
     new_area();
     be_gap_percent = 0;
@@ -2679,6 +2814,7 @@ module owasco_btb_tb;
     test_recorder_cancel_skip();
     test_recorder_newest_skip();
     test_recorder_unread_full();
+    test_recorder_lag();
   endtask
 
   // CANCEL IN ANOTHER SET: jumps A and B sit in way 0 of two sets and jump C in way 1 of A's set. A's
@@ -3814,7 +3950,9 @@ module owasco_btb_tb;
   //                 skips to a later recording: two calls never fetched, a head closed by its window on the next
   //                 branch line, the third's base after its branch line, an armed head passed by the third's branch
   //                 line, the recording skipped to cancelled in the cycle of the beat, and a beat in the merge
-  //                 cycle of the recording that it reaches
+  //                 cycle of the recording that it reaches; 8 and 16 unread calls ahead of four followed ones, and
+  //                 an armed or open head ahead of seven; a chain of 40 calls read back with a stream lagging 0 to
+  //                 60 cycles, and lagging 20 after 8 or 16 unread calls
   //   sameline      J at 9 and C at 3 of one line (R5); evicted call with its write-back queued;
   //                 invalidation of a stale jump and of a return-buffer entry; cancel in read and merge cycle
   //   credits       pools of 4 and 3, late credits, hits every 1 to 16 lookups with full vectors (R6);
@@ -3869,7 +4007,7 @@ module owasco_btb_tb;
       "reset":        begin watchdog_cycles = cycle + 9000;  test_reset();        end
       "flush":        begin watchdog_cycles = cycle + 3000;  test_flush();        end
       "offpath":      begin watchdog_cycles = cycle + 2000;  test_offpath();      end
-      "recorder":     begin watchdog_cycles = cycle + 24000; test_recorder();     end
+      "recorder":     begin watchdog_cycles = cycle + 40000; test_recorder();     end
       "recorder_unfetched":     begin watchdog_cycles = cycle + 2000; test_recorder_unfetched();     end
       "recorder_window_skip":   begin watchdog_cycles = cycle + 5000; test_recorder_window_skip();   end
       "recorder_open_skip":     begin watchdog_cycles = cycle + 2000; test_recorder_open_skip();     end
@@ -3877,6 +4015,8 @@ module owasco_btb_tb;
       "recorder_cancel_skip":   begin watchdog_cycles = cycle + 2000; test_recorder_cancel_skip();   end
       "recorder_newest_skip":   begin watchdog_cycles = cycle + 2000; test_recorder_newest_skip();   end
       "recorder_unread_full":   begin watchdog_cycles = cycle + 3000; test_recorder_unread_full();   end
+      "recorder_lag":           begin watchdog_cycles = cycle + 18000; test_recorder_lag();          end
+      "recorder_lag_unread":    begin watchdog_cycles = cycle + 5000; test_recorder_lag_unread();    end
       "sameline":     begin watchdog_cycles = cycle + 3000;  test_sameline();     end
       "credits":      begin watchdog_cycles = cycle + 20000; test_credits();      end
       "first_lines":  begin watchdog_cycles = cycle + 400000; test_first_lines(); end
