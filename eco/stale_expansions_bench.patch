@@ -11,7 +11,7 @@
        "+test=credits",
 --- a/model/owasco_btb_model.sv
 +++ b/model/owasco_btb_model.sv
-@@ -93,6 +93,7 @@
+@@ -95,6 +95,7 @@
      logic [39:0] base;
      logic [12:0] pending;
      logic        first_sent;
@@ -19,7 +19,7 @@
      longint      merge_cycle;
    } expansion_t;
  
-@@ -101,6 +102,7 @@
+@@ -103,6 +104,7 @@
    localparam logic [2:0] FIRST_FILTERED   = 3'd1;  // every line was sent before
    localparam logic [2:0] FIRST_QUEUE_FULL = 3'd2;
    localparam logic [2:0] FIRST_DISABLED   = 3'd3;
@@ -27,7 +27,7 @@
  
    typedef struct packed {
      longint      merge_cycle;
-@@ -227,6 +229,7 @@
+@@ -229,6 +231,7 @@
    logic [35:0] filter_tag   [FILTER_ENTRIES];
    logic [15:0] filter_mask  [FILTER_ENTRIES];
    int          filter_pointer;
@@ -35,7 +35,7 @@
    int          outstanding;     // prefetch requests not yet returned by the L1-I
    int          free_count;
    logic [1:0]  credit_reg;
-@@ -376,6 +379,7 @@
+@@ -380,6 +383,7 @@
      e.base = base;
      e.pending = {vector, 1'b1};
      e.first_sent = 1'b0;
@@ -43,7 +43,7 @@
      e.merge_cycle = cycle;
      return e;
    endfunction
-@@ -723,6 +727,21 @@
+@@ -768,6 +772,21 @@
      logic [35:0] reg0, reg1;
      logic        alloc0;
  
@@ -65,7 +65,7 @@
      // compare stage
      r0 = compare_expansion.base[39:4];
      r1 = r0 + 36'd1;
-@@ -861,6 +880,8 @@
+@@ -906,6 +925,8 @@
      compare_expansion = new_expansion;
      if (new_expansion_valid)
        count_expansions++;
@@ -74,7 +74,7 @@
      if (!prefetch_enable) begin
        if (mask_valid)
          note_first_line(mask_expansion, FIRST_DISABLED, 40'b0);
-@@ -938,6 +959,7 @@
+@@ -983,6 +1004,7 @@
      for (int k = 0; k < FILTER_ENTRIES; k++)
        filter_valid[k] = 1'b0;
      filter_pointer = 0;
@@ -224,7 +224,7 @@
    // OFF-PATH: lookups behind a taken prediction change nothing
    task automatic test_offpath();
      logic [39:0] a, l, f, q, p, q2, l2;
-@@ -3863,6 +3927,8 @@
+@@ -4106,6 +4170,8 @@
    //                 sweep, after a scan shift; first-cycle lookup, packet, fill, access and credit (R9, R10)
    //   flush         flush in each cycle c-1..c+4 around a call and a return (R3); restarts accepted in f-2..f
    //                 stay off path (V2); flush held back by be_ready
@@ -233,11 +233,11 @@
    //   offpath       call in L and return in L+1 (R2); jump from L to L+1 with stack A, B; return on the
    //                 empty stack after a reset; cancels of stacked calls in every way
    //   recorder      access stream lagging 0, 4, 8 and 16 blocks and a 30-cycle miss, with a callee of 4 and
-@@ -3930,6 +3996,7 @@
+@@ -4175,6 +4241,7 @@
        "workload":     begin watchdog_cycles = cycle + 7000;  test_workload();     end
        "reset":        begin watchdog_cycles = cycle + 9000;  test_reset();        end
        "flush":        begin watchdog_cycles = cycle + 3000;  test_flush();        end
 +      "stale_expansions": begin watchdog_cycles = cycle + 4000; test_stale_expansions(); end
        "offpath":      begin watchdog_cycles = cycle + 2000;  test_offpath();      end
-       "recorder":     begin watchdog_cycles = cycle + 24000; test_recorder();     end
+       "recorder":     begin watchdog_cycles = cycle + 40000; test_recorder();     end
        "recorder_unfetched":     begin watchdog_cycles = cycle + 2000; test_recorder_unfetched();     end
