@@ -1318,8 +1318,9 @@ output but the flop's is left open.
 - Fill-in: where the grid leaves a row site farther than 16.5 um from
   every group, a group goes at that site. One was needed, between the
   footprint macros of ways 2 and 3.
-- Cones: one group beside ``_44898_`` (the update queue count) and one
-  beside ``fetch_req_ready`` for the write slot. For the stale expansions,
+- Cones: one group beside ``valid[0]`` of the update queue, whose count
+  the write slot changes, and one beside ``fetch_req_ready`` for the write
+  slot. Every anchor is a register, whose name synthesis keeps. For the stale expansions,
   four beside the compare stage's valid on the free clock, for the epoch
   and compare-stage registers, and one each beside ``mask_base_q[6]`` and
   ``queue_valid_q[0]`` on the footprint clock.

@@ -134,7 +134,7 @@ no tie cell is added. The patches were derived by hand from the RTL patches
 and the frozen netlist's cones, and each build is proven equal to its
 patched RTL by ``make equiv-eco``.
 
-The write-slot patch adds six cells and removes none.
+The write-slot patch adds three cells and removes none.
 
 .. list-table::
    :header-rows: 1
@@ -146,48 +146,32 @@ The write-slot patch adds six cells and removes none.
    * - ``write_slot_five``
      - AO31x2
      - The queue count is the popcount of the eight valid bits, two sums of
-       weight one (``_44894_`` SN and ``_44896_`` SN, both inverted) and
+       weight one (``_46291_`` SN and ``_46293_`` SN, both inverted) and
        three carries of weight two, whose inverted majority is
-       ``_44897_``. The base drops a write-back at six or more through
-       ``_44898_``, the count below six, which every gate of the drop takes
-       directly or through the inverter ``_44899_``. The count is below five
+       ``_46295_``. The base drops a write-back at six or more through
+       ``_46296_``, the count below six, which every gate of the drop takes
+       directly or through the inverter ``_46312_``. The count is below five
        when fewer than two carries are set, or when it is below six with
-       both sums low. This gate takes every load of ``_44898_``.
-   * - ``write_slot_pick_carry``, ``write_slot_pick_writeback``
-     - 2 AO22x1
-     - The back end's ready is not blocked (``_50188_``) and the count at
-       the end of the cycle, with the accepted retire update and this
-       cycle's write-back, below seven. Synthesis built it as one threshold
-       on the sums of the count (``_50210_``, ``_50211_``, ``_50207_``),
-       with the retire term (``_50191_``, inverted) inside three majority
-       gates and the write-back in three terms (``_45957_``, ``_45960_``,
-       ``_45916_``) that the carry ``_44889_`` CON and ``_45093_`` pick
-       from, ``_45095_`` and ``_45094_`` being their complements. With the
-       retire term tied on, the twelve gates of that cone reduce to these
-       two selects and one AO31.
-   * - ``write_slot_room``
-     - AO31x2
-     - The count at the end of the cycle, with this cycle's write-back,
-       below six.
+       both sums low. This gate takes every load of ``_46296_``.
    * - ``write_slot_no_accept``
      - NAND2x1
      - No lookup accepted, from the port's input buffer and the ready
-       (``_41200_``, true polarity).
+       (``_40828_``, true polarity).
    * - ``write_slot_ready``
      - OA21x2
-     - The ready register's next state, high when not blocked and either
-       no lookup was accepted or the queue ends the cycle with fewer than
-       six entries. The gate takes the register's D from ``_50188_``, which
-       still drives the back end's ready cone.
+     - The ready register's next state, high when not blocked
+       (``_73656_``) and either no lookup was accepted or the queue ends
+       the cycle with fewer than six entries. The back end's ready takes
+       that room, the count at the end of the cycle with this cycle's
+       write-back below six, from the inverter ``_73675_`` when a retire
+       update is accepted, so the six-or-more select of the RTL patch is
+       already a net. The gate takes the register's D from ``_73656_``,
+       which still drives the back end's ready cone.
 
 The metal-only patch maps the AO31 of the drop onto an AND2 of both sums
-low, an AOI21 and an inverter, and the forced slot onto nine spares: the
-selects as an AOI22, a NOR2, an AOI21 and an inverter, the AO31 as an AND2
-and an AOI21, and the handshake as an AND2 and a last AOI21 with the
-blocked term (``_50187_``). ``_44889_`` and ``_45093_`` sit by the update
-queue's count, far from the rest of the cone, on base setup paths that a
-metal-only change cannot buffer, so the spare selects take their local
-complements and one more spare inverter makes the carry from ``_45095_``.
+low, an AOI21 and an inverter, and the forced slot onto an AND2 of the
+fetch handshake and an AOI21 with six or more (``_73674_``, ahead of the
+inverter) and the blocked term (``_73497_``), five spares in all.
 
 The stale-expansion patch adds eight registers and 21 gates and removes
 nothing.
@@ -212,37 +196,37 @@ nothing.
    * - ``stale_epoch_toggle0``, ``stale_epoch_carry``,
        ``stale_epoch_toggle1``, ``stale_epoch_clear0``, ``stale_epoch_clear1``
      - XOR2, NOR2, XNOR2, 2 AND2
-     - Epoch increment on a flush (``_44630_``, inverted) and clear on reset
-       or sweep (``_48375_``, inverted).
+     - Epoch increment on a flush (``_41812_``, inverted) and clear on reset
+       or sweep (``_47986_``, inverted).
    * - ``stale_epoch_true0``, ``stale_epoch_true1``
      - 2 INV
      - The epoch in true polarity for the stage registers, since the scan
        flops drive their inverted output alone.
    * - ``stale_mask_epoch_load0``, ``stale_mask_epoch_load1``
      - 2 AOI22
-     - The mask stage's load with the compare stage's valid (``_52732_``).
+     - The mask stage's load with the compare stage's valid (``_54356_``).
    * - ``stale_mask_differs0``, ``stale_mask_differs1``, ``stale_mask_idle``
      - 2 XOR2, OR3
      - The mask stage's valid of a current expansion. It takes the 13
-       pending gates on ``mask_valid_q``, and ``_54076_`` C, the unit clock
+       pending gates on ``mask_valid_q``, and ``_73682_`` C, the unit clock
        enable's busy term, keeps the raw valid.
    * - ``stale_queue_differs0``, ``stale_queue_differs1``, ``stale_queue``
      - 2 XOR2, OR2
      - The queue's epoch differs from the one in force.
-   * - ``stale_queue_no_candidate``, ``stale_queue_candidate``
-     - OR2, NOR2
-     - The queue's empty term (``_54135_``) and its complement (``_48387_``)
-       of a current queue, for the request selection (``_54140_`` A3 and
-       ``_48388_`` B). The busy term of the unit clock enable (``_74429_``
-       A) keeps the raw term.
-   * - ``stale_queue_idle0``, ``1``, ``3`` and ``stale_queue_current2``
-     - 3 OR2, NOR2
+   * - ``stale_queue_no_candidate``
+     - OR2
+     - The queue's empty term (``_53198_``) of a current queue, for the
+       request selection (``_53220_`` A3 and ``_53648_`` B). The busy term
+       of the unit clock enable (``_73683_`` A) keeps the raw term.
+   * - ``stale_queue_current0`` to ``3`` and ``stale_queue_idle3``
+     - 4 NOR2, OR2
      - Each queue valid bit of a current queue, for the keep and compaction
-       logic. Slots 0, 1 and 3 reach it from the registers' inverted output
-       (``_54787_``, ``_54719_``, ``_54790_``, ``_54836_``, ``_54681_``) and
-       take an inverted valid, and slot 2 from the inverter ``_47982_``
-       (``_54756_``, ``_54820_``, ``_55368_``, ``_55373_``) and takes a true
-       one. The pins of the pick stay on the raw bits.
+       logic. Every slot reaches it from the pick's inverter that gives its
+       true valid (``_52141_`` to ``_53889_``, ``_52142_`` to ``_53854_``
+       and ``_53856_``, ``_52146_`` to ``_53827_`` and ``_53856_``,
+       ``_52153_`` to ``_53782_``) and takes a true valid, and slot 3 also
+       from the register's inverted output (``_53859_``) and takes an
+       inverted one. The pins of the pick stay on the raw bits.
 
 The patch keeps the queue check out of the oldest-first pick, as the RTL
 does. The pick's cone holds the valid and started bits alone, and the
@@ -254,8 +238,8 @@ routed base's estimate).
 
 By hand, the write slot needs the threshold of five, the six-or-more
 select, the AND of the accepted lookup with it and the ready's AND. In this
-netlist the select exists only inside the back end's ready, so it is built
-anew from that cone's terms in three gates. The stale expansions need eight
+netlist the select's complement is a net of the back end's ready, so the
+patch takes it and needs no gate for it. The stale expansions need eight
 registers, about five gates of epoch increment, two load selects, two
 inverters for polarity, six gates of epoch compare and six gates of gating,
 29 cells in all. The counts that each build adds, moves, resizes and
@@ -293,18 +277,18 @@ The cone holds 23 nets beyond the sources, from 20 cells.
    * - Target
      - Found
    * - six or more
-     - ``_44899_`` Y, and its complement ``_44898_`` Y, which the base's
+     - ``_46312_`` Y, and its complement ``_46296_`` Y, which the base's
        write-back drop takes
    * - five or more
      - no single net or pair, nor their complements, so the patch builds
-       it from ``_44898_``, the two sums and the majority of the carries
+       it from ``_46296_``, the two sums and the majority of the carries
    * - ``x4^x5^x7``
-     - the complement ``_44894_`` SN, the sum of valid bits 4, 5 and 7
+     - the complement ``_46291_`` SN, the sum of valid bits 4, 5 and 7
    * - ``x3^x4^x7``
      - no net, because the adder sums bits 4, 5 and 7 and then bits 0, 1,
        2, 3 and 6
 
-``_45084_`` Y is refused, because the write-back drop that it forms also
+``_73500_`` Y is refused, because the write-back drop that it forms also
 takes the write-back valid and the copy event. ``make
 check-net-functions`` runs the aid on the synthesized netlist against these
 answers and that refusal, with the answers kept in
@@ -314,7 +298,7 @@ proposes nets. The proof of every patch remains ``make equiv-eco``.
 For the stale expansions each term had a search of its own, with the
 registers named below as sources, taken inverted. The pick's cone, with the
 queue's four valid bits as ``x0`` to ``x3`` and its four started bits as
-``x4`` to ``x7``, holds 28 nets beyond the sources, from 28 cells::
+``x4`` to ``x7``, holds 25 nets beyond the sources, from 25 cells::
 
     make -s net-functions NET_FUNCTIONS_ARGS="--source '!u_footprint/u_expander/queue_valid_q[*]*/QN' \
         '!u_footprint/u_expander/queue_started_q[*]*/QN' --find '!(x0|x1|x2|x3)' --show-cone"
@@ -328,48 +312,52 @@ queue's four valid bits as ``x0`` to ``x3`` and its four started bits as
      - Found
    * - flush
      - ``u_backend/packet_valid``, ``packet_kind[1:0]``
-     - ``_44630_`` Y, the complement
+     - ``_41812_`` Y, the complement
    * - clear
      - ``u_reset_sweep/reset``, ``blocked``
-     - ``_48375_`` Y, the complement
+     - ``_47986_`` Y, the complement
    * - compare stage's valid
      - ``compare_valid``
-     - ``_52732_`` Y
+     - ``_54356_`` Y
    * - queue empty
      - queue valid and started bits
-     - ``_54135_`` Y, and its complement ``_48387_`` Y, which also feeds
-       the busy term of the unit clock enable (``_74429_`` A). The mask
-       stage's valid enters that term at ``_54076_`` C.
+     - ``_53198_`` Y, which also feeds the busy term of the unit clock
+       enable (``_73683_`` A). No net carries its complement. The mask
+       stage's valid enters that term at ``_73682_`` C.
    * - pick selects, slots 0 to 3
      - queue valid and started bits
-     - ``_48323_``, ``_48320_``, ``_48328_`` and ``_48325_`` Y, and their
-       complements ``_47992_``, ``_47995_``, ``_47986_`` and ``_47990_`` Y
+     - ``_52161_``, ``_52159_``, ``_52151_`` and ``_52156_`` Y, and their
+       complements ``_52162_``, ``_52160_``, ``_52152_`` and ``_52157_`` Y
    * - started flag of the picked entry
      - queue valid and started bits
-     - ``_48385_`` Y, the complement
+     - ``_53644_`` Y
    * - valid bits in true polarity
      - queue valid and started bits
-     - ``_47977_``, ``_47976_``, ``_47982_`` and ``_47983_`` Y
+     - ``_52141_``, ``_52142_``, ``_52146_`` and ``_52153_`` Y
 
 The pick's selects were matched against the oldest-first rule computed
 over the same eight sources. Every load of a valid bit or of these
 inverters outside the cone is a load that the patch gates.
 
-For the forced slot the sources are the back-end port's valid and kind,
-the back end's ready and the fetch handshake. The accepted retire update
-is ``_74426_`` Y, with the complement ``_50191_`` Y that enters the ready
-cone's majority gates, and the fetch handshake has no net of its own, only
-the pairs of ``fetch_req_valid`` with the ready.
+For the forced slot we read the back end's ready cone from the netlist.
+The ready register's D is the AO32 ``_73676_``, not blocked (``_73656_``)
+and either no retire update accepted (``_73673_``, an OR3 of the kind and
+the inverted handshake) with the looser room, or the room ``_73675_``. That
+room is taken whatever the retire term, so it is the count at the end of
+the cycle with this cycle's write-back below six. The fetch handshake has
+no net of its own.
 
 Checks
 ------
 
 We built the base and the three builds with one or both patches from clean
 copies of the repository for release 1.4. The lint and the synthesis
-figures below are release 1.8's, on the recorder's new RTL.
+figures below are release 1.9's, on the recorder's full-queue rule of that
+release.
 
-* Verilator lint (``-Wall``) reports nothing in the project's RTL, with the
-  patches or without.
+* Verilator lint (``-Wall``, with a behavioural stand-in for the kit's clock
+  gate cell) reports nothing in the project's RTL, with either patch, both
+  or none.
 * Synthesis with the project's script keeps every base register under its
   name, polarity and clock gate, and adds the eight registers above.
 * The base testbench passes on the base. On each patched build its runs
@@ -388,19 +376,19 @@ figures below are release 1.8's, on the recorder's new RTL.
 
    * - Build, synthesis estimate
      - Cells
-     - Registers
+     - Flops
    * - base
-     - 40,554
-     - 7,172
+     - 40,190
+     - 7,170
    * - write slot
-     - 40,273
-     - 7,172
+     - 40,302
+     - 7,170
    * - stale expansions
-     - 40,032
-     - 7,180
+     - 40,158
+     - 7,178
    * - both
-     - 40,347
-     - 7,180
+     - 40,927
+     - 7,178
 
 The cell counts move by more than the logic that the patches add, because
 synthesis draws its mapping anew after any change of the text. The cells

@@ -131,7 +131,8 @@ export PLACE_SETUP_MARGIN ?= 100
 # over the core, 23.7 by 20.9 um apart (no row site farther than 15.8 um
 # from a point, were there no macros), and extra groups beside the cells named in
 # SPARE_ANCHORS (name:count), placed after the timing-driven global
-# placement (plan, section Spare cells). A group's cells stand in two rows,
+# placement (plan, section Spare cells). Anchors are registers, whose names
+# synthesis keeps, so the groups do not move when other logic is renamed. A group's cells stand in two rows,
 # split at the slash. Its flop takes the clock of most of its
 # SPARE_CLOCK_NEIGHBOURS nearest registers, or an anchor's own. Where the
 # grid leaves a row site farther than SPARE_REACH um from every group, a
@@ -144,7 +145,7 @@ export SPARE_GROUP = SDFHx2_ASAP7_75t_L TIEHIx1_ASAP7_75t_L TIELOx1_ASAP7_75t_L 
 	AOI21x1_ASAP7_75t_L AOI22x1_ASAP7_75t_L
 export SPARE_ANCHORS = u_footprint/u_expander/compare_valid$$_SDFF_PP0_:4 \
 	u_footprint/u_expander/mask_base_q[6]$$_DFFE_PP_:1 u_footprint/u_expander/queue_valid_q[0]$$_DFF_P_:1 \
-	_44898_:1 u_request_stage/fetch_req_ready$$_DFF_P_:1
+	u_update_queue/valid[0]$$_DFF_P_:1 u_request_stage/fetch_req_ready$$_DFF_P_:1
 export SPARE_ROOT_KEEPOUT     = 8
 export SPARE_CLOCK_NEIGHBOURS = 8
 

@@ -78,60 +78,15 @@ except = [
     "u_footprint.u_expander.queue_epoch_q[0]$_DFF_P_",
     "u_footprint.u_expander.queue_epoch_q[1]$_DFF_P_",
     # base cells that the patches remove (0)
-    # base cells that sizing after the change moved (53)
-    "_42011_",
-    "_53362_",
-    "_53365_",
-    "_53403_",
-    "hold6354",
-    "hold6358",
-    "hold6741",
-    "hold6811",
-    "hold6833",
-    "hold6834",
-    "hold6843",
+    # base cells that sizing after the change moved (8)
+    "_51845_",
+    "hold6809",
+    "hold6821",
+    "hold6827",
+    "hold6830",
+    "hold6837",
+    "hold6841",
     "hold6845",
-    "hold6852",
-    "hold6854",
-    "hold6855",
-    "hold6856",
-    "hold6858",
-    "hold6859",
-    "hold6860",
-    "hold6863",
-    "hold6865",
-    "hold6868",
-    "hold6871",
-    "hold6892",
-    "hold6893",
-    "input4843",
-    "input4869",
-    "input4901",
-    "input4914",
-    "input4933",
-    "input4939",
-    "input4948",
-    "input4955",
-    "input4967",
-    "input4984",
-    "input5007",
-    "input5033",
-    "input5045",
-    "input5068",
-    "input5076",
-    "input5195",
-    "input5198",
-    "input5213",
-    "input5216",
-    "input5249",
-    "input5252",
-    "input5265",
-    "input5267",
-    "input5268",
-    "input5293",
-    "rebuffer3621",
-    "u_refill.fill_predecode[211]$_DFF_P_",
-    "u_refill.fill_predecode[36]$_DFF_P_",
 ]
 reason = "the late changes: their eight epoch flops join existing leaves of the free and footprint clocks beside base registers of their stages, the patches remove no base cell, and the repair after the change moves base cells by legalization, those that it enlarged and those beside its new hold buffers (port input buffers, hold buffers, a few gates and two port registers); pins, pin order, outline, the rest of the placement and the clock tree are the frozen base's. The power grid's M8 and M9 straps and the V7 and V8 vias between them and down to M7 carry no signal, since signals stop at M7, so they are held unchanged layer by layer. The grid's lower layers (the M1 and M2 rails, the M5 straps and the via stacks down from M8) share their layers with signal routing, which the change reroutes, so a layer comparison there would also count the rerouted signal wires; they are only as safe as the stage, which writes no special net"
 
