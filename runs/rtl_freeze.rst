@@ -102,3 +102,68 @@ The cell count moves by more than the recorder's logic, because synthesis
 maps the whole block anew. The synthesized names of every other module
 moved with it, so the late changes' patches were written again
 (``eco/README.rst``).
+
+Lagging-stream mend
+-------------------
+
+The full-queue mend dropped the oldest pending recording, which is the one
+that a lagging access stream reaches next. With fetch reading every line and
+the stream 36 to 60 cycles behind, 8 to 12 recordings are outstanding, and
+from a lag of 48 cycles no call in the middle of a 40-call chain recorded
+its footprint (Design review, W8). After release 1.8 the rule was changed
+again (commit 7ac8669). A full queue now keeps its held recordings and drops
+the new one, except that a recording held when an on-path restart lookup
+merged may be one that fetch never reads, and the youngest such pending
+recording makes room. The change adds a restart input to the recorder, one
+flop for it and one redirected bit per queue entry. Synthesis with release
+1.8's constraints gives the figures below, and the outline stays as frozen
+(45.8% at the floorplan). Flops are counted as instances of the kit's flop
+cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Synthesis
+     - 4422b7e
+     - 7ac8669
+   * - Cells
+     - 40,554
+     - 40,190
+   * - Flops
+     - 7,161
+     - 7,170
+
+The testbench's new ``recorder_lag`` test runs the chain at each lag and
+counts the calls C8 to C30 whose footprint reads back as 0x001. Against the
+release 1.8 recorder with the release 1.8 reference model the counts are
+the first column. The new model disagrees with the release 1.8 recorder at
+the read-back from a lag of 36 cycles on, so the test fails there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lag (cycles)
+     - 4422b7e, of 23
+     - 7ac8669, of 23
+   * - 0 and 20
+     - 23
+     - 23
+   * - 36
+     - 8
+     - 20
+   * - 42
+     - 6
+     - 17
+   * - 48
+     - 0
+     - 15
+   * - 54
+     - 0
+     - 14
+   * - 60
+     - 0
+     - 13
+
+As before, synthesis renamed the cells of every other module, and the late
+changes' patches were written again (``eco/README.rst``).
+
