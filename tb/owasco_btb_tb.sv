@@ -2287,6 +2287,101 @@ module owasco_btb_tb;
         fail("pair 3: the return footprint was written although the fifth recording took its place");
   endtask
 
+  // Four calls and their returns fill the queue with both kinds, as in recorder_kinds, but no fifth recording
+  // arrives while all eight are held. The stream then reads all eight in order, so the fourth return, the youngest,
+  // closes on base+4 to base+7 and writes 0x078 as its return footprint. The idle merge cycles ahead of the stream
+  // and a jump recorded while the first pair's lines are read both come while that return is held, and it must
+  // keep its kind through them.
+  task automatic test_recorder_kinds_full();
+    logic [39:0] p [4];
+    logic [39:0] f [4];
+    logic [39:0] jump;
+    logic [11:0] call_read, return_read;
+    longint c;
+    longint queued_before, dropped_before;
+    int found;
+    new_area();
+    be_gap_percent = 0;
+    wait_ready();
+    for (int i = 0; i < 4; i++) begin
+      p[i] = area + 40'h4040 + 40'(16 * i);
+      f[i] = area + 40'h4400 + 40'(32 * i);
+    end
+    jump = area + 40'h4110;
+    reset_left = 2;
+    wait_cycles(3);
+    wait_ready();
+    send_packet(KIND_CONFIG, config_data(1, 1, 1, 1, 5'd3, 4'd8), 0);
+    for (int i = 0; i < 4; i++) begin
+      train(TYPE_CALL, at(p[i], 2), at(f[i], 0));
+      train(TYPE_RETURN, at(f[i] + 40'd1, 4), at(area + 40'h4900, 0));
+    end
+    train(TYPE_JUMP, at(jump, 1), at(area + 40'h4b00, 0));
+    wait_written();
+    queued_before = model.count_writebacks;
+    dropped_before = model.count_writebacks_dropped;
+    fetch_mode = FETCH_SCRIPT;
+
+    // eight recordings
+    c = cycle + 4;
+    for (int i = 0; i < 4; i++) begin
+      lookup_at(at(p[i], 0), 1'b1, c);
+      lookup_at(at(f[i], 0), 1'b0, c + 5);
+      lookup_at(at(f[i] + 40'd1, 0), 1'b0, c + 6);
+      c = c + 11;
+    end
+    c = c + 4;
+    wait_until(c - 2);
+    if (model.recordings.size() != 8 || model.recordings[7].kind != 1'b1)
+      fail($sformatf("four pairs: %0d recordings held ahead of the stream, expected eight with a return the youngest",
+                     model.recordings.size()));
+
+    // read in order
+    for (int i = 0; i < 4; i++) begin
+      access_queue.push_back('{line: p[i], at_cycle: c});
+      access_queue.push_back('{line: f[i], at_cycle: c + 1});
+      access_queue.push_back('{line: f[i] + 40'd1, at_cycle: c + 2});
+      access_queue.push_back('{line: f[i] + 40'd2, at_cycle: c + 3});
+      access_queue.push_back('{line: p[i], at_cycle: c + 4});
+      for (int k = 1; k <= 4; k++)
+        access_queue.push_back('{line: p[i] + 40'(k + i), at_cycle: c + 4 + k});
+      if (i == 0)
+        lookup_at(at(jump, 0), 1'b1, c + 11);
+      c = c + 9;
+    end
+    wait_until(c + 10);
+    wait_written();
+    if (model.count_writebacks - queued_before != 8 || model.count_writebacks_dropped != dropped_before)
+      fail($sformatf("four pairs: %0d write-backs queued and %0d dropped, expected 8 and none",
+                     model.count_writebacks - queued_before, model.count_writebacks_dropped - dropped_before));
+
+    // read back
+    c = cycle + 4;
+    for (int i = 0; i < 4; i++) begin
+      lookup_at(at(p[i], 0), 1'b1, c);
+      lookup_at(at(f[i], 0), 1'b0, c + 5);
+      lookup_at(at(f[i] + 40'd1, 0), 1'b0, c + 6);
+      c = c + 11;
+    end
+    wait_until(c + 20);
+    fetch_mode = FETCH_OFF;
+    for (int i = 0; i < 4; i++) begin
+      call_read = 12'b0;
+      return_read = 12'b0;
+      for (int k = 0; k < 12; k++) begin
+        call_read[k] = count_pf(f[i] + 40'(k + 1), c - 44, c + 20) != 0;
+        return_read[k] = count_pf(p[i] + 40'(k + 1), c - 44, c + 20) != 0;
+      end
+      if (call_read != 12'h003 || return_read != 12'h00f << i)
+        fail($sformatf("full queue, pair %0d: read back %03h (call) and %03h (return), expected 003 and %03h",
+                       i, call_read, return_read, 12'h00f << i));
+    end
+    found = count_pf_any(c - 44, c + 20);
+    if (found != 24)
+      fail($sformatf("four pairs in a full queue: %0d lines prefetched at read-back, expected 24", found));
+    $display("recorder: four pairs in a full queue read in order, footprints as expected");
+  endtask
+
   // a call and a return footprint of one way are queued around a retire update while fetch fills every
   // slot, and the older write-back's refresh must reach the newer one, which keeps the call footprint
   task automatic recorder_held_pair();
@@ -2805,6 +2900,7 @@ module owasco_btb_tb;
     recorder_stack_refresh();
     recorder_cancel();
     recorder_kinds();
+    test_recorder_kinds_full();
     recorder_held_pair();
 
     test_recorder_unfetched();
@@ -4015,6 +4111,7 @@ module owasco_btb_tb;
       "recorder_cancel_skip":   begin watchdog_cycles = cycle + 2000; test_recorder_cancel_skip();   end
       "recorder_newest_skip":   begin watchdog_cycles = cycle + 2000; test_recorder_newest_skip();   end
       "recorder_unread_full":   begin watchdog_cycles = cycle + 3000; test_recorder_unread_full();   end
+      "recorder_kinds_full":    begin watchdog_cycles = cycle + 2000; test_recorder_kinds_full();    end
       "recorder_lag":           begin watchdog_cycles = cycle + 18000; test_recorder_lag();          end
       "recorder_lag_unread":    begin watchdog_cycles = cycle + 5000; test_recorder_lag_unread();    end
       "sameline":     begin watchdog_cycles = cycle + 3000;  test_sameline();     end
