@@ -141,12 +141,19 @@ Open:
 - The grade and the compact derivative take no spare cells.
 - The fakeram macros are black boxes in DRC and LVS, and every figure through them is an estimate.
 - Known limits of the recorder's full-queue rule (Owasco-BTB interface, section Footprint recorder): a recording is
-  dropped to make room even when the same cycle's beat frees an entry, and when the access stream lags the
-  predictions by 8 recordings or more the pending head that the stream is about to reach is the one dropped.
+  dropped to make room even when the same cycle's beat frees an entry, and a restart lookup redirects every held
+  recording, so when the stream lags across a redirect with the queue full, a recording of the new path takes the
+  place of the youngest older one even if fetch read its lines. Under a lasting lag without a redirect, recordings
+  that do not fit are dropped as they arrive (`recorder_lag`: 20, 17, 15, 14 and 13 of the 23 middle calls record
+  at lags of 36 to 60 cycles).
 - Known limits of the bench: the 4-cycle `be_ready` bound of the write slot is checked by directed cases only, the
   random runs reach the write-back drop at 5 only by chance and never reach a recorder skip, no case has a copy
   event cancel the new recording in the cycle that would drop another to make room for it, or a beat arm or open
-  the recording that such a drop removes (the model follows both rules in every cycle, but no run reaches them),
+  the recording that such a drop removes (the model follows both rules in every cycle, but no run reaches them), no
+  directed case has the pending head itself be the youngest redirected recording, or a restart lookup merge in the
+  cycle after the one whose restart counts, `recorder_lag_unread` and `recorder_unread_full` also pass on the release
+  1.8 recorder (only `recorder_lag` from a lag of 36 cycles and `recorder_kinds` tell the two apart),
+  `recorder_kinds_full` reaches the queue's eighth entry only because the recorder fills the lowest free entry,
   the simulator and sign-off's Verilator draw different random traffic from one seed, the return-stack mutant is
   caught through stack cancels alone (`eco/BENCH.rst`), and the recorder's surviving mutant above has no test that
   can reach it.
@@ -156,7 +163,7 @@ Open:
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file; `rtl/macros/` holds the behavioural SRAM models |
-| `eco/` | the late changes: RTL and bench patches of the write slot and of stale expansions, their layout and metal-only patches, the base digest and their notes; `eco/release_1_6/` and `eco/release_1_7/` keep the layout patches of those releases, outside the build |
+| `eco/` | the late changes: RTL and bench patches of the write slot and of stale expansions, their layout and metal-only patches, the base digest and their notes; `eco/release_1_6/`, `eco/release_1_7/` and `eco/release_1_8/` keep the layout patches of those releases, outside the build and CI (they run at bf3a469, a44e6ab and dcc3b1f) |
 | `model/`, `tb/` | reference model and the self-checking testbench |
 | `constraints/` | SDC of the functional (`func`) and scan-shift (`shift`) modes |
 | `flow/` | floorplan, power grid, scan, placement, clock tree, routing, final and hand-off stages |
