@@ -1325,8 +1325,8 @@ output but the flop's is left open.
   and compare-stage registers, and one each beside ``mask_base_q[6]`` and
   ``queue_valid_q[0]`` on the footprint clock.
 
-The base of this release holds 57 groups, 912 cells or 2.0% of its 46,658
-placed cells, and its farthest row site is 16.6 um from a group (``make
+The base of this release holds 57 groups, 912 cells or 2.0% of its 46,194
+placed cells, and its farthest row site is 16.4 um from a group (``make
 check-spares``). Each spare flop takes the clock of most of its eight
 nearest registers, or an anchor register's own, so it is an ordinary sink
 of the tree. The chains are stitched again at the place stage with the

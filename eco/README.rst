@@ -36,8 +36,8 @@ write-back the new logic is three cells deep (the flag select, the AND with
 the fetch handshake and the reset term), and from the queue's own valid bits
 the path was 16 to 17 cells deep in release 1.4's synthesis of both
 changes, with 3 ps of slack by the estimate, where ``be_ready`` had -2 ps.
-In the layout patch of release 1.8 the write-back reaches the ready flop
-through the write-back select, the AO31 and the OA21.
+In the layout patch of release 1.9 the write-back reaches the ready flop
+through the back end's room (the AO32 and its inverter) and the OA21.
 
 We derived the back-pressure bounds from the RTL and agree with the
 interface.

@@ -1012,6 +1012,56 @@ Area is the standard-cell area from the cell LEF, taps included, macros not.
      - 0
      - 46,548
      - 6,762
+   * - `Sign-off, release 1.9 at 9b31677, base (PASS) <release_1_9.rst>`_
+     - 7ac8669
+     - sign-off
+     - 85.3
+     - 0
+     - 3.8
+     - 0
+     - 0
+     - 46,194
+     - 6,692
+   * - `Sign-off, release 1.9 at 9b31677, ECO revision (PASS) <release_1_9.rst>`_
+     - 7ac8669
+     - sign-off
+     - 76.5
+     - 0
+     - 5.7
+     - 0
+     - 0
+     - 46,245
+     - 6,700
+   * - `Sign-off, release 1.9 at 9b31677, metal-only revision (PASS) <release_1_9.rst>`_
+     - 7ac8669
+     - sign-off
+     - 68.9
+     - 0
+     - 4.2
+     - 0
+     - 0
+     - 46,194
+     - 6,692
+   * - `Sign-off, release 1.9 at 9b31677, 900 MHz grade (PASS) <release_1_9.rst>`_
+     - 7ac8669
+     - sign-off
+     - 78.0
+     - 0
+     - 5.0
+     - 0
+     - 0
+     - 46,338
+     - 6,754
+   * - `Sign-off, release 1.9 at 9b31677, compact derivative (PASS) <release_1_9.rst>`_
+     - 7ac8669
+     - sign-off
+     - 76.3
+     - 0
+     - 5.7
+     - 0
+     - 0
+     - 45,730
+     - 6,634
 
 Records:
 
@@ -1106,6 +1156,11 @@ Records:
   designs, its directed test, the late-change patches written again for the
   new netlist with the metal-only write slot's first mapping, the release
   run, the stopped run before it, and the layouts by checksum.
+- `release_1_9.rst`: the recorder's lagging-stream mend laid out in all
+  five designs, its tests and the mutant that one of them answers, the
+  late-change patches written again for the new netlist, the release run,
+  the hold cells and tree spread that miss their bars, and the layouts by
+  checksum.
 - `port_gates.rst`: where the four port clock gates of the release 1.3
   base, grade and compact derivative stand and why, their enable slack and
   the idle power of their ungated trunk, and a held-gate trial base beside

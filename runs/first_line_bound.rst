@@ -61,8 +61,8 @@ program traffic, at pool 3. The table sums seeds 1 to 5 of the redirect
 part, run in the simulator on the base RTL at 9be7845 with
 ``+test=first_lines +pool=3 +credit_min=A +credit_max=B +seed=N``. The
 rows for credits back within 8 cycles were run again at 898ae0c, with the
-recorder's full-queue mend, and came out the same in every column and in
-every bin below:
+recorder's full-queue mend, and at 9b31677, with its lagging-stream mend,
+and came out the same in every column and in every bin below:
 
 .. list-table::
    :header-rows: 1

@@ -91,8 +91,8 @@ except = [
 reason = "the late changes: their eight epoch flops join existing leaves of the free and footprint clocks beside base registers of their stages, the patches remove no base cell, and the repair after the change moves base cells by legalization, those that it enlarged and those beside its new hold buffers (port input buffers, hold buffers, a few gates and two port registers); pins, pin order, outline, the rest of the placement and the clock tree are the frozen base's. The power grid's M8 and M9 straps and the V7 and V8 vias between them and down to M7 carry no signal, since signals stop at M7, so they are held unchanged layer by layer. The grid's lower layers (the M1 and M2 rails, the M5 straps and the via stacks down from M8) share their layers with signal routing, which the change reroutes, so a layer comparison there would also count the rerouted signal wires; they are only as safe as the stage, which writes no special net"
 
 # CHANGE SIZE
-# At most 1% of the base's 46,658 placed cells are added or moved.
+# At most 1% of the base's 46,194 placed cells are added or moved.
 [[goal]]
 figure = "eco_cells_changed"
 value = "cells_added + cells_moved"
-max = 466
+max = 461
