@@ -911,3 +911,30 @@ run. ``make drc-touched-metal`` stopped before its verdict::
 loads the change moved, and a metal-only change keeps the buffer in place.
 The touched-window check was not run further, and the other designs'
 listed draws were not run on their release 1.8 layouts.
+
+Release 1.9
+-----------
+
+The metal-only revision's 38 listed draws ran on its release 1.9 layout,
+GDS 9a2f2683 and DEF 35ef73ec, the release run's by checksum, in ``make
+drc-coverage-metal -j 5 DRC_THREADS=3``, about 11 minutes a draw. Every
+draw passed with 0 violations, and the count fails::
+
+    38 sign-off reports: DRC passed with 0 violations, drawn on this DEF (sha256 35ef73ecfbb8...)
+    together: 38 draws, 210 of 260 windows drawn
+    never drawn: 50 windows with 2.30% of the signal wire (9,639.5 um) and 0.82% of the standard cells (377)
+    most wire never drawn: 11/2 669 um, 0/4 650 um, 16/0 604 um, 18/0 594 um, 14/3 572 um, 8/7 567 um, 14/1 499 um, 12/3 485 um
+    drc_coverage: FAIL, 2.30% of the signal wire never drawn, at most 2%
+
+The seeds were screened on earlier layouts, and no screen of this one was
+run. ``make drc-touched-metal`` now reaches its verdict on this layout,
+whose drawn nets all carry wire, and fails on two windows::
+
+    66 windows touched by 75 nets and 34 used spares; 38 draws read
+    FAIL drc-touched 2 of 66 touched windows drawn by no listed draw: 1/6, 8/7
+
+``make drc-undrawn-metal DRC_UNDRAWN_WINDOWS="1/6 8/7"`` then ran the
+flow's deck on one clip a window, 3,630 and 5,162 um2 with a 31 um margin.
+It had not finished when this record was written, so whether those two
+touched windows are clean is not known. The other designs' listed draws
+were not run on their release 1.9 layouts.

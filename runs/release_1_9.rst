@@ -303,3 +303,9 @@ DRC
 
 Every design's release draw (52 windows, 44 in the compact derivative)
 found 0 violations.
+The metal-only revision's 38 listed draws all passed with 0 violations on
+the release layout, and leave 2.30% of its signal wire never drawn, over
+the 2% bar. Two of the 66 windows that the change touches are drawn by no
+listed draw, and the deck's run on their clips had not finished when this
+record was written (``runs/drc_coverage.rst``, section Release 1.9). The
+other designs' listed draws were not run on these layouts.
