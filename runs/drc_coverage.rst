@@ -935,6 +935,10 @@ whose drawn nets all carry wire, and fails on two windows::
 
 ``make drc-undrawn-metal DRC_UNDRAWN_WINDOWS="1/6 8/7"`` then ran the
 flow's deck on one clip a window, 3,630 and 5,162 um2 with a 31 um margin.
-It had not finished when this record was written, so whether those two
-touched windows are clean is not known. The other designs' listed draws
+The run had a time limit of 40 minutes. Group 1 (window 1/6) finished its
+deck in 26 minutes, group 2 (window 8/7) was stopped by the limit, and the
+script ended before it judged either window, so whether those two touched
+windows are clean is not known. A second ``make drc-touched-metal`` on the
+partial stand-in report gave no verdict within a few minutes and was
+stopped. The other designs' listed draws
 were not run on their release 1.9 layouts.

@@ -306,6 +306,7 @@ found 0 violations.
 The metal-only revision's 38 listed draws all passed with 0 violations on
 the release layout, and leave 2.30% of its signal wire never drawn, over
 the 2% bar. Two of the 66 windows that the change touches are drawn by no
-listed draw, and the deck's run on their clips had not finished when this
-record was written (``runs/drc_coverage.rst``, section Release 1.9). The
+listed draw, and the deck's run on their clips was stopped by its time
+limit before the script judged either window (``runs/drc_coverage.rst``,
+section Release 1.9). The
 other designs' listed draws were not run on these layouts.

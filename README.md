@@ -90,7 +90,7 @@ spread and the starting utilization (the flow's own figures of the same layouts)
 | spare cells | 1 to 2% of placed cells, every row site within about 15 um of a group | 57 groups, 912 cells (2.0%), farthest site 16.4 um | as the base | 34 used, from 15 groups | none | none |
 | cells added, moved, resized or removed by the late changes | <= 1% added or moved; metal-only 0 | | 51 added, 8 moved (0.13%; 14 resized, 0 removed, no tie cell) | 0 of each, 75 nets drawn again | | |
 | outline, pins, macros, grid, clock buffers | frozen | | frozen check passes (pins, pin order, outline, placement, clock tree, the grid's M8, M9, V7 and V8) | frozen check passes (base layers, pins, pin order, outline, clock tree, the grid's M8, M9, V7 and V8, no exception) | | |
-| DRC / LVS | clean; at most 2% of the signal wire in windows no draw reached | 0 on its release draw; listed draws not run on this layout / pass | 0 on its release draw; listed draws not run / pass | 0 on its release draw and on all 38 listed draws, but 2.30% of its signal wire never drawn (missed, 2%) and 2 of 66 touched windows drawn by none (stand-in clips not finished) / pass | 0 on its release draw; listed draws not run / pass | 0 on its release draw; listed draws not run / pass |
+| DRC / LVS | clean; at most 2% of the signal wire in windows no draw reached | 0 on its release draw; listed draws not run on this layout / pass | 0 on its release draw; listed draws not run / pass | 0 on its release draw and on all 38 listed draws, but 2.30% of its signal wire never drawn (missed, 2%) and 2 of 66 touched windows drawn by none (stand-in run stopped before a verdict) / pass | 0 on its release draw; listed draws not run / pass | 0 on its release draw; listed draws not run / pass |
 | coverage, mutants | 90%, 85% and 70% | lines 100%, branches 99.2%, mutants 29/30 and 20/20 | lines 100%, branches 99.4%, mutants 29/30 and 20/20 | lines 100%, branches 99.4%, mutants 29/30 and 20/20 | lines 100%, branches 99.2%, mutants 29/30 and 20/20 | lines 100%, branches 99.2%, mutants 29/30 and 20/20 |
 | total power (workload, typical corner) | none | 59.25 mW (50.69 mW in the SRAMs) | 59.30 mW (50.67 mW in the SRAMs) | 59.29 mW (50.67 mW in the SRAMs) | 66.85 mW (56.85 mW in the SRAMs) | 59.56 mW (50.71 mW in the SRAMs) |
 
@@ -109,8 +109,8 @@ windows that no draw reached, against a bar of 2% (`runs/drc_coverage.rst`). Eve
 violation. On the release 1.9 layouts the metal-only revision's 38 listed draws all passed with 0 violations,
 but they leave 2.30% of its signal wire never drawn (50 windows), over the 2% bar, and `make drc-touched-metal` finds
 2 of the 66 windows that the change touches (1/6 and 8/7) drawn by no listed draw (`runs/drc_coverage.rst`, section
-Release 1.9). The flow's deck was started on clips of those two windows (`make drc-undrawn-metal`) and had not
-finished when this README was written. The other four designs' listed draws were not run on these layouts, so their
+Release 1.9). The flow's deck ran on clips of those two windows (`make drc-undrawn-metal`) under a 40-minute limit,
+which stopped it before either window was judged. The other four designs' listed draws were not run on these layouts, so their
 share of wire never drawn is not known for this release.
 
 ## Status
@@ -135,7 +135,8 @@ Open:
   predictions. Listed in `signoff/pending` as `first-prefetch-bound`.
 - DRC draws on the release 1.9 layouts: the metal-only revision's 38 listed draws passed with 0 violations but leave
   2.30% of its wire never drawn (bar 2%, missed; no seeds were screened for the new layout), and 2 of its 66 touched
-  windows (1/6, 8/7) are drawn by no listed draw; their stand-in clips had not finished. The other four designs'
+  windows (1/6, 8/7) are drawn by no listed draw; the stand-in run on their clips was stopped by its time limit
+  before a verdict. The other four designs'
   listed draws were not run, so only their release draws (52 or 44 windows each, 0 violations) stand for them.
 - Hold cells: the base (757 against 650), the ECO revision (776), the metal-only revision (the base's cells) and the
   grade (785 against 689) are over the bar of half of release 1.4's count; the compact derivative (677 against 681)
